@@ -1,0 +1,585 @@
+Baroda-CEI specification
+========================
+
+Baroda-CEI is the pilot-aided 2x2 MMSE channel estimator and interpolator of one optical
+carrier in the coherent DSP. From a pair of pilot symbols (one sent on the X polarization,
+one on Y) it estimates the 2x2 channel matrix at 128 pilot tones, smooths it across pilots,
+fits a common dispersion-and-delay phase model, and turns each of the 1,024 bins into a
+regularized MMSE equalizer coefficient set. The coefficients leave on the east edge, the
+phase model goes east to the bulk dispersion compensator, and both coefficient sets stay
+readable over AXI4-Lite. The chip carries two instances, one for each carrier.
+
+The block is one flat hard macro in ASAP7, clocked at 1.4 GHz. The ports, registers and
+their timing are given in the interface document (Baroda-CEI interface). This document
+gives the function, the arithmetic that every output follows bit for bit, the schedule,
+the resets, the clocking and the floorplan.
+
+Data flow
+---------
+
+The units, in data-flow order, all on ``clk`` except the register interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``cei_ingest``
+     - Checks symbol and pair framing, forms the least-squares (LS) matrix columns,
+       writes them into the eight raw banks.
+   * - ``cei_smoother``
+     - Symmetric 9-tap filter across pilots, one matrix entry a cycle, into the two
+       smoothed banks.
+   * - ``cei_fit``
+     - Four least-squares passes of the phase model, then the pilot feeder that reads,
+       derotates and hands each smoothed pilot matrix to the lanes.
+   * - ``cei_lane`` (``LANES`` copies)
+     - Interpolates one bin's residual matrix between pilots and forms its MMSE
+       inverse, one bin every other cycle.
+   * - ``cei_coef``
+     - Coefficient banks (active and next set), commit, replay and register reads.
+   * - ``cei_east``
+     - East output registers and the replay arbiter.
+   * - ``cei_seq``
+     - Set sequencer (smoother start, fit passes, lane start, commit) and status.
+   * - ``cei_axi``
+     - AXI4-Lite slave and register file on ``aclk``.
+
+The memories are 26 SRAM macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macro
+     - Count
+     - Contents
+   * - raw
+     - ``fakeram7_64x28``
+     - 8
+     - LS entries, 14-bit complex, address = pilot / 2
+   * - smoothed
+     - ``fakeram7_128x64``
+     - 2
+     - one matrix column of each pilot, 16-bit complex, address = pilot
+   * - coefficient, low
+     - ``fakeram_256x64``
+     - 8
+     - coefficient bits 63:0, address = bin / 4
+   * - coefficient, high
+     - ``fakeram7_256x32``
+     - 8
+     - coefficient bits 95:64, address = bin / 4
+
+Every SRAM sits behind its wrapper (``cei_sram_64x28``, ``cei_sram_128x64``,
+``cei_sram_256x64``, ``cei_sram_256x32``), which gates the macro clock with its own clock
+gate on access cycles only. The macro's Liberty model charges 1.345 pJ on every clock edge,
+so a free-running macro clock would cost about 100 mW for the block.
+
+Number formats
+--------------
+
+All values are two's complement integers. ``>>>`` is an arithmetic shift right (floor).
+``sat_n(v)`` clamps v to the signed n-bit range. ``wrap16(v)`` takes v modulo 2^16 into
+[-32768, 32767]. A complex value is written ``{im, re}``, with the real part in the low
+bits of its field.
+
+Angles are measured in angle units (AU) of 2^-16 turn, so a 16-bit angle wraps at one turn.
+
+Pilots
+------
+
+Pilot p (0 to 127) sits at bin 8p. Its position in the phase model is k = 2p - 127 (the odd
+integers from -127 to 127). A pilot symbol is 64 beats; beat n carries pilots 2n (tone 0,
+``pil_data[47:0]``) and 2n+1 (tone 1, ``pil_data[95:48]``). Each tone holds, from its low
+bits, the received x-polarization real and imaginary parts and then the y-polarization
+real and imaginary parts, 12 bits each.
+
+The known pilot of pilot p is s_p = a_p + j q_p with a_p, q_p in {+1, -1}, the same for
+X and Y symbols. They come from the PRBS7 sequence x^7 + x^6 + 1: the state starts at all
+ones, each step computes ``new = state[6] ^ state[5]``, shifts it in at bit 0 and outputs
+it as b_0, b_1 and so on. Then a_p = 1 - 2 b_(2p) and q_p = 1 - 2 b_(2p+1).
+
+A symbol whose first beat has ``pil_ypol`` low is an X symbol and carries matrix column X
+(H_xX and H_yX, written H_xx and H_yx); one with ``pil_ypol`` high carries column Y
+(H_xy and H_yy). An X symbol followed by a Y symbol is a pair.
+
+Ingest
+------
+
+For each received value r = {r_im, r_re} (12 bits) of pilot p, the LS entry is
+L = r conj(s_p), which needs only additions::
+
+    L_re = r_re a_p + r_im q_p
+    L_im = r_im a_p - r_re q_p
+
+L is 14-bit complex and is stored as the 28-bit word {L_im, L_re}. Raw bank
+``4c + 2r + e`` holds matrix entry row r (0 = x, 1 = y), column c (0 = X, 1 = Y) of the
+pilots with parity e = p mod 2, at address p / 2 = n. Each beat writes four banks.
+
+Smoother
+--------
+
+The smoother filters each of the four matrix entries separately across pilots, for the
+real and imaginary parts alike. It emits pilot-major order: for each pilot p from 0 to 127,
+entries H_xx, H_yx, H_xy, H_yy on four consecutive cycles.
+
+The input sequence x_q of one entry is extended by odd reflection about the edge pilots,
+which keeps a linear phase ramp straight to the band edge::
+
+    x_q = 2 x_0 - x_(-q)            for q = -4 .. -1
+    x_q = L(q)                      for q = 0 .. 127
+    x_q = 2 x_127 - x_(254-q)       for q = 128 .. 131
+
+The extended values fit 16 bits. The output is::
+
+    acc  = t0 x_p + t1 (x_(p+1) + x_(p-1)) + t2 (x_(p+2) + x_(p-2))
+         + t3 (x_(p+3) + x_(p-3)) + t4 (x_(p+4) + x_(p-4))
+    y_p  = sat16((acc + 128) >>> 8)
+
+The taps sum to 1,024 (t0 + 2(t1 + t2 + t3 + t4)), so y_p carries two fraction bits over
+the LS scale. The tap set is selected by the ``NOISE_SEL`` register (latched at set start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - NOISE_SEL
+     - t0
+     - t1
+     - t2
+     - t3
+     - t4
+   * - 0
+     - 1024
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 584
+     - 210
+     - 10
+     - 0
+     - 0
+   * - 2
+     - 408
+     - 248
+     - 55
+     - 5
+     - 0
+   * - 3
+     - 294
+     - 226
+     - 105
+     - 29
+     - 5
+   * - 4
+     - 230
+     - 197
+     - 124
+     - 57
+     - 19
+   * - 5
+     - 186
+     - 170
+     - 128
+     - 80
+     - 41
+   * - 6
+     - 158
+     - 148
+     - 126
+     - 95
+     - 64
+   * - 7
+     - 134
+     - 130
+     - 120
+     - 106
+     - 89
+
+Set 0 passes the LS estimate unfiltered; set 7 is the widest, for the lowest SNR. The sets
+are sampled Gaussian windows. Note that with odd reflection the edge pilots (0 and 127)
+come out unfiltered whatever the set.
+
+Smoothed bank 0 holds column X: at address p, bits 31:0 are H_xx and bits 63:32 are H_yx.
+Smoothed bank 1 holds column Y: bits 31:0 are H_xy and bits 63:32 are H_yy. Each entry is
+{im[15:0], re[15:0]}.
+
+Phase fit
+---------
+
+The phase model is phi(k) = c0 + c1 k + c2 k^2. A common phase on every matrix entry
+turns det(H) by 2 phi, and a polarization rotation leaves det(H) unchanged, so the fit
+observes the phase of the determinant of each smoothed pilot matrix.
+
+Coefficient formats (each 24-bit signed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficient
+     - Unit
+     - Update
+   * - c0
+     - 2^-8 AU
+     - wraps modulo 2^24 (one turn)
+   * - c1
+     - 2^-8 AU per k
+     - saturates
+   * - c2
+     - 2^-16 AU per k^2
+     - saturates
+
+The model's phase at k, in 2^-16 AU and modulo 2^32, is
+``P(k) = c0 * 2^8 + c1 * k * 2^8 + c2 * k^2``, and its 16-bit angle is
+``phi16(k) = ((P(k) + 2^15) >>> 16) mod 2^16``.
+
+Every set starts from the zero model and runs exactly four passes over pilots 0 to 127.
+Pass 1 takes the smoother's output stream; passes 2 to 4 read both smoothed banks at
+address p. Each pass, with the model as it stands at the start of the pass:
+
+1. Form ``det_p = H_xx H_yy - H_xy H_yx`` exactly (34-bit complex).
+2. Normalize: let h be the position of the highest set bit of ``|det_re| | |det_im|``
+   (bitwise OR of the magnitudes), and s = max(0, h - 15). The CORDIC input is
+   ``(x, y) = (det_re >>> s, det_im >>> s)``, so |x| and |y| are below 2^16.
+3. Take the angle a_p by the vectoring CORDIC below.
+4. Residual: ``theta_p = wrap16(a_p - 2 phi16(k_p))``.
+5. Pass 1 unwraps the residual from pilot to pilot:
+   ``u_0 = theta_0``, ``u_p = u_(p-1) + wrap16(theta_p - theta_(p-1))``.
+   Passes 2 to 4 use ``u_p = theta_p``. u_p is 24-bit.
+6. Sum exactly: ``S0 = sum u_p``, ``S1 = sum u_p k_p``, ``S2 = sum u_p k_p^2``.
+7. Correct (each result floors after adding half, then saturates to 24 bits)::
+
+       dc0 = sat24((S0 * 2474152882191 - S2 * 251719695 + 2^39) >>> 40)
+       dc1 = sat24((S1 * 201338881 + 2^39) >>> 40)
+       dc2 = sat24((S2 * 11800081 - S0 * 64440241921 + 2^39) >>> 40)
+
+   then ``c0 = (c0 + dc0) mod 2^24``, ``c1 = sat24(c1 + dc1)``, ``c2 = sat24(c2 + dc2)``.
+
+The constants are the inverse normal matrix of the odd abscissae (sums of k^0, k^2 and k^4
+over the 128 pilots are 128, 699,008 and 6,870,549,632), halved because the determinant
+carries twice the phase, and scaled to the coefficient units by 2^40.
+
+After pass 4 the convergence measure is
+``m = |dc0| + 128 |dc1| + 64 |dc2|`` (32-bit unsigned, from pass 4's corrections). It
+bounds the change of the model's phase at the band edge, in 2^-8 AU. The set's
+``CONV_EXCEEDED`` status is ``m > CONV_THRESH``. In this revision the result is status only.
+
+The vectoring CORDIC runs 16 iterations on 20-bit x and y and a 16-bit angle z, with the
+angle table T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0 (AU)::
+
+    if x < 0: (x, y, z) = (-x, -y, 32768) else z = 0
+    for i in 0..15:
+        if y >= 0: (x, y, z) = (x + (y >>> i), y - (x >>> i), z + T[i])
+        else:      (x, y, z) = (x - (y >>> i), y + (x >>> i), z - T[i])
+    a = z mod 2^16
+
+A zero determinant gives the angle that these steps give from (0, 0); it is not an error.
+
+The unwrap is correct while the determinant phase moves by less than half a turn from
+one pilot to the next, that is while phi changes by less than a quarter turn a pilot. The
+supported channel keeps phi's step under an eighth of a turn a pilot, which leaves margin
+for noise: a delay of up to 15 samples (phi's slope is 256 AU per k for each sample of
+delay, 1/128 turn a pilot), together with any dispersion that keeps the total step within
+that bound. The model goes east on ``model_data`` = {c2, c1, c0} (c0 in bits 23:0) with a
+one-cycle ``model_valid`` after pass 4, and to the pilot feeder.
+
+Pilot feeder
+------------
+
+After pass 4 the fit reads the smoothed banks once for each pilot, in order 0 to 127, and
+derotates the matrix by the model's phase at that pilot. The phasor is computed by the
+rotation CORDIC from ``alpha = (-phi16(k_p)) mod 2^16``::
+
+    if 16384 <= alpha < 49152: z = alpha - 32768, flip = 1 else z = wrap16(alpha), flip = 0
+    (x, y) = (19898, 0)
+    for i in 0..15:
+        if z >= 0: (x, y, z) = (x - (y >>> i), y + (x >>> i), z - T[i])
+        else:      (x, y, z) = (x + (y >>> i), y - (x >>> i), z + T[i])
+    if flip: (x, y) = (-x, -y)
+    cos = sat16(x), sin = sat16(y)
+
+Each entry h = {h_im, h_re} of the pilot matrix becomes::
+
+    P_re = sat16((h_re cos - h_im sin + 2^14) >>> 15)
+    P_im = sat16((h_re sin + h_im cos + 2^14) >>> 15)
+
+The feeder delivers pilot matrices at one every 8 cycles with two lanes (16 with one), at
+least as fast as the lanes consume them.
+
+Bin lanes
+---------
+
+Lane l takes the bins b with b mod LANES = l, one bin every other cycle, so together the
+lanes finish one bin a cycle at ``LANES = 2`` and one every other cycle at ``LANES = 1``.
+For bin b, p = b / 8 and f = b mod 8. Each real component of the residual matrix is
+interpolated between the derotated pilots::
+
+    R = P_p + (((P_(p+1) - P_p) * f) >>> 3)     for p < 127
+    R = P_127                                   for p = 127 (bins 1016 to 1023)
+
+With R = [[a, b], [c, d]] = [[H_xx, H_xy], [H_yx, H_yy]], the Gram matrix is formed
+exactly and scaled::
+
+    g11 = ((|a|^2 + |c|^2) >>> 12) + SIGMA2
+    g22 = ((|b|^2 + |d|^2) >>> 12) + SIGMA2
+    g12 = (conj(a) b + conj(c) d) >>> 12        (each part separately)
+    det = g11 g22 - |g12|^2,  then det = max(det, 1)
+
+SIGMA2 is the 16-bit register, latched at set start. The adjugate product, exact and then
+scaled, is::
+
+    V11 = g22 conj(a) - g12 conj(b)       V12 = g22 conj(c) - g12 conj(d)
+    V21 = g11 conj(b) - conj(g12) conj(a) V22 = g11 conj(d) - conj(g12) conj(c)
+    Vr  = V >>> 12                        (each part separately)
+
+The reciprocal of the determinant: e is the position of det's highest set bit;
+``M = det >>> (e - 15)`` if e >= 15, else ``det << (15 - e)``, so M lies in
+[2^15, 2^16); ``Q = floor(2^31 / M)``, 17 bits. With ``t = e - 7``, each real part of each
+coefficient is::
+
+    w = sat12((Vr * Q + 2^(t-1)) >>> t)     for t >= 1
+    w = sat12(Vr * Q * 2^(-t))              for t <= 0
+
+This is the MMSE equalizer W = (R^H R + sigma^2 I)^-1 R^H, whose coefficient LSB is
+2^-23 of the reciprocal of a smoothed-bank LSB. A channel whose smoothed entries lie near
+2^13 therefore gives coefficients near 2^10.
+
+The 96-bit coefficient word is {w_yy, w_yx, w_xy, w_xx} with w_xx in bits 23:0, each
+{im[11:0], re[11:0]}; w_xx = V11, w_xy = V12, w_yx = V21, w_yy = V22 after scaling.
+
+A bin's pipeline depth, from the smoothed-bank read of a pilot matrix through the feeder
+into the lane's pilot register, and from the bin's issue into the lane to its word in the
+east output register, is at most 28 cycles. The time that a pilot matrix waits in the
+lane's pilot register for later bins is not part of the depth. Assertions in the RTL check
+both parts.
+
+Coefficient banks
+-----------------
+
+Set s (0 or 1) uses bank pairs 4s to 4s+3. Bin b is stored in pair 4s + (b mod 4) at
+address b / 4, bits 63:0 in the 256x64 macro and bits 95:64 in the 256x32 macro. Each set
+of lanes writes the set that is not active. The commit at the end of a set, after the last
+bin is written, makes that set active and sets ``ACTIVE_VALID``.
+
+Schedule
+--------
+
+Counted in ``clk`` cycles from the last beat of a pair (cycle 0), at ``LANES = 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ends by cycle
+   * - last raw entries written
+     - 4
+   * - smoother (548 reads, edge values included) and fit pass 1 inside it
+     - 570
+   * - fit pass 1 tail and correction
+     - 610
+   * - fit passes 2 to 4
+     - 1,110
+   * - first pilot read by the feeder
+     - 1,120
+   * - first fresh coefficient in the east output register (limit 1,250)
+     - 1,150
+   * - last fresh coefficient, 2048 / LANES - 1 later (limit 1,250 + 2048 / LANES)
+     - 2,173
+
+The exact counts are fixed by the RTL and printed by the testbench as ``FIGURE
+first_coef_cycles`` and ``FIGURE set_cycles``. Fresh coefficients of a set leave in bin
+order, on consecutive cycles at ``LANES = 2`` and every other cycle at ``LANES = 1``.
+
+A set takes at most 3,298 cycles at one lane, so a pair whose last beat comes 3,328 cycles
+after the last beat of the pair before finds the lanes, the smoothed banks and the commit
+of that set finished. The smoother releases the raw banks by cycle 570, so the next pair
+may begin 600 cycles after the last beat.
+
+Framing and overrun
+-------------------
+
+A beat is a cycle with ``pil_valid`` high. A beat with ``pil_first`` high opens a symbol
+whose polarization is ``pil_ypol`` of that beat. The symbol completes at its 64th beat.
+After reset, and while ``CTRL.ENABLE`` is low, beats up to the next ``pil_first`` are
+ignored without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Status bit
+   * - ``pil_first`` before the 64th beat of the open symbol
+     - The partial symbol and any pair in progress are abandoned; the new symbol opens.
+     - ``ERR_SHORT``
+   * - a beat without ``pil_first`` after a completed symbol
+     - Ignored up to the next ``pil_first`` (the bit is set once a symbol).
+     - ``ERR_LONG``
+   * - a Y symbol completes with no completed X pending
+     - The Y symbol is ignored.
+     - ``ERR_ORPHAN_Y``
+   * - an X symbol completes while a completed X is pending
+     - The newer X replaces the older one.
+     - ``ERR_REPEATED_X``
+   * - the X's first beat is less than 600 cycles after the last beat of the last accepted pair
+     - The X is not written to the raw banks; its pair is dropped at completion.
+     - ``ERR_OVERRUN``
+   * - the Y's last beat is less than 3,328 cycles after the last beat of the last accepted pair
+     - The pair is dropped at completion; the set in progress and the active set are untouched.
+     - ``ERR_OVERRUN``
+
+Spacing exactly at 600 or 3,328 cycles is accepted. A dropped pair does not count as the
+last accepted pair. Before the first accepted pair after reset, both spacing rules are
+met.
+
+Replay
+------
+
+A replay sends the active set east in bin order, one word a cycle for 1,024 cycles, with
+``coef_replay`` high. It reads from the set that was active when it started, so a later
+commit does not change it.
+
+The replay window is open while no set is in progress. It closes at the first beat of a Y
+symbol while a completed X is pending, and opens again at the end of that pair's set, or
+at once when that pair is abandoned or dropped. A request (``rpl_req`` high in a cycle
+with ``rpl_busy`` low) is held one deep; ``rpl_busy`` rises the next cycle. A held
+request starts a replay in the first cycle in which the window is open and
+``ACTIVE_VALID`` is set, so a request before the first commit waits for it. ``rpl_busy``
+falls after the last replay word has been presented. Requests while ``rpl_busy`` is high
+are ignored.
+
+A replay starts at the latest at the window's close, and the next fresh coefficient comes
+more than 63 + 1,112 cycles after that, while the replay takes 1,024. Fresh and replay
+words therefore never meet on the east port, and a replay always ends before the next
+set's lanes write the banks it reads. The testbench asserts both.
+
+Register reads of coefficients
+------------------------------
+
+The register interface reads the active set through a window (see the interface
+document). A read of word 0 of bin b fetches all 96 bits of that bin from one read of its
+bank pair, holds them, and returns bits 31:0. A read of word 1 or 2 of bin b returns bits
+63:32 or 95:64 of the held copy when it holds bin b, and otherwise fetches and holds bin b
+first. The three words of one bin are therefore always from one set when read in the order
+0, 1, 2. A fetch shares the active set's pairs with a replay: the replay keeps its slot and
+the fetch takes the next cycle in which its pair is free, at most one cycle later. Lane
+writes go to the other set and never meet a fetch.
+
+Clocks
+------
+
+``clk`` runs at 1.4 GHz (0.714286 ns). ``aclk`` runs at 700 MHz and is ``clk`` divided by
+two at chip level, with its rising edges on every other rising edge of ``clk`` at the block
+pins. Both are defined on their ports with aligned waveforms and the crossings between them
+are ordinary synchronous paths timed in a single cycle of ``clk``. Every signal that
+crosses is either a register setting, a status level, or part of a four-phase request and
+acknowledge pair, so neither side needs to know the ``aclk`` phase. The ``aclk`` tree is
+balanced to the insertion delay of the ``clk`` tree.
+
+Integration must keep the skew between the ``clk`` and ``aclk`` pins within 10 ps in either
+direction. Block timing adds these 10 ps to the setup and hold uncertainty of every path
+between the two clocks.
+
+Scan shift runs at 100 MHz on both clocks. No clock is asynchronous to another.
+
+Clock gates (``cei_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop the
+smoother, the fit and each lane between sets. Each gate is enabled while its unit works on
+a set, and also while the core reset is asserted, so that gated registers see the reset.
+
+Resets
+------
+
+``rst_n`` resets the core and ``aresetn`` the register interface. Both are active low and
+may assert and release at any time. Each passes a two-stage ``cei_reset_sync`` in its own
+domain and then acts synchronously, because no scan flip-flop in the library has an
+asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Resets
+     - Kept
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - framing, the set in progress, the lanes, the replay and any held request,
+       ``ACTIVE_VALID``, the sticky status bits, the set counters and model readback
+     - bank contents (not readable until the next commit), the register file
+   * - ``aresetn``
+     - 8 ``aclk`` cycles
+     - the AXI slave and the register file, which return to their reset values
+     - the core and every set in progress, which keeps the settings it latched
+
+The 16-cycle minimum of ``rst_n`` covers the two synchronizer stages, the extra cycle of
+the clock gates and the reset of every control register, with margin. The 8 ``aclk``
+cycles of ``aresetn`` cover its synchronizer and the slave's handshake registers.
+
+While ``rst_n`` is asserted, and until its synchronizer releases, no port behind the core
+accepts a transfer: pilot beats are ignored, ``rpl_req`` is ignored, ``coef_valid``,
+``model_valid`` and ``rpl_busy`` are low. The register interface reads the core's reset
+state from its synchronizer: a read of a core-backed address returns SLVERR at once, and a
+core-backed read in flight when the core reset asserts ends with SLVERR, so the bus never
+waits on logic in reset. While ``aresetn`` is asserted the slave holds every ready and
+valid output low. A set that starts while ``aresetn`` is asserted latches the registers'
+reset values.
+
+Scan
+----
+
+The design is full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), each chain
+on one clock, stitched by location after the first global placement. ``scan_en`` drives
+every flip-flop's scan enable and every clock gate's test enable, and holds every SRAM's
+chip enable low. The scan ports stand in the RTL with ``scan_out`` tied low; chains are
+inserted in layout.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long axis west to east, sized for 60% starting
+utilization and fixed at RTL freeze. Pilots enter on the west edge, coefficients, the
+model and replay requests on the east; AXI, clocks, resets and scan sit on the north.
+The south edge carries no signals. Signals route on M1 to M7, power on M8 and M9.
+
+Every fakeram has its pins on its left edge on M4, so a macro is placed R0 (pins west) or
+MY (pins east), never rotated, and faces a channel that holds its drivers and receivers.
+The raw banks form two columns of four in the west, facing one channel, with the ingest
+between them and the west pins. The smoothed banks stand near the centre with their pins
+east, toward the feeder and the lanes. The coefficient banks form two rows along the north
+and south core edges in the east, four pairs each, each pair a 256x64 (MY) and a 256x32
+(R0) facing one channel. The band between the rows holds bank control, the lanes' output
+stage and the east registers.
+
+Power
+-----
+
+One VDD and one VSS, M1 rails, M8 (horizontal) and M9 (vertical) straps, and via stacks to
+the macros' M4 supply pins. Sign-off feeds each rail at chip bumps on a 40 um pitch. Static
+drop stays within 2.5% per rail (17.5 mV at 0.7 V), counting 3 mW for each 256-word macro
+and 1.5 mW for each smaller one on top of the macros' Liberty power.
+
+Internal interfaces
+-------------------
+
+The units pass one-cycle pulses and registered levels on ``clk``. Each unit's own clock
+gate sits inside it. ``rst`` is the synchronized core reset, active high.
+
+The ingest writes four raw banks a beat (``raw_wdata[j]`` goes to bank
+``4 * raw_column + j``, j = 2 row + parity). It pulses ``pair_accept`` in the cycle after
+the last beat of an accepted pair, ``pair_drop`` for a dropped one, and holds ``y_open``
+high while a Y symbol is open with a completed X pending.
+
+The smoother streams ``entry_*`` in pilot-major order and requests smoothed-bank writes;
+the fit owns the smoothed banks' ports and grants the smoother's writes. ``pilot_data``
+carries the derotated matrix as a (H_xx) in bits 31:0, b (H_xy) in 63:32, c (H_yx) in 95:64
+and d (H_yy) in 127:96, each {im, re}.
+
+The feeder issues bins in order, ``bin_valid`` every cycle at two lanes and every other
+cycle at one lane, and delivers pilot q with ``pilot_valid`` at least one cycle before
+issuing bin 8(q - 1) (bin 0 for q = 0), and not before issuing bin 8q - 14. A lane keeps
+three pilot registers, indexed by pilot mod 3. ``FEED_DEPTH`` (in ``cei_pkg``) is the number
+of cycles from a smoothed-bank read to the pilot's ``pilot_valid``, and ``LANE_DEPTH`` the
+number from a bin's issue to its lane's ``out_valid``. The east register adds one cycle, so
+``FEED_DEPTH + LANE_DEPTH + 1`` must not exceed 28.

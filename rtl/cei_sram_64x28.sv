@@ -1,0 +1,38 @@
+// SRAM wrapper, 6-bit address, 28-bit word
+
+module cei_sram_64x28 (
+  input  logic          clk,
+  input  logic          scan_en,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata
+);
+
+  logic macro_clk;
+  logic macro_ce;
+  logic macro_we;
+
+  // clock the macro only on access cycles, since its model charges every edge
+  cei_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
+  // hold the macro idle while scan shifts
+  assign macro_ce = ce & ~scan_en;
+  assign macro_we = we & ~scan_en;
+
+  fakeram7_64x28 u_ram (
+    .clk     (macro_clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,167 @@
+Baroda-CEI design review
+========================
+
+The plan was reviewed before design work by readers who had only the requirements and the
+plan, and who reported only faults that they could show with a concrete case. A second
+reading added five more cases. The table keeps each fault, its severity, the fix that the
+specification now carries, and the test or run that covers it. Severity is serious where a
+wrong output, a hang or a missed limit follows, and moderate where a margin or an
+integration figure is missing.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A replay window from a commit to the next pair's first beat is empty at the
+       sustained rate (the next X comes at cycle 1,600, the commit at 2,136). Read the
+       other way, a request at 4,000 replays until 5,023 over the next set's fresh words
+       from 4,440.
+     - serious
+     - The window opens at the end of every set and closes at the first beat of the next
+       Y symbol. A replay latches its set. The next fresh word comes more than
+       63 + 1,112 cycles after the close, and a replay takes 1,024.
+     - bench run ``replay`` (requests at the window's edges and inside a set, assertion
+       that fresh and replay words never share a cycle)
+   * - R2
+     - A pair whose X and Y follow 600 to 727 cycles after the previous pair rewrites the
+       smoothed banks while the previous fit and lanes still read them. At one lane a
+       compact pair ending at 1,728 overwrites pilots 54 to 127 before use.
+     - serious
+     - Pairs at least 3,328 cycles apart last beat to last beat, and 600 cycles from a
+       last beat to the next first beat. A pair that breaks either rule is dropped whole
+       with ``ERR_OVERRUN``. Settings are latched for each set.
+     - bench run ``framing`` (exact minimum spacing and one cycle under, both rules)
+   * - R3
+     - Units behind clock gates never see the synchronous reset, because the sequencer
+       in reset holds every gate enable low. After a mid-set reset the last lane stage
+       keeps its valid and the east register resends a bin every cycle.
+     - serious
+     - The synchronized reset is ORed into every clock gate's enable, and the reset's
+       minimum length counts the gate's extra cycle.
+     - bench run ``reset_core``; the four-state check of control outputs after reset
+   * - R4
+     - In the convergence ECO a suppressed set opens no window, so a held request waits
+       while the fit keeps failing.
+     - serious
+     - The window opens at the end of every set, committed or not, in the base revision
+       already.
+     - bench run ``replay`` (base revision); the ECO's own replay run
+   * - R5
+     - A coefficient read in flight when ``rst_n`` asserts never returns ``rvalid`` and
+       the master hangs. The slave also accepts core-backed reads while the core is in
+       reset.
+     - serious
+     - The core's synchronized reset reaches the slave: core-backed reads complete at
+       once with SLVERR, and a read in flight when it asserts ends with SLVERR.
+     - bench run ``reset_core`` (``rst_n`` in each cycle of a coefficient read)
+   * - R6
+     - 26 free-running macros add about 100 mW of Liberty clock power to the 63 mW that
+       sign-off adds, near 5.8 W/mm2 and twice the drop limit on a grid sized for 3 W/mm2.
+     - serious
+     - Each SRAM wrapper gates its macro's clock to access cycles. The grid is sized from
+       the power that sign-off computes on the workload.
+     - the power and drop checks of a whole sign-off run (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With one sample of delay the determinant's phase runs from -2 pi to +2 pi across
+       the band and wraps at +/- pi. A least-squares line through the sawtooth has the
+       wrong sign: from a zero model the four passes end at -0.51 pi instead of +2 pi at
+       the band edge, with a small last correction that looks converged.
+     - serious
+     - Pass 1 unwraps the residual phase from pilot to pilot. Every set starts from the
+       zero model. The supported channel keeps the phase step under an eighth of a turn a
+       pilot (delay up to 15 samples).
+     - the model's check against the known channel (case ``delay_one``); bench run
+       ``cases``
+   * - S2
+     - ``clk`` and ``aclk`` enter on separate pins and their crossings are same-edge
+       paths. With 25 ps of skew at the pins a path signed off with zero hold slack misses
+       hold by 17 ps, and the integrator has no figure to meet.
+     - moderate
+     - The specification requires at most 10 ps of skew between the two clock pins in
+       either direction, and the constraints add 10 ps to the setup and hold uncertainty
+       of every path between the clocks.
+     - the functional-mode constraints; timing of the routed design
+   * - S3
+     - A replay requested after reset and before any set sends 1,024 words of uninitialized
+       SRAM east as valid coefficients. A suppressed first set in the ECO revision does the
+       same.
+     - serious
+     - ``ACTIVE_VALID`` is cleared by the core reset and set by a commit. A replay waits
+       for it, and coefficient window reads give SLVERR until it is set.
+     - bench runs ``replay`` and ``axi``
+   * - S4
+     - Mirroring the smoother window at pilots 0 and 127 uses pilots 1 to 4 twice, so with
+       one sample of delay and flat taps the edge pilot's phase is off by 0.11 rad, about
+       -19 dB with no noise.
+     - serious
+     - The window is extended by odd reflection about the edge pilot (2 H_edge minus the
+       mirrored pilot), which keeps a linear phase and needs no more multipliers.
+     - the model's check against the known channel (case ``edge_phase``); bench run
+       ``cases``
+   * - S5
+     - A bin's 96 bits take three 32-bit reads, and a commit between them returns a word
+       that belongs to neither set, with OKAY responses.
+     - serious
+     - A read of word 0 fetches and holds all 96 bits; words 1 and 2 come from the held
+       copy of that bin.
+     - bench run ``axi`` (a three-word read across a commit)
+
+Findings during design
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The 28-cycle bin limit, read as the time from the smoothed read of a pilot to the
+       last bin that uses it, includes the wait of 7 bins (two lanes) or 15 bin slots (one
+       lane) in the pilot register, and leaves 13 cycles for the whole inversion at one
+       lane.
+     - moderate
+     - The limit is read as pipeline depth: the feeder's depth from the read to the
+       lane's pilot register, plus the lane's depth from a bin's issue to the east
+       register. The wait in the pilot register is excluded.
+     - RTL assertions on both depths; a static check that their sum is at most 28
+   * - D2
+     - The kit's behavioural model of the 256x64 macro ORs a write into the old word, so
+       a bank that holds one set and is rewritten two sets later returns a mix.
+     - serious for the testbench
+     - The project's own models of all four macros write the new word. They also serve
+       the two macros that the kit ships with no model.
+     - every bench run (each bank is rewritten every other set)
+   * - D3
+     - The plan has the core learn the ``aclk`` phase from a toggling register, but a
+       toggle that stops in the register interface's reset leaves the core reading a
+       stale phase.
+     - moderate
+     - No crossing needs the phase: settings and status are levels, clears are idempotent
+       pulses, and the coefficient fetch is a four-phase handshake.
+     - bench runs ``reset_axi`` and ``reset_both``

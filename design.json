@@ -1,0 +1,43 @@
+{
+  "top": "baroda_cei",
+  "files": [
+    "rtl/cei_pkg.sv",
+    "rtl/cei_clock_gate.sv",
+    "rtl/cei_reset_sync.sv",
+    "rtl/cei_sram_64x28.sv",
+    "rtl/cei_sram_128x64.sv",
+    "rtl/cei_sram_256x64.sv",
+    "rtl/cei_sram_256x32.sv",
+    "rtl/cei_ingest.sv",
+    "rtl/cei_smoother.sv",
+    "rtl/cei_fit.sv",
+    "rtl/cei_lane.sv",
+    "rtl/cei_coef.sv",
+    "rtl/cei_east.sv",
+    "rtl/cei_seq.sv",
+    "rtl/cei_axi.sv",
+    "rtl/baroda_cei.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.714286, "target_ns": 0.714286},
+    {"port": "aclk", "period_ns": 1.428571, "target_ns": 1.428571}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "baroda_cei_tb",
+    "files": ["tb/baroda_cei_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cei_model.py",
+  "macros": ["fakeram7_64x28", "fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

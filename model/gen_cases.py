@@ -1,0 +1,504 @@
+# Baroda-CEI case generator
+
+import argparse
+import cmath
+import collections
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cei_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+# Input scale: the LS entry 2 H sits near 2^11 and the smoothed entry 8 H near 2^13.
+GAIN = 1300.0
+
+EDGE_PILOTS = (0, 1, 2, 3, 124, 125, 126, 127)
+EDGE_BINS = tuple(range(0, 32)) + tuple(range(992, 1024))
+BINS_ALL = 1024
+
+
+class Channel:
+    """H(bin) = gain exp(j phi(bin)) U(bin), U a slowly turning SU(2) rotation."""
+
+    def __init__(self, gain, delay, dispersion, snr_db, seed, phase=None, drift=1.0, bounds=None, note=""):
+        rng = random.Random(seed)
+        self.bounds = bounds or {}
+        self.note = note
+        self.gain = gain
+        self.delay = delay
+        self.dispersion = dispersion
+        self.snr_db = snr_db
+        self.seed = seed
+        self.phase = rng.uniform(-math.pi, math.pi) if phase is None else phase
+        self.theta = (rng.uniform(0, math.pi), rng.uniform(-drift, drift))
+        self.psi = (rng.uniform(-math.pi, math.pi), rng.uniform(-drift, drift))
+        self.chi = (rng.uniform(-math.pi, math.pi), rng.uniform(-drift, drift))
+        self.noise_seed = rng.randrange(1 << 30)
+
+    def common_phase(self, position):
+        """phi in rad at a bin position (a float, so pilots and model positions share it)."""
+        edge = (position - 508.0) / 508.0
+        return self.phase + 2 * math.pi * self.delay * position / 1024.0 + self.dispersion * edge * edge
+
+    def matrix(self, position):
+        fraction = position / 1024.0
+        theta = self.theta[0] + self.theta[1] * fraction
+        psi = self.psi[0] + self.psi[1] * fraction
+        chi = self.chi[0] + self.chi[1] * fraction
+        rotation = [
+            [math.cos(theta) * cmath.exp(1j * psi), -math.sin(theta) * cmath.exp(-1j * chi)],
+            [math.sin(theta) * cmath.exp(1j * chi), math.cos(theta) * cmath.exp(-1j * psi)],
+        ]
+        common = self.gain * cmath.exp(1j * self.common_phase(position))
+        return [[common * rotation[row][column] for column in range(2)] for row in range(2)]
+
+    def describe(self):
+        return "gain %g, delay %g, dispersion %g rad, SNR %s, seed %d" % (
+            self.gain, self.delay, self.dispersion,
+            "none" if self.snr_db is None else "%g dB" % self.snr_db, self.seed)
+
+
+def quantize(value):
+    return max(-2048, min(2047, int(round(value))))
+
+
+def pilot_beats(channel):
+    """pil_data of the X symbol's 64 beats and the Y symbol's 64 beats."""
+    rng = random.Random(channel.noise_seed)
+    if channel.snr_db is None:
+        sigma = 0.0
+    else:
+        sigma = channel.gain / math.sqrt(10 ** (channel.snr_db / 10.0)) / math.sqrt(2.0)
+    symbols = []
+    for column in range(2):
+        beats = []
+        for beat in range(model.BEATS):
+            values = []
+            for tone in range(2):
+                p = 2 * beat + tone
+                a, q = model.PILOT_SYMBOLS[p]
+                h = channel.matrix(8 * p)
+                for row in range(2):
+                    received = h[row][column] * complex(a, q)
+                    received += complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+                    values += [quantize(received.real), quantize(received.imag)]
+            beats.append(model.pack(values, 12))
+        symbols.append(beats)
+    return symbols
+
+
+# Figures of merit
+
+def fitted_phase(model_coefficients, position):
+    """Model phase in rad at a bin position, k = (bin - 508) / 4."""
+    c0, c1, c2 = model_coefficients
+    k = (position - 508.0) / 4.0
+    turns = c0 / 2.0 ** 24 + c1 * k / 2.0 ** 24 + c2 * k * k / 2.0 ** 32
+    return 2 * math.pi * turns
+
+
+def half_turn_error(value):
+    """Wrap a phase difference into [-pi/2, pi/2), since the fit sees phi through det, at 2 phi."""
+    return (value + math.pi / 2) % math.pi - math.pi / 2
+
+
+def figures(channel, result):
+    """Model edge error, edge pilot phase error and equalizer EVM for one set."""
+    coefficients = result["fit"]["model"]
+    errors = [half_turn_error(fitted_phase(coefficients, 8 * p) - channel.common_phase(8 * p))
+              for p in range(model.PILOTS)]
+    model_edge = max(abs(errors[0]), abs(errors[-1]))
+    model_worst = max(abs(error) for error in errors)
+
+    # compare the unwrapped phase change across the band
+    fitted_span = fitted_phase(coefficients, 8 * 127) - fitted_phase(coefficients, 0)
+    true_span = channel.common_phase(8 * 127) - channel.common_phase(0)
+    span = abs(fitted_span - true_span)
+
+    # measure smoothed det phase at the edge pilots against 2 phi
+    smoothed = result["smoothed"]["entries"]
+    pilot_errors = []
+    for p in EDGE_PILOTS:
+        det = model.determinant(*(smoothed[index][p] for index in range(4)))
+        if det == (0, 0) or channel.gain == 0:
+            continue
+        observed = math.atan2(det[1], det[0])
+        pilot_errors.append(abs(half_turn_error((observed - 2 * channel.common_phase(8 * p)) / 2)))
+    pilot_edge = max(pilot_errors) if pilot_errors else None
+
+    # measure W times the derotated channel against identity
+    if channel.gain == 0:
+        return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
+                "evm": None, "evm_edge": None, "zero_coef": all(word == 0 for word in result["coef"])}
+    power = []
+    for bin_index, word in enumerate(result["coef"]):
+        w = model.unpack_complex(word, 12, 4)
+        equalizer = [[complex(*w[0]), complex(*w[1])], [complex(*w[2]), complex(*w[3])]]
+        h = channel.matrix(bin_index)
+        turn = cmath.exp(-1j * fitted_phase(coefficients, bin_index)) * 8.0 / 2.0 ** 23
+        total = 0.0
+        for row in range(2):
+            for column in range(2):
+                value = sum(equalizer[row][i] * h[i][column] for i in range(2)) * turn
+                total += abs(value - (1.0 if row == column else 0.0)) ** 2
+        power.append(total / 2.0)
+    evm = 10 * math.log10(max(sum(power) / len(power), 1e-30))
+    edge_power = [power[b] for b in EDGE_BINS]
+    evm_edge = 10 * math.log10(max(sum(edge_power) / len(edge_power), 1e-30))
+    return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
+            "evm": evm, "evm_edge": evm_edge, "zero_coef": None}
+
+
+def format_figures(values):
+    parts = ["model edge %.4f rad" % values["model_edge"], "model worst %.4f rad" % values["model_worst"],
+             "span error %.4f rad" % values["span"]]
+    if values["pilot_edge"] is not None:
+        parts.append("edge pilots %.4f rad" % values["pilot_edge"])
+    if values["evm"] is not None:
+        parts.append("EVM %.1f dB (edge bins %.1f dB)" % (values["evm"], values["evm_edge"]))
+    if values["zero_coef"] is not None:
+        parts.append("coefficients all zero" if values["zero_coef"] else "coefficients not all zero")
+    return ", ".join(parts)
+
+
+# Cases
+
+def sigma2_for(snr_db):
+    """SIGMA2 matching the noise: 64 sigma_n^2 / 4096, with 8 H in the smoothed bank."""
+    noise = GAIN * GAIN / 10 ** (snr_db / 10.0)
+    return min(0xFFFF, int(round(noise / 64.0)))
+
+
+CASES = [
+    {
+        "name": "workload",
+        "purpose": "Sustained-rate run with varied moderate channels.",
+        "noise_sel": 3, "sigma2": 0x0100, "conv_thresh": 0x1000,
+        "bounds": {"evm": -20.0},
+        "channels": [
+            Channel(GAIN, 2.0, 0.5, 22, 101),
+            Channel(GAIN, -5.5, -1.0, 20, 102),
+            Channel(0.8 * GAIN, 6.25, 2.0, 24, 103),
+            Channel(GAIN, -3.5, 0.0, 20, 104),
+            Channel(1.1 * GAIN, 0.3, -2.5, 26, 105),
+            Channel(0.9 * GAIN, 4.75, 1.5, 21, 106),
+        ],
+    },
+    {
+        "name": "delay_one",
+        "purpose": "One sample of delay from the zero model. The fit must follow the "
+                   "determinant phase to +2 pi at the band edge, not a wrapped line.",
+        "noise_sel": 3, "sigma2": 0x0100, "conv_thresh": 0x1000,
+        "bounds": {"model_edge": 0.02, "span": 0.02, "evm": -30.0},
+        "channels": [Channel(GAIN, 1.0, 0.0, 35, 201, phase=0.3)],
+    },
+    {
+        "name": "edge_phase",
+        "purpose": "Four samples of delay with the widest taps. The edge pilots must keep "
+                   "the linear phase.",
+        "noise_sel": 7, "sigma2": 0x0100, "conv_thresh": 0x1000,
+        "bounds": {"model_edge": 0.02, "span": 0.02, "pilot_edge": 0.05, "evm": -16.0},
+        "channels": [Channel(GAIN, 4.0, 0.0, 35, 301, phase=-0.7)],
+    },
+    {
+        "name": "high_noise",
+        "purpose": "Low SNR with wide taps and SIGMA2 matched to the noise.",
+        "noise_sel": 6, "sigma2": sigma2_for(6), "conv_thresh": 0x1000,
+        "bounds": {"evm": -10.0},
+        "channels": [
+            Channel(GAIN, 3.0, 1.0, 6, 401),
+            Channel(GAIN, -2.0, -0.5, 6, 402),
+        ],
+    },
+    {
+        "name": "no_converge",
+        "purpose": "CONV_THRESH 0, so every set sets CONV_EXCEEDED. Set 1 steps the phase "
+                   "past the unwrap limit. Set 2 is a supported channel whose pass 1 "
+                   "correction of c0 saturates, after which passes 2 to 4 end far from "
+                   "the channel with a large last correction.",
+        "noise_sel": 3, "sigma2": 0x0100, "conv_thresh": 0,
+        "bounds": {"exceeded": True},
+        "channels": [
+            Channel(GAIN, 2.0, 0.3, 20, 501),
+            Channel(GAIN, 40.0, 30.0, 15, 502, bounds={"exceeded": True, "measure_min": 0x10000}),
+            Channel(GAIN, -12.99, -1.05, 20, 1201, bounds={"exceeded": True, "measure_min": 0x10000}),
+        ],
+    },
+    {
+        "name": "extreme",
+        "purpose": "Inputs three times full scale that clip, then an all-zero channel whose "
+                   "Gram determinant clamps to 1 (SIGMA2 0) in every bin.",
+        "noise_sel": 0, "sigma2": 0, "conv_thresh": 0x1000,
+        "bounds": {},
+        "channels": [
+            Channel(3.0 * GAIN, -3.0, 1.0, None, 601, drift=3.0, bounds={"clipped_min": 0.2}),
+            Channel(0.0, 0.0, 0.0, None, 602, bounds={"zero_coef": True, "det_clamp": BINS_ALL,
+                                                      "cordic_zero": 128}),
+        ],
+    },
+]
+
+BOUND_TEXT = {
+    "evm": "EVM at most %g dB",
+    "model_edge": "model edge error at most %g rad",
+    "span": "span error at most %g rad",
+    "pilot_edge": "edge pilot error at most %g rad",
+    "exceeded": "CONV_EXCEEDED %s",
+    "measure_min": "m at least %d",
+    "clipped_min": "clipped inputs at least %g",
+    "zero_coef": "all coefficients zero %s",
+    "det_clamp": "det clamps in %d bins",
+    "cordic_zero": "CORDIC input (0, 0) at %d pilots",
+}
+
+
+def set_bounds(case, channel):
+    return channel.bounds if channel.bounds else case["bounds"]
+
+
+def evaluate(bounds, values, result, events, beats):
+    """Compare one set's figures with its bounds; a missing figure fails."""
+    outcomes = []
+    for name, bound in sorted(bounds.items()):
+        text = BOUND_TEXT[name] % bound
+        if name in ("evm", "model_edge", "span", "pilot_edge"):
+            figure = values.get(name)
+            passed = figure is not None and figure <= bound
+        elif name == "exceeded":
+            figure = bool(result["exceeded"])
+            passed = figure == bound
+        elif name == "measure_min":
+            figure = result["measure"]
+            passed = figure >= bound
+        elif name == "clipped_min":
+            figure = clipped_fraction(beats)
+            passed = figure >= bound
+        elif name == "zero_coef":
+            figure = all(word == 0 for word in result["coef"])
+            passed = figure == bound
+        else:
+            figure = events[name]
+            passed = figure == bound
+        outcomes.append((passed, text, figure))
+    return outcomes
+
+
+def format_value(figure):
+    if isinstance(figure, float):
+        return "%.4g" % figure
+    return str(figure)
+
+
+def clipped_fraction(beats):
+    clipped = 0
+    for word in beats:
+        clipped += sum(1 for value in model.unpack(word, 12, 8) if value in (-2048, 2047))
+    return clipped / (8.0 * len(beats))
+
+
+def case_by_name(name):
+    for case in CASES:
+        if case["name"] == name:
+            return case
+    raise KeyError(name)
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def run_channel(case, channel, **fault):
+    x_beats, y_beats = pilot_beats(channel)
+    events = collections.Counter()
+    result = model.run_set(x_beats, y_beats, case["noise_sel"], case["sigma2"], case["conv_thresh"],
+                           events=events, **fault)
+    return x_beats + y_beats, result, events
+
+
+def generate_case(case, directory):
+    os.makedirs(directory, exist_ok=True)
+    settings = [model.hex_text(case["noise_sel"], 1), model.hex_text(case["sigma2"], 4),
+                model.hex_text(case["conv_thresh"], 8)]
+    pilots, models, statuses, coefficients = [], [], [], []
+    report = []
+    for number, channel in enumerate(case["channels"]):
+        beats, result, events = run_channel(case, channel)
+        pilots += [model.hex_text(word, 24) for word in beats]
+        models.append(model.hex_text(result["model_data"], 18))
+        statuses.append(model.hex_text(int(result["exceeded"]), 1) + model.hex_text(result["measure"], 8))
+        coefficients += [model.hex_text(word, 24) for word in result["coef"]]
+        values = figures(channel, result)
+        print("  %s set %d: model %s, m %d, exceeded %d" % (
+            case["name"], number, result["fit"]["model"], result["measure"], result["exceeded"]))
+        print("    " + format_figures(values))
+        for passed, text, figure in evaluate(set_bounds(case, channel), values, result, events, beats):
+            print("    bound %s: %s (%s)" % (text, "met" if passed else "NOT MET", format_value(figure)))
+            report.append((number, (passed, text, figure)))
+    write_lines(os.path.join(directory, "settings.hex"), settings)
+    write_lines(os.path.join(directory, "pilots.hex"), pilots)
+    write_lines(os.path.join(directory, "model.hex"), models)
+    write_lines(os.path.join(directory, "status.hex"), statuses)
+    write_lines(os.path.join(directory, "coef.hex"), coefficients)
+    return report
+
+
+README_HEAD = """\
+Testbench cases
+===============
+
+Each folder here is one case of the top-level testbench: the settings, the pilot
+beats of one or more pairs, and the outputs that the reference model gives for them.
+The folders and this file are generated by ``model/gen_cases.py`` from simulated
+channels and must not be edited by hand. You regenerate all of them with::
+
+    python3 model/gen_cases.py
+
+and check the model against the channels that made them with::
+
+    python3 model/check_model.py
+
+Files
+-----
+
+Every file is hex, one value per line, fixed width, lowercase, without prefixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Contents
+   * - ``settings.hex``
+     - 3
+     - ``NOISE_SEL`` (1 digit), ``SIGMA2`` (4 digits), ``CONV_THRESH`` (8 digits)
+   * - ``pilots.hex``
+     - 128 a pair
+     - ``pil_data`` (24 digits) of the X symbol's 64 beats, then of the Y symbol's 64 beats
+   * - ``model.hex``
+     - 1 a pair
+     - ``model_data`` (18 digits)
+   * - ``status.hex``
+     - 1 a pair
+     - ``CONV_EXCEEDED`` (1 digit), then the measure m (8 digits)
+   * - ``coef.hex``
+     - 1,024 a pair
+     - ``coef_data`` (24 digits) of bins 0 to 1,023
+
+Channels
+--------
+
+The channel of a pair is H(b) = g exp(j phi(b)) U(b) at bin b, with
+phi(b) = phi0 + 2 pi tau b / 1024 + delta ((b - 508) / 508)^2, so tau is the delay in
+samples and delta the dispersion phase at the band edge. U(b) is a polarization rotation
+with determinant 1 whose three angles turn linearly across the band. The X symbol
+receives H(8p) [s_p, 0] and the Y symbol H(8p) [0, s_p], plus complex Gaussian noise at
+the SNR g^2 over the noise power of one received value. Received values are rounded and
+clipped to 12 bits. At g = 1300 the LS entries sit near 2^11 and the smoothed entries
+near 2^13.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Pairs
+     - Settings
+     - Channels (tau, delta, SNR, g)
+     - Purpose
+"""
+
+README_FIGURES = """
+Figures and bounds
+------------------
+
+``model/check_model.py`` runs the model on every pair and compares it with the channel:
+
+- model edge error: the fitted phase against phi at pilots 0 and 127, modulo half a
+  turn because the fit observes 2 phi
+- span error: the fitted phase change from pilot 0 to pilot 127 against that of phi,
+  without wrapping
+- edge pilot error: half the phase of the smoothed determinant against phi at pilots
+  0 to 3 and 124 to 127
+- EVM: the mean over bins of the squared Frobenius norm of W H(b) exp(-j phi_fit(b)) 8 / 2^23 - I,
+  over 2, where W is the bin's coefficient word and 8 H is the channel in smoothed-bank units
+
+Each set must meet its bounds below. The figures are those of the generation run that
+made the committed files, and ``model/check_model.py`` prints them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Set
+     - Bound
+     - Figure
+"""
+
+README_TAIL = """
+Weaknesses seen in these cases
+------------------------------
+
+The smoother filters the LS estimates before the phase model is removed, so a delay of
+tau samples scales every smoothed entry by sum(t_i cos(2 pi tau i / 128)) / 1024 over the
+taps. At ``NOISE_SEL`` 3 this is 0.92 at tau = 6 and 0.59 at tau = 15, and at
+``NOISE_SEL`` 7 it is 0.89 at tau = 4 and 0.05 at tau = 15. The coefficients grow by the
+inverse, which limits the EVM of ``workload`` set 2 and of ``edge_phase``. The cases keep
+tau at 6.25 or less for that reason, except in ``no_converge``.
+
+The pass 1 correction dc0 saturates at half a turn of phi, while c0 itself wraps. When the
+unwrapped residual puts the band centre beyond that, c0 is left off by up to half a turn,
+and when it is near a quarter turn passes 2 to 4 see residuals at the wrap of the angle.
+``no_converge`` set 2 (tau = -12.99, inside the supported range) ends with c2 = 120511
+where the channel has about -44500, and with m = 2825153.
+"""
+
+
+def write_readme(reports, path):
+    lines = [README_HEAD.rstrip("\n")]
+    for case in CASES:
+        channels = "; ".join("%g, %g, %s, %g" % (
+            channel.delay, channel.dispersion,
+            "no noise" if channel.snr_db is None else "%g dB" % channel.snr_db, channel.gain)
+            for channel in case["channels"])
+        settings = "%d, 0x%04x, 0x%08x" % (case["noise_sel"], case["sigma2"], case["conv_thresh"])
+        lines += ["   * - ``%s``" % case["name"], "     - %d" % len(case["channels"]),
+                  "     - %s" % settings, "     - %s" % channels, "     - %s" % case["purpose"]]
+    lines.append(README_FIGURES.rstrip("\n"))
+    for case in CASES:
+        for number, (passed, text, figure) in reports.get(case["name"], []):
+            unit = {"EVM": " dB", "mode": " rad", "span": " rad", "edge ": " rad"}
+            suffix = next((value for key, value in unit.items() if text.startswith(key)), "")
+            lines += ["   * - ``%s``" % case["name"], "     - %d" % number, "     - %s" % text,
+                      "     - %s%s%s" % (format_value(figure), suffix, "" if passed else " (not met)")]
+    lines.append(README_TAIL.rstrip("\n"))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Generate the testbench's cases")
+    parser.add_argument("--out", default=CASES_DIR)
+    arguments = parser.parse_args(argv)
+    names = [case["name"] for case in CASES]
+    reports = {}
+    for name in names:
+        case = case_by_name(name)
+        print("case %s: %d pairs" % (name, len(case["channels"])))
+        reports[name] = generate_case(case, os.path.join(arguments.out, name))
+    write_readme(reports, os.path.join(arguments.out, "README.rst"))
+    unmet = sum(1 for report in reports.values() for _, (passed, _, _) in report if not passed)
+    print("generated %d cases in %s, %d bounds not met" % (len(names), arguments.out, unmet))
+    return 1 if unmet else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

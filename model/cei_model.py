@@ -562,19 +562,36 @@ def unit_smoother(rng, count, events):
     return files
 
 
+def phase_walk_entries(step, turn_at):
+    """Determinant angle walking by step turns a pilot, reversing at pilot turn_at."""
+    entries = [[], [], [], []]
+    angle = 0.0
+    for p in range(PILOTS):
+        angle += (step if p < turn_at else -step) * 2 * math.pi
+        value = (round(20000 * math.cos(angle / 2)), round(20000 * math.sin(angle / 2)))
+        entries[0].append(value)
+        entries[3].append(value)
+        entries[1].append((0, 0))
+        entries[2].append((0, 0))
+    return entries
+
+
 def fit_stimulus(rng, index):
     if index == 0:
         return [[(0, 0)] * PILOTS for _ in range(4)]
     if index == 1:
         return channel_entries(rng, 8000, 1.0, 16, spread=0.0)
     if index == 2:
-        # half-turn det step a pilot, residual sums run to saturation
-        return channel_entries(rng, 30000, 63.0 * 1024 / 8 / 128, 16, spread=0.0, constant=2.0)
+        # V-shaped walk: dc0 saturates and c0 wraps downwards
+        return phase_walk_entries(-0.45, 64)
     if index == 3:
-        return [[random_complex(rng, 16) for _ in range(PILOTS)] for _ in range(4)]
+        # inverted walk: c0 wraps upwards
+        return phase_walk_entries(0.45, 64)
     if index == 4:
-        return channel_entries(rng, 32767, -15.0, 16, spread=0.0, constant=-3.0, curve=0.0002)
+        return [[random_complex(rng, 16) for _ in range(PILOTS)] for _ in range(4)]
     if index == 5:
+        return channel_entries(rng, 32767, -15.0, 16, spread=0.0, constant=-3.0, curve=0.0002)
+    if index == 6:
         return [[(-32768, -32768)] * PILOTS for _ in range(4)]
     if index % 2 == 0:
         return channel_entries(rng, rng.uniform(2000, 20000), rng.uniform(-15, 15), 16,
@@ -770,6 +787,8 @@ UNIT_README = {
     ],
 }
 
+UNIT_DIRECTED = {"ingest": 4, "smoother": 8, "fit": 7, "feeder": 10, "lane": 7}
+
 UNIT_EXTREMES = {
     "ingest": ["beats"],
     "smoother": ["sets"],
@@ -802,6 +821,8 @@ def write_unit(name, seed, count, directory):
         handle.write("\n".join(UNIT_README[name]) + "\n")
     print("  events: " + ", ".join("%s %d" % item for item in sorted(events.items())))
     missing = [event for event in UNIT_EXTREMES[name] if not events[event]]
+    if count < UNIT_DIRECTED[name]:
+        missing.append("directed cases (%d of %d)" % (count, UNIT_DIRECTED[name]))
     for event in missing:
         print("  missing extreme: %s (raise --count)" % event)
     return not missing

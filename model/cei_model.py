@@ -156,7 +156,7 @@ def raw_entries(raw):
 
 # Smoother
 
-def smooth_values(values, noise_sel, events=None):
+def smooth_values(values, noise_sel, events=None, reflection="odd"):
     taps = TAPS[noise_sel]
     extended = {}
     for q in range(PILOTS):
@@ -165,6 +165,14 @@ def smooth_values(values, noise_sel, events=None):
         extended[q] = 2 * values[0] - values[-q]
     for q in range(PILOTS, PILOTS + 4):
         extended[q] = 2 * values[PILOTS - 1] - values[254 - q]
+
+    # mirror extension is the fault that check_model plants
+    if reflection == "mirror":
+        for q in range(-4, 0):
+            extended[q] = values[-q]
+        for q in range(PILOTS, PILOTS + 4):
+            extended[q] = values[254 - q]
+
     output = []
     for p in range(PILOTS):
         acc = taps[0] * extended[p]
@@ -174,12 +182,12 @@ def smooth_values(values, noise_sel, events=None):
     return output
 
 
-def smooth(entries, noise_sel, events=None):
+def smooth(entries, noise_sel, events=None, reflection="odd"):
     """Smooth the four entries; return entries, bank words and the pilot-major stream."""
     smoothed = []
     for values in entries:
-        re = smooth_values([value[0] for value in values], noise_sel, events)
-        im = smooth_values([value[1] for value in values], noise_sel, events)
+        re = smooth_values([value[0] for value in values], noise_sel, events, reflection)
+        im = smooth_values([value[1] for value in values], noise_sel, events, reflection)
         smoothed.append(list(zip(re, im)))
     bank0 = [pack_complex([smoothed[0][p], smoothed[1][p]], 16) for p in range(PILOTS)]
     bank1 = [pack_complex([smoothed[2][p], smoothed[3][p]], 16) for p in range(PILOTS)]
@@ -415,10 +423,7 @@ def run_set(x_beats, y_beats, noise_sel, sigma2, conv_thresh, unwrap=True, refle
     """All outputs of one set from the pil_data of its X and Y symbols."""
     raw = ingest_pair(x_beats, y_beats)
     entries = raw_entries(raw)
-    if reflection == "odd":
-        smoothed = smooth(entries, noise_sel, events)
-    else:
-        smoothed = smooth_mirrored(entries, noise_sel)
+    smoothed = smooth(entries, noise_sel, events, reflection)
     fitted = fit(smoothed["entries"], conv_thresh, unwrap, events)
     fed = feeder(smoothed["entries"], fitted["model"], events)
     coefficients = lanes(fed["pilots"], sigma2, events)
@@ -427,30 +432,6 @@ def run_set(x_beats, y_beats, noise_sel, sigma2, conv_thresh, unwrap=True, refle
         "coef": coefficients, "model_data": fitted["model_data"], "measure": fitted["measure"],
         "exceeded": fitted["exceeded"],
     }
-
-
-def smooth_mirrored(entries, noise_sel):
-    """Planted fault: even (mirror) extension instead of odd reflection."""
-    smoothed = []
-    taps = TAPS[noise_sel]
-    for values in entries:
-        parts = []
-        for part in range(2):
-            sequence = [value[part] for value in values]
-            extended = {q: sequence[q] for q in range(PILOTS)}
-            for q in range(-4, 0):
-                extended[q] = sequence[-q]
-            for q in range(PILOTS, PILOTS + 4):
-                extended[q] = sequence[254 - q]
-            output = []
-            for p in range(PILOTS):
-                acc = taps[0] * extended[p]
-                for i in range(1, 5):
-                    acc += taps[i] * (extended[p + i] + extended[p - i])
-                output.append(sat((acc + 128) >> 8, 16))
-            parts.append(output)
-        smoothed.append(list(zip(parts[0], parts[1])))
-    return {"entries": smoothed}
 
 
 # Unit vector stimulus

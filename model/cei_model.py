@@ -33,7 +33,7 @@ FIT_C20 = 64440241921
 CORDIC_START = 19898
 
 
-# Integer helpers
+# Integer arithmetic
 
 def sat(value, bits, events=None, name=None):
     top = (1 << (bits - 1)) - 1

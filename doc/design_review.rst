@@ -165,3 +165,21 @@ Findings during design
      - No crossing needs the phase: settings and status are levels, clears are idempotent
        pulses, and the coefficient fetch is a four-phase handshake.
      - bench runs ``reset_axi`` and ``reset_both``
+   * - D4
+     - The first fit correction dc0 saturated at half a turn while c0 wraps. A supported
+       channel (delay -12.99 samples, dispersion -1.05 rad, 20 dB) then left passes 2 to 4
+       with residuals at the angle's wrap, and the fit ended at c2 = 120,511 against about
+       -44,500, with m = 2,825,153.
+     - serious
+     - dc0 wraps modulo 2^24 like c0. The same set now converges (m = 0).
+     - the model's known-channel check and the testbench case ``no_converge`` set 2
+   * - D5
+     - The smoother filters before the phase is removed, so a delay scales every smoothed
+       entry by the tap set's gain at the phase slope: 0.59 at 15 samples with
+       ``NOISE_SEL`` 3, 0.05 with ``NOISE_SEL`` 7. The coefficients carry the inverse
+       gain, and a set at 14 samples of delay measured -5.4 dB of EVM.
+     - moderate, open
+     - None in this revision. The specification states the gain and that the tap set must
+       suit the delay. Derotating by the previous set's model before smoothing would
+       remove it, at the cost of a rotator ahead of the smoother.
+     - the model's figures of merit (workload cases keep the delay at 6.25 samples or less)

@@ -242,20 +242,23 @@ address p. Each pass, with the model as it stands at the start of the pass:
 1. Form ``det_p = H_xx H_yy - H_xy H_yx`` exactly (34-bit complex).
 2. Normalize: let h be the position of the highest set bit of ``|det_re| | |det_im|``
    (bitwise OR of the magnitudes), and s = max(0, h - 15). The CORDIC input is
-   ``(x, y) = (det_re >>> s, det_im >>> s)``, so |x| and |y| are below 2^16.
+   ``(x, y) = (det_re >>> s, det_im >>> s)``, so |x| and |y| are at most 2^16.
 3. Take the angle a_p by the vectoring CORDIC below.
 4. Residual: ``theta_p = wrap16(a_p - 2 phi16(k_p))``.
 5. Pass 1 unwraps the residual from pilot to pilot:
    ``u_0 = theta_0``, ``u_p = u_(p-1) + wrap16(theta_p - theta_(p-1))``.
    Passes 2 to 4 use ``u_p = theta_p``. u_p is 24-bit.
 6. Sum exactly: ``S0 = sum u_p``, ``S1 = sum u_p k_p``, ``S2 = sum u_p k_p^2``.
-7. Correct (each result floors after adding half, then saturates to 24 bits)::
+7. Correct (each result floors after adding half, then wraps or saturates to 24 bits)::
 
-       dc0 = sat24((S0 * 2474152882191 - S2 * 251719695 + 2^39) >>> 40)
+       dc0 = wrap24((S0 * 2474152882191 - S2 * 251719695 + 2^39) >>> 40)
        dc1 = sat24((S1 * 201338881 + 2^39) >>> 40)
        dc2 = sat24((S2 * 11800081 - S0 * 64440241921 + 2^39) >>> 40)
 
    then ``c0 = (c0 + dc0) mod 2^24``, ``c1 = sat24(c1 + dc1)``, ``c2 = sat24(c2 + dc2)``.
+   ``wrap24`` takes its value modulo 2^24 into the signed range. The constant phase c0 is
+   a phase, so its correction wraps like c0 itself: a saturated dc0 would leave passes 2
+   to 4 a residual near half a turn, where they fit a wrong curve.
 
 The constants are the inverse normal matrix of the odd abscissae (sums of k^0, k^2 and k^4
 over the 128 pilots are 128, 699,008 and 6,870,549,632), halved because the determinant
@@ -279,10 +282,18 @@ A zero determinant gives the angle that these steps give from (0, 0); it is not 
 
 The unwrap is correct while the determinant phase moves by less than half a turn from
 one pilot to the next, that is while phi changes by less than a quarter turn a pilot. The
-supported channel keeps phi's step under an eighth of a turn a pilot, which leaves margin
-for noise: a delay of up to 15 samples (phi's slope is 256 AU per k for each sample of
-delay, 1/128 turn a pilot), together with any dispersion that keeps the total step within
-that bound. The model goes east on ``model_data`` = {c2, c1, c0} (c0 in bits 23:0) with a
+fit supports a phase step under an eighth of a turn a pilot, which leaves margin for noise:
+a delay of up to 15 samples (phi's slope is 256 AU per k for each sample of delay, 1/128
+turn a pilot), together with any dispersion that keeps the total step within that bound.
+
+The smoother acts before the phase is removed, so a delay of tau samples scales every
+smoothed entry by the tap set's gain at that slope, sum(t_i cos(2 pi tau i / 128)) / 1024
+over the nine taps, and the coefficients grow by the inverse. This common gain is 0.92 at
+tau = 6 and 0.59 at tau = 15 with ``NOISE_SEL`` 3, and 0.89 at tau = 4 with ``NOISE_SEL``
+7. Choose the tap set so that the gain at the largest expected delay stays near 1, or
+correct the common gain downstream.
+
+The model goes east on ``model_data`` = {c2, c1, c0} (c0 in bits 23:0) with a
 one-cycle ``model_valid`` after pass 4, and to the pilot feeder.
 
 Pilot feeder

@@ -296,7 +296,10 @@ def fit(smoothed, conv_thresh=0, unwrap=True, events=None):
         s2 = sum(u * pilot_position(p) ** 2 for p, u in enumerate(residuals))
 
         # correction
-        dc0 = sat((s0 * FIT_C00 - s2 * FIT_C02 + (1 << 39)) >> 40, 24, events, "dc_sat")
+        dc0_full = (s0 * FIT_C00 - s2 * FIT_C02 + (1 << 39)) >> 40
+        dc0 = wrap(dc0_full, 24)
+        if events is not None and dc0 != dc0_full:
+            events["dc0_wrap"] += 1
         dc1 = sat((s1 * FIT_C11 + (1 << 39)) >> 40, 24, events, "dc_sat")
         dc2 = sat((s2 * FIT_C22 - s0 * FIT_C20 + (1 << 39)) >> 40, 24, events, "dc_sat")
         c0, c1, c2 = model
@@ -563,7 +566,7 @@ def fit_stimulus(rng, index):
     if index == 1:
         return channel_entries(rng, 8000, 1.0, 16, spread=0.0)
     if index == 2:
-        # V-shaped walk: dc0 saturates and c0 wraps downwards
+        # V-shaped walk: dc0 and c0 wrap downwards
         return phase_walk_entries(-0.45, 64)
     if index == 3:
         # inverted walk: c0 wraps upwards
@@ -773,7 +776,7 @@ UNIT_DIRECTED = {"ingest": 4, "smoother": 8, "fit": 7, "feeder": 10, "lane": 7}
 UNIT_EXTREMES = {
     "ingest": ["beats"],
     "smoother": ["sets"],
-    "fit": ["cordic_zero", "dc_sat", "c0_wrap_up", "c0_wrap_down"],
+    "fit": ["cordic_zero", "dc0_wrap"],
     "feeder": ["feeder_sat", "phasor_sat"],
     "lane": ["det_clamp", "det_clamp_nonzero", "t_nonpositive", "coef_sat"],
 }

@@ -219,14 +219,14 @@ CASES = [
         "name": "no_converge",
         "purpose": "CONV_THRESH 0, so every set sets CONV_EXCEEDED. Set 1 steps the phase "
                    "past the unwrap limit. Set 2 is a supported channel whose pass 1 "
-                   "correction of c0 saturates, after which passes 2 to 4 end far from "
-                   "the channel with a large last correction.",
+                   "correction of c0 passes half a turn and wraps; the fit must still "
+                   "converge on it (m = 0, so CONV_EXCEEDED stays low).",
         "noise_sel": 3, "sigma2": 0x0100, "conv_thresh": 0,
         "bounds": {"exceeded": True},
         "channels": [
             Channel(GAIN, 2.0, 0.3, 20, 501),
             Channel(GAIN, 40.0, 30.0, 15, 502, bounds={"exceeded": True, "measure_min": 0x10000}),
-            Channel(GAIN, -12.99, -1.05, 20, 1201, bounds={"exceeded": True, "measure_min": 0x10000}),
+            Channel(GAIN, -12.99, -1.05, 20, 1201, bounds={"exceeded": False}),
         ],
     },
     {
@@ -453,11 +453,10 @@ taps. At ``NOISE_SEL`` 3 this is 0.92 at tau = 6 and 0.59 at tau = 15, and at
 inverse, which limits the EVM of ``workload`` set 2 and of ``edge_phase``. The cases keep
 tau at 6.25 or less for that reason, except in ``no_converge``.
 
-The pass 1 correction dc0 saturates at half a turn of phi, while c0 itself wraps. When the
-unwrapped residual puts the band centre beyond that, c0 is left off by up to half a turn,
-and when it is near a quarter turn passes 2 to 4 see residuals at the wrap of the angle.
-``no_converge`` set 2 (tau = -12.99, inside the supported range) ends with c2 = 120511
-where the channel has about -44500, and with m = 2825153.
+The pass 1 correction dc0 wraps at half a turn of phi, as c0 itself does. A saturating
+correction, as first specified, left ``no_converge`` set 2 (tau = -12.99, inside the
+supported range) with c2 = 120511 where the channel has about -44500, and with
+m = 2825153. With the wrapping correction the same set converges.
 """
 
 

@@ -377,6 +377,34 @@ module control_tb;
       expect_read(16'h8000 + 16'(16 * bin) + 4, OKAY, lane_word(pair, 10'(bin))[63:32]);
   endtask
 
+  // read a coefficient so that its fetch meets the commit, within a few cycles
+  task automatic fetch_at_commit(input int lead);
+    accept_pair();
+    wait_cycles(ISSUE_CYCLE + 1024 * BIN_STEP + LANE_DEPTH - lead);
+    axi_read(16'h8000 + 16'(16 * 9), word, response);
+    check(response == OKAY && (word == lane_word(pair_number, 10'd9)[31:0]
+                               || word == lane_word(pair_number - 1, 10'd9)[31:0]),
+          $sformatf("read %0d cycles ahead of the commit gave 0x%08h", lead, word));
+  endtask
+
+  // take a pair during a set, which the ingest never sends
+  task automatic accept_during_set();
+    int pair;
+    accept_pair();
+    pair = pair_number;
+    wait_cycles(100);
+    $assertoff(0, u_seq);
+    @(negedge clk);
+    pair_accept = 1'b1;
+    @(negedge clk);
+    pair_accept = 1'b0;
+    @(negedge clk);
+    $asserton(0, u_seq);
+    check(!start && stand_in_pair == pair, "a pair during a set starts nothing");
+    while (!(commit_cycle > start_cycle)) @(negedge clk);
+    check(committed_pair == pair, "the set in progress commits");
+  endtask
+
   logic [31:0] word;
   logic [1:0]  response;
   longint      request_cycle;
@@ -498,6 +526,16 @@ module control_tb;
     expect_read(16'h8000 + 16'(16 * 77) + 4, OKAY, lane_word(3, 10'd77)[63:32]);
     expect_read(16'h8000 + 16'(16 * 77) + 8, OKAY, lane_word(3, 10'd77)[95:64]);
     expect_read(16'h8000 + 16'(16 * 77), OKAY, lane_word(4, 10'd77)[31:0]);
+
+    $display("control_tb: fetches around a commit");
+    for (int lead = 0; lead < 12; lead++) begin
+      fetch_at_commit(lead);
+      commits++;
+    end
+
+    $display("control_tb: a pair during a set");
+    accept_during_set();
+    commits++;
 
     $display("control_tb: status events against the clear");
     for (int offset = 0; offset < 4; offset++)

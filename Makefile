@@ -1,0 +1,108 @@
+# Baroda-CEI build
+
+include tools/tools.mk
+include flow/config.mk
+
+BUILD := build
+FLOW_BUILD := $(BUILD)/flow
+SYNTH_BUILD := $(BUILD)/synth
+NETLIST := $(SYNTH_BUILD)/$(TOP).v
+SETUP := flow/config.mk flow/setup.tcl flow/constraints.tcl constraints/func.sdc
+
+export FLOW_HOME
+export FLOW_BUILD
+export FLOW_THREADS := $(THREADS)
+export FLOW_NETLIST := $(NETLIST)
+
+.PHONY: all synth floorplan place cts route gds model test bench early check-floorplan check-floorplan-fails clean FORCE
+.DELETE_ON_ERROR:
+
+all: place check-floorplan
+
+# Record the content of a stage's inputs
+# A stage runs again only when this sum changes, not when a file is merely touched.
+define content_sum
+$(1): $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+$(eval $(call content_sum,$(SYNTH_BUILD)/inputs.sum,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk))
+$(NETLIST): $(SYNTH_BUILD)/inputs.sum
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_BUILD) SYNTH_THREADS=$(THREADS) \
+	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTHESIZE) > $(SYNTH_BUILD)/synth.log 2>&1 || (tail -20 $(SYNTH_BUILD)/synth.log; exit 1)
+	@grep -E "FLOW-040|^synthesis:" $(SYNTH_BUILD)/synth.log
+
+synth: $(NETLIST)
+
+# Layout stages, each from the last one's database
+# stage name, script, database it reads
+define stage
+$(eval $(call content_sum,$(FLOW_BUILD)/$(1).sum,$(2) $(3) $(SETUP)))
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
+	$(LAYOUT) -log $(FLOW_BUILD)/$(1).log $(2) > /dev/null || (tail -20 $(FLOW_BUILD)/$(1).log; exit 1)
+	@grep -E "^(floorplan|macros|pins|taps|scan swap|scan stitch): " $(FLOW_BUILD)/$(1).log || true
+endef
+
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call stage,macros,flow/macros.tcl,$(FLOW_BUILD)/floorplan.odb))
+$(eval $(call stage,pins,flow/pins.tcl,$(FLOW_BUILD)/macros.odb))
+$(eval $(call stage,taps,flow/taps.tcl,$(FLOW_BUILD)/pins.odb))
+$(eval $(call stage,pdn,flow/pdn.tcl,$(FLOW_BUILD)/taps.odb))
+$(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(FLOW_BUILD)/pdn.odb))
+$(eval $(call stage,global_place,flow/global_place.tcl,$(FLOW_BUILD)/scan_swap.odb))
+$(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/global_place.odb))
+$(eval $(call stage,place,flow/detail_place.tcl,$(FLOW_BUILD)/scan_stitch.odb))
+
+$(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
+
+# Time the placed design
+$(eval $(call content_sum,$(FLOW_BUILD)/place_timing.sum,flow/report_place.tcl $(FLOW_BUILD)/place.odb $(SETUP)))
+$(FLOW_BUILD)/place_timing.rpt: $(FLOW_BUILD)/place_timing.sum
+	$(LAYOUT) -log $(FLOW_BUILD)/place_timing.log flow/report_place.tcl > /dev/null || (tail -20 $(FLOW_BUILD)/place_timing.log; exit 1)
+	@grep -E "^place report: " $(FLOW_BUILD)/place_timing.log
+
+floorplan: $(FLOW_BUILD)/pdn.odb
+place: $(FLOW_BUILD)/place_timing.rpt
+
+# Later stages
+cts route gds:
+	@echo "$@: not written yet"; exit 1
+
+# Check the floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_BUILD)/place.def
+	CHECK_DEF=$< $(LAYOUT) -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
+	  status=$$?; grep -E "^check floorplan" $(FLOW_BUILD)/check_floorplan.log; exit $$status
+
+# Show that the check fails on a turned macro
+check-floorplan-fails: $(FLOW_BUILD)/place.def
+	mkdir -p $(FLOW_BUILD)/tests
+	tclsh tests/floorplan_turned_macro.tcl $< $(FLOW_BUILD)/tests/turned_macro.def
+	@if CHECK_DEF=$(FLOW_BUILD)/tests/turned_macro.def $(LAYOUT) -log $(FLOW_BUILD)/tests/turned_macro.log \
+	    scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check-floorplan-fails: the check passed a turned macro"; exit 1; \
+	else \
+	  grep -E "^check floorplan: FAIL" $(FLOW_BUILD)/tests/turned_macro.log; \
+	  echo "check-floorplan-fails: the check failed as it must"; \
+	fi
+
+# Early sign-off on the placed layout
+early: $(FLOW_BUILD)/place.def signoff/baroda_cei.toml
+	$(SIGNOFF) run signoff/baroda_cei.toml --early $(FLOW_BUILD)/place.def
+
+# Reference model runs
+model:
+	bash model/run.sh
+
+# Bench runs
+bench:
+	bash tb/run.sh
+
+test: bench check-floorplan-fails
+
+clean:
+	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(BUILD)/signoff

@@ -1,0 +1,30 @@
+# Repair and detailed placement
+
+source flow/setup.tcl
+read_db $build/scan_stitch.odb
+source flow/constraints.tcl
+
+# Keep repairs off SLVT
+# Synthesis spends the SLVT share (at most 28% of cells); repair sizes within LVT and RVT.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+estimate_parasitics -placement
+
+# Put a buffer on every data port
+buffer_ports
+
+# Buffer long and heavy nets, scan_en among them
+repair_design
+
+detailed_placement
+
+# Repair setup before the tree
+estimate_parasitics -placement
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/place.odb
+write_def $build/place.def

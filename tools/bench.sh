@@ -1,0 +1,137 @@
+#!/bin/sh
+# Testbench runs in Verilator and Poppy
+#
+# tools/bench.sh [verilator|poppy|xcheck|all] [RUN...]
+# RUN is one plusargs entry of design.json's bench, such as "+test=replay"; default: all of them.
+
+set -eu
+
+cd "$(dirname "$0")/.."
+simulator=${1:-verilator}
+[ $# -gt 0 ] && shift
+out=build/tb
+period=0.714286
+mkdir -p $out
+
+# sources and runs from design.json
+sources=$(python3 -c '
+import json
+design = json.load(open("design.json"))
+print(" ".join(design["files"] + design["bench"]["files"]))')
+models=$(ls tb/models/*.sv)
+if [ $# -eq 0 ]; then
+  set -- $(python3 -c '
+import json
+for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(entry.replace(" ", ","))')
+fi
+
+verilator_build() {
+  echo "building the bench in Verilator"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps --top-module baroda_cei_tb \
+    -Mdir $out/verilator -o bench $models $sources > $out/verilator_build.log 2>&1 || {
+    tail -30 $out/verilator_build.log
+    echo "BUILD FAIL"
+    exit 1
+  }
+}
+
+verilator_runs() {
+  total_start=$(date +%s.%N)
+  failed=0
+  for run in "$@"; do
+    plusargs=$(echo "$run" | tr ',' ' ')
+    name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+    log=$out/verilator_$name.log
+    start=$(date +%s.%N)
+    # raise the error limit so that a failing run still prints its summary
+    $out/verilator/bench $plusargs +verilator+error+limit+100 +period_ns=$period > $log 2>&1 || true
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
+    [ "$verdict" = "BENCH PASS" ] || failed=1
+    printf '%-28s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
+    grep '^FIGURE' $log || true
+  done
+  printf 'all runs %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+  return $failed
+}
+
+# random start: Verilator's own randomised initial values, three seeds
+verilator_random() {
+  failed=0
+  for seed in 1 2 3; do
+    log=$out/verilator_random_$seed.log
+    $out/verilator/bench +test=reset_both +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed \
+      +verilator+error+limit+100 +period_ns=$period > $log 2>&1 || true
+    verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
+    [ "$verdict" = "BENCH PASS" ] || failed=1
+    printf '%-28s %s\n' "reset_both random start $seed" "${verdict:-no verdict}"
+  done
+  return $failed
+}
+
+poppy_runs() {
+  printf '%s\n' $models $sources > $out/poppy_files.f
+  failed=0
+  for run in "$@"; do
+    plusargs=$(echo "$run" | tr ',' ' ')
+    name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+    log=$out/poppy_$name.log
+    start=$(date +%s.%N)
+    extra=""
+    case $name in
+      test=reset_both*) extra="--two-state=random:7 --two-state-module dut" ;;
+    esac
+    poppy sim -f $out/poppy_files.f --top baroda_cei_tb --timescale 1ns/1ps --seed 1 $extra \
+      $plusargs +period_ns=$period > $log 2>&1 || true
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
+    [ "$verdict" = "BENCH PASS" ] || failed=1
+    printf '%-28s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
+  done
+  return $failed
+}
+
+xcheck_run() {
+  design=$(python3 -c '
+import json
+print(" ".join(json.load(open("design.json"))["files"]))')
+  printf '%s\n' $models $design tb/baroda_cei_xcheck_tb.sv > $out/xcheck_files.f
+  log=$out/poppy_xcheck.log
+  poppy sim -f $out/xcheck_files.f --top baroda_cei_xcheck_tb --timescale 1ns/1ps --seed 1 \
+    +period_ns=$period > $log 2>&1 || true
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
+  printf '%-28s %s\n' "xcheck" "${verdict:-no verdict}"
+  [ "$verdict" = "BENCH PASS" ]
+}
+
+status=0
+case $simulator in
+  verilator)
+    verilator_build
+    verilator_runs "$@" || status=1
+    ;;
+  random)
+    verilator_build
+    verilator_random || status=1
+    ;;
+  poppy)
+    poppy_runs "$@" || status=1
+    ;;
+  xcheck)
+    xcheck_run || status=1
+    ;;
+  all)
+    verilator_build
+    verilator_runs "$@" || status=1
+    verilator_random || status=1
+    poppy_runs "$@" || status=1
+    xcheck_run || status=1
+    ;;
+  *)
+    echo "unknown simulator $simulator"
+    exit 2
+    ;;
+esac
+exit $status

@@ -1,0 +1,18 @@
+# Tool commands
+
+THREADS ?= 8
+
+# Synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.15
+
+# Layout stages, each a script of OpenROAD commands
+LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
+
+# Simulation and equivalence
+SIMULATE = poppy
+EQUIVALENCE = eqcheck
+
+# Sign-off
+SIGNOFF = signoff

@@ -529,17 +529,18 @@ module baroda_cei
 
   // check the bin depth
   // A bin issued by the feeder must reach the east register as a fresh word exactly
-  // LANE_DEPTH + 1 cycles later. A core reset lasts at least 16 cycles, no shorter than
-  // this window, so a reset between issue and check also covers the issue cycle.
+  // LANE_DEPTH + 1 cycles later. A core reset lasts at least 16 cycles, more than half of
+  // this window under the 28-cycle limit, so any reset inside it covers its middle cycle.
   /* verilator lint_off TICKCOUNT */
-  assert property (@(posedge clk) disable iff (rst)
-    $past(bin_valid && !rst, LANE_DEPTH + 1)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(bin_valid && !rst, LANE_DEPTH + 1) && !$past(rst, (LANE_DEPTH + 1) / 2)
       |-> coef_valid && !coef_replay && coef_bin == $past(bin, LANE_DEPTH + 1))
     else $error("bin %0d missed its east register cycle", $past(bin, LANE_DEPTH + 1));
-  /* verilator lint_on TICKCOUNT */
 
-  assert property (@(posedge clk) LANE_DEPTH + 1 <= 16)
-    else $error("the bin depth check needs a window no longer than the core reset");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    coef_valid && !coef_replay |-> $past(bin_valid, LANE_DEPTH + 1) && coef_bin == $past(bin, LANE_DEPTH + 1))
+    else $error("fresh bin %0d was not issued LANE_DEPTH + 1 cycles before", coef_bin);
+  /* verilator lint_on TICKCOUNT */
 
   assert property (@(posedge clk) FEED_DEPTH + LANE_DEPTH + 1 <= 28)
     else $error("feeder and lane depth exceed 28 cycles");

@@ -343,12 +343,12 @@ module cei_coef (
   );
 
   // check that a fetch reads the set active in its access cycle
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     |fetch_access_select |-> (fetch_access_select & (active_set ? 8'hf0 : 8'h0f)) != '0)
     else $error("fetch read the inactive set");
 
   // check that lane writes meet no read
-  assert property (@(posedge clk) disable iff (rst) (write_hit & (replay_hit | fetch_hit)) == '0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (write_hit & (replay_hit | fetch_hit)) == '0)
     else $error("lane write and bank read on one pair");
 
 endmodule

@@ -146,10 +146,10 @@ module cei_east
   end
 
   // check that fresh and replay words never meet
-  assert property (@(posedge clk) disable iff (rst) !(lane_any && replay_data_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lane_any && replay_data_valid))
     else $error("fresh and replay words in one cycle");
 
-  assert property (@(posedge clk) disable iff (rst) $onehot0(lane_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(lane_valid))
     else $error("two lane words in one cycle");
 
 endmodule

@@ -150,7 +150,7 @@ module cei_seq (
   end
 
   // check that no pair arrives during a set
-  assert property (@(posedge clk) disable iff (rst) !(pair_accept && set_busy))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pair_accept && set_busy))
     else $error("pair accepted during a set");
 
 endmodule

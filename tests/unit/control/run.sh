@@ -55,5 +55,31 @@ for bench in axi control; do
   fi
 done
 
+# run the top with one pilot pair, from the design's own file list
+dir=$build/smoke
+mkdir -p "$dir"
+{
+  echo "+incdir+$here"
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json" \
+    | sed "s|^|$root/|"
+  ls "$root"/tb/models/*.sv
+  echo "$here/smoke_tb.sv"
+} > "$dir/files.f"
+
+echo "run smoke_tb in the simulator"
+(cd "$dir" && $SIM -f "$dir/files.f" --top smoke_tb) > "$dir/sim.log" 2>&1
+judge "smoke_tb simulator" $? "$dir/sim.log"
+grep -E '^smoke_tb: (first_coef_cycles|set_cycles)' "$dir/sim.log"
+
+echo "run smoke_tb in Verilator"
+if "$verilator" --binary --timing -Wno-fatal -j 2 --top-module smoke_tb -Mdir "$dir/obj" \
+     -f "$dir/files.f" > "$dir/build.log" 2>&1; then
+  "$dir/obj/Vsmoke_tb" > "$dir/verilator.log" 2>&1
+  judge "smoke_tb Verilator" $? "$dir/verilator.log"
+else
+  echo "FAIL smoke_tb Verilator: build failed (see $dir/build.log)"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

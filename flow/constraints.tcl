@@ -7,6 +7,15 @@ read_sdc constraints/func.sdc
 # repair, and the shift paths into the scan inputs get hold repair.
 unset_case_analysis [get_ports scan_en]
 
+# Leave scan_en itself untimed during layout
+# It is constant in functional mode and has 7 ns in shift, so its tree is built for
+# slew and load alone instead of for the functional clock.
+set_false_path -from [get_ports scan_en]
+
+# Keep repairs off SLVT
+# Synthesis spends the SLVT share (at most 28% of cells); repair sizes within LVT and RVT.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
 # Set wire values for estimates
 source $platform/setRC.tcl
 

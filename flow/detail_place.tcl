@@ -4,10 +4,6 @@ source flow/setup.tcl
 read_db $build/scan_stitch.odb
 source flow/constraints.tcl
 
-# Keep repairs off SLVT
-# Synthesis spends the SLVT share (at most 28% of cells); repair sizes within LVT and RVT.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-
 estimate_parasitics -placement
 
 # Put a buffer on every data port

@@ -198,7 +198,7 @@ proc clock_port {net} {
   return ""
 }
 
-# Tell whether a net reaches a port through buffers
+# Tell whether a net reaches a port through buffers and inverters
 proc reaches_port {net port} {
   if {$net eq "NULL"} {
     return 0
@@ -210,7 +210,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
       if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
         return 1
       }
@@ -227,7 +227,7 @@ proc scan_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }

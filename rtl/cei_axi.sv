@@ -72,8 +72,6 @@ module cei_axi (
   localparam int SEL_COEF        = 11;
   localparam int SELECTS         = 12;
 
-  localparam logic [1:0] OKAY   = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
 
   // decode a word address
   function automatic logic [SELECTS-1:0] decode(input logic [15:2] address);
@@ -113,6 +111,7 @@ module cei_axi (
   logic               write_address_held_next;
   logic               write_data_held_next;
   logic               write_response_next;
+  logic               write_refused;
   logic               address_ready;
   logic               data_ready;
   logic               response_valid;
@@ -136,6 +135,7 @@ module cei_axi (
   logic               read_response_next;
   logic               read_ready;
   logic               read_valid;
+  logic               read_refused;
   logic [31:0]        register_word;
   logic [31:0]        fetch_word;
 
@@ -194,8 +194,12 @@ module cei_axi (
 
   always_ff @(posedge aclk) begin
     if (write_now)
-      s_axi_bresp <= write_error ? SLVERR : OKAY;
+      write_refused <= write_error;
   end
+
+  // answer OKAY (00) or SLVERR (10)
+  assign s_axi_bresp = {write_refused, 1'b0};
+  assign s_axi_rresp = {read_refused, 1'b0};
 
   // write the settings
   always_ff @(posedge aclk) begin
@@ -311,13 +315,13 @@ module cei_axi (
     if (read_answer) begin
       if (fetch_done) begin
         s_axi_rdata <= fetch_word;
-        s_axi_rresp <= OKAY;
+        read_refused <= 1'b0;
       end else if (fetch_abort || read_error) begin
         s_axi_rdata <= '0;
-        s_axi_rresp <= SLVERR;
+        read_refused <= 1'b1;
       end else begin
         s_axi_rdata <= register_word;
-        s_axi_rresp <= OKAY;
+        read_refused <= 1'b0;
       end
     end
   end

@@ -31,7 +31,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=replay",
+      "+test=axi",
+      "+test=framing",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2",
+      "+test=cases"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cei_model.py",

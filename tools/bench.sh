@@ -26,9 +26,22 @@ for entry in json.load(open("design.json"))["bench"]["plusargs"]:
     print(entry.replace(" ", ","))')
 fi
 
+# a run passes on a last BENCH PASS, exit status 0 and no error line from the simulator
+verdict() {
+  log=$1
+  status=$2
+  last=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
+  errors=$(grep -cE '%Error|^ERROR|Assertion failed' $log || true)
+  if [ "$last" = "BENCH PASS" ] && [ "$status" -eq 0 ] && [ "$errors" -eq 0 ]; then
+    echo "BENCH PASS"
+  else
+    echo "${last:-no verdict}, exit $status, $errors error lines"
+  fi
+}
+
 verilator_build() {
   echo "building the bench in Verilator"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module baroda_cei_tb \
     -Mdir $out/verilator -o bench $models $sources > $out/verilator_build.log 2>&1 || {
     tail -30 $out/verilator_build.log
@@ -46,11 +59,12 @@ verilator_runs() {
     log=$out/verilator_$name.log
     start=$(date +%s.%N)
     # raise the error limit so that a failing run still prints its summary
-    $out/verilator/bench $plusargs +verilator+error+limit+100 +period_ns=$period > $log 2>&1 || true
+    code=0
+    $out/verilator/bench $plusargs +verilator+error+limit+100 +period_ns=$period > $log 2>&1 || code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
-    [ "$verdict" = "BENCH PASS" ] || failed=1
-    printf '%-28s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
+    result=$(verdict $log $code)
+    [ "$result" = "BENCH PASS" ] || failed=1
+    printf '%-28s %6.2f s  %s\n' "$name" "$seconds" "$result"
     grep '^FIGURE' $log || true
   done
   printf 'all runs %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
@@ -62,11 +76,12 @@ verilator_random() {
   failed=0
   for seed in 1 2 3; do
     log=$out/verilator_random_$seed.log
+    code=0
     $out/verilator/bench +test=reset_both +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed \
-      +verilator+error+limit+100 +period_ns=$period > $log 2>&1 || true
-    verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
-    [ "$verdict" = "BENCH PASS" ] || failed=1
-    printf '%-28s %s\n' "reset_both random start $seed" "${verdict:-no verdict}"
+      +verilator+error+limit+100 +period_ns=$period > $log 2>&1 || code=$?
+    result=$(verdict $log $code)
+    [ "$result" = "BENCH PASS" ] || failed=1
+    printf '%-28s %s\n' "reset_both random start $seed" "$result"
   done
   return $failed
 }
@@ -83,12 +98,13 @@ poppy_runs() {
     case $name in
       test=reset_both*) extra="--two-state=random:7 --two-state-module dut" ;;
     esac
+    code=0
     poppy sim -f $out/poppy_files.f --top baroda_cei_tb --timescale 1ns/1ps --seed 1 $extra \
-      $plusargs +period_ns=$period > $log 2>&1 || true
+      $plusargs +period_ns=$period > $log 2>&1 || code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
-    [ "$verdict" = "BENCH PASS" ] || failed=1
-    printf '%-28s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
+    result=$(verdict $log $code)
+    [ "$result" = "BENCH PASS" ] || failed=1
+    printf '%-28s %6.2f s  %s\n' "$name" "$seconds" "$result"
   done
   return $failed
 }
@@ -99,11 +115,12 @@ import json
 print(" ".join(json.load(open("design.json"))["files"]))')
   printf '%s\n' $models $design tb/baroda_cei_xcheck_tb.sv > $out/xcheck_files.f
   log=$out/poppy_xcheck.log
+  code=0
   poppy sim -f $out/xcheck_files.f --top baroda_cei_xcheck_tb --timescale 1ns/1ps --seed 1 \
-    +period_ns=$period > $log 2>&1 || true
-  verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
-  printf '%-28s %s\n' "xcheck" "${verdict:-no verdict}"
-  [ "$verdict" = "BENCH PASS" ]
+    +period_ns=$period > $log 2>&1 || code=$?
+  result=$(verdict $log $code)
+  printf '%-28s %s\n' "xcheck" "$result"
+  [ "$result" = "BENCH PASS" ]
 }
 
 status=0

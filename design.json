@@ -9,8 +9,25 @@
     "rtl/cei_sram_256x64.sv",
     "rtl/cei_sram_256x32.sv",
     "rtl/cei_ingest.sv",
+    "rtl/cei_smoother_compress.sv",
+    "rtl/cei_smoother_filter.sv",
     "rtl/cei_smoother.sv",
+    "rtl/cei_fit_complex_multiply.sv",
+    "rtl/cei_fit_cordic.sv",
+    "rtl/cei_fit_correct.sv",
+    "rtl/cei_fit_derotate.sv",
+    "rtl/cei_fit_feeder.sv",
+    "rtl/cei_fit_normalize.sv",
+    "rtl/cei_fit_phase.sv",
+    "rtl/cei_fit_residual.sv",
     "rtl/cei_fit.sv",
+    "rtl/cei_lane_adjugate.sv",
+    "rtl/cei_lane_coefficient.sv",
+    "rtl/cei_lane_determinant.sv",
+    "rtl/cei_lane_divide_step.sv",
+    "rtl/cei_lane_gram.sv",
+    "rtl/cei_lane_multiply.sv",
+    "rtl/cei_lane_reciprocal.sv",
     "rtl/cei_lane.sv",
     "rtl/cei_coef.sv",
     "rtl/cei_east.sv",
@@ -20,16 +37,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.714286, "target_ns": 0.714286},
-    {"port": "aclk", "period_ns": 1.428571, "target_ns": 1.428571}
+    {
+      "port": "clk",
+      "period_ns": 0.714286,
+      "target_ns": 0.714286
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.428571,
+      "target_ns": 1.428571
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "baroda_cei_tb",
-    "files": ["tb/baroda_cei_tb.sv"],
+    "files": [
+      "tb/baroda_cei_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -46,9 +85,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/cei_model.py",
-  "macros": ["fakeram7_64x28", "fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

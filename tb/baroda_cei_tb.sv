@@ -1100,6 +1100,11 @@ module baroda_cei_tb;
   // ------------------------------------------------------------------
   // replay requests
 
+  // the next compact pair keeps the pair spacing and leaves time to set it up
+  function automatic longint next_pair_end(longint previous);
+    return (previous + PAIR_SPACING > cycle + 200) ? previous + PAIR_SPACING : cycle + 200;
+  endfunction
+
   // the first replay start at or after a cycle
   function automatic longint replay_start_after(longint from, output int set);
     foreach (replay_log_start[i])
@@ -1110,6 +1115,13 @@ module baroda_cei_tb;
     set = -1;
     return -1;
   endfunction
+
+  task automatic wait_replay_start(int count);
+    longint start;
+    start = cycle;
+    while (replay_log_start.size() < count && cycle < start + 2 * PAIR_SPACING)
+      next_clk();
+  endtask
 
   function automatic longint set_last_word(int set_count);
     if (set_count < 1 || set_count > done_last.size())
@@ -1162,7 +1174,9 @@ module baroda_cei_tb;
   // find a pair whose Y start finds rpl_busy low; keep the pairs coming until then
   task automatic find_quiet_pair(inout int pair, input int offset);
     forever begin
-      replay_pair_limit = pair + 1;
+      while (y_first(pair) + offset - 1 <= cycle)
+        pair++;
+      replay_pair_limit = pair + 2;
       step::wait_until(y_first(pair) + offset - 1);
       @(negedge clk);
       if (!rpl_busy && !request_held)
@@ -1219,7 +1233,7 @@ module baroda_cei_tb;
         replay_pair_limit = pair + 1;
         step::request_replay(request_cycle);
         step::wait_sets(pair + 1);
-        step::wait_replays(2);
+        wait_replay_start(2);
         start = replay_start_after(request_cycle, set);
         if (start <= set_last_word(pair + 1) || start > set_last_word(pair + 1) + OPEN_ALLOWANCE)
           fail($sformatf("request inside set %0d: replay started at %0d, the set ended at %0d",
@@ -1241,10 +1255,10 @@ module baroda_cei_tb;
         pair = pair + 1;
         find_quiet_pair(pair, 1);
         request_cycle = y_first(pair) + 1;
-        taken = replays_done;
+        taken = replay_log_start.size();
         step::request_replay(request_cycle);
         step::wait_sets(pair + 1);
-        step::wait_replays(taken + 1);
+        wait_replay_start(taken + 1);
         start = replay_start_after(request_cycle, set);
         if (start <= set_last_word(pair + 1) || start > set_last_word(pair + 1) + OPEN_ALLOWANCE)
           fail($sformatf("request one cycle after the Y symbol of pair %0d: replay started at %0d, the set ended at %0d",
@@ -1426,9 +1440,7 @@ module baroda_cei_tb;
     // window reads while the next set's words leave, then a read straddling its commit
     old_set = set_of(workload, 0);
     new_set = set_of(workload, 1);
-    pair_last = pair_last + PAIR_SPACING;
-    if (pair_last < cycle + 200)
-      pair_last = cycle + 200;
+    pair_last = next_pair_end(pair_last);
     fork
       step::send_pair(new_set, pair_last, 64);
       begin
@@ -1535,21 +1547,22 @@ module baroda_cei_tb;
     reference = last;
     commit_later(1, set_of(workload, 1));
 
-    // Y cut short abandons the pair and opens the replay window at once
+    // Y cut short abandons the pair and opens the replay window at once, set 1 being done
     step::send_symbol(set_of(workload, 2), 1'b0, reference + FIRST_BEAT_GAP + 100, 64, 0, last);
-    start = reference + PAIR_SPACING - 1000;
+    start = reference + SET_LIMIT + 50;
     fork
       step::send_symbol(set_of(workload, 4), 1'b1, start, 40, 0, last);
       step::request_replay(start + 10);
     join
     replays = replays_done;
     step::send_symbol(set_of(workload, 2), 1'b0, last + 3, 64, 0, last);
-    start = replay_start_after(reference + PAIR_SPACING - 990, set);
+    start = replay_start_after(reference + SET_LIMIT + 60, set);
     if (start < 0 || start > last - 63 + START_ALLOWANCE || set != set_of(workload, 1))
       fail($sformatf("abandoned pair: replay of set %0d started at %0d, the new X began at %0d", set, start,
                      last - 63));
     step::check_errors(32'h1 << ERR_SHORT, "Y symbol cut short");
-    step::send_symbol(set_of(workload, 2), 1'b1, reference + PAIR_SPACING - 63, 64, 0, last);
+    start = (last + 200 > reference + PAIR_SPACING - 63) ? last + 200 : reference + PAIR_SPACING - 63;
+    step::send_symbol(set_of(workload, 2), 1'b1, start, 64, 0, last);
     step::expect_set(set_of(workload, 2), last);
     reference = last;
     commit_later(2, set_of(workload, 2));
@@ -1663,7 +1676,7 @@ module baroda_cei_tb;
     step::write_reg(CONV_THRESH, 32'h0BAD_F00D);
 
     // rst_n at its minimum length while set 1's words leave
-    pair_last = pair_last + PAIR_SPACING;
+    pair_last = next_pair_end(pair_last);
     step::send_pair(set_of(workload, 1), pair_last, 64);
     step::wait_until(pair_last + 1500);
     if (!fresh_active)
@@ -1796,7 +1809,7 @@ module baroda_cei_tb;
 
     // a set that starts while aresetn is asserted takes the reset values
     step::write_settings(noisy);
-    pair_last = pair_last + PAIR_SPACING;
+    pair_last = next_pair_end(pair_last);
     fork
       step::send_pair(set_of(workload, 1), pair_last, 64);
       begin
@@ -1961,9 +1974,7 @@ module baroda_cei_tb;
         step::write_settings(next_case);
         step::check_commit(set);
         $display("cycle %0d: case %s pair %0d checked", cycle, cases[indices[i]].name, pair);
-        pair_last = pair_last + PAIR_SPACING;
-        if (pair_last < cycle + 150)
-          pair_last = cycle + 150;
+        pair_last = next_pair_end(pair_last);
       end
     step::check_errors(0, "cases end");
   endtask

@@ -1171,7 +1171,7 @@ module baroda_cei_tb;
     return pair_end(pair) - 63;
   endfunction
 
-  // find a pair whose Y start finds rpl_busy low; keep the pairs coming until then
+  // find the next pair whose Y symbol starts with rpl_busy low
   task automatic find_quiet_pair(inout int pair, input int offset);
     forever begin
       while (y_first(pair) + offset - 1 <= cycle)
@@ -1239,7 +1239,7 @@ module baroda_cei_tb;
           fail($sformatf("request inside set %0d: replay started at %0d, the set ended at %0d",
                          pair, start, set_last_word(pair + 1)));
 
-        // two cycles before the Y symbol: the window is open
+        // two cycles before the Y symbol the window is still open
         pair = pair + 1;
         find_quiet_pair(pair, -2);
         request_cycle = y_first(pair) - 2;
@@ -1251,7 +1251,7 @@ module baroda_cei_tb;
           fail($sformatf("request two cycles before the Y symbol of pair %0d: replay started at %0d",
                          pair, start));
 
-        // one cycle after the Y symbol's first beat: the window has closed
+        // one cycle after the Y symbol's first beat the window has closed
         pair = pair + 1;
         find_quiet_pair(pair, 1);
         request_cycle = y_first(pair) + 1;
@@ -1264,7 +1264,7 @@ module baroda_cei_tb;
           fail($sformatf("request one cycle after the Y symbol of pair %0d: replay started at %0d, the set ended at %0d",
                          pair, start, set_last_word(pair + 1)));
 
-        // with the Y symbol's first beat, and one cycle before it: either outcome
+        // with the Y symbol's first beat or one cycle before it, either outcome
         for (int offset = 0; offset >= -1; offset--) begin
           pair = pair + 1;
           find_quiet_pair(pair, offset);
@@ -1280,7 +1280,7 @@ module baroda_cei_tb;
           end
         end
 
-        // then hold a request high over the fall of rpl_busy: it is taken once
+        // a request held high over the fall of rpl_busy is taken once
         step::wait_cycles(4);
         taken = requests_taken;
         rpl_req = 1'b1;
@@ -1392,7 +1392,7 @@ module baroda_cei_tb;
     step::check_reg(SIGMA2, 32'h0000_0ACE, 32'h0000_FFFF, "write beside a read");
     step::write_settings(workload);
 
-    // errors for the W1C bits: an orphan Y, then a stray beat after it
+    // an orphan Y and a stray beat set two W1C bits
     begin
       longint last;
       step::send_symbol(set_of(workload, 1), 1'b1, cycle + 4, 64, 0, last);
@@ -1547,7 +1547,7 @@ module baroda_cei_tb;
     reference = last;
     commit_later(1, set_of(workload, 1));
 
-    // Y cut short abandons the pair and opens the replay window at once, set 1 being done
+    // a short Y after set 1 abandons the pair and opens the replay window at once
     step::send_symbol(set_of(workload, 2), 1'b0, reference + FIRST_BEAT_GAP + 100, 64, 0, last);
     start = reference + SET_LIMIT + 50;
     fork
@@ -1578,7 +1578,7 @@ module baroda_cei_tb;
     reference = last;
     commit_later(3, set_of(workload, 3));
 
-    // X 599 cycles after the pair: dropped at completion, while set 3 completes unchanged
+    // an X 599 cycles after the pair is dropped while set 3 completes unchanged
     y_last = reference + PAIR_SPACING + 10;
     fork
       step::send_pair(set_of(workload, 4), y_last, int'(y_last - (reference + FIRST_BEAT_GAP - 1) - 63), 1'b0);
@@ -1598,7 +1598,7 @@ module baroda_cei_tb;
     step::check_errors(0, "pair right after a dropped pair");
     commit_later(4, set_of(workload, 5));
 
-    // exactly 600 and 3,328 cycles: accepted
+    // exactly 600 and 3,328 cycles are accepted
     step::send_symbol(set_of(workload, 0), 1'b0, reference + FIRST_BEAT_GAP, 64, 0, last);
     step::send_symbol(set_of(workload, 0), 1'b1, reference + PAIR_SPACING - 63, 64, 0, last);
     step::expect_set(set_of(workload, 0), last);
@@ -1606,7 +1606,7 @@ module baroda_cei_tb;
     step::check_errors(0, "pair at exactly 600 and 3,328 cycles");
     commit_later(5, set_of(workload, 0));
 
-    // Y ends 3,327 cycles after the pair: dropped, and the active set stays
+    // a Y ending 3,327 cycles after the pair is dropped and the active set stays
     step::send_pair(set_of(workload, 1), reference + PAIR_SPACING - 1, 1000, 1'b0);
     drops_expected++;
     step::check_errors(32'h1 << ERR_OVERRUN, "Y 3,327 cycles after the pair");

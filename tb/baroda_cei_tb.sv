@@ -1627,6 +1627,7 @@ module baroda_cei_tb;
   // test: reset_core
 
   task automatic window_read_under_reset(int offset, int set);
+    string outcome;
     logic [31:0] data;
     logic [1:0] response;
     bit aborted;
@@ -1651,8 +1652,8 @@ module baroda_cei_tb;
                        expected_word(set, bin)[31:0]));
     end else if (response !== SLVERR || data !== 32'h0)
       fail($sformatf("reset %0d cycles into a window read: rresp %b data 0x%08h", offset, response, data));
-    $display("cycle %0d: core reset %0d cycles into a window read: %s", cycle, offset,
-             (response === OKAY) ? "OKAY" : "SLVERR");
+    outcome = (response === OKAY) ? "OKAY" : "SLVERR";
+    $display("cycle %0d: core reset %0d cycles into a window read: %s", cycle, offset, outcome);
   endtask
 
   task automatic test_reset_core();

@@ -181,15 +181,15 @@ module cei_fit
       phase_loading <= 1'b0;
       pass_ready <= 1'b0;
       model_valid <= 1'b0;
-      fit_done <= 1'b0;
     end else begin
       model_updated <= correction_done;
       phase_loading <= model_updated;
       pass_ready <= phase_loading;
       model_valid <= model_updated && pass == 2'(LAST_PASS);
-      fit_done <= model_updated && pass == 2'(LAST_PASS);
     end
   end
+
+  assign fit_done = model_valid;
 
   // smoothed banks, the smoother writes during pass 1 only
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -251,27 +251,27 @@ module cei_fit
   // multiply, first half
   for (genvar unit = 0; unit < 2; unit++) begin : g_multiply
     cei_fit_complex_multiply u_multiply (
-      .clk       (fit_clk),
-      .a         (operand_a[unit]),
-      .b         (operand_b[unit]),
-      .high      (product_high[unit]),
-      .low       (product_low[unit])
+      .clk  (fit_clk),
+      .a    (operand_a[unit]),
+      .b    (operand_b[unit]),
+      .high (product_high[unit]),
+      .low  (product_low[unit])
     );
   end
 
   // determinant and shift
   cei_fit_normalize u_normalize (
-    .clk             (fit_clk),
-    .rst             (restart),
-    .partial_valid   (partial_valid),
-    .left_high       (product_high[0]),
-    .left_low        (product_low[0]),
-    .right_high      (product_high[1]),
-    .right_low       (product_low[1]),
-    .det_valid       (det_valid),
-    .det_re          (det_re),
-    .det_im          (det_im),
-    .shift           (shift)
+    .clk           (fit_clk),
+    .rst           (restart),
+    .partial_valid (partial_valid),
+    .left_high     (product_high[0]),
+    .left_low      (product_low[0]),
+    .right_high    (product_high[1]),
+    .right_low     (product_low[1]),
+    .det_valid     (det_valid),
+    .det_re        (det_re),
+    .det_im        (det_im),
+    .shift         (shift)
   );
 
   // angle of the determinant, or the feeder's phasor
@@ -371,14 +371,14 @@ module cei_fit
 
   // derotated pilots
   cei_fit_derotate u_derotate (
-    .clk             (fit_clk),
-    .left_high       (product_high[0]),
-    .left_low        (product_low[0]),
-    .right_high      (product_high[1]),
-    .right_low       (product_low[1]),
-    .write_first     (feed_second),
-    .write_second    (feed_third),
-    .pilot_data      (pilot_data)
+    .clk          (fit_clk),
+    .left_high    (product_high[0]),
+    .left_low     (product_low[0]),
+    .right_high   (product_high[1]),
+    .right_low    (product_low[1]),
+    .write_first  (feed_second),
+    .write_second (feed_third),
+    .pilot_data   (pilot_data)
   );
 
   always_ff @(posedge fit_clk) begin

@@ -57,21 +57,6 @@ module cei_fit_cordic (
     return result;
   endfunction
 
-  // two iterations, the second formed both ways while the first settles its sign
-  function automatic vector_t iterate_pair(input vector_t state, input int index, input logic rotating);
-    vector_t first;
-    vector_t clockwise;
-    vector_t counterclockwise;
-    first = iterate(state, index, rotating);
-    counterclockwise.x = first.x - (first.y >>> (index + 1));
-    counterclockwise.y = first.y + (first.x >>> (index + 1));
-    counterclockwise.z = first.z - ANGLES[index + 1];
-    clockwise.x = first.x + (first.y >>> (index + 1));
-    clockwise.y = first.y - (first.x >>> (index + 1));
-    clockwise.z = first.z + ANGLES[index + 1];
-    return (rotating ? ~first.z[15] : first.y[19]) ? counterclockwise : clockwise;
-  endfunction
-
   function automatic logic [15:0] saturate(input logic signed [19:0] value);
     if (value > 20'sd32767)
       return 16'h7fff;
@@ -126,7 +111,7 @@ module cei_fit_cordic (
   // iterations 0 to 13, two a stage
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
     always_ff @(posedge clk) begin
-      stage_state[stage] <= iterate_pair(stage_state[stage - 1], 2 * stage - 2, rotation);
+      stage_state[stage] <= iterate(iterate(stage_state[stage - 1], 2 * stage - 2, rotation), 2 * stage - 1, rotation);
       stage_flip[stage] <= stage_flip[stage - 1];
     end
   end
@@ -135,7 +120,7 @@ module cei_fit_cordic (
   assign angle = stage_state[STAGES].y[19] ? stage_state[STAGES].z - 16'd1 : stage_state[STAGES].z + 16'd1;
 
   // iterations 14 and 15 of the rotation, whose angle is no longer needed
-  assign tail_next = iterate_pair(stage_state[STAGES], 14, 1'b1);
+  assign tail_next = iterate(iterate(stage_state[STAGES], 14, 1'b1), 15, 1'b1);
 
   always_ff @(posedge clk) begin
     tail_x_raw <= tail_next.x;

@@ -111,8 +111,8 @@ module cei_fit_tb;
   int  first_bin_cycle;
   int  feed_done_cycle;
   int  pilot_cycle [128];
-  logic [71:0] force_value;
   int  bin_cycle [1024];
+  logic [71:0] force_value;
 
   // drive inputs just after a rising edge, clear of every sampling edge
   task automatic next_cycle();
@@ -199,6 +199,55 @@ module cei_fit_tb;
     release dut.c1;
     release dut.c2;
     repeat ($urandom_range(1, 6)) next_cycle();
+  endtask
+
+  // a set cut short by a core reset of the minimum length, after which every output is idle
+  task automatic reset_in_set(input int number, input int cut);
+    int base;
+    int elapsed;
+
+    set_index = -1;
+    base = 512 * number;
+    next_cycle();
+    start = 1'b1;
+    next_cycle();
+    start = 1'b0;
+    elapsed = 1;
+    for (int entry = 0; entry < 512 && elapsed < cut; entry++) begin
+      entry_valid = 1'b1;
+      entry_index = 2'(entry % 4);
+      entry_pilot = 7'(entry / 4);
+      entry_data = entry_words[base + entry];
+      smoothed_we = entry % 4 == 1 ? 2'b01 : entry % 4 == 3 ? 2'b10 : 2'b00;
+      smoothed_addr = 7'(entry / 4);
+      smoothed_wdata = entry % 2 == 1 ? {entry_words[base + entry], entry_words[base + entry - 1]} : '0;
+      next_cycle();
+      elapsed++;
+    end
+    entry_valid = 1'b0;
+    smoothed_we = '0;
+    while (elapsed < cut) begin
+      next_cycle();
+      elapsed++;
+    end
+
+    $display("core reset %0d cycles into a set", cut);
+    rst = 1'b1;
+    repeat (16) begin
+      next_cycle();
+      check_idle("in reset");
+    end
+    rst = 1'b0;
+    repeat (4) begin
+      next_cycle();
+      check_idle("after reset");
+    end
+  endtask
+
+  task automatic check_idle(input string when);
+    checks++;
+    if (fit_done || feed_done || model_valid || pilot_valid || bin_valid || smoothed_bank_ce != 2'b00)
+      fail($sformatf("outputs not idle %s", when));
   endtask
 
   // monitors sample at the falling edge, between the design's rising edges
@@ -383,8 +432,11 @@ module cei_fit_tb;
     rst = 1'b0;
     repeat (5) next_cycle();
 
-    for (int number = 0; number < sets; number++)
+    for (int number = 0; number < sets; number++) begin
       run_set(number);
+      if (number < 3)
+        reset_in_set(number, $urandom_range(1, 2200));
+    end
 
     if (errors != 0)
       $fatal(1, "FAIL: %0d errors in %0d checks", errors, checks);

@@ -1,60 +1,62 @@
 // Register interface
 
-module cei_axi (
-  input  logic         aclk,
-  input  logic         areset,
+module cei_axi
+  import cei_pkg::*;
+(
+  input  logic                  aclk,
+  input  logic                  areset,
 
   // AXI4-Lite slave
-  input  logic         s_axi_awvalid,
-  output logic         s_axi_awready,
+  input  logic                  s_axi_awvalid,
+  output logic                  s_axi_awready,
   // Bits 1:0 of the addresses are ignored, as the registers are whole words.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]  s_axi_awaddr,
+  input  logic [AXI_ADDR_W-1:0] s_axi_awaddr,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic         s_axi_wvalid,
-  output logic         s_axi_wready,
-  input  logic [31:0]  s_axi_wdata,
-  input  logic [3:0]   s_axi_wstrb,
-  output logic         s_axi_bvalid,
-  input  logic         s_axi_bready,
-  output logic [1:0]   s_axi_bresp,
-  input  logic         s_axi_arvalid,
-  output logic         s_axi_arready,
+  input  logic                  s_axi_wvalid,
+  output logic                  s_axi_wready,
+  input  logic [AXI_DATA_W-1:0] s_axi_wdata,
+  input  logic [3:0]            s_axi_wstrb,
+  output logic                  s_axi_bvalid,
+  input  logic                  s_axi_bready,
+  output logic [1:0]            s_axi_bresp,
+  input  logic                  s_axi_arvalid,
+  output logic                  s_axi_arready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]  s_axi_araddr,
+  input  logic [AXI_ADDR_W-1:0] s_axi_araddr,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic         s_axi_rvalid,
-  input  logic         s_axi_rready,
-  output logic [31:0]  s_axi_rdata,
-  output logic [1:0]   s_axi_rresp,
+  output logic                  s_axi_rvalid,
+  input  logic                  s_axi_rready,
+  output logic [AXI_DATA_W-1:0] s_axi_rdata,
+  output logic [1:0]            s_axi_rresp,
 
   // settings, levels to the core
-  output logic         enable,
-  output logic [2:0]   noise_sel,
-  output logic [15:0]  sigma2,
-  output logic [31:0]  conv_thresh,
+  output logic                  enable,
+  output logic [2:0]            noise_sel,
+  output logic [15:0]           sigma2,
+  output logic [31:0]           conv_thresh,
 
   // status clear, one aclk cycle
-  output logic         clear_strobe,
-  output logic [4:0]   clear_mask,
+  output logic                  clear_strobe,
+  output logic [4:0]            clear_mask,
 
   // core levels on clk
-  input  logic         core_reset,
-  input  logic         active_valid,
-  input  logic         active_set,
-  input  logic         set_busy,
-  input  logic         conv_status,
-  input  logic [4:0]   errors,
-  input  logic [15:0]  set_count,
-  input  logic [15:0]  drop_count,
-  input  logic [71:0]  model,
-  input  logic [31:0]  correction,
+  input  logic                  core_reset,
+  input  logic                  active_valid,
+  input  logic                  active_set,
+  input  logic                  set_busy,
+  input  logic                  conv_status,
+  input  logic [4:0]            errors,
+  input  logic [15:0]           set_count,
+  input  logic [15:0]           drop_count,
+  input  logic [71:0]           model,
+  input  logic [31:0]           correction,
 
   // coefficient fetch, four-phase handshake
-  output logic         fetch_request,
-  output logic [9:0]   fetch_bin,
-  input  logic         fetch_ack,
-  input  logic [95:0]  fetch_data
+  output logic                  fetch_request,
+  output logic [9:0]            fetch_bin,
+  input  logic                  fetch_ack,
+  input  logic [95:0]           fetch_data
 );
 
   // register selects

@@ -147,7 +147,8 @@ Replay requests
 ~~~~~~~~~~~~~~~
 
 ``rpl_req`` is sampled every cycle. With ``rpl_busy`` low a high ``rpl_req`` is taken, and
-``rpl_busy`` is high from the next cycle until the cycle after the replay's last word. A
+``rpl_busy`` is high from the next cycle and low again in the cycle after the replay's
+last word. A
 taken request waits until the replay window is open and ``ACTIVE_VALID`` is set (see the
 specification's replay section). While ``rpl_busy`` is high, ``rpl_req`` is ignored.
 
@@ -280,8 +281,10 @@ Registers
      - W1C
      - a pair was dropped for its spacing
 
-The W1C bits are sticky: an event sets them, and a write of 1 clears them. An event in the
-same cycle as the clearing write wins, so the bit stays set.
+The W1C bits are sticky: an event sets them, and a write of 1 with byte strobe 1 set
+clears them. An event in the same cycle as the clearing write wins, so the bit stays set.
+Every read-only status bit, ``ACTIVE_SET`` included, is 0 after a core reset. Bits outside
+the fields of any register read 0.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~

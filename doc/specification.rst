@@ -443,7 +443,13 @@ ignored without error.
 
 Spacing exactly at 600 or 3,328 cycles is accepted. A dropped pair does not count as the
 last accepted pair. Before the first accepted pair after reset, both spacing rules are
-met.
+met. ``CTRL.ENABLE`` does not stop the spacing count, which follows bank use.
+
+Only symbols that can form a pair reach the raw banks: an X that keeps the 600-cycle rule,
+and a Y behind such a pending X. An orphan Y is never written, so it cannot disturb a
+smoother that is still reading. When a newer X is cut short, its partial writes have
+already replaced the pending X, so the pending X is abandoned with it. A symbol that is
+open when ``CTRL.ENABLE`` falls is abandoned without an error, together with any pending X.
 
 Replay
 ------
@@ -452,14 +458,15 @@ A replay sends the active set east in bin order, one word a cycle for 1,024 cycl
 ``coef_replay`` high. It reads from the set that was active when it started, so a later
 commit does not change it.
 
-The replay window is open while no set is in progress. It closes at the first beat of a Y
-symbol while a completed X is pending, and opens again at the end of that pair's set, or
-at once when that pair is abandoned or dropped. A request (``rpl_req`` high in a cycle
-with ``rpl_busy`` low) is held one deep; ``rpl_busy`` rises the next cycle. A held
-request starts a replay in the first cycle in which the window is open and
-``ACTIVE_VALID`` is set, so a request before the first commit waits for it. ``rpl_busy``
-falls after the last replay word has been presented. Requests while ``rpl_busy`` is high
-are ignored.
+The replay window is open while no set is in progress. It closes in the cycle after the
+first beat of a Y symbol that follows a pending X (one that may still be dropped for its
+spacing), and opens again at the end of that pair's set, or at once when that pair is
+abandoned or dropped. A request in the cycle of that first beat or earlier may therefore
+still start. A request (``rpl_req`` high in a cycle with ``rpl_busy`` low) is held one
+deep; ``rpl_busy`` rises the next cycle. A held request starts a replay in the first cycle
+in which the window is open and ``ACTIVE_VALID`` is set, so a request before the first
+commit waits for it. ``rpl_busy`` is low in the cycle after the last replay word is
+presented. Requests while ``rpl_busy`` is high are ignored.
 
 A replay starts at the latest at the window's close, and the next fresh coefficient comes
 more than 63 + 1,112 cycles after that, while the replay takes 1,024. Fresh and replay
@@ -528,8 +535,8 @@ The 16-cycle minimum of ``rst_n`` covers the two synchronizer stages, the extra 
 the clock gates and the reset of every control register, with margin. The 8 ``aclk``
 cycles of ``aresetn`` cover its synchronizer and the slave's handshake registers.
 
-While ``rst_n`` is asserted, and until its synchronizer releases, no port behind the core
-accepts a transfer: pilot beats are ignored, ``rpl_req`` is ignored, ``coef_valid``,
+From the third ``clk`` edge after ``rst_n`` asserts (its two synchronizer stages) until
+the synchronizer releases, no port behind the core accepts a transfer: pilot beats are ignored, ``rpl_req`` is ignored, ``coef_valid``,
 ``model_valid`` and ``rpl_busy`` are low. The register interface reads the core's reset
 state from its synchronizer: a read of a core-backed address returns SLVERR at once, and a
 core-backed read in flight when the core reset asserts ends with SLVERR, so the bus never

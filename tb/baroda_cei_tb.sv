@@ -1980,6 +1980,15 @@ module baroda_cei_tb;
     step::check_errors(0, "cases end");
   endtask
 
+  // hold the design's assertions until the core reset has acted
+  // A random or unknown start state is not judged before reset, and the synchronized
+  // reset takes two clk edges to assert.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
+
   // ------------------------------------------------------------------
   // run
 

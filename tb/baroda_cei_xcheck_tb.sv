@@ -95,6 +95,15 @@ module baroda_cei_xcheck_tb;
     end
   end
 
+  // hold the design's assertions until the core reset has acted
+  // A random or unknown start state is not judged before reset, and the synchronized
+  // reset takes two clk edges to assert.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     // every input unknown while both resets are asserted
     rst_n = 1'b0;

@@ -12,6 +12,7 @@ LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 
 # Simulation and equivalence
 SIMULATE = poppy
+SIM = poppy sim
 EQUIVALENCE = eqcheck
 
 # Sign-off

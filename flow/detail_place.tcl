@@ -7,7 +7,8 @@ source flow/constraints.tcl
 estimate_parasitics -placement
 
 # Put a buffer on every data port
-buffer_ports
+# The smallest usable buffer would be a delay cell, so the plain one is named.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
 # Buffer long and heavy nets, scan_en among them
 repair_design

@@ -210,7 +210,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
       if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
         return 1
       }
@@ -227,7 +227,7 @@ proc scan_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }
@@ -247,7 +247,7 @@ proc reset_fed {net} {
       return 0
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       return 0
     }
     set net [[$inst findITerm A] getNet]

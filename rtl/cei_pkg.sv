@@ -3,7 +3,9 @@
 package cei_pkg;
 
   // sizing
-  parameter int LANES = 2;
+  // One lane comes nearest the planned 80,000 cells: 74,568 at first synthesis, against
+  // 114,529 with two.
+  parameter int LANES = 1;
 
   // pilot grid
   parameter int BINS = 1024;

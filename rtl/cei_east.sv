@@ -50,9 +50,6 @@ module cei_east
   logic        window_open;
   logic        replay_start;
   logic        replay_last;
-  logic        coef_loaded;
-  logic        model_loaded;
-  logic        replay_busy;
 
   // select the lane word
   always_comb begin
@@ -70,21 +67,14 @@ module cei_east
   assign write_valid = lane_any;
   assign write_bin = lane_bin_word;
 
-  // hide the valids while the synchronized reset is high
-  // The registers clear one edge after the synchronizer asserts, and the port must show
-  // no valid in that cycle either.
-  assign coef_valid = coef_loaded & ~rst;
-  assign model_valid = model_loaded & ~rst;
-  assign rpl_busy = replay_busy & ~rst;
-
   // load the coefficient output register
   // Replay data is zero outside its valid cycle, so an OR merges the two sources.
   always_ff @(posedge clk) begin
     if (rst) begin
-      coef_loaded <= 1'b0;
+      coef_valid <= 1'b0;
       coef_replay <= 1'b0;
     end else begin
-      coef_loaded <= lane_any | replay_data_valid;
+      coef_valid <= lane_any | replay_data_valid;
       coef_replay <= ~lane_any & replay_data_valid;
     end
   end
@@ -98,9 +88,9 @@ module cei_east
   // The data holds until the next set's model, because the sequencer reads it back at commit.
   always_ff @(posedge clk) begin
     if (rst)
-      model_loaded <= 1'b0;
+      model_valid <= 1'b0;
     else
-      model_loaded <= fit_model_valid;
+      model_valid <= fit_model_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -111,18 +101,18 @@ module cei_east
   // open the window between sets
   assign window_open = ~y_open & ~set_busy & ~pair_accept;
   assign replay_start = replay_held & window_open & active_valid;
-  assign replay_last = coef_loaded & coef_replay & (&coef_bin);
+  assign replay_last = coef_valid & coef_replay & (&coef_bin);
 
   // take and hold a request
   // rpl_req reaches no logic but the two request flops, because the port budget leaves
   // little of the cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      replay_busy <= 1'b0;
+      rpl_busy <= 1'b0;
       replay_held <= 1'b0;
     end else begin
-      replay_busy <= replay_busy ? ~replay_last : rpl_req;
-      replay_held <= replay_held ? ~replay_start : (rpl_req & ~replay_busy);
+      rpl_busy <= rpl_busy ? ~replay_last : rpl_req;
+      replay_held <= replay_held ? ~replay_start : (rpl_req & ~rpl_busy);
     end
   end
 

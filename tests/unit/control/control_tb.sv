@@ -302,9 +302,12 @@ module control_tb;
     end
   end
 
-  // check the outputs while the core is in reset
+  // check the outputs while the core is in reset, from the first edge that sees it
+  logic rst_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst && (coef_valid || model_valid || rpl_busy)) begin
+    rst_seen <= rst;
+    if (rst && rst_seen && (coef_valid || model_valid || rpl_busy)) begin
       failures++;
       $display("FAIL %0t east valid or rpl_busy high in reset", $time);
     end

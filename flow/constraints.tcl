@@ -16,6 +16,10 @@ set_false_path -from [get_ports scan_en]
 # Synthesis spends the SLVT share (at most 28% of cells); repair sizes within LVT and RVT.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
+# Keep delay cells for hold repair alone
+# Setup repair otherwise sizes port buffers down to HB1xp67, which adds 90 ps at a port.
+set_dont_use [get_lib_cells HB*]
+
 # Set wire values for estimates
 source $platform/setRC.tcl
 

@@ -162,8 +162,9 @@ Findings during design
        toggle that stops in the register interface's reset leaves the core reading a
        stale phase.
      - moderate
-     - No crossing needs the phase: settings and status are levels, clears are idempotent
-       pulses, and the coefficient fetch is a four-phase handshake.
+     - No crossing needs the phase: settings and status are levels, the coefficient fetch
+       is a four-phase handshake, and a status clear (two ``clk`` cycles long) acts in its
+       first ``clk`` cycle only, so that an event in the second cycle is kept.
      - bench runs ``reset_axi`` and ``reset_both``
    * - D4
      - The first fit correction dc0 saturated at half a turn while c0 wraps. A supported

@@ -291,7 +291,8 @@ Coefficient window
 
 Word 0 returns bits 31:0 of bin b, word 1 bits 63:32 and word 2 bits 95:64; word 3 reads
 0. Word 0 always fetches the bin afresh and holds all 96 bits; words 1 and 2 return the held
-copy when it holds bin b and otherwise fetch it first. Before the first commit after a
+copy when it holds bin b and otherwise fetch it first. Either reset discards the held copy.
+Address bits 1:0 are ignored throughout the map. Before the first commit after a
 core reset (``ACTIVE_VALID`` low) a window read gives SLVERR and data 0.
 
 Where requests meet

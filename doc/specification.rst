@@ -458,11 +458,11 @@ A replay sends the active set east in bin order, one word a cycle for 1,024 cycl
 ``coef_replay`` high. It reads from the set that was active when it started, so a later
 commit does not change it.
 
-The replay window is open while no set is in progress. It closes in the cycle after the
+The replay window is open while no set is in progress. It closes two cycles after the
 first beat of a Y symbol that follows a pending X (one that may still be dropped for its
 spacing), and opens again at the end of that pair's set, or at once when that pair is
-abandoned or dropped. A request in the cycle of that first beat or earlier may therefore
-still start. A request (``rpl_req`` high in a cycle with ``rpl_busy`` low) is held one
+abandoned or dropped. A replay may therefore still start up to two cycles after that first
+beat. A request (``rpl_req`` high in a cycle with ``rpl_busy`` low) is held one
 deep; ``rpl_busy`` rises the next cycle. A held request starts a replay in the first cycle
 in which the window is open and ``ACTIVE_VALID`` is set, so a request before the first
 commit waits for it. ``rpl_busy`` is low in the cycle after the last replay word is

@@ -328,9 +328,9 @@ module cei_axi
     end
   end
 
-  // hold the fetched bin
+  // hold the fetched bin, dropped by either reset
   always_ff @(posedge aclk) begin
-    if (areset)
+    if (areset || core_reset)
       hold_valid <= 1'b0;
     else if (fetch_done)
       hold_valid <= 1'b1;

@@ -13,7 +13,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # Keep repairs off SLVT
-# Synthesis spends the SLVT share (at most 28% of cells); repair sizes within LVT and RVT.
+# Synthesis spends the SLVT share (at most 28% of cells), and repair sizes within LVT and RVT.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # Keep delay cells for hold repair alone

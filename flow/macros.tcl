@@ -56,11 +56,15 @@ proc snap_up {value step} {
 }
 
 # Place one macro on the grid, facing R0 (pins west) or MY (pins east)
+# x goes to the site grid and y to the row grid. place_macro then lifts y by at most a
+# track so that the M4 pins sit on M4 tracks.
 proc put_macro {inst x y orientation} {
   set x [snap_down $x 0.054]
   set y [snap_down $y 0.27]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  puts "macros: [$inst getName] at [format {%.3f %.3f} $x $y] $orientation"
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] placed_x placed_y
+  puts "macros: [$inst getName] at [format {%.3f %.3f} [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}]] $orientation"
 }
 
 set raw_banks [find_banks fakeram7_64x28 u_raw_bank 8]
@@ -70,7 +74,7 @@ set high_banks [find_banks fakeram7_256x32 u_bank_high 8]
 
 # Take the vertical routing capacity of a channel
 # Pins leave the macros on M4 and turn onto the vertical layers M3 and M5 in the
-# channel; half of those tracks are counted as free for them.
+# channel. Half of those tracks are counted as free for them.
 set m3_pitch [expr {double([[$tech findLayer M3] getPitch]) / $dbu}]
 set m5_pitch [expr {double([[$tech findLayer M5] getPitch]) / $dbu}]
 set tracks_per_um [expr {0.5 * (1 / $m3_pitch + 1 / $m5_pitch)}]
@@ -85,7 +89,7 @@ puts "macros: raw channel, $raw_nets nets, [format %.3f $raw_channel] um"
 
 # Place the raw banks west, two columns of four
 # The west column starts 15 um in, past the 14 um below which rows beside a macro get
-# no taps; the rows west of it hold the ingest stage. Left column MY, right column R0.
+# no taps. The rows west of it hold the ingest stage. Left column MY, right column R0.
 set raw_gap 2.16
 set raw_stack [expr {4 * $raw_height + 3 * $raw_gap}]
 set raw_y0 [expr {$core_y0 + ($core_y1 - $core_y0 - $raw_stack) / 2}]
@@ -132,7 +136,7 @@ puts "macros: coefficient field from x [format %.3f $field_x0]"
 
 # Place the smoothed banks centre, stacked, pins east
 # Their pins face the lanes' interpolation registers in the band between the coefficient
-# rows; 12 um of rows stay between them and the field's west edge.
+# rows. 12 um of rows stay between them and the field's west edge.
 lassign [master_size fakeram7_128x64] smoothed_width smoothed_height
 set smoothed_gap 2.16
 set smoothed_stack [expr {2 * $smoothed_height + $smoothed_gap}]

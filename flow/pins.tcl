@@ -10,7 +10,7 @@ set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
 # Find the coefficient rows
-# North pins stop west of the north row; east pins use the band between the rows.
+# North pins stop west of the north row, and east pins use the band between the rows.
 set field_x0 $die_width
 set band_y0 0.0
 set band_y1 $die_height

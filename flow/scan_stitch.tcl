@@ -75,7 +75,7 @@ dict for {clock flops} $domains {
 }
 
 # Pair each synchronizer's first stage with its second
-# The first stage takes a reset port; it goes straight before its second stage, so it
+# The first stage takes a reset port. It goes straight before its second stage, so it
 # never ends a chain and feeds no other flop.
 set follower [dict create]
 foreach port {rst_n aresetn} {
@@ -141,7 +141,7 @@ dict for {clock flops} $domains {
 }
 
 # Wire the chains
-# SDFH has only QN, so each stage inverts; the shift test counts the inversions.
+# SDFH has only QN, so each stage inverts, and the shift test counts the inversions.
 set report [open $build/scan_chains.txt w]
 set index 0
 foreach chain $chains {

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 
 # Replace each with its twin under the same name
-# The instance is made anew, since the twin has two pins more; SE joins scan_en at once,
+# The instance is made anew, since the twin has two pins more. SE joins scan_en at once,
 # SI waits for stitching.
 foreach entry $flops {
   lassign $entry inst size vt

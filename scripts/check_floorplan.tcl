@@ -65,7 +65,7 @@ verdict utilization [expr {$utilization >= 0.55 && $utilization <= 0.70}] \
   "cells [format %.1f $cell_area] and macros [format %.1f $macro_area] um2 fill [format %.1f [expr {100 * $utilization}]]% of the core"
 
 # Check every macro's orientation and grid
-# x is held to the site grid; y follows the M4 tracks that the pins sit on, so it is
+# x is held to the site grid. y follows the M4 tracks that the pins sit on, so it is
 # held to the manufacturing grid.
 set tech [[ord::get_db] getTech]
 set grid_step [expr {max(1, round([$tech getManufacturingGrid]))}]
@@ -138,7 +138,7 @@ verdict pin_sides [expr {![llength $misplaced]}] \
   "[llength $misplaced] pins off their edge [lrange $misplaced 0 3]"
 
 # Check the layers
-# Signal pins and the flow's routing layers stay on M1 to M7; M8 and M9 carry only supply.
+# Signal pins and the flow's routing layers stay on M1 to M7, and M8 and M9 carry only supply.
 set signal_layers [flow_setting flow/constraints.tcl {^set_routing_layers -signal (M[0-9]-M[0-9])}]
 set pin_ok [expr {![llength [lmap layer [dict keys $layers] {if {$layer in {M8 M9}} {set layer} else continue}]]}]
 verdict signal_layers [expr {$signal_layers eq "M2-M7" && $pin_ok}] \

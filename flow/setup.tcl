@@ -1,4 +1,4 @@
-# Libraries and settings shared by the stages
+# Libraries and settings for every stage
 
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan place cts route gds model test bench early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place cts route gds model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -94,15 +94,25 @@ check-floorplan-fails: $(FLOW_BUILD)/place.def
 early: $(FLOW_BUILD)/place.def signoff/baroda_cei.toml
 	$(SIGNOFF) run signoff/baroda_cei.toml --early $(FLOW_BUILD)/place.def
 
-# Reference model runs
+# Check the reference model against the known channels
 model:
-	bash model/run.sh
+	python3 model/check_model.py
 
 # Bench runs
 bench:
 	bash tb/run.sh
 
 test: bench check-floorplan-fails
+
+# Continuous integration
+# Sources and bench by sign-off, then the flow as far as it goes, its early sign-off and
+# the floorplan check, which must also fail on a turned macro.
+ci:
+	$(SIGNOFF) run signoff/baroda_cei.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+	$(MAKE) early
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(BUILD)/signoff

@@ -11,14 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Size the straps from power
 # The plan expects about 123 mW (50 mW of cells, 10 mW of gated SRAM power and the 63 mW
-# that sign-off adds for the macros) over a core near 36,000 um2, or 3.4 W/mm2. With one
-# bump of each rail every 40 um, a bump feeds 1,600 um2: 5.4 mW, 7.8 mA. Of the 17.5 mV
-# allowed per rail, 8 mV goes to the top straps. A bump at the middle of its square sees
-# a drop near 0.15 x I x R, where R is the straps' sheet resistance, so R may be 6.8 ohm
-# a square. M9 has 0.4 ohm a square, so each net needs 6% of the layer. Straps of 0.6 um
-# every 4 um give 15%, two and a half times that. The 4 um pitch also puts whole straps
-# of both nets over the narrowest macro (8.4 um) and into every channel between macros
-# (8.7 um of rows), where a strap that only grazes the rows gets no stack.
+# that sign-off adds for the macros) over a core near 36,000 um2, or 3.4 W/mm2, with one
+# bump of each rail every 40 um. The rows draw from M9 alone (see M8 below). A bump about
+# 16 um wide then feeds four straps of its net, each serving 400 um2 (1.9 mA) spread over
+# 20 um on either side. A 0.6 um strap at 0.4 ohm a square has 0.67 ohm/um, so it drops
+# 6.4 mV. Rails between fed straps up to 24 um apart add about 2 mV and the stacks under
+# 1 mV, against 17.5 mV allowed per rail. The 4 um pitch also puts whole straps of both
+# nets over the narrowest macro (8.4 um) and into every channel between macros (8.7 um
+# of rows), where a strap that only grazes the rows gets no stack.
 set strap_width 0.6
 set strap_pitch 4.0
 

@@ -36,20 +36,157 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -max_rows 1 -cut_pitch 0.114
 
-# Draw M8 over the SRAMs
-# M8 runs west to east over the macro rows and ties the M9 straps together there. Over
-# the cell rows an M8 strap would lie on rails of the other net and cut their stacks to
-# M9, which leaves the rails there unfed, so the rows take their current from M9 alone.
-define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid sram -layer M8 -width $strap_width -pitch $strap_pitch -offset 1.0
-
 # Join the SRAM supply pins on M4 to M9
 # A 256-word macro draws about 4.3 mA through some 100 stacks a net, so three cuts a
 # stack keep its share of the drop near 1 mV while leaving most of M5 to M7 over it free.
+define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 3 -cut_pitch 0.114
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# Draw M8 across the core by script
+# pdngen drops every rail-to-M9 stack within about 0.5 um of an M8 strap of either net.
+# An M8 strap over the rows then cuts off the rails beneath it for their whole length,
+# and pdngen stops with PDN-0179 (remaining channels on M2). Here each M8 strap is drawn
+# after pdngen, centred on a rail of its own net and 0.36 um wide, so it clears the
+# other net's stacks on the neighbouring rails (0.27 um away) by 0.07 um and takes in
+# the stacks of its own rail, whose cuts to M9 join it to every M9 strap of its net.
+# Where a strap has no such stack under an M9 strap (over the SRAMs), a single cut is added.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set m8 [[ord::get_db] getTech]
+set m8 [$m8 findLayer M8]
+set m8_width [expr {round(0.36 * $dbu)}]
+set m8_clearance [expr {round(0.05 * $dbu)}]
+set m8_pitch [expr {round(10.26 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
+
+# Collect the M8 and M9 shapes and the V8 cuts of each net
+proc grid_shapes {net layer_name} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        foreach box [$wire getViaBoxes] {
+          if {[[$box getTechLayer] getName] eq $layer_name} {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      } elseif {[[$wire getTechLayer] getName] eq $layer_name} {
+        lappend shapes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Find the single-cut via between M8 and M9 that pdngen made
+set m8_via ""
+foreach via [$block getVias] {
+  set layers [lmap box [$via getBoxes] {[$box getTechLayer] getName}]
+  if {"V8" in $layers && [llength [lsearch -all $layers V8]] == 1} {
+    set m8_via $via
+    break
+  }
+}
+if {$m8_via eq ""} {
+  error "pdn: no single-cut M8 to M9 via in the block"
+}
+
+# Cut an interval list around the blocked x ranges
+proc free_spans {x0 x1 blocked} {
+  set spans {}
+  set start $x0
+  foreach range [lsort -integer -index 0 $blocked] {
+    lassign $range low high
+    if {$high <= $start} continue
+    if {$low > $start} {
+      lappend spans [list $start [expr {min($low, $x1)}]]
+    }
+    set start [expr {max($start, $high)}]
+    if {$start >= $x1} break
+  }
+  if {$start < $x1} {
+    lappend spans [list $start $x1]
+  }
+  return $spans
+}
+
+set nets [list VDD [$block findNet VDD] VSS [$block findNet VSS]]
+set shapes_m8 [dict create]
+set shapes_m9 [dict create]
+set cuts_v8 [dict create]
+dict for {name net} $nets {
+  dict set shapes_m8 $name [grid_shapes $net M8]
+  dict set shapes_m9 $name [grid_shapes $net M9]
+  dict set cuts_v8 $name [grid_shapes $net V8]
+}
+
+# Place the straps, VDD on VDD rails and VSS on VSS rails 19 rows apart
+# The first VDD rail lies one row above the core's lower edge.
+set strap_count 0
+set cut_count 0
+set half [expr {$m8_width / 2}]
+for {set centre [expr {[$core yMin] + $row_height}]; set index 0}     {$centre + $half <= [$core yMax]}     {set centre [expr {$centre + $m8_pitch / 2}]; incr index} {
+  set name [expr {$index % 2 ? "VSS" : "VDD"}]
+  set other [expr {$index % 2 ? "VDD" : "VSS"}]
+  set net [dict get $nets $name]
+  set y0 [expr {$centre - $half}]
+  set y1 [expr {$centre + $half}]
+
+  # Keep clear of the other net's M8 shapes, and of the net's own that stick out
+  # An own shape that lies partly across the strap's edge would leave a notch or a step.
+  set blocked {}
+  foreach shape [dict get $shapes_m8 $other] {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$sy1 + $m8_clearance > $y0 && $sy0 - $m8_clearance < $y1} {
+      lappend blocked [list [expr {$sx0 - $m8_clearance}] [expr {$sx1 + $m8_clearance}]]
+    }
+  }
+  foreach shape [dict get $shapes_m8 $name] {
+    lassign $shape sx0 sy0 sx1 sy1
+    set touches [expr {$sy1 + $m8_clearance > $y0 && $sy0 - $m8_clearance < $y1}]
+    set inside [expr {$sy0 >= $y0 && $sy1 <= $y1}]
+    if {$touches && !$inside} {
+      lappend blocked [list [expr {$sx0 - $m8_clearance}] [expr {$sx1 + $m8_clearance}]]
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach span [free_spans [$core xMin] [$core xMax] $blocked] {
+    lassign $span x0 x1
+
+    # Find the net's M9 straps over the piece and whether each has a cut there
+    set crossings {}
+    foreach strap [dict get $shapes_m9 $name] {
+      lassign $strap mx0 my0 mx1 my1
+      if {$mx1 - $mx0 < $m8_width || $my0 > $y0 || $my1 < $y1} continue
+      if {$mx0 < $x0 || $mx1 > $x1} continue
+      set joined 0
+      foreach cut [dict get $cuts_v8 $name] {
+        lassign $cut cx0 cy0 cx1 cy1
+        if {$cx0 >= $mx0 && $cx1 <= $mx1 && $cy0 >= $y0 && $cy1 <= $y1} {
+          set joined 1
+          break
+        }
+      }
+      lappend crossings [list [expr {($mx0 + $mx1) / 2}] $joined]
+    }
+
+    # Leave out a piece that meets no M9 strap of its net
+    if {![llength $crossings]} continue
+    odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
+    incr strap_count
+    foreach crossing $crossings {
+      lassign $crossing x joined
+      if {!$joined} {
+        odb::dbSBox_create $swire $m8_via $x $centre STRIPE
+        incr cut_count
+      }
+    }
+  }
+}
+puts "pdn: $strap_count M8 strap pieces, $cut_count added M8 to M9 cuts"
 
 # Give M8 and M9 their resistance
 # The platform leaves both at zero, which stops the drop analysis.

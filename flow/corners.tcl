@@ -1,0 +1,34 @@
+# Libraries at two corners
+
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set top baroda_cei
+set sram_masters {fakeram7_64x28 fakeram7_128x64 fakeram_256x64 fakeram7_256x32}
+set macro_halo 1.08
+
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the technology and cell views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $sram_masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# Read the slow and fast corners
+# The SRAMs have one typical view, which serves both corners under the SDC's 10% derate.
+define_corners slow fast
+set lib_dir $platform/lib/NLDM
+foreach {corner code} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib.gz] 0]
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
+}

@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan place cts route gds model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place cts route gds picture model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -60,6 +60,18 @@ $(eval $(call stage,place,flow/detail_place.tcl,$(FLOW_BUILD)/scan_stitch.odb))
 
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
 
+# Clock tree, routing and fill, on two corners
+LATE_SETUP := flow/corners.tcl flow/constraints.tcl constraints/func.sdc
+define late_stage
+$(eval $(call content_sum,$(FLOW_BUILD)/$(1).sum,$(2) $(3) $(4) $(LATE_SETUP)))
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
+	$(LAYOUT) -log $(FLOW_BUILD)/$(1).log $(2) > /dev/null || (tail -20 $(FLOW_BUILD)/$(1).log; exit 1)
+	@grep -E "^$(1): " $(FLOW_BUILD)/$(1).log || true
+endef
+
+$(eval $(call late_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/place.odb,scripts/clock_latency.tcl))
+$(eval $(call late_stage,route,flow/route.tcl,$(FLOW_BUILD)/cts.odb,scripts/route_use.tcl))
+
 # Time the placed design
 $(eval $(call content_sum,$(FLOW_BUILD)/place_timing.sum,flow/report_place.tcl $(FLOW_BUILD)/place.odb $(SETUP)))
 $(FLOW_BUILD)/place_timing.rpt: $(FLOW_BUILD)/place_timing.sum
@@ -69,9 +81,28 @@ $(FLOW_BUILD)/place_timing.rpt: $(FLOW_BUILD)/place_timing.sum
 floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place_timing.rpt
 
-# Later stages
-cts route gds:
-	@echo "$@: not written yet"; exit 1
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/final.def
+
+# Final DEF, from the last stage that changed the routed database
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/route.odb
+	cp $(FLOW_BUILD)/route.def $@
+
+# GDS, merged with the kit's cell layouts and layer map
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd DEF=$< -rd GDS=$@ \
+	  -rd PLATFORM=$(FLOW_HOME)/platforms/asap7 -rd SRAMS="$(SRAM_MASTERS)" > $(FLOW_BUILD)/gds.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
+	@grep -E "^stream: " $(FLOW_BUILD)/gds.log
+
+gds: $(FLOW_BUILD)/final.gds
+
+# Layout picture for the README, about 800 pixels wide
+picture: $(FLOW_BUILD)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
+	@grep -E "^picture: " $(FLOW_BUILD)/picture.log
 
 # Check the floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/place.def

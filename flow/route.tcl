@@ -1,0 +1,50 @@
+# Global and detailed routing, fill
+
+source flow/corners.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+source scripts/route_use.tcl
+
+# Leave a fifth of every layer to the detailed router
+set_global_routing_layer_adjustment M2-M7 0.2
+
+# Route globally and time on the routes
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+report_channel_use $build/route_congestion.rpt
+estimate_parasitics -global_routing
+puts "route: global route, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Repair on the global routes
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# Route the repaired cells again
+global_route -congestion_report_file $build/route_congestion.rpt
+report_channel_use $build/route_congestion.rpt
+estimate_parasitics -global_routing
+puts "route: repaired, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Check antennas
+# The kit's LEF sets no antenna rules and has no diode cell, so there is nothing to repair;
+# the count is printed to show it.
+check_antennas
+
+# Route in detail
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: detailed route, $violations violations"
+
+# Fill the rows
+# Plain fillers only, because decap cells placed after routing can break spacing to wires.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $build/route.odb
+write_def $build/route.def
+
+# Check the SRAM pins
+report_sram_pins $build/route_drc.rpt

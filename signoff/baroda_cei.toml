@@ -10,6 +10,166 @@ synth = "build/synth/baroda_cei.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Chip bumps, 40 um apart for each rail, VSS half a pitch off VDD in both directions
+# Each bump feeds the M9 straps of its net under a 16 um pad.
+[power]
+mode = "func"
+# Bump feed points, written by scripts/bump_sources.py from the routed DEF
+sources.VDD = [
+  ["M9", 15.160, 20.000],
+  ["M9", 19.160, 20.000],
+  ["M9", 23.160, 20.000],
+  ["M9", 27.160, 20.000],
+  ["M9", 55.160, 20.000],
+  ["M9", 59.160, 20.000],
+  ["M9", 63.160, 20.000],
+  ["M9", 67.160, 20.000],
+  ["M9", 95.160, 20.000],
+  ["M9", 99.160, 20.000],
+  ["M9", 103.160, 20.000],
+  ["M9", 107.160, 20.000],
+  ["M9", 135.160, 20.000],
+  ["M9", 139.160, 20.000],
+  ["M9", 143.160, 20.000],
+  ["M9", 147.160, 20.000],
+  ["M9", 175.160, 20.000],
+  ["M9", 179.160, 20.000],
+  ["M9", 183.160, 20.000],
+  ["M9", 187.160, 20.000],
+  ["M9", 215.160, 20.000],
+  ["M9", 219.160, 20.000],
+  ["M9", 223.160, 20.000],
+  ["M9", 227.160, 20.000],
+  ["M9", 255.160, 20.000],
+  ["M9", 259.160, 20.000],
+  ["M9", 15.160, 60.000],
+  ["M9", 19.160, 60.000],
+  ["M9", 23.160, 60.000],
+  ["M9", 27.160, 60.000],
+  ["M9", 55.160, 60.000],
+  ["M9", 59.160, 60.000],
+  ["M9", 63.160, 60.000],
+  ["M9", 67.160, 60.000],
+  ["M9", 95.160, 60.000],
+  ["M9", 99.160, 60.000],
+  ["M9", 103.160, 60.000],
+  ["M9", 107.160, 60.000],
+  ["M9", 135.160, 60.000],
+  ["M9", 139.160, 60.000],
+  ["M9", 143.160, 60.000],
+  ["M9", 147.160, 60.000],
+  ["M9", 175.160, 60.000],
+  ["M9", 179.160, 60.000],
+  ["M9", 183.160, 60.000],
+  ["M9", 187.160, 60.000],
+  ["M9", 215.160, 60.000],
+  ["M9", 219.160, 60.000],
+  ["M9", 223.160, 60.000],
+  ["M9", 227.160, 60.000],
+  ["M9", 255.160, 60.000],
+  ["M9", 259.160, 60.000],
+  ["M9", 15.160, 100.000],
+  ["M9", 19.160, 100.000],
+  ["M9", 23.160, 100.000],
+  ["M9", 27.160, 100.000],
+  ["M9", 55.160, 100.000],
+  ["M9", 59.160, 100.000],
+  ["M9", 63.160, 100.000],
+  ["M9", 67.160, 100.000],
+  ["M9", 95.160, 100.000],
+  ["M9", 99.160, 100.000],
+  ["M9", 103.160, 100.000],
+  ["M9", 107.160, 100.000],
+  ["M9", 135.160, 100.000],
+  ["M9", 139.160, 100.000],
+  ["M9", 143.160, 100.000],
+  ["M9", 147.160, 100.000],
+  ["M9", 175.160, 100.000],
+  ["M9", 179.160, 100.000],
+  ["M9", 183.160, 100.000],
+  ["M9", 187.160, 100.000],
+  ["M9", 215.160, 100.000],
+  ["M9", 219.160, 100.000],
+  ["M9", 223.160, 100.000],
+  ["M9", 227.160, 100.000],
+  ["M9", 255.160, 100.000],
+  ["M9", 259.160, 100.000],
+]
+sources.VSS = [
+  ["M9", 33.160, 40.000],
+  ["M9", 37.160, 40.000],
+  ["M9", 41.160, 40.000],
+  ["M9", 45.160, 40.000],
+  ["M9", 73.160, 40.000],
+  ["M9", 77.160, 40.000],
+  ["M9", 81.160, 40.000],
+  ["M9", 85.160, 40.000],
+  ["M9", 113.160, 40.000],
+  ["M9", 117.160, 40.000],
+  ["M9", 121.160, 40.000],
+  ["M9", 125.160, 40.000],
+  ["M9", 153.160, 40.000],
+  ["M9", 157.160, 40.000],
+  ["M9", 161.160, 40.000],
+  ["M9", 165.160, 40.000],
+  ["M9", 193.160, 40.000],
+  ["M9", 197.160, 40.000],
+  ["M9", 201.160, 40.000],
+  ["M9", 205.160, 40.000],
+  ["M9", 233.160, 40.000],
+  ["M9", 237.160, 40.000],
+  ["M9", 241.160, 40.000],
+  ["M9", 245.160, 40.000],
+  ["M9", 33.160, 80.000],
+  ["M9", 37.160, 80.000],
+  ["M9", 41.160, 80.000],
+  ["M9", 45.160, 80.000],
+  ["M9", 73.160, 80.000],
+  ["M9", 77.160, 80.000],
+  ["M9", 81.160, 80.000],
+  ["M9", 85.160, 80.000],
+  ["M9", 113.160, 80.000],
+  ["M9", 117.160, 80.000],
+  ["M9", 121.160, 80.000],
+  ["M9", 125.160, 80.000],
+  ["M9", 153.160, 80.000],
+  ["M9", 157.160, 80.000],
+  ["M9", 161.160, 80.000],
+  ["M9", 165.160, 80.000],
+  ["M9", 193.160, 80.000],
+  ["M9", 197.160, 80.000],
+  ["M9", 201.160, 80.000],
+  ["M9", 205.160, 80.000],
+  ["M9", 233.160, 80.000],
+  ["M9", 237.160, 80.000],
+  ["M9", 241.160, 80.000],
+  ["M9", 245.160, 80.000],
+  ["M9", 33.160, 120.000],
+  ["M9", 37.160, 120.000],
+  ["M9", 41.160, 120.000],
+  ["M9", 45.160, 120.000],
+  ["M9", 73.160, 120.000],
+  ["M9", 77.160, 120.000],
+  ["M9", 81.160, 120.000],
+  ["M9", 85.160, 120.000],
+  ["M9", 113.160, 120.000],
+  ["M9", 117.160, 120.000],
+  ["M9", 121.160, 120.000],
+  ["M9", 125.160, 120.000],
+  ["M9", 153.160, 120.000],
+  ["M9", 157.160, 120.000],
+  ["M9", 161.160, 120.000],
+  ["M9", 165.160, 120.000],
+  ["M9", 193.160, 120.000],
+  ["M9", 197.160, 120.000],
+  ["M9", 201.160, 120.000],
+  ["M9", 205.160, 120.000],
+  ["M9", 233.160, 120.000],
+  ["M9", 237.160, 120.000],
+  ["M9", 241.160, 120.000],
+  ["M9", 245.160, 120.000],
+]
+
 # SRAMs, with the project's own models
 [[macro]]
 name = "fakeram7_64x28"

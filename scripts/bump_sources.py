@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Bump feed points for the sign-off drop analysis."""
+
+import re
+import sys
+
+PITCH = 40.0
+PAD_HALF = 8.0
+
+def_file = sys.argv[1]
+text = open(def_file).read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+width = float(die.group(3)) / units
+height = float(die.group(4)) / units
+
+# Collect the M9 straps of each net
+special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
+straps = {"VDD": set(), "VSS": set()}
+net = None
+for line in special.splitlines():
+    start = re.match(r"\s*- (\S+)", line)
+    if start:
+        net = start.group(1)
+    wire = re.search(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+    if wire and net in straps and wire.group(1) == wire.group(3):
+        straps[net].add(float(wire.group(1)) / units)
+
+# Place each rail's bumps on a 40 um grid, VSS shifted by half a pitch both ways
+# Each bump feeds its net's M9 straps under a 16 um pad, at the bump's height.
+offsets = {"VDD": (PITCH / 2, PITCH / 2), "VSS": (PITCH, PITCH)}
+print("# Bump feed points, written by scripts/bump_sources.py from the routed DEF")
+for name in ("VDD", "VSS"):
+    x0, y0 = offsets[name]
+    points = []
+    y = y0
+    while y < height:
+        x = x0
+        while x < width:
+            for strap in sorted(straps[name]):
+                if abs(strap - x) <= PAD_HALF:
+                    points.append('["M9", %.3f, %.3f]' % (strap, y))
+            x += PITCH
+        y += PITCH
+    print("sources.%s = [" % name)
+    for point in points:
+        print("  %s," % point)
+    print("]")
+    print("# %s: %d feed points" % (name, len(points)), file=sys.stderr)

@@ -52,7 +52,12 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Keep the inner stages as hints for the equivalence check when asked
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize -effort $::env(SYNTH_EFFORT)
+}
 
 # Write the netlist and reports
 write_netlist $netlist

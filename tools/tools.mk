@@ -17,3 +17,7 @@ EQUIVALENCE = eqcheck
 
 # Sign-off
 SIGNOFF = signoff
+
+# Equivalence of the layout's netlist and scan shift simulation, each a script here
+EQUIVALENCE_RUN = sh tools/equiv.sh
+SCAN_SIM = sh tools/scan_sim.sh

@@ -10,15 +10,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Size the straps from power
-# The plan expects about 123 mW (50 mW of cells, 10 mW of gated SRAM power and the 63 mW
-# that sign-off adds for the macros) over a core near 36,000 um2, or 3.4 W/mm2, with one
-# bump of each rail every 40 um. The rows draw from M9 alone (see M8 below). A bump about
-# 16 um wide then feeds four straps of its net, each serving 400 um2 (1.9 mA) spread over
-# 20 um on either side. A 0.6 um strap at 0.4 ohm a square has 0.67 ohm/um, so it drops
-# 6.4 mV. Rails between fed straps up to 24 um apart add about 2 mV and the stacks under
-# 1 mV, against 17.5 mV allowed per rail. The 4 um pitch also puts whole straps of both
-# nets over the narrowest macro (8.4 um) and into every channel between macros (8.7 um
-# of rows), where a strap that only grazes the rows gets no stack.
+# Sign-off computes 105.4 mW on the workload: 42.4 mW of cells and SRAM Liberty power
+# and the 63 mW that it adds for the macros, 3.2 W/mm2 over the 33,450 um2 core, with
+# one bump of each rail every 40 um. A bump about 16 um wide feeds four M9 straps of its
+# net, each serving 400 um2 (1.8 mA) spread over 20 um on either side. A 0.6 um strap at
+# 0.4 ohm a square has 0.67 ohm/um, so it drops 6 mV. Rails between fed straps up to
+# 24 um apart add about 2 mV and the stacks under 1 mV, against 17.5 mV allowed per rail.
+# An SRAM in a corner draws up to 4.7 mA from straps that no bump reaches, so M8 carries
+# its current across to the next fed straps (see the M8 straps below). The 4 um pitch
+# also puts whole straps of both nets over the narrowest macro (8.4 um) and into every
+# channel between macros (8.7 um of rows), where a strap that only grazes the rows gets
+# no stack.
 set strap_width 0.6
 set strap_pitch 4.0
 
@@ -39,8 +41,10 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -max_rows 1 -cut_pitch
 # Join the SRAM supply pins on M4 to M9
 # A 256-word macro draws about 4.3 mA through some 100 stacks a net, so three cuts a
 # stack keep its share of the drop near 1 mV while leaving most of M5 to M7 over it free.
+# One row of cuts keeps each stack's M8 pad as thin as the pin, so M8 straps can pass
+# between the pads of the other net.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo 0.5
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 3 -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 3 -max_rows 1 -cut_pitch 0.114
 
 pdngen
 
@@ -123,15 +127,14 @@ dict for {name net} $nets {
   dict set cuts_v8 $name [grid_shapes $net V8]
 }
 
-# Place the straps, VDD on VDD rails and VSS on VSS rails 19 rows apart
-# The first VDD rail lies one row above the core's lower edge.
-set strap_count 0
-set cut_count 0
-set half [expr {$m8_width / 2}]
-for {set centre [expr {[$core yMin] + $row_height}]; set index 0}     {$centre + $half <= [$core yMax]}     {set centre [expr {$centre + $m8_pitch / 2}]; incr index} {
-  set name [expr {$index % 2 ? "VSS" : "VDD"}]
-  set other [expr {$index % 2 ? "VDD" : "VSS"}]
+# Draw one M8 strap between two x limits, in pieces around the shapes it must clear
+# A piece is kept only where it meets an M9 strap of its net, and gets a single cut
+# there unless a stack of its own net already joins the two.
+proc draw_m8_strap {name centre width x_low x_high} {
+  global nets shapes_m8 shapes_m9 cuts_v8 m8 m8_via m8_clearance strap_count cut_count
+  set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
   set net [dict get $nets $name]
+  set half [expr {$width / 2}]
   set y0 [expr {$centre - $half}]
   set y1 [expr {$centre + $half}]
 
@@ -153,14 +156,14 @@ for {set centre [expr {[$core yMin] + $row_height}]; set index 0}     {$centre +
     }
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach span [free_spans [$core xMin] [$core xMax] $blocked] {
+  foreach span [free_spans $x_low $x_high $blocked] {
     lassign $span x0 x1
 
     # Find the net's M9 straps over the piece and whether each has a cut there
     set crossings {}
     foreach strap [dict get $shapes_m9 $name] {
       lassign $strap mx0 my0 mx1 my1
-      if {$mx1 - $mx0 < $m8_width || $my0 > $y0 || $my1 < $y1} continue
+      if {$mx1 - $mx0 < $width || $my0 > $y0 || $my1 < $y1} continue
       if {$mx0 < $x0 || $mx1 > $x1} continue
       set joined 0
       foreach cut [dict get $cuts_v8 $name] {
@@ -176,6 +179,7 @@ for {set centre [expr {[$core yMin] + $row_height}]; set index 0}     {$centre +
     # Leave out a piece that meets no M9 strap of its net
     if {![llength $crossings]} continue
     odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
+    dict lappend shapes_m8 $name [list $x0 $y0 $x1 $y1]
     incr strap_count
     foreach crossing $crossings {
       lassign $crossing x joined
@@ -183,6 +187,38 @@ for {set centre [expr {[$core yMin] + $row_height}]; set index 0}     {$centre +
         odb::dbSBox_create $swire $m8_via $x $centre STRIPE
         incr cut_count
       }
+    }
+  }
+}
+
+# Place the straps over the rows, VDD on VDD rails and VSS on VSS rails 19 rows apart
+# The first VDD rail lies one row above the core's lower edge.
+set strap_count 0
+set cut_count 0
+for {set centre [expr {[$core yMin] + $row_height}]; set index 0} \
+    {$centre + $m8_width / 2 <= [$core yMax]} \
+    {set centre [expr {$centre + $m8_pitch / 2}]; incr index} {
+  draw_m8_strap [expr {$index % 2 ? "VSS" : "VDD"}] $centre $m8_width [$core xMin] [$core xMax]
+}
+
+# Place wider straps over the SRAMs, on every fourth supply pin of each net
+# The pins alternate 0.384 um apart, so a 0.48 um strap on a pin clears the other net's
+# pads by 0.12 um. At 0.5 um and wider, long parallel runs would need 0.5 um of spacing.
+# The row straps seldom cross the SRAMs, whose pads of both nets lie closer.
+set sram_width [expr {round(0.48 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach name {VDD VSS} {
+    set centres {}
+    foreach shape [dict get $shapes_m8 $name] {
+      lassign $shape sx0 sy0 sx1 sy1
+      if {$sy1 - $sy0 > 100 || $sx0 < [$box xMin] || $sx1 > [$box xMax] || $sy0 < [$box yMin] || $sy1 > [$box yMax]} continue
+      lappend centres [expr {($sy0 + $sy1) / 2}]
+    }
+    set centres [lsort -integer -unique $centres]
+    for {set index 2} {$index < [llength $centres] - 2} {incr index 4} {
+      draw_m8_strap $name [lindex $centres $index] $sram_width [$box xMin] [$box xMax]
     }
   }
 }

@@ -24,30 +24,34 @@ clock_tree_synthesis \
 # The SDC puts the port delays against the mean clock arrival once the tree exists.
 set ::clock_tree_built 1
 source flow/constraints.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+detailed_placement
 
-# Match aclk's insertion delay to clk's
+# Match aclk's insertion delay to clk's on global routes
+# Placement estimates put clk's tree 100 ps later than the routed wires do, so the
+# trees are compared on global routes, which take seconds here.
 source scripts/clock_latency.tcl
-set latencies [clock_latencies {clk aclk}]
+proc measure_clocks {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  clock_latencies {clk aclk}
+}
+set latencies [measure_clocks]
 set shortfall [expr {[dict get $latencies clk mean] - [dict get $latencies aclk mean]}]
 puts "cts: clk mean [format %.1f [dict get $latencies clk mean]] ps, aclk mean [format %.1f [dict get $latencies aclk mean]] ps"
 set block [ord::get_db_block]
 set aclk_root [[$block findBTerm aclk] getNet]
 set added 0
-while {$shortfall > 12 && $added < 12} {
+while {$shortfall > 8 && $added < 12} {
   insert_buffer -net [$aclk_root getName] -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name aclk_match_$added -net_name aclk_match_$added
   incr added
-  estimate_parasitics -placement
-  set latencies [clock_latencies {clk aclk}]
+  detailed_placement
+  set latencies [measure_clocks]
   set shortfall [expr {[dict get $latencies clk mean] - [dict get $latencies aclk mean]}]
 }
 puts "cts: $added buffers ahead of the aclk tree, aclk mean now [format %.1f [dict get $latencies aclk mean]] ps"
-detailed_placement
 
 # Repair setup and hold at both corners
-estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 
@@ -56,7 +60,7 @@ optimize_mirroring
 check_placement -verbose
 
 # Report the trees
-set latencies [clock_latencies {clk aclk}]
+set latencies [measure_clocks]
 dict for {clock figures} $latencies {
   puts "cts: $clock insertion mean [format %.1f [dict get $figures mean]] ps, skew [format %.1f [dict get $figures skew]] ps, [dict get $figures sinks] sinks"
 }

@@ -6,8 +6,10 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 source scripts/route_use.tcl
 
-# Leave a fifth of every layer to the detailed router
-set_global_routing_layer_adjustment M2-M7 0.2
+# Leave 15% of every layer to the detailed router
+# At 20% the band between the coefficient rows kept two overflowing gcells on M6 after
+# 100 rounds; at 15% it has none and the detailed route still closes.
+set_global_routing_layer_adjustment M2-M7 0.15
 
 # Route globally and time on the routes
 global_route -congestion_report_file $build/route_congestion.rpt -verbose

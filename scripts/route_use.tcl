@@ -1,8 +1,10 @@
 # Macro channel routing
 
 # Find the channels between facing macros
-# A channel is the gap between two macros that overlap across it and lie under 45 um
-# apart with no macro between them. The band between the coefficient rows is one of them.
+# A channel is the gap between two macros that overlap across it and lie 1.14 um (two
+# gcells) to 45 um apart with no macro between them. The band between the coefficient
+# rows is one of them. The 0.54 um gaps of the back-to-back pairs hold no rows and no
+# pins, and the wires over them are those over the macros, so they are left out.
 proc macro_channels {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -12,6 +14,7 @@ proc macro_channels {} {
     lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set limit [expr {45 * [$block getDbUnitsPerMicron]}]
+  set least [expr {round(1.14 * [$block getDbUnitsPerMicron])}]
   set channels {}
   foreach first $boxes {
     lassign $first name_a ax0 ay0 ax1 ay1
@@ -20,13 +23,13 @@ proc macro_channels {} {
       # side by side, a west of b
       set y0 [expr {max($ay0, $by0)}]
       set y1 [expr {min($ay1, $by1)}]
-      if {$y1 > $y0 && $bx0 > $ax1 && $bx0 - $ax1 < $limit} {
+      if {$y1 > $y0 && $bx0 - $ax1 >= $least && $bx0 - $ax1 < $limit} {
         lappend channels [list $name_a $name_b $ax1 $y0 $bx0 $y1]
       }
       # stacked, a south of b
       set x0 [expr {max($ax0, $bx0)}]
       set x1 [expr {min($ax1, $bx1)}]
-      if {$x1 > $x0 && $by0 > $ay1 && $by0 - $ay1 < $limit} {
+      if {$x1 > $x0 && $by0 - $ay1 >= $least && $by0 - $ay1 < $limit} {
         lappend channels [list $name_a $name_b $x0 $ay1 $x1 $by0]
       }
     }

@@ -1,0 +1,72 @@
+# Clock insertion ECO on the routed database
+
+source flow/corners.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+source scripts/clock_latency.tcl
+source scripts/route_use.tcl
+
+# Measure both trees on extracted wires
+# The tree stage matched them on global routes, which put clk about 10 ps later than
+# extraction does, so the routed aclk tree ends up late by about one buffer.
+proc measure_extracted {} {
+  global platform build
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  read_spef -corner slow $build/eco.spef
+  read_spef -corner fast $build/eco.spef
+  clock_latencies {clk aclk}
+}
+set latencies [measure_extracted]
+set excess [expr {[dict get $latencies aclk mean] - [dict get $latencies clk mean]}]
+puts "eco: before, clk mean [format %.1f [dict get $latencies clk mean]] ps, aclk mean [format %.1f [dict get $latencies aclk mean]] ps"
+
+# Find the buffers that the tree stage put ahead of the aclk tree
+set block [ord::get_db_block]
+set match_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match aclk_match* [$inst getName]]} {
+    lappend match_buffers [$inst getName]
+  }
+}
+set match_buffers [lsort -dictionary $match_buffers]
+puts "eco: [llength $match_buffers] match buffers"
+
+# Take out one buffer while aclk is later than clk by over 10 ps
+# remove_buffers strips every buffer when given no name, so it is called only with one.
+set removed {}
+if {$excess > 10 && [llength $match_buffers] > 0} {
+  set name [lindex $match_buffers end]
+  set inst [$block findInst $name]
+  set touched [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+  global_route -start_incremental
+  remove_buffers $name
+  lappend removed $name
+  detailed_placement
+  foreach net_name $touched {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 0
+  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+  set latencies [measure_extracted]
+}
+puts "eco: removed [llength $removed] buffers ($removed), clk mean [format %.1f [dict get $latencies clk mean]] ps, aclk mean [format %.1f [dict get $latencies aclk mean]] ps"
+puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+if {[llength $removed]} {
+  puts "eco: [detailed_route_num_drvs] router violations"
+}
+
+write_db $build/eco.odb
+write_def $build/eco.def
+
+# Check the SRAM pins again
+if {[llength $removed]} {
+  report_sram_pins $build/eco_drc.rpt
+}

@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan place cts route gds picture model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place cts route route-check gds picture equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -32,7 +32,7 @@ endef
 $(eval $(call content_sum,$(SYNTH_BUILD)/inputs.sum,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk))
 $(NETLIST): $(SYNTH_BUILD)/inputs.sum
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
-	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_BUILD) SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_BUILD) SYNTH_THREADS=$(THREADS) SYNTH_STAGES=$(SYNTH_BUILD)/stages \
 	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTHESIZE) > $(SYNTH_BUILD)/synth.log 2>&1 || (tail -20 $(SYNTH_BUILD)/synth.log; exit 1)
 	@grep -E "FLOW-040|^synthesis:" $(SYNTH_BUILD)/synth.log
@@ -71,6 +71,7 @@ endef
 
 $(eval $(call late_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/place.odb,scripts/clock_latency.tcl))
 $(eval $(call late_stage,route,flow/route.tcl,$(FLOW_BUILD)/cts.odb,scripts/route_use.tcl))
+$(eval $(call late_stage,eco,flow/eco.tcl,$(FLOW_BUILD)/route.odb,scripts/clock_latency.tcl scripts/route_use.tcl))
 
 # Time the placed design
 $(eval $(call content_sum,$(FLOW_BUILD)/place_timing.sum,flow/report_place.tcl $(FLOW_BUILD)/place.odb $(SETUP)))
@@ -84,9 +85,10 @@ place: $(FLOW_BUILD)/place_timing.rpt
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/final.def
 
-# Final DEF, from the last stage that changed the routed database
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/route.odb
-	cp $(FLOW_BUILD)/route.def $@
+# Final database and DEF, from the last stage that changed the routed database
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/eco.odb
+	cp $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.odb
+	cp $(FLOW_BUILD)/eco.def $@
 
 # GDS, merged with the kit's cell layouts and layer map
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/def_to_gds.py
@@ -103,6 +105,71 @@ picture: $(FLOW_BUILD)/final.def scripts/layout_picture.tcl
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
 	@grep -E "^picture: " $(FLOW_BUILD)/picture.log
+
+# Final netlist, without fillers and taps
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.def scripts/write_netlist.tcl
+	$(LAYOUT) -log $(FLOW_BUILD)/final_netlist.log scripts/write_netlist.tcl > /dev/null \
+	  || (tail -20 $(FLOW_BUILD)/final_netlist.log; exit 1)
+	@grep -E "^netlist: " $(FLOW_BUILD)/final_netlist.log
+
+# Extracted wires and clock figures of the routed layout
+$(FLOW_BUILD)/clocks.txt: $(FLOW_BUILD)/final.def scripts/report_clocks.tcl scripts/clock_latency.tcl $(LATE_SETUP)
+	$(LAYOUT) -log $(FLOW_BUILD)/clocks.log scripts/report_clocks.tcl > /dev/null \
+	  || (tail -20 $(FLOW_BUILD)/clocks.log; exit 1)
+	@grep -E "^clocks: " $(FLOW_BUILD)/clocks.log
+
+# Check the routed layout as CI must
+# Negative slack passes only where signoff/pending lists the timing item.
+route-check: $(FLOW_BUILD)/final.def
+	$(LAYOUT) -log $(FLOW_BUILD)/route_check.log scripts/check_route.tcl > /dev/null; \
+	  status=$$?; grep -E "^route check" $(FLOW_BUILD)/route_check.log; \
+	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $(FLOW_BUILD)/route_check.log; then \
+	    echo "route-check: a constraint matches nothing"; status=1; fi; \
+	  python3 scripts/check_slack.py $(FLOW_BUILD)/route_slack.txt signoff/pending || status=1; \
+	  exit $$status
+
+# Prove the final netlist equal to the RTL
+equiv: $(FLOW_BUILD)/final.v
+	$(EQUIVALENCE_RUN) $(BUILD)/equiv $< $(SYNTH_BUILD)/stages $(RTL_FILES)
+
+# Shift a pattern through every scan chain of the final netlist
+scan-check: $(FLOW_BUILD)/final.v
+	$(SCAN_SIM) $(BUILD)/scan $< $(FLOW_BUILD)/scan_chains.txt
+
+# Show that the shift test fails on a cut chain
+scan-check-fails: $(FLOW_BUILD)/final.v
+	python3 tests/scan/cut_chain.py $< $(FLOW_BUILD)/scan_chains.txt 5 $(BUILD)/scan_cut.v
+	@if $(SCAN_SIM) $(BUILD)/scan_cut $(BUILD)/scan_cut.v $(FLOW_BUILD)/scan_chains.txt; then \
+	  echo "scan-check-fails: the shift test passed a cut chain"; exit 1; \
+	else \
+	  echo "scan-check-fails: the shift test failed as it must"; \
+	fi
+
+# Check the targets that sign-off does not measure
+TARGET_INPUTS = --floorplan $(FLOW_BUILD)/floorplan.log --def $(FLOW_BUILD)/final.def \
+  --netlist $(FLOW_BUILD)/final.v --clocks $(FLOW_BUILD)/clocks.txt \
+  --route-use $(FLOW_BUILD)/route_use.txt --sram-pins $(FLOW_BUILD)/sram_pins.txt
+targets: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt
+	python3 scripts/check_targets.py $(TARGET_INPUTS)
+
+# Show that each target fails on a bad input
+targets-fails: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt
+	sh tests/targets_fail.sh $(TARGET_INPUTS)
+
+# Hand-off views
+HANDOFF := $(BUILD)/handoff
+handoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(FLOW_BUILD)/final.v $(HANDOFF)/$(TOP).v
+	cp $(FLOW_BUILD)/final.spef $(HANDOFF)/$(TOP).spef
+	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	for corner in slow fast; do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(LAYOUT) -log $(HANDOFF)/views_$$corner.log \
+	    scripts/handoff_views.tcl > /dev/null || (tail -20 $(HANDOFF)/views_$$corner.log; exit 1); \
+	  grep -E "^handoff: " $(HANDOFF)/views_$$corner.log; \
+	done
 
 # Check the floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/place.def
@@ -133,17 +200,21 @@ model:
 bench:
 	bash tb/run.sh
 
-test: bench check-floorplan-fails
+test: bench check-floorplan-fails scan-check-fails targets-fails
 
 # Continuous integration
-# Sources and bench by sign-off, then the flow as far as it goes, its early sign-off and
-# the floorplan check, which must also fail on a turned macro.
+# Sources and bench by sign-off, then the flow at full size through detailed routing and
+# its checks, equivalence of the routed netlist, the scan shift test, the early sign-off
+# and the floorplan check, which must also fail on a turned macro.
 ci:
 	$(SIGNOFF) run signoff/baroda_cei.toml --only lock,design,bench
-	$(MAKE) place
+	$(MAKE) route
+	$(MAKE) route-check
+	$(MAKE) equiv
+	$(MAKE) scan-check
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) early
 
 clean:
-	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(BUILD)/signoff
+	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/scan $(BUILD)/handoff

@@ -1,0 +1,69 @@
+# Routed layout check for CI
+
+source flow/corners.tcl
+read_db $build/final.odb
+puts "route check: reading $build/final.odb"
+set failures 0
+
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "route check: pass $name: $detail"
+  } else {
+    puts "route check: FAIL $name: $detail"
+    incr failures
+  }
+}
+
+# Read the constraints as sign-off does
+# A name that matches nothing leaves an STA warning, which make counts in the log.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# Check for unconstrained endpoints
+set unconstrained [check_setup -unconstrained_endpoints]
+verdict unconstrained_endpoints [expr {$unconstrained == 0}] "$unconstrained warnings from check_setup"
+
+# Check the placement and the macros
+set illegal [catch {check_placement -verbose} message]
+verdict placement [expr {!$illegal}] [expr {$illegal ? $message : "check_placement clean, macros included"}]
+
+# Check that every supply pin reaches the grid
+foreach net {VDD VSS} {
+  set broken [catch {check_power_grid -net $net} message]
+  verdict supply_$net [expr {!$broken}] [expr {$broken ? $message : "every shape and pin connected"}]
+}
+
+# Check that every net is routed and the router's rules hold
+set routed [design_is_routed -verbose]
+verdict routed $routed [expr {$routed ? "every net routed" : "nets left unrouted"}]
+drt::check_drc -output_file $build/route_check_drc.rpt
+set markers 0
+set handle [open $build/route_check_drc.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $handle
+verdict router_drc [expr {$markers == 0}] "$markers violations"
+
+# Time on the extracted wires at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route_check.spef
+read_spef -corner slow $build/route_check.spef
+read_spef -corner fast $build/route_check.spef
+set summary [open $build/route_slack.txt w]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts $summary "setup_ps [format %.1f $setup]"
+puts $summary "hold_ps [format %.1f $hold]"
+close $summary
+puts "route check: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
+
+if {$failures} {
+  puts "route check: $failures checks failed"
+  exit 1
+}
+puts "route check: all checks passed"

@@ -1,0 +1,38 @@
+#!/bin/sh
+# Show that each target check fails on a bad input
+#
+# tests/targets_fail.sh CHECK_TARGETS_ARGUMENTS...
+
+set -u
+
+cases=tests/cases/targets
+failed=0
+
+# Run the check with one input swapped for a bad one and expect the named failure
+expect_failure() {
+  option=$1
+  file=$2
+  target=$3
+  shift 3
+  arguments=$(echo "$ARGUMENTS" | sed "s|$option [^ ]*|$option $file|")
+  if python3 scripts/check_targets.py $arguments > build/targets_fail.log 2>&1; then
+    echo "targets-fails: $target passed on $file"
+    failed=1
+  elif grep -q "^targets: FAIL $target:" build/targets_fail.log; then
+    echo "targets-fails: $target failed on $file, as it must"
+  else
+    echo "targets-fails: $target did not report a failure on $file"
+    cat build/targets_fail.log
+    failed=1
+  fi
+}
+
+ARGUMENTS="$*"
+expect_failure --floorplan $cases/floorplan_crowded.log utilization
+expect_failure --netlist $cases/netlist_slvt.v slvt_share
+expect_failure --clocks $cases/clocks_skewed.txt skew_clk
+expect_failure --clocks $cases/clocks_skewed.txt insertion_match
+expect_failure --route-use $cases/route_use_crowded.txt channel_overflow
+expect_failure --route-use $cases/route_use_crowded.txt channel_use
+expect_failure --sram-pins $cases/sram_pins_open.txt sram_pins
+exit $failed

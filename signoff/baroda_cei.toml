@@ -210,8 +210,13 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken by a cei_reset_sync on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops carry scan data and the tester holds both resets inactive"
+# AXI responses are OKAY or SLVERR only, and registers are whole words
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, and the interface ignores address bits 1:0"

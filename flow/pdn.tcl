@@ -139,7 +139,9 @@ proc draw_m8_strap {name centre width x_low x_high} {
   set y1 [expr {$centre + $half}]
 
   # Keep clear of the other net's M8 shapes, and of the net's own that stick out
-  # An own shape that lies partly across the strap's edge would leave a notch or a step.
+  # An own shape that lies partly across the strap's edge would leave a notch or a step,
+  # and so would another strap of the net ending inside this one. Only stack pads
+  # (under 1 um long) may lie inside.
   set blocked {}
   foreach shape [dict get $shapes_m8 $other] {
     lassign $shape sx0 sy0 sx1 sy1
@@ -150,7 +152,7 @@ proc draw_m8_strap {name centre width x_low x_high} {
   foreach shape [dict get $shapes_m8 $name] {
     lassign $shape sx0 sy0 sx1 sy1
     set touches [expr {$sy1 + $m8_clearance > $y0 && $sy0 - $m8_clearance < $y1}]
-    set inside [expr {$sy0 >= $y0 && $sy1 <= $y1}]
+    set inside [expr {$sy0 >= $y0 && $sy1 <= $y1 && $sx1 - $sx0 < 1000}]
     if {$touches && !$inside} {
       lappend blocked [list [expr {$sx0 - $m8_clearance}] [expr {$sx1 + $m8_clearance}]]
     }
@@ -204,6 +206,7 @@ for {set centre [expr {[$core yMin] + $row_height}]; set index 0} \
 # Place wider straps over the SRAMs, on every fourth supply pin of each net
 # The pins alternate 0.384 um apart, so a 0.48 um strap on a pin clears the other net's
 # pads by 0.12 um. At 0.5 um and wider, long parallel runs would need 0.5 um of spacing.
+# VSS starts two pins after VDD, so that the straps of the two nets lie 1.15 um apart.
 # The row straps seldom cross the SRAMs, whose pads of both nets lie closer.
 set sram_width [expr {round(0.48 * $dbu)}]
 foreach inst [$block getInsts] {
@@ -217,7 +220,8 @@ foreach inst [$block getInsts] {
       lappend centres [expr {($sy0 + $sy1) / 2}]
     }
     set centres [lsort -integer -unique $centres]
-    for {set index 2} {$index < [llength $centres] - 2} {incr index 4} {
+    set first [expr {$name eq "VDD" ? 2 : 4}]
+    for {set index $first} {$index < [llength $centres] - 2} {incr index 4} {
       draw_m8_strap $name [lindex $centres $index] $sram_width [$box xMin] [$box xMax]
     }
   }

@@ -49,7 +49,10 @@ cp -r "$stages" "$work/in/stages"
 
 # Write the job
 # Both clocks are listed, and with two clocks the pulse guard is off, so glitches and
-# crossings are left to sign-off. scan_en is held at 0, which is functional mode.
+# crossings are left to sign-off. scan_en is held at 0, which is functional mode. The
+# reference holds x where a read can pass an array's end (the findings name them), so an
+# x there may be any value. Mode settled lets registers be merged or copied; with golden_x
+# free it found no relation between the registers, and so did paired registers.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -64,8 +67,8 @@ cp -r "$stages" "$work/in/stages"
     first=0
   done
   echo "]"
-  echo "mode: replace"
-  echo "golden_x: free"
+  echo "mode: settled"
+  echo "golden_x: dont_care"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'aclk']"
   echo "control_rule: off"

@@ -33,17 +33,18 @@ module cei_lane
   // serves a bin in two consecutive cycles, and a value that both cycles read is held in
   // a register loaded once a bin.
   //
-  //   0      issue registered
+  //   0      issue registered, pilot slots decoded
   //   1      pilot select, next minus here
   //   2      interpolation to R
-  //   3-5    Gram products and sums: g11 and g22, then g12
-  //   5-7    det products and sums: g11 g22, then |g12|^2
-  //   8      clamp and normalization to e and M
-  //   9-12   reciprocal digits: first, shared step twice, last
-  //   10-12  adjugate products and sums: V11 and V12, then V21 and V22
-  //   12-14  Vr Q products and sums
-  //   14-15  rounding, low half of the word, then high half
-  localparam int DEPTH = 16;
+  //   3-6    Gram products, pair sums and totals: g11 and g22, then g12
+  //   6-9    det products, product sums and total: g11 g22, then |g12|^2
+  //   10     clamp and normalization to e and M
+  //   11     odd multiples of M
+  //   12-15  reciprocal digits, two on each step unit
+  //   11-15  adjugate operands, products, product sums and totals: V11 and V12, then V21 and V22
+  //   16-18  Vr Q products and sums
+  //   18-19  rounding, low half of the word, then high half
+  localparam int DEPTH = 20;
 
   if (LANE_DEPTH != DEPTH) begin : depth_match
     $error("cei_pkg LANE_DEPTH is %0d, the lane schedule takes %0d cycles", LANE_DEPTH, DEPTH);
@@ -82,13 +83,28 @@ module cei_lane
 
   assign out_valid = issued_q[DEPTH];
 
-  // Register the issue
-  // The bin comes from the feeder across the floorplan, so the pilot select starts from a
-  // local register.
+  // Decode the issue
+  // The pilot slots and the fraction are decoded from the feeder's bin register, and each
+  // 16-bit part of the pilot select takes its own copy of the slot selects.
+  logic [6:0] pilot_issued;
+  logic [2:0] here_slot;
+  logic [2:0] next_slot;
   logic [9:0] bin_1;
+  logic [2:0] here_select_1 [8];
+  logic [2:0] next_select_1 [8];
+  logic [2:0] fraction_1;
+
+  assign pilot_issued = bin[9:3];
+  assign here_slot = 3'b001 << (pilot_issued % 3);
+  assign next_slot = {here_slot[1:0], here_slot[2]};
 
   always_ff @(posedge gated_clk) begin
     bin_1 <= bin;
+    for (int j = 0; j < 8; j++) begin
+      here_select_1[j] <= here_slot;
+      next_select_1[j] <= next_slot;
+    end
+    fraction_1 <= (pilot_issued == 7'd127) ? 3'd0 : bin[2:0];
   end
 
   // Pilot registers
@@ -107,105 +123,106 @@ module cei_lane
 
   // Pilot select
   // Pilot 127 has no successor, so its bins take fraction 0.
-  logic [6:0]         pilot_here;
-  logic [1:0]         slot_here;
-  logic [1:0]         slot_next;
-  logic [127:0]       here;
-  logic [127:0]       next;
-  logic [127:0]       here_2;
-  logic [7:0][16:0]   step_2;
-  logic [2:0]         fraction_2;
-
-  assign pilot_here = bin_1[9:3];
-  assign slot_here = 2'(pilot_here % 3);
-  assign slot_next = (slot_here == 2'd2) ? 2'd0 : slot_here + 2'd1;
-  assign here = pilot[slot_here];
-  assign next = pilot[slot_next];
+  logic [15:0]        here_2 [8];
+  logic signed [16:0] step_2 [8];
+  logic [2:0]         fraction_2 [8];
 
   always_ff @(posedge gated_clk) begin
-    here_2 <= here;
-    fraction_2 <= (pilot_here == 7'd127) ? 3'd0 : bin_1[2:0];
     for (int j = 0; j < 8; j++) begin
-      step_2[j] <= 17'($signed(next[16 * j +: 16])) - 17'($signed(here[16 * j +: 16]));
+      logic [15:0] here;
+      logic [15:0] next;
+      here = '0;
+      next = '0;
+      for (int slot = 0; slot < 3; slot++) begin
+        here = here | ({16{here_select_1[j][slot]}} & pilot[slot][16 * j +: 16]);
+        next = next | ({16{next_select_1[j][slot]}} & pilot[slot][16 * j +: 16]);
+      end
+      here_2[j] <= here;
+      step_2[j] <= 17'($signed(next)) - 17'($signed(here));
+      fraction_2[j] <= fraction_1;
     end
   end
 
   // Interpolation
-  // R lies between the two pilots, so it fits 16 bits. The Gram unit also takes -a_im and
-  // -c_im, formed as floor((-8 P - f step + 7) / 8) so that no negation follows the sum.
-  logic [127:0]       residual;
-  logic signed [16:0] minus_a_im;
-  logic signed [16:0] minus_c_im;
-  logic [127:0]       residual_3;
-  logic signed [16:0] minus_a_im_3;
-  logic signed [16:0] minus_c_im_3;
+  // R lies between the two pilots, so it fits 16 bits. The fraction selects shifted rows
+  // of the step, and each part takes its own copy of the fraction.
+  logic [127:0] interpolated;
+  logic [127:0] residual_3;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic signed [19:0] weighted;
-      weighted = $signed(step_2[j]) * $signed({1'b0, fraction_2});
-      residual[16 * j +: 16] = 16'($signed(here_2[16 * j +: 16]) + (weighted >>> 3));
+      logic signed [19:0] total;
+      total = 20'($signed(here_2[j])) <<< 3;
+      for (int k = 0; k < 3; k++) begin
+        total = total + (fraction_2[j][k] ? 20'(step_2[j]) <<< k : 20'sd0);
+      end
+      interpolated[16 * j +: 16] = total[18:3];
     end
-    minus_a_im = 17'((20'sd7 - (20'($signed(here_2[31:16])) <<< 3) - $signed(step_2[1]) * $signed({1'b0, fraction_2})) >>> 3);
-    minus_c_im = 17'((20'sd7 - (20'($signed(here_2[95:80])) <<< 3) - $signed(step_2[5]) * $signed({1'b0, fraction_2})) >>> 3);
   end
 
   always_ff @(posedge gated_clk) begin
     if (issued[2]) begin
-      residual_3 <= residual;
-      minus_a_im_3 <= minus_a_im;
-      minus_c_im_3 <= minus_c_im;
+      residual_3 <= interpolated;
     end
   end
 
   // Gram matrix
   logic signed [21:0] gram_x;
   logic signed [21:0] gram_y;
+  logic signed [21:0] det_multiplicand_a;
+  logic signed [21:0] det_multiplicand_b;
 
   cei_lane_gram u_gram (
     .clk                 (gated_clk),
     .rst                 (rst),
     .sigma2              (sigma2),
+    .interpolated        (interpolated),
     .residual            (residual_3),
-    .minus_a_im          (minus_a_im_3),
-    .minus_c_im          (minus_c_im_3),
-    .cross_products_next (issued[3]),
-    .cross_sums_next     (issued[4]),
+    .cross_operands_next (issued[2]),
+    .first_sums_next     (issued[4]),
     .gram_x              (gram_x),
-    .gram_y              (gram_y)
+    .gram_y              (gram_y),
+    .det_multiplicand_a  (det_multiplicand_a),
+    .det_multiplicand_b  (det_multiplicand_b)
   );
 
   // Hold G
   // Each hold register is named for the first cycle in which it holds the bin.
-  logic [20:0]        gram_11_6;
-  logic [20:0]        gram_22_6;
-  logic [20:0]        gram_11_8;
-  logic [20:0]        gram_22_8;
+  logic [20:0]        gram_11_7;
+  logic [20:0]        gram_22_7;
   logic [20:0]        gram_11_9;
   logic [20:0]        gram_22_9;
-  logic signed [21:0] gram_12_re_7;
-  logic signed [21:0] gram_12_im_7;
-  logic signed [21:0] gram_12_re_9;
-  logic signed [21:0] gram_12_im_9;
+  logic [20:0]        gram_11_11;
+  logic [20:0]        gram_22_11;
+  logic signed [21:0] gram_12_re_8;
+  logic signed [21:0] gram_12_im_8;
+  logic signed [21:0] gram_12_re_10;
+  logic signed [21:0] gram_12_im_10;
+  logic signed [21:0] gram_12_re_11;
+  logic signed [21:0] gram_12_im_11;
 
   always_ff @(posedge gated_clk) begin
-    if (issued[5]) begin
-      gram_11_6 <= gram_x[20:0];
-      gram_22_6 <= gram_y[20:0];
-    end
     if (issued[6]) begin
-      gram_12_re_7 <= gram_x;
-      gram_12_im_7 <= gram_y;
+      gram_11_7 <= gram_x[20:0];
+      gram_22_7 <= gram_y[20:0];
     end
     if (issued[7]) begin
-      gram_11_8 <= gram_11_6;
-      gram_22_8 <= gram_22_6;
+      gram_12_re_8 <= gram_x;
+      gram_12_im_8 <= gram_y;
     end
     if (issued[8]) begin
-      gram_11_9 <= gram_11_8;
-      gram_22_9 <= gram_22_8;
-      gram_12_re_9 <= gram_12_re_7;
-      gram_12_im_9 <= gram_12_im_7;
+      gram_11_9 <= gram_11_7;
+      gram_22_9 <= gram_22_7;
+    end
+    if (issued[9]) begin
+      gram_12_re_10 <= gram_12_re_8;
+      gram_12_im_10 <= gram_12_im_8;
+    end
+    if (issued[10]) begin
+      gram_11_11 <= gram_11_9;
+      gram_22_11 <= gram_22_9;
+      gram_12_re_11 <= gram_12_re_10;
+      gram_12_im_11 <= gram_12_im_10;
     end
   end
 
@@ -218,38 +235,37 @@ module cei_lane
     .rst             (rst),
     .gram_x          (gram_x),
     .gram_y          (gram_y),
-    .gram_12_re      (gram_12_re_7),
-    .gram_12_im      (gram_12_im_7),
-    .squares_next    (issued[5]),
-    .difference_next (issued[6]),
+    .multiplicand_a  (det_multiplicand_a),
+    .multiplicand_b  (det_multiplicand_b),
+    .gram_12_re      (gram_12_re_8),
+    .gram_12_im      (gram_12_im_8),
+    .correction_next (issued[7]),
+    .accumulate_next (issued[8]),
     .exponent        (exponent),
     .mantissa        (mantissa)
   );
 
   // Reciprocal
-  logic [11:0] quotient_high;
-  logic [3:0]  quotient_low [4];
-  logic        quotient_carry [4];
+  logic [16:0] quotient [4];
 
   cei_lane_reciprocal #(
     .COPIES (4)
   ) u_reciprocal (
-    .clk            (gated_clk),
-    .rst            (rst),
-    .mantissa       (mantissa),
-    .first_digit    (issued[9]),
-    .second_digit   (issued[10]),
-    .third_digit    (issued[11]),
-    .last_digit     (issued[12]),
-    .quotient_high  (quotient_high),
-    .quotient_low   (quotient_low),
-    .quotient_carry (quotient_carry)
+    .clk          (gated_clk),
+    .mantissa     (mantissa),
+    .start        (issued[11]),
+    .first_digit  (issued[12]),
+    .second_digit (issued[13]),
+    .third_digit  (issued[14]),
+    .last_digit   (issued[15]),
+    .quotient     (quotient)
   );
 
   // Hold R for the adjugate
   logic [127:0] residual_5;
   logic [127:0] residual_7;
   logic [127:0] residual_9;
+  logic [127:0] residual_11;
 
   always_ff @(posedge gated_clk) begin
     if (issued[4]) begin
@@ -261,37 +277,52 @@ module cei_lane
     if (issued[8]) begin
       residual_9 <= residual_7;
     end
+    if (issued[10]) begin
+      residual_11 <= residual_9;
+    end
   end
 
   // Adjugate product
   logic signed [25:0] scaled [4];
+  logic signed [25:0] scaled_late [4];
 
   cei_lane_adjugate u_adjugate (
     .clk                  (gated_clk),
     .rst                  (rst),
-    .residual             (residual_9),
-    .gram_11              (gram_11_9),
-    .gram_22              (gram_22_9),
-    .gram_12_re           (gram_12_re_9),
-    .gram_12_im           (gram_12_im_9),
-    .second_operands_next (issued[9]),
+    .residual             (residual_11),
+    .gram_11              (gram_11_11),
+    .gram_22              (gram_22_11),
+    .gram_12_re           (gram_12_re_11),
+    .gram_12_im           (gram_12_im_11),
+    .second_operands_next (issued[11]),
     .scaled               (scaled)
   );
 
+  // Vr is ready a cycle before Q, so it waits one cycle.
+  always_ff @(posedge gated_clk) begin
+    scaled_late <= scaled;
+  end
+
   // Hold e for the rounding
-  logic [5:0] exponent_10;
   logic [5:0] exponent_12;
   logic [5:0] exponent_14;
+  logic [5:0] exponent_16;
+  logic [5:0] exponent_18 [4];
 
   always_ff @(posedge gated_clk) begin
-    if (issued[9]) begin
-      exponent_10 <= exponent;
-    end
     if (issued[11]) begin
-      exponent_12 <= exponent_10;
+      exponent_12 <= exponent;
     end
     if (issued[13]) begin
       exponent_14 <= exponent_12;
+    end
+    if (issued[15]) begin
+      exponent_16 <= exponent_14;
+    end
+    if (issued[17]) begin
+      for (int u = 0; u < 4; u++) begin
+        exponent_18[u] <= exponent_16;
+      end
     end
   end
 
@@ -299,59 +330,39 @@ module cei_lane
   logic signed [11:0] coefficient [4];
 
   cei_lane_coefficient u_coefficient (
-    .clk            (gated_clk),
-    .scaled         (scaled),
-    .quotient_high  (quotient_high),
-    .quotient_low   (quotient_low),
-    .quotient_carry (quotient_carry),
-    .exponent       (exponent_14),
-    .coefficient    (coefficient)
+    .clk         (gated_clk),
+    .scaled      (scaled_late),
+    .quotient    (quotient),
+    .exponent    (exponent_18),
+    .coefficient (coefficient)
   );
 
   // Output word
   // w_xx and w_xy are rounded a cycle before w_yx and w_yy.
   always_ff @(posedge gated_clk) begin
-    if (issued[14]) begin
+    if (issued[18]) begin
       out_data[47:0] <= {coefficient[3], coefficient[2], coefficient[1], coefficient[0]};
     end
-    if (issued[15]) begin
+    if (issued[19]) begin
       out_data[95:48] <= {coefficient[3], coefficient[2], coefficient[1], coefficient[0]};
     end
   end
 
   // Carry the bin number
-  logic [9:0] bin_2;
-  logic [9:0] bin_4;
-  logic [9:0] bin_6;
-  logic [9:0] bin_8;
-  logic [9:0] bin_10;
-  logic [9:0] bin_12;
-  logic [9:0] bin_14;
+  // Entry k holds the bin in cycles 2k and 2k + 1.
+  logic [9:0] bin_number [1:DEPTH / 2 - 1];
 
   always_ff @(posedge gated_clk) begin
     if (issued[1]) begin
-      bin_2 <= bin_1;
+      bin_number[1] <= bin_1;
     end
-    if (issued[3]) begin
-      bin_4 <= bin_2;
+    for (int k = 2; k < DEPTH / 2; k++) begin
+      if (issued[2 * k - 1]) begin
+        bin_number[k] <= bin_number[k - 1];
+      end
     end
-    if (issued[5]) begin
-      bin_6 <= bin_4;
-    end
-    if (issued[7]) begin
-      bin_8 <= bin_6;
-    end
-    if (issued[9]) begin
-      bin_10 <= bin_8;
-    end
-    if (issued[11]) begin
-      bin_12 <= bin_10;
-    end
-    if (issued[13]) begin
-      bin_14 <= bin_12;
-    end
-    if (issued[15]) begin
-      out_bin <= bin_14;
+    if (issued[DEPTH - 1]) begin
+      out_bin <= bin_number[DEPTH / 2 - 1];
     end
   end
 
@@ -372,8 +383,10 @@ module cei_lane
   ) else $error("lane %0d: bin or pilot in the lane while active is low", LANE);
 
   // Record issues on the free-running clock
-  // A reset drops the bins in flight, and the record drops them with it.
+  // A reset drops the bins in flight, and the record drops them with it. Entry k holds
+  // the issue and the bin of k cycles before.
   logic [DEPTH:1] issue_record;
+  logic [9:0]     bin_record [1:DEPTH];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -381,6 +394,10 @@ module cei_lane
     end
     else begin
       issue_record <= {issue_record[DEPTH-1:1], take};
+    end
+    bin_record[1] <= bin;
+    for (int k = 2; k <= DEPTH; k++) begin
+      bin_record[k] <= bin_record[k - 1];
     end
   end
 
@@ -391,7 +408,7 @@ module cei_lane
 
   output_bin: assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
-    out_valid |-> out_bin == $past(bin, LANE_DEPTH)
+    out_valid |-> out_bin == bin_record[LANE_DEPTH]
   ) else $error("lane %0d: out_bin %0d is not the bin issued LANE_DEPTH cycles before", LANE, out_bin);
 
 `endif

@@ -1,6 +1,8 @@
 // Lane adjugate product
 
-module cei_lane_adjugate (
+module cei_lane_adjugate #(
+  parameter int PART_W = 6
+) (
   input  logic               clk,
   input  logic               rst,
 
@@ -18,15 +20,18 @@ module cei_lane_adjugate (
   output logic signed [25:0] scaled [4]
 );
 
+  localparam int PARTS = (16 + PART_W - 1) / PART_W;
+  localparam int PRODUCT_W = 22 + PART_W;
+
   // Phase copies
-  logic [3:0] second_operands;
+  logic [13:0] second_operands;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       second_operands <= '0;
     end
     else begin
-      second_operands <= {4{second_operands_next}};
+      second_operands <= {14{second_operands_next}};
     end
   end
 
@@ -34,55 +39,48 @@ module cei_lane_adjugate (
   // The first cycle takes (g22, a, b, c, d) for V11 and V12, the second (g11, b, a, d, c)
   // for V21 and V22. Real parts add g_diag x and subtract g12_re y, imaginary parts the
   // reverse, and g12_im z is subtracted first and added second. The signs go into the g
-  // operands, whose 22 bits hold every negated value, so the sums take plain rows.
-  logic signed [21:0] diagonal_next;
-  logic signed [21:0] diagonal_plus;
-  logic signed [21:0] diagonal_minus;
-  logic signed [21:0] cross_re_plus;
-  logic signed [21:0] cross_re_minus;
-  logic signed [21:0] cross_im_signed;
-  logic [127:0]       swapped;
-
-  assign diagonal_next = {1'b0, second_operands[0] ? gram_11 : gram_22};
-
-  always_ff @(posedge clk) begin
-    diagonal_plus <= diagonal_next;
-    diagonal_minus <= -diagonal_next;
-    cross_re_plus <= gram_12_re;
-    cross_re_minus <= -gram_12_re;
-    cross_im_signed <= second_operands[1] ? gram_12_im : -gram_12_im;
-    swapped[63:0] <= second_operands[2] ? {residual[31:0], residual[63:32]} : residual[63:0];
-    swapped[127:64] <= second_operands[3] ? {residual[95:64], residual[127:96]} : residual[127:64];
-  end
-
+  // operands, whose 22 bits hold every negated value, so the sums take plain rows. Each
+  // multiplier has its own operand registers to keep their fan-out small.
+  //
   // Unit u forms one real part: 0 and 1 the real and imaginary parts of the first entry,
   // 2 and 3 those of the second.
+  logic signed [21:0] diagonal;
+  logic signed [21:0] cross_im;
+  logic signed [21:0] x_gain [4];
+  logic signed [21:0] y_gain [4];
+  logic signed [21:0] z_gain [4];
   logic signed [15:0] x_operand [4];
   logic signed [15:0] y_operand [4];
   logic signed [15:0] z_operand [4];
-  logic signed [21:0] x_gain [4];
-  logic signed [21:0] y_gain [4];
 
-  always_comb begin
+  assign diagonal = {1'b0, second_operands[12] ? gram_11 : gram_22};
+  assign cross_im = second_operands[13] ? gram_12_im : -gram_12_im;
+
+  always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      x_operand[u] = swapped[64 * (u / 2) + 16 * (u % 2) +: 16];
-      y_operand[u] = swapped[64 * (u / 2) + 32 + 16 * (u % 2) +: 16];
-      z_operand[u] = swapped[64 * (u / 2) + 32 + 16 * (1 - u % 2) +: 16];
-      x_gain[u] = (u % 2 == 0) ? diagonal_plus : diagonal_minus;
-      y_gain[u] = (u % 2 == 0) ? cross_re_minus : cross_re_plus;
+      int first;
+      int second;
+      first = 64 * (u / 2) + 16 * (u % 2);
+      second = first + 32;
+      x_gain[u] <= (u % 2 == 0) ? diagonal : -diagonal;
+      y_gain[u] <= (u % 2 == 0) ? -gram_12_re : gram_12_re;
+      z_gain[u] <= cross_im;
+      x_operand[u] <= second_operands[3 * u] ? residual[second +: 16] : residual[first +: 16];
+      y_operand[u] <= second_operands[3 * u + 1] ? residual[first +: 16] : residual[second +: 16];
+      z_operand[u] <= second_operands[3 * u + 2] ? residual[(first ^ 16) +: 16] : residual[(second ^ 16) +: 16];
     end
   end
 
   // Products
-  logic signed [29:0] x_partial [4][2];
-  logic signed [29:0] y_partial [4][2];
-  logic signed [29:0] z_partial [4][2];
+  logic signed [PRODUCT_W-1:0] x_partial [4][PARTS];
+  logic signed [PRODUCT_W-1:0] y_partial [4][PARTS];
+  logic signed [PRODUCT_W-1:0] z_partial [4][PARTS];
 
   for (genvar u = 0; u < 4; u++) begin : product
     cei_lane_multiply #(
       .MULTIPLICAND_W (22),
       .MULTIPLIER_W   (16),
-      .PART_W         (8)
+      .PART_W         (PART_W)
     ) u_x (
       .clk          (clk),
       .multiplicand (x_gain[u]),
@@ -93,7 +91,7 @@ module cei_lane_adjugate (
     cei_lane_multiply #(
       .MULTIPLICAND_W (22),
       .MULTIPLIER_W   (16),
-      .PART_W         (8)
+      .PART_W         (PART_W)
     ) u_y (
       .clk          (clk),
       .multiplicand (y_gain[u]),
@@ -104,32 +102,46 @@ module cei_lane_adjugate (
     cei_lane_multiply #(
       .MULTIPLICAND_W (22),
       .MULTIPLIER_W   (16),
-      .PART_W         (8)
+      .PART_W         (PART_W)
     ) u_z (
       .clk          (clk),
-      .multiplicand (cross_im_signed),
+      .multiplicand (z_gain[u]),
       .multiplier   (z_operand[u]),
       .partial      (z_partial[u])
     );
   end
 
-  // Sums
-  logic signed [38:0] sum [4];
-
-  always_comb begin
-    for (int u = 0; u < 4; u++) begin
-      sum[u] = '0;
-      for (int part = 0; part < 2; part++) begin
-        sum[u] = sum[u] + (39'(x_partial[u][part]) <<< (8 * part));
-        sum[u] = sum[u] + (39'(y_partial[u][part]) <<< (8 * part));
-        sum[u] = sum[u] + (39'(z_partial[u][part]) <<< (8 * part));
-      end
-    end
-  end
+  // Product sums
+  // Each register holds one whole product of the unit: g_diag x, g12_re y or g12_im z.
+  logic signed [37:0] x_product [4];
+  logic signed [37:0] y_product [4];
+  logic signed [37:0] z_product [4];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      scaled[u] <= sum[u][37:12];
+      logic signed [37:0] x_sum;
+      logic signed [37:0] y_sum;
+      logic signed [37:0] z_sum;
+      x_sum = '0;
+      y_sum = '0;
+      z_sum = '0;
+      for (int p = 0; p < PARTS; p++) begin
+        x_sum = x_sum + (38'(x_partial[u][p]) <<< (PART_W * p));
+        y_sum = y_sum + (38'(y_partial[u][p]) <<< (PART_W * p));
+        z_sum = z_sum + (38'(z_partial[u][p]) <<< (PART_W * p));
+      end
+      x_product[u] <= x_sum;
+      y_product[u] <= y_sum;
+      z_product[u] <= z_sum;
+    end
+  end
+
+  // Scale
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      logic signed [38:0] total;
+      total = 39'(x_product[u]) + 39'(y_product[u]) + 39'(z_product[u]);
+      scaled[u] <= total[37:12];
     end
   end
 

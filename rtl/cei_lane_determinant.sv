@@ -1,6 +1,8 @@
 // Lane determinant and normalization
 
-module cei_lane_determinant (
+module cei_lane_determinant #(
+  parameter int PART_W = 8
+) (
   input  logic               clk,
   input  logic               rst,
 
@@ -8,53 +10,53 @@ module cei_lane_determinant (
   input  logic signed [21:0] gram_x,
   input  logic signed [21:0] gram_y,
 
-  // g12 again, held over the second sum cycle
+  // g22 and 0 in the first cycle, ~g12_re and ~g12_im in the second
+  input  logic signed [21:0] multiplicand_a,
+  input  logic signed [21:0] multiplicand_b,
+
+  // g12 again, held over the second cycle of the product sums
   input  logic signed [21:0] gram_12_re,
   input  logic signed [21:0] gram_12_im,
 
-  // second cycle of the products and of the sums, one cycle early
-  input  logic               squares_next,
-  input  logic               difference_next,
+  // second cycle of the product sums and of the total, one cycle early
+  input  logic               correction_next,
+  input  logic               accumulate_next,
 
-  // det = M * 2**(exponent - 15) after the clamp, one cycle after the sums
+  // det = M * 2**(exponent - 15) after the clamp, one cycle after the total
   output logic [5:0]         exponent,
   output logic [15:0]        mantissa
 );
 
+  localparam int PARTS = (22 + PART_W - 1) / PART_W;
+
   // Phase copies
-  logic [1:0] squares;
-  logic [1:0] difference;
+  logic [1:0] correction;
+  logic       accumulate;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      squares <= '0;
-      difference <= '0;
+      correction <= '0;
+      accumulate <= 1'b0;
     end
     else begin
-      squares <= {2{squares_next}};
-      difference <= {2{difference_next}};
+      correction <= {2{correction_next}};
+      accumulate <= accumulate_next;
     end
   end
 
   // Products
-  // The first cycle forms g11 g22 on multiplier a. The second forms ~g g on both, which
-  // is -g**2 - g, for the real part of g12 on a and the imaginary part on b; the sums
-  // add g back. Multiplier b is held at 0 in the first cycle.
-  logic signed [21:0] a_multiplicand;
-  logic signed [21:0] b_multiplicand;
-  logic signed [29:0] a_partial [3];
-  logic signed [29:0] b_partial [3];
-
-  assign a_multiplicand = squares[0] ? ~gram_x : gram_y;
-  assign b_multiplicand = squares[1] ? ~gram_y : 22'sd0;
+  // The first cycle forms g11 g22 on multiplier a, with b at 0. The second forms ~g g on
+  // both, which is -g**2 - g, for the real part of g12 on a and the imaginary part on b.
+  logic signed [21+PART_W:0] a_partial [PARTS];
+  logic signed [21+PART_W:0] b_partial [PARTS];
 
   cei_lane_multiply #(
     .MULTIPLICAND_W (22),
     .MULTIPLIER_W   (22),
-    .PART_W         (8)
+    .PART_W         (PART_W)
   ) u_a (
     .clk          (clk),
-    .multiplicand (a_multiplicand),
+    .multiplicand (multiplicand_a),
     .multiplier   (gram_x),
     .partial      (a_partial)
   );
@@ -62,31 +64,38 @@ module cei_lane_determinant (
   cei_lane_multiply #(
     .MULTIPLICAND_W (22),
     .MULTIPLIER_W   (22),
-    .PART_W         (8)
+    .PART_W         (PART_W)
   ) u_b (
     .clk          (clk),
-    .multiplicand (b_multiplicand),
+    .multiplicand (multiplicand_b),
     .multiplier   (gram_y),
     .partial      (b_partial)
   );
 
-  // Sum
-  // The first cycle leaves g11 g22 in the register, and the second adds it back.
-  logic signed [43:0] det;
-  logic signed [43:0] sum;
-
-  always_comb begin
-    sum = difference[0] ? det : 44'sd0;
-    sum = sum + (difference[1] ? 44'(gram_12_re) : 44'sd0);
-    sum = sum + (difference[1] ? 44'(gram_12_im) : 44'sd0);
-    for (int part = 0; part < 3; part++) begin
-      sum = sum + (44'(a_partial[part]) <<< (8 * part));
-      sum = sum + (44'(b_partial[part]) <<< (8 * part));
-    end
-  end
+  // Product sums
+  // The second cycle adds g back to each ~g g.
+  logic signed [43:0] a_sum;
+  logic signed [43:0] b_sum;
 
   always_ff @(posedge clk) begin
-    det <= sum;
+    logic signed [43:0] a_total;
+    logic signed [43:0] b_total;
+    a_total = correction[0] ? 44'(gram_12_re) : 44'sd0;
+    b_total = correction[1] ? 44'(gram_12_im) : 44'sd0;
+    for (int p = 0; p < PARTS; p++) begin
+      a_total = a_total + (44'(a_partial[p]) <<< (PART_W * p));
+      b_total = b_total + (44'(b_partial[p]) <<< (PART_W * p));
+    end
+    a_sum <= a_total;
+    b_sum <= b_total;
+  end
+
+  // Total
+  // The first cycle leaves g11 g22 in the register, and the second adds it back.
+  logic signed [43:0] det;
+
+  always_ff @(posedge clk) begin
+    det <= (accumulate ? det : 44'sd0) + a_sum + b_sum;
   end
 
   // Normalize

@@ -1,96 +1,95 @@
 // Lane Gram matrix
 
-module cei_lane_gram (
+module cei_lane_gram #(
+  parameter int PART_W = 8
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic [15:0]        sigma2,
 
-  // residual matrix {d, c, b, a}, each {im, re}, and -a_im, -c_im, held over both product cycles
-  input  logic [127:0]       residual,
-  input  logic signed [16:0] minus_a_im,
-  input  logic signed [16:0] minus_c_im,
+  // residual matrix {d, c, b, a}, each {im, re}, in the cycle that forms it
+  input  logic [127:0]       interpolated,
 
-  // second cycle of the products and of the sums, one cycle early
-  input  logic               cross_products_next,
-  input  logic               cross_sums_next,
+  // the same, registered and held over both product cycles
+  input  logic [127:0]       residual,
+
+  // first product cycle and first cycle of the final sums, one cycle early
+  input  logic               cross_operands_next,
+  input  logic               first_sums_next,
 
   // g11 and g22 in the first cycle, g12 real and imaginary in the second
   output logic signed [21:0] gram_x,
-  output logic signed [21:0] gram_y
+  output logic signed [21:0] gram_y,
+
+  // determinant multiplicands, g22 and 0 in the first cycle, ~g12_re and ~g12_im in the second
+  output logic signed [21:0] det_multiplicand_a,
+  output logic signed [21:0] det_multiplicand_b
 );
 
-  logic signed [15:0] a_re;
-  logic signed [15:0] a_im;
-  logic signed [15:0] b_re;
-  logic signed [15:0] b_im;
-  logic signed [15:0] c_re;
-  logic signed [15:0] c_im;
-  logic signed [15:0] d_re;
-  logic signed [15:0] d_im;
+  localparam int PARTS = (16 + PART_W - 1) / PART_W;
 
-  assign a_re = residual[15:0];
-  assign a_im = residual[31:16];
-  assign b_re = residual[47:32];
-  assign b_im = residual[63:48];
-  assign c_re = residual[79:64];
-  assign c_im = residual[95:80];
-  assign d_re = residual[111:96];
-  assign d_im = residual[127:112];
+  function automatic logic signed [15:0] part(logic [127:0] matrix, int index);
+    return matrix[16 * index +: 16];
+  endfunction
 
   // Phase copies
-  // Each multiplier pair and the sums take their own copy, so that no select fans out
-  // across the whole unit.
-  logic [3:0] cross_products;
-  logic       cross_sums;
+  logic [7:0] cross_operands;
+  logic [3:0] first_sums;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cross_products <= '0;
-      cross_sums <= 1'b0;
+      cross_operands <= '0;
+      first_sums <= '0;
     end
     else begin
-      cross_products <= {4{cross_products_next}};
-      cross_sums <= cross_sums_next;
+      cross_operands <= {8{cross_operands_next}};
+      first_sums <= {4{first_sums_next}};
     end
   end
 
-  // Operands
-  // The split operand stays the same in both cycles, so only the multiplicand carries a
-  // select. The x side squares a and c, then forms the real part of conj(a) b + conj(c) d.
-  // The y side squares b and d, then forms its imaginary part with a_im and c_im negated.
-  logic signed [15:0] x_split [4];
+  // Multiplicands
+  // They are loaded a cycle ahead, the squares from the interpolation and the cross terms
+  // from the held residual, so that no select stands before the multipliers. The x side
+  // squares a and c, then forms the real part of conj(a) b + conj(c) d. The y side squares
+  // b and d, then forms its imaginary part with a_im and c_im negated.
   logic signed [15:0] x_multiplicand [4];
-  logic signed [15:0] y_split [4];
   logic signed [16:0] y_multiplicand [4];
 
+  always_ff @(posedge clk) begin
+    x_multiplicand[0] <= cross_operands[0] ? part(residual, 2) : part(interpolated, 0);
+    x_multiplicand[1] <= cross_operands[1] ? part(residual, 3) : part(interpolated, 1);
+    x_multiplicand[2] <= cross_operands[2] ? part(residual, 6) : part(interpolated, 4);
+    x_multiplicand[3] <= cross_operands[3] ? part(residual, 7) : part(interpolated, 5);
+    y_multiplicand[0] <= cross_operands[4] ? 17'(part(residual, 0)) : 17'(part(interpolated, 3));
+    y_multiplicand[1] <= cross_operands[5] ? -17'(part(residual, 1)) : 17'(part(interpolated, 2));
+    y_multiplicand[2] <= cross_operands[6] ? 17'(part(residual, 4)) : 17'(part(interpolated, 7));
+    y_multiplicand[3] <= cross_operands[7] ? -17'(part(residual, 5)) : 17'(part(interpolated, 6));
+  end
+
+  // Split operands, the same in both cycles
+  logic signed [15:0] x_split [4];
+  logic signed [15:0] y_split [4];
+
   always_comb begin
-    x_split[0] = a_re;
-    x_split[1] = a_im;
-    x_split[2] = c_re;
-    x_split[3] = c_im;
-    y_split[0] = b_im;
-    y_split[1] = b_re;
-    y_split[2] = d_im;
-    y_split[3] = d_re;
-    x_multiplicand[0] = cross_products[0] ? b_re : a_re;
-    x_multiplicand[1] = cross_products[1] ? b_im : a_im;
-    x_multiplicand[2] = cross_products[2] ? d_re : c_re;
-    x_multiplicand[3] = cross_products[3] ? d_im : c_im;
-    y_multiplicand[0] = cross_products[0] ? 17'(a_re) : 17'(b_im);
-    y_multiplicand[1] = cross_products[1] ? minus_a_im : 17'(b_re);
-    y_multiplicand[2] = cross_products[2] ? 17'(c_re) : 17'(d_im);
-    y_multiplicand[3] = cross_products[3] ? minus_c_im : 17'(d_re);
+    x_split[0] = part(residual, 0);
+    x_split[1] = part(residual, 1);
+    x_split[2] = part(residual, 4);
+    x_split[3] = part(residual, 5);
+    y_split[0] = part(residual, 3);
+    y_split[1] = part(residual, 2);
+    y_split[2] = part(residual, 7);
+    y_split[3] = part(residual, 6);
   end
 
   // Products
-  logic signed [23:0] x_partial [4][2];
-  logic signed [24:0] y_partial [4][2];
+  logic signed [15+PART_W:0] x_partial [4][PARTS];
+  logic signed [16+PART_W:0] y_partial [4][PARTS];
 
   for (genvar i = 0; i < 4; i++) begin : product
     cei_lane_multiply #(
       .MULTIPLICAND_W (16),
       .MULTIPLIER_W   (16),
-      .PART_W         (8)
+      .PART_W         (PART_W)
     ) u_x (
       .clk          (clk),
       .multiplicand (x_multiplicand[i]),
@@ -101,7 +100,7 @@ module cei_lane_gram (
     cei_lane_multiply #(
       .MULTIPLICAND_W (17),
       .MULTIPLIER_W   (16),
-      .PART_W         (8)
+      .PART_W         (PART_W)
     ) u_y (
       .clk          (clk),
       .multiplicand (y_multiplicand[i]),
@@ -110,25 +109,47 @@ module cei_lane_gram (
     );
   end
 
-  // Sums
-  // SIGMA2 enters before the shift at 2**12, which is exact because the shift floors.
-  logic signed [34:0] x_sum;
-  logic signed [34:0] y_sum;
+  // Pair sums
+  // Each register holds two whole products, entries 0 and 1 or 2 and 3.
+  logic signed [33:0] x_pair [2];
+  logic signed [33:0] y_pair [2];
 
-  always_comb begin
-    x_sum = cross_sums ? 35'sd0 : 35'(sigma2) <<< 12;
-    y_sum = cross_sums ? 35'sd0 : 35'(sigma2) <<< 12;
-    for (int i = 0; i < 4; i++) begin
-      for (int part = 0; part < 2; part++) begin
-        x_sum = x_sum + (35'(x_partial[i][part]) <<< (8 * part));
-        y_sum = y_sum + (35'(y_partial[i][part]) <<< (8 * part));
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      logic signed [33:0] x_sum;
+      logic signed [33:0] y_sum;
+      x_sum = '0;
+      y_sum = '0;
+      for (int i = 2 * pair; i < 2 * pair + 2; i++) begin
+        for (int p = 0; p < PARTS; p++) begin
+          x_sum = x_sum + (34'(x_partial[i][p]) <<< (PART_W * p));
+          y_sum = y_sum + (34'(y_partial[i][p]) <<< (PART_W * p));
+        end
       end
+      x_pair[pair] <= x_sum;
+      y_pair[pair] <= y_sum;
     end
   end
 
+  // Final sums
+  // SIGMA2 enters before the shift at 2**12, which is exact because the shift floors.
+  logic signed [34:0] x_total;
+  logic signed [34:0] y_total;
+  logic signed [21:0] x_scaled;
+  logic signed [21:0] y_scaled;
+
+  always_comb begin
+    x_total = 35'(x_pair[0]) + 35'(x_pair[1]) + (first_sums[0] ? 35'(sigma2) <<< 12 : 35'sd0);
+    y_total = 35'(y_pair[0]) + 35'(y_pair[1]) + (first_sums[1] ? 35'(sigma2) <<< 12 : 35'sd0);
+    x_scaled = x_total[33:12];
+    y_scaled = y_total[33:12];
+  end
+
   always_ff @(posedge clk) begin
-    gram_x <= x_sum[33:12];
-    gram_y <= y_sum[33:12];
+    gram_x <= x_scaled;
+    gram_y <= y_scaled;
+    det_multiplicand_a <= first_sums[2] ? y_scaled : ~x_scaled;
+    det_multiplicand_b <= first_sums[3] ? 22'sd0 : ~y_scaled;
   end
 
 endmodule

@@ -4,42 +4,20 @@ module cei_lane_reciprocal #(
   parameter int COPIES = 4
 ) (
   input  logic        clk,
-  input  logic        rst,
 
-  // M in [2**15, 2**16), one cycle before the first digit
+  // M in [2**15, 2**16), in the cycle that forms its multiples
   input  logic [15:0] mantissa,
 
-  // cycle of each digit
+  // cycle of the multiples and of each digit
+  input  logic        start,
   input  logic        first_digit,
   input  logic        second_digit,
   input  logic        third_digit,
   input  logic        last_digit,
 
-  // Q = floor(2**31 / M) = 16 high + low + carry, with a copy of low and carry for each
-  // reader to keep their fan-out small
-  output logic [11:0] quotient_high,
-  output logic [3:0]  quotient_low [COPIES],
-  output logic        quotient_carry [COPIES]
+  // Q = floor(2**31 / M), 17 bits, with a copy for each reader to keep their fan-out small
+  output logic [16:0] quotient [COPIES]
 );
-
-  // First digit
-  // The first partial remainder is 2**19, so the digit floor(2**19 / M) lies in 8 to 15
-  // and comes from constant compares on M. M = 2**15 would give 16; it runs as 15 with
-  // remainder M, every later digit is then 15, and the carry adds the missing 1.
-  logic [3:0]  lead_digit;
-  logic [19:0] lead_product;
-  logic [15:0] lead_remainder;
-
-  always_comb begin
-    lead_digit = 4'd8;
-    for (int k = 9; k < 16; k++) begin
-      if (mantissa <= 16'((2 ** 19) / k)) begin
-        lead_digit = 4'(k);
-      end
-    end
-    lead_product = 20'(lead_digit) * 20'(mantissa);
-    lead_remainder = 16'(20'(2 ** 19) - lead_product);
-  end
 
   // Odd multiples
   // Only the odd multiples are registered, since the even ones are their shifts.
@@ -68,92 +46,78 @@ module cei_lane_reciprocal #(
     end
   endfunction
 
-  // Hold for the shared step
-  logic [15:0]      remainder_first;
-  logic [3:0]       digit_first;
-  logic [7:0][19:0] odd_held;
-  logic             carry_held;
+  // Digit steps
+  // Every digit comes from the same radix-16 step, the first from the partial remainder
+  // 2**15. Step unit a takes the first two digits and unit b the last two, each with its
+  // own copy of the multiples, so that the next mantissa can start while b finishes. The
+  // remainder is held in four copies to keep the fan-out into the compares small. M =
+  // 2**15 would give a first digit of 16; it runs as 15 with remainder M, every later digit
+  // is then 15, and the quotient is set to 2**16 at the end.
+  logic [7:0][19:0]  odd_a;
+  logic [7:0][19:0]  odd_b;
+  logic [15:1][19:0] multiple_a;
+  logic [15:1][19:0] multiple_b;
+  logic [15:0]       remainder_a [4];
+  logic [15:0]       remainder_b [4];
+  logic [3:0]        digit_a;
+  logic [3:0]        digit_b;
+  logic [15:0]       next_a;
+  logic [15:0]       next_b;
+
+  assign multiple_a = expand(odd_a);
+  assign multiple_b = expand(odd_b);
+
+  cei_lane_divide_step u_step_a (
+    .remainder (remainder_a),
+    .multiple  (multiple_a),
+    .digit     (digit_a),
+    .next      (next_a)
+  );
+
+  cei_lane_divide_step u_step_b (
+    .remainder (remainder_b),
+    .multiple  (multiple_b),
+    .digit     (digit_b),
+    .next      (next_b)
+  );
 
   always_ff @(posedge clk) begin
-    remainder_first <= lead_remainder;
+    if (start) begin
+      odd_a <= odd_multiple;
+    end
+    if (second_digit) begin
+      odd_b <= odd_a;
+    end
+    for (int i = 0; i < 4; i++) begin
+      remainder_a[i] <= start ? 16'h8000 : next_a;
+      remainder_b[i] <= second_digit ? next_a : next_b;
+    end
   end
 
+  // Collect the digits
+  logic [3:0]  digit_1;
+  logic [7:0]  digits_2;
+  logic [11:0] digits_3;
+  logic        carry_a;
+  logic        carry_b;
+
   always_ff @(posedge clk) begin
+    if (start) begin
+      carry_a <= (mantissa == 16'h8000);
+    end
     if (first_digit) begin
-      digit_first <= lead_digit;
-      odd_held <= odd_multiple;
-      carry_held <= (mantissa == 16'h8000);
+      digit_1 <= digit_a;
     end
-  end
-
-  // Shared step
-  // It takes the second digit in one cycle and the third from its own result in the next.
-  logic [15:1][19:0] multiple_held;
-  logic [15:0]       shared_remainder;
-  logic [3:0]        shared_digit;
-  logic [15:0]       shared_next;
-  logic [15:0]       remainder_shared;
-  logic [3:0]        digit_shared;
-
-  assign multiple_held = expand(odd_held);
-
-  // A copy of the third-digit flag drives the remainder select alone.
-  logic third_select;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      third_select <= 1'b0;
+    if (second_digit) begin
+      digits_2 <= {digit_1, digit_a};
+      carry_b <= carry_a;
     end
-    else begin
-      third_select <= second_digit;
-    end
-  end
-
-  assign shared_remainder = third_select ? remainder_shared : remainder_first;
-
-  cei_lane_divide_step u_shared (
-    .remainder (shared_remainder),
-    .multiple  (multiple_held),
-    .digit     (shared_digit),
-    .next      (shared_next)
-  );
-
-  always_ff @(posedge clk) begin
-    remainder_shared <= shared_next;
-    digit_shared <= shared_digit;
-  end
-
-  // The next mantissa may replace the held multiples after the third digit, so the last
-  // step takes its own copy.
-  logic [7:0][19:0] odd_last;
-  logic             carry_last;
-
-  always_ff @(posedge clk) begin
     if (third_digit) begin
-      quotient_high <= {digit_first, digit_shared, shared_digit};
-      odd_last <= odd_held;
-      carry_last <= carry_held;
+      digits_3 <= {digits_2, digit_b};
     end
-  end
-
-  // Last step
-  logic [15:1][19:0] multiple_last;
-  logic [3:0]        last_digit_value;
-
-  assign multiple_last = expand(odd_last);
-
-  cei_lane_divide_step u_last (
-    .remainder (remainder_shared),
-    .multiple  (multiple_last),
-    .digit     (last_digit_value),
-    .next      ()
-  );
-
-  always_ff @(posedge clk) begin
     if (last_digit) begin
       for (int i = 0; i < COPIES; i++) begin
-        quotient_low[i] <= last_digit_value;
-        quotient_carry[i] <= carry_last;
+        quotient[i] <= carry_b ? 17'h10000 : {1'b0, digits_3, digit_b};
       end
     end
   end

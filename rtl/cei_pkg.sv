@@ -28,7 +28,7 @@ package cei_pkg;
 
   // pipeline depths, smoothed read to pilot register and bin issue to lane output
   parameter int FEED_DEPTH = 5;
-  parameter int LANE_DEPTH = 16;
+  parameter int LANE_DEPTH = 20;
 
   // scan
   parameter int SCAN_CHAINS = 16;

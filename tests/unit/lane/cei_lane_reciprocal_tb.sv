@@ -6,52 +6,46 @@ module cei_lane_reciprocal_tb;
 
   logic        clk = 1'b0;
   logic [15:0] mantissa;
-  logic [11:0] quotient_high;
-  logic [3:0]  quotient_low [1];
-  logic        quotient_carry [1];
-  logic        rst = 1'b1;
-  logic [9:13] started = '0;
-  logic [15:0] started_mantissa [9:13];
+  logic [16:0] quotient [1];
+  logic [11:16] started = '0;
+  logic [15:0] started_mantissa [11:16];
 
   always #0.357 clk = !clk;
 
-  // The mantissa enters at cycle 9 of the lane schedule and the digits are taken at
-  // cycles 9 to 12, so index k of started marks a mantissa in its cycle k.
+  // The mantissa enters at cycle 11 of the lane schedule, the digits are formed at cycles
+  // 12 to 15 and Q is read at 16 and 17, so index k of started marks a mantissa in its
+  // cycle k.
   cei_lane_reciprocal #(
     .COPIES (1)
   ) u_reciprocal (
-    .clk            (clk),
-    .rst            (rst),
-    .mantissa       (mantissa),
-    .first_digit    (started[9]),
-    .second_digit   (started[10]),
-    .third_digit    (started[11]),
-    .last_digit     (started[12]),
-    .quotient_high  (quotient_high),
-    .quotient_low   (quotient_low),
-    .quotient_carry (quotient_carry)
+    .clk          (clk),
+    .mantissa     (mantissa),
+    .start        (started[11]),
+    .first_digit  (started[12]),
+    .second_digit (started[13]),
+    .third_digit  (started[14]),
+    .last_digit   (started[15]),
+    .quotient     (quotient)
   );
 
   int checked = 0;
   int mismatches = 0;
 
-  // check every quotient in its first sum cycle, the last that holds the high digits
+  // check every quotient in its first product cycle
   always @(posedge clk) begin
-    if (started[13]) begin
+    if (started[16]) begin
       longint expected;
-      longint quotient;
-      expected = (longint'(1) << 31) / longint'(started_mantissa[13]);
-      quotient = 16 * longint'(quotient_high) + longint'(quotient_low[0]) + longint'(quotient_carry[0]);
+      expected = (longint'(1) << 31) / longint'(started_mantissa[16]);
       checked++;
-      if (quotient != expected) begin
+      if (longint'(quotient[0]) != expected) begin
         mismatches++;
-        $error("reciprocal of %0d is %0d, expected %0d", started_mantissa[13], quotient, expected);
+        $error("reciprocal of %0d is %0d, expected %0d", started_mantissa[16], quotient[0], expected);
       end
     end
   end
 
   always @(posedge clk) begin
-    for (int k = 10; k <= 13; k++) begin
+    for (int k = 12; k <= 16; k++) begin
       started[k] <= started[k - 1];
       started_mantissa[k] <= started_mantissa[k - 1];
     end
@@ -59,16 +53,15 @@ module cei_lane_reciprocal_tb;
 
   // Sweep every mantissa, two or three cycles apart
   initial begin
-    started[9] = 1'b0;
+    started[11] = 1'b0;
     mantissa = '0;
     repeat (2) @(negedge clk);
-    rst = 1'b0;
     for (int m = 32768; m < 65536; m++) begin
-      started[9] = 1'b1;
+      started[11] = 1'b1;
       mantissa = 16'(m);
-      started_mantissa[9] = 16'(m);
+      started_mantissa[11] = 16'(m);
       @(negedge clk);
-      started[9] = 1'b0;
+      started[11] = 1'b0;
       mantissa = 16'($urandom);
       repeat ((m % 7 == 0) ? 2 : 1) @(negedge clk);
     end

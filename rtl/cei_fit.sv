@@ -48,6 +48,7 @@ module cei_fit
 );
 
   localparam int LAST_PASS = 3;
+  localparam int CORDIC_STAGES = 15;
 
   function automatic logic signed [23:0] saturate(input logic signed [24:0] value);
     if (value > 25'sd8388607)
@@ -85,8 +86,11 @@ module cei_fit
   logic               feed_start;
 
   // multiplier operands {im, re}: a times b for H_xx H_yy, H_xy H_yx or entry times phasor
-  logic [31:0]        operand_a [2];
-  logic [31:0]        operand_b [2];
+  // Each a is held twice, one copy for the products with the high byte of b and one for the
+  // low, and each b twice, one copy for the products with the real part of a and one for the
+  // imaginary. The copies halve the fan-out of the operands.
+  logic [1:0][31:0]   operand_a [2];
+  logic [1:0][31:0]   operand_b [2];
   logic               operand_valid;
   logic               partial_valid;
   logic signed [23:0] product_high [2][4];
@@ -206,25 +210,25 @@ module cei_fit
   always_ff @(posedge fit_clk) begin
     if (streaming && entry_valid) begin
       case (entry_index)
-        2'd0: operand_a[0] <= entry_data;
-        2'd1: operand_b[1] <= entry_data;
-        2'd2: operand_a[1] <= entry_data;
-        default: operand_b[0] <= entry_data;
+        2'd0: operand_a[0] <= {2{entry_data}};
+        2'd1: operand_b[1] <= {2{entry_data}};
+        2'd2: operand_a[1] <= {2{entry_data}};
+        default: operand_b[0] <= {2{entry_data}};
       endcase
     end else if (read_returned) begin
-      operand_a[0] <= smoothed_bank_rdata[0][31:0];
-      operand_a[1] <= smoothed_bank_rdata[1][31:0];
+      operand_a[0] <= {2{smoothed_bank_rdata[0][31:0]}};
+      operand_a[1] <= {2{smoothed_bank_rdata[1][31:0]}};
       if (!feeding) begin
-        operand_b[0] <= smoothed_bank_rdata[1][63:32];
-        operand_b[1] <= smoothed_bank_rdata[0][63:32];
+        operand_b[0] <= {2{smoothed_bank_rdata[1][63:32]}};
+        operand_b[1] <= {2{smoothed_bank_rdata[0][63:32]}};
       end
     end else if (feed_first) begin
-      operand_a[0] <= smoothed_bank_rdata[0][63:32];
-      operand_a[1] <= smoothed_bank_rdata[1][63:32];
+      operand_a[0] <= {2{smoothed_bank_rdata[0][63:32]}};
+      operand_a[1] <= {2{smoothed_bank_rdata[1][63:32]}};
     end
     if (phasor_valid) begin
-      operand_b[0] <= phasor;
-      operand_b[1] <= phasor;
+      operand_b[0] <= {2{phasor}};
+      operand_b[1] <= {2{phasor}};
     end
   end
 
@@ -251,11 +255,13 @@ module cei_fit
   // multiply, first half
   for (genvar unit = 0; unit < 2; unit++) begin : g_multiply
     cei_fit_complex_multiply u_multiply (
-      .clk  (fit_clk),
-      .a    (operand_a[unit]),
-      .b    (operand_b[unit]),
-      .high (product_high[unit]),
-      .low  (product_low[unit])
+      .clk      (fit_clk),
+      .a_high   (operand_a[unit][1]),
+      .a_low    (operand_a[unit][0]),
+      .b_for_re (operand_b[unit][1]),
+      .b_for_im (operand_b[unit][0]),
+      .high     (product_high[unit]),
+      .low      (product_low[unit])
     );
   end
 
@@ -275,7 +281,9 @@ module cei_fit
   );
 
   // angle of the determinant, or the feeder's phasor
-  cei_fit_cordic u_cordic (
+  cei_fit_cordic #(
+    .STAGES (CORDIC_STAGES)
+  ) u_cordic (
     .clk          (fit_clk),
     .rst          (restart),
     .rotation     (feeding),
@@ -359,7 +367,9 @@ module cei_fit
   assign model_data = {c2, c1, c0};
 
   // feeder schedule and bins
-  cei_fit_feeder u_feeder (
+  cei_fit_feeder #(
+    .ISSUE_TO_READ (CORDIC_STAGES + 1)
+  ) u_feeder (
     .clk       (fit_clk),
     .rst       (restart),
     .start     (feed_start),

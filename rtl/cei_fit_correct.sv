@@ -22,7 +22,7 @@ module cei_fit_correct (
   localparam logic [63:0] C11 = 64'd201338881;
   localparam logic [63:0] C22 = 64'd11800081;
   localparam logic [63:0] C20 = 64'd64440241921;
-  localparam int LAST_STEP = 10;
+  localparam int LAST_STEP = 11;
   localparam int ROUND_STEP = 9;
 
   // radix-4 Booth digit i of a positive constant
@@ -61,6 +61,11 @@ module cei_fit_correct (
   logic signed [44:0] multiplicand_s0;
   logic signed [44:0] multiplicand_s1;
   logic signed [47:0] multiplicand_s2;
+  logic signed [39:0] pair_c00;
+  logic signed [47:0] pair_c02;
+  logic signed [47:0] pair_c11;
+  logic signed [47:0] pair_c22;
+  logic signed [39:0] pair_c20;
   logic signed [47:0] accumulator [3];
   logic signed [47:0] total [3];
   logic [3:0]         step;
@@ -110,21 +115,30 @@ module cei_fit_correct (
   end
 
   // multiply by the constants four bits a step, least significant first
-  // Each step drops four bits; the flooring of the running sum is exact because every later
-  // term is a multiple of the dropped weight. The 2^39 of the rounding joins at step 9.
+  // The products of a step's digits are registered, and the accumulators take them a step
+  // later. Each accumulation drops four bits; the flooring of the running sum is exact because
+  // every later term is a multiple of the dropped weight. The 2^39 of the rounding joins with
+  // the digits of step 9.
   assign round = step == 4'(ROUND_STEP) ? 48'd8 : 48'd0;
 
-  assign total[0] = accumulator[0] + booth_pair(multiplicand_s0, digit[0], digit[1])
-                  + booth_pair(45'(multiplicand_s2), digit[2], digit[3]) + round;
-  assign total[1] = accumulator[1] + booth_pair(multiplicand_s1, digit[4], digit[5]) + round;
-  assign total[2] = accumulator[2] + booth_pair(45'(multiplicand_s2), digit[6], digit[7])
-                  + booth_pair(multiplicand_s0, digit[8], digit[9]) + round;
+  // S0 has 32 bits and a digit pair at most 10 in size, so its products fit in 40 bits
+  always_ff @(posedge clk) begin
+    pair_c00 <= 40'(booth_pair(multiplicand_s0, digit[0], digit[1]));
+    pair_c02 <= booth_pair(45'(multiplicand_s2), digit[2], digit[3]) + round;
+    pair_c11 <= booth_pair(multiplicand_s1, digit[4], digit[5]) + round;
+    pair_c22 <= booth_pair(45'(multiplicand_s2), digit[6], digit[7]);
+    pair_c20 <= 40'(booth_pair(multiplicand_s0, digit[8], digit[9]) + round);
+  end
+
+  assign total[0] = accumulator[0] + 48'(pair_c00) + pair_c02;
+  assign total[1] = accumulator[1] + pair_c11;
+  assign total[2] = accumulator[2] + pair_c22 + 48'(pair_c20);
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
       if (forming[1])
         accumulator[index] <= '0;
-      else if (running)
+      else if (running && step != 4'd0)
         accumulator[index] <= step == 4'(LAST_STEP) ? total[index] : total[index] >>> 4;
     end
   end

@@ -2,6 +2,9 @@
 
 module cei_fit_feeder
   import cei_pkg::*;
+#(
+  parameter int ISSUE_TO_READ = 16
+)
 (
   input  logic       clk,
   input  logic       rst,
@@ -23,7 +26,6 @@ module cei_fit_feeder
   localparam int BIN_PERIOD = 2 / LANES;
   localparam int PILOT_PERIOD = 8 * BIN_PERIOD;
   localparam int PERIOD_BITS = $clog2(PILOT_PERIOD);
-  localparam int ISSUE_TO_READ = 8;
   localparam int PILOT_LATENCY = ISSUE_TO_READ + FEED_DEPTH;
   localparam int FIRST_BIN = 2 + PILOT_LATENCY + 3 * BIN_PERIOD;
 

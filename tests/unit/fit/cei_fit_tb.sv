@@ -96,6 +96,7 @@ module cei_fit_tb;
   // per-set progress, written by the monitors
   int  set_index = -1;
   int  det_count;
+  int  start_count;
   int  angle_count;
   int  residual_count;
   int  sums_count;
@@ -128,6 +129,7 @@ module cei_fit_tb;
 
     set_index = number;
     det_count = 0;
+    start_count = 0;
     angle_count = 0;
     residual_count = 0;
     sums_count = 0;
@@ -261,16 +263,17 @@ module cei_fit_tb;
       if (entry_valid && entry_index == 2'd3 && entry_pilot == 7'd127)
         last_entry_cycle = cycle;
 
-      // CORDIC start of the pilot whose determinant came last cycle
+      // CORDIC start, in pilot order
       if (dut.u_cordic.stage_valid[0] && !dut.feeding) begin
         logic signed [19:0] x;
         logic signed [19:0] y;
-        p = set_index * 128 + (det_count - 1) % 128;
+        p = set_index * 128 + start_count % 128;
         x = expected_vector[p][19:0];
         y = expected_vector[p][39:20];
         check(128'(dut.u_cordic.stage_state[0]),
               128'({x < 0 ? -x : x, x < 0 ? -y : y, x < 0 ? 16'h8000 : 16'h0000}),
-              $sformatf("set %0d CORDIC start %0d", set_index, det_count - 1));
+              $sformatf("set %0d CORDIC start %0d", set_index, start_count));
+        start_count++;
       end
 
       // determinant and shift, the same in every pass
@@ -367,9 +370,10 @@ module cei_fit_tb;
             if (q >= 2 && pilot_cycle[q] < bin_cycle[8 * q - 14])
               fail($sformatf("set %0d pilot %0d before bin %0d", set_index, q, 8 * q - 14));
           end
-        if (det_count != 512 || angle_count != 512 || residual_count != 512 || correction_count != 4)
-          fail($sformatf("set %0d counts det %0d angle %0d residual %0d correction %0d", set_index,
-                         det_count, angle_count, residual_count, correction_count));
+        if (det_count != 512 || start_count != 512 || angle_count != 512 || residual_count != 512
+            || correction_count != 4)
+          fail($sformatf("set %0d counts det %0d start %0d angle %0d residual %0d correction %0d", set_index,
+                         det_count, start_count, angle_count, residual_count, correction_count));
         $display("set %0d: stream end to fit_done %0d, fit_done to first bin %0d, start to fit_done %0d, start to feed_done %0d cycles",
                  set_index, fit_done_cycle - last_entry_cycle, first_bin_cycle - fit_done_cycle,
                  fit_done_cycle - start_cycle, feed_done_cycle - start_cycle);

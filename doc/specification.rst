@@ -377,36 +377,39 @@ bin is written, makes that set active and sets ``ACTIVE_VALID``.
 Schedule
 --------
 
-Counted in ``clk`` cycles from the last beat of a pair (cycle 0), at ``LANES = 2``:
+Counted in ``clk`` cycles from the last beat of a pair (cycle 0), at ``LANES = 1``, the
+size that the block is built at:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Ends by cycle
+     - Cycle
+   * - pair accepted, smoother and fit started
+     - 2
    * - last raw entries written
-     - 4
-   * - smoother (548 reads, edge values included) and fit pass 1 inside it
-     - 570
-   * - fit pass 1 tail and correction
-     - 610
-   * - fit passes 2 to 4
-     - 1,110
-   * - first pilot read by the feeder
-     - 1,120
+     - 2
+   * - smoother's last of 548 reads, with fit pass 1 running on its output
+     - 550
+   * - smoother done, raw banks released
+     - 558
+   * - fit passes 2 to 4 done (``fit_done``)
+     - about 1,124
+   * - first bin issued to the lane
+     - about 1,155
    * - first fresh coefficient in the east output register (limit 1,250)
-     - 1,150
-   * - last fresh coefficient, 2048 / LANES - 1 later (limit 1,250 + 2048 / LANES)
-     - 2,173
+     - 1,175
+   * - last fresh coefficient, 2 x 1,023 cycles later (limit 1,250 + 2,048)
+     - 3,221
 
-The exact counts are fixed by the RTL and printed by the testbench as ``FIGURE
-first_coef_cycles`` and ``FIGURE set_cycles``. Fresh coefficients of a set leave in bin
+The first and last counts are those that the testbench's workload run prints as ``FIGURE
+first_coef_cycles`` and ``FIGURE set_cycles``; the others come from the unit testbenches. Fresh coefficients of a set leave in bin
 order, on consecutive cycles at ``LANES = 2`` and every other cycle at ``LANES = 1``.
 
-A set takes at most 3,298 cycles at one lane, so a pair whose last beat comes 3,328 cycles
-after the last beat of the pair before finds the lanes, the smoothed banks and the commit
-of that set finished. The smoother releases the raw banks by cycle 570, so the next pair
-may begin 600 cycles after the last beat.
+A set takes 3,221 cycles at one lane (the limit is 3,298), so a pair whose last beat comes
+3,328 cycles after the last beat of the pair before finds the lane, the smoothed banks and
+the commit of that set finished. The smoother releases the raw banks at cycle 558, so the
+next pair may begin 600 cycles after the last beat.
 
 Framing and overrun
 -------------------
@@ -469,7 +472,7 @@ commit waits for it. ``rpl_busy`` is low in the cycle after the last replay word
 presented. Requests while ``rpl_busy`` is high are ignored.
 
 A replay starts at the latest at the window's close, and the next fresh coefficient comes
-more than 63 + 1,112 cycles after that, while the replay takes 1,024. Fresh and replay
+more than 63 + 1,170 cycles after that, while the replay takes 1,024. Fresh and replay
 words therefore never meet on the east port, and a replay always ends before the next
 set's lanes write the banks it reads. The testbench asserts both.
 

@@ -23,12 +23,19 @@ BINS_ALL = 1024
 
 
 class Channel:
-    """H(bin) = gain exp(j phi(bin)) U(bin), U a slowly turning SU(2) rotation."""
+    """H(bin) = gain r(bin) exp(j phi(bin)) U(bin) D(bin), U a slowly turning SU(2) rotation.
 
-    def __init__(self, gain, delay, dispersion, snr_db, seed, phase=None, drift=1.0, bounds=None, note=""):
+    r is an optional gain ripple and D = diag(1, y) an optional loss of the Y column, both 1
+    unless given, so that the Gram determinant can vary across the band.
+    """
+
+    def __init__(self, gain, delay, dispersion, snr_db, seed, phase=None, drift=1.0, bounds=None, note="",
+                 ripple=None, loss=None):
         rng = random.Random(seed)
         self.bounds = bounds or {}
         self.note = note
+        self.ripple = ripple
+        self.loss = loss
         self.gain = gain
         self.delay = delay
         self.dispersion = dispersion
@@ -55,12 +62,25 @@ class Channel:
             [math.sin(theta) * cmath.exp(1j * chi), math.cos(theta) * cmath.exp(-1j * psi)],
         ]
         common = self.gain * cmath.exp(1j * self.common_phase(position))
-        return [[common * rotation[row][column] for column in range(2)] for row in range(2)]
+
+        # ripple (depth, periods across the band, phase) and Y column loss (first bin, last bin)
+        if self.ripple is not None:
+            depth, periods, offset = self.ripple
+            common *= 1.0 + depth * math.cos(2 * math.pi * periods * fraction + offset)
+        column_gain = [1.0, 1.0]
+        if self.loss is not None:
+            column_gain[1] = self.loss[0] + (self.loss[1] - self.loss[0]) * fraction
+        return [[common * rotation[row][column] * column_gain[column] for column in range(2)] for row in range(2)]
 
     def describe(self):
-        return "gain %g, delay %g, dispersion %g rad, SNR %s, seed %d" % (
+        text = "gain %g, delay %g, dispersion %g rad, SNR %s, seed %d" % (
             self.gain, self.delay, self.dispersion,
             "none" if self.snr_db is None else "%g dB" % self.snr_db, self.seed)
+        if self.ripple is not None:
+            text += ", ripple %g over %g periods" % self.ripple[:2]
+        if self.loss is not None:
+            text += ", Y column gain %g to %g" % self.loss
+        return text
 
 
 def quantize(value):
@@ -130,11 +150,13 @@ def figures(channel, result):
         observed = math.atan2(det[1], det[0])
         pilot_errors.append(abs(half_turn_error((observed - 2 * channel.common_phase(8 * p)) / 2)))
     pilot_edge = max(pilot_errors) if pilot_errors else None
+    exponents = exponent_range(result, channel.sigma2)
 
     # measure W times the derotated channel against identity
     if channel.gain == 0:
         return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
-                "evm": None, "evm_edge": None, "zero_coef": all(word == 0 for word in result["coef"])}
+                "evm": None, "evm_edge": None, "zero_coef": all(word == 0 for word in result["coef"]),
+                "exponents": exponents}
     power = []
     for bin_index, word in enumerate(result["coef"]):
         w = model.unpack_complex(word, 12, 4)
@@ -151,7 +173,7 @@ def figures(channel, result):
     edge_power = [power[b] for b in EDGE_BINS]
     evm_edge = 10 * math.log10(max(sum(edge_power) / len(edge_power), 1e-30))
     return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
-            "evm": evm, "evm_edge": evm_edge, "zero_coef": None}
+            "evm": evm, "evm_edge": evm_edge, "zero_coef": None, "exponents": exponents}
 
 
 def format_figures(values):
@@ -161,6 +183,7 @@ def format_figures(values):
         parts.append("edge pilots %.4f rad" % values["pilot_edge"])
     if values["evm"] is not None:
         parts.append("EVM %.1f dB (edge bins %.1f dB)" % (values["evm"], values["evm_edge"]))
+    parts.append("determinant exponents %d to %d" % values["exponents"])
     if values["zero_coef"] is not None:
         parts.append("coefficients all zero" if values["zero_coef"] else "coefficients not all zero")
     return ", ".join(parts)
@@ -230,6 +253,55 @@ CASES = [
         ],
     },
     {
+        "name": "ripple",
+        "purpose": "Gain ripple, a Y column loss and up to 15 rad of dispersion, so that "
+                   "the Gram determinant, and with it the reciprocal's mantissa, differs in "
+                   "almost every bin. The pass 1 sums S2 lie between 2^35 and 2^39 in "
+                   "magnitude. Set 6 fades by 40 dB, with SIGMA2 1, so that its determinant "
+                   "exponents run from 1 to 29.",
+        "noise_sel": 1, "sigma2": 0x0001, "conv_thresh": 0x1000,
+        "bounds": {"model_edge": 0.02, "span": 0.02, "evm": -20.0},
+        "channels": [
+            Channel(1100, 2.0, 12.0, 30, 701, ripple=(0.25, 2.3, 0.4), loss=(1.0, 0.75)),
+            Channel(1100, -3.0, -9.0, 28, 702, ripple=(0.2, 4.0, 1.9), loss=(0.75, 1.0)),
+            Channel(1050, 1.5, 6.0, 26, 703, ripple=(0.3, 1.2, -1.0), loss=(0.9, 0.7)),
+            Channel(1150, -1.0, 15.0, 32, 704, ripple=(0.2, 3.1, 2.5), loss=(0.8, 0.95)),
+            Channel(1100, 4.5, -14.0, 30, 705, ripple=(0.25, 0.7, 0.0), loss=(1.0, 0.8)),
+            Channel(1000, -5.0, 4.0, 27, 706, ripple=(0.3, 5.5, -2.2), loss=(0.85, 0.85)),
+            Channel(700, 1.0, 0.5, 40, 811, ripple=(0.98, 1.5, 0.3), loss=(1.0, 0.05),
+                    bounds={"exponents": (1, 29)}),
+        ],
+    },
+    {
+        "name": "rounding",
+        "purpose": "Moderate channels whose pass 1 products lie close to the rounding point "
+                   "of a correction, so that the lowest Booth digit of a fit constant decides "
+                   "the rounding: S1 C11 within |S1| in sets 0 to 2, S0 C20 within |S0| in "
+                   "sets 3 and 4, and S0 C00 within 16 |S0| in set 5. The channels were found "
+                   "by a search over random delays, dispersions and seeds. Sets 3 and 4 carry "
+                   "about 9 samples of delay, where the smoother's gain limits the EVM.",
+        "noise_sel": 3, "sigma2": 0x0100, "conv_thresh": 0x1000,
+        "bounds": {},
+        "channels": [
+            Channel(GAIN, -3.09, -1.44, 25, 88380, bounds={"evm": -20.0, "near_c11": 1}),
+            Channel(GAIN, 5.98, -0.64, 25, 61495, bounds={"evm": -20.0, "near_c11": 1}),
+            Channel(GAIN, -5.79, 0.83, 25, 43772, bounds={"evm": -20.0, "near_c11": 1}),
+            Channel(GAIN, -8.92, 3.88, 25, 250023, bounds={"evm": -12.0, "model_edge": 0.02, "near_c20": 1}),
+            Channel(GAIN, 8.48, -7.7, 25, 263484, bounds={"evm": -12.0, "model_edge": 0.02, "near_c20": 1}),
+            Channel(GAIN, 1.12, -7.76, 25, 227186, bounds={"evm": -20.0, "near_c00": 1}),
+        ],
+    },
+    {
+        "name": "full_scale",
+        "purpose": "A channel at about four times full scale with SIGMA2 at its largest, so "
+                   "that the Gram determinant reaches 2^35.",
+        "noise_sel": 4, "sigma2": 0xFFFF, "conv_thresh": 0x1000,
+        "bounds": {"exponents": (33, 35), "clipped_min": 0.3},
+        "channels": [
+            Channel(5000, 1.0, 0.5, 30, 801, drift=0.5),
+        ],
+    },
+    {
         "name": "extreme",
         "purpose": "Inputs three times full scale that clip, then an all-zero channel whose "
                    "Gram determinant clamps to 1 (SIGMA2 0) in every bin.",
@@ -243,6 +315,11 @@ CASES = [
     },
 ]
 
+# the determinant figures need the SIGMA2 of the channel's case
+for case in CASES:
+    for channel in case["channels"]:
+        channel.sigma2 = case["sigma2"]
+
 BOUND_TEXT = {
     "evm": "EVM at most %g dB",
     "model_edge": "model edge error at most %g rad",
@@ -254,6 +331,10 @@ BOUND_TEXT = {
     "zero_coef": "all coefficients zero %s",
     "det_clamp": "det clamps in %d bins",
     "cordic_zero": "CORDIC input (0, 0) at %d pilots",
+    "near_c11": "dc1 product within |S1| of its rounding point in at least %d pass",
+    "near_c20": "dc2 product within |S0| of its rounding point in at least %d pass",
+    "near_c00": "dc0 product within 16 |S0| of its rounding point in at least %d pass",
+    "exponents": "determinant exponents reach %d and %d",
 }
 
 
@@ -275,6 +356,12 @@ def evaluate(bounds, values, result, events, beats):
         elif name == "measure_min":
             figure = result["measure"]
             passed = figure >= bound
+        elif name in NEAR_HALF:
+            figure = near_half(result, *NEAR_HALF[name])
+            passed = figure >= bound
+        elif name == "exponents":
+            figure = values["exponents"]
+            passed = figure[0] <= bound[0] and figure[1] >= bound[1]
         elif name == "clipped_min":
             figure = clipped_fraction(beats)
             passed = figure >= bound
@@ -289,9 +376,42 @@ def evaluate(bounds, values, result, events, beats):
 
 
 def format_value(figure):
+    if isinstance(figure, tuple):
+        return "%d to %d" % figure
     if isinstance(figure, float):
         return "%.4g" % figure
     return str(figure)
+
+
+# corrections that a small change of one constant moves: index of the correction, constant, change
+NEAR_HALF = {"near_c11": (1, "FIT_C11", -1), "near_c20": (2, "FIT_C20", -1), "near_c00": (0, "FIT_C00", -16)}
+
+
+def corrections(sums, constants):
+    s0, s1, s2 = sums
+    return ((s0 * constants["FIT_C00"] - s2 * constants["FIT_C02"] + (1 << 39)) >> 40,
+            (s1 * constants["FIT_C11"] + (1 << 39)) >> 40,
+            (s2 * constants["FIT_C22"] - s0 * constants["FIT_C20"] + (1 << 39)) >> 40)
+
+
+def near_half(result, index, name, change):
+    """Passes whose correction changes its rounding when one constant moves by a step."""
+    constants = {key: getattr(model, key) for key in ("FIT_C00", "FIT_C02", "FIT_C11", "FIT_C22", "FIT_C20")}
+    moved = dict(constants)
+    moved[name] += change
+    count = 0
+    for number in range(4):
+        sums = result["fit"]["passes"][number]["sums"]
+        count += int(corrections(sums, constants)[index] != corrections(sums, moved)[index])
+    return count
+
+
+def exponent_range(result, sigma2):
+    """Lowest and highest exponent of the clamped Gram determinant over the bins."""
+    pilots = result["feeder"]["pilots"]
+    exponents = [model.lane_bin(pilots[b >> 3], pilots[(b >> 3) + 1] if b < 1016 else None, b & 7, sigma2)["e"]
+                 for b in range(model.BINS)]
+    return (min(exponents), max(exponents))
 
 
 def clipped_fraction(beats):
@@ -402,6 +522,11 @@ the SNR g^2 over the noise power of one received value. Received values are roun
 clipped to 12 bits. At g = 1300 the LS entries sit near 2^11 and the smoothed entries
 near 2^13.
 
+Some channels also vary in magnitude, so that the Gram determinant differs from bin to
+bin. A ripple of depth r over n periods scales H(b) by 1 + r cos(2 pi n b / 1024 + offset),
+and a Y column gain from y0 to y1 scales the Y column linearly across the band. The table
+gives them as "ripple r x n" and "y y0 to y1".
+
 Cases
 -----
 
@@ -460,12 +585,22 @@ m = 2825153. With the wrapping correction the same set converges.
 """
 
 
+def shape_text(channel):
+    text = ""
+    if channel.ripple is not None:
+        text += ", ripple %g x %g" % channel.ripple[:2]
+    if channel.loss is not None:
+        text += ", y %g to %g" % channel.loss
+    return text
+
+
 def write_readme(reports, path):
     lines = [README_HEAD.rstrip("\n")]
     for case in CASES:
-        channels = "; ".join("%g, %g, %s, %g" % (
+        channels = "; ".join("%g, %g, %s, %g%s" % (
             channel.delay, channel.dispersion,
-            "no noise" if channel.snr_db is None else "%g dB" % channel.snr_db, channel.gain)
+            "no noise" if channel.snr_db is None else "%g dB" % channel.snr_db, channel.gain,
+            shape_text(channel))
             for channel in case["channels"])
         settings = "%d, 0x%04x, 0x%08x" % (case["noise_sel"], case["sigma2"], case["conv_thresh"])
         lines += ["   * - ``%s``" % case["name"], "     - %d" % len(case["channels"]),

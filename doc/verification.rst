@@ -97,11 +97,15 @@ Runs
      - R1, the base-revision part of R4 (the window opens at the end of every set)
    * - ``axi``
      - Reset values of every register, SLVERR for unmapped reads and writes, SLVERR and 0
-       for the window before the first commit, RW fields and byte strobes, address and data
+       for the window before the first commit, RW fields and byte strobes, writes to each RW
+       register in two orders with every register read back after them, address and data
        in either order with slow ready, a read beside a write, W1C of single bits, writes
        to RO registers and bits (OKAY, no change), writes to the window (SLVERR), window
-       reads during a fresh set and beside a replay, and the three-word read of one bin
-       whose word 0 is fetched before a commit and words 1 and 2 after it.
+       reads during a fresh set, the three-word read of one bin whose word 0 is fetched
+       before a commit and words 1 and 2 after it, and window reads beside a replay. Each
+       read beside the replay names a new bin a few bins ahead of it and the next bank
+       pair in turn, so that some fetches meet the replay's read of their pair, and every
+       word read is compared with the active set.
      - Register interface, coefficient window
    * - ``framing``
      - Beats without ``pil_first`` after reset and after ``ENABLE`` rises, a pair while
@@ -119,16 +123,21 @@ Runs
        release in cycle R) a pair starts, a replay request is made and a STATUS read is
        issued. It then checks ``ACTIVE_VALID``, the sticky bits, ``COUNTS`` and model
        readback cleared, the register file kept and the window answering SLVERR until the
-       new pair's set commits and is replayed. Last, ``rst_n`` is asserted in each cycle
-       of a window read, with a new set committed before each one: the read ends with
-       OKAY and the right word, or with SLVERR and 0, and never hangs.
+       new pair's set commits and is replayed. Word 0 of one bin is read before the reset,
+       and word 1 of that bin after the new commit must come from the new set, because the
+       reset discards the held copy. Last, ``rst_n`` is asserted in each cycle of a window
+       read, with a new set committed before each one: the read ends with OKAY and the
+       right word, or with SLVERR and 0, and never hangs.
      - R3, R5, resets
    * - ``reset_axi``
      - ``aresetn`` alone for 8 ``aclk`` cycles with a read in flight while a set with
        non-reset settings is in progress: the set completes with its own settings, the
        core status is kept, the registers return to their reset values, and a read in the
        first ``aclk`` cycle after release answers. A second ``aresetn`` covers the start of
-       a set, which must take the reset values.
+       a set, which must take the reset values. Word 0 of one bin is read before the second
+       reset, and word 1 of that bin after the set commits must come from the new set.
+       Last, ``aresetn`` falls between the address and the data of a write, in either
+       order: the half-taken write is lost, and the next write completes normally.
      - Resets, settings latched at set start
    * - ``reset_both``
      - From the start state, both resets at minimum length, together and offset each way
@@ -138,14 +147,47 @@ Runs
        after each.
      - Resets
    * - ``cases``
-     - One set of each other case (``delay_one``, ``edge_phase``, ``high_noise``,
-       ``no_converge``, ``extreme``) with its own settings. Random settings are written
-       while each set is in progress and the next case's settings before the next pair,
-       so every set must use the settings latched at its start.
+     - Every set of each other case (``delay_one``, ``edge_phase``, ``high_noise``,
+       ``no_converge``, ``ripple``, ``rounding``, ``full_scale``, ``extreme``) with its own
+       settings, 23 sets in all. Random settings are written while each set is in progress
+       and the next case's settings before the next pair, so every set must use the
+       settings latched at its start.
      - Arithmetic corners, ``CONV_EXCEEDED``, settings latched at set start
 
 The bench list in ``design.json`` runs ``reset_both`` with seeds 1 and 2 and every other
 run once.
+
+Arithmetic cases
+----------------
+
+The channel cases give nearly the same Gram determinant in every bin and small fit sums, so
+three cases are there for the arithmetic that they leave idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sets
+     - What it reaches
+   * - ``ripple``
+     - 7
+     - Gain ripple and a Y column loss, so that almost every bin has its own reciprocal
+       mantissa (about 1,000 distinct values a set), pass 1 sums S2 of 2^35 to 2^39, and
+       in set 6 a 40 dB fade with ``SIGMA2`` 1 that takes the determinant exponent from 1
+       to 29
+   * - ``rounding``
+     - 6
+     - Pass 1 products within one step of a correction's rounding point, so that the
+       lowest Booth digit of C11 (sets 0 to 2), C20 (sets 3 and 4) or C00 (set 5)
+       decides the rounding
+   * - ``full_scale``
+     - 1
+     - Inputs far past full scale with ``SIGMA2`` at 0xFFFF, so that the determinant
+       exponent reaches 35
+
+The rounding channels were found by searching random delays, dispersions and seeds with
+the reference model. Each property is a bound that ``model/gen_cases.py`` checks when it
+writes the case, so a model change that loses one fails the generation.
 
 Allowances
 ----------
@@ -197,6 +239,16 @@ Not checked
      - The cycle in which the write reaches the core is not visible at the ports.
    * - A window fetch waiting at most one cycle behind a replay
      - Only the data of fetches beside a replay is checked, not their latency.
+   * - The cycle in which a window fetch reads its bank pair
+     - The specification fixes the set that a fetch reads, the one active in its access
+       cycle, but not that cycle. A fetch that reads a cycle early, or reads again until
+       the request falls, returns the same words. It differs only when a commit falls in
+       that cycle, which the bench cannot place from the ports.
+   * - Which raw banks the smoother clocks on a read
+     - Only power shows it. The data of banks other than the one selected is never used,
+       and the pair spacing keeps ingest writes away from smoother reads.
+   * - ``NOISE_SEL`` 2 and 5 at the top level
+     - No case uses these tap sets. The smoother's unit bench runs every tap set.
    * - ``wstrb`` on the W1C bits of ``STATUS``, and bits outside the defined fields
      - The specification defines ``wstrb`` for RW registers only, and no value for the
        other bits. RW registers are compared on their fields alone.
@@ -220,3 +272,40 @@ active in reset, ``ACTIVE_VALID`` kept over a core reset, both spacing rules off
 ``ERR_LONG`` set by every stray beat, a W1C write that clears nothing, ignored byte strobes,
 registers kept over a register reset, ``arready`` high in register reset, a wrong
 ``CONV_EXCEEDED`` and an uncounted dropped pair. Every fault failed the run that covers it.
+
+The checks below were seen to fail on a copy of the RTL with one planted fault at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Result
+   * - held copy kept over a core reset
+     - ``reset_core``
+     - word 1 returns the old set
+   * - held copy kept over a register reset
+     - ``reset_axi``
+     - word 1 returns the old set
+   * - fetch ignores the replay's read of its pair
+     - ``axi``
+     - 12 reads beside the replay return a wrong word
+   * - C11 lowered by 1
+     - ``cases``
+     - wrong model in ``rounding`` set 0
+   * - C20 lowered by 1
+     - ``cases``
+     - wrong model in ``rounding`` set 3
+   * - C00 lowered by 16
+     - ``cases``
+     - wrong model in ``rounding`` set 5
+   * - ``ENABLE`` written by a write to any register
+     - ``axi``
+     - ``CTRL`` reads 0
+   * - ``CONV_THRESH`` written by a write to any register
+     - ``axi``
+     - ``CONV_THRESH`` reads the last value written to ``CTRL``
+   * - write channel not reset by ``aresetn``
+     - ``reset_axi``
+     - the write after the half-taken one never gets ``awready``
+

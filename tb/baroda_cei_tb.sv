@@ -97,7 +97,8 @@ module baroda_cei_tb;
   string first_error;
 
   // case store
-  string case_names[6] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "extreme"};
+  string case_names[9] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding",
+                            "full_scale", "extreme"};
   typedef struct {
     string name;
     int first_set;
@@ -1314,6 +1315,7 @@ module baroda_cei_tb;
     bit aborted;
     longint pair_last;
     int bin;
+    int count;
     int old_set;
     int new_set;
     logic [15:0] unmapped[] = '{16'h001C, 16'h0030, 16'h0040, 16'h0100, 16'h4000, 16'h7FFC, 16'hC000, 16'hFFFC};
@@ -1368,6 +1370,29 @@ module baroda_cei_tb;
     end
     step::write_reg(CONV_THRESH, 32'hFFFF_FFFF, 4'h0);
     step::check_reg(CONV_THRESH, pattern, 32'hFFFF_FFFF, "strobe 0x0");
+
+    // a write reaches its own register only
+    // Each value differs, in its register's fields, from every value written after it. The
+    // second round writes CTRL first and clears bit 0 in the later values.
+    for (int round = 0; round < 2; round++) begin
+      logic [15:0] addresses[4];
+      logic [31:0] values[4];
+      logic [31:0] masks[4];
+      if (round == 0) begin
+        addresses = '{CONV_THRESH, SIGMA2, NOISE_SEL, CTRL};
+        values = '{32'hA5A5_5A5C, 32'h0000_C3C2, 32'h0000_0006, 32'h0000_0001};
+        masks = '{32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_0007, 32'h0000_0001};
+      end else begin
+        addresses = '{CTRL, NOISE_SEL, SIGMA2, CONV_THRESH};
+        values = '{32'h0000_0001, 32'h0000_0002, 32'h0000_3C34, 32'h5A5A_A5A6};
+        masks = '{32'h0000_0001, 32'h0000_0007, 32'h0000_FFFF, 32'hFFFF_FFFF};
+      end
+      foreach (addresses[i])
+        step::write_reg(addresses[i], values[i]);
+      foreach (addresses[i])
+        step::check_reg(addresses[i], values[i], masks[i], $sformatf("after writes to the others, round %0d", round));
+    end
+
     step::write_reg(SIGMA2, 32'h0000_3344, 4'h3);
     step::write_reg(SIGMA2, 32'h0000_9900, 4'h2);
     step::check_reg(SIGMA2, 32'h0000_9944, 32'h0000_FFFF, "strobe 0x2");
@@ -1480,16 +1505,24 @@ module baroda_cei_tb;
     step::check_commit(new_set);
 
     // window reads beside a replay
+    // Each read names a new bin a few bins ahead of the replay and steps the bank pair, so
+    // that some fetches land on the pair that the replay reads in the same cycle.
     step::request_replay(cycle + 2);
     while (!replay_active)
       next_clk();
+    count = 0;
     while (replay_active) begin
-      bin = (replay_next + $urandom_range(8)) % 1024;
-      step::read_reg(COEF + 16'(16 * bin + 4 * $urandom_range(2)), data, response);
-      if (response !== OKAY)
-        fail($sformatf("window read beside a replay: rresp %b", response));
-      step::check_bin($urandom_range(1023), new_set, "window beside a replay");
+      int word;
+      bin = (((replay_next + 4 + 4 * $urandom_range(3)) & ~3) | (count % 4)) % 1024;
+      word = count % 3;
+      step::read_reg(COEF + 16'(16 * bin + 4 * word), data, response);
+      if (response !== OKAY || data !== expected_word(new_set, bin)[32 * word +: 32])
+        fail($sformatf("window read of bin %0d word %0d beside a replay: rresp %b data 0x%08h, expected 0x%08h",
+                       bin, word, response, data, expected_word(new_set, bin)[32 * word +: 32]));
+      count++;
     end
+    $display("cycle %0d: %0d window reads beside the replay", cycle, count);
+    step::check_bin($urandom_range(1023), new_set, "window after a replay");
     step::wait_replays(1);
     step::check_errors(0, "axi");
   endtask
@@ -1665,6 +1698,7 @@ module baroda_cei_tb;
     longint reference_cycles;
     longint issued;
     int round;
+    int held_bin;
     workload = find_case("workload");
     step::write_settings(workload);
 
@@ -1675,6 +1709,17 @@ module baroda_cei_tb;
     step::wait_sets(1);
     step::check_commit(set_of(workload, 0));
     step::write_reg(CONV_THRESH, 32'h0BAD_F00D);
+
+    // hold word 0 of a bin whose bits 63:32 differ in the set committed after the reset
+    held_bin = -1;
+    for (int candidate = 600; candidate < 1024 && held_bin < 0; candidate++)
+      if (expected_word(set_of(workload, 0), candidate)[63:32] != expected_word(set_of(workload, 2), candidate)[63:32])
+        held_bin = candidate;
+    if (held_bin < 0)
+      fail("no bin tells the held copy from the new set");
+    step::read_reg(COEF + 16'(16 * held_bin), data, response);
+    if (response !== OKAY || data !== expected_word(set_of(workload, 0), held_bin)[31:0])
+      fail($sformatf("word 0 of bin %0d before the core reset: rresp %b data 0x%08h", held_bin, response, data));
 
     // rst_n at its minimum length while set 1's words leave
     pair_last = next_pair_end(pair_last);
@@ -1729,6 +1774,14 @@ module baroda_cei_tb;
       fail("replay request in the first cycle out of reset was not taken");
     step::wait_sets(2);
     step::check_commit(set_of(workload, 2));
+
+    // the core reset dropped the held copy, so word 1 fetches the new set
+    step::read_reg(COEF + 16'(16 * held_bin + 4), data, response);
+    if (response !== OKAY || data !== expected_word(set_of(workload, 2), held_bin)[63:32])
+      fail($sformatf("word 1 of bin %0d after the core reset and a commit: rresp %b data 0x%08h, expected 0x%08h",
+                     held_bin, response, data, expected_word(set_of(workload, 2), held_bin)[63:32]));
+    else
+      $display("cycle %0d: word 1 of bin %0d after the core reset comes from the new set", cycle, held_bin);
     step::wait_replays(1);
     if (replay_log_set.size() != 1 || replay_log_set[0] != set_of(workload, 2))
       fail("the request held over the core reset did not replay the new set");
@@ -1774,6 +1827,7 @@ module baroda_cei_tb;
     logic [1:0] response;
     bit aborted;
     longint last;
+    int held_bin;
     workload = find_case("workload");
     noisy = find_case("high_noise");
 
@@ -1808,6 +1862,17 @@ module baroda_cei_tb;
     step::check_commit(set_of(noisy, 0));
     step::check_errors(32'h1 << ERR_LONG, "reset_axi");
 
+    // hold word 0 of a bin whose bits 63:32 differ in the next set
+    held_bin = -1;
+    for (int candidate = 300; candidate < 1024 && held_bin < 0; candidate++)
+      if (expected_word(set_of(noisy, 0), candidate)[63:32] != expected_word(set_of(workload, 1), candidate)[63:32])
+        held_bin = candidate;
+    if (held_bin < 0)
+      fail("no bin tells the held copy from the next set");
+    step::read_reg(COEF + 16'(16 * held_bin), data, response);
+    if (response !== OKAY || data !== expected_word(set_of(noisy, 0), held_bin)[31:0])
+      fail($sformatf("word 0 of bin %0d before the register reset: rresp %b data 0x%08h", held_bin, response, data));
+
     // a set that starts while aresetn is asserted takes the reset values
     step::write_settings(noisy);
     pair_last = next_pair_end(pair_last);
@@ -1827,6 +1892,31 @@ module baroda_cei_tb;
     check_register_reset_values("after the second register reset");
     step::wait_sets(2);
     step::check_commit(set_of(workload, 1));
+
+    // the register reset dropped the held copy, so word 1 fetches the new set
+    step::read_reg(COEF + 16'(16 * held_bin + 4), data, response);
+    if (response !== OKAY || data !== expected_word(set_of(workload, 1), held_bin)[63:32])
+      fail($sformatf("word 1 of bin %0d after the register reset and a commit: rresp %b data 0x%08h, expected 0x%08h",
+                     held_bin, response, data, expected_word(set_of(workload, 1), held_bin)[63:32]));
+
+    // aresetn between the address and the data of a write discards the half-taken write
+    for (int order = 1; order < 3; order++) begin
+      fork
+        begin
+          step::axi_write(CONV_THRESH, 32'h5A5A_0F0F, 4'hF, response, order, 24, 0, aborted);
+          if (!aborted)
+            fail($sformatf("write with order %0d across the register reset was not cut short", order));
+        end
+        begin
+          repeat (4) next_aclk();
+          pulse_axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+      next_aclk();
+      step::write_reg(SIGMA2, 32'h0000_0BEE);
+      step::check_reg(CONV_THRESH, 32'h0000_1000, 32'hFFFF_FFFF, $sformatf("half write with order %0d", order));
+      step::check_reg(SIGMA2, 32'h0000_0BEE, 32'h0000_FFFF, $sformatf("write after a half write with order %0d", order));
+    end
     step::check_errors(0, "reset_axi end");
   endtask
 
@@ -1950,8 +2040,9 @@ module baroda_cei_tb;
   // test: cases
 
   task automatic test_cases();
-    string names[] = '{"delay_one", "edge_phase", "high_noise", "no_converge", "extreme"};
-    int indices[5];
+    string names[] = '{"delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding", "full_scale",
+                       "extreme"};
+    int indices[8];
     longint pair_last;
     int count;
     foreach (names[i])
@@ -1964,7 +2055,8 @@ module baroda_cei_tb;
         int next_case;
         int set;
         set = set_of(indices[i], pair);
-        next_case = (pair + 1 < cases[indices[i]].sets) ? indices[i] : (i + 1 < 5) ? indices[i + 1] : indices[i];
+        next_case = (pair + 1 < cases[indices[i]].sets) ? indices[i] : (i + 1 < $size(indices)) ? indices[i + 1]
+                                                                                          : indices[i];
         step::send_pair(set, pair_last, 64);
         count++;
 
@@ -2041,9 +2133,9 @@ module baroda_cei_tb;
       "axi": limit = 12000;
       "framing": limit = 26000;
       "reset_core": limit = 60000;
-      "reset_axi": limit = 9000;
+      "reset_axi": limit = 11000;
       "reset_both": limit = 56000;
-      "cases": limit = 36000;
+      "cases": limit = 100000;
       default: limit = 0;
     endcase
     if (LANES == 1)

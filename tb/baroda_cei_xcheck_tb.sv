@@ -152,7 +152,11 @@ module baroda_cei_xcheck_tb;
     rpl_req = 1'b1;
     next_clk();
     rpl_req = 1'b0;
-    repeat (3600) next_clk();
+
+    // wait for the set and the replay, which take longer at one lane, then watch for extra words
+    for (int waited = 0; waited < 8000 && (coef_words < 2048 || models < 1); waited++)
+      next_clk();
+    repeat (100) next_clk();
 
     $display("xcheck: %0d cycles, %0d coefficient words, %0d models, %0d unknown control cycles", cycle,
              coef_words, models, errors);

@@ -150,13 +150,13 @@ def figures(channel, result):
         observed = math.atan2(det[1], det[0])
         pilot_errors.append(abs(half_turn_error((observed - 2 * channel.common_phase(8 * p)) / 2)))
     pilot_edge = max(pilot_errors) if pilot_errors else None
-    exponents = exponent_range(result, channel.sigma2)
+    exponents, carries = lane_figures(result, channel.sigma2)
 
     # measure W times the derotated channel against identity
     if channel.gain == 0:
         return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
                 "evm": None, "evm_edge": None, "zero_coef": all(word == 0 for word in result["coef"]),
-                "exponents": exponents}
+                "exponents": exponents, "carries": carries}
     power = []
     for bin_index, word in enumerate(result["coef"]):
         w = model.unpack_complex(word, 12, 4)
@@ -173,7 +173,7 @@ def figures(channel, result):
     edge_power = [power[b] for b in EDGE_BINS]
     evm_edge = 10 * math.log10(max(sum(edge_power) / len(edge_power), 1e-30))
     return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
-            "evm": evm, "evm_edge": evm_edge, "zero_coef": None, "exponents": exponents}
+            "evm": evm, "evm_edge": evm_edge, "zero_coef": None, "exponents": exponents, "carries": carries}
 
 
 def format_figures(values):
@@ -258,7 +258,8 @@ CASES = [
                    "the Gram determinant, and with it the reciprocal's mantissa, differs in "
                    "almost every bin. The pass 1 sums S2 lie between 2^35 and 2^39 in "
                    "magnitude. Set 6 fades by 40 dB, with SIGMA2 1, so that its determinant "
-                   "exponents run from 1 to 29.",
+                   "exponents run from 1 to 29. Set 7 fades by 25 dB and has coefficient parts "
+                   "that round up to 2048 before they saturate.",
         "noise_sel": 1, "sigma2": 0x0001, "conv_thresh": 0x1000,
         "bounds": {"model_edge": 0.02, "span": 0.02, "evm": -20.0},
         "channels": [
@@ -270,6 +271,8 @@ CASES = [
             Channel(1000, -5.0, 4.0, 27, 706, ripple=(0.3, 5.5, -2.2), loss=(0.85, 0.85)),
             Channel(700, 1.0, 0.5, 40, 811, ripple=(0.98, 1.5, 0.3), loss=(1.0, 0.05),
                     bounds={"exponents": (1, 29)}),
+            Channel(700, 2.66, 0.6, 40, 901, ripple=(0.9, 2.3, 2.4), loss=(1.0, 0.16),
+                    bounds={"carries_min": 1}),
         ],
     },
     {
@@ -335,6 +338,7 @@ BOUND_TEXT = {
     "near_c20": "dc2 product within |S0| of its rounding point in at least %d pass",
     "near_c00": "dc0 product within 16 |S0| of its rounding point in at least %d pass",
     "exponents": "determinant exponents reach %d and %d",
+    "carries_min": "coefficient parts that round up to 2048 and saturate, at least %d",
 }
 
 
@@ -358,6 +362,9 @@ def evaluate(bounds, values, result, events, beats):
             passed = figure >= bound
         elif name in NEAR_HALF:
             figure = near_half(result, *NEAR_HALF[name])
+            passed = figure >= bound
+        elif name == "carries_min":
+            figure = values["carries"]
             passed = figure >= bound
         elif name == "exponents":
             figure = values["exponents"]
@@ -406,12 +413,19 @@ def near_half(result, index, name, change):
     return count
 
 
-def exponent_range(result, sigma2):
-    """Lowest and highest exponent of the clamped Gram determinant over the bins."""
+def lane_figures(result, sigma2):
+    """Lowest and highest determinant exponent over the bins, and the coefficient parts
+    whose rounding carries them to 2048 just before they saturate."""
     pilots = result["feeder"]["pilots"]
-    exponents = [model.lane_bin(pilots[b >> 3], pilots[(b >> 3) + 1] if b < 1016 else None, b & 7, sigma2)["e"]
-                 for b in range(model.BINS)]
-    return (min(exponents), max(exponents))
+    exponents = []
+    carries = 0
+    for b in range(model.BINS):
+        lane = model.lane_bin(pilots[b >> 3], pilots[(b >> 3) + 1] if b < 1016 else None, b & 7, sigma2)
+        exponents.append(lane["e"])
+        if lane["t"] >= 1:
+            carries += sum(1 for value in lane["Vr"] for part in value
+                           if (part * lane["Q"]) >> (lane["t"] - 1) == 4095)
+    return (min(exponents), max(exponents)), carries
 
 
 def clipped_fraction(beats):

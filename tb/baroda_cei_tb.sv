@@ -2135,7 +2135,7 @@ module baroda_cei_tb;
       "reset_core": limit = 60000;
       "reset_axi": limit = 11000;
       "reset_both": limit = 56000;
-      "cases": limit = 100000;
+      "cases": limit = 110000;
       default: limit = 0;
     endcase
     if (LANES == 1)

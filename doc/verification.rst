@@ -149,7 +149,7 @@ Runs
    * - ``cases``
      - Every set of each other case (``delay_one``, ``edge_phase``, ``high_noise``,
        ``no_converge``, ``ripple``, ``rounding``, ``full_scale``, ``extreme``) with its own
-       settings, 23 sets in all. Random settings are written while each set is in progress
+       settings, 24 sets in all. Random settings are written while each set is in progress
        and the next case's settings before the next pair, so every set must use the
        settings latched at its start.
      - Arithmetic corners, ``CONV_EXCEEDED``, settings latched at set start
@@ -170,11 +170,11 @@ three cases are there for the arithmetic that they leave idle:
      - Sets
      - What it reaches
    * - ``ripple``
-     - 7
+     - 8
      - Gain ripple and a Y column loss, so that almost every bin has its own reciprocal
-       mantissa (about 1,000 distinct values a set), pass 1 sums S2 of 2^35 to 2^39, and
-       in set 6 a 40 dB fade with ``SIGMA2`` 1 that takes the determinant exponent from 1
-       to 29
+       mantissa (about 1,000 distinct values a set), pass 1 sums S2 of 2^35 to 2^39, in
+       set 6 a 40 dB fade with ``SIGMA2`` 1 that takes the determinant exponent from 1 to
+       29, and in set 7 coefficient parts that round up to 2048 just before they saturate
    * - ``rounding``
      - 6
      - Pass 1 products within one step of a correction's rounding point, so that the
@@ -258,6 +258,48 @@ Not checked
      - It belongs to the ECO revision's own bench.
    * - Scan shift
      - ``scan_en`` is held low, as in functional mode. Scan has its own check.
+
+Mutation check
+--------------
+
+The sign-off mutant check, run with ``signoff run signoff/baroda_cei.toml --only
+mutants,coverage`` on the bench of commit 5d6ae4c and the RTL of commit 91d161d, caught 28
+of the 30 mutants drawn over all modules (26 needed) and 19 of the 20 drawn in control logic
+(14 needed). Its coverage check found 100% of the 1,203 lines and of the 451 branches
+reached. The three survivors below were judged from the RTL, not proved, to change no port
+value that the specification fixes, so no test can be written for them from the
+specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+   * - ``cei_coef`` line 81, ``fetch_request & fetch_open & ~fetch_busy`` inverted in the
+       fetch take
+     - A window fetch reads its bank pair one cycle earlier, reads it again until the
+       acknowledge, and the read answers one ``aclk`` cycle earlier. The words differ only
+       when a commit lands in the cycle between the mutant's read and the design's.
+   * - ``cei_coef`` line 164, ``~fetch_go`` stuck at 1 in the pending fetch
+     - The fetch reads its pair again in every cycle until the request falls, and the
+       register interface takes the word of the second read. The words differ only when a
+       commit lands between the two reads.
+   * - ``cei_smoother`` line 197, the bank compare stuck at 1 in the raw read select
+     - Every raw bank is read in each smoother read cycle. Only the selected bank's word is
+       used, and ingest writes never meet smoother reads (the RTL asserts it), so only the
+       raw banks' read power changes.
+
+A second draw (``--seed 2``) caught 28 of 30 and 18 of 20. One of its mutants, a write that
+also writes ``CONV_THRESH``, had shown a gap in the bench and is now caught by the ``axi``
+run. Its four survivors were judged from the RTL, not proved, to change no port value:
+
+- The ingest's record of a dropped X is updated in every cycle except the X's last one,
+  instead of in that cycle only. It holds the same value by the time a Y can use it.
+- The sequencer's record of the last word is never set. The feeder is always done before
+  the last word, so the commit comes in the same cycle as in the design.
+- The fit's busy flag is set by a reset. It only enables the fit's clock gate.
+- The write response flag is left out of the register reset. ``bvalid`` is masked while
+  the reset is asserted, and the flag clears in that time.
 
 Bad inputs
 ----------

@@ -148,8 +148,9 @@ Runs
      - Resets
    * - ``cases``
      - Every set of each other case (``delay_one``, ``edge_phase``, ``high_noise``,
-       ``no_converge``, ``ripple``, ``rounding``, ``full_scale``, ``extreme``) with its own
-       settings, 24 sets in all. Random settings are written while each set is in progress
+       ``no_converge``, ``ripple``, ``rounding``, ``full_scale``, ``taps_2``, ``taps_5``,
+       ``extreme``) with its own settings, 26 sets in all, so that every ``NOISE_SEL``
+       value is used. Random settings are written while each set is in progress
        and the next case's settings before the next pair, so every set must use the
        settings latched at its start.
      - Arithmetic corners, ``CONV_EXCEEDED``, settings latched at set start
@@ -247,8 +248,6 @@ Not checked
    * - Which raw banks the smoother clocks on a read
      - Only power shows it. The data of banks other than the one selected is never used,
        and the pair spacing keeps ingest writes away from smoother reads.
-   * - ``NOISE_SEL`` 2 and 5 at the top level
-     - No case uses these tap sets. The smoother's unit bench runs every tap set.
    * - ``wstrb`` on the W1C bits of ``STATUS``, and bits outside the defined fields
      - The specification defines ``wstrb`` for RW registers only, and no value for the
        other bits. RW registers are compared on their fields alone.

@@ -305,6 +305,21 @@ CASES = [
         ],
     },
     {
+        "name": "taps_2",
+        "purpose": "A moderate channel with tap set 2, which no other case uses.",
+        "noise_sel": 2, "sigma2": 0x0100, "conv_thresh": 0x1000,
+        "bounds": {"evm": -20.0},
+        "channels": [Channel(GAIN, 3.0, 1.0, 24, 1301)],
+    },
+    {
+        "name": "taps_5",
+        "purpose": "A noisy channel with tap set 5, which no other case uses, and SIGMA2 "
+                   "matched to the noise.",
+        "noise_sel": 5, "sigma2": sigma2_for(12), "conv_thresh": 0x1000,
+        "bounds": {"evm": -14.0},
+        "channels": [Channel(GAIN, -2.5, -0.8, 12, 1302)],
+    },
+    {
         "name": "extreme",
         "purpose": "Inputs three times full scale that clip, then an all-zero channel whose "
                    "Gram determinant clamps to 1 (SIGMA2 0) in every bin.",

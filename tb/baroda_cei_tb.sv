@@ -97,8 +97,8 @@ module baroda_cei_tb;
   string first_error;
 
   // case store
-  string case_names[9] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding",
-                            "full_scale", "extreme"};
+  string case_names[11] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding",
+                             "full_scale", "taps_2", "taps_5", "extreme"};
   typedef struct {
     string name;
     int first_set;
@@ -2041,8 +2041,8 @@ module baroda_cei_tb;
 
   task automatic test_cases();
     string names[] = '{"delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding", "full_scale",
-                       "extreme"};
-    int indices[8];
+                       "taps_2", "taps_5", "extreme"};
+    int indices[10];
     longint pair_last;
     int count;
     foreach (names[i])
@@ -2135,7 +2135,7 @@ module baroda_cei_tb;
       "reset_core": limit = 60000;
       "reset_axi": limit = 11000;
       "reset_both": limit = 56000;
-      "cases": limit = 110000;
+      "cases": limit = 120000;
       default: limit = 0;
     endcase
     if (LANES == 1)

@@ -262,7 +262,7 @@ Mutation check
 --------------
 
 The sign-off mutant check, run with ``signoff run signoff/baroda_cei.toml --only
-mutants,coverage`` on the bench of commit 5d6ae4c and the RTL of commit 91d161d, caught 28
+mutants,coverage`` on the bench of commit ac042f2 and the RTL of commit 91d161d, caught 28
 of the 30 mutants drawn over all modules (26 needed) and 19 of the 20 drawn in control logic
 (14 needed). Its coverage check found 100% of the 1,203 lines and of the 451 branches
 reached. The three survivors below were judged from the RTL, not proved, to change no port
@@ -288,9 +288,10 @@ specification:
        used, and ingest writes never meet smoother reads (the RTL asserts it), so only the
        raw banks' read power changes.
 
-A second draw (``--seed 2``) caught 28 of 30 and 18 of 20. One of its mutants, a write that
-also writes ``CONV_THRESH``, had shown a gap in the bench and is now caught by the ``axi``
-run. Its four survivors were judged from the RTL, not proved, to change no port value:
+A second draw (``--seed 2``), on the bench of commit 5d6ae4c, caught 28 of 30 and 18 of
+20. One of its mutants, a write that also writes ``CONV_THRESH``, had shown a gap in the
+bench and is now caught by the ``axi`` run. Its four survivors were judged from the RTL, not
+proved, to change no port value:
 
 - The ingest's record of a dropped X is updated in every cycle except the X's last one,
   instead of in that cycle only. It holds the same value by the time a Y can use it.

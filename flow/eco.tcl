@@ -33,10 +33,11 @@ foreach inst [$block getInsts] {
 set match_buffers [lsort -dictionary $match_buffers]
 puts "eco: [llength $match_buffers] match buffers"
 
-# Take out one buffer while aclk is later than clk by over 10 ps
+# Take out one buffer where that brings aclk nearer to clk
+# A match buffer is about 25 ps, so it goes only when aclk is over 13 ps late.
 # remove_buffers strips every buffer when given no name, so it is called only with one.
 set removed {}
-if {$excess > 10 && [llength $match_buffers] > 0} {
+if {$excess > 13 && [llength $match_buffers] > 0} {
   set name [lindex $match_buffers end]
   set inst [$block findInst $name]
   set touched [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]

@@ -26,9 +26,9 @@ for line in special.splitlines():
     if wire and net in straps and wire.group(1) == wire.group(3):
         straps[net].add(float(wire.group(1)) / units)
 
-# Place each rail's bumps on a 40 um grid, VSS shifted by half a pitch both ways
+# Place each rail's bumps on a 40 um grid, in the same columns, VSS half a pitch north of VDD
 # Each bump feeds its net's M9 straps under a 16 um pad, at the bump's height.
-offsets = {"VDD": (PITCH / 2, PITCH / 2), "VSS": (PITCH, PITCH)}
+offsets = {"VDD": (PITCH / 2, PITCH / 2), "VSS": (PITCH / 2, PITCH)}
 print("# Bump feed points, written by scripts/bump_sources.py from the routed DEF")
 for name in ("VDD", "VSS"):
     x0, y0 = offsets[name]

@@ -10,7 +10,7 @@ synth = "build/synth/baroda_cei.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Chip bumps, 40 um apart for each rail, VSS half a pitch off VDD in both directions
+# Chip bumps, 40 um apart for each rail in the same columns, VSS half a pitch north of VDD
 # Each bump feeds the M9 straps of its net under a 16 um pad.
 [power]
 mode = "func"
@@ -96,78 +96,87 @@ sources.VDD = [
   ["M9", 259.160, 100.000],
 ]
 sources.VSS = [
-  ["M9", 33.160, 40.000],
-  ["M9", 37.160, 40.000],
-  ["M9", 41.160, 40.000],
-  ["M9", 45.160, 40.000],
-  ["M9", 73.160, 40.000],
-  ["M9", 77.160, 40.000],
-  ["M9", 81.160, 40.000],
-  ["M9", 85.160, 40.000],
-  ["M9", 113.160, 40.000],
-  ["M9", 117.160, 40.000],
-  ["M9", 121.160, 40.000],
-  ["M9", 125.160, 40.000],
-  ["M9", 153.160, 40.000],
-  ["M9", 157.160, 40.000],
-  ["M9", 161.160, 40.000],
-  ["M9", 165.160, 40.000],
-  ["M9", 193.160, 40.000],
-  ["M9", 197.160, 40.000],
-  ["M9", 201.160, 40.000],
-  ["M9", 205.160, 40.000],
-  ["M9", 233.160, 40.000],
-  ["M9", 237.160, 40.000],
-  ["M9", 241.160, 40.000],
-  ["M9", 245.160, 40.000],
-  ["M9", 33.160, 80.000],
-  ["M9", 37.160, 80.000],
-  ["M9", 41.160, 80.000],
-  ["M9", 45.160, 80.000],
-  ["M9", 73.160, 80.000],
-  ["M9", 77.160, 80.000],
-  ["M9", 81.160, 80.000],
-  ["M9", 85.160, 80.000],
-  ["M9", 113.160, 80.000],
-  ["M9", 117.160, 80.000],
-  ["M9", 121.160, 80.000],
-  ["M9", 125.160, 80.000],
-  ["M9", 153.160, 80.000],
-  ["M9", 157.160, 80.000],
-  ["M9", 161.160, 80.000],
-  ["M9", 165.160, 80.000],
-  ["M9", 193.160, 80.000],
-  ["M9", 197.160, 80.000],
-  ["M9", 201.160, 80.000],
-  ["M9", 205.160, 80.000],
-  ["M9", 233.160, 80.000],
-  ["M9", 237.160, 80.000],
-  ["M9", 241.160, 80.000],
-  ["M9", 245.160, 80.000],
-  ["M9", 33.160, 120.000],
-  ["M9", 37.160, 120.000],
-  ["M9", 41.160, 120.000],
-  ["M9", 45.160, 120.000],
-  ["M9", 73.160, 120.000],
-  ["M9", 77.160, 120.000],
-  ["M9", 81.160, 120.000],
-  ["M9", 85.160, 120.000],
-  ["M9", 113.160, 120.000],
-  ["M9", 117.160, 120.000],
-  ["M9", 121.160, 120.000],
-  ["M9", 125.160, 120.000],
-  ["M9", 153.160, 120.000],
-  ["M9", 157.160, 120.000],
-  ["M9", 161.160, 120.000],
-  ["M9", 165.160, 120.000],
-  ["M9", 193.160, 120.000],
-  ["M9", 197.160, 120.000],
-  ["M9", 201.160, 120.000],
-  ["M9", 205.160, 120.000],
-  ["M9", 233.160, 120.000],
-  ["M9", 237.160, 120.000],
-  ["M9", 241.160, 120.000],
-  ["M9", 245.160, 120.000],
+  ["M9", 13.160, 40.000],
+  ["M9", 17.160, 40.000],
+  ["M9", 21.160, 40.000],
+  ["M9", 25.160, 40.000],
+  ["M9", 53.160, 40.000],
+  ["M9", 57.160, 40.000],
+  ["M9", 61.160, 40.000],
+  ["M9", 65.160, 40.000],
+  ["M9", 93.160, 40.000],
+  ["M9", 97.160, 40.000],
+  ["M9", 101.160, 40.000],
+  ["M9", 105.160, 40.000],
+  ["M9", 133.160, 40.000],
+  ["M9", 137.160, 40.000],
+  ["M9", 141.160, 40.000],
+  ["M9", 145.160, 40.000],
+  ["M9", 173.160, 40.000],
+  ["M9", 177.160, 40.000],
+  ["M9", 181.160, 40.000],
+  ["M9", 185.160, 40.000],
+  ["M9", 213.160, 40.000],
+  ["M9", 217.160, 40.000],
+  ["M9", 221.160, 40.000],
+  ["M9", 225.160, 40.000],
+  ["M9", 253.160, 40.000],
+  ["M9", 257.160, 40.000],
+  ["M9", 261.160, 40.000],
+  ["M9", 13.160, 80.000],
+  ["M9", 17.160, 80.000],
+  ["M9", 21.160, 80.000],
+  ["M9", 25.160, 80.000],
+  ["M9", 53.160, 80.000],
+  ["M9", 57.160, 80.000],
+  ["M9", 61.160, 80.000],
+  ["M9", 65.160, 80.000],
+  ["M9", 93.160, 80.000],
+  ["M9", 97.160, 80.000],
+  ["M9", 101.160, 80.000],
+  ["M9", 105.160, 80.000],
+  ["M9", 133.160, 80.000],
+  ["M9", 137.160, 80.000],
+  ["M9", 141.160, 80.000],
+  ["M9", 145.160, 80.000],
+  ["M9", 173.160, 80.000],
+  ["M9", 177.160, 80.000],
+  ["M9", 181.160, 80.000],
+  ["M9", 185.160, 80.000],
+  ["M9", 213.160, 80.000],
+  ["M9", 217.160, 80.000],
+  ["M9", 221.160, 80.000],
+  ["M9", 225.160, 80.000],
+  ["M9", 253.160, 80.000],
+  ["M9", 257.160, 80.000],
+  ["M9", 261.160, 80.000],
+  ["M9", 13.160, 120.000],
+  ["M9", 17.160, 120.000],
+  ["M9", 21.160, 120.000],
+  ["M9", 25.160, 120.000],
+  ["M9", 53.160, 120.000],
+  ["M9", 57.160, 120.000],
+  ["M9", 61.160, 120.000],
+  ["M9", 65.160, 120.000],
+  ["M9", 93.160, 120.000],
+  ["M9", 97.160, 120.000],
+  ["M9", 101.160, 120.000],
+  ["M9", 105.160, 120.000],
+  ["M9", 133.160, 120.000],
+  ["M9", 137.160, 120.000],
+  ["M9", 141.160, 120.000],
+  ["M9", 145.160, 120.000],
+  ["M9", 173.160, 120.000],
+  ["M9", 177.160, 120.000],
+  ["M9", 181.160, 120.000],
+  ["M9", 185.160, 120.000],
+  ["M9", 213.160, 120.000],
+  ["M9", 217.160, 120.000],
+  ["M9", 221.160, 120.000],
+  ["M9", 225.160, 120.000],
+  ["M9", 253.160, 120.000],
+  ["M9", 257.160, 120.000],
+  ["M9", 261.160, 120.000],
 ]
 
 # SRAMs, with the project's own models

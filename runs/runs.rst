@@ -1,0 +1,70 @@
+Layout runs
+===========
+
+Each row is one run of the flow on the frozen outline (die 265.14 x 132.57 um, core
+260.82 x 128.25 um). Runs up to route-3 used the RTL of the first full synthesis (75,293
+cells, 59.77% at the start); route-4 used the RTL with the lane and fit timing changes
+(80,750 cells, 63.20% at the start). Setup and hold are the worst slacks in functional mode. Figures
+from sign-off use its own extraction with 5% OCV; the others are laypnr's estimates at
+the stage named. Area is the standard-cell area without fill and taps, and utilization
+counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (TNS)
+     - Hold
+     - Global-route overflow
+     - Router violations
+     - Cell area, utilization
+     - Record
+   * - place
+     - detailed placement
+     - +8.0 ps (0), SS, ideal clocks
+     - not timed
+     - not routed
+     - not routed
+     - 82,416 cells, 59.77% at the start
+     - (earlier work)
+   * - route-0
+     - detailed route; fill stopped (no SLVT filler named)
+     - +1.3 ps (0), SS, global routes
+     - +9.1 ps, global routes
+     - 11 gcells (M6), 2 between macros
+     - 152, all M8
+     - not measured
+     - ``pdn_m8_straps.rst``
+   * - route-1
+     - GDS, full sign-off
+     - +12.3 ps (0), SS, sign-off
+     - +8.9 ps, FF, sign-off
+     - 11 gcells (M6), 2 between macros
+     - 0
+     - 11,563.9 um2, 64.5%
+     - ``signoff_first_route.rst``
+   * - route-2
+     - detailed route
+     - +3.5 ps (0), SS, global routes
+     - +9.4 ps, global routes
+     - 9 gcells, 0 between macros
+     - 142, all M8 (wide-metal spacing of 0.56 um SRAM straps)
+     - not measured
+     - ``pdn_m8_straps.rst``
+   * - route-3
+     - ECO, GDS, partial sign-off (VSS drop 4.68%)
+     - +9.3 ps, both corners, laypnr extraction
+     - +9.2 ps, laypnr extraction
+     - 9 gcells, 0 between macros
+     - 0
+     - not measured
+     - ``clock_match.rst``, ``channel_use.rst``
+   * - route-4
+     - GDS, full sign-off
+     - see ``signoff_final.rst``
+     - see ``signoff_final.rst``
+     - 1 gcell between macros (raw-bank channel)
+     - 0
+     - see ``signoff_final.rst``
+     - ``signoff_final.rst``

@@ -10,8 +10,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Size the straps from power
-# Sign-off computes 105.4 mW on the workload: 42.4 mW of cells and SRAM Liberty power
-# and the 63 mW that it adds for the macros, 3.2 W/mm2 over the 33,450 um2 core, with
+# Sign-off computes 110.9 mW on the workload: 47.9 mW of cells and SRAM Liberty power
+# and the 63 mW that it adds for the macros, 3.3 W/mm2 over the 33,450 um2 core, with
 # one bump of each rail every 40 um. A bump about 16 um wide feeds four M9 straps of its
 # net, each serving 400 um2 (1.8 mA) spread over 20 um on either side. A 0.6 um strap at
 # 0.4 ohm a square has 0.67 ohm/um, so it drops 6 mV. Rails between fed straps up to
@@ -39,12 +39,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -max_rows 1 -cut_pitch 0.114
 
 # Join the SRAM supply pins on M4 to M9
-# A 256-word macro draws about 4.3 mA through some 100 stacks a net, so three cuts a
-# stack keep its share of the drop near 1 mV while leaving most of M5 to M7 over it free.
-# One row of cuts keeps each stack's M8 pad as thin as the pin, so M8 straps can pass
-# between the pads of the other net.
+# Stacks of one cut each. With three cuts, pdngen dropped every stack of an M9 strap
+# that lies near a macro edge (PDN-0195, 386 stacks), which left the 256x32 banks at
+# x 145 with one VSS strap of two and 4.5% of VSS drop. One row of cuts keeps each
+# stack's M8 pad as thin as the pin, so M8 straps can pass between the other net's pads.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo 0.5
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 3 -max_rows 1 -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1 -max_rows 1 -cut_pitch 0.114
 
 pdngen
 

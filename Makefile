@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan place cts route route-check gds picture equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -170,6 +170,16 @@ handoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt
 	    scripts/handoff_views.tcl > /dev/null || (tail -20 $(HANDOFF)/views_$$corner.log; exit 1); \
 	  grep -E "^handoff: " $(HANDOFF)/views_$$corner.log; \
 	done
+
+# Whole sign-off: the layout to GDS, the command, then the project's own checks
+# Every part runs even after a failure, and the target fails if any part did.
+signoff: $(FLOW_BUILD)/final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/baroda_cei.toml --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) equiv || status=1; \
+	$(MAKE) scan-check || status=1; \
+	$(MAKE) targets || status=1; \
+	exit $$status
 
 # Check the floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/place.def

@@ -53,6 +53,7 @@ raw-bank channel between the two columns of raw banks. The report gives M6 at 11
 its free tracks there, with one overflowing gcell after repair and none before it. The
 report counts every gcell a guide covers, so it runs above the global router's own count
 (one gcell over capacity), but either way the channel misses the limit and is listed.
+In run ``route-5`` the same channel reads 111.8% on M6 with no overflowing gcell.
 
 The 0.54 um gaps between the two macros of a back-to-back pair are left out of the
 report: they hold no rows and no pins, and the wires over them are those that pass over

@@ -60,6 +60,8 @@ aclk is over 13 ps late, which brings it nearer.
 
 On the RTL with the lane and fit timing changes (run ``route-4``), aclk came out 10.5 ps
 after clk, and taking a buffer out would have left it 14.8 ps early, so none was taken
-out. The target of 10 ps is missed by 0.5 ps and is listed in ``signoff/pending``. A
-finer step needs a smaller delay cell in place of the last match buffer, which this ECO
+out, and the target of 10 ps was missed by 0.5 ps. With single-cut SRAM stacks (run
+``route-5``) the routes came out differently: aclk was 19.5 ps late, one buffer was taken
+out, and it ended 6.5 ps early (clk 322.6 ps, aclk 316.1 ps), within the target. A finer
+step would need a smaller delay cell in place of the last match buffer, which this ECO
 does not try.

@@ -3,8 +3,8 @@ Layout runs
 
 Each row is one run of the flow on the frozen outline (die 265.14 x 132.57 um, core
 260.82 x 128.25 um). Runs up to route-3 used the RTL of the first full synthesis (75,293
-cells, 59.77% at the start); route-4 used the RTL with the lane and fit timing changes
-(80,750 cells, 63.20% at the start). Setup and hold are the worst slacks in functional mode. Figures
+cells, 59.77% at the start); route-4 and route-5 used the RTL with the lane and fit timing
+changes (80,750 cells, 63.20% at the start). Setup and hold are the worst slacks in functional mode. Figures
 from sign-off use its own extraction with 5% OCV; the others are laypnr's estimates at
 the stage named. Area is the standard-cell area without fill and taps, and utilization
 counts cells, taps and macros over the core.
@@ -61,10 +61,18 @@ counts cells, taps and macros over the core.
      - not measured
      - ``clock_match.rst``, ``channel_use.rst``
    * - route-4
+     - GDS, full sign-off (VSS drop 4.49%)
+     - +19.3 ps (0), SS, sign-off
+     - +8.0 ps, FF, sign-off
+     - 1 gcell between macros (raw-bank channel)
+     - 0
+     - 12,574.4 um2, 67.5%
+     - ``signoff_final.rst``
+   * - route-5
      - GDS, full sign-off
      - see ``signoff_final.rst``
      - see ``signoff_final.rst``
-     - 1 gcell between macros (raw-bank channel)
+     - 0 between macros
      - 0
      - see ``signoff_final.rst``
      - ``signoff_final.rst``

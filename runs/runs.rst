@@ -69,10 +69,10 @@ counts cells, taps and macros over the core.
      - 12,574.4 um2, 67.5%
      - ``signoff_final.rst``
    * - route-5
-     - GDS, full sign-off
-     - see ``signoff_final.rst``
-     - see ``signoff_final.rst``
+     - GDS, full sign-off (drop VDD 2.59%, VSS 2.89%)
+     - +18.5 ps (0), SS, sign-off
+     - +8.9 ps, FF, sign-off
      - 0 between macros
      - 0
-     - see ``signoff_final.rst``
+     - 12,592.8 um2, 67.6%
      - ``signoff_final.rst``

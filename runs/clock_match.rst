@@ -54,7 +54,7 @@ buffer out, then routes the two touched nets again:
      - -8.7 ps
      - 15.6 ps
 
-The figures are the late arrivals on laypnr's extraction at the slow corner. The buffer
+The figures are the late arrivals on the layout tool's extraction at the slow corner. The buffer
 that was taken out is a BUFx4 of about 26 ps, so the ECO now takes one out only where
 aclk is over 13 ps late, which brings it nearer.
 

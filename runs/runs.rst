@@ -5,7 +5,7 @@ Each row is one run of the flow on the frozen outline (die 265.14 x 132.57 um, c
 260.82 x 128.25 um). Runs up to route-3 used the RTL of the first full synthesis (75,293
 cells, 59.77% at the start); route-4 and route-5 used the RTL with the lane and fit timing
 changes (80,750 cells, 63.20% at the start). Setup and hold are the worst slacks in functional mode. Figures
-from sign-off use its own extraction with 5% OCV; the others are laypnr's estimates at
+from sign-off use its own extraction with 5% OCV; the others are the layout tool's estimates at
 the stage named. Area is the standard-cell area without fill and taps, and utilization
 counts cells, taps and macros over the core.
 
@@ -54,8 +54,8 @@ counts cells, taps and macros over the core.
      - ``pdn_m8_straps.rst``
    * - route-3
      - ECO, GDS, partial sign-off (VSS drop 4.68%)
-     - +9.3 ps, both corners, laypnr extraction
-     - +9.2 ps, laypnr extraction
+     - +9.3 ps, both corners, layout-tool extraction
+     - +9.2 ps, layout-tool extraction
      - 9 gcells, 0 between macros
      - 0
      - not measured

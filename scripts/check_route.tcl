@@ -17,7 +17,7 @@ proc verdict {name ok detail} {
 
 # Read the constraints as the flow's repair did
 # A name that matches nothing leaves an STA warning, which make counts in the log. With
-# the SDC's scan_en case analysis, laypnr times the scan flops' setup arcs for SE low
+# the SDC's scan_en case analysis, the layout timer times the scan flops' setup arcs for SE low
 # about 25 ps longer than sign-off's timer (u_fit.u_correct.pair_c02[30]: -11.6 ps here,
 # +19.3 ps at SS in sign-off), so slack is read with scan_en free, as the repair saw it.
 set ::clock_tree_built 1

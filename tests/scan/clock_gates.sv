@@ -19,6 +19,9 @@ module cei_test_icg (
 
 endmodule
 
+// Every clock gate of the library, since repair may resize them
+// ICGx1_ASAP7_75t_R comes from tb/models.
+
 module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
   cei_test_icg u_gate (.*);
 endmodule
@@ -27,7 +30,15 @@ module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, outp
   cei_test_icg u_gate (.*);
 endmodule
 
+module ICGx2p67DC_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
 module ICGx3_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx4DC_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
   cei_test_icg u_gate (.*);
 endmodule
 
@@ -35,7 +46,27 @@ module ICGx4_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, outp
   cei_test_icg u_gate (.*);
 endmodule
 
+module ICGx5_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx8DC_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
 module ICGx2_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
   cei_test_icg u_gate (.*);
 endmodule
 
@@ -43,7 +74,27 @@ module ICGx3_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, outp
   cei_test_icg u_gate (.*);
 endmodule
 
+module ICGx4DC_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
 module ICGx4_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx5_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
   cei_test_icg u_gate (.*);
 endmodule
 
@@ -52,5 +103,37 @@ module ICGx1_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, out
 endmodule
 
 module ICGx2_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx3_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx4DC_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx4_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx5_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx5p33DC_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  cei_test_icg u_gate (.*);
+endmodule
+
+module ICGx8DC_ASAP7_75t_SL (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
   cei_test_icg u_gate (.*);
 endmodule

@@ -76,3 +76,13 @@ counts cells, taps and macros over the core.
      - 0
      - 12,592.8 um2, 67.6%
      - ``signoff_final.rst``
+
+Continuous integration
+----------------------
+
+``make ci`` (through ``.ci/run``) from a clean clone at the commit that adds every clock
+gate model to the scan test passed in 4 minutes 15 seconds on 8 threads: the sign-off's
+lock, design and bench checks, synthesis, the flow through detailed routing and the ECO,
+the routed check (setup +13.6 ps, hold +9.1 ps, 0 router violations), equivalence, the
+scan shift test, the floorplan check and its failing case, and the early sign-off. The
+run before it failed at the scan shift test, which had no model for a resized clock gate.

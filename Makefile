@@ -217,7 +217,7 @@ test: bench check-floorplan-fails scan-check-fails targets-fails
 # its checks, equivalence of the routed netlist, the scan shift test, the early sign-off
 # and the floorplan check, which must also fail on a turned macro.
 ci:
-	$(SIGNOFF) run signoff/baroda_cei.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/baroda_cei.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) route
 	$(MAKE) route-check
 	$(MAKE) equiv

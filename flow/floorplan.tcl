@@ -6,14 +6,14 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $top
 
 # Fix the outline at RTL freeze
-# The first full synthesis gave 10,140.7 um2 of cells and 9,851.4 um2 of macros. At 60%
-# that needs a core of 33,320 um2. A die twice as wide as high, with the core 2.16 um
-# (8 rows, 40 sites) inside it on every side, then has a height of 132.46 um, rounded
-# up to 491 rows of 0.27 um. Later synthesis runs no longer move the outline.
+# Synthesis of the frozen RTL gives 11,289.5 um2 of cells and 9,851.4 um2 of macros. At
+# 60% that needs a core of 35,235 um2. A die twice as wide as high, with the core 2.16 um
+# (8 rows, 40 sites) inside it on every side, then has a height of 135.99 um, rounded
+# up to 504 rows of 0.27 um. Later synthesis runs no longer move the outline.
 set utilization 0.60
 set margin 2.16
-set die_width 265.14
-set die_height 132.57
+set die_width 272.16
+set die_height 136.08
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 

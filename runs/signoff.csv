@@ -2,9 +2,9 @@ name,figure,value
 baroda_cei,bench_first_coef_cycles,1175
 baroda_cei,bench_lanes,1
 baroda_cei,bench_set_cycles,3221
-baroda_cei,cell_area_um2,12592.8
-baroda_cei,core_area_um2,33450.2
-baroda_cei,die_area_um2,35149.6
+baroda_cei,cell_area_um2,12468.3
+baroda_cei,core_area_um2,35290.6
+baroda_cei,die_area_um2,37035.5
 baroda_cei,excepted_endpoints,8
 baroda_cei,exceptions,8
 baroda_cei,hold_slack_ns,0.008934

@@ -42,6 +42,8 @@ sources.VDD = [
   ["M9", 227.160, 20.000],
   ["M9", 255.160, 20.000],
   ["M9", 259.160, 20.000],
+  ["M9", 263.160, 20.000],
+  ["M9", 267.160, 20.000],
   ["M9", 15.160, 60.000],
   ["M9", 19.160, 60.000],
   ["M9", 23.160, 60.000],
@@ -68,6 +70,8 @@ sources.VDD = [
   ["M9", 227.160, 60.000],
   ["M9", 255.160, 60.000],
   ["M9", 259.160, 60.000],
+  ["M9", 263.160, 60.000],
+  ["M9", 267.160, 60.000],
   ["M9", 15.160, 100.000],
   ["M9", 19.160, 100.000],
   ["M9", 23.160, 100.000],
@@ -94,6 +98,8 @@ sources.VDD = [
   ["M9", 227.160, 100.000],
   ["M9", 255.160, 100.000],
   ["M9", 259.160, 100.000],
+  ["M9", 263.160, 100.000],
+  ["M9", 267.160, 100.000],
 ]
 sources.VSS = [
   ["M9", 13.160, 40.000],
@@ -123,6 +129,7 @@ sources.VSS = [
   ["M9", 253.160, 40.000],
   ["M9", 257.160, 40.000],
   ["M9", 261.160, 40.000],
+  ["M9", 265.160, 40.000],
   ["M9", 13.160, 80.000],
   ["M9", 17.160, 80.000],
   ["M9", 21.160, 80.000],
@@ -150,6 +157,7 @@ sources.VSS = [
   ["M9", 253.160, 80.000],
   ["M9", 257.160, 80.000],
   ["M9", 261.160, 80.000],
+  ["M9", 265.160, 80.000],
   ["M9", 13.160, 120.000],
   ["M9", 17.160, 120.000],
   ["M9", 21.160, 120.000],
@@ -177,6 +185,7 @@ sources.VSS = [
   ["M9", 253.160, 120.000],
   ["M9", 257.160, 120.000],
   ["M9", 261.160, 120.000],
+  ["M9", 265.160, 120.000],
 ]
 
 # SRAMs, with the project's own models

@@ -560,7 +560,11 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle, long axis west to east, sized for 60% starting
-utilization and fixed at RTL freeze. Pilots enter on the west edge, coefficients, the
+utilization and fixed at RTL freeze. The RTL is frozen from the lane and fit timing
+changes on, and later RTL changes need a reason from a report, a review or a failing test.
+Its synthesis gives 11,289.5 um2 of cells and the macros take 9,851.4 um2, so the die is
+272.16 x 136.08 um (37,036 um2) and the core, 2.16 um inside it, 267.84 x 131.76 um, at
+59.91%. Pilots enter on the west edge, coefficients, the
 model and replay requests on the east; AXI, clocks, resets and scan sit on the north.
 The south edge carries no signals. Signals route on M1 to M7, power on M8 and M9.
 
@@ -577,7 +581,10 @@ Power
 -----
 
 One VDD and one VSS, M1 rails, M8 (horizontal) and M9 (vertical) straps, and via stacks to
-the macros' M4 supply pins. Sign-off feeds each rail at chip bumps on a 40 um pitch. Static
+the macros' M4 supply pins. Sign-off feeds each rail at chip bumps on a 40 um pitch, both
+rails in the same columns and VSS half a pitch north of VDD; the integration notes must
+match that arrangement. On the testbench workload sign-off computes 110.6 mW in all, the
+macro figures below included, and the grid is sized from that total. Static
 drop stays within 2.5% per rail (17.5 mV at 0.7 V), counting 3 mW for each 256-word macro
 and 1.5 mW for each smaller one on top of the macros' Liberty power.
 

@@ -1,8 +1,9 @@
 Layout runs
 ===========
 
-Each row is one run of the flow on the frozen outline (die 265.14 x 132.57 um, core
-260.82 x 128.25 um). Runs up to route-3 used the RTL of the first full synthesis (75,293
+Runs up to route-5 used the outline frozen at the first full synthesis (die 265.14 x
+132.57 um, core 260.82 x 128.25 um); route-6 uses the outline frozen from the frozen RTL
+(die 272.16 x 136.08 um, core 267.84 x 131.76 um, 59.91% at the start). Runs up to route-3 used the RTL of the first full synthesis (75,293
 cells, 59.77% at the start); route-4 and route-5 used the RTL with the lane and fit timing
 changes (80,750 cells, 63.20% at the start). Setup and hold are the worst slacks in functional mode. Figures
 from sign-off use its own extraction with 5% OCV; the others are the layout tool's estimates at
@@ -76,6 +77,14 @@ counts cells, taps and macros over the core.
      - 0
      - 12,592.8 um2, 67.6%
      - ``signoff_final.rst``
+   * - route-6
+     - GDS, full sign-off (drop VDD 4.55%, VSS 2.90%)
+     - +16.3 ps (0), SS, sign-off
+     - +8.4 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 71.5%
+     - 0
+     - 12,468.3 um2, 59.91% at the start
+     - ``outline_refreeze.rst``
 
 Continuous integration
 ----------------------

@@ -54,3 +54,15 @@ channel use, SRAM pins). The drop is still open: with the wider die the north-ro
 lie between the VDD bump row at y = 100 um and the die edge, and the grid over them is fed
 through single-cut stacks. A denser M9 over the banks or a bump arrangement that follows
 the bank rows was not tried.
+
+Power of the SRAMs (design review R6)
+-------------------------------------
+
+The workload run gives 110.6 mW in all. From the run's power/instances.tsv, each SRAM
+draws its Liberty power on top of the figure that sign-off adds (3 mW for each 256-word
+macro, 1.5 mW for each smaller one, 63 mW together). With the wrapper clock gates, a
+coefficient bank draws 0.264 mW (0.134 mW internal, of which the gated clock edges are
+nearly all, and 0.129 mW leakage), a raw bank 0.266 mW, and each smoothed bank 0.80 mW,
+since the fit and the feeder read them five times a set. The 26 macros together draw
+8.5 mW of Liberty power, against about 100 mW that free-running macro clocks would cost.
+These SRAM figures rest on the kit's abstract macro models and are estimates.

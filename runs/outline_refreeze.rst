@@ -64,5 +64,5 @@ macro, 1.5 mW for each smaller one, 63 mW together). With the wrapper clock gate
 coefficient bank draws 0.264 mW (0.134 mW internal, of which the gated clock edges are
 nearly all, and 0.129 mW leakage), a raw bank 0.266 mW, and each smoothed bank 0.80 mW,
 since the fit and the feeder read them five times a set. The 26 macros together draw
-8.5 mW of Liberty power, against about 100 mW that free-running macro clocks would cost.
+8.0 mW of Liberty power, against about 100 mW that free-running macro clocks would cost.
 These SRAM figures rest on the kit's abstract macro models and are estimates.

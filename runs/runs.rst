@@ -95,3 +95,8 @@ lock, design and bench checks, synthesis, the flow through detailed routing and 
 the routed check (setup +13.6 ps, hold +9.1 ps, 0 router violations), equivalence, the
 scan shift test, the floorplan check and its failing case, and the early sign-off. The
 run before it failed at the scan shift test, which had no model for a resized clock gate.
+
+From commit efd3d5c, which adds coverage and mutants to the sign-off line and freezes the
+60% outline, ``.ci/run`` from a clean clone passed in 6 minutes 24 seconds on 8 threads
+(coverage passed, mutants 2 of 2 items, routed setup +12.0 ps and hold +8.4 ps by the
+flow's own timing, 0 router violations).

@@ -69,7 +69,8 @@ Plan review
      - serious
      - Each SRAM wrapper gates its macro's clock to access cycles. The grid is sized from
        the power that sign-off computes on the workload.
-     - the power and drop checks of a whole sign-off run (not yet run)
+     - the power and drop checks of the whole sign-off run route-6 (110.6 mW, 8.0 mW of it
+       SRAM Liberty power; the drop is still over its limit)
 
 Second review
 -------------

@@ -89,3 +89,10 @@ max = 1250
 figure = "set_cycles_over_bound"    # a set within 1,250 + 2,048/lanes cycles
 value = "bench_set_cycles - 1250 - 2048 / bench_lanes"
 max = 0
+
+# Outline, fixed at RTL freeze: a 272.16 x 136.08 um die (2:1), 60% starting utilization
+# of the frozen RTL's cells and the 26 macros.
+[[goal]]
+figure = "die_area_um2"
+min = 37035
+max = 37036

@@ -143,6 +143,11 @@ after the pair's last beat and the last at most 1,250 + 2,048 / LANES cycles aft
 order on consecutive cycles with ``coef_replay`` high. Fresh and replay words never share
 a cycle.
 
+In the ECO revision a set whose measure m exceeds ``CONV_THRESH`` is suppressed: neither
+its model nor any of its fresh words is sent (``model_valid`` and ``coef_valid`` stay low
+for it), the active set is kept, and ``STATUS.CONV_SUPPRESSED`` is set. The
+specification's section on the convergence ECO revision gives the full behaviour.
+
 Replay requests
 ~~~~~~~~~~~~~~~
 
@@ -208,7 +213,7 @@ Registers
      - ``COUNTS``
      - RO (C)
      - 0x00000000
-     - bits 15:0 committed sets, bits 31:16 dropped pairs (both wrap)
+     - bits 15:0 completed sets, bits 31:16 dropped pairs (both wrap)
    * - 0x0020
      - ``MODEL_C0``
      - RO (C)
@@ -280,6 +285,11 @@ Registers
      - ``ERR_OVERRUN``
      - W1C
      - a pair was dropped for its spacing
+   * - 13
+     - ``CONV_SUPPRESSED``
+     - W1C
+     - ECO revision: a set was suppressed because its measure m exceeded ``CONV_THRESH``
+       (reads 0 in the base revision)
 
 The W1C bits are sticky: an event sets them, and a write of 1 with byte strobe 1 set
 clears them. An event in the same cycle as the clearing write wins, so the bit stays set.
@@ -321,6 +331,11 @@ Where requests meet
      - the second is ignored while ``rpl_busy`` is high
    * - status event against a W1C write
      - the event wins
+   * - suppressed set against a held replay request (ECO revision)
+     - the window opens at the end of the suppressed set and the replay sends the kept
+       active set; with ``ACTIVE_VALID`` low the request waits for the next commit
+   * - suppressed set against a window fetch (ECO revision)
+     - the fetch reads the kept active set, or answers SLVERR while ``ACTIVE_VALID`` is low
    * - register write against set start
      - a set latches ``NOISE_SEL``, ``SIGMA2`` and ``CONV_THRESH`` in the cycle it starts;
        a write that lands in that cycle or later applies to the next set

@@ -267,7 +267,8 @@ carries twice the phase, and scaled to the coefficient units by 2^40.
 After pass 4 the convergence measure is
 ``m = |dc0| + 128 |dc1| + 64 |dc2|`` (32-bit unsigned, from pass 4's corrections). It
 bounds the change of the model's phase at the band edge, in 2^-8 AU. The set's
-``CONV_EXCEEDED`` status is ``m > CONV_THRESH``. In this revision the result is status only.
+``CONV_EXCEEDED`` status is ``m > CONV_THRESH``. In the base revision the result is status
+only, and the ECO revision suppresses the set (see Convergence ECO revision).
 
 The vectoring CORDIC runs 16 iterations on 20-bit x and y and a 16-bit angle z, with the
 angle table T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0 (AU)::
@@ -487,6 +488,44 @@ first. The three words of one bin are therefore always from one set when read in
 0, 1, 2. A fetch shares the active set's pairs with a replay: the replay keeps its slot and
 the fetch takes the next cycle in which its pair is free, at most one cycle later. Lane
 writes go to the other set and never meet a fetch.
+
+Convergence ECO revision
+------------------------
+
+The block is delivered in two revisions. The base revision treats ``CONV_EXCEEDED`` as
+status only and commits every completed set. The ECO revision suppresses a set whose fit
+did not converge: when pass 4's measure m exceeds the set's copy of ``CONV_THRESH``, the
+set is completed but not used. Everything else, including the schedule, is the same in
+both revisions.
+
+A suppressed set behaves as follows:
+
+* No fresh coefficient of the set leaves east. ``coef_valid`` stays low for all of its
+  1,024 bins, while the lanes still run and write the set that is not active.
+* ``model_valid`` is not raised for the set. ``model_data`` still takes the set's model,
+  which the east side must ignore without ``model_valid``.
+* The commit is skipped. The active set, ``ACTIVE_SET`` and ``ACTIVE_VALID`` keep their
+  values, so replays and register reads of coefficients keep returning the last committed
+  set, and return SLVERR as before when no set has been committed since the core reset.
+* ``STATUS.CONV_SUPPRESSED`` (W1C) is set at the end of the set, in the cycle in which the
+  commit would have happened. The core reset clears it, and the rule of the other W1C bits
+  applies: a suppression in the same cycle as a clearing write wins.
+* ``CONV_EXCEEDED``, ``LAST_CORRECTION``, the model readback (``MODEL_C0`` to ``MODEL_C2``)
+  and the set count in ``COUNTS`` are updated at the end of the set as for a committed set,
+  so software can read the measure and the model that caused the suppression.
+* The replay window opens at the end of the set as after a commit. A held request is then
+  served from the kept active set, or waits for the next commit when ``ACTIVE_VALID`` is
+  low.
+
+``model_valid`` is suppressed with the set because the bulk dispersion compensator and the
+equalizer must work from the same model. The lanes remove the model's phase from every bin
+before they form the coefficients, so the active coefficients are matched to the model
+that was sent with them. A new model without new coefficients would leave the equalizer
+correcting a phase that the compensator already took out.
+
+A measure equal to ``CONV_THRESH`` does not suppress the set. The decision is known when
+pass 4 ends, before the first bin enters the lane and before the model leaves, so no word of a
+suppressed set and no model of it reaches the east port with its valid high.
 
 Clocks
 ------

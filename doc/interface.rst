@@ -166,7 +166,9 @@ read of a core-backed register (marked C below) or of the coefficient window whi
 is in reset completes at once with SLVERR and data 0. A core-backed read in flight when the
 core reset asserts ends with SLVERR. An address outside the map gives SLVERR for reads and
 writes. A write to a read-only register is ignored with OKAY. Writes to the coefficient
-window give SLVERR.
+window give SLVERR. Writes never wait on the core: a write of ``STATUS`` while the core is
+in reset completes with OKAY and clears nothing, since the core reset has cleared the
+sticky bits already.
 
 Registers
 ---------
@@ -198,7 +200,7 @@ Registers
      - ``CONV_THRESH``
      - RW
      - 0x00001000
-     - convergence threshold, 2^-8 AU
+     - bits 31:0: convergence threshold, 2^-8 AU
    * - 0x0010
      - ``STATUS``
      - RO, W1C (C)
@@ -292,7 +294,9 @@ Registers
        (reads 0 in the base revision)
 
 The W1C bits are sticky: an event sets them, and a write of 1 with byte strobe 1 set
-clears them. An event in the same cycle as the clearing write wins, so the bit stays set.
+clears them. The clear acts at the ``clk`` edge one ``clk`` period after the ``aclk`` edge
+at which ``s_axi_bvalid`` rises for the write. An event that sets the bit at that same
+``clk`` edge wins, so the bit stays set.
 Every read-only status bit, ``ACTIVE_SET`` included, is 0 after a core reset. Bits outside
 the fields of any register read 0.
 

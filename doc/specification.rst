@@ -464,8 +464,10 @@ commit does not change it.
 
 The replay window is open while no set is in progress. It closes two cycles after the
 first beat of a Y symbol that follows a pending X (one that may still be dropped for its
-spacing), and opens again at the end of that pair's set, or at once when that pair is
-abandoned or dropped. A replay may therefore still start up to two cycles after that first
+spacing), and opens again in the cycle after the commit of that pair's set. When that pair
+is abandoned or dropped, the window opens at once if no set is in progress, and otherwise
+in the cycle after that set's commit. A replay that starts in the cycle after a commit
+therefore sends the newly committed set. A replay may therefore still start up to two cycles after that first
 beat. A request (``rpl_req`` high in a cycle with ``rpl_busy`` low) is held one
 deep; ``rpl_busy`` rises the next cycle. A held request starts a replay in the first cycle
 in which the window is open and ``ACTIVE_VALID`` is set, so a request before the first
@@ -513,9 +515,9 @@ A suppressed set behaves as follows:
 * ``CONV_EXCEEDED``, ``LAST_CORRECTION``, the model readback (``MODEL_C0`` to ``MODEL_C2``)
   and the set count in ``COUNTS`` are updated at the end of the set as for a committed set,
   so software can read the measure and the model that caused the suppression.
-* The replay window opens at the end of the set as after a commit. A held request is then
-  served from the kept active set, or waits for the next commit when ``ACTIVE_VALID`` is
-  low.
+* The replay window opens in the cycle after the skipped commit, as after a commit. A
+  held request is then served from the kept active set, or waits for the next commit when
+  ``ACTIVE_VALID`` is low.
 
 ``model_valid`` is suppressed with the set because the bulk dispersion compensator and the
 equalizer must work from the same model. The lanes remove the model's phase from every bin
@@ -523,9 +525,17 @@ before they form the coefficients, so the active coefficients are matched to the
 that was sent with them. A new model without new coefficients would leave the equalizer
 correcting a phase that the compensator already took out.
 
-A measure equal to ``CONV_THRESH`` does not suppress the set. The decision is known when
-pass 4 ends, before the first bin enters the lane and before the model leaves, so no word of a
-suppressed set and no model of it reaches the east port with its valid high.
+A measure equal to ``CONV_THRESH`` does not suppress the set, and ``CONV_THRESH`` =
+0xFFFFFFFF never suppresses one. The decision costs no cycle. The fit registers ``m >
+CONV_THRESH`` when pass 4's model is complete, in the same cycle in which it signals the
+model to the east output register, and before the first bin enters the lane. So
+``model_valid`` and the first fresh word leave at the cycles of the schedule above in both
+revisions, and no word or model of a suppressed set reaches the east port with its valid
+high.
+
+After a suppressed set the model readback and ``LAST_CORRECTION`` show the model that was
+rejected, not the one in force. Software that needs the model in force reads it after each
+set that ends with ``CONV_SUPPRESSED`` unchanged and ``CONV_EXCEEDED`` low.
 
 Clocks
 ------
@@ -583,8 +593,9 @@ the synchronizer releases, no port behind the core accepts a transfer: pilot bea
 state from its synchronizer: a read of a core-backed address returns SLVERR at once, and a
 core-backed read in flight when the core reset asserts ends with SLVERR, so the bus never
 waits on logic in reset. While ``aresetn`` is asserted the slave holds every ready and
-valid output low. A set that starts while ``aresetn`` is asserted latches the registers'
-reset values.
+valid output low. A set that starts from the third ``aclk`` edge after ``aresetn`` asserts until the
+synchronizer releases latches the registers' reset values; a set that starts earlier
+latches the values written before the reset.
 
 Scan
 ----

@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -181,6 +181,18 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) targets || status=1; \
 	exit $$status
 
+# Break each rail's static drop down by layer, from the last whole sign-off run
+IR_RUN := $(BUILD)/signoff_full
+ir-breakdown:
+	mkdir -p $(BUILD)/ir
+	for net in VDD VSS; do \
+	  IR_NET=$$net IR_ODB=$(IR_RUN)/layout/final.odb IR_CONFIG=signoff/baroda_cei.toml IR_OUT=$(BUILD)/ir/$$net \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/ir_network.tcl > $(BUILD)/ir/$$net.log 2>&1 \
+	    || (tail -5 $(BUILD)/ir/$$net.log; exit 1); \
+	  python3 scripts/ir_breakdown.py --net $$net --spice $(BUILD)/ir/$$net.sp \
+	    --current $(IR_RUN)/ir/$$net.current.csv --config signoff/baroda_cei.toml || exit 1; \
+	done
+
 # Check the floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/place.def
 	CHECK_DEF=$< $(LAYOUT) -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
@@ -208,7 +220,7 @@ model:
 
 # Bench runs
 bench:
-	bash tb/run.sh
+	sh tools/bench.sh verilator
 
 test: bench check-floorplan-fails scan-check-fails targets-fails
 

@@ -10,18 +10,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Size the straps from power
-# Sign-off computes 110.9 mW on the workload: 47.9 mW of cells and SRAM Liberty power
-# and the 63 mW that it adds for the macros, 3.3 W/mm2 over the 33,450 um2 core, with
-# one bump of each rail every 40 um. A bump about 16 um wide feeds four M9 straps of its
-# net, each serving 400 um2 (1.8 mA) spread over 20 um on either side. A 0.6 um strap at
-# 0.4 ohm a square has 0.67 ohm/um, so it drops 6 mV. Rails between fed straps up to
-# 24 um apart add about 2 mV and the stacks under 1 mV, against 17.5 mV allowed per rail.
-# An SRAM in a corner draws up to 4.7 mA from straps that no bump reaches, so M8 carries
-# its current across to the next fed straps (see the M8 straps below). The 4 um pitch
-# also puts whole straps of both nets over the narrowest macro (8.4 um) and into every
-# channel between macros (8.7 um of rows), where a strap that only grazes the rows gets
-# no stack.
-set strap_width 0.6
+# Sign-off computes 110.6 mW on the workload (47.6 mW of cells and SRAM Liberty power and
+# the 63 mW that it adds for the macros), 158 mA a rail. Each rail's bumps stand 40 um
+# apart, and a bump's 16 um pad feeds the M9 straps of its net beneath it. The route-6
+# grid (0.6 um M9, 0.36 um M8 every 10.26 um, single cuts from M8 to M9) dropped 31.9 mV
+# at a north-row bank: 8.1 mV in M9, 11.8 mV in M8, 6.7 mV in single M8 to M9 cuts and
+# 3.8 mV in the stacks. At a 4 um pitch an M9 strap may be up to 0.98 um wide (straps
+# under 1 um need 0.5 um of spacing, wider ones 1 um), which takes M9 from 0.67 to
+# 0.41 ohm/um. M8 and the cut arrays below carry the current across the 24 um between
+# the bumps' pads, and three-cut SRAM stacks take the rest.
+set strap_width 0.98
 set strap_pitch 4.0
 
 # Draw the core grid
@@ -39,32 +37,171 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -max_rows 1 -cut_pitch 0.114
 
 # Join the SRAM supply pins on M4 to M9
-# Stacks of one cut each. With three cuts, pdngen dropped every stack of an M9 strap
-# that lies near a macro edge (PDN-0195, 386 stacks), which left the 256x32 banks at
-# x 145 with one VSS strap of two and 4.5% of VSS drop. One row of cuts keeps each
-# stack's M8 pad as thin as the pin, so M8 straps can pass between the other net's pads.
+# pdngen places single cuts here, which are widened to three below. One row of cuts keeps
+# each stack's M8 pad as thin as the pin, so M8 straps can pass between the other net's
+# pads.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1 -max_rows 1 -cut_pitch 0.114
 
 pdngen
 
+# Widen every SRAM stack to three cuts
+# pdngen's own three-cut stacks lost whole columns where an M9 strap only partly covers
+# a macro (PDN-0195, 284 stacks), so its stacks stay single and each is then rebuilt with
+# three cuts in a row, 0.114 um apart, where the strap's overlap with the pin holds them.
+# That cuts the stack's resistance to a third. Each level keeps pdngen's cut size,
+# spacing and enclosures, and the M9 pad keeps its width.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set stack_pitch [expr {round(0.114 * $dbu)}]
+set stack_columns 3
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc in_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Make the three-cut version of a stack's via
+# Each level keeps pdngen's cut and spacing, and the enclosures are chosen so that the
+# two vias that meet on a layer have the same pad there, because M6 and M7 take only
+# rectangles and M8 allows no step under 0.04 um. The M9 pad keeps the width that
+# pdngen gave it. The kit has no default rule between M4 and M5, so V4 names the wide
+# power rule and sets its own cut and pads.
+set wide_levels {
+  V4 {M5_M4widePWR0p864 M4 M5 24 24 90 90 0 15 11 15}
+  V5 {M6_M5 M5 M6 24 32 90 82 11 11 11 11}
+  V6 {M7_M6 M6 M7 32 32 82 82 7 11 0 11}
+  V7 {M8_M7 M7 M8 32 32 82 82 0 11 11 4}
+  V8 {M9_M8 M8 M9 40 40 74 74 7 0 0 20}
+}
+proc wide_via {cut_layer m9_width} {
+  global block tech stack_columns wide_levels
+  set name "stack_${cut_layer}_${stack_columns}_$m9_width"
+  set wide [$block findVia $name]
+  if {$wide ne "NULL"} {
+    return $wide
+  }
+  lassign [dict get $wide_levels $cut_layer] rule bottom top cut_x cut_y space_x space_y \
+    bottom_x bottom_y top_x top_y
+  if {$cut_layer eq "V8"} {
+    set array_width [expr {$stack_columns * $cut_x + ($stack_columns - 1) * $space_x}]
+    set top_x [expr {max(0, ($m9_width - $array_width) / 2)}]
+  }
+  set params [odb::dbViaParams]
+  $params setBottomLayer [$tech findLayer $bottom]
+  $params setCutLayer [$tech findLayer $cut_layer]
+  $params setTopLayer [$tech findLayer $top]
+  $params setXCutSize $cut_x
+  $params setYCutSize $cut_y
+  $params setXCutSpacing $space_x
+  $params setYCutSpacing $space_y
+  $params setXBottomEnclosure $bottom_x
+  $params setYBottomEnclosure $bottom_y
+  $params setXTopEnclosure $top_x
+  $params setYTopEnclosure $top_y
+  $params setNumCutRows 1
+  $params setNumCutCols $stack_columns
+  set wide [odb::dbVia_create $block $name]
+  $wide setViaGenerateRule [$tech findViaGenerateRule $rule]
+  $wide setViaParams $params
+  return $wide
+}
+
+set wide_stacks 0
+set single_stacks 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+
+  # Find the net's stacks inside macros, each with its vias and its M9 pad
+  set stacks [dict create]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      lassign [$wire getViaXY] x y
+      if {![in_macro $x $y]} continue
+      foreach box [$wire getViaBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "CUT"} {
+          dict set stacks "$x $y" [$layer getName] $wire
+        } elseif {[$layer getName] eq "M9"} {
+          dict set stacks "$x $y" M9_box [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+
+  # Find the small patches that pdngen adds on M6 to M8 for a single cut's minimum area
+  # The wider pads meet that area themselves, and a patch taller than the pad would
+  # leave a shape that is not a rectangle.
+  set patches [dict create]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M5 M6 M7 M8}} continue
+      if {[$wire xMax] - [$wire xMin] > 300 || [$wire yMax] - [$wire yMin] > 100} continue
+      set place "[expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]"
+      dict lappend patches $place $wire
+    }
+  }
+
+  # Rebuild each full stack from M4 to M9 where three cuts fit under the strap
+  set reach [expr {($stack_columns - 1) * $stack_pitch / 2 + 20}]
+  dict for {place parts} $stacks {
+    if {![dict exists $parts V4] || ![dict exists $parts V8] || ![dict exists $parts M9_box]} continue
+    lassign $place x y
+    lassign [dict get $parts M9_box] strap_x0 strap_x1
+    if {$x - $reach < $strap_x0 || $x + $reach > $strap_x1 || ![in_macro [expr {$x - $reach}] $y] || ![in_macro [expr {$x + $reach}] $y]} {
+      incr single_stacks
+      continue
+    }
+    if {[dict exists $patches $place]} {
+      foreach patch [dict get $patches $place] {
+        odb::dbSBox_destroy $patch
+      }
+    }
+    set m9_width [expr {$strap_x1 - $strap_x0}]
+    foreach layer {V4 V5 V6 V7 V8} {
+      set wire [dict get $parts $layer]
+      set wide [wide_via $layer $m9_width]
+      set swire [$wire getSWire]
+      odb::dbSBox_destroy $wire
+      odb::dbSBox_create $swire $wide $x $y STRIPE
+    }
+    incr wide_stacks
+  }
+}
+puts "pdn: $wide_stacks SRAM stacks with three cuts, $single_stacks left with one"
+
 # Draw M8 across the core by script
 # pdngen drops every rail-to-M9 stack within about 0.5 um of an M8 strap of either net.
 # An M8 strap over the rows then cuts off the rails beneath it for their whole length,
 # and pdngen stops with PDN-0179 (remaining channels on M2). Here each M8 strap is drawn
-# after pdngen, centred on a rail of its own net and 0.36 um wide, so it clears the
-# other net's stacks on the neighbouring rails (0.27 um away) by 0.07 um and takes in
-# the stacks of its own rail, whose cuts to M9 join it to every M9 strap of its net.
-# Where a strap has no such stack under an M9 strap (over the SRAMs), a single cut is added.
+# after pdngen, centred on a rail or SRAM pin of its own net, and narrow enough to clear
+# the other net's stack pads on the neighbouring rails or pins. Where it crosses an M9
+# strap of its net it is joined by an array of V8 cuts.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set m8 [[ord::get_db] getTech]
-set m8 [$m8 findLayer M8]
-set m8_width [expr {round(0.36 * $dbu)}]
+set tech [[ord::get_db] getTech]
+set m8 [$tech findLayer M8]
+set v8_via [$tech findVia VIA89]
 set m8_clearance [expr {round(0.05 * $dbu)}]
-set m8_pitch [expr {round(10.26 * $dbu)}]
 set row_height [expr {round(0.27 * $dbu)}]
+set cut_pitch [expr {round(0.114 * $dbu)}]
+set cut_reach [expr {round(0.097 * $dbu)}]
+set cut_half [expr {round(0.02 * $dbu)}]
 
 # Collect the M8 and M9 shapes and the V8 cuts of each net
 proc grid_shapes {net layer_name} {
@@ -83,19 +220,6 @@ proc grid_shapes {net layer_name} {
     }
   }
   return $shapes
-}
-
-# Find the single-cut via between M8 and M9 that pdngen made
-set m8_via ""
-foreach via [$block getVias] {
-  set layers [lmap box [$via getBoxes] {[$box getTechLayer] getName}]
-  if {"V8" in $layers && [llength [lsearch -all $layers V8]] == 1} {
-    set m8_via $via
-    break
-  }
-}
-if {$m8_via eq ""} {
-  error "pdn: no single-cut M8 to M9 via in the block"
 }
 
 # Cut an interval list around the blocked x ranges
@@ -124,14 +248,38 @@ set cuts_v8 [dict create]
 dict for {name net} $nets {
   dict set shapes_m8 $name [grid_shapes $net M8]
   dict set shapes_m9 $name [grid_shapes $net M9]
-  dict set cuts_v8 $name [grid_shapes $net V8]
+  set cuts [dict create]
+  foreach cut [grid_shapes $net V8] {
+    lassign $cut cx0 cy0 cx1 cy1
+    dict lappend cuts [expr {($cx0 + $cx1) / 2 / 1000}] [list [expr {($cx0 + $cx1) / 2}] [expr {($cy0 + $cy1) / 2}]]
+  }
+  dict set cuts_v8 $name $cuts
+}
+
+# Check whether a new V8 cut keeps its spacing to the net's cuts
+proc cut_fits {name x y} {
+  global cuts_v8 cut_reach
+  set cuts [dict get $cuts_v8 $name]
+  set bucket [expr {$x / 1000}]
+  foreach key [list [expr {$bucket - 1}] $bucket [expr {$bucket + 1}]] {
+    if {![dict exists $cuts $key]} continue
+    foreach cut [dict get $cuts $key] {
+      lassign $cut cx cy
+      if {abs($cx - $x) < $cut_reach && abs($cy - $y) < $cut_reach} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 # Draw one M8 strap between two x limits, in pieces around the shapes it must clear
-# A piece is kept only where it meets an M9 strap of its net, and gets a single cut
-# there unless a stack of its own net already joins the two.
-proc draw_m8_strap {name centre width x_low x_high} {
-  global nets shapes_m8 shapes_m9 cuts_v8 m8 m8_via m8_clearance strap_count cut_count
+# A piece is kept only where it meets an M9 strap of its net, and gets an array of V8
+# cuts there, three columns wide and as many rows as the strap holds, less any position
+# too close to a stack's cut.
+proc draw_m8_strap {name centre width x_low x_high {keep_out {}}} {
+  global nets shapes_m8 shapes_m9 cuts_v8 m8 v8_via m8_clearance strap_count cut_count
+  global cut_pitch cut_half
   set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
   set net [dict get $nets $name]
   set half [expr {$width / 2}]
@@ -142,7 +290,7 @@ proc draw_m8_strap {name centre width x_low x_high} {
   # An own shape that lies partly across the strap's edge would leave a notch or a step,
   # and so would another strap of the net ending inside this one. Only stack pads
   # (under 1 um long) may lie inside.
-  set blocked {}
+  set blocked $keep_out
   foreach shape [dict get $shapes_m8 $other] {
     lassign $shape sx0 sy0 sx1 sy1
     if {$sy1 + $m8_clearance > $y0 && $sy0 - $m8_clearance < $y1} {
@@ -157,25 +305,27 @@ proc draw_m8_strap {name centre width x_low x_high} {
       lappend blocked [list [expr {$sx0 - $m8_clearance}] [expr {$sx1 + $m8_clearance}]]
     }
   }
+
+  # Find the cut rows that the strap holds
+  set rows {}
+  for {set offset 0} {$offset + $cut_half <= $half} {incr offset $cut_pitch} {
+    lappend rows [expr {$centre + $offset}]
+    if {$offset} {
+      lappend rows [expr {$centre - $offset}]
+    }
+  }
+
   set swire [odb::dbSWire_create $net ROUTED]
   foreach span [free_spans $x_low $x_high $blocked] {
     lassign $span x0 x1
 
-    # Find the net's M9 straps over the piece and whether each has a cut there
+    # Find the net's M9 straps over the piece
     set crossings {}
     foreach strap [dict get $shapes_m9 $name] {
       lassign $strap mx0 my0 mx1 my1
       if {$mx1 - $mx0 < $width || $my0 > $y0 || $my1 < $y1} continue
       if {$mx0 < $x0 || $mx1 > $x1} continue
-      set joined 0
-      foreach cut [dict get $cuts_v8 $name] {
-        lassign $cut cx0 cy0 cx1 cy1
-        if {$cx0 >= $mx0 && $cx1 <= $mx1 && $cy0 >= $y0 && $cy1 <= $y1} {
-          set joined 1
-          break
-        }
-      }
-      lappend crossings [list [expr {($mx0 + $mx1) / 2}] $joined]
+      lappend crossings [expr {($mx0 + $mx1) / 2}]
     }
 
     # Leave out a piece that meets no M9 strap of its net
@@ -183,50 +333,83 @@ proc draw_m8_strap {name centre width x_low x_high} {
     odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
     dict lappend shapes_m8 $name [list $x0 $y0 $x1 $y1]
     incr strap_count
-    foreach crossing $crossings {
-      lassign $crossing x joined
-      if {!$joined} {
-        odb::dbSBox_create $swire $m8_via $x $centre STRIPE
-        incr cut_count
+
+    # Join it to each M9 strap by a cut array
+    foreach x_centre $crossings {
+      foreach x [list [expr {$x_centre - 2 * $cut_pitch}] $x_centre [expr {$x_centre + 2 * $cut_pitch}]] {
+        foreach y $rows {
+          if {![cut_fits $name $x $y]} continue
+          odb::dbSBox_create $swire $v8_via $x $y STRIPE
+          set cuts [dict get $cuts_v8 $name]
+          dict lappend cuts [expr {$x / 1000}] [list $x $y]
+          dict set cuts_v8 $name $cuts
+          incr cut_count
+        }
       }
     }
   }
 }
 
-# Place the straps over the rows, VDD on VDD rails and VSS on VSS rails 19 rows apart
-# The first VDD rail lies one row above the core's lower edge.
-set strap_count 0
-set cut_count 0
-for {set centre [expr {[$core yMin] + $row_height}]; set index 0} \
-    {$centre + $m8_width / 2 <= [$core yMax]} \
-    {set centre [expr {$centre + $m8_pitch / 2}]; incr index} {
-  draw_m8_strap [expr {$index % 2 ? "VSS" : "VDD"}] $centre $m8_width [$core xMin] [$core xMax]
-}
-
-# Place wider straps over the SRAMs, on every fourth supply pin of each net
-# The pins alternate 0.384 um apart, so a 0.48 um strap on a pin clears the other net's
-# pads by 0.12 um. At 0.5 um and wider, long parallel runs would need 0.5 um of spacing.
-# VSS starts two pins after VDD, so that the straps of the two nets lie 1.15 um apart.
-# The row straps seldom cross the SRAMs, whose pads of both nets lie closer.
-set sram_width [expr {round(0.48 * $dbu)}]
+# Collect the macro outlines, which the row straps leave to the SRAM straps
+set macro_spans {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  lappend macro_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Place wider straps over the SRAMs, alternating nets on every third supply pin
+# The pins alternate nets 0.384 um apart. A 0.58 um strap on a pin clears the other
+# net's stack pads on the pins beside it by 0.07 um, and straps three pins (1.152 um)
+# apart leave the 0.5 um that two straps of this width need along their length.
+set strap_count 0
+set cut_count 0
+set sram_width [expr {round(0.58 * $dbu)}]
+set sram_step [expr {round(1.152 * $dbu)}]
+set edge_margin [expr {round(0.5 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pins {}
   foreach name {VDD VSS} {
-    set centres {}
     foreach shape [dict get $shapes_m8 $name] {
       lassign $shape sx0 sy0 sx1 sy1
       if {$sy1 - $sy0 > 100 || $sx0 < [$box xMin] || $sx1 > [$box xMax] || $sy0 < [$box yMin] || $sy1 > [$box yMax]} continue
-      lappend centres [expr {($sy0 + $sy1) / 2}]
-    }
-    set centres [lsort -integer -unique $centres]
-    set first [expr {$name eq "VDD" ? 2 : 4}]
-    for {set index $first} {$index < [llength $centres] - 2} {incr index 4} {
-      draw_m8_strap $name [lindex $centres $index] $sram_width [$box xMin] [$box xMax]
+      lappend pins [list [expr {($sy0 + $sy1) / 2}] $name]
     }
   }
+  set last [expr {[$box yMin] + $edge_margin - $sram_step}]
+  set expect VDD
+  foreach pin [lsort -integer -index 0 -unique $pins] {
+    lassign $pin centre name
+    if {$name ne $expect || $centre - $last < $sram_step - 10} continue
+    if {$centre + $sram_width / 2 > [$box yMax] - $edge_margin} break
+    draw_m8_strap $name $centre $sram_width [$box xMin] [$box xMax]
+    set last $centre
+    set expect [expr {$name eq "VDD" ? "VSS" : "VDD"}]
+  }
 }
-puts "pdn: $strap_count M8 strap pieces, $cut_count added M8 to M9 cuts"
+set sram_straps $strap_count
+
+# Place straps over the rows, alternating nets every third rail
+# A 0.40 um strap on a rail clears the other net's stack pads on the rails beside it by
+# 0.05 um, and the next strap of the other net lies three rows (0.81 um) away. The first
+# VDD rail lies one row above the core's lower edge.
+set row_width [expr {round(0.40 * $dbu)}]
+set row_step [expr {3 * $row_height}]
+for {set centre [expr {[$core yMin] + $row_height}]; set index 0} \
+    {$centre + $row_width / 2 <= [$core yMax]} \
+    {set centre [expr {$centre + $row_step}]; incr index} {
+  set keep_out {}
+  foreach span $macro_spans {
+    lassign $span mx0 my0 mx1 my1
+    if {$my1 + $m8_clearance > $centre - $row_width / 2 && $my0 - $m8_clearance < $centre + $row_width / 2} {
+      lappend keep_out [list [expr {$mx0 - $m8_clearance}] [expr {$mx1 + $m8_clearance}]]
+    }
+  }
+  draw_m8_strap [expr {$index % 2 ? "VSS" : "VDD"}] $centre $row_width [$core xMin] [$core xMax] $keep_out
+}
+puts "pdn: [expr {$strap_count - $sram_straps}] M8 row strap pieces, $sram_straps over the SRAMs, $cut_count added M8 to M9 cuts"
 
 # Give M8 and M9 their resistance
 # The platform leaves both at zero, which stops the drop analysis.

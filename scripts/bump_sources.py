@@ -6,6 +6,7 @@ import sys
 
 PITCH = 40.0
 PAD_HALF = 8.0
+FEED_STEP = 2.0
 
 def_file = sys.argv[1]
 text = open(def_file).read()
@@ -27,7 +28,8 @@ for line in special.splitlines():
         straps[net].add(float(wire.group(1)) / units)
 
 # Place each rail's bumps on a 40 um grid, in the same columns, VSS half a pitch north of VDD
-# Each bump feeds its net's M9 straps under a 16 um pad, at the bump's height.
+# A bump's 16 um pad lands on the M9 straps of its net beneath it through its whole area,
+# so each such strap is fed every 2 um along the pad's height.
 offsets = {"VDD": (PITCH / 2, PITCH / 2), "VSS": (PITCH / 2, PITCH)}
 print("# Bump feed points, written by scripts/bump_sources.py from the routed DEF")
 for name in ("VDD", "VSS"):
@@ -38,8 +40,12 @@ for name in ("VDD", "VSS"):
         x = x0
         while x < width:
             for strap in sorted(straps[name]):
-                if abs(strap - x) <= PAD_HALF:
-                    points.append('["M9", %.3f, %.3f]' % (strap, y))
+                if abs(strap - x) > PAD_HALF:
+                    continue
+                for step in range(-4, 5):
+                    feed_y = y + step * FEED_STEP
+                    if 0.0 < feed_y < height:
+                        points.append('["M9", %.3f, %.3f]' % (strap, feed_y))
             x += PITCH
         y += PITCH
     print("sources.%s = [" % name)

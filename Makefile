@@ -172,10 +172,12 @@ handoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt
 	done
 
 # Whole sign-off: the layout to GDS, the command, then the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 # Every part runs even after a failure, and the target fails if any part did.
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/baroda_cei.toml --out $(BUILD)/signoff_full || status=1; \
+	$(SIGNOFF) run signoff/baroda_cei.toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) targets || status=1; \

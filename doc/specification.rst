@@ -630,13 +630,36 @@ stage and the east registers.
 Power
 -----
 
-One VDD and one VSS, M1 rails, M8 (horizontal) and M9 (vertical) straps, and via stacks to
-the macros' M4 supply pins. Sign-off feeds each rail at chip bumps on a 40 um pitch, both
-rails in the same columns and VSS half a pitch north of VDD; the integration notes must
-match that arrangement. On the testbench workload sign-off computes 110.6 mW in all, the
-macro figures below included, and the grid is sized from that total. Static
-drop stays within 2.5% per rail (17.5 mV at 0.7 V), counting 3 mW for each 256-word macro
-and 1.5 mW for each smaller one on top of the macros' Liberty power.
+One VDD and one VSS. M1 and M2 rails follow the rows, M9 straps run south to north and M8
+straps west to east, and via stacks join the rails and the macros' M4 supply pins to them.
+On the testbench workload sign-off computes 110.6 mW in all (47.6 mW of cells and SRAM
+Liberty power, and 3 mW for each 256-word macro and 1.5 mW for each smaller one), 158 mA
+a rail. Static drop must stay within 2.5% per rail (17.5 mV at 0.7 V).
+
+The chip feeds each rail at bumps on a 40 um pitch, both rails in the same columns, VSS
+half a pitch north of VDD, with the first VDD bump 20 um from the block's south-west
+corner in both directions. Each bump's pad, 16 um square, lands on the block's M9 straps
+of its net beneath it over its whole area. The integration notes state this as a
+requirement on the chip's bump map.
+
+The straps are sized from that current. Between the pads of one rail lie 24 um of straps
+that no bump reaches, and the banks of the coefficient rows stand there, so most of the
+current travels sideways in M9 and M8:
+
+* M9: 0.98 um straps of each net on a 4 um pitch, the widest that keeps the 0.5 um spacing
+  of straps narrower than 1 um, 0.41 ohm/um at 0.4 ohm a square. The pitch puts straps of
+  both nets over the narrowest macro and into every channel.
+* M8: over the rows, 0.40 um straps on every third rail, alternating nets; over the
+  SRAMs, 0.58 um straps on every third supply pin. Each strap clears the other net's
+  stacks on the neighbouring rails or pins, which limits M8 to a quarter of the area for
+  each net.
+* An array of up to nine V8 cuts wherever an M8 strap crosses an M9 strap of its net.
+* Single-cut stacks from the rails to M9, and three-cut stacks from the SRAM pins to M9
+  wherever the strap covers three cuts.
+
+Sign-off of run route-7 gives the drop of each rail. The worst points lie in coefficient
+banks between the bumps' pads, where about half of the drop is M9 and a quarter the SRAM
+stacks and pins.
 
 Internal interfaces
 -------------------

@@ -33,8 +33,24 @@ foreach inst [$block getInsts] {
 set match_buffers [lsort -dictionary $match_buffers]
 puts "eco: [llength $match_buffers] match buffers"
 
+# Speed up match buffers one at a time while aclk is late by more than 8 ps
+# An SLVT buffer has the LVT one's footprint and pins, so the swap needs no new wires and
+# takes a few picoseconds off the aclk tree each time.
+set swapped {}
+foreach name [lreverse $match_buffers] {
+  if {$excess <= 8} break
+  set inst [$block findInst $name]
+  set faster [[ord::get_db] findMaster [string map {_L _SL} [[$inst getMaster] getName]]]
+  if {$faster eq "NULL" || [$faster getName] eq [[$inst getMaster] getName]} continue
+  $inst swapMaster $faster
+  lappend swapped $name
+  set latencies [measure_extracted]
+  set excess [expr {[dict get $latencies aclk mean] - [dict get $latencies clk mean]}]
+}
+puts "eco: [llength $swapped] match buffers made SLVT, aclk late by [format %.1f $excess] ps"
+
 # Take out one buffer where that brings aclk nearer to clk
-# A match buffer is about 25 ps, so it goes only when aclk is over 13 ps late.
+# A match buffer is about 25 ps, so it goes only when aclk is still over 13 ps late.
 # remove_buffers strips every buffer when given no name, so it is called only with one.
 set removed {}
 if {$excess > 13 && [llength $match_buffers] > 0} {

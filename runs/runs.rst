@@ -85,6 +85,22 @@ counts cells, taps and macros over the core.
      - 0
      - 12,468.3 um2, 59.91% at the start
      - ``outline_refreeze.rst``
+   * - ir1 to ir3
+     - detailed route, own drop run (grid trials, best VDD 2.01%, VSS 1.96%)
+     - +11.9 ps, layout-tool extraction
+     - +9.2 ps, layout-tool extraction
+     - 0 between macros
+     - 0 (ir2: 52,560)
+     - not measured
+     - ``ir_grid.rst``
+   * - route-7
+     - GDS, full sign-off from a clean clone, SIGNOFF PASS (drop VDD 2.01%, VSS 1.95%)
+     - +18.2 ps (0), SS, sign-off
+     - +9.1 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 68.7%
+     - 0
+     - 80,627 cells, 59.91% at the start
+     - ``ir_grid.rst``, ``signoff_base.rst``
 
 Continuous integration
 ----------------------

@@ -2,17 +2,17 @@ name,figure,value
 baroda_cei,bench_first_coef_cycles,1175
 baroda_cei,bench_lanes,1
 baroda_cei,bench_set_cycles,3221
-baroda_cei,cell_area_um2,12468.3
+baroda_cei,cell_area_um2,12473.1
 baroda_cei,core_area_um2,35290.6
 baroda_cei,die_area_um2,37035.5
 baroda_cei,excepted_endpoints,8
 baroda_cei,exceptions,8
-baroda_cei,hold_slack_ns,0.008934
+baroda_cei,hold_slack_ns,0.009142
 baroda_cei,max_delays_ns,2.14286
 baroda_cei,period_ns,0.714286
-baroda_cei,power_mw,110.682
+baroda_cei,power_mw,110.706
 baroda_cei,set_cycles_over_bound,-77
-baroda_cei,setup_slack_ns,0.018503
+baroda_cei,setup_slack_ns,0.018211
 baroda_cei,synth_cells,80750
 baroda_cei,timed_endpoints,51896
-baroda_cei,wire_length_um,542003
+baroda_cei,wire_length_um,541126

@@ -54,7 +54,7 @@ Plan review
      - serious
      - The window opens at the end of every set, committed or not, in the base revision
        already.
-     - bench run ``replay`` (base revision); the ECO's own replay run
+     - bench run ``replay`` (base revision); ECO bench run ``eco_suppress``
    * - R5
      - A coefficient read in flight when ``rst_n`` asserts never returns ``rvalid`` and
        the master hangs. The slave also accepts core-backed reads while the core is in
@@ -111,7 +111,7 @@ Second review
      - serious
      - ``ACTIVE_VALID`` is cleared by the core reset and set by a commit. A replay waits
        for it, and coefficient window reads give SLVERR until it is set.
-     - bench runs ``replay`` and ``axi``
+     - bench runs ``replay`` and ``axi``; ECO bench run ``eco_reset`` (suppressed first set)
    * - S4
      - Mirroring the smoother window at pilots 0 and 127 uses pilots 1 to 4 twice, so with
        one sample of delay and flat taps the edge pilot's phase is off by 0.11 rad, about
@@ -128,6 +128,83 @@ Second review
      - A read of word 0 fetches and holds all 96 bits; words 1 and 2 come from the held
        copy of that bin.
      - bench run ``axi`` (a three-word read across a commit)
+
+Review of the convergence ECO
+-----------------------------
+
+The ECO revision's change was reviewed before its RTL by a reader who had only the
+requirements, the specification and the interface document. The specification carries
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The schedule gives no cycle for the suppression decision against ``model_valid``.
+       Gating ``model_valid`` with a measure formed from the same correction takes three
+       absolute values, a sum and a compare in one cycle; registering it first would move
+       ``model_valid`` a cycle later.
+     - serious
+     - The fit already registers ``m > CONV_THRESH`` in the cycle in which it signals the
+       model east, so the east register gates ``model_valid`` with a register and the
+       schedule is the same in both revisions.
+     - ECO bench runs ``eco_suppress`` and ``cases`` (no ``model_valid`` for a
+       suppressed set, first word at the base latency)
+   * - E2
+     - The "same cycle" of a W1C clear and a suppression is internal: two correct designs
+       could apply the clear three cycles apart and differ in the outcome.
+     - minor
+     - The clear acts at the ``clk`` edge one period after the ``aclk`` edge at which
+       ``s_axi_bvalid`` rises; an event at that edge wins.
+     - ECO bench run ``eco_clear`` (a sweep of write offsets against the suppression
+       must form one step)
+   * - E3
+     - A W1C write of ``STATUS`` while the core is in reset has no stated response, and
+       must not wait on logic in reset.
+     - minor
+     - Writes never wait on the core: such a write completes with OKAY and clears
+       nothing.
+     - not tested: no run writes ``STATUS`` during the core reset (listed in the
+       verification plan)
+   * - E4
+     - A set that starts one cycle after ``aresetn`` asserts latches the written
+       ``CONV_THRESH``, not the reset value that the specification named.
+     - minor
+     - The rule counts from the third ``aclk`` edge after ``aresetn`` asserts, when the
+       synchronizer acts.
+     - ECO bench run ``eco_reset`` (``aresetn`` alone during a suppressed set)
+   * - E5
+     - ``CONV_THRESH`` had no field width, so 0x80000000 might turn suppression off or
+       suppress every set.
+     - minor
+     - Bits 31:0, all read back; 0xFFFFFFFF never suppresses.
+     - ECO bench run ``eco_suppress`` (case ``top_bit``)
+   * - E6
+     - After a suppressed set no register gives the model in force.
+     - minor
+     - Stated: the readback shows the rejected model, and software reads the model after
+       a set that ends without suppression.
+     - the specification's convergence ECO section (no test)
+   * - E7
+     - A replay that starts in the commit cycle could send the old set or the new one.
+     - minor
+     - The window opens in the cycle after the commit or the skipped commit.
+     - ECO bench run ``eco_suppress`` (replays after a suppressed and a committed set
+       start at the same offset)
+   * - E8
+     - A pair dropped while another set runs "opens the window at once", so a replay
+       could meet that set's fresh words.
+     - minor
+     - The window opens at once only when no set is in progress, else after that set's
+       commit.
+     - bench run ``replay`` and the bench assertion that fresh and replay words never
+       share a cycle
 
 Findings during design
 ----------------------

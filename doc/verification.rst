@@ -254,9 +254,12 @@ Not checked
    * - ``ENABLE`` falling or rising inside a symbol
      - The specification gives no outcome.
    * - The ECO part of review finding R4 (a suppressed set with a pending request)
-     - It belongs to the ECO revision's own bench.
+     - It belongs to the ECO revision's bench, run ``eco_suppress`` (see ECO revision).
    * - Scan shift
      - ``scan_en`` is held low, as in functional mode. Scan has its own check.
+   * - A ``STATUS`` write while the core is in reset (review finding E3)
+     - No run makes one; the outcome (OKAY, nothing cleared) rests on the register
+       interface's write path, which never waits on the core.
 
 Mutation check
 --------------
@@ -351,3 +354,198 @@ The checks below were seen to fail on a copy of the RTL with one planted fault a
      - ``reset_axi``
      - the write after the half-taken one never gets ``awready``
 
+ECO revision
+------------
+
+The convergence ECO revision is checked by the same testbench with ``eco/tb.patch``
+applied, on the RTL with ``eco/rtl.patch`` applied. ``eco/design.patch`` adds the three runs
+below to the bench list, which then holds 12 runs. The build applies the patches to a copy
+under ``build/``, so the base revision's bench and RTL stay as they are. To run the ECO bench
+yourself, copy the tree into a scratch folder, apply the three patches there with
+``patch -p1`` (RTL, bench, design file) and run ``tools/bench.sh`` from that folder.
+
+The patched bench keeps the nine base runs and their stimulus. It reads six more cases from
+``tests/cases/eco``, which ``model/gen_eco_cases.py`` writes with the reference model's ECO
+switch (``run_set(..., eco=True)`` and ``Sequence(eco=True)`` in ``model/cei_model.py``).
+Each holds one pair whose measure m lies on a chosen side of its ``CONV_THRESH``, and one
+more file, ``east.hex``, gives the model's outcome. Their README (ECO revision cases) lists
+m and the threshold of each, and ``python3 model/gen_eco_cases.py --check`` compares the
+files with a fresh generation. The base cases carry no outcome file, so the bench suppresses
+those of their sets whose ``CONV_EXCEEDED`` digit in ``status.hex`` is 1, which is the same
+comparison. Among the base cases this holds for ``no_converge`` sets 0 and 1 only, so the
+``cases`` run also checks two suppressed sets, and ``no_converge`` set 2 (m = 0 at
+``CONV_THRESH`` 0) checks that a measure equal to the threshold commits.
+
+Checks added to every run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - A suppressed set gives no ``model_valid`` and no fresh word. Its end is taken as its
+       last beat plus the latency of the last committed set. Only a committed set's last
+       word changes the set that replays are compared with.
+     - Convergence ECO revision
+   * - After a suppressed set, ``COUNTS``, ``CONV_EXCEEDED``, ``LAST_CORRECTION`` and the
+       model readback are those of the set, ``ACTIVE_VALID`` and ``ACTIVE_SET`` keep their
+       values (both 0 when no set has been committed since the core reset), and
+       ``CONV_SUPPRESSED`` is set.
+     - Convergence ECO revision, registers
+   * - After a committed set, ``CONV_SUPPRESSED`` equals the bench's own copy of the bit,
+       which a suppression sets and the core reset or a W1C write of bit 13 clears.
+     - Registers
+   * - Every ECO case has ``east.hex`` with one line of 0 or 1 for each pair.
+     - Case files
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``eco_suppress``
+     - A committed set, then ``eco/unconverged`` suppressed with a request one cycle after
+       its Y symbol's first beat (held over the set), ``CONV_THRESH`` written to
+       0xFFFFFFFF in mid-set, and ``STATUS`` and a window read in mid-set. The request
+       must replay the kept set and the window must return it. Then ``eco/high_above``
+       suppressed with a request in mid-set, and a committed set with a request in
+       mid-set. The three replays must start at the same offset from their pair's last
+       beat, because the window opens at a suppressed set's end as after a commit.
+       ``ACTIVE_SET`` must toggle over that commit and ``CONV_SUPPRESSED`` must stay set.
+       Last, after a plain clear, ``eco/equal`` (m at ``CONV_THRESH``, 0 written in
+       mid-set) commits, ``eco/above`` (m one above it, 0xFFFFFFFF written in mid-set) is
+       suppressed and a replay and window reads return ``eco/equal``, then
+       ``eco/high_equal`` and ``eco/top_bit`` commit.
+     - Suppressed set between committed ones, a request held over a suppressed set, m at
+       and one above ``CONV_THRESH``, the set's own copy of ``CONV_THRESH``, review
+       finding R4
+   * - ``eco_reset``
+     - A committed and a suppressed set, then ``rst_n`` alone for 16 cycles in mid-set of
+       a suppressed set. In the first cycle after the release a pair starts, a request is
+       made and ``STATUS`` is read (0, so ``CONV_SUPPRESSED`` is cleared). That first set
+       is suppressed: the request waits with ``rpl_busy`` high past the set's end, a second
+       request is ignored, window reads answer SLVERR, and ``ACTIVE_VALID`` and
+       ``ACTIVE_SET`` stay 0 while ``CONV_SUPPRESSED`` rises. A committed set then releases
+       the request. Next, ``aresetn`` alone for 8 ``aclk`` cycles twice in one suppressed
+       set, once before its fit ends and once over its end, each followed by a read in
+       the first ``aclk`` cycle: the set keeps its own ``CONV_THRESH`` against the reset
+       value and is still suppressed, the ``CONV_SUPPRESSED`` that it sets during the
+       register reset is kept, and a request held over both resets replays the kept set.
+       Last, both resets in mid-set of a suppressed set, with a pair and a request in the
+       first core cycle and a ``STATUS`` read in the first ``aclk`` cycle after them.
+     - Suppressed first set after a core reset, each reset alone and both together in a
+       suppressed set, review finding S3 in the ECO revision
+   * - ``eco_clear``
+     - Plain clears of ``CONV_SUPPRESSED``: a W1C write of every bit without byte strobe 1
+       (nothing clears), one of every bit but 13, one of bit 13 alone beside
+       ``ERR_ORPHAN_Y``, and one of bit 13 while it is clear. Then ``STATUS`` reads sent
+       at each cycle from 24 cycles before to 15 cycles after the end of a set, one read a
+       set, over 40 committed and then 40 suppressed sets: the first offset at which a read
+       sees the suppression must be the one at which it sees the commit. Last, a W1C write
+       of bit 13 sent at each cycle from 32 cycles before to 15 cycles after the end of
+       48 suppressed sets, with the bit set beforehand: the bit must stay set after every
+       write up to some offset and be clear after every later one.
+     - W1C of ``CONV_SUPPRESSED`` against a suppression, the cycle of the suppression
+
+The three runs take 2.9 s of the 5.7 s that all 12 runs take in Verilator
+(``tools/bench.sh verilator`` on the patched copy of commit 0662359). Sign-off's bench
+check on the same copy reported 4.3 s of simulation for the 12 runs.
+
+Results
+~~~~~~~
+
+On the ECO RTL all 12 runs pass, in Verilator and in the four-state simulator. Sign-off's
+bench, coverage and mutant checks on the patched copy (``--only bench,coverage,mutants``)
+passed: 100% of the 1,203 lines and 451 branches were reached, and the mutant check caught
+27 of 30 drawn over all modules (2 more proved equivalent, 1 set aside) and 19 of 20 in
+control logic. Three of the four survivors are the base revision's (see Mutation check).
+The fourth, ``u_seq.sigma2[5]`` inverted in ``cei_seq``, is listed below as not checked.
+Draws with ``--seed 2`` and ``--seed 3`` caught 28 of 30 each, and 18 and 19 of 20 in
+control logic. Their survivors are the kinds judged under Mutation check (the ingest's
+dropped-X record, the sequencer's last-word record, the fit's busy flag, the write response
+flag's reset, the smoother's raw bank enables), a bit of the dropped-pair counter that only
+1,024 drops reach, and the low clamp of the derotation, which no case drives. One of the 90
+mutants lay in the ECO's own logic (the commit gated by the measure), and the ``axi`` run
+caught it.
+
+Each new check was seen to fail on the base RTL, with the patched bench and no RTL patch.
+The base runs still pass there, and the unpatched bench passes every base run on the base
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Run
+     - First failures on the base RTL
+   * - Base cases with m above ``CONV_THRESH``
+     - ``cases``
+     - set 10 is suppressed, but model_valid rose for it; set 10 is suppressed, but its
+       fresh words leave east; set 10: ACTIVE_SET 1 after the suppressed set, expected 0
+       kept; set 12: CONV_SUPPRESSED 0 after the commit, expected 1
+   * - Suppressed set between committed ones, request held over it
+     - ``eco_suppress``
+     - set 36 is suppressed, but model_valid rose for it; set 36: CONV_SUPPRESSED low
+       after the suppressed set; window after a suppressed set: window bin 0 word 0:
+       0x3b0182f7, expected 0xc6ebadce (set 0)
+   * - m at and one above ``CONV_THRESH``
+     - ``eco_suppress``
+     - set 33 (``eco/above``) is suppressed, but model_valid rose for it
+   * - Suppressed first set after a core reset
+     - ``eco_reset``
+     - replay before the first commit; set 33: ACTIVE_VALID 1 after the suppressed set,
+       expected 0 kept; window after a suppressed first set read of 0xa948: rresp 00 data
+       0xdd117122, expected SLVERR and 0
+   * - ``aresetn`` and both resets in a suppressed set
+     - ``eco_reset``
+     - set 33 is suppressed, but model_valid rose for it; set 36 is suppressed, but
+       model_valid rose for it
+   * - Plain clears
+     - ``eco_clear``
+     - W1C of every bit without byte strobe 1 read of 0x0010: 0x00000209, expected
+       0x0000220b under mask 0xfffffffb
+   * - Reads and W1C writes near the suppression
+     - ``eco_clear``
+     - STATUS reads against a suppression: no step between offsets 3197 and 3236; W1C
+       writes against a suppression: no step between offsets 3189 and 3236
+
+The committed cases (``eco/equal``, ``eco/high_equal``, ``eco/top_bit``) commit in both
+revisions, so they pass on the base RTL. With their ``east.hex`` set to 0 in a copy of the
+cases (``+cases=DIR``), which is what a design that suppresses at m = ``CONV_THRESH`` or
+compares signed would show, the run fails with "set 32 is suppressed, but model_valid
+rose for it" and the same for sets 34 and 37. A missing ``east.hex`` and a line of 2 in it
+each stop the run with ``BENCH FAIL``.
+
+On the ECO RTL, reads see the commit and the suppression from the same offset, 3,220
+cycles after the last beat. W1C writes sent up to 3,218 cycles after the last beat leave
+the bit set and those from 3,219 on clear it. All replays held over a set, suppressed or
+committed, started 3,227 cycles after its last beat.
+
+Not checked in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - That the suppression wins over a W1C write in the same cycle
+     - The ports do not show in which cycle a write reaches the status bit. The sweep
+       makes sure that one write lands in the suppression's cycle, and checks that the
+       outcomes form one step, but a design in which the clear wins in that cycle gives
+       the same step one cycle earlier.
+   * - ``model_data`` of a suppressed set
+     - It is defined only while ``model_valid`` is high.
+   * - The four-state check of the ECO RTL
+     - ``tb/baroda_cei_xcheck_tb.sv`` has no ECO patch. Its pair has unknown pilot values,
+       so m and the suppression are unknown, and on the ECO RTL it fails with unknown
+       ``model_valid`` and ``coef_valid`` from cycle 1,526.
+   * - Mutant ``u_seq.sigma2[5]`` inverted (``cei_seq``)
+     - It survived every run, although the ``cases`` run uses ``SIGMA2`` values with bit 5
+       set and clear and compares every coefficient, so no port shows it. It was not traced
+       in the RTL and stays open for the RTL's owner.

@@ -422,19 +422,71 @@ def lanes(pilots, sigma2, events=None):
 
 # Whole set
 
-def run_set(x_beats, y_beats, noise_sel, sigma2, conv_thresh, unwrap=True, reflection="odd", events=None):
-    """All outputs of one set from the pil_data of its X and Y symbols."""
+def run_set(x_beats, y_beats, noise_sel, sigma2, conv_thresh, unwrap=True, reflection="odd", events=None,
+            eco=False):
+    """All outputs of one set from the pil_data of its X and Y symbols.
+
+    With eco set, a set whose measure exceeds conv_thresh is suppressed: its lanes still
+    compute "coef" for the bank that is not active, but "east" is empty and "model_valid"
+    is false.
+    """
     raw = ingest_pair(x_beats, y_beats)
     entries = raw_entries(raw)
     smoothed = smooth(entries, noise_sel, events, reflection)
     fitted = fit(smoothed["entries"], conv_thresh, unwrap, events)
     fed = feeder(smoothed["entries"], fitted["model"], events)
     coefficients = lanes(fed["pilots"], sigma2, events)
+    suppressed = eco and fitted["exceeded"]
     return {
         "raw": raw, "entries": entries, "smoothed": smoothed, "fit": fitted, "feeder": fed,
         "coef": coefficients, "model_data": fitted["model_data"], "measure": fitted["measure"],
-        "exceeded": fitted["exceeded"],
+        "exceeded": fitted["exceeded"], "suppressed": suppressed, "model_valid": not suppressed,
+        "east": [] if suppressed else list(coefficients),
     }
+
+
+# Set sequence
+
+class Sequence:
+    """Active set and core status over consecutive sets, in the base or the ECO revision."""
+
+    def __init__(self, eco=False):
+        self.eco = eco
+        self.core_reset()
+
+    def core_reset(self):
+        self.active = None
+        self.active_valid = False
+        self.exceeded = False
+        self.suppressed = False
+        self.sets = 0
+        self.measure = 0
+        self.model_data = 0
+
+    # end of a set: commit it, or suppress it in the ECO revision
+    def complete(self, result):
+        self.sets = (self.sets + 1) % (1 << 16)
+        self.exceeded = bool(result["exceeded"])
+        self.measure = result["measure"]
+        self.model_data = result["model_data"]
+        if self.eco and result["exceeded"]:
+            self.suppressed = True
+            return {"model_valid": False, "east": []}
+        self.active = list(result["coef"])
+        self.active_valid = True
+        return {"model_valid": True, "east": list(result["coef"])}
+
+    # W1C write to STATUS, bit 13 with byte strobe 1
+    def clear_suppressed(self):
+        self.suppressed = False
+
+    def status(self):
+        """STATUS bits that the sequence fixes: ACTIVE_VALID, CONV_EXCEEDED and CONV_SUPPRESSED."""
+        return int(self.active_valid) | int(self.exceeded) << 3 | int(self.suppressed) << 13
+
+    def replay(self):
+        """Words of a replay, or None while no set has been committed since the core reset."""
+        return list(self.active) if self.active_valid else None
 
 
 # Unit vector stimulus
@@ -812,6 +864,34 @@ def write_unit(name, seed, count, directory):
     return not missing
 
 
+# Sets of a case folder
+
+def read_case_lines(path):
+    """Lines of a case file, without the generator's comment lines."""
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+
+
+def run_case_sets(folder, eco):
+    settings = read_case_lines(os.path.join(folder, "settings.hex"))
+    beats = [int(value, 16) for value in read_case_lines(os.path.join(folder, "pilots.hex"))]
+    if len(settings) != 3 or not beats or len(beats) % 128:
+        print("%s: expected 3 settings and 128 pilot beats a pair" % folder)
+        return 1
+    noise_sel, sigma2, conv_thresh = (int(value, 16) for value in settings)
+    sequence = Sequence(eco)
+    print("%s: NOISE_SEL %d, SIGMA2 0x%04x, CONV_THRESH 0x%08x, %s revision" % (
+        folder, noise_sel, sigma2, conv_thresh, "ECO" if eco else "base"))
+    for number in range(len(beats) // 128):
+        pair = beats[128 * number:128 * (number + 1)]
+        result = run_set(pair[:64], pair[64:], noise_sel, sigma2, conv_thresh, eco=eco)
+        outcome = sequence.complete(result)
+        print("  set %d: m %d, %s, STATUS bits 0x%04x, %d words east" % (
+            number, result["measure"], "suppressed" if result["suppressed"] else "committed",
+            sequence.status(), len(outcome["east"])))
+    return 0
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description="Baroda-CEI reference model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -820,9 +900,14 @@ def main(argv):
     unit.add_argument("--seed", type=int, default=1)
     unit.add_argument("--count", type=int, default=32)
     unit.add_argument("--out", required=True)
+    sets = commands.add_parser("sets", help="run the sets of a case folder and print their outcome")
+    sets.add_argument("folder")
+    sets.add_argument("--eco", action="store_true", help="apply the ECO revision's suppression rule")
     arguments = parser.parse_args(argv)
     if arguments.command == "unit":
         return 0 if write_unit(arguments.name, arguments.seed, arguments.count, arguments.out) else 1
+    if arguments.command == "sets":
+        return run_case_sets(arguments.folder, arguments.eco)
     return 0
 
 

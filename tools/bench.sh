@@ -109,11 +109,13 @@ poppy_runs() {
   return $failed
 }
 
+# XCHECK_DESIGN and XCHECK_BENCH name another revision's design file and x-check bench,
+# with paths from the project's root.
 xcheck_run() {
-  design=$(python3 -c '
-import json
-print(" ".join(json.load(open("design.json"))["files"]))')
-  printf '%s\n' $models $design tb/baroda_cei_xcheck_tb.sv > $out/xcheck_files.f
+  design=$(XCHECK_DESIGN=${XCHECK_DESIGN:-design.json} python3 -c '
+import json, os
+print(" ".join(json.load(open(os.environ["XCHECK_DESIGN"]))["files"]))')
+  printf '%s\n' $models $design ${XCHECK_BENCH:-tb/baroda_cei_xcheck_tb.sv} > $out/xcheck_files.f
   log=$out/poppy_xcheck.log
   code=0
   poppy sim -f $out/xcheck_files.f --top baroda_cei_xcheck_tb --timescale 1ns/1ps --seed 1 \

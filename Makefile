@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -157,21 +157,110 @@ targets-fails: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt
 	sh tests/targets_fail.sh $(TARGET_INPUTS)
 
 # Hand-off views
+# Each revision gets a folder of its own with the GDS, the abstract, timing views at three
+# corners, the netlist, the parasitics, the constraints of both modes, and the pin and scan
+# chain lists.
 HANDOFF := $(BUILD)/handoff
-handoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(FLOW_BUILD)/final.v $(HANDOFF)/$(TOP).v
-	cp $(FLOW_BUILD)/final.spef $(HANDOFF)/$(TOP).spef
-	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
-	for corner in slow fast; do \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(LAYOUT) -log $(HANDOFF)/views_$$corner.log \
-	    scripts/handoff_views.tcl > /dev/null || (tail -20 $(HANDOFF)/views_$$corner.log; exit 1); \
-	  grep -E "^handoff: " $(HANDOFF)/views_$$corner.log; \
-	done
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 
-# Whole sign-off: the layout to GDS, the command, then the project's own checks
+# Layouts of the two revisions
+# Each folder's SPEF is written with its clock report, and the base's database and chain
+# list come with its final DEF.
+HANDOFF_BASE := $(FLOW_BUILD)
+HANDOFF_BASE_DATABASE := $(FLOW_BUILD)/final.def
+HANDOFF_BASE_PARASITICS := $(FLOW_BUILD)/clocks.txt
+HANDOFF_BASE_DEF := $(FLOW_BUILD)/final.def
+HANDOFF_BASE_CHAINS := $(FLOW_BUILD)/final.def
+HANDOFF_ECO := $(BUILD)/eco
+HANDOFF_ECO_DATABASE := $(HANDOFF_ECO)/final.odb
+HANDOFF_ECO_PARASITICS := $(HANDOFF_ECO)/clocks.txt
+HANDOFF_ECO_DEF := $(HANDOFF_ECO)/final.def
+HANDOFF_ECO_CHAINS := $(HANDOFF_ECO)/scan_chains.txt
+
+.PHONY: handoff-base handoff-eco handoff-liberty
+
+# Run every view session on four threads
+# The setting is private, so that a flow stage rebuilt for a view keeps its own count.
+$(HANDOFF)/%: private THREADS := $(HANDOFF_THREADS)
+
+# Views of one revision
+# revision, layout folder, database, parasitics, DEF and chain list prerequisites
+define handoff_views
+$(HANDOFF)/$(1)/$(TOP).gds: $(2)/final.gds
+	@mkdir -p $$(@D)/work
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(TOP).v: $(2)/final.v
+	@mkdir -p $$(@D)/work
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(TOP).spef: $(4)
+	@mkdir -p $$(@D)/work
+	cp $(2)/final.spef $$@
+
+$(HANDOFF)/$(1)/$(TOP).lef: $(3) scripts/handoff_abstract.tcl
+	@mkdir -p $$(@D)/work
+	HANDOFF_INPUT=$(2) HANDOFF_DIR=$$(@D) FLOW_THREADS=$$(THREADS) \
+	  $$(LAYOUT) -log $$(@D)/work/abstract.log scripts/handoff_abstract.tcl > /dev/null \
+	  || (tail -20 $$(@D)/work/abstract.log; exit 1)
+	@grep -E "^handoff: " $$(@D)/work/abstract.log
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).lib): $(HANDOFF)/$(1)/$(TOP)_%.lib: \
+  $(3) $(4) constraints/func.sdc scripts/handoff_views.tcl
+	@mkdir -p $$(@D)/work
+	HANDOFF_INPUT=$(2) HANDOFF_DIR=$$(@D) HANDOFF_REVISION=$(1) HANDOFF_CORNER=$$* FLOW_THREADS=$$(THREADS) \
+	  $$(LAYOUT) -log $$(@D)/work/views_$$*.log scripts/handoff_views.tcl > /dev/null \
+	  || (tail -20 $$(@D)/work/views_$$*.log; exit 1)
+	@grep -E "^handoff: " $$(@D)/work/views_$$*.log
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP)_$(mode).sdc): $(HANDOFF)/$(1)/$(TOP)_%.sdc: \
+  $(3) $(4) constraints/%.sdc scripts/handoff_sdc.tcl flow/corners.tcl
+	@mkdir -p $$(@D)/work
+	HANDOFF_INPUT=$(2) HANDOFF_DIR=$$(@D) HANDOFF_MODE=$$* FLOW_THREADS=$$(THREADS) \
+	  $$(LAYOUT) -log $$(@D)/work/sdc_$$*.log scripts/handoff_sdc.tcl > /dev/null \
+	  || (tail -20 $$(@D)/work/sdc_$$*.log; exit 1)
+	@grep -E "^handoff: " $$(@D)/work/sdc_$$*.log
+
+$(HANDOFF)/$(1)/$(TOP)_scan_chains.txt: $(6)
+	@mkdir -p $$(@D)/work
+	cp $(2)/scan_chains.txt $$@
+
+$(HANDOFF)/$(1)/$(TOP)_pins.txt: $(5) scripts/handoff_pins.py
+	@mkdir -p $$(@D)/work
+	python3 scripts/handoff_pins.py $(5) > $$@
+	@tail -4 $$@
+
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc) _pins.txt _scan_chains.txt)
+endef
+
+$(eval $(call handoff_views,base,$(HANDOFF_BASE),$(HANDOFF_BASE_DATABASE),$(HANDOFF_BASE_PARASITICS),$(HANDOFF_BASE_DEF),$(HANDOFF_BASE_CHAINS)))
+$(eval $(call handoff_views,eco,$(HANDOFF_ECO),$(HANDOFF_ECO_DATABASE),$(HANDOFF_ECO_PARASITICS),$(HANDOFF_ECO_DEF),$(HANDOFF_ECO_CHAINS)))
+
+handoff: handoff-base handoff-eco
+
+# Compare the base views with timing of the routed netlist
+# The views are read in the standalone timer, as another tool will read them at the chip.
+HANDOFF_COMPARED := $(HANDOFF)/base
+
+# One timer session: view, corner, mode
+define handoff_compare
+	HANDOFF_CHECK=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_COMPARED)/$(TOP)_$(3).sdc \
+	  HANDOFF_LIB=$(HANDOFF_COMPARED)/$(TOP)_$(2).lib HANDOFF_NETLIST=$(HANDOFF_COMPARED)/$(TOP).v \
+	  HANDOFF_SPEF=$(HANDOFF_COMPARED)/$(TOP).spef HANDOFF_WORK=$(HANDOFF_COMPARED)/work \
+	  sta -no_splash -exit scripts/handoff_liberty_check.tcl > $(HANDOFF_COMPARED)/work/check_$(1)_$(2)_$(3).log 2>&1 \
+	  || (tail -20 $(HANDOFF_COMPARED)/work/check_$(1)_$(2)_$(3).log; exit 1)
+	@grep -E "^liberty check: " $(HANDOFF_COMPARED)/work/check_$(1)_$(2)_$(3).log
+
+endef
+
+handoff-liberty: $(addprefix $(HANDOFF_COMPARED)/$(TOP),.v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc)) \
+  scripts/handoff_liberty_check.tcl
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach view,flat model,$(call handoff_compare,$(view),$(corner),func)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(call handoff_compare,constraints,$(corner),$(mode))))
+
+# Whole sign-off of both revisions: the layout to GDS, the command, then the project's own checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 # Every part runs even after a failure, and the target fails if any part did.
@@ -181,7 +270,13 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# Four-state simulation: no control output unknown after reset
+xcheck:
+	sh tools/bench.sh xcheck
 
 # Break each rail's static drop down by layer, from the last whole sign-off run
 IR_RUN := $(BUILD)/signoff_full
@@ -239,6 +334,15 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) early
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/baroda_cei_eco.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-route
+	$(MAKE) eco-route-check
+	$(MAKE) eco-equiv
+	$(MAKE) eco-scan-check
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/scan $(BUILD)/handoff
+
+# Convergence ECO revision
+include eco/eco.mk

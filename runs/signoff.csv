@@ -16,3 +16,21 @@ baroda_cei,setup_slack_ns,0.018211
 baroda_cei,synth_cells,80750
 baroda_cei,timed_endpoints,51896
 baroda_cei,wire_length_um,541126
+baroda_cei_eco,bench_first_coef_cycles,1175
+baroda_cei_eco,bench_lanes,1
+baroda_cei_eco,bench_set_cycles,3221
+baroda_cei_eco,cell_area_um2,12477.5
+baroda_cei_eco,cells_added_moved,178
+baroda_cei_eco,core_area_um2,35290.6
+baroda_cei_eco,die_area_um2,37035.5
+baroda_cei_eco,excepted_endpoints,8
+baroda_cei_eco,exceptions,8
+baroda_cei_eco,hold_slack_ns,0.009142
+baroda_cei_eco,max_delays_ns,2.14286
+baroda_cei_eco,period_ns,0.714286
+baroda_cei_eco,power_mw,110.724
+baroda_cei_eco,set_cycles_over_bound,-77
+baroda_cei_eco,setup_slack_ns,0.014085
+baroda_cei_eco,synth_cells,80248
+baroda_cei_eco,timed_endpoints,51904
+baroda_cei_eco,wire_length_um,543849

@@ -1,0 +1,139 @@
+# Convergence ECO revision
+
+ECO_BUILD ?= $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
+ECO_PATCHES ?= eco/rtl.patch eco/tb.patch eco/xcheck.patch eco/design.patch
+ECO_START := $(FLOW_BUILD)/final.odb
+ECO_SIGNOFF ?= $(BUILD)/signoff_eco
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+# Threads, pinned
+# Synthesis keeps the base's count, so that both netlists come from the same run settings.
+ECO_THREADS := 4
+ECO_SYNTH_THREADS := $(THREADS)
+ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS)
+
+.PHONY: eco-xcheck eco-src eco-synth eco-route eco-gds eco-equiv eco-scan-check eco-route-check eco-targets eco-frozen eco-signoff eco-clean
+
+# Record the content of a stage's inputs
+# The second list is read only: those files are the base revision's, and make must never
+# try to rebuild them from here.
+define eco_sum
+$(1): $(3) FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Patched copy of the RTL, bench and design file
+ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
+$(eval $(call eco_sum,$(ECO_BUILD)/src.sum,,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_source.py))
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco source: applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_source.py $(ECO_SRC) $(ECO_BUILD)/rtl.sum
+
+$(ECO_BUILD)/rtl.sum: $(ECO_SRC)/design.json ;
+
+eco-src: $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL, with the base's script and settings
+$(eval $(call content_sum,$(ECO_SYNTH)/inputs.sum,$(ECO_BUILD)/rtl.sum constraints/func.sdc tools/synth.tcl tools/tools.mk))
+$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sum
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO_SYNTH) SYNTH_THREADS=$(ECO_SYNTH_THREADS) SYNTH_STAGES=$(ECO_SYNTH)/stages \
+	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTHESIZE) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
+	@grep -E "FLOW-040|^synthesis:" $(ECO_SYNTH)/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+# ECO stage on the routed base database
+ECO_STAGE := flow/conv_eco.tcl scripts/eco_cones.py scripts/route_use.tcl $(LATE_SETUP)
+$(eval $(call eco_sum,$(ECO_BUILD)/conv_eco.sum,$(ECO_START) $(NETLIST),$(ECO_NETLIST) $(ECO_STAGE)))
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/conv_eco.sum
+	$(ECO_ENV) ECO_START=$(ECO_START) ECO_BASE_NETLIST=$(NETLIST) ECO_NETLIST=$(ECO_NETLIST) \
+	  $(LAYOUT) -log $(ECO_BUILD)/conv_eco.log flow/conv_eco.tcl > /dev/null \
+	  || (tail -30 $(ECO_BUILD)/conv_eco.log; exit 1)
+	@grep -E "^(eco cones|conv eco|route use|sram pins): " $(ECO_BUILD)/conv_eco.log
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.odb
+	@test -f $@
+
+# Final netlist, clock figures and parasitics
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb scripts/write_netlist.tcl
+	$(ECO_ENV) $(LAYOUT) -log $(ECO_BUILD)/final_netlist.log scripts/write_netlist.tcl > /dev/null \
+	  || (tail -20 $(ECO_BUILD)/final_netlist.log; exit 1)
+	@grep -E "^netlist: " $(ECO_BUILD)/final_netlist.log
+
+$(ECO_BUILD)/clocks.txt: $(ECO_BUILD)/final.odb scripts/report_clocks.tcl scripts/clock_latency.tcl $(LATE_SETUP)
+	$(ECO_ENV) $(LAYOUT) -log $(ECO_BUILD)/clocks.log scripts/report_clocks.tcl > /dev/null \
+	  || (tail -20 $(ECO_BUILD)/clocks.log; exit 1)
+	@grep -E "^clocks: " $(ECO_BUILD)/clocks.log
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt eco-route-check: THREADS := $(ECO_THREADS)
+
+eco-route: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt
+
+# GDS, merged as for the base
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd DEF=$< -rd GDS=$@ \
+	  -rd PLATFORM=$(FLOW_HOME)/platforms/asap7 -rd SRAMS="$(SRAM_MASTERS)" > $(ECO_BUILD)/gds.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+	@grep -E "^stream: " $(ECO_BUILD)/gds.log
+
+eco-gds: $(ECO_BUILD)/final.gds
+
+# Prove the ECO netlist equal to the patched RTL
+eco-equiv: $(ECO_BUILD)/final.v
+	$(EQUIVALENCE_RUN) $(BUILD)/eco_equiv $< $(ECO_SYNTH)/stages $(ECO_RTL_FILES)
+
+# Shift a pattern through every scan chain of the ECO netlist
+eco-scan-check: $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt
+	$(SCAN_SIM) $(BUILD)/eco_scan $< $(ECO_BUILD)/scan_chains.txt
+
+# Check the routed ECO layout as route-check does the base
+eco-route-check: $(ECO_BUILD)/final.def
+	$(ECO_ENV) $(LAYOUT) -log $(ECO_BUILD)/route_check.log scripts/check_route.tcl > /dev/null; \
+	  status=$$?; grep -E "^route check" $(ECO_BUILD)/route_check.log; \
+	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $(ECO_BUILD)/route_check.log; then \
+	    echo "eco-route-check: a constraint matches nothing"; status=1; fi; \
+	  python3 scripts/check_slack.py $(ECO_BUILD)/route_slack.txt signoff/pending || status=1; \
+	  exit $$status
+
+# Check the targets that sign-off does not measure
+# The outline and the floorplan are the base's, so its floorplan log serves.
+eco-targets: $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt
+	python3 scripts/check_targets.py --floorplan $(FLOW_BUILD)/floorplan.log --def $(ECO_BUILD)/final.def \
+	  --netlist $(ECO_BUILD)/final.v --clocks $(ECO_BUILD)/clocks.txt \
+	  --route-use $(ECO_BUILD)/route_use.txt --sram-pins $(ECO_BUILD)/sram_pins.txt
+
+# Whole sign-off of the ECO revision, then the project's own checks on it
+# Every part runs even after a failure, and the target fails if any part did.
+# SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv, as for the base.
+eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt
+	status=0; \
+	$(SIGNOFF) run signoff/baroda_cei_eco.toml --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) eco-scan-check || status=1; \
+	$(MAKE) eco-targets || status=1; \
+	$(MAKE) eco-xcheck || status=1; \
+	exit $$status
+
+# Four-state simulation of the patched RTL, with the patched x-check bench
+eco-xcheck: $(ECO_SRC)/design.json
+	XCHECK_DESIGN=$(ECO_SRC)/design.json XCHECK_BENCH=$(ECO_SRC)/tb/baroda_cei_xcheck_tb.sv sh tools/bench.sh xcheck
+
+eco-clean:
+	rm -rf $(ECO_BUILD) $(BUILD)/eco_equiv $(BUILD)/eco_scan $(ECO_SIGNOFF)
+
+# Write the frozen exceptions of the sign-off configuration from the stage's change report
+eco-frozen: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_BUILD)/conv_eco_changes.rpt signoff/baroda_cei_eco.toml

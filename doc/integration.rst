@@ -1,0 +1,462 @@
+Baroda-CEI integration notes
+============================
+
+Baroda-CEI is a flat hard block of 272.16 x 136.08 um in ASAP7. It takes pilot tones from
+the FFT on its west edge and sends equalizer coefficients and the phase model east, with
+its register interface, clocks, resets and scan on the north edge. You place two
+instances, one for each optical carrier. What the block does at its ports and registers is
+given in the Baroda-CEI interface, and its function in the Baroda-CEI specification.
+
+Revisions
+---------
+
+The block is delivered in two revisions, and you build the chip with one of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Function
+     - Views
+   * - base
+     - every completed set is committed and sent east, and ``CONV_EXCEEDED`` is status
+       only
+     - ``build/handoff/base/``
+   * - ECO
+     - a set whose convergence measure exceeds ``CONV_THRESH`` is suppressed and sets
+       ``STATUS.CONV_SUPPRESSED`` (specification, section Convergence ECO revision)
+     - ``build/handoff/eco/``
+
+Both revisions have the same outline, pins, power grid, macro placement and clock tree,
+since the ECO revision is an edit of the routed base. No register tells the two apart
+(``CONV_SUPPRESSED`` reads 0 in the base), so your software must know which revision the
+chip carries. Take every view from the same folder.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions, and ``make handoff-base`` or
+``make handoff-eco`` those of one. Each folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``baroda_cei.gds``
+     - the routed block with the kit's cell layouts, and the 26 SRAM cells empty, since
+       the kit has no layout for its fakeram macros
+   * - abstract
+     - ``baroda_cei.lef``
+     - the outline, every signal pin, the VDD and VSS straps on M9, and M1 to M9 blocked
+       over the whole outline
+   * - timing
+     - ``baroda_cei_slow.lib``, ``baroda_cei_typical.lib``, ``baroda_cei_fast.lib``
+     - functional mode, cell ``baroda_cei`` in library ``baroda_cei_<revision>_<corner>``
+   * - netlist
+     - ``baroda_cei.v``
+     - the routed netlist of ASAP7 cells and SRAM macros, without fill and tap cells
+   * - parasitics
+     - ``baroda_cei.spef``
+     - the routed wires, for every corner
+   * - constraints
+     - ``baroda_cei_func.sdc``, ``baroda_cei_shift.sdc``
+     - the block's constraints of each mode, resolved against its layout
+   * - pins
+     - ``baroda_cei_pins.txt``
+     - each port's edge, layers and position, read from the routed DEF
+   * - scan chains
+     - ``baroda_cei_scan_chains.txt``
+     - each chain's clock, length, first and last flop
+
+The corners are those of the ASAP7 libraries. Sign-off times the block at the slow and
+fast corners only, so the typical view has no sign-off behind it. The base revision is
+signed off (run route-7). The ECO revision's sign-off has not run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Libraries
+     - Supply, temperature
+   * - slow
+     - SS
+     - 0.63 V, 100 C
+   * - typical
+     - TT
+     - 0.70 V, 25 C
+   * - fast
+     - FF
+     - 0.77 V, 0 C
+
+Each timing view was written with its corner alone loaded, from the functional
+constraints without their port drivers, so your own drivers set the slews at the inputs.
+Its setup and hold arcs already hold the block's 5% on-chip variation. Its clock-to-output
+arcs and its clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``, the
+earliest and the latest clock arrival at its flip-flops and SRAMs) are nominal. Give the
+block instance the same 5% early and late cell-delay derate as the rest of the chip, and
+no derate on its setup and hold arcs. Timed so, the views matched flat timing of the
+routed netlist within 0.6 ps at the six ports compared at all three corners, and within
+1.1 ps of the layout tool's own flat timing at every data port at the slow corner (run
+record Hand-off Liberty check).
+
+``scan_en`` has no arcs in the views, since it carries no data in functional mode, where
+you must hold it low. The slow view gives ``clk`` a minimum period of 702.4 ps. The views
+carry no power figures. Scan shift has no timing view, so time it flat with the netlist,
+the SPEF and the shift constraints. Figures on paths through an SRAM rest on the kit's
+typical-only abstract SRAM model, derated by 10% at every corner, and are estimates.
+
+The ASAP7 extraction rules hold a single RC set, and sign-off extracts every corner from
+it, so the one SPEF serves the slow, typical and fast corners. Its names are relative to
+the block: read it with the instance's path (``read_spef -path``).
+
+The constraint files give times in ps and loads in fF. Their port delays refer to a
+register clock pin inside the block (``-reference_pin``), the one nearest the mean arrival
+of its tree, so they need the netlist and the SPEF. Read with both in the standalone
+timer, the functional constraints of the base revision gave +12.4 ps of setup slack at the
+slow corner and +9.2 ps of hold slack at the fast corner (Hand-off Liberty check), against
++18.2 ps and +9.1 ps in sign-off, which extracts the layout again itself.
+
+Outline and pins
+----------------
+
+The die is 272.16 x 136.08 um with its origin at the south-west corner, and the core lies
+2.16 um inside it. The 433 signal pins stand on three edges. Positions are measured from
+the west edge for north pins and from the south edge for west and east pins, as placed in
+the routed base of run route-7. The ECO revision is made on that layout and keeps its
+pins, which its own pin list shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Bits
+     - Edge
+     - Layers
+     - Position (um)
+   * - ``pil_valid``, ``pil_first``, ``pil_ypol``, ``pil_data``
+     - in
+     - 99
+     - west
+     - M4, M6
+     - 57.0 to 81.6
+   * - ``coef_valid``, ``coef_replay``, ``coef_bin``, ``coef_data``
+     - out
+     - 108
+     - east
+     - M4, M6
+     - 65.1 to 89.8
+   * - ``model_valid``, ``model_data``
+     - out
+     - 73
+     - east
+     - M4, M6
+     - 76.9 to 89.8
+   * - ``rpl_req``
+     - in
+     - 1
+     - east
+     - M4
+     - 89.1
+   * - ``rpl_busy``
+     - out
+     - 1
+     - east
+     - M4
+     - 88.8
+   * - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+     - in
+     - 4
+     - north
+     - M5, M7
+     - 116.0 to 119.9
+   * - ``s_axi_*``
+     - both
+     - 114
+     - north
+     - M5, M7
+     - 112.6 to 122.3, with ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` at 2.9 to
+       3.1
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - M7
+     - 116.9
+   * - ``scan_in``
+     - in
+     - 16
+     - north
+     - M5, M7
+     - 2.1 to 2.9
+   * - ``scan_out``
+     - out
+     - 16
+     - north
+     - M5, M7
+     - 112.8 to 114.3
+
+The south edge has no signal pins. The block does not read address bits 1:0, so the pins
+near the north-west corner carry only those bits and the scan inputs.
+
+Clocks
+------
+
+``clk`` runs at 1.4 GHz and ``aclk`` at 700 MHz. Derive ``aclk`` from ``clk`` by dividing
+by two at chip level, with its rising edges on rising edges of ``clk``. Which of the two
+``clk`` edges it follows does not matter. The skew between the two clock pins of one
+instance must stay within 10 ps in either direction, which the block's timing allows for
+on every path between the clocks. Scan shift runs at 100 MHz on both pins. The two
+instances need no relation to each other.
+
+The block's port budgets count from the mean clock arrival at its registers, so balance
+your tree to deliver each clock pin earlier than your own registers by the block's mean
+insertion delay. The figures below are nominal, from the clock pin without a driver, as
+measured on the routed base in the Hand-off Liberty check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean, early / late (ps)
+     - ``clk`` range (ps)
+     - ``aclk`` mean, early / late (ps)
+     - ``aclk`` range (ps)
+   * - slow
+     - 264.7 / 275.7
+     - 260.0 to 280.3
+     - 279.8 / 286.4
+     - 278.9 to 287.7
+   * - typical
+     - 196.7 / 204.1
+     - 190.0 to 208.3
+     - 207.5 / 212.1
+     - 206.1 to 213.1
+   * - fast
+     - 157.6 / 163.2
+     - 150.3 to 168.2
+     - 165.6 / 168.8
+     - 163.5 to 169.9
+
+The means are taken over the 11,927 flip-flops on ``clk`` and the 251 on ``aclk`` of the
+base revision. The ECO revision's figures, measured the same way, differ by 0.4 ps at
+most. The block's clock report, which counts the 26 SRAMs with the flip-flops and times
+the pin with the 5% late derate and a ``BUFx2_ASAP7_75t_R`` driver as sign-off does, gives
+a mean late arrival at the slow corner of 300.0 ps on ``clk`` (skew 18.4 ps) and 307.3 ps
+on ``aclk`` (skew 3.0 ps) for run route-7.
+
+Resets
+------
+
+Both resets are active low and may assert and release at any time, without regard to
+either clock. Each passes a two-stage synchronizer in its own clock domain. What each
+reset clears and keeps is given in the specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Timing from the pin
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - at most 714.286 ps to its synchronizer, no hold check
+   * - ``aresetn``
+     - ``aclk``
+     - 8 ``aclk`` cycles
+     - at most 1,428.571 ps to its synchronizer, no hold check
+
+Port budgets
+------------
+
+In functional mode each port has the budget below, against which sign-off times the block.
+An input delay is the time after the clock edge (at the block's mean register clock
+arrival) by which your logic must bring the data to the pin. An output delay is the time
+that the block leaves to your logic after its pin, your register's setup included. A
+minimum of 0 means that the block holds against data that changes at that clock edge, and
+that its outputs change no earlier than the edge, so your receiving registers must meet
+hold from there. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min (ps)
+     - Output delay, max / min (ps)
+   * - ``pil_*``
+     - ``clk``
+     - 290 / 0
+     - 
+   * - ``rpl_req``
+     - ``clk``
+     - 320 / 0
+     - 
+   * - ``coef_*``, ``model_*``, ``rpl_busy``
+     - ``clk``
+     - 
+     - 320 / 0
+   * - ``s_axi_*``
+     - ``aclk``
+     - 700 / 0
+     - 700 / 0
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 357.143 / 0
+     - 357.143 / 0
+
+The scan pins carry no data in functional mode, where ``scan_en`` must be held low. In
+scan shift mode every port but the resets, ``scan_en`` included, has 3,000 ps of input or
+output delay against its own clock and a minimum of 0. The resets keep their functional
+bounds in both modes, except that ``aresetn`` has 714.286 ps in shift mode.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. Its grid takes M8 (horizontal) and
+M9 (vertical), and the abstract blocks every layer from M1 to M9 over the outline, so no
+chip wiring crosses the block. The M9 straps are the supply pins. In run route-7 they are
+0.98 um wide, with VDD at x = 3.16 + 4k um and VSS at x = 5.16 + 4k um, from y = 2.151 to
+133.929 um, 67 of each.
+
+Sign-off feeds each rail from chip bumps on a 40 um pitch, with both rails in the same
+columns and VSS half a pitch north of VDD. Each bump's pad, 16 um square, must land on the
+four M9 straps of its rail beneath it over its whole area, and sign-off feeds each of
+those straps every 2 um along the pad. In the block's own frame (origin at its south-west
+corner, orientation R0) the bumps stand at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns, x (um)
+     - Rows, y (um)
+     - Feed points
+   * - VDD
+     - 20, 60, 100, 140, 180, 220, 260
+     - 20, 60, 100
+     - 756
+   * - VSS
+     - 20, 60, 100, 140, 180, 220, 260
+     - 40, 80, 120
+     - 756
+
+Place your bumps there for each instance, mirrored with the instance if it is mirrored.
+Bumps elsewhere change the static drop, which was analysed only for this arrangement.
+
+The block's own static drop, from the bumps to its cells, has a limit of 2.5% of the
+0.7 V supply (17.5 mV) on each rail. Your package and bump drop adds to it, so the chip's
+budget must leave the block this share. Fill the table below from the ``ir`` check of the
+latest sign-off run. The figures given are those of run route-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Drop
+     - Worst instance
+     - Run
+   * - VDD
+     - 2.5% (17.5 mV)
+     - 2.01% (14.1 mV)
+     - ``u_coef.u_bank_high_5``
+     - route-7
+   * - VSS
+     - 2.5% (17.5 mV)
+     - 1.95% (13.7 mV)
+     - ``u_coef.u_bank_high_0``
+     - route-7
+
+On the testbench workload sign-off computes 110.7 mW for one instance (run route-7). The
+SRAMs' part of it rests on the kit's abstract macro model and is an estimate.
+
+Scan
+----
+
+The block is full scan with 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each on one
+clock, shifted at 100 MHz on both clock pins. ``scan_en`` drives every scan flip-flop's
+enable and every clock gate's test enable, and holds every SRAM's chip enable low, through
+the block's own buffer tree. The library's scan flip-flop has only an inverted output, so
+every stage inverts and a chain of odd length returns its input inverted. The base
+revision's chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Output
+   * - 0
+     - ``aclk``
+     - 251
+     - inverted
+   * - 1 to 9, 11 to 14
+     - ``clk``
+     - 796
+     - true
+   * - 10
+     - ``clk``
+     - 797
+     - inverted
+   * - 15
+     - ``clk``
+     - 782
+     - true
+
+The ECO revision adds its new flip-flops to these chains, so take its lengths and
+polarities from the chain list in its own folder.
+
+Placing the two instances
+-------------------------
+
+Place each instance with its west edge toward its carrier's FFT and its east edge toward
+the equalizer. Two orientations keep that: R0 and MX (mirrored about the east-west axis).
+Do not rotate the block by 90 degrees, since its wiring follows the routing direction of
+each layer, and do not use MY or R180, which would swap its west and east edges.
+
+The south edge carries no signals, so the two instances can face each other there, one in
+R0 and one in MX, with their north edges outward. Keep room above each north edge for its
+151 pins: the bulk lies between x = 112.6 and 122.3 um, and the scan inputs and unused
+address bits lie at x = 2.1 to 3.1 um. In an MX instance every y position in this guide is
+measured from the instance's top edge instead. No DRC was run on two instances side by
+side, so check the gap between them in your own DRC.
+
+Supported channel
+-----------------
+
+The phase fit supports a phase step under an eighth of a turn from one pilot to the next,
+that is a delay of up to 15 samples together with any dispersion that keeps the step
+within that bound (specification, section Phase fit).
+
+The smoother filters before the phase is removed, so a delay of tau samples scales every
+smoothed entry by the tap set's gain at that slope, and the coefficients grow by the
+inverse (design review finding D5, open in both revisions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NOISE_SEL``
+     - Delay (samples)
+     - Common gain
+   * - 3 (reset value)
+     - 6
+     - 0.92
+   * - 3
+     - 15
+     - 0.59
+   * - 7
+     - 4
+     - 0.89
+   * - 7
+     - 15
+     - 0.05
+
+Choose the tap set so that the gain at the largest delay you expect stays near 1, or
+correct the common gain downstream of the block.

@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -105,6 +105,12 @@ picture: $(FLOW_BUILD)/final.def scripts/layout_picture.tcl
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
 	@grep -E "^picture: " $(FLOW_BUILD)/picture.log
+
+# Second picture, the cells coloured by the unit whose registers they feed
+# It needs a Python with KLayout's module.
+PYTHON_EXE ?= python3
+picture-units: $(FLOW_BUILD)/final.def scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py $< doc/layout_units.png
 
 # Final netlist, without fillers and taps
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.def scripts/write_netlist.tcl

@@ -110,7 +110,7 @@ against 0.129), so the start is the base's DEF from the same stage.
 What was not checked
 --------------------
 
-The four-state check of the ECO netlist with the patched xcheck bench was not run by the ECO
-rules. The disturbance limit was seen to fail once, with the limit lowered to 100 in a
+The four-state check was not part of the ECO rules in this run; ``make eco-xcheck`` now
+runs it on the patched RTL with the patched x-check bench, and ``make eco-signoff`` calls it. The disturbance limit was seen to fail once, with the limit lowered to 100 in a
 scratch copy of the stage, and the layout check of ``scripts/eco_cones.py`` was seen to
 fail when the ECO netlist was given as the base.

@@ -101,6 +101,15 @@ counts cells, taps and macros over the core.
      - 0
      - 80,627 cells, 59.91% at the start
      - ``ir_grid.rst``, ``signoff_base.rst``
+   * - eco-1
+     - convergence ECO on route-7, GDS, full sign-off of the ECO configuration (all but
+       ``record`` passed; 176 cells added, 149 removed, 5 resized, 2 moved)
+     - +14.1 ps (0), SS, sign-off
+     - +9.1 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 68.7%
+     - 0
+     - 80,627 cells before the ECO, 59.91% at the start
+     - ``eco_first.rst``
 
 Continuous integration
 ----------------------

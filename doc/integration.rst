@@ -73,7 +73,7 @@ Hand-off views
 
 The corners are those of the ASAP7 libraries. Sign-off times the block at the slow and
 fast corners only, so the typical view has no sign-off behind it. The base revision is
-signed off (run route-7), and so is the ECO revision (run eco-1 and the release run).
+signed off (run route-7), and so is the ECO revision (release 1.0, runs/release.rst).
 
 .. list-table::
    :header-rows: 1

@@ -110,6 +110,15 @@ counts cells, taps and macros over the core.
      - 0
      - 80,627 cells before the ECO, 59.91% at the start
      - ``eco_first.rst``
+   * - release 1.0
+     - both revisions from a clean clone of c0bdc2c, SIGNOFF PASS and ``--release`` PASS for
+       each
+     - +18.2 ps base, +14.1 ps ECO, SS, sign-off
+     - +9.1 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 68.7%
+     - 0
+     - as route-7 and eco-1
+     - ``release.rst``
 
 Continuous integration
 ----------------------

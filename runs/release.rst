@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c0bdc2c, tagged ``v1.0``. Both revisions were signed off from a
+Release 1.0 is commit c0bdc2c. Both revisions were signed off from a
 clean clone of that commit, with an empty build folder, beside the locked limits, on 8
 threads.
 

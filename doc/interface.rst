@@ -328,7 +328,14 @@ Where requests meet
      - the replay reads the set it latched at its start; the commit changes the active
        set for later replays and fetches only
    * - commit against a window fetch
-     - a fetch reads all 96 bits in one cycle, from the set active in that cycle
+     - a fetch reads all 96 bits in one cycle, from the set active in that cycle. For a
+       read whose address is taken at the ``aclk`` edge that starts ``clk`` cycle H, that
+       cycle is H + 4 whenever the read fetches (word 0 always, word 1 or 2 when the held
+       copy does not hold the bin) and no replay reads the same pair. A set is active from
+       the second cycle after its last fresh word (see the specification's coefficient
+       banks section), so with that word on the east port in cycle M the read returns the
+       new set exactly when H is M - 2 or later, and the old set otherwise. The outcome is
+       exact, and the testbench checks it.
    * - overrun against a set in progress
      - the late pair is dropped and the set in progress completes unchanged
    * - two replay requests

@@ -375,6 +375,12 @@ address b / 4, bits 63:0 in the 256x64 macro and bits 95:64 in the 256x32 macro.
 of lanes writes the set that is not active. The commit at the end of a set, after the last
 bin is written, makes that set active and sets ``ACTIVE_VALID``.
 
+The commit comes in the cycle after the set's last fresh word (bin 1,023) is in the east
+output register, and the set is active from the cycle after the commit. For a last fresh
+word in cycle M, the commit is in cycle M + 1 and the set is active from cycle M + 2, so a
+bank read in cycle M + 1 still reads the old set. Both counts are exact. In the ECO
+revision they hold for every set that is committed.
+
 Schedule
 --------
 

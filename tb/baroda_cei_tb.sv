@@ -382,6 +382,9 @@ module baroda_cei_tb;
   // ------------------------------------------------------------------
   // register interface master
 
+  // the clk cycle that starts at the aclk edge taking the last read address
+  longint read_address_cycle;
+
   task automatic read_transfer(logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
                           input int ready_delay = 0, output bit aborted);
     int waited;
@@ -415,6 +418,7 @@ module baroda_cei_tb;
       s_axi_arvalid = 1'b0;
       return;
     end
+    read_address_cycle = cycle + 1;
     next_aclk();
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 16'($urandom);
@@ -1525,6 +1529,141 @@ module baroda_cei_tb;
     step::check_bin($urandom_range(1023), new_set, "window after a replay");
     step::wait_replays(1);
     step::check_errors(0, "axi");
+
+    // window reads against commits
+    test_fetch_commit();
+  endtask
+
+  // ------------------------------------------------------------------
+  // test: fetch_commit
+
+  // clk cycles from the address edge to the bank read, and from the last fresh word to the new set
+  localparam int FETCH_READ_DELAY = 4;
+  localparam int ACTIVE_DELAY = 2;
+
+  // address edges from 8 cycles before to 5 after the last fresh word, an even count of offsets
+  localparam int SWEEP_FIRST = -8;
+  localparam int SWEEP_LAST = 5;
+
+  task automatic test_fetch_commit();
+    int workload;
+    int sweep;
+    int reads;
+    int previous_bin;
+    int done;
+    int last_old[3];
+    int first_new[3];
+    longint first_last;
+    longint latency;
+    workload = find_case("workload");
+    sweep = SWEEP_LAST - SWEEP_FIRST + 1;
+    reads = 3 * sweep;
+    done = sets_done;
+    step::write_settings(workload);
+
+    // commit a first set and measure its latency
+    first_last = cycle + 200;
+    step::send_pair(set_of(workload, 0), first_last, 64);
+    step::wait_sets(done + 1);
+    step::check_commit(set_of(workload, 0));
+    latency = set_last_word(done + 1) - first_last;
+
+    // put the first address edge on an aclk rising edge
+    // Pairs then come PAIR_SPACING + 1 cycles apart, so the last fresh word moves to the
+    // other aclk phase from one set to the next while the offset steps by one.
+    next_aclk();
+    first_last = cycle + 200;
+    if ((first_last + latency + SWEEP_FIRST - cycle) % 2 != 0)
+      first_last++;
+
+    foreach (last_old[i]) begin
+      last_old[i] = SWEEP_FIRST - 1;
+      first_new[i] = SWEEP_LAST + 1;
+    end
+    previous_bin = -1;
+    fork
+      for (int read = 0; read < reads; read++)
+        step::send_pair(set_of(workload, (read + 1) % 2), first_last + read * (PAIR_SPACING + 1), 64);
+      for (int read = 0; read < reads; read++) begin
+        int offset;
+        int word;
+        int old_set;
+        int new_set;
+        int first_bin;
+        int bin;
+        int seen;
+        longint planned;
+        longint address_cycle;
+        longint last_word;
+        logic [31:0] data;
+        logic [1:0] response;
+        logic [31:0] old_word;
+        logic [31:0] new_word;
+        logic [31:0] expected;
+        bit expect_new;
+        string got;
+        offset = SWEEP_FIRST + read % sweep;
+        word = read / sweep;
+        old_set = set_of(workload, read % 2);
+        new_set = set_of(workload, (read + 1) % 2);
+        planned = first_last + read * (PAIR_SPACING + 1) + latency + offset;
+
+        // pick a bin that the two sets tell apart and that the held copy does not hold
+        first_bin = $urandom_range(1023);
+        bin = -1;
+        for (int index = 0; index < 1024 && bin < 0; index++) begin
+          int candidate;
+          candidate = (first_bin + index) % 1024;
+          if (candidate != previous_bin
+              && expected_word(old_set, candidate)[32 * word +: 32] != expected_word(new_set, candidate)[32 * word +: 32])
+            bin = candidate;
+        end
+        if (bin < 0) begin
+          fail($sformatf("read %0d: no bin tells set %0d from set %0d in word %0d", read, old_set, new_set, word));
+          bin = (previous_bin + 1) % 1024;
+        end
+        previous_bin = bin;
+        old_word = expected_word(old_set, bin)[32 * word +: 32];
+        new_word = expected_word(new_set, bin)[32 * word +: 32];
+
+        // send the address one aclk cycle ahead of its edge
+        step::wait_until(planned - 4);
+        step::read_reg(COEF + 16'(16 * bin + 4 * word), data, response);
+        address_cycle = read_address_cycle;
+        step::wait_sets(done + read + 2);
+        last_word = set_last_word(done + read + 2);
+        seen = int'(address_cycle - last_word);
+        if (seen != offset)
+          fail($sformatf("read %0d: address taken %0d cycles from the last fresh word, planned %0d", read, seen,
+                         offset));
+
+        // compare with the set active in the bank read cycle
+        expect_new = (address_cycle + FETCH_READ_DELAY >= last_word + ACTIVE_DELAY);
+        expected = expect_new ? new_word : old_word;
+        if (data === old_word)
+          got = $sformatf("the old set's 0x%08h", data);
+        else if (data === new_word)
+          got = $sformatf("the new set's 0x%08h", data);
+        else
+          got = $sformatf("0x%08h of neither set", data);
+        if (response !== OKAY)
+          fail($sformatf("read %0d: bin %0d word %0d at offset %0d: rresp %b", read, bin, word, seen, response));
+        else if (data !== expected)
+          fail($sformatf("read %0d: bin %0d word %0d at offset %0d returned %s, expected the %s set's 0x%08h", read,
+                         bin, word, seen, got, expect_new ? "new" : "old", expected));
+        $display("cycle %0d: read %0d, bin %0d word %0d at offset %0d returned %s", cycle, read, bin, word, seen, got);
+        if (data === old_word && seen > last_old[word])
+          last_old[word] = seen;
+        if (data === new_word && seen < first_new[word])
+          first_new[word] = seen;
+        step::check_commit(new_set);
+      end
+    join
+
+    // report the step of each word
+    foreach (last_old[i])
+      $display("word %0d: old set up to offset %0d, new set from offset %0d", i, last_old[i], first_new[i]);
+    step::check_errors(0, "fetch_commit end");
   endtask
 
   // ------------------------------------------------------------------
@@ -2130,7 +2269,8 @@ module baroda_cei_tb;
     case (test_name)
       "workload": limit = 26000;
       "replay": limit = 34000;
-      "axi": limit = 12000;
+      "axi": limit = 172000;
+      "fetch_commit": limit = 160000;
       "framing": limit = 26000;
       "reset_core": limit = 60000;
       "reset_axi": limit = 11000;
@@ -2156,6 +2296,7 @@ module baroda_cei_tb;
       "workload": test_workload();
       "replay": test_replay();
       "axi": test_axi();
+      "fetch_commit": test_fetch_commit();
       "framing": test_framing();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();

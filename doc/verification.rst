@@ -105,8 +105,22 @@ Runs
        before a commit and words 1 and 2 after it, and window reads beside a replay. Each
        read beside the replay names a new bin a few bins ahead of it and the next bank
        pair in turn, so that some fetches meet the replay's read of their pair, and every
-       word read is compared with the active set.
+       word read is compared with the active set. The run ends with the window reads
+       against commits of ``fetch_commit``.
      - Register interface, coefficient window
+   * - ``fetch_commit``
+     - One window read in each of 42 workload sets that alternate pairs 0 and 1, after a
+       first set that commits and gives the latency, with no replay. Pairs come 3,329
+       cycles apart, so the set's last fresh word falls in the other ``aclk`` phase from one
+       set to the next. The offset of a read is the cycle that the ``aclk`` edge taking its
+       address starts, minus the cycle of the set's last fresh word. Every offset from -8 to
+       5 is used once with word 0, once with word 1 and once with word 2, each time on a bin
+       that the held copy does not hold and whose word differs in the two sets. A read must
+       return the new set at offset -2 and later and the old set before, as the interface's
+       "Where requests meet" table and the specification's coefficient banks section give
+       it. The run prints, for each word, the last offset that returned the old set and the
+       first that returned the new one.
+     - Commit against a window fetch, in both ``aclk`` phases
    * - ``framing``
      - Beats without ``pil_first`` after reset and after ``ENABLE`` rises, a pair while
        ``ENABLE`` is low, a short X and a short Y (the abandoned pair opens the replay
@@ -155,8 +169,11 @@ Runs
        settings latched at its start.
      - Arithmetic corners, ``CONV_EXCEEDED``, settings latched at set start
 
-The bench list in ``design.json`` runs ``reset_both`` with seeds 1 and 2 and every other
-run once.
+The bench list in ``design.json`` runs ``reset_both`` with seeds 1 and 2, ``fetch_commit``
+only as the last part of ``axi``, and every other run once. Sign-off takes at most twelve
+runs, and the ECO revision's list already holds twelve. The reads against commits add 1.3 s
+to the ``axi`` run, which then takes 1.6 s of the 5.5 s of all nine runs
+(``tools/bench.sh verilator`` on the bench of commit 76751e0).
 
 Arithmetic cases
 ----------------
@@ -240,11 +257,6 @@ Not checked
      - The cycle in which the write reaches the core is not visible at the ports.
    * - A window fetch waiting at most one cycle behind a replay
      - Only the data of fetches beside a replay is checked, not their latency.
-   * - The cycle in which a window fetch reads its bank pair
-     - The specification fixes the set that a fetch reads, the one active in its access
-       cycle, but not that cycle. A fetch that reads a cycle early, or reads again until
-       the request falls, returns the same words. It differs only when a commit falls in
-       that cycle, which the bench cannot place from the ports.
    * - Which raw banks the smoother clocks on a read
      - Only power shows it. The data of banks other than the one selected is never used,
        and the pair spacing keeps ingest writes away from smoother reads.
@@ -291,6 +303,9 @@ specification:
        used, and ingest writes never meet smoother reads (the RTL asserts it), so only the
        raw banks' read power changes.
 
+The specification now gives the cycle of a fetch's bank read and of the commit, and the
+first two of these mutants are caught (see Mutant cases).
+
 A second draw (``--seed 2``), on the bench of commit 5d6ae4c, caught 28 of 30 and 18 of
 20. One of its mutants, a write that also writes ``CONV_THRESH``, had shown a gap in the
 bench and is now caught by the ``axi`` run. Its four survivors were judged from the RTL, not
@@ -303,6 +318,36 @@ proved, to change no port value:
 - The fit's busy flag is set by a reset. It only enables the fit's clock gate.
 - The write response flag is left out of the register reset. ``bvalid`` is masked while
   the reset is asserted, and the flag clears in that time.
+
+Mutant cases
+~~~~~~~~~~~~
+
+Each mutant below survived a draw and now has a case that fails on it. The failure was seen
+on a copy of the RTL with the mutant's one line changed, with ``tools/bench.sh verilator``
+running the bench list. Every other run passed on each copy. The same line changed in the
+ECO RTL fails ``fetch_commit`` at the same offset. The sign-off mutant check of the first
+draw (``--only mutants``) on the bench of commit 76751e0 then caught 29 of the 30 mutants
+drawn over all modules and all 20 in control logic, these two by the ``axi`` run. The
+smoother's raw read select is the one survivor left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Failure seen on the mutant
+   * - ``cei_coef`` line 81, ``fetch_request & fetch_open & ~fetch_busy`` inverted in the
+       fetch take (``u_coef.fetch_take``)
+     - ``axi``, reads against commits: a read at offset -2 must return the new set
+     - read 6: bin 139 word 0 at offset -2 returned the old set's 0x2eee6df8, expected the
+       new set's 0x87f16038. Words 1 and 2 fail at offset -2 too, since the mutant reads
+       its pair one cycle early.
+   * - ``cei_coef`` line 164, ``~fetch_go`` stuck at 1 in the pending fetch
+       (``u_coef.fetch_pending``)
+     - ``axi``, reads against commits: a read at offset -3 must return the old set
+     - read 5: bin 802 word 0 at offset -3 returned the new set's 0x8afa1f5a, expected the
+       old set's 0x12094ffc. Words 1 and 2 fail at offset -3 too, since the word returned
+       comes from the mutant's second read, one cycle late.
 
 Bad inputs
 ----------
@@ -317,6 +362,10 @@ active in reset, ``ACTIVE_VALID`` kept over a core reset, both spacing rules off
 ``ERR_LONG`` set by every stray beat, a W1C write that clears nothing, ignored byte strobes,
 registers kept over a register reset, ``arready`` high in register reset, a wrong
 ``CONV_EXCEEDED`` and an uncounted dropped pair. Every fault failed the run that covers it.
+A copy of the cases whose workload pairs 0 and 1 have the same ``coef.hex`` stops
+``fetch_commit`` with "read 0: no bin tells set 0 from set 1 in word 0". The check that
+each read's offset is the one planned has not been seen to fail, because no input moves the
+set's latency.
 
 The checks below were seen to fail on a copy of the RTL with one planted fault at a time:
 
@@ -454,7 +503,9 @@ Runs
 
 The three runs take 2.9 s of the 5.7 s that all 12 runs take in Verilator
 (``tools/bench.sh verilator`` on the patched copy of commit 0662359). Sign-off's bench
-check on the same copy reported 4.3 s of simulation for the 12 runs.
+check on the same copy reported 4.3 s of simulation for the 12 runs. With the reads against
+commits in ``axi``, the 12 runs took 10.0 s on the patched copy of commit 76751e0, where
+``eco/tb.patch`` applies unchanged, and every read saw the new set from offset -2 on.
 
 Results
 ~~~~~~~

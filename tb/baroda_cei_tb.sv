@@ -1530,7 +1530,7 @@ module baroda_cei_tb;
     step::wait_replays(1);
     step::check_errors(0, "axi");
 
-    // window reads against commits
+    // check window reads against commits
     test_fetch_commit();
   endtask
 
@@ -1541,7 +1541,8 @@ module baroda_cei_tb;
   localparam int FETCH_READ_DELAY = 4;
   localparam int ACTIVE_DELAY = 2;
 
-  // address edges from 8 cycles before to 5 after the last fresh word, an even count of offsets
+  // address edges from 8 cycles before to 5 after the last fresh word
+  // The count of offsets must be even, or the next word's sweep starts on the wrong aclk phase.
   localparam int SWEEP_FIRST = -8;
   localparam int SWEEP_LAST = 5;
 

@@ -317,6 +317,13 @@ Each entry h = {h_im, h_re} of the pilot matrix becomes::
     P_re = sat16((h_re cos - h_im sin + 2^14) >>> 15)
     P_im = sat16((h_re sin + h_im cos + 2^14) >>> 15)
 
+This saturation never acts, and it is kept only as a guard. A received part has 12 bits and
+a pilot symbol is (+-1, +-1), so an LS entry has a magnitude of at most 4,096. With the
+reflection folded back onto pilots 0 to 127, every tap set gives each pilot a weight of 0 or
+more, and the weights sum to 1,024, so a smoothed entry has a magnitude of at most 16,385
+after rounding. The phasor's magnitude is at most 32,776, so each part of P lies within
+16,391 of 0, about half of the sat16 range.
+
 The feeder delivers pilot matrices at one every 8 cycles with two lanes (16 with one), at
 least as fast as the lanes consume them.
 
@@ -448,6 +455,12 @@ ignored without error.
 Spacing exactly at 600 or 3,328 cycles is accepted. A dropped pair does not count as the
 last accepted pair. Before the first accepted pair after reset, both spacing rules are
 met. ``CTRL.ENABLE`` does not stop the spacing count, which follows bank use.
+
+Each dropped pair adds one to the dropped-pair count in ``COUNTS`` when it completes. A pair
+takes at least 128 cycles, and a dropped pair does not restart the spacing count. Pairs sent
+back to back are therefore dropped 25 at a time: the 25 pairs after an accepted pair end
+less than 3,328 cycles after it, and the 26th ends exactly 3,328 cycles after it and is
+accepted.
 
 Only symbols that can form a pair reach the raw banks: an X that keeps the 600-cycle rule,
 and a Y behind such a pending X. An orphan Y is never written, so it cannot disturb a

@@ -156,7 +156,7 @@ def figures(channel, result):
     if channel.gain == 0:
         return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
                 "evm": None, "evm_edge": None, "zero_coef": all(word == 0 for word in result["coef"]),
-                "exponents": exponents, "carries": carries}
+                "exponents": exponents, "carries": carries, "sigma2": channel.sigma2}
     power = []
     for bin_index, word in enumerate(result["coef"]):
         w = model.unpack_complex(word, 12, 4)
@@ -173,7 +173,8 @@ def figures(channel, result):
     edge_power = [power[b] for b in EDGE_BINS]
     evm_edge = 10 * math.log10(max(sum(edge_power) / len(edge_power), 1e-30))
     return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
-            "evm": evm, "evm_edge": evm_edge, "zero_coef": None, "exponents": exponents, "carries": carries}
+            "evm": evm, "evm_edge": evm_edge, "zero_coef": None, "exponents": exponents, "carries": carries,
+            "sigma2": channel.sigma2}
 
 
 def format_figures(values):
@@ -232,7 +233,7 @@ CASES = [
         "name": "high_noise",
         "purpose": "Low SNR with wide taps and SIGMA2 matched to the noise.",
         "noise_sel": 6, "sigma2": sigma2_for(6), "conv_thresh": 0x1000,
-        "bounds": {"evm": -10.0},
+        "bounds": {"evm": -10.0, "sigma2_flip": (5, 900)},
         "channels": [
             Channel(GAIN, 3.0, 1.0, 6, 401),
             Channel(GAIN, -2.0, -0.5, 6, 402),
@@ -316,7 +317,7 @@ CASES = [
         "purpose": "A noisy channel with tap set 5, which no other case uses, and SIGMA2 "
                    "matched to the noise.",
         "noise_sel": 5, "sigma2": sigma2_for(12), "conv_thresh": 0x1000,
-        "bounds": {"evm": -14.0},
+        "bounds": {"evm": -14.0, "sigma2_flip": (5, 900)},
         "channels": [Channel(GAIN, -2.5, -0.8, 12, 1302)],
     },
     {
@@ -354,6 +355,7 @@ BOUND_TEXT = {
     "near_c00": "dc0 product within 16 |S0| of its rounding point in at least %d pass",
     "exponents": "determinant exponents reach %d and %d",
     "carries_min": "coefficient parts that round up to 2048 and saturate, at least %d",
+    "sigma2_flip": "bins whose word changes with SIGMA2 bit %d flipped, at least %d",
 }
 
 
@@ -381,6 +383,9 @@ def evaluate(bounds, values, result, events, beats):
         elif name == "carries_min":
             figure = values["carries"]
             passed = figure >= bound
+        elif name == "sigma2_flip":
+            figure = flipped_bins(result, values["sigma2"], bound[0])
+            passed = figure >= bound[1]
         elif name == "exponents":
             figure = values["exponents"]
             passed = figure[0] <= bound[0] and figure[1] >= bound[1]
@@ -441,6 +446,12 @@ def lane_figures(result, sigma2):
             carries += sum(1 for value in lane["Vr"] for part in value
                            if (part * lane["Q"]) >> (lane["t"] - 1) == 4095)
     return (min(exponents), max(exponents)), carries
+
+
+def flipped_bins(result, sigma2, bit):
+    """Bins whose coefficient word changes when one bit of SIGMA2 is flipped."""
+    flipped = model.lanes(result["feeder"]["pilots"], sigma2 ^ (1 << bit))
+    return sum(1 for word, other in zip(result["coef"], flipped) if word != other)
 
 
 def clipped_fraction(beats):

@@ -1654,6 +1654,56 @@ module baroda_cei_tb;
     step::wait_sets(6);
     step::check_commit(set_of(workload, 2));
     step::check_errors(0, "framing end");
+    drop_stream(workload, last);
+  endtask
+
+  // send pairs back to back until 1,024 are dropped, then check the count exactly
+  // Of every 26 pairs the 25 after an accepted one end within 3,328 cycles of it and are
+  // dropped. The count is read at 1,023 and 1,024 so that the carry into bit 10 shows.
+  task automatic drop_stream(int workload, longint reference);
+    longint y_last;
+    int pairs;
+    int accepted_pairs;
+    int last_set;
+    int sets_before;
+    y_last = next_pair_end(reference);
+    reference = y_last - PAIR_SPACING;
+    pairs = 0;
+    accepted_pairs = 0;
+    sets_before = sets_done;
+    $display("cycle %0d: back-to-back pairs from %0d dropped pairs", cycle, drops_expected);
+    while (drops_expected < 1024) begin
+      bit accepted;
+      accepted = y_last >= reference + PAIR_SPACING;
+      step::send_pair(set_of(workload, pairs % 6), y_last, 64, accepted);
+      if (accepted) begin
+        reference = y_last;
+        last_set = set_of(workload, pairs % 6);
+        accepted_pairs++;
+      end else begin
+        drops_expected++;
+      end
+      pairs++;
+
+      // read the count just below the carry, with time left for the next drop
+      if (drops_expected == 1023) begin
+        step::wait_cycles(4);
+        step::check_reg(COUNTS, 32'(1023) << 16, 32'hFFFF_0000, "1,023 dropped pairs");
+        $display("cycle %0d: COUNTS read at 1,023 dropped pairs", cycle);
+        y_last = cycle + 2 + 127;
+        if (y_last >= reference + PAIR_SPACING)
+          fail($sformatf("drop stream: a pair ending at %0d would be accepted, not dropped", y_last));
+      end else begin
+        y_last = y_last + 128;
+      end
+    end
+    $display("cycle %0d: %0d pairs sent, %0d accepted, %0d dropped pairs in all", cycle, pairs, accepted_pairs,
+             drops_expected);
+    step::wait_cycles(4);
+    step::check_reg(COUNTS, 32'(1024) << 16, 32'hFFFF_0000, "1,024 dropped pairs");
+    step::wait_sets(sets_before + accepted_pairs);
+    step::check_commit(last_set);
+    step::check_errors(32'h1 << ERR_OVERRUN, "drop stream");
   endtask
 
   // ------------------------------------------------------------------
@@ -2131,7 +2181,7 @@ module baroda_cei_tb;
       "workload": limit = 26000;
       "replay": limit = 34000;
       "axi": limit = 12000;
-      "framing": limit = 26000;
+      "framing": limit = 120000;
       "reset_core": limit = 60000;
       "reset_axi": limit = 11000;
       "reset_both": limit = 56000;

@@ -115,8 +115,11 @@ Runs
        in progress completes unchanged, and a held request replays at the drop), a pair
        right after a dropped one, a pair at exactly 600 and 3,328 cycles, and a Y ending
        3,327 cycles after a pair (dropped, the active set stays). Each error is checked
-       with its own status bit and cleared with W1C.
-     - Framing table, review finding R2
+       with its own status bit and cleared with W1C. Last, 1,063 workload pairs back to
+       back, of which every 26th (41 in all) is accepted and the others are dropped.
+       ``COUNTS`` bits 31:16 are read at 1,023 and at 1,024 dropped pairs, and the whole
+       register after the last commit.
+     - Framing table, review finding R2, the dropped-pair count up to bit 10
    * - ``reset_core``
      - ``rst_n`` alone for 16 cycles while a set's words leave, with a STATUS read during
        it (SLVERR). In the first cycle after its synchronizer releases (cycle R + 2 for a
@@ -158,6 +161,11 @@ Runs
 The bench list in ``design.json`` runs ``reset_both`` with seeds 1 and 2 and every other
 run once.
 
+The drop stream makes the framing run 157,935 cycles long instead of 21,321. On the bench
+of commit bbdf651 the nine runs take 5.6 s in Verilator (``tools/bench.sh verilator``),
+1.6 s of it in the framing run, and sign-off's bench check reported 4.6 s of simulation,
+against 3.7 s and 3.1 s before the stream was added.
+
 Arithmetic cases
 ----------------
 
@@ -189,6 +197,12 @@ three cases are there for the arithmetic that they leave idle:
 The rounding channels were found by searching random delays, dispersions and seeds with
 the reference model. Each property is a bound that ``model/gen_cases.py`` checks when it
 writes the case, so a model change that loses one fails the generation.
+
+``high_noise`` (``SIGMA2`` 0x19E9) and ``taps_5`` (0x0682) also carry a bound on
+``SIGMA2`` bit 5, which is set in one and clear in the other. The model's lanes are run
+again with the bit flipped, and at least 900 of the 1,024 words of each set must change.
+The generation that wrote the committed files found 999 and 994 in ``high_noise`` and
+1,019 in ``taps_5``.
 
 Allowances
 ----------
@@ -260,6 +274,12 @@ Not checked
    * - A ``STATUS`` write while the core is in reset (review finding E3)
      - No run makes one; the outcome (OKAY, nothing cleared) rests on the register
        interface's write path, which never waits on the core.
+   * - The saturation of the derotated parts in the pilot feeder
+     - No input reaches it. The specification bounds every part within 16,391 of 0 (Pilot
+       feeder).
+   * - The wrap of the dropped-pair count at 65,536
+     - It takes about 2,620 accepted pairs and 8.7 million cycles. The framing run checks
+       the count up to 1,024.
 
 Mutation check
 --------------
@@ -303,6 +323,46 @@ proved, to change no port value:
 - The fit's busy flag is set by a reset. It only enables the fit's clock gate.
 - The write response flag is left out of the register reset. ``bvalid`` is masked while
   the reset is asserted, and the flag clears in that time.
+
+Two survivors of later draws were traced in the RTL, though not proved, and neither changes
+a port value, so no test can be written for them:
+
+- ``cei_seq`` line 75, ``u_seq.sigma2[5]`` inverted at the register's output, from the ECO
+  revision's first draw (the base register is the same). The inverted output also feeds
+  the register's hold path, so the stored bit toggles in every cycle between set starts.
+  The lane therefore sees the latched value in every second cycle after the set start and
+  its inverse in the cycles between. The lane adds ``SIGMA2`` in one cycle of each bin, and
+  at one lane the bins issue every other cycle on a schedule that is fixed from the set
+  start, so that cycle is always one in which the value is right. A copy of the base RTL with the mutant
+  written in this form passed all nine runs, while a copy that inverts only the bit that
+  the lane receives failed the ``workload`` and ``cases`` runs. The cases are not the
+  cause, because flipping the bit in the model changes most words of every set (see
+  Arithmetic cases).
+- ``cei_fit_derotate`` line 28, the low clamp's condition stuck at 0, from the base
+  revision's third draw. No input drives a derotated part below -32,768, because the
+  specification bounds every part within 16,391 of 0 (Pilot feeder). The high clamp is out
+  of reach for the same reason.
+
+The third draw's other survivor in the base revision, ``drop_count[10]`` stuck at 0, has a
+test now:
+
+.. list-table:: Mutant cases
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Failure seen on the mutant
+   * - ``cei_seq`` line 133 (line 142 in the ECO revision), ``u_seq.drop_count[10]`` stuck
+       at 0 in the count's hold path, so the bit clears in the first cycle without a drop
+     - ``framing`` run, the drop stream, with ``COUNTS`` read at 1,023 and 1,024 dropped
+       pairs
+     - "1,024 dropped pairs read of 0x0018: 0x0000002e, expected 0x04000000 under mask
+       0xffff0000", then "set 2: COUNTS reports 0 dropped pairs, expected 1024"
+
+The sign-off mutant check with ``--seed 3`` on the bench of commit bbdf651 caught 29 of 30
+mutants over all modules (1 set aside) and 19 of 20 in control logic. Its survivors are the
+derotation's low clamp above and a raw bank enable of the smoother, of the kind judged for
+the first draw.
 
 Bad inputs
 ----------
@@ -471,7 +531,10 @@ dropped-X record, the sequencer's last-word record, the fit's busy flag, the wri
 flag's reset, the smoother's raw bank enables), a bit of the dropped-pair counter that only
 1,024 drops reach, and the low clamp of the derotation, which no case drives. One of the 90
 mutants lay in the ECO's own logic (the commit gated by the measure), and the ``axi`` run
-caught it.
+caught it. The framing run now reaches 1,024 drops, and the low clamp is out of reach of
+every input (see Mutation check). On the patched copy of commit bbdf651 the ``--seed 3``
+draw caught 29 of 30 (1 set aside) and 19 of 20, with the counter's bit caught by the
+framing run.
 
 Each new check was seen to fail on the base RTL, with the patched bench and no RTL patch.
 The base runs still pass there, and the unpatched bench passes every base run on the base
@@ -546,6 +609,6 @@ Not checked in the ECO revision
        so m and the suppression are unknown, and on the ECO RTL it fails with unknown
        ``model_valid`` and ``coef_valid`` from cycle 1,526.
    * - Mutant ``u_seq.sigma2[5]`` inverted (``cei_seq``)
-     - It survived every run, although the ``cases`` run uses ``SIGMA2`` values with bit 5
-       set and clear and compares every coefficient, so no port shows it. It was not traced
-       in the RTL and stays open for the RTL's owner.
+     - No port shows it at one lane. The inverted bit toggles in every cycle between set
+       starts, and the lane reads it only in every second cycle after the set start, where
+       it is right (see Mutation check).

@@ -242,7 +242,7 @@ address p. Each pass, with the model as it stands at the start of the pass:
 1. Form ``det_p = H_xx H_yy - H_xy H_yx`` exactly (34-bit complex).
 2. Normalize: let h be the position of the highest set bit of ``|det_re| | |det_im|``
    (bitwise OR of the magnitudes), and s = max(0, h - 15). The CORDIC input is
-   ``(x, y) = (det_re >>> s, det_im >>> s)``, so |x| and |y| are at most 2^16.
+   ``(x, y) = (det_re >>> s, det_im >>> s)``, so ``|x|`` and ``|y|`` are at most 2^16.
 3. Take the angle a_p by the vectoring CORDIC below.
 4. Residual: ``theta_p = wrap16(a_p - 2 phi16(k_p))``.
 5. Pass 1 unwraps the residual from pilot to pilot:

@@ -280,8 +280,8 @@ CASES = [
         "name": "rounding",
         "purpose": "Moderate channels whose pass 1 products lie close to the rounding point "
                    "of a correction, so that the lowest Booth digit of a fit constant decides "
-                   "the rounding: S1 C11 within |S1| in sets 0 to 2, S0 C20 within |S0| in "
-                   "sets 3 and 4, and S0 C00 within 16 |S0| in set 5. The channels were found "
+                   "the rounding: S1 C11 within ``|S1|`` in sets 0 to 2, S0 C20 within ``|S0|`` in "
+                   "sets 3 and 4, and S0 C00 within ``16 |S0|`` in set 5. The channels were found "
                    "by a search over random delays, dispersions and seeds. Sets 3 and 4 carry "
                    "about 9 samples of delay, where the smoother's gain limits the EVM.",
         "noise_sel": 3, "sigma2": 0x0100, "conv_thresh": 0x1000,
@@ -350,9 +350,9 @@ BOUND_TEXT = {
     "zero_coef": "all coefficients zero %s",
     "det_clamp": "det clamps in %d bins",
     "cordic_zero": "CORDIC input (0, 0) at %d pilots",
-    "near_c11": "dc1 product within |S1| of its rounding point in at least %d pass",
-    "near_c20": "dc2 product within |S0| of its rounding point in at least %d pass",
-    "near_c00": "dc0 product within 16 |S0| of its rounding point in at least %d pass",
+    "near_c11": "dc1 product within ``|S1|`` of its rounding point in at least %d pass",
+    "near_c20": "dc2 product within ``|S0|`` of its rounding point in at least %d pass",
+    "near_c00": "dc0 product within ``16 |S0|`` of its rounding point in at least %d pass",
     "exponents": "determinant exponents reach %d and %d",
     "carries_min": "coefficient parts that round up to 2048 and saturate, at least %d",
     "sigma2_flip": "bins whose word changes with SIGMA2 bit %d flipped, at least %d",

@@ -167,8 +167,9 @@ is in reset completes at once with SLVERR and data 0. A core-backed read in flig
 core reset asserts ends with SLVERR. An address outside the map gives SLVERR for reads and
 writes. A write to a read-only register is ignored with OKAY. Writes to the coefficient
 window give SLVERR. Writes never wait on the core: a write of ``STATUS`` while the core is
-in reset completes with OKAY and clears nothing, since the core reset has cleared the
-sticky bits already.
+in reset completes with OKAY in as many ``aclk`` cycles as a write outside the reset, and
+clears nothing, since the core reset has cleared the sticky bits already. Its clear acts
+inside the reset, so a bit that an event sets after the release stays set.
 
 Registers
 ---------
@@ -340,6 +341,9 @@ Where requests meet
        active set; with ``ACTIVE_VALID`` low the request waits for the next commit
    * - suppressed set against a window fetch (ECO revision)
      - the fetch reads the kept active set, or answers SLVERR while ``ACTIVE_VALID`` is low
+   * - register reset against a write response that waits for ``s_axi_bready``
+     - the response is lost: ``s_axi_bvalid`` is low from the release on and never rises
+       for that write, and the next write completes normally
    * - register write against set start
      - a set latches ``NOISE_SEL``, ``SIGMA2`` and ``CONV_THRESH`` in the cycle it starts;
        a write that lands in that cycle or later applies to the next set

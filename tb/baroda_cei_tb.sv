@@ -41,6 +41,7 @@ module baroda_cei_tb;
   localparam int FRESH_STEP = (LANES == 2) ? 1 : 2;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
+  localparam int STATUS_RESET_CYCLES = 48;
 
   // bench allowances, in clk cycles
   localparam int START_ALLOWANCE = 16;
@@ -1689,6 +1690,54 @@ module baroda_cei_tb;
     $display("cycle %0d: core reset %0d cycles into a window read: %s", cycle, offset, outcome);
   endtask
 
+  // write STATUS with all ones in a core reset, then cut a symbol short at the release
+  // ERR_SHORT from pil_first beats in the first two cycles after the synchronizer releases is
+  // the earliest sticky event, so a clear that the write carried past the release removes it.
+  task automatic status_write_in_reset(int offset, int reference_cycles, int set);
+    logic [1:0] response;
+    bit aborted;
+    longint fall;
+    longint release_cycle;
+    longint issued;
+    longint finished;
+    longint last;
+    string what;
+    fall = cycle;
+    release_cycle = fall + STATUS_RESET_CYCLES;
+    fork
+      begin
+        rst_n = 1'b0;
+        step::wait_until(release_cycle);
+        rst_n = 1'b1;
+      end
+      begin
+        step::wait_cycles(offset);
+        next_aclk();
+        issued = cycle;
+        step::axi_write(STATUS, 32'hFFFF_FFFF, 4'hF, response, 0, 0, 0, aborted);
+        finished = cycle;
+      end
+      begin
+        step::send_symbol(set, 1'b0, release_cycle + 2, 1, 0, last);
+        step::send_symbol(set, 1'b0, release_cycle + 3, 1, 0, last);
+      end
+    join
+    commits_expected = 0;
+    active_set_bit = -1;
+    what = $sformatf("STATUS write %0d cycles into a core reset", issued - fall);
+    if (aborted)
+      fail($sformatf("%s was cut short", what));
+    else if (response !== OKAY)
+      fail($sformatf("%s: bresp %b, expected OKAY", what, response));
+    if (finished - issued > reference_cycles)
+      fail($sformatf("%s took %0d clk cycles, %0d outside the reset", what, finished - issued, reference_cycles));
+    if (finished > release_cycle)
+      fail($sformatf("%s ended in cycle %0d, after the release in cycle %0d", what, finished, release_cycle));
+    step::wait_cycles(4);
+    step::check_errors(32'h1 << ERR_SHORT, $sformatf("%s, then a symbol cut short after the release", what));
+    $display("cycle %0d: %s: bresp %b after %0d clk cycles", cycle, what, response, finished - issued);
+  endtask
+
   task automatic test_reset_core();
     int workload;
     longint pair_last;
@@ -1805,6 +1854,17 @@ module baroda_cei_tb;
       step::wait_sets(sets_done + 1);
       step::check_commit(set_of(workload, round));
     end
+
+    // measure a STATUS write outside the reset
+    next_aclk();
+    issued = cycle;
+    step::write_reg(STATUS, 32'h0);
+    reference_cycles = cycle - issued;
+    $display("STATUS write takes %0d clk cycles outside the core reset", reference_cycles);
+
+    // write STATUS with all ones at each aclk edge of a core reset, then set a bit at once
+    for (int offset = 0; offset + reference_cycles + 2 <= STATUS_RESET_CYCLES; offset += 2)
+      status_write_in_reset(offset, int'(reference_cycles), set_of(workload, 0));
     step::check_errors(0, "reset_core end");
   endtask
 
@@ -1828,6 +1888,7 @@ module baroda_cei_tb;
     bit aborted;
     longint last;
     int held_bin;
+    int waited;
     workload = find_case("workload");
     noisy = find_case("high_noise");
 
@@ -1917,6 +1978,42 @@ module baroda_cei_tb;
       step::check_reg(CONV_THRESH, 32'h0000_1000, 32'hFFFF_FFFF, $sformatf("half write with order %0d", order));
       step::check_reg(SIGMA2, 32'h0000_0BEE, 32'h0000_FFFF, $sformatf("write after a half write with order %0d", order));
     end
+
+    // aresetn while a write response waits for bready loses the response
+    fork
+      begin
+        step::axi_write(CONV_THRESH, 32'h0BAD_F00D, 4'hF, response, 0, 0, 40, aborted);
+        if (!aborted)
+          fail("write whose response waited over the register reset was not cut short");
+      end
+      begin
+        waited = 0;
+        do begin
+          aclk_sample();
+          waited++;
+        end while (s_axi_bvalid !== 1'b1 && waited < 20);
+        if (s_axi_bvalid !== 1'b1)
+          fail("write response never came before the register reset");
+        repeat (3) next_aclk();
+        pulse_axi_reset(AXI_RESET_CYCLES);
+      end
+    join
+    next_aclk();
+    s_axi_bready = 1'b1;
+    for (int index = 0; index < 24; index++) begin
+      aclk_sample();
+      if (s_axi_bvalid !== 1'b0) begin
+        fail($sformatf("bvalid %b in aclk cycle %0d after the register reset, for a lost write", s_axi_bvalid,
+                       index));
+        break;
+      end
+      next_aclk();
+    end
+    s_axi_bready = 1'b0;
+    $display("cycle %0d: no response after the register reset for the write it cut short", cycle);
+    step::write_reg(SIGMA2, 32'h0000_0CAB);
+    step::check_reg(CONV_THRESH, 32'h0000_1000, 32'hFFFF_FFFF, "write lost with its response");
+    step::check_reg(SIGMA2, 32'h0000_0CAB, 32'h0000_FFFF, "write after a lost response");
     step::check_errors(0, "reset_axi end");
   endtask
 

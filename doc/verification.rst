@@ -127,8 +127,14 @@ Runs
        and word 1 of that bin after the new commit must come from the new set, because the
        reset discards the held copy. Last, ``rst_n`` is asserted in each cycle of a window
        read, with a new set committed before each one: the read ends with OKAY and the
-       right word, or with SLVERR and 0, and never hangs.
-     - R3, R5, resets
+       right word, or with SLVERR and 0, and never hangs. Then ``STATUS`` is written with
+       all ones in each of 20 core resets of 48 cycles, starting at each ``aclk`` edge from
+       the reset's first to the last one whose write ends before the release, and two
+       ``pil_first`` beats in the first two cycles after the synchronizer releases cut a
+       symbol short. Every write must end with OKAY before the release, in no more ``clk``
+       cycles than a ``STATUS`` write that the run times outside the reset, and
+       ``ERR_SHORT`` must then read set.
+     - R3, R5, review finding E3, resets
    * - ``reset_axi``
      - ``aresetn`` alone for 8 ``aclk`` cycles with a read in flight while a set with
        non-reset settings is in progress: the set completes with its own settings, the
@@ -136,8 +142,12 @@ Runs
        first ``aclk`` cycle after release answers. A second ``aresetn`` covers the start of
        a set, which must take the reset values. Word 0 of one bin is read before the second
        reset, and word 1 of that bin after the set commits must come from the new set.
-       Last, ``aresetn`` falls between the address and the data of a write, in either
-       order: the half-taken write is lost, and the next write completes normally.
+       Then ``aresetn`` falls between the address and the data of a write, in either
+       order: the half-taken write is lost, and the next write completes normally. Last,
+       ``aresetn`` is asserted for 8 ``aclk`` cycles while a write's response waits with
+       ``s_axi_bready`` low. With ``s_axi_bready`` high, ``s_axi_bvalid`` must stay low for
+       24 ``aclk`` cycles after the release, the written register must read its reset
+       value, and the next write must complete normally.
      - Resets, settings latched at set start
    * - ``reset_both``
      - From the start state, both resets at minimum length, together and offset each way
@@ -257,9 +267,11 @@ Not checked
      - It belongs to the ECO revision's bench, run ``eco_suppress`` (see ECO revision).
    * - Scan shift
      - ``scan_en`` is held low, as in functional mode. Scan has its own check.
-   * - A ``STATUS`` write while the core is in reset (review finding E3)
-     - No run makes one; the outcome (OKAY, nothing cleared) rests on the register
-       interface's write path, which never waits on the core.
+   * - A clear from a ``STATUS`` write in core reset that acts at the start of cycle R + 5
+       or earlier, for a release in cycle R (review finding E3)
+     - No sticky bit can be set before then. The earliest event, ``ERR_SHORT`` from
+       ``pil_first`` beats in cycles R + 2 and R + 3, sets its bit at the start of cycle
+       R + 5, and an event wins over a clear in the same cycle.
 
 Mutation check
 --------------
@@ -293,16 +305,113 @@ specification:
 
 A second draw (``--seed 2``), on the bench of commit 5d6ae4c, caught 28 of 30 and 18 of
 20. One of its mutants, a write that also writes ``CONV_THRESH``, had shown a gap in the
-bench and is now caught by the ``axi`` run. Its four survivors were judged from the RTL, not
-proved, to change no port value:
+bench and is now caught by the ``axi`` run. Its four survivors change no port value under
+the specification's rules. The first and the last are proved so for their module (see
+Mutant proofs), the other two were judged from the RTL:
 
-- The ingest's record of a dropped X is updated in every cycle except the X's last one,
-  instead of in that cycle only. It holds the same value by the time a Y can use it.
-- The sequencer's record of the last word is never set. The feeder is always done before
-  the last word, so the commit comes in the same cycle as in the design.
-- The fit's busy flag is set by a reset. It only enables the fit's clock gate.
-- The write response flag is left out of the register reset. ``bvalid`` is masked while
-  the reset is asserted, and the flag clears in that time.
+- ``cei_ingest`` line 204: the record of a dropped X (``x_doomed``) is loaded from the
+  write flag of the last symbol started, in every cycle except a symbol's first beat and
+  an X's last beat, instead of at the X's last beat only. The record matters only at the
+  first and the last beat of a Y that follows a completed X, and the write flag changes
+  only at a first beat. An X takes at least 63 cycles from its first beat to its last, so
+  at the X's end and at the Y's first beat the mutant holds the design's value. During
+  that Y the write flag is the inverse of the record, so the mutant reloads the same value
+  up to the Y's last beat. Any other symbol after the X drops the pending X or becomes the
+  new one, and no Y can read the record while that symbol is open. This holds for every
+  input after a reset, inside the specification's rules or not.
+- ``cei_seq`` line 105: the sequencer's record of the last word (``words_seen``) is never
+  set, so the commit needs the feeder's done flag and the last fresh word in one cycle.
+  The feeder's record (``feed_seen``) is set in the cycle after its done flag, which rises
+  one cycle after the feeder issues bin 1,023, and that bin leaves east as the set's last
+  fresh word LANE_DEPTH + 1 = 21 cycles after its issue (the RTL asserts this depth in
+  every run). The feeder's record is therefore set 19 cycles before the last word, and the
+  commit comes in the cycle after that word in both. A core reset clears the set, the
+  feeder and the lanes together, and the next set needs a full pair of 128 beats. In the
+  ECO revision (line 108) the last word is found from its bin alone, and the same order
+  holds.
+- ``cei_fit`` line 143: the fit's busy flag is set by a reset. It only enables the fit's
+  clock gate.
+- ``cei_axi`` line 168: the write response flag (``response_valid``) is left out of the
+  register reset. While the synchronized reset is high ``bvalid`` is masked, so the flag
+  loads ``write_now``, and the held address and data that make ``write_now`` clear at the
+  first reset edge. The flag can therefore differ from the design's only in the second
+  cycle of the reset, where ``bvalid`` is still masked. A port sees the mutant only after
+  a register reset of one ``aclk`` cycle at the synchronizer output, with a write
+  completing in that cycle: the mutant then answers the lost write. The specification
+  requires 8 ``aclk`` cycles. The ``reset_axi`` case of a response held over ``aresetn``
+  passes on this mutant.
+
+The same draw, repeated on the bench with the ``STATUS`` writes in core reset and the
+response held over ``aresetn``, gave the same verdicts for every mutant (28 of 30 and 18 of
+20, the same four survivors).
+
+Mutant cases
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Failure seen on the mutant
+   * - ``cei_axi`` line 168, ``response_valid`` left out of the register reset
+     - None under the specification's rules. The ``reset_axi`` case of a write response
+       held over ``aresetn`` was run on it.
+     - None: all nine runs pass, and the proof below finds it equal to the design for
+       every register reset of two ``aclk`` cycles or more.
+   * - ``cei_ingest`` line 204, ``x_end`` inverted for ``x_doomed``
+     - None exists: the module is proved equal to the design for every input after a
+       reset.
+     - None
+   * - ``cei_seq`` line 105, ``set_busy & ~commit`` stuck at 0 for ``words_seen``
+     - None under the specification's rules, judged from the RTL and not proved.
+     - None
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``tests/formal/mutant_proofs.py`` proves two survivors equal to the design at the ports of
+their module. For each proof it copies the module and a copy with the mutant's change into
+``build/formal``, puts both under a miter (``tests/formal/*_miter.sv``) that resets them,
+then compares every output in every cycle (the register interface's data outputs under
+their valid), and runs SymbiYosys with ABC's PDR engine. Undefined values, such as the
+ingest's pilot lookup past a symbol's last beat, are taken as 0 in both copies. Two proofs
+are expected to fail, to show that each miter finds a real difference. You run it with
+``python3 tests/formal/mutant_proofs.py``. It fails when ``sby`` is missing, a change does
+not match the RTL, or a verdict differs from the expected one, including a time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Change
+     - Inputs
+     - Expected
+     - Seen
+   * - ``ingest_x_doomed``
+     - the ``cei_ingest`` line 204 mutant
+     - any, after three cycles of reset
+     - PASS
+     - PASS, 490 s
+   * - ``ingest_x_doomed_cleared``
+     - the record of a dropped X written with 0 (a real fault)
+     - any, after three cycles of reset
+     - FAIL
+     - FAIL at step 197
+   * - ``axi_response_reset``
+     - the ``cei_axi`` line 168 mutant
+     - any, with every synchronized register reset two ``aclk`` cycles or longer
+     - PASS
+     - PASS, 3 s
+   * - ``axi_response_reset_one_cycle``
+     - the ``cei_axi`` line 168 mutant
+     - any, with register resets of one cycle allowed
+     - FAIL
+     - FAIL at step 16
+
+The times are those of one run of the script on the RTL of release 1.0, with a mutant
+check running beside it. Apart from the reset rules, every input of the module is left
+free, which covers more than the block's ports can drive.
 
 Bad inputs
 ----------
@@ -353,6 +462,16 @@ The checks below were seen to fail on a copy of the RTL with one planted fault a
    * - write channel not reset by ``aresetn``
      - ``reset_axi``
      - the write after the half-taken one never gets ``awready``
+   * - ``awready`` held low while the core is in reset
+     - ``reset_core``
+     - "STATUS write 2 cycles into a core reset took 54 clk cycles, 8 outside the reset",
+       then that it ended after the release and that ``ERR_SHORT`` was cleared
+   * - SLVERR for a ``STATUS`` write while the core is in reset
+     - ``reset_core``
+     - "STATUS write 2 cycles into a core reset: bresp 10, expected OKAY"
+   * - write response flag kept over a register reset
+     - ``reset_axi``
+     - "bvalid 1 in aclk cycle 1 after the register reset, for a lost write"
 
 ECO revision
 ------------

@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -324,6 +324,11 @@ model:
 # Bench runs
 bench:
 	sh tools/bench.sh verilator
+
+# Prove two surviving mutants equal to the design, each with a proof that must fail
+# It takes about ten minutes and runs outside CI.
+mutant-proofs:
+	python3 tests/formal/mutant_proofs.py
 
 test: bench check-floorplan-fails scan-check-fails targets-fails
 

@@ -156,7 +156,7 @@ def figures(channel, result):
     if channel.gain == 0:
         return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
                 "evm": None, "evm_edge": None, "zero_coef": all(word == 0 for word in result["coef"]),
-                "exponents": exponents, "carries": carries}
+                "exponents": exponents, "carries": carries, "sigma2": channel.sigma2}
     power = []
     for bin_index, word in enumerate(result["coef"]):
         w = model.unpack_complex(word, 12, 4)
@@ -173,7 +173,8 @@ def figures(channel, result):
     edge_power = [power[b] for b in EDGE_BINS]
     evm_edge = 10 * math.log10(max(sum(edge_power) / len(edge_power), 1e-30))
     return {"model_edge": model_edge, "model_worst": model_worst, "span": span, "pilot_edge": pilot_edge,
-            "evm": evm, "evm_edge": evm_edge, "zero_coef": None, "exponents": exponents, "carries": carries}
+            "evm": evm, "evm_edge": evm_edge, "zero_coef": None, "exponents": exponents, "carries": carries,
+            "sigma2": channel.sigma2}
 
 
 def format_figures(values):
@@ -333,6 +334,20 @@ CASES = [
     },
 ]
 
+# Reciprocal digit case
+# The channel and SIGMA2 were found by a search over random channels with gain ripple for
+# bins with M = 0x8ea3 whose word the last quotient digit decides.
+CASES.append({
+    "name": "reciprocal",
+    "purpose": "A channel with gain ripple whose bins 90 and 876 have the reciprocal "
+               "mantissa M = 0x8ea3, the only one for which the low bit of 11 M decides a "
+               "quotient digit of the second step unit. In both bins the last digit of "
+               "Q = 0xe5ba decides the rounding of a coefficient part.",
+    "noise_sel": 3, "sigma2": 0x02b5, "conv_thresh": 0x1000,
+    "bounds": {"evm": -20.0, "late_digits_min": 2},
+    "channels": [Channel(900, -4.88, -2.33, 30, 31, ripple=(0.2, 2.9, 0.0), loss=(1.0, 0.74))],
+})
+
 # the determinant figures need the SIGMA2 of the channel's case
 for case in CASES:
     for channel in case["channels"]:
@@ -354,6 +369,7 @@ BOUND_TEXT = {
     "near_c00": "dc0 product within 16 |S0| of its rounding point in at least %d pass",
     "exponents": "determinant exponents reach %d and %d",
     "carries_min": "coefficient parts that round up to 2048 and saturate, at least %d",
+    "late_digits_min": "words that change when 11 M loses its low bit in the last two quotient digits, at least %d",
 }
 
 
@@ -380,6 +396,9 @@ def evaluate(bounds, values, result, events, beats):
             passed = figure >= bound
         elif name == "carries_min":
             figure = values["carries"]
+            passed = figure >= bound
+        elif name == "late_digits_min":
+            figure = late_digit_words(result, values["sigma2"])
             passed = figure >= bound
         elif name == "exponents":
             figure = values["exponents"]
@@ -441,6 +460,54 @@ def lane_figures(result, sigma2):
             carries += sum(1 for value in lane["Vr"] for part in value
                            if (part * lane["Q"]) >> (lane["t"] - 1) == 4095)
     return (min(exponents), max(exponents)), carries
+
+
+def quotient_digits(m, late_multiples):
+    """floor(2^31 / M) by four radix-16 digits from the remainder 2^15, as the lane forms it.
+
+    The first two digits compare against k M and the last two against late_multiples[k],
+    so a fault in the multiples of the second step unit can be planted.
+    """
+    if m == 1 << 15:
+        return 1 << 16
+    remainder = 1 << 15
+    quotient = 0
+    for step in range(4):
+        multiples = late_multiples if step >= 2 else {k: k * m for k in range(1, 16)}
+        digit = max([k for k in range(1, 16) if 16 * remainder >= multiples[k]], default=0)
+        remainder = 16 * remainder - (multiples[digit] if digit else 0)
+        quotient = 16 * quotient + digit
+    return quotient
+
+
+def coefficient_parts(lane, q):
+    """The lane's coefficient parts from its Vr and exponent with another quotient."""
+    t = lane["t"]
+    parts = []
+    for value in lane["Vr"]:
+        for part in value:
+            if t >= 1:
+                parts.append(model.sat((part * q + (1 << (t - 1))) >> t, 12))
+            else:
+                parts.append(model.sat(part * q * (1 << -t), 12))
+    return parts
+
+
+def late_digit_words(result, sigma2):
+    """Bins whose word changes when 11 M loses its low bit in the last two quotient digits."""
+    pilots = result["feeder"]["pilots"]
+    count = 0
+    for b in range(model.BINS):
+        lane = model.lane_bin(pilots[b >> 3], pilots[(b >> 3) + 1] if b < 1016 else None, b & 7, sigma2)
+        exact = {k: k * lane["M"] for k in range(1, 16)}
+        if quotient_digits(lane["M"], exact) != lane["Q"]:
+            raise ValueError("digit recurrence gives another quotient than the model for M = %d" % lane["M"])
+        late = dict(exact)
+        late[11] &= ~1
+        faulty = quotient_digits(lane["M"], late)
+        words = [part for value in lane["w"] for part in value]
+        count += int(coefficient_parts(lane, faulty) != words)
+    return count
 
 
 def clipped_fraction(beats):

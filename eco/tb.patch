@@ -12,11 +12,11 @@
    string first_error;
  
    // case store
--  string case_names[11] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding",
--                             "full_scale", "taps_2", "taps_5", "extreme"};
-+  string case_names[17] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding",
+-  string case_names[12] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding",
+-                             "full_scale", "taps_2", "taps_5", "extreme", "reciprocal"};
++  string case_names[18] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding",
 +                             "full_scale", "taps_2", "taps_5", "extreme", "eco/equal", "eco/above", "eco/high_equal",
-+                             "eco/high_above", "eco/unconverged", "eco/top_bit"};
++                             "eco/high_above", "eco/unconverged", "eco/top_bit", "reciprocal"};
    typedef struct {
      string name;
      int first_set;

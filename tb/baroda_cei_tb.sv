@@ -97,8 +97,8 @@ module baroda_cei_tb;
   string first_error;
 
   // case store
-  string case_names[11] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding",
-                             "full_scale", "taps_2", "taps_5", "extreme"};
+  string case_names[12] = '{"workload", "delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding",
+                             "full_scale", "taps_2", "taps_5", "extreme", "reciprocal"};
   typedef struct {
     string name;
     int first_set;
@@ -2041,8 +2041,8 @@ module baroda_cei_tb;
 
   task automatic test_cases();
     string names[] = '{"delay_one", "edge_phase", "high_noise", "no_converge", "ripple", "rounding", "full_scale",
-                       "taps_2", "taps_5", "extreme"};
-    int indices[10];
+                       "taps_2", "taps_5", "extreme", "reciprocal"};
+    int indices[11];
     longint pair_last;
     int count;
     foreach (names[i])

@@ -149,10 +149,10 @@ Runs
    * - ``cases``
      - Every set of each other case (``delay_one``, ``edge_phase``, ``high_noise``,
        ``no_converge``, ``ripple``, ``rounding``, ``full_scale``, ``taps_2``, ``taps_5``,
-       ``extreme``) with its own settings, 26 sets in all, so that every ``NOISE_SEL``
-       value is used. Random settings are written while each set is in progress
-       and the next case's settings before the next pair, so every set must use the
-       settings latched at its start.
+       ``extreme``, ``reciprocal``) with its own settings, 27 sets in all, so that every
+       ``NOISE_SEL`` value is used. Random settings are written while each set is in
+       progress and the next case's settings before the next pair, so every set must use
+       the settings latched at its start.
      - Arithmetic corners, ``CONV_EXCEEDED``, settings latched at set start
 
 The bench list in ``design.json`` runs ``reset_both`` with seeds 1 and 2 and every other
@@ -162,7 +162,7 @@ Arithmetic cases
 ----------------
 
 The channel cases give nearly the same Gram determinant in every bin and small fit sums, so
-three cases are there for the arithmetic that they leave idle:
+four cases are there for the arithmetic that they leave idle:
 
 .. list-table::
    :header-rows: 1
@@ -185,10 +185,21 @@ three cases are there for the arithmetic that they leave idle:
      - 1
      - Inputs far past full scale with ``SIGMA2`` at 0xFFFF, so that the determinant
        exponent reaches 35
+   * - ``reciprocal``
+     - 1
+     - Bins 90 and 876 with the reciprocal mantissa M = 0x8ea3, the one mantissa whose
+       quotient changes when 11 M loses its low bit in the step unit of the last two
+       digits. In both bins that change of Q = 0xe5ba by 1 moves the rounding of one
+       coefficient part.
 
 The rounding channels were found by searching random delays, dispersions and seeds with
-the reference model. Each property is a bound that ``model/gen_cases.py`` checks when it
-writes the case, so a model change that loses one fails the generation.
+the reference model. The ``reciprocal`` channel and its ``SIGMA2`` of 0x02b5 were found by
+a search over random channels with gain ripple for bins at M = 0x8ea3. That this is the
+only such mantissa was found by running the digit recurrence, with and without the low bit
+of 11 M, over all 32,768 mantissas. Each property is a bound that ``model/gen_cases.py``
+checks when it writes the case, so a model change that loses one fails the generation. The
+``reciprocal`` bound counts the words that the planted digit fault changes, and it failed
+(0 words) with ``SIGMA2`` set to 0x02b4 in a copy of the generator.
 
 Allowances
 ----------
@@ -303,6 +314,71 @@ proved, to change no port value:
 - The fit's busy flag is set by a reset. It only enables the fit's clock gate.
 - The write response flag is left out of the register reset. ``bvalid`` is masked while
   the reset is asserted, and the flag clears in that time.
+
+A third draw (``--seed 1``), on the bench of commit 28b511c, caught 24 of 30 (26 needed)
+and 19 of 20. One of its survivors, the low bit of 11 M stuck at 0 in the reciprocal's
+second step unit, changes the quotient of one mantissa only, and the ``reciprocal`` case
+now catches it (see Mutant cases). With that case, on the bench of commit e6b317e,
+the same draw caught 25 of 30 and 19 of 20, so it still misses the bar over all modules by
+one mutant. The five survivors below were judged from the RTL, not proved, to change no
+port value for any input that the specification allows, so no test can be written for
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+   * - ``cei_lane_coefficient`` line 60, bit 3 of the exponent stuck at 1 in the limit of
+       bit 31 of the saturation check
+     - The limit moves only at det exponents 20 to 23, where bit 31 of Vr Q drops out of
+       the check. At those exponents ``|Vr Q|`` stays below 2^30.7, so that bit is never
+       set. The bound follows from ``|V|^2 <= 2^12 (det g + 5 g^2)``, with g the other
+       column's Gram diagonal, which is below 2^18 + ``SIGMA2`` because a smoothed part
+       cannot pass 2^14 from 12-bit inputs, and from ``Q det <= 2^(16 + e) (1 + 2^-15)``.
+       A random search of extreme pilot matrices through the reference model found no
+       product above 2^30 at those exponents.
+   * - ``cei_lane`` line 275, bit 94 of ``residual_7`` inverted on its load
+     - The register takes the inverted bit two cycles before ``residual_9`` reads it and
+       inverts it again in the cycle between, because one lane takes a bin at most every
+       other cycle and its clock runs while a bin is in flight (the RTL asserts both). The
+       value read is always the right one.
+   * - ``cei_seq`` line 104, ``set_busy`` stuck at 1 in the update of ``feed_seen``
+     - ``feed_seen`` could then be set outside a set. ``feed_done`` pulses once in each
+       set, after the set's start and before its commit, and ``feed_seen`` clears at the
+       commit, so the flag takes the same values as in the design.
+   * - ``cei_fit`` line 156, ``streaming && entry_valid`` stuck at 1 in the stream count
+     - The count would also step on an ``entry_index`` of 3 without a valid entry in the
+       fit's stream. The smoother's index moves only with a valid entry, its 512 entries
+       come on consecutive cycles inside the fit's stream, and it wraps to 0 at the last
+       one, so the index is 3 only on such an entry.
+   * - ``cei_fit`` line 347, ``start`` stuck at 0 in the update of ``conv_measure``
+     - The measure would also load on a correction in the cycle of a start. Corrections
+       finish only inside a set, and a start comes only while the fit is idle (the RTL
+       asserts it), so the two never meet.
+
+The second argument rests on the lane's own assertions. The other four rest on an
+invariant each, which was also run as an assertion in a copy of the RTL: ``feed_done`` or
+``feed_seen`` implies ``set_busy``, an ``entry_index`` of 3 implies a valid entry in the
+fit's stream, ``start`` never meets ``correction_done``, and ``|Vr Q| < 2^31`` at
+exponents 20 to 23. All nine runs passed with them, and each assertion failed in the
+``cases`` run when its condition was inverted. This shows the invariants over the bench's
+stimulus only, not for every input.
+
+Mutant cases
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Failure seen on the mutant
+   * - ``cei_lane_reciprocal`` line 84, bit 0 of 11 M in the second step unit
+       (``odd_b[100]``) stuck at 0
+     - ``reciprocal``, in the ``cases`` run
+     - set 32 bin 90: 0x3bf2060f11320daedbc331e3, expected 0x3bf2060f11310daedbc331e3,
+       and one more mismatch in bin 876
 
 Bad inputs
 ----------

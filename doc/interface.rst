@@ -331,6 +331,10 @@ Where requests meet
      - a fetch reads all 96 bits in one cycle, from the set active in that cycle
    * - overrun against a set in progress
      - the late pair is dropped and the set in progress completes unchanged
+   * - ingest writes against smoother reads on the raw banks
+     - never meet: the 600-cycle rule keeps the next X's writes after the smoother's last
+       read, in cycle 550 after the pair's last beat; the RTL asserts it, and a write
+       enables only the four banks that it writes
    * - two replay requests
      - the second is ignored while ``rpl_busy`` is high
    * - status event against a W1C write

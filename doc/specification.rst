@@ -554,9 +554,59 @@ between the two clocks.
 
 Scan shift runs at 100 MHz on both clocks. No clock is asynchronous to another.
 
+Clock gating
+------------
+
 Clock gates (``cei_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop the
 smoother, the fit and each lane between sets. Each gate is enabled while its unit works on
 a set, and also while the core reset is asserted, so that gated registers see the reset.
+A gate that is enabled in a cycle passes the rising edge of ``clk`` that ends the cycle.
+
+An SRAM macro's clock pulses only at the end of a cycle in which the macro's chip enable is
+high, because its wrapper gates the clock with that enable (see Data flow). Each pulse
+costs 2.69 pJ in the macro's Liberty model (1.345 pJ on each edge), so an enable that is
+high when no word is needed costs power and changes nothing else. In functional mode the
+fit's clock gate and the raw banks' chip enables must therefore follow the table below.
+Cycles are counted from the last beat of an accepted pair (cycle 0) at ``LANES = 1``, as in
+the schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - High
+     - Low
+   * - fit clock gate
+     - in cycles 2 to 3,201 of every set (2 to 2,175 at ``LANES = 2``), from the set's start
+       until the feeder has issued its last bin, 20 cycles before the set's last fresh
+       word, and in every cycle in which the synchronized core reset is asserted
+     - in every other cycle
+   * - raw bank chip enable for a read
+     - for one bank in each of cycles 3 to 550 of every set, the bank whose word the
+       smoother takes in that cycle
+     - for the other seven banks in those cycles, and for every bank in any other cycle
+       without a write
+   * - raw bank chip enable for a write
+     - for the four banks of the written column, in each cycle in which the ingest writes
+       a beat
+     - for the other four banks in that cycle, which is never a read cycle
+
+The synchronized core reset is asserted in cycles A + 1 to B, where A is the cycle at whose
+start ``clk`` first takes ``rst_n`` low and B the cycle at whose start it first takes it
+high again. A set that the core reset stops keeps the fit's gate enabled into the reset,
+and its smoother reads end in cycle A + 1, when the smoother's registers take the reset.
+From cycle B + 1 on, the fit's gate stays closed until the next set starts, whatever state
+the reset found.
+
+A set's smoother reads each raw word that its filter needs, 548 reads, and its pair writes
+512 bank words (128 beats of four banks). These 1,060 macro clock pulses cost 1.2 mW at the
+maximum rate of one pair every 3,328 cycles. Enabling all eight raw banks on every
+smoother read would add 3,836 pulses a set (4.3 mW), and a raw bank chip enable held high
+would clock all eight raw banks in every cycle (30 mW), against the block's 110.6 mW (see
+Power). The fit's gate closes between sets because the block may wait for the next pair
+for any length of time. It closes after the core reset for the same reason: a gate held
+open from the reset until the end of the first set would clock the fit's registers for as
+long as no pair arrives.
 
 Resets
 ------

@@ -1,5 +1,18 @@
 // Baroda-CEI top-level testbench
 
+// counts from the power monitors bound into the SRAM macros and clock gates
+package baroda_cei_tb_power;
+  event census;
+  int macros;
+  int raw_banks;
+  int gates;
+  int fit_gates;
+  int raw_reads;
+  int raw_writes;
+  int idle_edges;
+  int fit_edges;
+endpackage
+
 module baroda_cei_tb;
   import cei_pkg::LANES;
 
@@ -41,6 +54,14 @@ module baroda_cei_tb;
   localparam int FRESH_STEP = (LANES == 2) ? 1 : 2;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
+
+  // access and clock gate windows, in cycles after a pair's last beat
+  localparam int RAW_READ_FIRST = 3;
+  localparam int RAW_READ_LAST = 550;
+  localparam int FIT_GATE_FIRST = 2;
+  localparam int FIT_GATE_LAST = (LANES == 2) ? 2175 : 3201;
+  localparam int MACRO_COUNT = 26;
+  localparam int RAW_BANK_COUNT = 8;
 
   // bench allowances, in clk cycles
   localparam int START_ALLOWANCE = 16;
@@ -161,6 +182,24 @@ module baroda_cei_tb;
   // pilot port state
   bit idle_random;
 
+  // macro and clock gate monitor state
+  typedef struct {
+    longint first;
+    longint last;
+  } window_t;
+
+  window_t read_windows[$];
+  window_t fit_windows[$];
+  bit power_on;
+  bit macros_watched;
+  bit fit_watched;
+  bit rst_sampled_low;
+  longint rst_window_first;
+  longint rst_window_last;
+  longint raw_read_total;
+  longint raw_write_total;
+  longint fit_edge_total;
+
   // ------------------------------------------------------------------
   // reporting
 
@@ -177,6 +216,10 @@ module baroda_cei_tb;
   task automatic finish_run(string reason);
     if (reason != "")
       fail(reason);
+    if (macros_watched)
+      $display("run %s: %0d raw bank writes and %0d raw bank reads", test_name, raw_write_total, raw_read_total);
+    if (fit_watched)
+      $display("run %s: %0d fit clock edges", test_name, fit_edge_total);
     $display("run %s: %0d cycles, %0d sets, %0d replays, %0d mismatches",
              test_name, cycle, sets_done, replays_done, errors);
     if (errors == 0)
@@ -651,6 +694,8 @@ module baroda_cei_tb;
 
     static task automatic expect_set(int set, longint last_beat);
       expect_t entry;
+      read_windows.push_back('{last_beat + 64'(RAW_READ_FIRST), last_beat + 64'(RAW_READ_LAST)});
+      fit_windows.push_back('{last_beat + 64'(FIT_GATE_FIRST), last_beat + 64'(FIT_GATE_LAST)});
       entry.set = set;
       entry.last_beat = last_beat;
       entry.model_seen = 1'b0;
@@ -1095,6 +1140,132 @@ module baroda_cei_tb;
           && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
         fail($sformatf("register reset: awready %b wready %b bvalid %b arready %b rvalid %b, expected all low",
                        s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // macro and clock gate monitor
+
+  function automatic bit in_windows(ref window_t windows[$], input longint at);
+    foreach (windows[i])
+      if (at >= windows[i].first && at <= windows[i].last)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // count the bound monitors once they have all started
+  // Sign-off's bench takes no bound monitor, so only +power makes their absence a failure.
+  initial begin
+    bit required;
+    required = $test$plusargs("power");
+    power_on = 1'b0;
+    macros_watched = 1'b0;
+    fit_watched = 1'b0;
+    rst_sampled_low = 1'b0;
+    rst_window_first = -100;
+    rst_window_last = -100;
+    raw_read_total = 0;
+    raw_write_total = 0;
+    fit_edge_total = 0;
+    baroda_cei_tb_power::macros = 0;
+    baroda_cei_tb_power::raw_banks = 0;
+    baroda_cei_tb_power::gates = 0;
+    baroda_cei_tb_power::fit_gates = 0;
+    @(posedge clk);
+    -> baroda_cei_tb_power::census;
+    @(negedge clk);
+    $display("power monitors on %0d SRAM macros and %0d clock gate cells", baroda_cei_tb_power::macros,
+             baroda_cei_tb_power::gates);
+    if (baroda_cei_tb_power::macros == MACRO_COUNT && baroda_cei_tb_power::raw_banks == RAW_BANK_COUNT)
+      macros_watched = 1'b1;
+    else if (required || baroda_cei_tb_power::macros != 0)
+      fail($sformatf("%0d SRAM macros watched, %0d of them raw banks, expected %0d and %0d",
+                     baroda_cei_tb_power::macros, baroda_cei_tb_power::raw_banks, MACRO_COUNT, RAW_BANK_COUNT));
+    if (baroda_cei_tb_power::fit_gates == 1)
+      fit_watched = 1'b1;
+    else if (required || baroda_cei_tb_power::gates != 0)
+      fail($sformatf("%0d fit clock gates among %0d clock gate cells, expected 1", baroda_cei_tb_power::fit_gates,
+                     baroda_cei_tb_power::gates));
+    if (!macros_watched)
+      $display("the SRAM macros' accesses and clock edges are not checked in this run");
+    if (!fit_watched)
+      $display("the fit's clock gate is not checked in this run");
+    power_on = 1'b1;
+  end
+
+  // follow the synchronized core reset from the edges that take rst_n
+  // A set's windows end where the reset stops it: the fit's at the reset window, the
+  // smoother's reads one cycle later, when its registers take the reset.
+  always @(posedge clk) begin
+    if (!rst_n && !rst_sampled_low) begin
+      rst_sampled_low = 1'b1;
+      rst_window_first = cycle + 1;
+      rst_window_last = 64'h7fff_ffff_ffff_ffff;
+      foreach (fit_windows[i])
+        if (fit_windows[i].last > cycle)
+          fit_windows[i].last = cycle;
+      foreach (read_windows[i])
+        if (read_windows[i].last > cycle + 1)
+          read_windows[i].last = cycle + 1;
+    end else if (rst_n && rst_sampled_low) begin
+      rst_sampled_low = 1'b0;
+      rst_window_last = cycle;
+    end
+  end
+
+  // judge the accesses and gated clock edges at the end of the cycle before
+  always @(negedge clk) begin
+    longint at;
+    int reads;
+    int writes;
+    int idle;
+    bit fit_edge;
+    bit fit_open;
+    int expected_reads;
+    at = cycle - 1;
+    reads = baroda_cei_tb_power::raw_reads;
+    writes = baroda_cei_tb_power::raw_writes;
+    idle = baroda_cei_tb_power::idle_edges;
+    fit_edge = baroda_cei_tb_power::fit_edges != 0;
+    baroda_cei_tb_power::raw_reads = 0;
+    baroda_cei_tb_power::raw_writes = 0;
+    baroda_cei_tb_power::idle_edges = 0;
+    baroda_cei_tb_power::fit_edges = 0;
+
+    while (read_windows.size() != 0 && read_windows[0].last < at)
+      void'(read_windows.pop_front());
+    while (fit_windows.size() != 0 && fit_windows[0].last < at)
+      void'(fit_windows.pop_front());
+
+    if (power_on && monitor_on) begin
+
+      // each macro clock edge comes with an access
+      if (macros_watched) begin
+        raw_read_total += reads;
+        raw_write_total += writes;
+        if (idle != 0)
+          fail($sformatf("%0d SRAM macro clock edges without chip enable at the end of cycle %0d", idle, at));
+
+        // a write enables the four banks of its column, a read one bank
+        expected_reads = int'(in_windows(read_windows, at));
+        if (writes != 0) begin
+          if (writes != 4 || reads != 0)
+            fail($sformatf("raw bank write in cycle %0d: %0d banks written and %0d read, expected 4 and 0", at,
+                           writes, reads));
+        end else if (reads != expected_reads)
+          fail($sformatf("%0d raw banks read in cycle %0d, expected %0d", reads, at, expected_reads));
+      end
+
+      // the fit's clock runs only in a set and in the core reset
+      if (fit_watched) begin
+        fit_edge_total += fit_edge;
+        fit_open = in_windows(fit_windows, at) || (at >= rst_window_first && at <= rst_window_last);
+        if (fit_edge && !fit_open)
+          fail($sformatf("fit clock edge at the end of cycle %0d, with no set running and the core reset released",
+                         at));
+        else if (!fit_edge && fit_open)
+          fail($sformatf("no fit clock edge at the end of cycle %0d, in a set or the core reset", at));
+      end
     end
   end
 

@@ -6,7 +6,8 @@ ports only and checks every output against the Baroda-CEI specification and the 
 model. It instantiates the block once as ``dut``, with ``LANES`` taken from ``cei_pkg``, and
 reads the expected words from the cases in ``tests/cases``, which ``model/gen_cases.py``
 writes from the reference model. It overrides no parameter, reaches into no instance and
-writes no file.
+writes no file. Only the power monitors (see Power monitors) reach into instances, from a
+file of their own that the bench list of ``design.json`` does not build.
 
 You choose a run with ``+test=NAME``. ``+seed=N`` seeds the random choices (default 1) and
 ``+period_ns=P`` sets the ``clk`` period (default 0.714286 ns). ``+cases=DIR`` reads the
@@ -158,6 +159,63 @@ Runs
 The bench list in ``design.json`` runs ``reset_both`` with seeds 1 and 2 and every other
 run once.
 
+Power monitors
+--------------
+
+The clock gating rules of the specification (section Clock gating) change only power, so
+no port shows them. ``tb/baroda_cei_tb_power.sv`` binds a monitor into every SRAM macro,
+which counts the macro's clock edges and the raw banks' reads and writes, and one into
+every ``ICGx1_ASAP7_75t_R`` cell, which counts the edges of the fit's gated clock. The
+fit's gate is the one whose instance path contains ``u_fit.u_clock_gate``. A monitor
+samples its pins on its own gated clock, as the macro model does. The bench judges each
+cycle's counts half a cycle later, against the cycles that it derives from the last beat
+of every pair that it expects to be accepted and from the rising edges of ``clk`` that take
+``rst_n``. The checks start with the east port monitor, 8 cycles after both resets are
+first released.
+
+``tests/power_bench.sh`` builds the bench with that file and runs every entry of the bench
+list with ``+power``. With ``+power`` a run fails unless it finds monitors on all 26
+macros, 8 of them raw banks, and on exactly one fit clock gate. Without it, a run that
+finds no monitor says in its log that these checks are not made and is judged on its other
+checks. This is how sign-off runs the bench, because its design check rejects a bench that
+binds into the design (see Not checked).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Every clock edge of an SRAM macro comes with its chip enable high.
+     - Data flow, review finding R6
+   * - A cycle with a raw bank write writes exactly four banks and reads none.
+     - Clock gating
+   * - Any other cycle reads exactly one raw bank if it lies in cycles 3 to 550 after the
+       last beat of an accepted pair, and none otherwise. A core reset ends those cycles at
+       A + 1.
+     - Clock gating, schedule
+   * - The fit's gated clock has an edge at the end of each of cycles 2 to 3,201 after the
+       last beat of an accepted pair (2 to 2,175 at ``LANES = 2``) and of cycles A + 1 to B
+       of each core reset, and at the end of no other cycle. A core reset ends a set's
+       cycles at A.
+     - Clock gating
+
+A and B are the cycles at whose start ``clk`` first takes ``rst_n`` low and then high
+again, as in the specification. Each run ends with the number of raw bank writes and reads
+and of fit clock edges that it saw. The workload run sees 3,072 writes, 3,288 reads and
+19,200 fit clock edges, which are 512, 548 and 3,200 for each of its six sets.
+
+On commit 3767b3b all nine runs pass with the monitors, and so do all 12 runs of the ECO
+revision in a copy with its three patches applied. The nine runs took 4.3 s (median of
+seven) with the monitors and 4.0 s without them, against 3.9 s for the bench before the
+monitors were added. The 2,175 cycles at ``LANES = 2`` come from one workload run on a copy
+with ``LANES`` set to 2.
+
+The macro checks also ran on the routed base netlist (the frozen layout of run route-7), as
+sign-off's gate simulation flattens it, with the monitors bound and random initial values:
+the ``workload``, ``reset_core`` and ``reset_both`` (seed 1) runs passed. That netlist keeps
+no clock gate cell as an instance, so with ``+power`` those runs fail at once with "0 fit
+clock gates among 0 clock gate cells, expected 1".
+
 Arithmetic cases
 ----------------
 
@@ -245,9 +303,21 @@ Not checked
        cycle, but not that cycle. A fetch that reads a cycle early, or reads again until
        the request falls, returns the same words. It differs only when a commit falls in
        that cycle, which the bench cannot place from the ports.
-   * - Which raw banks the smoother clocks on a read
-     - Only power shows it. The data of banks other than the one selected is never used,
-       and the pair spacing keeps ingest writes away from smoother reads.
+   * - The power monitors in sign-off
+     - Sign-off's design check fails a bench that binds into the design, so its bench,
+       coverage, mutant and gate simulation checks run the bench without the monitors.
+       ``tests/power_bench.sh`` runs them, and nothing in ``make ci`` calls it.
+   * - The fit's clock gate on the gate netlists
+     - Sign-off's gate simulation writes every cell as logic in one module, so no clock
+       gate instance is left to bind to. The routed netlist's fit gate is also an
+       ``ICGx2_ASAP7_75t_L`` cell, not the RTL's ``ICGx1_ASAP7_75t_R``. Only the macro
+       checks ran there.
+   * - Which raw bank a smoother read enables, and the address it reads
+     - Only one read a cycle is counted. A read of the wrong bank or word would change the
+       coefficients, which every run compares.
+   * - The clock gates of the smoother, the lane and the SRAM wrappers
+     - The specification gives a cycle window for the fit's gate only. The wrappers' gates
+       are covered by the check that every macro clock edge comes with its chip enable.
    * - ``wstrb`` on the W1C bits of ``STATUS``, and bits outside the defined fields
      - The specification defines ``wstrb`` for RW registers only, and no value for the
        other bits. RW registers are compared on their fields alone.
@@ -304,6 +374,48 @@ proved, to change no port value:
 - The write response flag is left out of the register reset. ``bvalid`` is masked while
   the reset is asserted, and the flag clears in that time.
 
+Mutant cases
+~~~~~~~~~~~~
+
+Three survivors of these draws and of the ECO revision's (the raw read select, the raw
+chip enable and the fit's busy flag) change only power, which the specification now fixes
+(section Clock gating), and the power monitors catch them. Each was seen to fail every run of
+``tests/power_bench.sh`` on a copy of commit 3767b3b with the one RTL line changed, and to
+pass without the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Failure seen on the mutant
+   * - ``cei_smoother`` line 197, ``read_bank == 3'(b)`` stuck at 1 in the raw read select
+       (``u_smoother.read_select``)
+     - Power monitors, raw bank reads, every run
+     - ``workload``: "8 raw banks read in cycle 1995, expected 1", the first read of the
+       first set (cycle 3 after its last beat)
+   * - ``cei_smoother`` line 199, ``read_select[b] & ~raw_write`` stuck at 1 in the raw
+       chip enable (``u_smoother.raw_ce``)
+     - Power monitors, raw bank reads, every run
+     - ``workload``: "8 raw banks read in cycle 40, expected 0", the first cycle checked
+   * - ``cei_fit`` line 143, the value after ``if (restart) begin`` stuck at 1
+       (``u_fit.busy``)
+     - Power monitors, fit clock gate, every run
+     - ``workload``: "fit clock edge at the end of cycle 40, with no set running and the
+       core reset released"
+
+Sign-off's mutant check was run on a copy of commit 3767b3b whose configuration adds the
+power bench as an extra bench (``workload``, ``framing``, ``reset_core`` and ``reset_both``
+seed 1, each with ``+power``). That copy passed sign-off's design check. Draw 1 caught 29 of
+30 and 19 of 20, draw 2 (``--seed 2``) 28 of 30 and 19 of 20, and draw 3 (``--seed 3``) 28
+of 30 and 20 of 20. The power bench's ``workload`` run caught the line 197 mutant in draw
+1, the line 143 mutant in draw 2 and the line 199 mutant in draw 3. In draw 1 it also
+caught a clock gate's test enable stuck at 1 in a coefficient bank wrapper, because the
+macro's clock then runs without its chip enable. Without the monitors that mutant is set
+aside as a change of scan mode only. Sign-off
+counts an extra bench in its mutant check but not at a release: the design's own bench
+alone caught 27 and 19, 28 and 18, and 28 and 19 of those draws.
+
 Bad inputs
 ----------
 
@@ -353,6 +465,20 @@ The checks below were seen to fail on a copy of the RTL with one planted fault a
    * - write channel not reset by ``aresetn``
      - ``reset_axi``
      - the write after the half-taken one never gets ``awready``
+   * - a raw bank wrapper's clock gate enabled in every cycle
+     - ``workload`` with the power monitors
+     - "8 SRAM macro clock edges without chip enable at the end of cycle 40"
+   * - the fit's clock gate enabled by the set start and the reset only
+     - ``workload`` with the power monitors
+     - "no fit clock edge at the end of cycle 1995, in a set or the core reset"
+   * - every raw bank written on each ingest write
+     - ``workload`` with the power monitors
+     - "raw bank write in cycle 267: 8 banks written and 0 read, expected 4 and 0"
+
+The power monitors' own count was seen to fail on a copy of the bench: with one macro type
+left unbound, a ``+power`` run fails with "24 SRAM macros watched, 8 of them raw banks,
+expected 26 and 8", and with the fit gate's path misspelled with "0 fit clock gates among
+29 clock gate cells, expected 1".
 
 ECO revision
 ------------

@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -325,12 +325,16 @@ model:
 bench:
 	sh tools/bench.sh verilator
 
+# Bench runs with the power monitors bound into the macros and clock gates
+power-bench:
+	sh tests/power_bench.sh
+
 # Prove two surviving mutants equal to the design, each with a proof that must fail
 # It takes about ten minutes and runs outside CI.
 mutant-proofs:
 	python3 tests/formal/mutant_proofs.py
 
-test: bench check-floorplan-fails scan-check-fails targets-fails
+test: bench power-bench check-floorplan-fails scan-check-fails targets-fails
 
 # Continuous integration
 # Sources and bench by sign-off, then the flow at full size through detailed routing and
@@ -338,6 +342,7 @@ test: bench check-floorplan-fails scan-check-fails targets-fails
 # and the floorplan check, which must also fail on a turned macro.
 ci:
 	$(SIGNOFF) run signoff/baroda_cei.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) power-bench
 	$(MAKE) route
 	$(MAKE) route-check
 	$(MAKE) equiv

@@ -1533,6 +1533,13 @@ sources.VSS = [
   ["M9", 265.160, 128.000],
 ]
 
+# Bench with the power monitors bound into the macros and clock gates
+# The design check takes no bind in the bench of the design file, so the monitors run here.
+[[extra_bench]]
+top = "baroda_cei_tb"
+files = ["build/eco/src/tb/baroda_cei_tb.sv", "build/eco/src/tb/baroda_cei_tb_power.sv"]
+plusargs = ["+test=workload +power", "+test=framing +power", "+test=reset_core +power", "+test=reset_both +seed=1 +power"]
+
 # SRAMs, with the project's own models
 [[macro]]
 name = "fakeram7_64x28"

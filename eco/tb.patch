@@ -1,6 +1,6 @@
 --- a/tb/baroda_cei_tb.sv
 +++ b/tb/baroda_cei_tb.sv
-@@ -30,6 +30,7 @@
+@@ -43,6 +43,7 @@
    localparam int ERR_ORPHAN_Y = 10;
    localparam int ERR_REPEATED_X = 11;
    localparam int ERR_OVERRUN = 12;
@@ -8,7 +8,7 @@
    localparam logic [31:0] ERROR_BITS = 32'h0000_1F00;
  
    // schedule limits
-@@ -97,8 +98,9 @@
+@@ -119,8 +120,9 @@
    string first_error;
  
    // case store
@@ -20,7 +20,7 @@
    typedef struct {
      string name;
      int first_set;
-@@ -113,12 +115,14 @@
+@@ -135,12 +137,14 @@
    logic [95:0] coef_store[$];
    logic [71:0] model_store[$];
    logic [35:0] status_store[$];
@@ -35,7 +35,7 @@
    } expect_t;
  
    expect_t expect_queue[$];
-@@ -147,6 +151,9 @@
+@@ -169,6 +173,9 @@
    longint done_last[$];
    int replay_log_set[$];
    longint replay_log_start[$];
@@ -45,7 +45,7 @@
  
    // core reset tracking
    bit rst_seen_low;
-@@ -157,6 +164,8 @@
+@@ -179,6 +186,8 @@
    int commits_expected;
    int drops_expected;
    int active_set_bit;
@@ -54,7 +54,7 @@
  
    // pilot port state
    bit idle_random;
-@@ -228,7 +237,7 @@
+@@ -272,7 +281,7 @@
          continue;
        if (line[line.len() - 1] == "\n")
          line = line.substr(0, line.len() - 2);
@@ -63,7 +63,7 @@
          continue;
        if (line.len() != digits) begin
          finish_run($sformatf("%s: line %0d has %0d digits, expected %0d", path, line_number,
-@@ -259,6 +268,7 @@
+@@ -303,6 +312,7 @@
      logic [95:0] models[$];
      logic [95:0] statuses[$];
      logic [95:0] words[$];
@@ -71,7 +71,7 @@
      case_t entry;
      string folder;
      foreach (cases[i])
-@@ -272,12 +282,20 @@
+@@ -316,12 +326,20 @@
      read_hex({folder, "/model.hex"}, 18, models);
      read_hex({folder, "/status.hex"}, 9, statuses);
      read_hex({folder, "/coef.hex"}, 24, words);
@@ -95,7 +95,7 @@
        return;
      end
      entry.noise_sel = settings[0][2:0];
-@@ -292,6 +310,13 @@
+@@ -336,6 +354,13 @@
        status_store.push_back(statuses[i][35:0]);
      foreach (words[i])
        coef_store.push_back(words[i]);
@@ -109,7 +109,7 @@
      index = cases.size();
      cases.push_back(entry);
      $display("case %s: %0d pairs, NOISE_SEL %0d, SIGMA2 0x%04h, CONV_THRESH 0x%08h",
-@@ -314,7 +339,7 @@
+@@ -358,7 +383,7 @@
        void'($fgets(line, file));
        if (line.len() > 0 && line[line.len() - 1] == "\n")
          line = line.substr(0, line.len() - 2);
@@ -118,7 +118,7 @@
          continue;
        if (values.size() >= 3 || line.len() != widths[values.size()]
            || $sscanf(line, "%h", value) != 1) begin
-@@ -395,6 +420,7 @@
+@@ -442,6 +467,7 @@
      s_axi_araddr = address;
      s_axi_arvalid = 1'b1;
      s_axi_rready = (ready_delay == 0);
@@ -126,7 +126,7 @@
  
      // address handshake
      waited = 0;
-@@ -475,6 +501,7 @@
+@@ -523,6 +549,7 @@
      data_done = 1'b0;
      waited = 0;
      next_aclk();
@@ -134,7 +134,7 @@
  
      // address and data channels, one aclk cycle a step
      while (!(address_done && data_done)) begin
-@@ -654,6 +681,7 @@
+@@ -704,6 +731,7 @@
        entry.set = set;
        entry.last_beat = last_beat;
        entry.model_seen = 1'b0;
@@ -142,7 +142,7 @@
        expect_queue.push_back(entry);
        commits_expected++;
      endtask
-@@ -797,11 +825,26 @@
+@@ -847,11 +875,26 @@
        if (data[31:16] != 16'(drops_expected))
          fail($sformatf("set %0d: COUNTS reports %0d dropped pairs, expected %0d", set, data[31:16], drops_expected));
        read_status(data);
@@ -174,7 +174,7 @@
        if (data[CONV_EXCEEDED] !== status_store[set][32])
          fail($sformatf("set %0d: CONV_EXCEEDED %0d, expected %0d", set, data[CONV_EXCEEDED], status_store[set][32]));
        model = model_store[set];
-@@ -883,8 +926,16 @@
+@@ -933,8 +976,16 @@
      rst_seen_low = 1'b0;
      rst_fall = -100;
      rst_rise = -100;
@@ -191,7 +191,7 @@
    task automatic clear_east_state();
      fresh_active = 1'b0;
      replay_active = 1'b0;
-@@ -911,6 +962,8 @@
+@@ -961,6 +1012,8 @@
        rst_rise = cycle;
      end
      blind = !rst_n || cycle < rst_rise + 2;
@@ -200,7 +200,7 @@
      quiet = (!rst_n && cycle >= rst_fall + 3) || (rst_n && cycle <= rst_rise + 1 && rst_rise - rst_fall >= 3);
  
      if (monitor_on) begin
-@@ -928,6 +981,15 @@
+@@ -978,6 +1031,15 @@
        fresh_word = coef_valid && !coef_replay;
        replay_word = coef_valid && coef_replay;
  
@@ -216,7 +216,7 @@
        // replay request and busy
        if ((request_held || replay_active) && !rpl_busy)
          fail("rpl_busy low while a request is held or a replay runs");
-@@ -987,7 +1049,10 @@
+@@ -1037,7 +1099,10 @@
            else if (expect_queue.size() == 0)
              fail("fresh set that no accepted pair asked for");
            else begin
@@ -228,7 +228,7 @@
                fail($sformatf("set %0d: no model_valid before its first fresh word", expect_queue[0].set));
              fresh_active = 1'b1;
              fresh_set = expect_queue[0].set;
-@@ -1023,7 +1088,10 @@
+@@ -1073,7 +1138,10 @@
                               fresh_set, set_cycles, SET_LIMIT));
              if (set_cycles > max_set_cycles)
                max_set_cycles = set_cycles;
@@ -240,7 +240,7 @@
              done_last.push_back(cycle);
              sets_done++;
              $display("cycle %0d: set %0d complete, first word %0d and last word %0d cycles after the last beat",
-@@ -1046,7 +1114,10 @@
+@@ -1096,7 +1164,10 @@
              index = i;
          if (index < 0)
            fail("model_valid with no accepted pair waiting");
@@ -252,7 +252,7 @@
            expect_queue[index].model_seen = 1'b1;
            if (model_data !== model_store[expect_queue[index].set])
              fail($sformatf("set %0d: model_data 0x%018h, expected 0x%018h", expect_queue[index].set,
-@@ -2072,6 +2143,510 @@
+@@ -2530,6 +2601,510 @@
      step::check_errors(0, "cases end");
    endtask
  
@@ -763,7 +763,7 @@
    // hold the design's assertions until the core reset has acted
    // A random or unknown start state is not judged before reset, and the synchronized
    // reset takes two clk edges to assert.
-@@ -2136,6 +2711,9 @@
+@@ -2595,6 +3170,9 @@
        "reset_axi": limit = 11000;
        "reset_both": limit = 56000;
        "cases": limit = 120000;
@@ -773,7 +773,7 @@
        default: limit = 0;
      endcase
      if (LANES == 1)
-@@ -2161,6 +2739,9 @@
+@@ -2621,6 +3199,9 @@
        "reset_axi": test_reset_axi();
        "reset_both": test_reset_both();
        "cases": test_cases();

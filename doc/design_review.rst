@@ -170,8 +170,8 @@ each fix.
      - minor
      - Writes never wait on the core: such a write completes with OKAY and clears
        nothing.
-     - not tested: no run writes ``STATUS`` during the core reset (listed in the
-       verification plan)
+     - bench run ``reset_core`` (``STATUS`` written with all ones in 20 core resets, each
+       answered OKAY, and ``ERR_SHORT`` from beats right after the release kept)
    * - E4
      - A set that starts one cycle after ``aresetn`` asserts latches the written
        ``CONV_THRESH``, not the reset value that the specification named.
@@ -262,3 +262,59 @@ Findings during design
        suit the delay. Derotating by the previous set's model before smoothing would
        remove it, at the cost of a rotator ahead of the smoother.
      - the model's figures of merit (workload cases keep the delay at 6.25 samples or less)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was rebuilt from a clean checkout of main and reviewed.
+Its layouts stay as released, so each fix is a test, a document or a record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Mutants survived with no better test: the two window fetch mutants of
+       ``cei_coef`` change the word that a read returns when a commit lands between the
+       design's bank read and the mutant's, and the interface did not state that cycle.
+       Others change only power, a counter bit that 1,024 drops reach, or nothing at the
+       ports.
+     - moderate
+     - The interface states the fetch's bank read at H + 4 from the read's address
+       handshake and the specification the commit at M + 1 from the last fresh word. The
+       specification's Clock gating section states the raw banks' chip enables and the
+       fit's clock window as power rules. Each survivor has a case, or a traced reason why
+       no port shows it.
+     - the mutant check on draws 1 to 3 of both revisions (verification guide, Mutation
+       check)
+   * - V2
+     - Review finding E3 had no test.
+     - minor
+     - A bench case in both revisions.
+     - bench run ``reset_core``
+   * - V3
+     - The README and the release record named a tag that the repository does not carry.
+     - minor
+     - Releases are named by their commit.
+     - the README and the release record
+   * - V4
+     - Sign-off DRC checks a sample of the die's 392 windows (79 a run), and the release
+       ran one draw.
+     - moderate
+     - More draws of both revisions with sign-off's ``--seed``, and the distinct windows
+       counted by ``scripts/drc_windows.py``.
+     - the release 1.0.1 record
+   * - V5
+     - The placement by unit splits the fit across the die, and the worst setup paths
+       (+18.2 ps) are CORDIC stage paths of about 630 ps in 18 cells, bound by logic and
+       not by wire.
+     - moderate, open
+     - None in this revision, whose layout is frozen. A faster grade must split that stage
+       and keep each unit's stages together.
+     - none
+

@@ -350,18 +350,11 @@ Not checked
      - The cycle in which the write reaches the core is not visible at the ports.
    * - A window fetch waiting at most one cycle behind a replay
      - Only the data of fetches beside a replay is checked, not their latency.
-   * - Which raw banks the smoother clocks on a read
-     - Only power shows it. The data of banks other than the one selected is never used,
-       and the pair spacing keeps ingest writes away from smoother reads.
-   * - The cycle in which a window fetch reads its bank pair
-     - The specification fixes the set that a fetch reads, the one active in its access
-       cycle, but not that cycle. A fetch that reads a cycle early, or reads again until
-       the request falls, returns the same words. It differs only when a commit falls in
-       that cycle, which the bench cannot place from the ports.
-   * - The power monitors in sign-off
-     - Sign-off's design check fails a bench that binds into the design, so its bench,
-       coverage, mutant and gate simulation checks run the bench without the monitors.
-       ``tests/power_bench.sh`` runs them, and nothing in ``make ci`` calls it.
+   * - The power monitors in the design's own bench
+     - Sign-off's design check fails a bench that binds into the design, so the monitors
+       run as an extra bench (``signoff/*.toml``) and in ``make power-bench``. Sign-off
+       counts the extra bench in its coverage and mutant checks but not at a release, and
+       its gate simulation runs the bench without the monitors.
    * - The fit's clock gate on the gate netlists
      - Sign-off's gate simulation writes every cell as logic in one module, so no clock
        gate instance is left to bind to. The routed netlist's fit gate is also an
@@ -382,9 +375,6 @@ Not checked
      - It belongs to the ECO revision's bench, run ``eco_suppress`` (see ECO revision).
    * - Scan shift
      - ``scan_en`` is held low, as in functional mode. Scan has its own check.
-   * - A ``STATUS`` write while the core is in reset (review finding E3)
-     - No run makes one; the outcome (OKAY, nothing cleared) rests on the register
-       interface's write path, which never waits on the core.
    * - The saturation of the derotated parts in the pilot feeder
      - No input reaches it. The specification bounds every part within 16,391 of 0 (Pilot
        feeder).
@@ -400,80 +390,50 @@ Not checked
 Mutation check
 --------------
 
-The sign-off mutant check, run with ``signoff run signoff/baroda_cei.toml --only
-mutants,coverage`` on the bench of commit ac042f2 and the RTL of commit 91d161d, caught 28
-of the 30 mutants drawn over all modules (26 needed) and 19 of the 20 drawn in control logic
-(14 needed). Its coverage check found 100% of the 1,203 lines and of the 451 branches
-reached. The three survivors below were judged from the RTL, not proved, to change no port
-value that the specification fixes, so no test can be written for them from the
-specification:
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and
+needs 26 and 14 of them caught. Draw 1 is its own draw, which sign-off uses in every whole
+run, and draws 2 and 3 come from ``--seed 2`` and ``--seed 3``. The power monitors run as
+an extra bench in both sign-off configurations, so the check counts them too, except at a
+release. The table gives each draw on the bench of commit bb890a1, from
+``signoff run CONFIG --only mutants [--seed N]``. Caught counts are over all modules and in
+control logic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - What it changes
-   * - ``cei_coef`` line 81, ``fetch_request & fetch_open & ~fetch_busy`` inverted in the
-       fetch take
-     - A window fetch reads its bank pair one cycle earlier, reads it again until the
-       acknowledge, and the read answers one ``aclk`` cycle earlier. The words differ only
-       when a commit lands in the cycle between the mutant's read and the design's.
-   * - ``cei_coef`` line 164, ``~fetch_go`` stuck at 1 in the pending fetch
-     - The fetch reads its pair again in every cycle until the request falls, and the
-       register interface takes the word of the second read. The words differ only when a
-       commit lands between the two reads.
-   * - ``cei_smoother`` line 197, the bank compare stuck at 1 in the raw read select
-     - Every raw bank is read in each smoother read cycle. Only the selected bank's word is
-       used, and ingest writes never meet smoother reads (the RTL asserts it), so only the
-       raw banks' read power changes.
+   * - Draw
+     - Base revision
+     - ECO revision
+     - Survivors
+   * - 1
+     - 30 of 30 (2 proved equivalent), 20 of 20
+     - 29 of 30 (2 proved equivalent), 20 of 20
+     - ECO: ``u_seq.sigma2[5]``
+   * - 2 (``--seed 2``)
+     - 28 of 30 (1 proved equivalent, 2 set aside), 19 of 20
+     - 28 of 30 (1 proved equivalent, 2 set aside), 19 of 20
+     - both: ``cei_ingest`` line 204, ``cei_seq`` line 105 (108 in the ECO revision),
+       ``cei_axi`` line 168
+   * - 3 (``--seed 3``)
+     - 29 of 30 (1 set aside), 20 of 20
+     - 29 of 30 (1 set aside), 20 of 20
+     - both: ``cei_fit_derotate`` line 28
 
-The specification now gives the cycle of a fetch's bank read and of the commit, and the
-first two of these mutants are caught (see Mutant cases).
+Set aside are an SRAM wrapper's enable or address changed only in scan mode or inverted at
+every access, which sign-off replaces by rule. A fourth draw (``--seed 1``) is reported
+below the table of survivors.
 
-A second draw (``--seed 2``), on the bench of commit 5d6ae4c, caught 28 of 30 and 18 of
-20. One of its mutants, a write that also writes ``CONV_THRESH``, had shown a gap in the
-bench and is now caught by the ``axi`` run. Its four survivors change no port value under
-the specification's rules. The first and the last are proved so for their module (see
-Mutant proofs), the other two were judged from the RTL:
-
-- ``cei_ingest`` line 204: the record of a dropped X (``x_doomed``) is loaded from the
-  write flag of the last symbol started, in every cycle except a symbol's first beat and
-  an X's last beat, instead of at the X's last beat only. The record matters only at the
-  first and the last beat of a Y that follows a completed X, and the write flag changes
-  only at a first beat. An X takes at least 63 cycles from its first beat to its last, so
-  at the X's end and at the Y's first beat the mutant holds the design's value. During
-  that Y the write flag is the inverse of the record, so the mutant reloads the same value
-  up to the Y's last beat. Any other symbol after the X drops the pending X or becomes the
-  new one, and no Y can read the record while that symbol is open. This holds for every
-  input after a reset, inside the specification's rules or not.
-- ``cei_seq`` line 105: the sequencer's record of the last word (``words_seen``) is never
-  set, so the commit needs the feeder's done flag and the last fresh word in one cycle.
-  The feeder's record (``feed_seen``) is set in the cycle after its done flag, which rises
-  one cycle after the feeder issues bin 1,023, and that bin leaves east as the set's last
-  fresh word LANE_DEPTH + 1 = 21 cycles after its issue (the RTL asserts this depth in
-  every run). The feeder's record is therefore set 19 cycles before the last word, and the
-  commit comes in the cycle after that word in both. A core reset clears the set, the
-  feeder and the lanes together, and the next set needs a full pair of 128 beats. In the
-  ECO revision (line 108) the last word is found from its bin alone, and the same order
-  holds.
-- ``cei_fit`` line 143: the fit's busy flag is set by a reset. It only enables the fit's
-  clock gate.
-- ``cei_axi`` line 168: the write response flag (``response_valid``) is left out of the
-  register reset. While the synchronized reset is high ``bvalid`` is masked, so the flag
-  loads ``write_now``, and the held address and data that make ``write_now`` clear at the
-  first reset edge. The flag can therefore differ from the design's only in the second
-  cycle of the reset, where ``bvalid`` is still masked. A port sees the mutant only after
-  a register reset of one ``aclk`` cycle at the synchronizer output, with a write
-  completing in that cycle: the mutant then answers the lost write. The specification
-  requires 8 ``aclk`` cycles. The ``reset_axi`` case of a response held over ``aresetn``
-  passes on this mutant.
-
-The same draw, repeated on the bench with the ``STATUS`` writes in core reset and the
-response held over ``aresetn``, gave the same verdicts for every mutant (28 of 30 and 18 of
-20, the same four survivors).
+Every survivor of these draws and of the earlier draws on the bench of release 1.0 has
+either a case that fails on it, listed below, or a reason why no port value can change,
+listed after it.
 
 Mutant cases
 ~~~~~~~~~~~~
+
+Each case was seen to fail on a copy of the RTL with the mutant's one line changed, running
+the bench list (``tools/bench.sh verilator``, or ``tests/power_bench.sh`` for the power
+monitors). Each copy passed again without the change. The same line changed in the ECO RTL
+fails in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -481,18 +441,124 @@ Mutant cases
    * - Mutant
      - Case
      - Failure seen on the mutant
-   * - ``cei_axi`` line 168, ``response_valid`` left out of the register reset
-     - None under the specification's rules. The ``reset_axi`` case of a write response
-       held over ``aresetn`` was run on it.
-     - None: all nine runs pass, and the proof below finds it equal to the design for
-       every register reset of two ``aclk`` cycles or more.
-   * - ``cei_ingest`` line 204, ``x_end`` inverted for ``x_doomed``
-     - None exists: the module is proved equal to the design for every input after a
-       reset.
-     - None
-   * - ``cei_seq`` line 105, ``set_busy & ~commit`` stuck at 0 for ``words_seen``
-     - None under the specification's rules, judged from the RTL and not proved.
-     - None
+   * - ``cei_coef`` line 81, ``fetch_request & fetch_open & ~fetch_busy`` inverted in the
+       fetch take (``u_coef.fetch_take``)
+     - ``axi``, reads against commits. A read at offset -2 must return the new set.
+     - read 6: bin 139 word 0 at offset -2 returned the old set's 0x2eee6df8, expected the
+       new set's 0x87f16038. Words 1 and 2 fail at offset -2 too, since the mutant reads
+       its pair one cycle early.
+   * - ``cei_coef`` line 164, ``~fetch_go`` stuck at 1 in the pending fetch
+       (``u_coef.fetch_pending``)
+     - ``axi``, reads against commits. A read at offset -3 must return the old set.
+     - read 5: bin 802 word 0 at offset -3 returned the new set's 0x8afa1f5a, expected the
+       old set's 0x12094ffc. Words 1 and 2 fail at offset -3 too, since the word returned
+       comes from the mutant's second read, one cycle late.
+   * - ``cei_smoother`` line 197, ``read_bank == 3'(b)`` stuck at 1 in the raw read select
+       (``u_smoother.read_select``)
+     - Power monitors, raw bank reads, every run
+     - ``workload``: "8 raw banks read in cycle 1995, expected 1", the first read of the
+       first set
+   * - ``cei_smoother`` line 199, ``read_select[b] & ~raw_write`` stuck at 1 in the raw
+       chip enable (``u_smoother.raw_ce``), and ``raw_we[7]`` stuck at 1 there
+     - Power monitors, raw bank reads, every run
+     - ``workload``: "8 raw banks read in cycle 40, expected 0", the first cycle checked
+   * - ``cei_fit`` line 143, the value after ``if (restart) begin`` stuck at 1
+       (``u_fit.busy``)
+     - Power monitors, fit clock gate, every run
+     - ``workload``: "fit clock edge at the end of cycle 40, with no set running and the
+       core reset released"
+   * - ``cei_seq`` line 133 (line 142 in the ECO revision), ``u_seq.drop_count[10]`` stuck
+       at 0 in the count's hold path, so the bit clears in the first cycle without a drop
+     - ``framing``, the drop stream, with ``COUNTS`` read at 1,023 and 1,024 dropped pairs
+     - "1,024 dropped pairs read of 0x0018: 0x0000002e, expected 0x04000000 under mask
+       0xffff0000", then "set 2: COUNTS reports 0 dropped pairs, expected 1024"
+   * - ``cei_lane_reciprocal`` line 84, bit 0 of 11 M in the second step unit
+       (``odd_b[100]``) stuck at 0, from the ``--seed 1`` draw
+     - ``reciprocal``, in the ``cases`` run
+     - set 32 bin 90: 0x3bf2060f11320daedbc331e3, expected 0x3bf2060f11310daedbc331e3,
+       and one more mismatch in bin 876
+
+Survivors that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivors below were traced in the RTL. Two are proved equal to the design at their
+module's ports (see Mutant proofs), and the others were judged from the RTL, not proved, to
+change no port value for any input that the specification allows. No test can be written
+for them from the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``cei_ingest`` line 204, ``x_end`` inverted for the record of a dropped X
+       (``x_doomed``), draw 2
+     - Proved. The record is loaded from the write flag of the last symbol started, in every
+       cycle except a first beat and an X's last beat, instead of at the X's last beat. It
+       matters only at the first and last beat of a Y after a completed X, and the write
+       flag changes only at a first beat. An X takes at least 63 cycles, so at the X's end
+       and at the Y's first beat the mutant holds the design's value, and during the Y it
+       reloads the same value.
+   * - ``cei_axi`` line 168, the write response flag (``response_valid``) left out of the
+       register reset, draw 2
+     - Proved for register resets of two ``aclk`` cycles or more. While the synchronized
+       reset is high ``bvalid`` is masked and the flag loads ``write_now``, which clears at
+       the first reset edge, so the flag differs only in the reset's second cycle. Only a
+       reset of one ``aclk`` cycle at the synchronizer output shows it, and the
+       specification requires 8. The ``reset_axi`` case of a response held over
+       ``aresetn`` passes on this mutant.
+   * - ``cei_seq`` line 105, ``set_busy & ~commit`` stuck at 0 for the record of the last
+       word (``words_seen``), draw 2
+     - The commit then needs the feeder's done record and the last fresh word in one cycle.
+       The feeder's record is set 19 cycles before the last word, because that bin leaves
+       east LANE_DEPTH + 1 = 21 cycles after its issue (the RTL asserts the depth). A core
+       reset clears the set, the feeder and the lanes together. The ECO revision (line 108)
+       finds the last word from its bin alone, in the same order.
+   * - ``cei_seq`` line 75, ``u_seq.sigma2[5]`` inverted at the register's output, ECO
+       draw 1 (the base register is the same)
+     - The inverted output also feeds the register's hold path, so the stored bit toggles
+       in every cycle between set starts. The lane adds ``SIGMA2`` in one cycle of each bin,
+       and at one lane the bins issue every other cycle on a schedule fixed from the set
+       start, so that cycle always holds the right value. A copy of the RTL with the mutant
+       in this form passed every run, and one that inverts only the bit that the lane
+       receives failed ``workload`` and ``cases``. The cases do reach the bit: flipping it in
+       the model changes most words of every set (see Arithmetic cases).
+   * - ``cei_fit_derotate`` line 28, the low clamp's condition stuck at 0, draw 3
+     - No input drives a derotated part below -32,768, because the specification bounds
+       every part within 16,391 of 0 (Pilot feeder). The high clamp is out of reach too.
+   * - ``cei_lane_coefficient`` line 60, bit 3 of the exponent stuck at 1 in the limit of
+       bit 31 of the saturation check, ``--seed 1``
+     - The limit moves only at det exponents 20 to 23, where bit 31 of Vr Q drops out of
+       the check, and there ``|Vr Q|`` stays below 2^30.7. The bound follows from
+       ``|V|^2 <= 2^12 (det g + 5 g^2)``, with g the other column's Gram diagonal, below
+       2^18 + ``SIGMA2`` because a smoothed part cannot pass 2^14 from 12-bit inputs, and
+       from ``Q det <= 2^(16 + e) (1 + 2^-15)``. A random search of extreme pilot matrices
+       through the reference model found no product above 2^30 at those exponents.
+   * - ``cei_lane`` line 275, bit 94 of ``residual_7`` inverted on its load, ``--seed 1``
+     - The register takes the inverted bit two cycles before ``residual_9`` reads it and
+       inverts it again in the cycle between, because one lane takes a bin at most every
+       other cycle and its clock runs while a bin is in flight (the RTL asserts both).
+   * - ``cei_seq`` line 104, ``set_busy`` stuck at 1 in the update of ``feed_seen``,
+       ``--seed 1``
+     - ``feed_done`` pulses once in each set, after its start and before its commit, and
+       ``feed_seen`` clears at the commit, so the flag takes the design's values.
+   * - ``cei_fit`` line 156, ``streaming && entry_valid`` stuck at 1 in the stream count,
+       ``--seed 1``
+     - The smoother's entry index moves only with a valid entry, its 512 entries come on
+       consecutive cycles inside the fit's stream, and it wraps to 0 at the last one, so
+       the index is 3 only on such an entry.
+   * - ``cei_fit`` line 347, ``start`` stuck at 0 in the update of ``conv_measure``,
+       ``--seed 1``
+     - Corrections finish only inside a set, and a start comes only while the fit is idle
+       (the RTL asserts it), so the two never meet.
+
+The arguments for the last five rest on an invariant each, which was also run as an
+assertion in a copy of the RTL: ``feed_done`` or ``feed_seen`` implies ``set_busy``, an
+``entry_index`` of 3 implies a valid entry in the fit's stream, ``start`` never meets
+``correction_done``, ``|Vr Q| < 2^31`` at exponents 20 to 23, and the lane's own
+assertions. Every run passed with them, and each assertion failed in the ``cases`` run when
+its condition was inverted. This shows the invariants over the bench's stimulus only, not
+for every input.
 
 Mutant proofs
 ~~~~~~~~~~~~~
@@ -540,176 +606,13 @@ The times are those of one run of the script on the RTL of release 1.0, with a m
 check running beside it. Apart from the reset rules, every input of the module is left
 free, which covers more than the block's ports can drive.
 
-Mutant cases
-~~~~~~~~~~~~
+Earlier draws
+~~~~~~~~~~~~~
 
-Each mutant below survived a draw and now has a case that fails on it. The failure was seen
-on a copy of the RTL with the mutant's one line changed, with ``tools/bench.sh verilator``
-running the bench list. Every other run passed on each copy. The same line changed in the
-ECO RTL fails ``fetch_commit`` at the same offset. The sign-off mutant check of the first
-draw (``--only mutants``) on the bench of commit 76751e0 then caught 29 of the 30 mutants
-drawn over all modules and all 20 in control logic, these two by the ``axi`` run. The
-smoother's raw read select is the one survivor left.
-
-.. list-table::
-Two survivors of later draws were traced in the RTL, though not proved, and neither changes
-a port value, so no test can be written for them:
-
-- ``cei_seq`` line 75, ``u_seq.sigma2[5]`` inverted at the register's output, from the ECO
-  revision's first draw (the base register is the same). The inverted output also feeds
-  the register's hold path, so the stored bit toggles in every cycle between set starts.
-  The lane therefore sees the latched value in every second cycle after the set start and
-  its inverse in the cycles between. The lane adds ``SIGMA2`` in one cycle of each bin, and
-  at one lane the bins issue every other cycle on a schedule that is fixed from the set
-  start, so that cycle is always one in which the value is right. A copy of the base RTL with the mutant
-  written in this form passed all nine runs, while a copy that inverts only the bit that
-  the lane receives failed the ``workload`` and ``cases`` runs. The cases are not the
-  cause, because flipping the bit in the model changes most words of every set (see
-  Arithmetic cases).
-- ``cei_fit_derotate`` line 28, the low clamp's condition stuck at 0, from the base
-  revision's third draw. No input drives a derotated part below -32,768, because the
-  specification bounds every part within 16,391 of 0 (Pilot feeder). The high clamp is out
-  of reach for the same reason.
-
-The third draw's other survivor in the base revision, ``drop_count[10]`` stuck at 0, has a
-test now:
-
-.. list-table:: Mutant cases
-   :header-rows: 1
-
-   * - Mutant
-     - Case
-     - Failure seen on the mutant
-   * - ``cei_coef`` line 81, ``fetch_request & fetch_open & ~fetch_busy`` inverted in the
-       fetch take (``u_coef.fetch_take``)
-     - ``axi``, reads against commits: a read at offset -2 must return the new set
-     - read 6: bin 139 word 0 at offset -2 returned the old set's 0x2eee6df8, expected the
-       new set's 0x87f16038. Words 1 and 2 fail at offset -2 too, since the mutant reads
-       its pair one cycle early.
-   * - ``cei_coef`` line 164, ``~fetch_go`` stuck at 1 in the pending fetch
-       (``u_coef.fetch_pending``)
-     - ``axi``, reads against commits: a read at offset -3 must return the old set
-     - read 5: bin 802 word 0 at offset -3 returned the new set's 0x8afa1f5a, expected the
-       old set's 0x12094ffc. Words 1 and 2 fail at offset -3 too, since the word returned
-       comes from the mutant's second read, one cycle late.
-   * - ``cei_seq`` line 133 (line 142 in the ECO revision), ``u_seq.drop_count[10]`` stuck
-       at 0 in the count's hold path, so the bit clears in the first cycle without a drop
-     - ``framing`` run, the drop stream, with ``COUNTS`` read at 1,023 and 1,024 dropped
-       pairs
-     - "1,024 dropped pairs read of 0x0018: 0x0000002e, expected 0x04000000 under mask
-       0xffff0000", then "set 2: COUNTS reports 0 dropped pairs, expected 1024"
-
-The sign-off mutant check with ``--seed 3`` on the bench of commit bbdf651 caught 29 of 30
-mutants over all modules (1 set aside) and 19 of 20 in control logic. Its survivors are the
-derotation's low clamp above and a raw bank enable of the smoother, of the kind judged for
-the first draw.
-
-A third draw (``--seed 1``), on the bench of commit 28b511c, caught 24 of 30 (26 needed)
-and 19 of 20. One of its survivors, the low bit of 11 M stuck at 0 in the reciprocal's
-second step unit, changes the quotient of one mantissa only, and the ``reciprocal`` case
-now catches it (see Mutant cases). With that case, on the bench of commit e6b317e,
-the same draw caught 25 of 30 and 19 of 20, so it still misses the bar over all modules by
-one mutant. The five survivors below were judged from the RTL, not proved, to change no
-port value for any input that the specification allows, so no test can be written for
-them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - What it changes
-   * - ``cei_lane_coefficient`` line 60, bit 3 of the exponent stuck at 1 in the limit of
-       bit 31 of the saturation check
-     - The limit moves only at det exponents 20 to 23, where bit 31 of Vr Q drops out of
-       the check. At those exponents ``|Vr Q|`` stays below 2^30.7, so that bit is never
-       set. The bound follows from ``|V|^2 <= 2^12 (det g + 5 g^2)``, with g the other
-       column's Gram diagonal, which is below 2^18 + ``SIGMA2`` because a smoothed part
-       cannot pass 2^14 from 12-bit inputs, and from ``Q det <= 2^(16 + e) (1 + 2^-15)``.
-       A random search of extreme pilot matrices through the reference model found no
-       product above 2^30 at those exponents.
-   * - ``cei_lane`` line 275, bit 94 of ``residual_7`` inverted on its load
-     - The register takes the inverted bit two cycles before ``residual_9`` reads it and
-       inverts it again in the cycle between, because one lane takes a bin at most every
-       other cycle and its clock runs while a bin is in flight (the RTL asserts both). The
-       value read is always the right one.
-   * - ``cei_seq`` line 104, ``set_busy`` stuck at 1 in the update of ``feed_seen``
-     - ``feed_seen`` could then be set outside a set. ``feed_done`` pulses once in each
-       set, after the set's start and before its commit, and ``feed_seen`` clears at the
-       commit, so the flag takes the same values as in the design.
-   * - ``cei_fit`` line 156, ``streaming && entry_valid`` stuck at 1 in the stream count
-     - The count would also step on an ``entry_index`` of 3 without a valid entry in the
-       fit's stream. The smoother's index moves only with a valid entry, its 512 entries
-       come on consecutive cycles inside the fit's stream, and it wraps to 0 at the last
-       one, so the index is 3 only on such an entry.
-   * - ``cei_fit`` line 347, ``start`` stuck at 0 in the update of ``conv_measure``
-     - The measure would also load on a correction in the cycle of a start. Corrections
-       finish only inside a set, and a start comes only while the fit is idle (the RTL
-       asserts it), so the two never meet.
-
-The second argument rests on the lane's own assertions. The other four rest on an
-invariant each, which was also run as an assertion in a copy of the RTL: ``feed_done`` or
-``feed_seen`` implies ``set_busy``, an ``entry_index`` of 3 implies a valid entry in the
-fit's stream, ``start`` never meets ``correction_done``, and ``|Vr Q| < 2^31`` at
-exponents 20 to 23. All nine runs passed with them, and each assertion failed in the
-``cases`` run when its condition was inverted. This shows the invariants over the bench's
-stimulus only, not for every input.
-
-Mutant cases
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Case
-     - Failure seen on the mutant
-   * - ``cei_lane_reciprocal`` line 84, bit 0 of 11 M in the second step unit
-       (``odd_b[100]``) stuck at 0
-     - ``reciprocal``, in the ``cases`` run
-     - set 32 bin 90: 0x3bf2060f11320daedbc331e3, expected 0x3bf2060f11310daedbc331e3,
-       and one more mismatch in bin 876
-
-Mutant cases
-~~~~~~~~~~~~
-
-Three survivors of these draws and of the ECO revision's (the raw read select, the raw
-chip enable and the fit's busy flag) change only power, which the specification now fixes
-(section Clock gating), and the power monitors catch them. Each was seen to fail every run of
-``tests/power_bench.sh`` on a copy of commit 3767b3b with the one RTL line changed, and to
-pass without the change.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Case
-     - Failure seen on the mutant
-   * - ``cei_smoother`` line 197, ``read_bank == 3'(b)`` stuck at 1 in the raw read select
-       (``u_smoother.read_select``)
-     - Power monitors, raw bank reads, every run
-     - ``workload``: "8 raw banks read in cycle 1995, expected 1", the first read of the
-       first set (cycle 3 after its last beat)
-   * - ``cei_smoother`` line 199, ``read_select[b] & ~raw_write`` stuck at 1 in the raw
-       chip enable (``u_smoother.raw_ce``)
-     - Power monitors, raw bank reads, every run
-     - ``workload``: "8 raw banks read in cycle 40, expected 0", the first cycle checked
-   * - ``cei_fit`` line 143, the value after ``if (restart) begin`` stuck at 1
-       (``u_fit.busy``)
-     - Power monitors, fit clock gate, every run
-     - ``workload``: "fit clock edge at the end of cycle 40, with no set running and the
-       core reset released"
-
-Sign-off's mutant check was run on a copy of commit 3767b3b whose configuration adds the
-power bench as an extra bench (``workload``, ``framing``, ``reset_core`` and ``reset_both``
-seed 1, each with ``+power``). That copy passed sign-off's design check. Draw 1 caught 29 of
-30 and 19 of 20, draw 2 (``--seed 2``) 28 of 30 and 19 of 20, and draw 3 (``--seed 3``) 28
-of 30 and 20 of 20. The power bench's ``workload`` run caught the line 197 mutant in draw
-1, the line 143 mutant in draw 2 and the line 199 mutant in draw 3. In draw 1 it also
-caught a clock gate's test enable stuck at 1 in a coefficient bank wrapper, because the
-macro's clock then runs without its chip enable. Without the monitors that mutant is set
-aside as a change of scan mode only. Sign-off
-counts an extra bench in its mutant check but not at a release: the design's own bench
-alone caught 27 and 19, 28 and 18, and 28 and 19 of those draws.
+On the bench of release 1.0 (commit 28b511c) draw 1 caught 28 of 30 and 19 of 20, draw 2
+28 of 30 and 18 of 20, draw 3 28 of 30 and 19 of 20, and the ``--seed 1`` draw 24 of 30 and
+19 of 20, below the bar. Its coverage check found 100% of the 1,203 lines and of the 451
+branches reached.
 
 Bad inputs
 ----------

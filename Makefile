@@ -14,7 +14,7 @@ export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 
-.PHONY: power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -278,6 +278,22 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) targets || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# Further sign-off DRC draws of both revisions, then the distinct windows over all draws
+# Draw 1 is the one of make signoff. Each draw takes about half an hour on two cores.
+DRC_SEEDS ?= 2 3 4 5
+DRC_DRAWS := $(BUILD)/drc_draws
+drc-draws: $(FLOW_BUILD)/final.gds $(BUILD)/eco/final.gds
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/baroda_cei.toml --only drc --seed $$seed -j 2 --out $(DRC_DRAWS)/base_$$seed || status=1; \
+	  $(SIGNOFF) run signoff/baroda_cei_eco.toml --only drc --seed $$seed -j 2 --out $(DRC_DRAWS)/eco_$$seed || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py --die 272.16 136.08 --grid 28 14 $(BUILD)/signoff_full \
+	  $(addprefix $(DRC_DRAWS)/base_,$(DRC_SEEDS)) || status=1; \
+	$(PYTHON_EXE) scripts/drc_windows.py --die 272.16 136.08 --grid 28 14 $(BUILD)/signoff_eco \
+	  $(addprefix $(DRC_DRAWS)/eco_,$(DRC_SEEDS)) || status=1; \
 	exit $$status
 
 # Four-state simulation: no control output unknown after reset

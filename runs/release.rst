@@ -58,3 +58,61 @@ The ECO's ``u_seq.sigma2[5]`` survivor is new in the ECO draw, which differs fro
 because the patched files differ. Continuous integration (``.ci/run``) passed from a clean
 clone of the same commit in 17 minutes 32 seconds, with the ECO revision's bench, coverage,
 mutants, stage, routed check, equivalence and scan test included.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit bd1e258. It adds tests and documents only: the reads against
+commits in the ``axi`` run, the ``STATUS`` writes in core reset and the write response held
+over ``aresetn``, the drop stream of 1,024 dropped pairs in ``framing``, the ``reciprocal``
+case, the SIGMA2 bit 5 bound of the case generator, and the power monitors as an extra
+bench. No RTL, constraint or layout script changed, so both layouts are those of release
+1.0 (the routed DEFs of both revisions are byte for byte those of a clean build of commit
+28b511c).
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of bd1e258, with an empty build
+folder, beside the locked limits, on 8 threads, took 34 minutes 39 seconds (2,079 s)::
+
+   SIGNOFF PASS baroda_cei: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   equiv: PASS, the netlist equals the RTL
+   scan: chain 15, 782 flops, 79 bits compared, PASS
+   targets: all passed
+   xcheck                       BENCH PASS
+   SIGNOFF PASS baroda_cei_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   equiv: PASS, the netlist equals the RTL
+   targets: all passed
+   xcheck                       BENCH PASS
+
+Every scan chain of both revisions passed. The recording left ``runs/signoff.csv``
+unchanged, since no recorded figure moved. ``signoff run --release`` then ran on each
+configuration in the same clone, one after the other::
+
+   SIGNOFF PASS baroda_cei: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS baroda_cei_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base run took 1,173 s. The first ``--release`` run of the ECO revision stopped with a
+crash when the build disk filled, beside DRC draws that were then stopped. It was run again
+after space was freed and passed in 907 s. At a release the mutant check counts the
+design's own bench only: base 29 of 30 (its survivor the smoother's raw read select, which
+the power monitors catch) and 20 of 20, ECO 28 of 30 (the same survivor and ``u_seq.sigma2[5]``) and 20 of 20.
+
+.. list-table:: Figures of the release run that moved from release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - base
+     - ECO
+   * - bench runs
+     - 9, all pass
+     - 12, all pass
+   * - mutants caught, all and control (draw 1, with the power monitors)
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - DRC windows checked over five draws
+     - 231 of 392, 0 violations
+     - 231 of 392, 0 violations
+
+Setup (+18.2 ps base, +14.1 ps ECO), hold (+9.1 ps), drop (2.01% and 1.95%), power
+(110.7 mW) and the ECO's 178 of 250 cells added or moved are those of release 1.0. The
+mutant draws 2 and 3 and the fourth draw are in doc/verification.rst (Mutation check), the
+DRC draws in runs/drc_draws.rst.

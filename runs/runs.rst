@@ -119,6 +119,15 @@ counts cells, taps and macros over the core.
      - 0
      - as route-7 and eco-1
      - ``release.rst``
+   * - release 1.0.1
+     - both revisions from a clean clone of bd1e258 (tests and documents added), SIGNOFF
+       PASS and ``--release`` PASS for each; five DRC draws each
+     - +18.2 ps base, +14.1 ps ECO, SS, sign-off
+     - +9.1 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 68.7%
+     - 0
+     - as route-7 and eco-1
+     - ``release.rst``, ``drc_draws.rst``
 
 Continuous integration
 ----------------------
@@ -134,3 +143,10 @@ From commit efd3d5c, which adds coverage and mutants to the sign-off line and fr
 60% outline, ``.ci/run`` from a clean clone passed in 6 minutes 24 seconds on 8 threads
 (coverage passed, mutants 2 of 2 items, routed setup +12.0 ps and hold +8.4 ps by the
 flow's own timing, 0 router violations).
+
+From commit af1c46b (release 1.0.1's tests, the extra bench with the power monitors and
+make drc-draws), ``.ci/run`` from a clean clone with an empty home folder passed in 16
+minutes 55 seconds (1,015 s), beside a ``--release`` run: coverage passed, mutants 2 of 2
+items in both revisions, the power bench passed all nine runs, routed setup +11.9 ps and
+hold +9.2 ps by the flow's own timing, 0 router violations, and equivalence and the scan
+shift test passed for both revisions.

@@ -2,27 +2,33 @@
 # Testbench runs in Verilator and Poppy
 #
 # tools/bench.sh [verilator|poppy|xcheck|all] [RUN...]
-# RUN is one plusargs entry of design.json's bench, such as "+test=replay"; default: all of them.
+# RUN is one plusargs entry of the design file's bench, such as "+test=replay"; default: all of them.
+# BENCH_DESIGN names the design file (default design.json), whose first clock sets the period,
+# and BENCH_OUT the folder of the build and logs (default build/tb).
 
 set -eu
 
 cd "$(dirname "$0")/.."
 simulator=${1:-verilator}
 [ $# -gt 0 ] && shift
-out=build/tb
-period=0.714286
+out=${BENCH_OUT:-build/tb}
+design_file=${BENCH_DESIGN:-design.json}
 mkdir -p $out
 
-# sources and runs from design.json
+# sources, period and runs from the design file
+export design_file
 sources=$(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, os
+design = json.load(open(os.environ["design_file"]))
 print(" ".join(design["files"] + design["bench"]["files"]))')
+period=$(python3 -c '
+import json, os
+print(json.load(open(os.environ["design_file"]))["clocks"][0]["period_ns"])')
 models=$(ls tb/models/*.sv)
 if [ $# -eq 0 ]; then
   set -- $(python3 -c '
-import json
-for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+import json, os
+for entry in json.load(open(os.environ["design_file"]))["bench"]["plusargs"]:
     print(entry.replace(" ", ","))')
 fi
 
@@ -115,11 +121,14 @@ xcheck_run() {
   design=$(XCHECK_DESIGN=${XCHECK_DESIGN:-design.json} python3 -c '
 import json, os
 print(" ".join(json.load(open(os.environ["XCHECK_DESIGN"]))["files"]))')
+  xcheck_period=$(XCHECK_DESIGN=${XCHECK_DESIGN:-design.json} python3 -c '
+import json, os
+print(json.load(open(os.environ["XCHECK_DESIGN"]))["clocks"][0]["period_ns"])')
   printf '%s\n' $models $design ${XCHECK_BENCH:-tb/baroda_cei_xcheck_tb.sv} > $out/xcheck_files.f
   log=$out/poppy_xcheck.log
   code=0
   poppy sim -f $out/xcheck_files.f --top baroda_cei_xcheck_tb --timescale 1ns/1ps --seed 1 \
-    +period_ns=$period > $log 2>&1 || code=$?
+    +period_ns=$xcheck_period > $log 2>&1 || code=$?
   result=$(verdict $log $code)
   printf '%-28s %s\n' "xcheck" "$result"
   [ "$result" = "BENCH PASS" ]

@@ -1,20 +1,26 @@
 # Baroda-CEI build
 
+# Speed grade, 1400 (the release) or 1500
+GRADE ?= 1400
+include flow/grade_$(GRADE).mk
+CONFIG := signoff/$(NAME).toml
+ECO_CONFIG := signoff/$(NAME)_eco.toml
+
 include tools/tools.mk
 include flow/config.mk
 
-BUILD := build
 FLOW_BUILD := $(BUILD)/flow
 SYNTH_BUILD := $(BUILD)/synth
 NETLIST := $(SYNTH_BUILD)/$(TOP).v
-SETUP := flow/config.mk flow/setup.tcl flow/constraints.tcl constraints/func.sdc
+SETUP := flow/config.mk flow/setup.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_GRADE)
 
 export FLOW_HOME
 export FLOW_BUILD
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
+export FLOW_GRADE
 
-.PHONY: drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -29,9 +35,9 @@ $(1): $(2) FORCE
 endef
 
 # Synthesis
-$(eval $(call content_sum,$(SYNTH_BUILD)/inputs.sum,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call content_sum,$(SYNTH_BUILD)/inputs.sum,$(DESIGN) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
 $(NETLIST): $(SYNTH_BUILD)/inputs.sum
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_BUILD) SYNTH_THREADS=$(THREADS) SYNTH_STAGES=$(SYNTH_BUILD)/stages \
 	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTHESIZE) > $(SYNTH_BUILD)/synth.log 2>&1 || (tail -20 $(SYNTH_BUILD)/synth.log; exit 1)
@@ -61,7 +67,7 @@ $(eval $(call stage,place,flow/detail_place.tcl,$(FLOW_BUILD)/scan_stitch.odb))
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
 
 # Clock tree, routing and fill, on two corners
-LATE_SETUP := flow/corners.tcl flow/constraints.tcl constraints/func.sdc
+LATE_SETUP := flow/corners.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_GRADE)
 define late_stage
 $(eval $(call content_sum,$(FLOW_BUILD)/$(1).sum,$(2) $(3) $(4) $(LATE_SETUP)))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
@@ -81,6 +87,21 @@ $(FLOW_BUILD)/place_timing.rpt: $(FLOW_BUILD)/place_timing.sum
 
 floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place_timing.rpt
+
+# Sort the worst setup paths of a stage's database by class
+# PATHS_STAGE names the stage (cts by default), PATHS_COUNT the endpoints of each clock.
+PATHS_STAGE ?= cts
+PATHS_COUNT ?= 300
+paths: $(FLOW_BUILD)/$(PATHS_STAGE).odb scripts/path_classes.tcl
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_COUNT=$(PATHS_COUNT) \
+	  $(LAYOUT) -log $(FLOW_BUILD)/path_classes_$(PATHS_STAGE).log scripts/path_classes.tcl > /dev/null \
+	  || (tail -20 $(FLOW_BUILD)/path_classes_$(PATHS_STAGE).log; exit 1)
+	@grep -E "^path classes: " $(FLOW_BUILD)/path_classes_$(PATHS_STAGE).log
+	@head -12 $(FLOW_BUILD)/path_classes_$(PATHS_STAGE)_summary.txt
+
+# Fail on negative placed slack that signoff/pending does not list
+place-check: $(FLOW_BUILD)/place_timing.rpt
+	python3 scripts/check_slack.py $(FLOW_BUILD)/place_summary.txt signoff/pending $(NAME)
 
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/final.def
@@ -131,7 +152,7 @@ route-check: $(FLOW_BUILD)/final.def
 	  status=$$?; grep -E "^route check" $(FLOW_BUILD)/route_check.log; \
 	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $(FLOW_BUILD)/route_check.log; then \
 	    echo "route-check: a constraint matches nothing"; status=1; fi; \
-	  python3 scripts/check_slack.py $(FLOW_BUILD)/route_slack.txt signoff/pending || status=1; \
+	  python3 scripts/check_slack.py $(FLOW_BUILD)/route_slack.txt signoff/pending $(NAME) || status=1; \
 	  exit $$status
 
 # Prove the final netlist equal to the RTL
@@ -170,6 +191,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+SDC_func := $(FUNC_SDC)
+SDC_shift := $(SHIFT_SDC)
 
 # Layouts of the two revisions
 # Each folder's SPEF is written with its clock report, and the base's database and chain
@@ -185,7 +208,7 @@ HANDOFF_ECO_PARASITICS := $(HANDOFF_ECO)/clocks.txt
 HANDOFF_ECO_DEF := $(HANDOFF_ECO)/final.def
 HANDOFF_ECO_CHAINS := $(HANDOFF_ECO)/scan_chains.txt
 
-.PHONY: handoff-base handoff-eco handoff-liberty
+.PHONY: handoff-grade handoff-base handoff-eco handoff-liberty
 
 # Run every view session on four threads
 # The setting is private, so that a flow stage rebuilt for a view keeps its own count.
@@ -214,17 +237,17 @@ $(HANDOFF)/$(1)/$(TOP).lef: $(3) scripts/handoff_abstract.tcl
 	@grep -E "^handoff: " $$(@D)/work/abstract.log
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).lib): $(HANDOFF)/$(1)/$(TOP)_%.lib: \
-  $(3) $(4) constraints/func.sdc scripts/handoff_views.tcl
+  $(3) $(4) $(FUNC_SDC) scripts/handoff_views.tcl
 	@mkdir -p $$(@D)/work
-	HANDOFF_INPUT=$(2) HANDOFF_DIR=$$(@D) HANDOFF_REVISION=$(1) HANDOFF_CORNER=$$* FLOW_THREADS=$$(THREADS) \
+	HANDOFF_INPUT=$(2) HANDOFF_DIR=$$(@D) HANDOFF_REVISION=$(1) HANDOFF_CORNER=$$* HANDOFF_SDC=$(FUNC_SDC) FLOW_THREADS=$$(THREADS) \
 	  $$(LAYOUT) -log $$(@D)/work/views_$$*.log scripts/handoff_views.tcl > /dev/null \
 	  || (tail -20 $$(@D)/work/views_$$*.log; exit 1)
 	@grep -E "^handoff: " $$(@D)/work/views_$$*.log
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(TOP)_$(mode).sdc): $(HANDOFF)/$(1)/$(TOP)_%.sdc: \
-  $(3) $(4) constraints/%.sdc scripts/handoff_sdc.tcl flow/corners.tcl
+  $(3) $(4) $(FUNC_SDC) $(SHIFT_SDC) scripts/handoff_sdc.tcl flow/corners.tcl
 	@mkdir -p $$(@D)/work
-	HANDOFF_INPUT=$(2) HANDOFF_DIR=$$(@D) HANDOFF_MODE=$$* FLOW_THREADS=$$(THREADS) \
+	HANDOFF_INPUT=$(2) HANDOFF_DIR=$$(@D) HANDOFF_MODE=$$* HANDOFF_SDC=$$(SDC_$$*) FLOW_THREADS=$$(THREADS) \
 	  $$(LAYOUT) -log $$(@D)/work/sdc_$$*.log scripts/handoff_sdc.tcl > /dev/null \
 	  || (tail -20 $$(@D)/work/sdc_$$*.log; exit 1)
 	@grep -E "^handoff: " $$(@D)/work/sdc_$$*.log
@@ -244,7 +267,12 @@ endef
 $(eval $(call handoff_views,base,$(HANDOFF_BASE),$(HANDOFF_BASE_DATABASE),$(HANDOFF_BASE_PARASITICS),$(HANDOFF_BASE_DEF),$(HANDOFF_BASE_CHAINS)))
 $(eval $(call handoff_views,eco,$(HANDOFF_ECO),$(HANDOFF_ECO_DATABASE),$(HANDOFF_ECO_PARASITICS),$(HANDOFF_ECO_DEF),$(HANDOFF_ECO_CHAINS)))
 
-handoff: handoff-base handoff-eco
+handoff-grade: handoff-base handoff-eco
+
+# Views of both grades
+handoff:
+	$(MAKE) GRADE=1400 handoff-grade
+	$(MAKE) GRADE=1500 handoff-grade
 
 # Compare the base views with timing of the routed netlist
 # The views are read in the standalone timer, as another tool will read them at the chip.
@@ -252,7 +280,7 @@ HANDOFF_COMPARED := $(HANDOFF)/base
 
 # One timer session: view, corner, mode
 define handoff_compare
-	HANDOFF_CHECK=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_COMPARED)/$(TOP)_$(3).sdc \
+	HANDOFF_CHECK=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_COMPARED)/$(TOP)_$(3).sdc HANDOFF_CLK_PERIOD=$(CLK_PERIOD_PS) \
 	  HANDOFF_LIB=$(HANDOFF_COMPARED)/$(TOP)_$(2).lib HANDOFF_NETLIST=$(HANDOFF_COMPARED)/$(TOP).v \
 	  HANDOFF_SPEF=$(HANDOFF_COMPARED)/$(TOP).spef HANDOFF_WORK=$(HANDOFF_COMPARED)/work \
 	  sta -no_splash -exit scripts/handoff_liberty_check.tcl > $(HANDOFF_COMPARED)/work/check_$(1)_$(2)_$(3).log 2>&1 \
@@ -266,13 +294,29 @@ handoff-liberty: $(addprefix $(HANDOFF_COMPARED)/$(TOP),.v .spef $(HANDOFF_CORNE
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach view,flat model,$(call handoff_compare,$(view),$(corner),func)))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(call handoff_compare,constraints,$(corner),$(mode))))
 
-# Whole sign-off of both revisions: the layout to GDS, the command, then the project's own checks
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Whole sign-off of both grades, each with both revisions
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. Every part runs even after a
+# failure, and the target fails if any part did.
 SIGNOFF_ARGS ?=
-# Every part runs even after a failure, and the target fails if any part did.
-signoff: $(FLOW_BUILD)/final.gds
+signoff: space-check
 	status=0; \
-	$(SIGNOFF) run signoff/baroda_cei.toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) GRADE=1400 signoff-grade || status=1; \
+	$(MAKE) GRADE=1500 signoff-grade || status=1; \
+	exit $$status
+
+# Stop before a whole sign-off when the build disk is short of room
+# Both grades with both revisions, their sign-off runs and views take about 35 GB.
+SPACE_NEEDED_GB ?= 40
+space-check:
+	@mkdir -p $(BUILD)
+	@free=$$(df -BG --output=avail $(BUILD)/. | tail -1 | tr -dc 0-9); \
+	echo "space check: $$free GB free under $(BUILD), $(SPACE_NEEDED_GB) GB needed"; \
+	test "$$free" -ge $(SPACE_NEEDED_GB)
+
+# Whole sign-off of one grade: the layout to GDS, the command, then the project's own checks
+signoff-grade: $(FLOW_BUILD)/final.gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) targets || status=1; \
@@ -287,8 +331,8 @@ DRC_DRAWS := $(BUILD)/drc_draws
 drc-draws: $(FLOW_BUILD)/final.gds $(BUILD)/eco/final.gds
 	status=0; \
 	for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) run signoff/baroda_cei.toml --only drc --seed $$seed -j 2 --out $(DRC_DRAWS)/base_$$seed || status=1; \
-	  $(SIGNOFF) run signoff/baroda_cei_eco.toml --only drc --seed $$seed -j 2 --out $(DRC_DRAWS)/eco_$$seed || status=1; \
+	  $(SIGNOFF) run $(CONFIG) --only drc --seed $$seed -j 2 --out $(DRC_DRAWS)/base_$$seed || status=1; \
+	  $(SIGNOFF) run $(ECO_CONFIG) --only drc --seed $$seed -j 2 --out $(DRC_DRAWS)/eco_$$seed || status=1; \
 	done; \
 	$(PYTHON_EXE) scripts/drc_windows.py --die 272.16 136.08 --grid 28 14 $(BUILD)/signoff_full \
 	  $(addprefix $(DRC_DRAWS)/base_,$(DRC_SEEDS)) || status=1; \
@@ -305,11 +349,11 @@ IR_RUN := $(BUILD)/signoff_full
 ir-breakdown:
 	mkdir -p $(BUILD)/ir
 	for net in VDD VSS; do \
-	  IR_NET=$$net IR_ODB=$(IR_RUN)/layout/final.odb IR_CONFIG=signoff/baroda_cei.toml IR_OUT=$(BUILD)/ir/$$net \
+	  IR_NET=$$net IR_ODB=$(IR_RUN)/layout/final.odb IR_CONFIG=$(CONFIG) IR_OUT=$(BUILD)/ir/$$net \
 	    openroad -no_splash -threads $(THREADS) -exit scripts/ir_network.tcl > $(BUILD)/ir/$$net.log 2>&1 \
 	    || (tail -5 $(BUILD)/ir/$$net.log; exit 1); \
 	  python3 scripts/ir_breakdown.py --net $$net --spice $(BUILD)/ir/$$net.sp \
-	    --current $(IR_RUN)/ir/$$net.current.csv --config signoff/baroda_cei.toml || exit 1; \
+	    --current $(IR_RUN)/ir/$$net.current.csv --config $(CONFIG) || exit 1; \
 	done
 
 # Check the floorplan and scan targets on the placed design
@@ -330,8 +374,8 @@ check-floorplan-fails: $(FLOW_BUILD)/place.def
 	fi
 
 # Early sign-off on the placed layout
-early: $(FLOW_BUILD)/place.def signoff/baroda_cei.toml
-	$(SIGNOFF) run signoff/baroda_cei.toml --early $(FLOW_BUILD)/place.def
+early: $(FLOW_BUILD)/place.def $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place.def
 
 # Check the reference model against the known channels
 model:
@@ -357,7 +401,7 @@ test: bench power-bench check-floorplan-fails scan-check-fails targets-fails
 # its checks, equivalence of the routed netlist, the scan shift test, the early sign-off
 # and the floorplan check, which must also fail on a turned macro.
 ci:
-	$(SIGNOFF) run signoff/baroda_cei.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) power-bench
 	$(MAKE) route
 	$(MAKE) route-check
@@ -367,11 +411,37 @@ ci:
 	$(MAKE) check-floorplan-fails
 	$(MAKE) early
 	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/baroda_cei_eco.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-route
 	$(MAKE) eco-route-check
 	$(MAKE) eco-equiv
 	$(MAKE) eco-scan-check
+	$(MAKE) release-match
+	$(MAKE) GRADE=1500 ci-grade
+
+# The 1.5 GHz grade in CI
+# Lock, design and bench at the grade's period, the flow through detailed routing with its
+# checks and equivalence, the early sign-off, the floorplan check, and the ECO revision's
+# bench, routed check and equivalence.
+ci-grade:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(MAKE) place-check
+	$(MAKE) route
+	$(MAKE) route-check
+	$(MAKE) equiv
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
+	$(MAKE) eco-route
+	$(MAKE) eco-route-check
+	$(MAKE) eco-equiv
+
+# Compare the 1.4 GHz build with release 1.0.1
+# Its synthesized netlist and both final DEFs must be those of the release, byte for byte,
+# since the released ECO names cells of the released base.
+release-match:
+	sha256sum --check runs/release_1.0.1.sha256
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/scan $(BUILD)/handoff

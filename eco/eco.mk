@@ -28,12 +28,13 @@ $(1): $(3) FORCE
 endef
 
 # Patched copy of the RTL, bench and design file
-ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
+ECO_SOURCES := $(DESIGN) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
 $(eval $(call eco_sum,$(ECO_BUILD)/src.sum,,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_source.py))
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
+	cp -r rtl tb $(ECO_SRC)/
+	cp $(DESIGN) $(ECO_SRC)/design.json
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco source: applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
@@ -45,9 +46,9 @@ $(ECO_BUILD)/rtl.sum: $(ECO_SRC)/design.json ;
 eco-src: $(ECO_SRC)/design.json
 
 # Synthesis of the patched RTL, with the base's script and settings
-$(eval $(call content_sum,$(ECO_SYNTH)/inputs.sum,$(ECO_BUILD)/rtl.sum constraints/func.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call content_sum,$(ECO_SYNTH)/inputs.sum,$(ECO_BUILD)/rtl.sum $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
 $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sum
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO_SYNTH) SYNTH_THREADS=$(ECO_SYNTH_THREADS) SYNTH_STAGES=$(ECO_SYNTH)/stages \
 	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTHESIZE) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
@@ -105,7 +106,7 @@ eco-route-check: $(ECO_BUILD)/final.def
 	  status=$$?; grep -E "^route check" $(ECO_BUILD)/route_check.log; \
 	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $(ECO_BUILD)/route_check.log; then \
 	    echo "eco-route-check: a constraint matches nothing"; status=1; fi; \
-	  python3 scripts/check_slack.py $(ECO_BUILD)/route_slack.txt signoff/pending || status=1; \
+	  python3 scripts/check_slack.py $(ECO_BUILD)/route_slack.txt signoff/pending $(NAME)_eco || status=1; \
 	  exit $$status
 
 # Check the targets that sign-off does not measure
@@ -120,7 +121,7 @@ eco-targets: $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt
 # SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv, as for the base.
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt
 	status=0; \
-	$(SIGNOFF) run signoff/baroda_cei_eco.toml --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) eco-scan-check || status=1; \
 	$(MAKE) eco-targets || status=1; \
@@ -136,4 +137,4 @@ eco-clean:
 
 # Write the frozen exceptions of the sign-off configuration from the stage's change report
 eco-frozen: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py $(ECO_BUILD)/conv_eco_changes.rpt signoff/baroda_cei_eco.toml
+	python3 scripts/eco_frozen.py $(ECO_BUILD)/conv_eco_changes.rpt $(ECO_CONFIG)

@@ -1,6 +1,6 @@
 # Flow constraints
 
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 # Free scan_en during layout
 # Functional mode holds scan_en low. Left free here, scan_en gets a buffer tree from
@@ -12,9 +12,11 @@ unset_case_analysis [get_ports scan_en]
 # slew and load alone instead of for the functional clock.
 set_false_path -from [get_ports scan_en]
 
-# Keep repairs off SLVT
+# Keep repairs off SLVT unless the grade lets them use it
 # Synthesis spends the SLVT share (at most 28% of cells), and repair sizes within LVT and RVT.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+if {!$repair_slvt} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
 
 # Keep delay cells for hold repair alone
 # Setup repair otherwise sizes port buffers down to HB1xp67, which adds 90 ps at a port.

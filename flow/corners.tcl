@@ -8,6 +8,14 @@ set macro_halo 1.08
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Read the speed grade's settings
+# The 1.4 GHz release's serve unless FLOW_GRADE names another grade's.
+set grade_settings flow/grade_1400.tcl
+if {[info exists ::env(FLOW_GRADE)]} {
+  set grade_settings $::env(FLOW_GRADE)
+}
+source $grade_settings
+
 # Read the technology and cell views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -52,7 +52,7 @@ while {$shortfall > 8 && $added < 12} {
 puts "cts: $added buffers ahead of the aclk tree, aclk mean now [format %.1f [dict get $latencies aclk mean]] ps"
 
 # Repair setup and hold at both corners
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin 10
 
 detailed_placement

@@ -4,7 +4,7 @@ source flow/setup.tcl
 read_db $build/place.odb
 
 # Time functional mode as sign-off reads it, with ideal clocks
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

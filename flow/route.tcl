@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 puts "route: global route, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Repair on the global routes
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -1,28 +1,48 @@
 #!/usr/bin/env python3
 """Fail on negative slack that signoff/pending does not list."""
 
+import argparse
 import fnmatch
 import os
 import sys
 
+parser = argparse.ArgumentParser()
+parser.add_argument("figures", help="slack file: setup_ps and hold_ps, or a placement summary with wns_ps")
+parser.add_argument("pending", help="the pending list")
+parser.add_argument("name", nargs="?", default="baroda_cei", help="sign-off configuration name")
+args = parser.parse_args()
+
 figures = {}
-for line in open(sys.argv[1]):
-    key, value = line.split()
-    figures[key] = float(value)
+for line in open(args.figures):
+    fields = line.split()
+    if len(fields) != 2:
+        sys.exit("slack: FAIL, unparsed line in %s: %s" % (args.figures, line.strip()))
+    figures[fields[0]] = float(fields[1])
 rows = []
-if os.path.exists(sys.argv[2]):
-    for line in open(sys.argv[2]):
+if os.path.exists(args.pending):
+    for line in open(args.pending):
         if line.strip() and not line.startswith("#"):
             rows.append(line.split()[0])
 
+# Take the placement summary's worst slack as setup; a placed design has no hold timing
+kinds = [("setup", "setup_ps"), ("hold", "hold_ps")]
+if "setup_ps" not in figures and "wns_ps" in figures:
+    figures["setup_ps"] = figures["wns_ps"]
+    kinds = [("setup", "setup_ps")]
+    print("slack: placed design, setup only")
+
 status = 0
-for kind, key in (("setup", "setup_ps"), ("hold", "hold_ps")):
+for kind, key in kinds:
+    if key not in figures:
+        print("slack: FAIL, %s has no %s" % (args.figures, key))
+        status = 1
+        continue
     slack = figures[key]
     if slack >= 0:
         print("slack: pass %s %.1f ps" % (kind, slack))
         continue
-    listed = [row for row in rows if fnmatch.fnmatch("baroda_cei:slack:%s/func/SS" % kind, row)
-              or fnmatch.fnmatch("baroda_cei:slack:%s/func/FF" % kind, row)]
+    listed = [row for row in rows if fnmatch.fnmatch("%s:slack:%s/func/SS" % (args.name, kind), row)
+              or fnmatch.fnmatch("%s:slack:%s/func/FF" % (args.name, kind), row)]
     if listed:
         print("slack: %s %.1f ps, listed in pending as %s" % (kind, slack, listed[0]))
     else:

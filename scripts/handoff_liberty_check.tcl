@@ -79,8 +79,8 @@ if {$view eq "constraints"} {
 # Time every port from the clock pins alone
 # Port delays of 0 against ideal clock edges, no uncertainty and no driver, so that a
 # setup or hold figure here is the one that the view must carry.
-create_clock -name clk -period 714.286 [get_ports clk]
-create_clock -name aclk -period 1428.571 [get_ports aclk]
+create_clock -name clk -period $::env(HANDOFF_CLK_PERIOD) [get_ports clk]
+create_clock -name aclk -period [expr {2 * $::env(HANDOFF_CLK_PERIOD)}] [get_ports aclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_load 5 [all_outputs]

@@ -13,7 +13,7 @@ read_db $input/final.odb
 read_spef -corner slow $input/final.spef
 read_spef -corner fast $input/final.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(HANDOFF_SDC)
 
 # Write the constraints with the port delays resolved to numbers and pins
 set sdc $handoff/${top}_$mode.sdc

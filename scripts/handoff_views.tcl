@@ -40,7 +40,7 @@ read_db $input/final.odb
 # A driving cell on the clock port would be counted into every arc of the model.
 set sdc_copy $handoff/work/func_no_driver_$corner.sdc
 file mkdir $handoff/work
-set source [open constraints/func.sdc]
+set source [open $::env(HANDOFF_SDC)]
 set copy [open $sdc_copy w]
 foreach line [split [read $source] "\n"] {
   if {[string match "set_driving_cell*" [string trim $line]]} continue

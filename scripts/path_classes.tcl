@@ -1,0 +1,103 @@
+# Worst setup paths by class
+
+source flow/corners.tcl
+set stage $::env(PATHS_STAGE)
+read_db $build/$stage.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+
+# Time on global routes, as the tree stage does
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Name the unit of a pin by its first two levels of hierarchy
+proc unit_of {name} {
+  if {![string match "u_*" $name]} {
+    return [lindex [split $name {[}] 0]
+  }
+  set levels [split [lindex [split $name /] 0] .]
+  if {[llength $levels] > 2 && [string match "u_*" [lindex $levels 1]]} {
+    return [join [lrange $levels 0 1] .]
+  }
+  return [lindex $levels 0]
+}
+
+# Take the threshold flavour from a master name
+proc flavour_of {master} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    return $flavour
+  }
+  return macro
+}
+
+set count $::env(PATHS_COUNT)
+set report [open $build/path_classes_$stage.txt w]
+puts $report [format "%-8s %-6s %-6s %-6s %-7s %-7s %-9s %-32s %s" slack_ps logic buffer cell_ps wire_ps vt_mix class startpoint endpoint]
+set classes [dict create]
+set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+foreach path_end $ends {
+  set slack [expr {[$path_end slack] * 1e12}]
+  set points [get_property $path_end points]
+  set start [get_full_name [get_property [lindex $points 0] pin]]
+  set end [get_full_name [get_property [lindex $points end] pin]]
+
+  # Split the path into cell arcs and wires
+  set logic 0
+  set buffers 0
+  set cell_delay 0.0
+  set wire_delay 0.0
+  set flavours [dict create L 0 R 0 SL 0 macro 0]
+  set previous_arrival ""
+  set previous_instance ""
+  foreach point $points {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set instance [get_property $pin full_name]
+    set owner ""
+    if {![get_property $pin is_port]} {
+      set owner [get_full_name [get_cells -of_objects $pin]]
+    }
+    if {$previous_arrival ne ""} {
+      set step [expr {$arrival - $previous_arrival}]
+      if {$owner ne "" && $owner eq $previous_instance} {
+        set cell_delay [expr {$cell_delay + $step}]
+        set master [get_property [get_cells $owner] ref_name]
+        dict incr flavours [flavour_of $master]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          incr buffers
+        } else {
+          incr logic
+        }
+      } else {
+        set wire_delay [expr {$wire_delay + $step}]
+      }
+    }
+    set previous_arrival $arrival
+    set previous_instance $owner
+  }
+  set class "[unit_of $start] -> [unit_of $end]"
+  set mix "[dict get $flavours L]/[dict get $flavours R]/[dict get $flavours SL]"
+  puts $report [format "%-8.1f %-6d %-6d %-6.1f %-7.1f %-7s %-40s %s %s" $slack $logic $buffers $cell_delay $wire_delay $mix $class $start $end]
+  dict lappend classes $class [list $slack $logic $buffers $cell_delay $wire_delay]
+}
+close $report
+
+# Summarize each class: count, worst slack, mean logic depth and delays
+set summary [open $build/path_classes_${stage}_summary.txt w]
+puts $summary [format "%-48s %6s %9s %7s %8s %8s %8s" class paths worst_ps logic buffers cell_ps wire_ps]
+set rows {}
+dict for {class entries} $classes {
+  set worst [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]
+  set sums {0 0 0 0}
+  foreach entry $entries {
+    set sums [lmap total $sums value [lrange $entry 1 end] {expr {$total + $value}}]
+  }
+  set n [llength $entries]
+  lappend rows [list $worst [format "%-48s %6d %9.1f %7.1f %8.1f %8.1f %8.1f" $class $n $worst \
+    {*}[lmap total $sums {expr {double($total) / $n}}]]]
+}
+foreach row [lsort -real -index 0 $rows] {
+  puts $summary [lindex $row 1]
+}
+close $summary
+puts "path classes: [llength $ends] endpoints, [dict size $classes] classes, worst setup [format %.1f [expr {[worst_slack -max] }]] ps"

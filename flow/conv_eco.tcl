@@ -531,9 +531,10 @@ lassign [time_extracted routed] setup hold
 
 # Repair timing where the ECO broke it
 # Cells stay where they are, and the clock tree is left alone, so only new or resized
-# cells move. Setup aims 5 ps past zero as the route stage does, because the routed wires
-# of a repair come out a little longer than its estimate. Hold is repaired only at the
-# ends that miss, to avoid padding the whole die.
+# cells move. Setup aims past zero as the route stage does, because the routed wires
+# of a repair come out a little longer than its estimate. Where the grade asks for it, the
+# first round only sizes cells, since every added buffer counts against the disturbance
+# limit. Hold is repaired only at the ends that miss, to avoid padding the whole die.
 set round 0
 while {($setup < 0 || $hold < 0) && $round < 3} {
   incr round
@@ -541,7 +542,11 @@ while {($setup < 0 || $hold < 0) && $round < 3} {
   remove_fillers
   global_route -start_incremental
   if {$setup < 0} {
-    repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_last_gasp -skip_placing_again
+    set buffering {}
+    if {$round == 1 && $eco_sizing_first} {
+      set buffering -skip_buffering
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp -skip_placing_again {*}$buffering
   }
   if {$hold < 0} {
     repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves -skip_placing_again

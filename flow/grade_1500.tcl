@@ -10,3 +10,9 @@ set keep_port_buffers 1
 # Setup repair after the tree stops this far above zero, in ps.
 set repair_setup_margin 5
 set repair_slvt 0
+
+# Functional ECO
+# Setup repair after the ECO's edits stops this far above zero, in ps.
+set eco_setup_margin 5
+# The first repair round after the edits sizes cells and adds no buffers when set.
+set eco_sizing_first 1

@@ -18,7 +18,9 @@ for line in open(changes):
         kinds[fields[0]].append(fields[1].replace("\\[", "[").replace("\\]", "]"))
 
 # New flops are new clock sinks; removed and moved cells break the frozen placement
-flops = [name for name in kinds["added"] if not name.startswith("conv_eco_")]
+# Synthesis names every register after its RTL signal with a $_DFF suffix, which the ECO's
+# gates (conv_eco_cell_*) and repair buffers never carry.
+flops = [name for name in kinds["added"] if re.search(r"\$_S?DFFE?_", name)]
 names = sorted(set(flops + kinds["removed"] + kinds["moved"]))
 reason = ("functional ECO on the routed base: %d new flops (%s) join existing clock leaves and "
           "scan chains; %d gates of the old cones were swept as dead; %d cells resized by "

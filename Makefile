@@ -342,7 +342,7 @@ drc-draws: $(FLOW_BUILD)/final.gds $(BUILD)/eco/final.gds
 
 # Four-state simulation: no control output unknown after reset
 xcheck:
-	sh tools/bench.sh xcheck
+	XCHECK_DESIGN=$(DESIGN) BENCH_OUT=$(BUILD)/tb sh tools/bench.sh xcheck
 
 # Break each rail's static drop down by layer, from the last whole sign-off run
 IR_RUN := $(BUILD)/signoff_full
@@ -383,11 +383,12 @@ model:
 
 # Bench runs
 bench:
-	sh tools/bench.sh verilator
+	BENCH_DESIGN=$(DESIGN) BENCH_OUT=$(BUILD)/tb sh tools/bench.sh verilator
 
-# Bench runs with the power monitors bound into the macros and clock gates
+# Bench runs with the power monitors bound into the macros and clock gates, and the
+# invariant checkers into the sequencer, the fit and the lanes
 power-bench:
-	sh tests/power_bench.sh
+	DESIGN=$(DESIGN) OUT=$(BUILD)/tb_power sh tests/power_bench.sh
 
 # Prove two surviving mutants equal to the design, each with a proof that must fail
 # It takes about ten minutes and runs outside CI.

@@ -208,12 +208,16 @@ of every pair that it expects to be accepted and from the rising edges of ``clk`
 ``rst_n``. The checks start with the east port monitor, 8 cycles after both resets are
 first released.
 
-``tests/power_bench.sh`` builds the bench with that file and runs every entry of the bench
-list with ``+power``. With ``+power`` a run fails unless it finds monitors on all 26
-macros, 8 of them raw banks, and on exactly one fit clock gate. Without it, a run that
-finds no monitor says in its log that these checks are not made and is judged on its other
-checks. This is how sign-off runs the bench, because its design check rejects a bench that
-binds into the design (see Not checked).
+``tests/power_bench.sh`` builds the bench with that file and the invariant checkers (see
+Mutation check) and runs every entry of the bench list with ``+power``. With ``+power`` a
+run fails unless it finds monitors on all 26 macros, 8 of them raw banks, and on exactly one
+fit clock gate. Without it, a run that finds no monitor says in its log that these checks
+are not made and is judged on its other checks. Both sign-off configurations run the same
+files as an extra bench, with every entry of their own bench list and ``+power`` (9 runs in
+the base and 12 in the ECO revision), because the design check rejects a bench that binds
+into the design (see Not checked). For the ECO revision, ``make eco-power-bench`` runs the
+script with ``DESIGN``, ``SOURCE`` and ``OUT`` set to the patched copy's design file, the
+folder that holds its ``tb``, and a build folder of its own.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +247,10 @@ On commit 3767b3b all nine runs pass with the monitors, and so do all 12 runs of
 revision in a copy with its three patches applied. The nine runs took 4.3 s (median of
 seven) with the monitors and 4.0 s without them, against 3.9 s for the bench before the
 monitors were added. The 2,175 cycles at ``LANES = 2`` come from one workload run on a copy
-with ``LANES`` set to 2.
+with ``LANES`` set to 2. On commit 2f62102 with the invariant checkers added, the nine runs
+took 4.4 s (median of seven) with the monitors and checkers and 4.1 s with the monitors
+alone, the two benches run in turn on a machine with other work on it. All 12 runs of the
+ECO revision pass with both (``make eco-power-bench``).
 
 The macro checks also ran on the routed base netlist (the frozen layout of run route-7), as
 sign-off's gate simulation flattens it, with the monitors bound and random initial values:
@@ -355,6 +362,10 @@ Not checked
        run as an extra bench (``signoff/*.toml``) and in ``make power-bench``. Sign-off
        counts the extra bench in its coverage and mutant checks but not at a release, and
        its gate simulation runs the bench without the monitors.
+   * - The invariant checkers in sign-off's mutant check and gate simulation
+     - The mutant check runs the extra bench on the design flattened into one module, which
+       keeps no unit to bind into, and the gate simulation runs the design's own bench only
+       (see Mutation check).
    * - The fit's clock gate on the gate netlists
      - Sign-off's gate simulation writes every cell as logic in one module, so no clock
        gate instance is left to bind to. The routed netlist's fit gate is also an
@@ -394,7 +405,9 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
 needs 26 and 14 of them caught. Draw 1 is its own draw, which sign-off uses in every whole
 run, and draws 2 and 3 come from ``--seed 2`` and ``--seed 3``. The power monitors run as
 an extra bench in both sign-off configurations, so the check counts them too, except at a
-release. The table gives each draw on the bench of commit bb890a1, from
+release. The invariant checkers of the same bench do not run in this check (see Survivors
+that no port shows). The table gives each draw on the bench of commit bb890a1, whose extra
+bench had four runs (``workload``, ``framing``, ``reset_core``, ``reset_both`` seed 1), from
 ``signoff run CONFIG --only mutants [--seed N]``. Caught counts are over all modules and in
 control logic.
 
@@ -420,8 +433,11 @@ control logic.
      - both: ``cei_fit_derotate`` line 28
 
 Set aside are an SRAM wrapper's enable or address changed only in scan mode or inverted at
-every access, which sign-off replaces by rule. A fourth draw (``--seed 1``) is reported
-under Fourth draw.
+every access, which sign-off replaces by rule. With all nine runs in the extra bench
+(commit 2f62102 with the invariant checkers added), draw 1 of the base revision again
+caught 30 of 30 (2 proved equivalent) and 20 of 20, 28 of the 30 by the design's own bench
+alone. The other draws and the ECO revision were not run again. A fourth draw
+(``--seed 1``) is reported under Fourth draw.
 
 Every survivor of these draws and of the earlier draws on the bench of release 1.0 has
 either a case that fails on it, listed below, or a reason why no port value can change,
@@ -552,13 +568,65 @@ for them from the specification.
      - Corrections finish only inside a set, and a start comes only while the fit is idle
        (the RTL asserts it), so the two never meet.
 
-The arguments for the last five rest on an invariant each, which was also run as an
-assertion in a copy of the RTL: ``feed_done`` or ``feed_seen`` implies ``set_busy``, an
-``entry_index`` of 3 implies a valid entry in the fit's stream, ``start`` never meets
-``correction_done``, ``|Vr Q| < 2^31`` at exponents 20 to 23, and the lane's own
-assertions. Every run passed with them, and each assertion failed in the ``cases`` run when
-its condition was inverted. This shows the invariants over the bench's stimulus only, not
-for every input.
+The arguments for the last five rest on an invariant each.
+``tests/bench/baroda_cei_tb_invariants.sv`` binds a checker into every ``cei_seq``,
+``cei_fit`` and ``cei_lane`` instance, which asserts them on ``clk`` while the unit's own
+``rst`` is low. The lane's checker keeps its own record of the bins in flight, so that it
+does not rely on the lane's registers, and repeats the lane's two assertions. The file runs
+in every run of ``tests/power_bench.sh`` and of the extra bench in both sign-off
+configurations (see Power monitors). After the bench's census each run prints
+``invariant checkers bound: 3 (sequencer 1, fit 1, lanes 1), expected 3`` and fails with
+``$error`` if a count differs, because Verilator compiles a bind to a missing module
+without a warning. With the lane's bind pointed at a missing module, the ``workload`` run
+failed with "invariant checkers: 1 sequencer, 1 fit and 0 lanes bound, expected 1, 1 and
+1".
+
+Sign-off's mutant check runs the extra bench on the design flattened into one module, where
+no unit is left to bind into. A marker bound into ``cei_clock_gate`` tells such a design
+apart: a run that finds no ``cei_clock_gate`` instance expects no checker and prints
+``expected 0 in a flattened design``. The invariants are therefore checked in sign-off's
+coverage check, which runs the RTL as written, but not in its mutant check, where they catch
+no mutant.
+
+Each check failed in the ``cases`` run when its condition was inverted in a copy of the
+file, in Verilator and in the four-state simulator. The table gives the first failure and
+its simulated time in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Invariant
+     - Checker, bound into
+     - First failure with the condition inverted
+   * - ``feed_done`` or ``feed_seen`` implies ``set_busy``
+     - ``feed_in_set``, ``cei_seq``
+     - 2,439 ns, the first set's feeder done: "feed_done 1 or feed_seen 0 with set_busy low"
+   * - An ``entry_index`` of 3 implies ``streaming`` and ``entry_valid``
+     - ``last_entry_in_stream``, ``cei_fit``
+     - 189 ns, the first entry with index 3: "entry_index 3 with streaming 1 and
+       entry_valid 1"
+   * - ``start`` and ``correction_done`` are never high in one cycle
+     - ``start_apart_from_correction``, ``cei_fit``
+     - With ``correction_done`` inverted, 155 ns, the first start: "fit start in the cycle
+       of correction_done"
+   * - Vr Q lies in [-2^31, 2^31) in the two cycles in which the output word takes a bin's
+       coefficients, where the det exponent is 20 to 23
+     - ``product_in_range``, one for each of the four units, ``cei_lane``, reading
+       ``u_coefficient.product``
+     - 13,481 ns, in set 11 (``no_converge``): "lane 0 unit 0 Vr Q 0x7fffd3b98f1 at
+       exponent 23 is outside 32 bits"
+   * - One lane takes a bin at most every other cycle
+     - ``issue_spacing``, ``cei_lane``
+     - 979 ns, the first bin: "lane 0 takes bins in consecutive cycles"
+   * - ``active`` is high while the lane takes a bin or a pilot, and for ``LANE_DEPTH``
+       cycles after it takes a bin
+     - ``enabled_in_use``, ``cei_lane``
+     - 972 ns, the first pilot: "lane 0 has a bin or pilot in flight while active is low"
+
+The bench reaches det exponents 20 to 23 only in the ``cases`` run, in 517 bins, where
+``|Vr Q|`` is at most 2^28.2 (counted in a copy of the file on the bench of commit
+2f62102). The checks show the invariants over the bench's stimulus only, not for every
+input.
 
 Fourth draw
 ~~~~~~~~~~~

@@ -15,7 +15,7 @@ ECO_THREADS := 4
 ECO_SYNTH_THREADS := $(THREADS)
 ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS)
 
-.PHONY: eco-xcheck eco-src eco-synth eco-route eco-gds eco-equiv eco-scan-check eco-route-check eco-targets eco-frozen eco-signoff eco-clean
+.PHONY: eco-xcheck eco-power-bench eco-src eco-synth eco-route eco-gds eco-equiv eco-scan-check eco-route-check eco-targets eco-frozen eco-signoff eco-clean
 
 # Record the content of a stage's inputs
 # The second list is read only: those files are the base revision's, and make must never
@@ -130,7 +130,12 @@ eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt
 
 # Four-state simulation of the patched RTL, with the patched x-check bench
 eco-xcheck: $(ECO_SRC)/design.json
-	XCHECK_DESIGN=$(ECO_SRC)/design.json XCHECK_BENCH=$(ECO_SRC)/tb/baroda_cei_xcheck_tb.sv sh tools/bench.sh xcheck
+	XCHECK_DESIGN=$(ECO_SRC)/design.json XCHECK_BENCH=$(ECO_SRC)/tb/baroda_cei_xcheck_tb.sv BENCH_OUT=$(ECO_BUILD)/tb \
+	  sh tools/bench.sh xcheck
+
+# Bench runs of the patched RTL and bench with the power monitors and invariant checkers bound
+eco-power-bench: $(ECO_SRC)/design.json
+	DESIGN=$(ECO_SRC)/design.json SOURCE=$(ECO_SRC) OUT=$(ECO_BUILD)/tb_power sh tests/power_bench.sh
 
 eco-clean:
 	rm -rf $(ECO_BUILD) $(BUILD)/eco_equiv $(BUILD)/eco_scan $(ECO_SIGNOFF)

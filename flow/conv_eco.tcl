@@ -121,6 +121,7 @@ proc reroute {before name} {
     }
   }
   puts "conv eco: $name, [llength $touched] nets touched, $destroyed wires taken up"
+  close [open $build/conv_eco_congestion.rpt w]
   global_route -end_incremental -congestion_report_file $build/conv_eco_congestion.rpt
   detailed_route -output_drc $build/conv_eco_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
@@ -536,11 +537,21 @@ lassign [time_extracted routed] setup hold
 # first round only sizes cells, since every added buffer counts against the disturbance
 # limit. Hold is repaired only at the ends that miss, to avoid padding the whole die.
 set round 0
-while {($setup < 0 || $hold < 0) && $round < 3} {
+set design_misses 0
+if {$eco_repair_design} {
+  set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+while {($setup < 0 || $hold < 0 || $design_misses > 0) && $round < 3} {
   incr round
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
+
+  # Mend slew and load first where the grade asks for it, since a base gate that takes new
+  # loads can pass its limit while every path through it meets timing
+  if {$design_misses > 0} {
+    repair_design
+  }
   if {$setup < 0} {
     set buffering {}
     if {$round == 1 && $eco_sizing_first} {
@@ -559,6 +570,10 @@ while {($setup < 0 || $hold < 0) && $round < 3} {
   place_only $movable
   set violations [reroute $before "repair $round"]
   lassign [time_extracted "repair $round"] setup hold
+  if {$eco_repair_design} {
+    set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "conv eco: repair $round, $design_misses slew and load misses"
+  }
 }
 
 # Check channel use and the SRAM pins

@@ -16,3 +16,5 @@ set repair_slvt 0
 set eco_setup_margin 5
 # The first repair round after the edits sizes cells and adds no buffers when set.
 set eco_sizing_first 1
+# Slew and load misses after the edits are repaired, and keep the repair rounds going, when set.
+set eco_repair_design 1

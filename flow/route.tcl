@@ -12,6 +12,9 @@ source scripts/route_use.tcl
 set_global_routing_layer_adjustment M2-M7 0.15
 
 # Route globally and time on the routes
+# The router writes its congestion report only when a gcell overflowed on the way, and a
+# route that returns has no overflow left, so each route starts from an empty report.
+close [open $build/route_congestion.rpt w]
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 report_channel_use $build/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -24,6 +27,7 @@ detailed_placement
 check_placement -verbose
 
 # Route the repaired cells again
+close [open $build/route_congestion.rpt w]
 global_route -congestion_report_file $build/route_congestion.rpt
 report_channel_use $build/route_congestion.rpt
 estimate_parasitics -global_routing

@@ -1532,12 +1532,24 @@ sources.VSS = [
   ["M9", 265.160, 128.000],
 ]
 
-# Bench with the power monitors bound into the macros and clock gates
-# The design check takes no bind in the bench of the design file, so the monitors run here.
+# Bench with the power monitors bound into the macros and clock gates, and the invariant
+# checkers into the sequencer, the fit and the lanes
+# The design check takes no bind in the bench of the design file, so they run here, in
+# every run of the bench list.
 [[extra_bench]]
 top = "baroda_cei_tb"
-files = ["tb/baroda_cei_tb.sv", "tb/baroda_cei_tb_power.sv"]
-plusargs = ["+test=workload +power", "+test=framing +power", "+test=reset_core +power", "+test=reset_both +seed=1 +power"]
+files = ["tb/baroda_cei_tb.sv", "tb/baroda_cei_tb_power.sv", "tests/bench/baroda_cei_tb_invariants.sv"]
+plusargs = [
+  "+test=workload +power",
+  "+test=replay +power",
+  "+test=axi +power",
+  "+test=framing +power",
+  "+test=reset_core +power",
+  "+test=reset_axi +power",
+  "+test=reset_both +seed=1 +power",
+  "+test=reset_both +seed=2 +power",
+  "+test=cases +power",
+]
 
 # SRAMs, with the project's own models
 [[macro]]

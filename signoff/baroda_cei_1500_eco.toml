@@ -1533,12 +1533,27 @@ sources.VSS = [
   ["M9", 265.160, 128.000],
 ]
 
-# Bench with the power monitors bound into the macros and clock gates
-# The design check takes no bind in the bench of the design file, so the monitors run here.
+# Bench with the power monitors bound into the macros and clock gates, and the invariant
+# checkers into the sequencer, the fit and the lanes
+# The design check takes no bind in the bench of the design file, so they run here, in
+# every run of the bench list.
 [[extra_bench]]
 top = "baroda_cei_tb"
-files = ["build/grade_1500/eco/src/tb/baroda_cei_tb.sv", "build/grade_1500/eco/src/tb/baroda_cei_tb_power.sv"]
-plusargs = ["+test=workload +power", "+test=framing +power", "+test=reset_core +power", "+test=reset_both +seed=1 +power"]
+files = ["build/grade_1500/eco/src/tb/baroda_cei_tb.sv", "build/grade_1500/eco/src/tb/baroda_cei_tb_power.sv", "tests/bench/baroda_cei_tb_invariants.sv"]
+plusargs = [
+  "+test=workload +power",
+  "+test=replay +power",
+  "+test=axi +power",
+  "+test=framing +power",
+  "+test=reset_core +power",
+  "+test=reset_axi +power",
+  "+test=reset_both +seed=1 +power",
+  "+test=reset_both +seed=2 +power",
+  "+test=cases +power",
+  "+test=eco_suppress +power",
+  "+test=eco_reset +power",
+  "+test=eco_clear +power",
+]
 
 # SRAMs, with the project's own models
 [[macro]]
@@ -1600,8 +1615,6 @@ start = "build/grade_1500/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "_101189_",
-  "_104273_",
-  "_110710_",
   "_112822_",
   "_112963_",
   "_114087_",
@@ -1634,7 +1647,6 @@ except = [
   "_139868_",
   "_139869_",
   "_139870_",
-  "_139873_",
   "_146424_",
   "_149599_",
   "_149738_",
@@ -1728,16 +1740,15 @@ except = [
   "_155363_",
   "rebuffer15014",
   "rebuffer1953",
-  "rebuffer2017",
-  "rebuffer3111",
   "rebuffer3829",
   "rebuffer3848",
   "rebuffer3857",
-  "rebuffer4925",
+  "rebuffer5991",
   "u_axi.clear_mask[5]$_DFFE_PP_",
+  "u_fit.conv_exceeded$_DFFE_PP_",
   "u_seq.errors[5]$_DFF_P_",
 ]
-reason = "functional ECO on the routed base: 2 new flops (u_axi.clear_mask[5]$_DFFE_PP_, u_seq.errors[5]$_DFF_P_) join existing clock leaves and scan chains; 127 gates of the old cones were swept as dead; 8 cells resized by timing repair moved to legal sites; list written by scripts/eco_frozen.py from the ECO stage's change report"
+reason = "functional ECO on the routed base: 2 new flops (u_axi.clear_mask[5]$_DFFE_PP_, u_seq.errors[5]$_DFF_P_) join existing clock leaves and scan chains; 127 gates of the old cones were swept as dead; 4 cells resized by timing repair moved to legal sites; list written by scripts/eco_frozen.py from the ECO stage's change report"
 
 # Disturbance of the base: added and moved cells together
 [[goal]]

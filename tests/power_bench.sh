@@ -1,33 +1,41 @@
 #!/bin/sh
-# Testbench runs with the power monitors bound
+# Testbench runs with the power monitors and invariant checkers bound
 #
 # tests/power_bench.sh [RUN...]
-# RUN is one plusargs entry of design.json's bench, such as "+test=replay"; default: all of them.
+# RUN is one plusargs entry of the design file's bench, such as "+test=replay"; default: all of them.
+# DESIGN names another revision's or grade's design file, whose first clock sets the period,
+# SOURCE the folder that holds its tb/, and OUT the build folder, with paths from the
+# project's root.
 
 set -eu
 
 cd "$(dirname "$0")/.."
-out=build/tb_power
-period=0.714286
+design=${DESIGN:-design.json}
+source=${SOURCE:-.}
+out=${OUT:-build/tb_power}
 mkdir -p $out
 
-# the bench of design.json with the monitors added
-sources=$(python3 -c '
-import json
-design = json.load(open("design.json"))
+# the bench of the design file with the monitors and checkers added
+sources=$(DESIGN=$design python3 -c '
+import json, os
+design = json.load(open(os.environ["DESIGN"]))
 print(" ".join(design["files"] + design["bench"]["files"]))')
-models=$(ls tb/models/*.sv)
+period=$(DESIGN=$design python3 -c '
+import json, os
+print(json.load(open(os.environ["DESIGN"]))["clocks"][0]["period_ns"])')
+models=$(ls $source/tb/models/*.sv)
 if [ $# -eq 0 ]; then
-  set -- $(python3 -c '
-import json
-for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+  set -- $(DESIGN=$design python3 -c '
+import json, os
+for entry in json.load(open(os.environ["DESIGN"]))["bench"]["plusargs"]:
     print(entry.replace(" ", ","))')
 fi
 
-echo "building the bench with the power monitors in Verilator"
+echo "building the bench with the power monitors and invariant checkers in Verilator"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --top-module baroda_cei_tb \
-  -Mdir $out/verilator -o bench $models $sources tb/baroda_cei_tb_power.sv > $out/build.log 2>&1 || {
+  -Mdir $out/verilator -o bench $models $sources \
+  $source/tb/baroda_cei_tb_power.sv tests/bench/baroda_cei_tb_invariants.sv > $out/build.log 2>&1 || {
   tail -30 $out/build.log
   echo "BUILD FAIL"
   exit 1

@@ -421,12 +421,14 @@ ci:
 	$(MAKE) GRADE=1500 ci-grade
 
 # The 1.5 GHz grade in CI
-# Lock, design and bench at the grade's period, the flow through detailed routing with its
+# Lock, design and bench at the grade's period, the bench with the power monitors and
+# invariant checkers, the flow through detailed routing with its
 # checks and equivalence, the early sign-off, the floorplan check, and the ECO revision's
-# bench, routed check and equivalence.
+# bench, routed check and equivalence. Slack is judged on the routed layout, because the
+# placed design is timed with ideal clocks before the tree stage's repair (-15.4 ps).
 ci-grade:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
-	$(MAKE) place-check
+	$(MAKE) power-bench
 	$(MAKE) route
 	$(MAKE) route-check
 	$(MAKE) equiv

@@ -313,8 +313,84 @@ Its layouts stay as released, so each fix is a test, a document or a record.
      - The placement by unit splits the fit across the die, and the worst setup paths
        (+18.2 ps) are CORDIC stage paths of about 630 ps in 18 cells, bound by logic and
        not by wire.
-     - moderate, open
-     - None in this revision, whose layout is frozen. A faster grade must split that stage
-       and keep each unit's stages together.
-     - none
+     - moderate, closed for the 1.5 GHz grade
+     - None in this revision, whose layout is frozen. At 1.5 GHz synthesis builds the
+       CORDIC stage in 13.5 logic cells and 513 ps, with 11.8 ps to spare after the tree,
+       so no stage is split. Placement regions that kept the fit together were tried and
+       lost slack elsewhere, because the worst paths carry about 4 ps of wire.
+     - runs grade-0 and region-1 to region-3 (``runs/grade_1500_baseline.rst``,
+       ``runs/grade_1500_closure.rst``)
 
+
+Review of release 1.0.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Five survivor arguments rest on invariants that ran as assertions only in a scratch
+       copy of the RTL, so an RTL change for a faster grade that breaks one would pass every
+       bench run.
+     - moderate
+     - A bind file of the extra bench (``tests/bench/baroda_cei_tb_invariants.sv``) checks
+       all five in every run of every sign-off configuration, and counts its checkers.
+     - every extra-bench run of the four configurations; each invariant failed once with
+       its condition inverted (verification guide)
+   * - W2
+     - The ECO release run crashed when the build disk filled beside DRC draws, and a
+       second grade doubles the build.
+     - minor
+     - ``make signoff`` checks free space under the build folder first (``space-check``,
+       40 GB), and the release procedure clears stale build folders.
+     - the release 1.1 record
+
+Review of the 1.5 GHz grade plan
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Grade settings in files that the 1.4 GHz build reads would rebuild the released
+       base with other cell names, and the released ECO's frozen list would no longer
+       match.
+     - serious
+     - Grade changes live in the grade's own files (design file, constraints, settings
+       ``flow/grade_1500.tcl`` and ``flow/grade_1500.mk``) and build folder
+       (``build/grade_1500``). Shared scripts read grade variables whose 1.4 GHz values
+       are the release's.
+     - ``make release-match`` in CI: the 1.4 GHz synthesized netlist and both final DEFs
+       equal release 1.0.1's byte for byte; SIGNOFF PASS on both 1.4 GHz configurations
+   * - S2
+     - One design file carries one period, so either the grade's bench, power and drop
+       run at the 1.4 GHz clock or the 1.4 GHz grade misses its target.
+     - serious
+     - The grade's own design file (``designs/baroda_cei_1500.json``, clk 0.666667 ns,
+       aclk 1.333333 ns), named by ``design =`` in both grade configurations.
+     - the grade's design, bench, power and drop checks
+   * - S3
+     - One added CORDIC stage costs 5 cycles and breaks the fit clock window and raw read
+       cycles that the locked bench checks.
+     - serious
+     - The grade keeps every cycle count. No path needed retiming: the baseline met setup.
+     - the locked bench, extra bench and mutants on both grade configurations
+   * - S4
+     - A new clock tree moves the insertion delay that the chip balances against, which
+       costs input hold or output setup at the ports.
+     - moderate
+     - The integration notes give the grade's insertion delay at each corner beside the
+       release's, with the port timing that follows.
+     - the grade's sign-off clock figures and the Hand-off Liberty check of its views

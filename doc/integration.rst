@@ -413,6 +413,119 @@ revision's chains are:
 The ECO revision adds its new flip-flops to these chains, so take its lengths and
 polarities from the chain list in its own folder.
 
+1.5 GHz grade
+-------------
+
+The 1.5 GHz grade (``baroda_cei_1500``) is the same block for a 96 GS/s converter, with
+``clk`` at 1.5 GHz and ``aclk`` at 750 MHz, divided from ``clk`` as above. Its outline,
+pins, bump map, M9 straps, registers and cycle counts are those of the 1.4 GHz grade, and
+it comes in the same two revisions. Its views are in ``build/grade_1500/handoff/base/`` and
+``build/grade_1500/handoff/eco/`` (``make GRADE=1500 handoff-grade``; ``make handoff``
+writes both grades). Take every view of a chip from one grade and one revision.
+
+The port budgets keep their absolute values: 290 ps on ``pil_*``, 320 ps on ``coef_*``,
+``model_*`` and ``rpl_*``, 700 ps on ``s_axi_*``, each with a minimum of 0. The scan pins
+have 333.333 ps in functional mode. The resets are bounded by one period of their clock,
+666.667 ps for ``rst_n`` and 1,333.333 ps for ``aresetn`` (666.667 ps for both in shift
+mode), and keep their minimum lengths in cycles. Setup uncertainty is 20 ps on ``clk`` and
+40 ps on ``aclk``, hold 8 ps, and the clock pins of one instance must again stay within
+10 ps of each other.
+
+The grade has a clock tree of its own, so your tree must deliver its clock pins earlier
+by the grade's own insertion delay. Measured as above on the grade's routed base, with no
+driver on the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean, early / late (ps)
+     - ``clk`` range (ps)
+     - ``aclk`` mean, early / late (ps)
+     - ``aclk`` range (ps)
+     - 1.4 GHz ``clk`` mean, early / late (ps)
+   * - slow
+     - 284.9 / 296.5
+     - 278.0 to 303.0
+     - 287.4 / 294.0
+     - 284.7 to 296.9
+     - 264.7 / 275.7
+   * - typical
+     - 211.3 / 219.3
+     - 204.8 to 224.4
+     - 211.8 / 216.4
+     - 209.7 to 218.7
+     - 196.7 / 204.1
+   * - fast
+     - 169.2 / 175.0
+     - 162.4 to 180.4
+     - 167.6 / 170.9
+     - 165.3 to 172.8
+     - 157.6 / 163.2
+
+The grade's ``clk`` tree is 20.8 ps later than the 1.4 GHz grade's at the slow corner and
+11.8 ps later at the fast corner, and its ``aclk`` tree 7.6 ps and 2.1 ps later. The port
+timing that follows from it, as the Hand-off Liberty check reads it from the grade's views
+with the 5% derate and ports against the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Slow, 1.5 GHz
+     - Slow, 1.4 GHz
+     - Fast, 1.5 GHz
+     - Fast, 1.4 GHz
+   * - ``pil_valid``
+     - setup / hold (ps)
+     - -98.6 / 182.5
+     - -104.7 / 189.4
+     - -74.2 / 120.7
+     - -74.6 / 119.0
+   * - ``pil_data[47]``
+     - setup / hold (ps)
+     - -76.3 / 169.3
+     - -76.7 / 161.5
+     - -69.6 / 118.0
+     - -67.8 / 115.9
+   * - ``s_axi_wdata[0]``
+     - setup / hold (ps)
+     - -116.2 / 212.5
+     - -127.6 / 218.1
+     - -81.6 / 132.8
+     - -89.9 / 137.7
+   * - ``coef_valid``
+     - late / early (ps)
+     - 532.3 / 453.9
+     - 513.1 / 435.1
+     - 290.3 / 254.7
+     - 276.3 / 241.4
+   * - ``coef_data[95]``
+     - late / early (ps)
+     - 560.0 / 476.0
+     - 516.5 / 437.5
+     - 304.0 / 267.0
+     - 280.7 / 245.9
+   * - ``s_axi_rdata[0]``
+     - late / early (ps)
+     - 592.5 / 499.7
+     - 549.5 / 470.3
+     - 317.7 / 278.2
+     - 295.7 / 259.6
+
+A chip balanced for the 1.4 GHz grade that takes the 1.5 GHz grade without changing its
+tree therefore sees the east outputs up to 43.5 ps later at the slow corner, against a
+budget that the shorter period has already cut by 47.6 ps, and the inputs needing up to
+7.8 ps more hold. Balance the tree to the grade that you place. The views agree with
+flat timing of the grade's routed netlist within 0.4 ps at the six ports at all three
+corners. Read with the netlist and the SPEF in the standalone timer, the grade's delivered
+functional constraints give +8.4 ps of setup at the slow corner and +9.0 ps of hold at the
+fast corner, against +13.9 ps and +9.0 ps in sign-off.
+
+The grade draws 119.1 mW on the testbench workload (110.7 mW at 1.4 GHz), 3.4 mW of it
+leakage, and its static drop is 2.15% on VDD and 2.08% on VSS with the same bumps.
+
 Placing the two instances
 -------------------------
 

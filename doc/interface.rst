@@ -4,6 +4,11 @@ Baroda-CEI interface
 This is what you see at the block's ports and registers. The function behind them, and
 every number format, is in the Baroda-CEI specification.
 
+The block comes in a 1.4 GHz grade and a 1.5 GHz grade (specification, section 1.5 GHz
+grade). Everything below holds for both, and every latency and spacing is counted in
+cycles of ``clk`` or ``aclk``, so it is the same count at either period. Only the clock
+periods differ, and with them the time that a count of cycles takes.
+
 Ports
 -----
 

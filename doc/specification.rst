@@ -730,6 +730,65 @@ Sign-off of run route-7 gives the drop of each rail. The worst points lie in coe
 banks between the bumps' pads, where about half of the drop is M9 and a quarter the SRAM
 stacks and pins.
 
+1.5 GHz grade
+-------------
+
+A second speed grade of the block serves a 96 GS/s converter. Its sign-off level is
+``baroda_cei_1500``, with the convergence ECO revision ``baroda_cei_1500_eco``. It runs
+``clk`` at 1.5 GHz (0.666667 ns) and ``aclk`` at 750 MHz, ``clk`` divided by two at chip
+level, and everything else in this specification holds for it unchanged: the function and
+its arithmetic, the registers, the ports and their positions, the outline, the 26 macros
+and their placement, the bump map and the M9 straps, scan shift at 100 MHz, and every
+cycle count at the ports and registers. The same testbench therefore passes at either
+period, and a set, the first coefficient and the resets keep their counts in cycles. In
+time the first coefficient comes 783.3 ns after the last beat instead of 839.3 ns.
+
+The grade's timing limits follow the 1.4 GHz grade's rules at its own period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.4 GHz
+     - 1.5 GHz
+   * - ``clk`` period, setup uncertainty
+     - 714.286 ps, 21.429 ps
+     - 666.667 ps, 20 ps
+   * - ``aclk`` period, setup uncertainty
+     - 1,428.571 ps, 42.857 ps
+     - 1,333.333 ps, 40 ps
+   * - hold uncertainty, OCV derate
+     - 8 ps, 5% (10% on SRAMs)
+     - 8 ps, 5% (10% on SRAMs)
+   * - west pilot stream, input delay
+     - 290 ps
+     - 290 ps
+   * - east coefficient, model and replay interface
+     - 320 ps
+     - 320 ps
+   * - AXI4-Lite
+     - 700 ps
+     - 700 ps
+   * - scan pins in functional mode
+     - 357.143 ps
+     - 333.333 ps
+   * - SRAM power added for drop, 256-word and smaller macros
+     - 3 mW and 1.5 mW
+     - 3.22 mW and 1.61 mW
+
+The port budgets keep their absolute delays, so the block keeps less of each period at its
+ports: 376.7 ps of ``clk`` after a pilot input instead of 424.3 ps, 346.7 ps before an
+east output instead of 394.3 ps, and 633.3 ps of ``aclk`` on the AXI ports instead of
+728.6 ps. The static drop limit stays at 2.5% per rail, SLVT at 28% of the cells, and
+signals on M1 to M7.
+
+The grade is synthesized for its own clock and has its own clock tree, so its insertion
+delay differs from the 1.4 GHz grade's; the integration notes give both. Its layout
+settings differ from the release's in three points, each set in the grade's settings file
+(``flow/grade_1500.tcl``). Buffers alone on a port's net are kept through every repair.
+The ECO's first repair round sizes cells before it buffers them, and the ECO repairs slew
+and load that its edits break. The 1.4 GHz grade builds exactly as released.
+
 Internal interfaces
 -------------------
 

@@ -15,6 +15,14 @@ cases from another folder, which is useful to see a check fail on a corrupted ca
 ``tools/bench.sh`` builds the bench and runs every entry of the bench list in
 ``design.json``, and also runs the four-state check described below.
 
+The 1.5 GHz grade runs the same bench, unchanged, at its own period: its design file
+(``designs/baroda_cei_1500.json``) gives ``clk`` 0.666667 ns, which sign-off passes as
+``+period_ns``, and ``make GRADE=1500 bench`` and ``make GRADE=1500 power-bench`` take it
+from there. Every cycle count of the bench holds at either period, and the workload run
+prints the same figures (1,175 and 3,221 cycles). The grade's sign-off configurations run
+the design's bench list, the extra bench with the power monitors and invariant checkers,
+coverage and mutants as the 1.4 GHz ones do.
+
 Clocks, cycles and sampling
 ---------------------------
 

@@ -62,6 +62,19 @@ runs again only when the content of its inputs changes, the base database includ
 After an ECO run that changes the cells, run ``make eco-frozen`` and commit the
 configuration with it, because sign-off compares the layout with the base by cell name.
 
+The 1.5 GHz grade
+~~~~~~~~~~~~~~~~~
+
+``make GRADE=1500 eco-route`` builds the grade's ECO revision in ``build/grade_1500/eco``
+on the grade's routed base, with the same patches, and ``make GRADE=1500 eco-frozen``
+writes ``signoff/baroda_cei_1500_eco.toml``. The grade's settings change two things in the
+stage's repair. Its first round only sizes cells, since at 1.5 GHz buffering the new
+commit logic's fanout to the bank address registers took 198 buffers and broke the limit
+of 250 (337 added and 27 moved). It also repairs slew and load in the same rounds, because
+a base gate that takes a new load across the die passed its slew limit at sign-off while
+its paths met timing. The grade's ECO adds 140 cells and moves 4. The 1.4 GHz ECO keeps the
+release's repair and comes out byte for byte as released (``runs/grade_1500_closure.rst``).
+
 How the stage works
 -------------------
 

@@ -132,10 +132,10 @@ of 230 ps and new gates driving up to 10 loads.
      - first round sizes only (``-skip_buffering``, ``eco_sizing_first``)
      - 176, 8
      - +4.6 / +3.0
-   * - eco-d
+   * - eco-d (eco-grade-1)
      - eco-c, and slew and load repaired in the same rounds
-     - see below
-     - see below
+     - 140, 4
+     - +4.2 / +3.2
 
 In eco-a, setup repair met 86 failing ends by adding 198 buffers, mostly to split the
 fanout of the new gates onto the 40 bank address registers. Sizing the new gates and the
@@ -152,3 +152,70 @@ The base gate ``_094346_`` took a new load across the die and passed the slew li
 while its paths met timing, so no timing round looked at it. The ECO stage now counts slew
 and load misses after each round, keeps repairing while any remain, and runs
 ``repair_design`` ahead of the timing repair in that round.
+
+In eco-d, ``repair_design`` sized the base gate first, and the sizing round then closed
+setup with 71 nets touched instead of 455:
+
+.. code-block:: text
+
+   conv eco: routed, setup -254.3 ps, hold 3.2 ps
+   conv eco: repair 1, 71 nets touched, 69 wires taken up
+   conv eco: repair 1, setup 4.2 ps, hold 3.2 ps
+   conv eco: repair 1, 0 slew and load misses
+   conv eco: added 140, removed 127, resized 17, moved 4, limit 250 on added and moved
+
+The same change on the 1.4 GHz ECO would have changed the released ECO revision, so it is
+a grade setting (``eco_repair_design``) and the 1.4 GHz ECO keeps the release's rounds.
+
+Sign-off
+--------
+
+``make GRADE=1500 signoff-grade SIGNOFF_ARGS=--record`` on commit 1e3444c (grade-1 and
+eco-d) gave SIGNOFF PASS for both configurations, and the project's own checks passed for
+both: equivalence, the scan shift test through 16 chains, the targets and the four-state
+check. It took 34 minutes 12 seconds.
+
+.. code-block:: text
+
+   SIGNOFF PASS baroda_cei_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_1500_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=119.06 period_ns=0.66667 setup_slack_ns=0.013886 hold_slack_ns=0.008975
+   figures: ... power_mw=119.08 period_ns=0.66667 setup_slack_ns=0.013815 hold_slack_ns=0.001918 cells_added_moved=144
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grade-0
+     - grade-1
+     - eco-grade-1
+   * - setup, SS
+     - +12.9 ps
+     - +13.9 ps
+     - +13.8 ps
+   * - hold, FF
+     - +9.0 ps
+     - +9.0 ps
+     - +1.9 ps
+   * - port buffers
+     - 2 ports on logic
+     - every port buffered
+     - every port buffered
+   * - drop, VDD and VSS
+     - not run
+     - 2.15%, 2.08%
+     - 2.15%, 2.08%
+   * - power
+     - not run
+     - 119.06 mW
+     - 119.08 mW
+   * - added and moved
+     - 
+     - 
+     - 144 of 250
+
+The ECO's hold margin at the fast corner is small. Sign-off reads 1.9 ps on the scan
+input of the ECO's new flop ``u_seq.errors[5]``, which the stitch put after the lane
+register ``u_lane_0.u_coefficient.product[0][29]``: a direct link from a register on a
+later clock leaf. The layout tool's extraction read 3.2 ps there. It passes and is listed as
+open in the README.

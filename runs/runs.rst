@@ -129,6 +129,65 @@ counts cells, taps and macros over the core.
      - as route-7 and eco-1
      - ``release.rst``, ``drc_draws.rst``
 
+1.5 GHz grade
+-------------
+
+The grade's runs use the same outline and floorplan, with the grade's synthesis and tree.
+Setup and hold are the worst functional slacks; figures of the layout tool are its own
+extraction after the route stage, those of sign-off say so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Hold
+     - Global-route overflow
+     - Router violations
+     - Cells, utilization
+     - Record
+   * - grade-0
+     - route, sign-off timing group (FAIL electrical: two unbuffered AXI inputs)
+     - +12.9 ps, SS, sign-off
+     - +9.0 ps, FF, sign-off
+     - 0 between macros
+     - 0
+     - 82,264 synthesized, 60.30% at the start
+     - ``grade_1500_baseline.rst``
+   * - grade-1
+     - GDS, full sign-off, SIGNOFF PASS
+     - +13.9 ps, SS, sign-off
+     - +9.0 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 67.0%
+     - 0
+     - 90,099 placed, 12,771 um2
+     - ``grade_1500_closure.rst``
+   * - slvt, margin-15, region-1 to region-3
+     - tree stage or route, each dropped
+     - +10.0 to -19.4 ps, layout tool
+     - +5.1 to +8.5 ps, layout tool
+     - up to 2 edges (region-2)
+     - 0
+     - 88,262 to 89,736
+     - ``grade_1500_closure.rst``
+   * - eco-a to eco-c
+     - ECO stage; eco-a and eco-b over the limit, eco-c FAIL electrical (slew)
+     - +0.2 to +4.6 ps, layout tool; eco-c +9.1 ps, sign-off
+     - +2.9 to +3.0 ps, layout tool
+     - 0 between macros
+     - 0
+     - 337, 348 and 176 added
+     - ``grade_1500_closure.rst``
+   * - eco-grade-1
+     - ECO on grade-1, GDS, full sign-off, SIGNOFF PASS
+     - +13.8 ps, SS, sign-off
+     - +1.9 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 67.0%
+     - 0
+     - 140 added, 4 moved
+     - ``grade_1500_closure.rst``
+
 Continuous integration
 ----------------------
 

@@ -116,3 +116,61 @@ Setup (+18.2 ps base, +14.1 ps ECO), hold (+9.1 ps), drop (2.01% and 1.95%), pow
 (110.7 mW) and the ECO's 178 of 250 cells added or moved are those of release 1.0. The
 mutant draws 2 and 3 and the fourth draw are in doc/verification.rst (Mutation check), the
 DRC draws in runs/drc_draws.rst.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the 1.5 GHz grade beside the unchanged 1.4 GHz revisions. Before the run,
+the stale build folders of earlier work and of this release's trials were removed, leaving
+105 GB free, and ``make signoff`` checked the space itself (``space check: 105 GB free
+under build, 40 GB needed``). The release ran in a clean clone of commit 8756948, with the
+locked files beside it and an empty home folder, on 8 threads. ``make signoff
+SIGNOFF_ARGS=--record`` built both revisions of both grades from the sources and ran
+sign-off and the project's own checks on all four configurations, in 4,550 s (75 minutes
+50 seconds). During its first 30 minutes ``.ci/run`` ran beside it from another clean
+clone of the same commit, which passed in 29 minutes 13 seconds.
+
+.. code-block:: text
+
+   SIGNOFF PASS baroda_cei: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_1500_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Equivalence, the scan shift test through all 16 chains, the targets and the four-state
+check passed for all four. The 1.4 GHz synthesized netlist and both final DEFs equal
+release 1.0.1's byte for byte (``make release-match``), and the grade's final DEFs equal
+those of the working runs grade-1 and eco-grade-1. The recording left
+``runs/signoff.csv`` unchanged. ``signoff run --release`` then ran on each configuration in
+the same clone, one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+     - Mutants at a release (all, control)
+   * - ``baroda_cei``
+     - SIGNOFF PASS, 29 passed
+     - 872 s
+     - 29 of 30, 20 of 20
+   * - ``baroda_cei_eco``
+     - SIGNOFF PASS, 30 passed
+     - 986 s
+     - 28 of 30, 20 of 20
+   * - ``baroda_cei_1500``
+     - SIGNOFF PASS, 29 passed
+     - 950 s
+     - 29 of 30, 20 of 20
+   * - ``baroda_cei_1500_eco``
+     - SIGNOFF PASS, 30 passed
+     - 1,061 s
+     - 28 of 30, 20 of 20
+
+At a release the mutant check counts the design's own bench only, so each grade catches
+what the 1.4 GHz revisions caught at release 1.0.1. With the extra bench, every
+configuration caught 30 of 30 (base) or 29 of 30 (ECO) and 20 of 20 in control. No
+further DRC draws were run for the 1.5 GHz grade. Each of its configurations passed the
+one draw of its sign-off run, on a layout whose macros, grid and floorplan are those of the
+1.4 GHz grade.

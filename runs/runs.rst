@@ -128,6 +128,15 @@ counts cells, taps and macros over the core.
      - 0
      - as route-7 and eco-1
      - ``release.rst``, ``drc_draws.rst``
+   * - release 1.1
+     - both revisions from a clean clone of 8756948 beside the 1.5 GHz grade, SIGNOFF PASS
+       and ``--release`` PASS for each; netlist and DEFs byte for byte those of 1.0.1
+     - +18.2 ps base, +14.1 ps ECO, SS, sign-off
+     - +9.1 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 68.7%
+     - 0
+     - as route-7 and eco-1
+     - ``release.rst``
 
 1.5 GHz grade
 -------------
@@ -187,9 +196,26 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - 140 added, 4 moved
      - ``grade_1500_closure.rst``
+   * - release 1.1
+     - all four configurations from a clean clone of 8756948, SIGNOFF PASS and
+       ``--release`` PASS for each
+     - +13.9 ps base, +13.8 ps ECO, SS, sign-off
+     - +9.0 ps base, +1.9 ps ECO, FF, sign-off
+     - 0 between macros, worst layer M6 at 67.0%
+     - 0
+     - as grade-1 and eco-grade-1
+     - ``release.rst``
 
 Continuous integration
 ----------------------
+
+From commit 8756948 (release 1.1, with the 1.5 GHz grade in ``make ci``), ``.ci/run`` from
+a clean clone with an empty home folder passed in 29 minutes 13 seconds, beside the
+release run's ``make signoff``: both 1.4 GHz revisions as before, the release match, and
+the grade's lock, design and bench at its period, its power bench, its flow through
+detailed routing (setup +8.0 ps, hold +9.0 ps by the flow's own timing, 0 router
+violations), equivalence, the floorplan check, the early sign-off, and its ECO revision's
+bench, routed check (+4.2 ps, +3.2 ps) and equivalence.
 
 ``make ci`` (through ``.ci/run``) from a clean clone at the commit that adds every clock
 gate model to the scan test passed in 4 minutes 15 seconds on 8 threads: the sign-off's

@@ -1609,7 +1609,7 @@ reason = "every register is a 32-bit word, and the interface ignores address bit
 # The ECO is a change of the routed base database
 # The start is the base's DEF, written with its database, because the sign-off tools cannot
 # read the layout tool's database. The except list and its reason are written by
-# scripts/eco_frozen.py from build/eco/conv_eco_changes.rpt (make eco-frozen).
+# scripts/eco_frozen.py from build/grade_1500/eco/conv_eco_changes.rpt (make GRADE=1500 eco-frozen).
 [frozen]
 start = "build/grade_1500/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source flow/setup.tcl
-read_db $build/global_place.odb
+read_db $build/spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -309,6 +309,80 @@ for {set index 0} {$index < 16} {incr index} {
 verdict scan_chains [expr {$good_chains == $chain_count && $chain_count == 16 && $chained == $scan_flops && ![llength $chain_faults]}] \
   "$good_chains of $chain_count chains whole, $chained of $scan_flops scan flops chained [lrange $chain_faults 0 3]"
 
+# Check the spare cells
+# About 1.5% of the placed cells in clusters of 16 to 24, every row within reach of a
+# cluster, no spare input floating, and spare flops on a clock port and in a chain.
+set spare_reach [flow_setting flow/spares.tcl {set reach ([0-9.]+)}]
+set clusters [dict create]
+set placed 0
+set floating {}
+set unclocked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+  incr placed
+  set name [$inst getName]
+  if {![regexp {^spare_(\d+)_} $name -> cluster]} continue
+  lassign [$inst getLocation] x y
+  dict lappend clusters $cluster [list [um $x] [um $y]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[$iterm getNet] eq "NULL"} {
+      lappend floating "$name/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[string match SDFH* [$master getName]]} {
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    set wanted [expr {[string match *_flop_aclk* $name] ? "aclk" : "clk"}]
+    if {$clock ne $wanted} {
+      lappend unclocked "$name on '$clock'"
+    }
+  }
+}
+set spare_count 0
+set sizes {}
+set centers {}
+dict for {cluster points} $clusters {
+  incr spare_count [llength $points]
+  lappend sizes [llength $points]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  lappend centers [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+set share [expr {$placed ? 100.0 * $spare_count / $placed : 0.0}]
+verdict spare_count [expr {$share >= 1.2 && $share <= 1.8}] \
+  "$spare_count spares of $placed placed cells ([format %.2f $share]%), in [dict size $clusters] clusters"
+set smallest [expr {[llength $sizes] ? [tcl::mathfunc::min {*}$sizes] : 0}]
+set largest [expr {[llength $sizes] ? [tcl::mathfunc::max {*}$sizes] : 0}]
+verdict spare_clusters [expr {$smallest >= 16 && $largest <= 24}] "clusters of $smallest to $largest cells"
+set farthest 0.0
+set row_index 0
+foreach row [$block getRows] {
+  if {[incr row_index] % 8} continue
+  set box [$row getBBox]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  for {set x [expr {[um [$box xMin]] + 1.0}]} {$x < [um [$box xMax]]} {set x [expr {$x + 2.0}]} {
+    set nearest 1e9
+    foreach center $centers {
+      set distance [expr {hypot([lindex $center 0] - $x, [lindex $center 1] - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+    }
+  }
+}
+verdict spare_reach [expr {$farthest <= $spare_reach + 2.0}] \
+  "farthest row sample [format %.1f $farthest] um from a cluster's centre, goal $spare_reach um"
+verdict spare_inputs [expr {![llength $floating]}] "[llength $floating] spare inputs floating [lrange $floating 0 3]"
+verdict spare_clocks [expr {![llength $unclocked]}] "[llength $unclocked] spare flops off their clock [lrange $unclocked 0 3]"
+
 if {$failures} {
   puts "check floorplan: $failures checks failed"
   exit 1

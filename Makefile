@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -51,7 +51,7 @@ define stage
 $(eval $(call content_sum,$(FLOW_BUILD)/$(1).sum,$(2) $(3) $(SETUP)))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
 	$(LAYOUT) -log $(FLOW_BUILD)/$(1).log $(2) > /dev/null || (tail -20 $(FLOW_BUILD)/$(1).log; exit 1)
-	@grep -E "^(floorplan|macros|pins|taps|scan swap|scan stitch): " $(FLOW_BUILD)/$(1).log || true
+	@grep -E "^(floorplan|macros|pins|taps|spares|scan swap|scan stitch): " $(FLOW_BUILD)/$(1).log || true
 endef
 
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(NETLIST)))
@@ -61,7 +61,8 @@ $(eval $(call stage,taps,flow/taps.tcl,$(FLOW_BUILD)/pins.odb))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(FLOW_BUILD)/taps.odb))
 $(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(FLOW_BUILD)/pdn.odb))
 $(eval $(call stage,global_place,flow/global_place.tcl,$(FLOW_BUILD)/scan_swap.odb))
-$(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/global_place.odb))
+$(eval $(call stage,spares,flow/spares.tcl,$(FLOW_BUILD)/global_place.odb))
+$(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_BUILD)/spares.odb))
 $(eval $(call stage,place,flow/detail_place.tcl,$(FLOW_BUILD)/scan_stitch.odb))
 
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
@@ -98,6 +99,15 @@ paths: $(FLOW_BUILD)/$(PATHS_STAGE).odb scripts/path_classes.tcl
 	  || (tail -20 $(FLOW_BUILD)/path_classes_$(PATHS_STAGE).log; exit 1)
 	@grep -E "^path classes: " $(FLOW_BUILD)/path_classes_$(PATHS_STAGE).log
 	@head -12 $(FLOW_BUILD)/path_classes_$(PATHS_STAGE)_summary.txt
+
+# Print the spare stage's report
+spare-report: $(FLOW_BUILD)/spares.odb
+	@grep -E "^(spare cells:|farthest|type |change point )" $(FLOW_BUILD)/spares.rpt
+
+# Count the cells of the layout by origin at placement, after routing and at the end
+cell-origins: $(FLOW_BUILD)/final.def scripts/cell_origins.py
+	python3 scripts/cell_origins.py --netlist $(NETLIST) place=$(FLOW_BUILD)/place.def \
+	  route=$(FLOW_BUILD)/route.def final=$(FLOW_BUILD)/final.def
 
 # Fail on negative placed slack that signoff/pending does not list
 place-check: $(FLOW_BUILD)/place_timing.rpt
@@ -185,8 +195,8 @@ targets-fails: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt
 
 # Hand-off views
 # Each revision gets a folder of its own with the GDS, the abstract, timing views at three
-# corners, the netlist, the parasitics, the constraints of both modes, and the pin and scan
-# chain lists.
+# corners, the netlist, the parasitics, the constraints of both modes, and the pin, scan
+# chain and spare cell lists.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
@@ -261,7 +271,13 @@ $(HANDOFF)/$(1)/$(TOP)_pins.txt: $(5) scripts/handoff_pins.py
 	python3 scripts/handoff_pins.py $(5) > $$@
 	@tail -4 $$@
 
-handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc) _pins.txt _scan_chains.txt)
+# Spare cells for the chip team: instance, type, cluster, place, clock and use
+$(HANDOFF)/$(1)/$(TOP)_spares.txt: $(5) scripts/spare_list.py
+	@mkdir -p $$(@D)/work
+	python3 scripts/spare_list.py $(5) > $$@
+	@tail -1 $$@
+
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(TOP),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc) _pins.txt _scan_chains.txt _spares.txt)
 endef
 
 $(eval $(call handoff_views,base,$(HANDOFF_BASE),$(HANDOFF_BASE_DATABASE),$(HANDOFF_BASE_PARASITICS),$(HANDOFF_BASE_DEF),$(HANDOFF_BASE_CHAINS)))
@@ -361,17 +377,20 @@ check-floorplan: $(FLOW_BUILD)/place.def
 	CHECK_DEF=$< $(LAYOUT) -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
 	  status=$$?; grep -E "^check floorplan" $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
-# Show that the check fails on a turned macro
+# Show that the check fails on a turned macro and on a floating spare input
+FLOORPLAN_FAULTS := turned_macro floating_spare
 check-floorplan-fails: $(FLOW_BUILD)/place.def
 	mkdir -p $(FLOW_BUILD)/tests
-	tclsh tests/floorplan_turned_macro.tcl $< $(FLOW_BUILD)/tests/turned_macro.def
-	@if CHECK_DEF=$(FLOW_BUILD)/tests/turned_macro.def $(LAYOUT) -log $(FLOW_BUILD)/tests/turned_macro.log \
-	    scripts/check_floorplan.tcl > /dev/null; then \
-	  echo "check-floorplan-fails: the check passed a turned macro"; exit 1; \
-	else \
-	  grep -E "^check floorplan: FAIL" $(FLOW_BUILD)/tests/turned_macro.log; \
-	  echo "check-floorplan-fails: the check failed as it must"; \
-	fi
+	for fault in $(FLOORPLAN_FAULTS); do \
+	  tclsh tests/floorplan_$$fault.tcl $< $(FLOW_BUILD)/tests/$$fault.def || exit 1; \
+	  if CHECK_DEF=$(FLOW_BUILD)/tests/$$fault.def $(LAYOUT) -log $(FLOW_BUILD)/tests/$$fault.log \
+	      scripts/check_floorplan.tcl > /dev/null; then \
+	    echo "check-floorplan-fails: the check passed the $$fault input"; exit 1; \
+	  else \
+	    grep -E "^check floorplan: FAIL" $(FLOW_BUILD)/tests/$$fault.log; \
+	    echo "check-floorplan-fails: the check failed the $$fault input as it must"; \
+	  fi; \
+	done
 
 # Early sign-off on the placed layout
 early: $(FLOW_BUILD)/place.def $(CONFIG)
@@ -400,11 +419,14 @@ test: bench power-bench check-floorplan-fails scan-check-fails targets-fails
 # Continuous integration
 # Sources and bench by sign-off, then the flow at full size through detailed routing and
 # its checks, equivalence of the routed netlist, the scan shift test, the early sign-off
-# and the floorplan check, which must also fail on a turned macro.
+# and the floorplan check, which must also fail on its bad inputs. The metal-only ECO of
+# each grade is judged by sign-off's frozen check in a folder of its own, and by
+# equivalence.
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) power-bench
 	$(MAKE) route
+	$(MAKE) spare-report
 	$(MAKE) route-check
 	$(MAKE) equiv
 	$(MAKE) scan-check
@@ -415,21 +437,23 @@ ci:
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-route
 	$(MAKE) eco-route-check
+	$(MAKE) eco-frozen-check
 	$(MAKE) eco-equiv
 	$(MAKE) eco-scan-check
-	$(MAKE) release-match
 	$(MAKE) GRADE=1500 ci-grade
+	$(MAKE) release-match
 
 # The 1.5 GHz grade in CI
 # Lock, design and bench at the grade's period, the bench with the power monitors and
-# invariant checkers, the flow through detailed routing with its
-# checks and equivalence, the early sign-off, the floorplan check, and the ECO revision's
-# bench, routed check and equivalence. Slack is judged on the routed layout, because the
-# placed design is timed with ideal clocks before the tree stage's repair (-15.4 ps).
+# invariant checkers, the flow through detailed routing with its checks and equivalence,
+# the early sign-off, the floorplan check, and the ECO revision's bench, routed check,
+# frozen check and equivalence. Slack is judged on the routed layout, because the placed
+# design is timed with ideal clocks before the tree stage's repair.
 ci-grade:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 	$(MAKE) power-bench
 	$(MAKE) route
+	$(MAKE) spare-report
 	$(MAKE) route-check
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
@@ -438,13 +462,14 @@ ci-grade:
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
 	$(MAKE) eco-route
 	$(MAKE) eco-route-check
+	$(MAKE) eco-frozen-check
 	$(MAKE) eco-equiv
 
-# Compare the 1.4 GHz build with release 1.0.1
-# Its synthesized netlist and both final DEFs must be those of the release, byte for byte,
-# since the released ECO names cells of the released base.
+# Compare the build with release 1.2
+# The synthesized netlists and the final DEFs of both revisions of both grades must be
+# those of the release, byte for byte, since each ECO's frozen check starts from its base.
 release-match:
-	sha256sum --check runs/release_1.0.1.sha256
+	sha256sum --check runs/release_1.2.sha256
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/scan $(BUILD)/handoff

@@ -15,7 +15,7 @@ ECO_THREADS := 4
 ECO_SYNTH_THREADS := $(THREADS)
 ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS)
 
-.PHONY: eco-xcheck eco-power-bench eco-src eco-synth eco-route eco-gds eco-equiv eco-scan-check eco-route-check eco-targets eco-frozen eco-signoff eco-clean
+.PHONY: eco-frozen-check eco-xcheck eco-power-bench eco-src eco-synth eco-route eco-gds eco-equiv eco-scan-check eco-route-check eco-targets eco-signoff eco-clean
 
 # Record the content of a stage's inputs
 # The second list is read only: those files are the base revision's, and make must never
@@ -56,16 +56,18 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sum
 
 eco-synth: $(ECO_NETLIST)
 
-# ECO stage on the routed base database
-ECO_STAGE := flow/conv_eco.tcl scripts/eco_cones.py scripts/route_use.tcl $(LATE_SETUP)
-$(eval $(call eco_sum,$(ECO_BUILD)/conv_eco.sum,$(ECO_START) $(NETLIST),$(ECO_NETLIST) $(ECO_STAGE)))
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/conv_eco.sum
-	$(ECO_ENV) ECO_START=$(ECO_START) ECO_BASE_NETLIST=$(NETLIST) ECO_NETLIST=$(ECO_NETLIST) \
-	  $(LAYOUT) -log $(ECO_BUILD)/conv_eco.log flow/conv_eco.tcl > /dev/null \
-	  || (tail -30 $(ECO_BUILD)/conv_eco.log; exit 1)
-	@grep -E "^(eco cones|conv eco|route use|sram pins): " $(ECO_BUILD)/conv_eco.log
+# Metal-only ECO stage on the routed base database
+# The patched RTL's netlist is not read by the stage, but equivalence needs it, so it is
+# built first.
+ECO_STAGE := flow/metal_eco.tcl scripts/route_use.tcl $(LATE_SETUP)
+$(eval $(call eco_sum,$(ECO_BUILD)/metal_eco.sum,$(ECO_START) $(NETLIST),$(ECO_NETLIST) $(ECO_STAGE)))
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/metal_eco.sum
+	$(ECO_ENV) ECO_START=$(ECO_START) \
+	  $(LAYOUT) -log $(ECO_BUILD)/metal_eco.log flow/metal_eco.tcl > /dev/null \
+	  || (tail -30 $(ECO_BUILD)/metal_eco.log; exit 1)
+	@grep -E "^(metal eco|route use|sram pins): " $(ECO_BUILD)/metal_eco.log | grep -v "taken, "
 
-$(ECO_BUILD)/final.def $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/final.def $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/spare_roles.txt: $(ECO_BUILD)/final.odb
 	@test -f $@
 
 # Final netlist, clock figures and parasitics
@@ -93,8 +95,9 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/def_to_gds.py
 eco-gds: $(ECO_BUILD)/final.gds
 
 # Prove the ECO netlist equal to the patched RTL
+# The spare flops that hold the new registers take those registers' names in its copy.
 eco-equiv: $(ECO_BUILD)/final.v
-	$(EQUIVALENCE_RUN) $(BUILD)/eco_equiv $< $(ECO_SYNTH)/stages $(ECO_RTL_FILES)
+	EQUIV_RENAME=$(ECO_BUILD)/spare_roles.txt $(EQUIVALENCE_RUN) $(BUILD)/eco_equiv $< $(ECO_SYNTH)/stages $(ECO_RTL_FILES)
 
 # Shift a pattern through every scan chain of the ECO netlist
 eco-scan-check: $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt
@@ -140,6 +143,6 @@ eco-power-bench: $(ECO_SRC)/design.json
 eco-clean:
 	rm -rf $(ECO_BUILD) $(BUILD)/eco_equiv $(BUILD)/eco_scan $(ECO_SIGNOFF)
 
-# Write the frozen exceptions of the sign-off configuration from the stage's change report
-eco-frozen: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py $(ECO_BUILD)/conv_eco_changes.rpt $(ECO_CONFIG)
+# Judge the metal-only property with sign-off's frozen check, in a folder of its own
+eco-frozen-check: $(ECO_BUILD)/final.def
+	$(SIGNOFF) run $(ECO_CONFIG) --only frozen --out $(BUILD)/signoff_frozen

@@ -1606,149 +1606,15 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word, and the interface ignores address bits 1:0"
 
-# The ECO is a change of the routed base database
+# The ECO is a metal-only change of the routed base database
 # The start is the base's DEF, written with its database, because the sign-off tools cannot
-# read the layout tool's database. The except list and its reason are written by
-# scripts/eco_frozen.py from build/grade_1500/eco/conv_eco_changes.rpt (make GRADE=1500 eco-frozen).
+# read the layout tool's database. The patch is built from spare cells that the base
+# carries, so every cell keeps its master and place, fill included, and the power layers
+# and the vias that reach them keep every shape.
 [frozen]
 start = "build/grade_1500/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "_101189_",
-  "_112822_",
-  "_112963_",
-  "_114087_",
-  "_114092_",
-  "_120431_",
-  "_121863_",
-  "_122563_",
-  "_122673_",
-  "_122674_",
-  "_133143_",
-  "_133721_",
-  "_137880_",
-  "_138401_",
-  "_139422_",
-  "_139479_",
-  "_139480_",
-  "_139481_",
-  "_139848_",
-  "_139853_",
-  "_139858_",
-  "_139859_",
-  "_139860_",
-  "_139861_",
-  "_139862_",
-  "_139863_",
-  "_139864_",
-  "_139865_",
-  "_139866_",
-  "_139867_",
-  "_139868_",
-  "_139869_",
-  "_139870_",
-  "_146424_",
-  "_149599_",
-  "_149738_",
-  "_149739_",
-  "_149748_",
-  "_149749_",
-  "_149750_",
-  "_149751_",
-  "_149752_",
-  "_149753_",
-  "_149754_",
-  "_149757_",
-  "_149758_",
-  "_149759_",
-  "_149760_",
-  "_149761_",
-  "_149762_",
-  "_149763_",
-  "_149764_",
-  "_149813_",
-  "_149814_",
-  "_149815_",
-  "_149816_",
-  "_149817_",
-  "_149818_",
-  "_149819_",
-  "_149820_",
-  "_149821_",
-  "_149822_",
-  "_149823_",
-  "_149824_",
-  "_149825_",
-  "_149826_",
-  "_149827_",
-  "_149828_",
-  "_149829_",
-  "_149830_",
-  "_149831_",
-  "_149832_",
-  "_149833_",
-  "_149834_",
-  "_149835_",
-  "_149836_",
-  "_149837_",
-  "_149838_",
-  "_149839_",
-  "_149840_",
-  "_149841_",
-  "_149842_",
-  "_149843_",
-  "_149844_",
-  "_149845_",
-  "_149848_",
-  "_149849_",
-  "_149850_",
-  "_149851_",
-  "_149852_",
-  "_149853_",
-  "_149854_",
-  "_149855_",
-  "_149856_",
-  "_149857_",
-  "_149858_",
-  "_149859_",
-  "_149888_",
-  "_149889_",
-  "_149890_",
-  "_149891_",
-  "_149892_",
-  "_149893_",
-  "_149894_",
-  "_149895_",
-  "_149896_",
-  "_149897_",
-  "_149898_",
-  "_149899_",
-  "_149900_",
-  "_149901_",
-  "_149902_",
-  "_149903_",
-  "_149904_",
-  "_149905_",
-  "_149923_",
-  "_149924_",
-  "_149925_",
-  "_149926_",
-  "_149959_",
-  "_149960_",
-  "_154359_",
-  "_154360_",
-  "_155363_",
-  "rebuffer15014",
-  "rebuffer1953",
-  "rebuffer3829",
-  "rebuffer3848",
-  "rebuffer3857",
-  "rebuffer5991",
-  "u_axi.clear_mask[5]$_DFFE_PP_",
-  "u_fit.conv_exceeded$_DFFE_PP_",
-  "u_seq.errors[5]$_DFF_P_",
-]
-reason = "functional ECO on the routed base: 2 new flops (u_axi.clear_mask[5]$_DFFE_PP_, u_seq.errors[5]$_DFF_P_) join existing clock leaves and scan chains; 127 gates of the old cones were swept as dead; 4 cells resized by timing repair moved to legal sites; list written by scripts/eco_frozen.py from the ECO stage's change report"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["M8", "M9", "V7", "V8"]
 
 # Disturbance of the base: added and moved cells together
 [[goal]]

@@ -44,7 +44,13 @@ gatesyn ref --top $top $lib_args --remove-port scan_out --findings "$work/findin
 echo "equiv: reference written, $(wc -l < "$work/findings.txt") findings"
 
 # Copy the netlist without its scan outputs
+# EQUIV_RENAME may name a list of spare flops that hold registers of the RTL; the copy
+# gives them the synthesized netlist's names, since the search pairs new registers by name.
 python3 scripts/remove_ports.py "$netlist" $top "$work/in/net.v" scan_out
+if [ -n "${EQUIV_RENAME:-}" ]; then
+  python3 scripts/rename_cells.py "$work/in/net.v" "$EQUIV_RENAME" "$work/in/renamed.v"
+  mv "$work/in/renamed.v" "$work/in/net.v"
+fi
 cp -r "$stages" "$work/in/stages"
 
 # Write the job

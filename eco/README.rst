@@ -2,19 +2,20 @@ Convergence ECO
 ===============
 
 The ECO revision of Baroda-CEI suppresses a set whose fit did not converge (see the
-specification, section Convergence ECO revision). It is built as a change of the routed
-base database, so that macro placement, the clock tree and almost every cell stay where
-the signed-off base put them. The base revision's RTL, bench, scripts and database are
-never changed: the RTL and bench changes stand as patches in this folder, and make applies
-them to a copy.
+specification, section Convergence ECO revision). It is a metal-only change of the routed
+base: every cell of the base keeps its master and place, fill included, and the patch
+logic is wired from the spare cells that the base carries. Only signal wires and vias on
+M1 to M7 change, so a chip that has the base's masks needs new masks for those layers
+alone. The base revision's RTL, bench, scripts and database are never changed: the RTL
+and bench changes stand as patches in this folder, and make applies them to a copy.
 
 Building it
 -----------
 
 You build the ECO revision with ``make eco-route``, after the base layout exists in
-``build/flow``. The ECO rules read ``build/flow/final.odb`` and ``build/synth/baroda_cei.v``
-but never rebuild them, so run ``make route`` first when the base has changed. Each stage
-runs again only when the content of its inputs changes, the base database included.
+``build/flow``. The ECO rules read ``build/flow/final.odb`` but never rebuild it, so run
+``make route`` first when the base has changed. Each stage runs again only when the
+content of its inputs changes, the base database included.
 
 .. list-table::
    :header-rows: 1
@@ -27,13 +28,14 @@ runs again only when the content of its inputs changes, the base database includ
        ``xcheck.patch`` and ``design.patch``, and points the design file at the copy
      - ``src/``
    * - ``eco-synth``
-     - synthesizes the patched RTL with the base's synthesis script and settings
+     - synthesizes the patched RTL with the base's synthesis script and settings, for the
+       equivalence checks; the layout does not use this netlist
      - ``synth/baroda_cei.v``
    * - ``eco-route``
-     - runs the ECO stage ``flow/conv_eco.tcl`` on the base database, then writes the
-       netlist, clock figures and parasitics
-     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``clocks.txt``,
-       ``scan_chains.txt``, ``conv_eco_changes.rpt``
+     - runs ``flow/metal_eco.tcl`` on the base database, then writes the netlist and the
+       clock figures
+     - ``final.odb``, ``final.def``, ``final.v``, ``clocks.txt``, ``scan_chains.txt``,
+       ``spare_roles.txt``
    * - ``eco-gds``
      - streams the DEF to GDS as the base does
      - ``final.gds``
@@ -41,89 +43,96 @@ runs again only when the content of its inputs changes, the base database includ
      - proves the ECO netlist equal to the patched RTL
      - ``build/eco_equiv``
    * - ``eco-scan-check``
-     - shifts a pattern through all 16 chains of the ECO netlist
+     - shifts a pattern through all 16 chains of the ECO netlist, spare flops included
      - ``build/eco_scan``
    * - ``eco-route-check``
      - checks the routed ECO layout as ``route-check`` does the base
      - ``route_slack.txt``
+   * - ``eco-frozen-check``
+     - runs sign-off's frozen check alone into ``build/signoff_frozen``
+     -
    * - ``eco-targets``
      - checks the targets that sign-off does not measure, channel use and SRAM pins among
        them
      -
-   * - ``eco-frozen``
-     - writes the frozen exceptions of ``signoff/baroda_cei_eco.toml`` from the change report
-     -
    * - ``eco-signoff``
      - runs sign-off on ``signoff/baroda_cei_eco.toml`` into ``build/signoff_eco``, then
-       ``eco-equiv``, ``eco-scan-check`` and ``eco-targets``; ``SIGNOFF_ARGS=--record``
-       renews the revision's rows of ``runs/signoff.csv``
+       ``eco-equiv``, ``eco-scan-check``, ``eco-targets`` and the four-state check;
+       ``SIGNOFF_ARGS=--record`` renews the revision's rows of ``runs/signoff.csv``
      -
 
-After an ECO run that changes the cells, run ``make eco-frozen`` and commit the
-configuration with it, because sign-off compares the layout with the base by cell name.
+``make GRADE=1500 eco-route`` builds the 1.5 GHz grade's ECO revision in
+``build/grade_1500/eco`` on that grade's routed base, with the same patches and the same
+stage.
 
-The 1.5 GHz grade
-~~~~~~~~~~~~~~~~~
+How a metal-only change is made on this block
+---------------------------------------------
 
-``make GRADE=1500 eco-route`` builds the grade's ECO revision in ``build/grade_1500/eco``
-on the grade's routed base, with the same patches, and ``make GRADE=1500 eco-frozen``
-writes ``signoff/baroda_cei_1500_eco.toml``. The grade's settings change two things in the
-stage's repair. Its first round only sizes cells, since at 1.5 GHz buffering the new
-commit logic's fanout to the bank address registers took 198 buffers and broke the limit
-of 250 (337 added and 27 moved). It also repairs slew and load in the same rounds, because
-a base gate that takes a new load across the die passed its slew limit at sign-off while
-its paths met timing. The grade's ECO adds 140 cells and moves 4. The 1.4 GHz ECO keeps the
-release's repair and comes out byte for byte as released (``runs/grade_1500_closure.rst``).
+The base carries 1,299 spare cells in 73 clusters (see the specification, section Spare
+cells). A late change is written at the RTL's change points, as a small netlist of NAND2,
+NOR2, AOI, OAI, AO22 and inverter functions whose inputs are nets that the base already
+has, and each gate is wired from the nearest free spare that can serve it. A spare is free
+while every input sits on its cluster's low tie. A NAND2 can also be served by an AOI21,
+AOI22, OAI21 or OAI22 whose other inputs stay on the tie, and an inverter by a NAND2 or
+NOR2 with both inputs on one net, so a cluster serves more gates of one kind than it holds.
+A new register takes a spare flop of its clock: the flop is already a sink of the base's
+tree and a link of a scan chain, so only its D input is rewired.
 
-How the stage works
--------------------
+The stage finds the base nets that carry RTL signals from named registers: a register's
+value is taken from the strongest inverter on its QN net, or from a spare inverter where
+the base has only a weak one, and its inverse from QN itself, because the buffers on QN
+are mostly hold buffers. A few combinational nets are found by their place in the cones
+of neighbouring bits (status bit 4, clear mask bit 4, read data bit 13), which synthesis
+builds alike in both grades. Each lookup checks the cell type that it expects and stops
+the stage if the structure differs.
 
-The stage decides which registers changed by comparing the two synthesized netlists, the
-base's and the ECO's, in ``scripts/eco_cones.py``. Every register input, clock-gate
-enable, SRAM input and output port is simulated in both netlists on the same 4,096 random
-patterns, in batches weighted towards all ones and all zeros, with registers, ports and
-SRAM outputs as free variables matched by name and ``scan_en`` held at 0. A pin is taken as
-unchanged when its values agree, when it depends on the same variables in both netlists,
-and, where it depends on 16 variables or fewer, when it agrees on every value of them. Any
-other pin is changed. The same simulation first checks that the layout still matches the
-base netlist at every pin, so that a stale base netlist stops the stage. The equivalence
-proof of the ECO netlist against the patched RTL (``eco-equiv``) then confirms the choice,
-because a changed register that was missed would fail it.
+For the convergence change the stage:
 
-Gate and net names differ between the two synthesis runs, so the cones are matched by
-function. For each changed pin the stage copies the ECO netlist's gates back from the pin
-towards registers, ports and constants, and stops wherever the layout already has a net of
-the same function. Such a net must depend on the same variables and, with 16 or fewer,
-agree on every value; nets with more variables are taken on the patterns alone, and the
-report counts them. Buffers of the ECO netlist are not copied. Gates that no longer drive
-anything are swept.
+- moves the bank-side loads of ``u_seq.commit`` onto a spare NAND2 that forms
+  ``~(commit & ~conv_exceeded)``, with a spare inverter on the commit flop's own output
+  ahead of it and another after it for the load that takes the plain polarity. A load is
+  on the bank side when every register that it reaches belongs to ``u_coef``. The base's
+  sized logic still drives the bank address registers;
+- gates the D nets of ``u_east.coef_valid`` and ``u_east.model_valid`` with a spare AO22
+  each: ``base & (~conv_exceeded | replay_data_valid)`` and ``base & ~conv_exceeded``;
+- rebuilds ``last_fresh`` without ``coef_valid``. Synthesis shares the AND of
+  ``coef_valid`` and the bin count with ``replay_last``, which keeps ``coef_valid``, so the
+  AND's other inputs are formed again from two spare NAND2s and a NOR2 for the loads that
+  reach ``words_seen``;
+- builds the sticky status bit ``errors[5]`` (a spare ``clk`` flop near ``errors[4]``),
+  its clear mask bit ``clear_mask[5]`` (a spare ``aclk`` flop near ``clear_mask[4]``) and
+  the read of bit 13 of STATUS, which joins the register word where its terms meet in the
+  base.
 
-New flops take the scan twin of their synthesized flop. Each joins the clock leaf net of the
-nearest register with the same clock and clock gate, and its scan enable net, and enters
-that register's chain just ahead of it. A synchronizer's second stage is never chosen, so
-both stages stay together. The chains are then traced from ``scan_in`` to ``scan_out``
-through buffers and inverter pairs and written to ``scan_chains.txt``.
+Every register whose next state the RTL change leaves alone keeps its base nets. At both
+grades every base gate whose output the patch taps keeps a load, so no gate is left dead
+and none needs its output cut off. The stage then takes
+up the wires of every net whose pins changed, and the router routes those nets
+incrementally. It times the result on extracted wires at both corners and reports the
+worst setup and hold path through every patch gate. No cell is resized, moved or added,
+and the stage runs no timing repair: where a patch path missed, the fix was a better
+choice of spares or of the net that feeds them (runs/metal_eco.rst).
 
-The new cells are placed at the middle of the cells they connect to and legalized with every
-other cell locked. Only the nets whose pins or cells changed lose their wires, and the
-router then routes those incrementally. If setup or hold slack is negative after
-extraction, timing repair runs with no cell moves and no clock tree changes, aiming 5 ps
-past zero for setup and repairing hold only at the ends that miss. Up to three such rounds
-are run.
+The spare flops keep their spare names in the layout, since the frozen check counts a
+renamed cell as added. ``spare_roles.txt`` lists which spare holds which new register, and
+the equivalence run gives them those registers' names in its own copy of the netlist,
+because its search pairs new registers by name. Sign-off's own equivalence pairs them by
+behaviour and needs no list.
 
-The stage reports the added, removed, resized and moved cells against the base, with fill
-and taps left out, in the log line ``conv eco: added ...`` and in
-``conv_eco_changes.rpt``. It fails when added and moved cells together exceed 250. A
-resized cell whose origin changed counts as moved.
+Which masks change
+------------------
+
+The patch rewires signal nets on M1 to M7 with their vias V1 to V6. The cells, the fill,
+the supply layers M8 and M9 and the vias V7 and V8 that reach them are those of the base.
 
 Sign-off
 --------
 
 ``signoff/baroda_cei_eco.toml`` takes the base's locked limits, uses the patched design file,
 and reads the ECO files in ``build/eco``. Its ``[frozen]`` table starts from the base's DEF,
-because the sign-off tools cannot read the layout tool's database, and keeps ports, pin
-shapes and order, the outline, the clock tree and the placement. The new flops, the swept
-gates and the moved cells are listed as exceptions. A goal bounds added and moved cells at
-250.
-
-The figures of the first run are in ``runs/eco_first.rst``.
+because the sign-off tools cannot read the layout tool's database, and keeps the ports, the
+pin shapes and order, the outline, the clock tree and ``base_layers`` (the same cells in the
+same places, fill too), with no exception. It lists M8, M9, V7 and V8 under ``layers``, so
+that a wire or via on them that differs from the base fails the check. A goal bounds added
+and moved cells at 250, and both read 0. The 1.5 GHz grade's configuration is the same for
+its own build folder.

@@ -10,11 +10,7 @@ set keep_port_buffers 1
 # Setup repair after the tree stops this far above zero, in ps.
 set repair_setup_margin 5
 set repair_slvt 0
-
-# Functional ECO
-# Setup repair after the ECO's edits stops this far above zero, in ps.
-set eco_setup_margin 5
-# The first repair round after the edits sizes cells and adds no buffers when set.
-set eco_sizing_first 1
-# Slew and load misses after the edits are repaired, and keep the repair rounds going, when set.
-set eco_repair_design 1
+# Hold repair on the global routes stops this far above zero, in ps.
+# At 5 ps one SRAM data input missed hold by 0.2 ps at FF in sign-off, where the layout
+# tool had +1.2 ps.
+set route_hold_margin 10

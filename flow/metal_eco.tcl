@@ -142,11 +142,17 @@ proc net_cells {net} {
 # Spares that can serve each function, with the pins that take its inputs
 # A NAND2 is also an AOI21, AOI22, OAI21 or OAI22 whose other inputs stay on the low tie,
 # and an inverter is also a NAND2 or NOR2 with both inputs on one net. Where a function
-# can be served several ways, the nearest free spare serves it.
+# can be served several ways, the nearest free spare serves it. The fast functions take
+# only the plain gate, for paths with little slack, because the stacked AOI and OAI
+# transistors are slower.
 set functions {
   nand2  {nand2 {A B} aoi21 {A1 A2} aoi22 {A1 A2} oai21 {A1 B} oai22 {A1 B1}}
   nor2   {nor2 {A B}}
   inv    {inv_small {A} inv_large {A} nand2 {A B} nor2 {A B}}
+  buf    {buf_large {A} buf_small {A}}
+  fast_nand2 {nand2 {A B}}
+  fast_inv   {inv_large {A} inv_small {A}}
+  strong_buf {buf_large {A}}
   aoi22  {aoi22 {A1 A2 B1 B2}}
   select {select {A1 A2 B1 B2}}
 }
@@ -266,7 +272,6 @@ set rdata13_flop [register {u_axi.s_axi_rdata\[13\]$_DFFE_PP_}]
 
 set commit [register_net $commit_flop 0]
 set commit_n [register_net $commit_flop 1]
-set conv [register_net $conv_flop 0]
 set conv_n [register_net $conv_flop 1]
 set replay [register_net $replay_flop 0]
 set rst [register_net $reset_flop 0]
@@ -290,7 +295,7 @@ set rdata13_word [logic_driver [pin_net $rdata13_value A1 AOI21*]]
 pin_net $rdata13_word A2 AO21*
 set word_term [$rdata13_word findITerm A2]
 
-puts "metal eco: commit [$commit getName], conv_exceeded [$conv getName], clear enable [$clear_enable getName], mask load [$mask_load getName], read word gate [$rdata13_word getName]"
+puts "metal eco: commit [$commit getName], conv_exceeded inverted [$conv_n getName], clear enable [$clear_enable getName], mask load [$mask_load getName], read word gate [$rdata13_word getName]"
 
 # Find the bank-side loads of commit
 # A load is on the bank side when every register it reaches lies in the coefficient
@@ -396,11 +401,14 @@ puts "metal eco: last_fresh from [$fresh_gate getName] ([[$fresh_gate getMaster]
 # Every pin that changes net is listed, and those nets alone are routed again.
 
 # Gate the bank commit with conv_exceeded
-# The inverted bank commit, ~(commit & ~conv_exceeded), comes from one spare NAND2 beside
-# the bank loads that take it inverted, since those loads start the bank address paths.
-# A spare inverter on the commit flop's own output feeds it, because the base's copy of
-# commit drives every status register's enable and is late. An inverter after the NAND2
-# serves the loads that take bank_commit itself.
+# The inverted bank commit, ~(commit & ~conv_exceeded), comes from a spare NAND2 beside
+# the bank loads that take it inverted, since those loads start the bank address paths,
+# and it drives nothing else. It takes conv_exceeded from its flop's QN, which drives
+# nothing but it and a spare buffer beside the flop: the buffer takes every other load of
+# QN, the base's among them, because the flop sits on a late clock leaf. A spare inverter
+# on the commit flop's own output feeds it, because the base's copy of commit drives every
+# status register's enable and is late. The loads that take bank_commit itself get an AO22
+# of their own, commit & ~conv_exceeded, from the copies.
 set inverted_cells {}
 set plain_cells {}
 foreach entry $bank_loads {
@@ -411,20 +419,30 @@ foreach entry $bank_loads {
     lappend plain_cells [$iterm getInst]
   }
 }
-set commit_copy [spare_gate inv eco_commit_copy [list [[[register $commit_flop] findITerm QN] getNet]] \
-  [expr {[llength $inverted_cells] ? $inverted_cells : $plain_cells}]]
-set bank_commit_n [spare_gate nand2 eco_bank_commit_n [list $commit_copy $conv_n] \
-  [expr {[llength $inverted_cells] ? $inverted_cells : $plain_cells}]]
+set conv_flop_inst [register $conv_flop]
+set conv_qn $conv_n
+set conv_n [spare_gate strong_buf eco_conv_exceeded_n [list $conv_qn] [list $conv_flop_inst]]
+set conv [spare_gate inv eco_conv_exceeded [list $conv_n] [list $conv_flop_inst]]
+set bank_commit_n ""
+if {[llength $inverted_cells]} {
+  set commit_copy [spare_gate fast_inv eco_commit_copy [list [[[register $commit_flop] findITerm QN] getNet]] $inverted_cells]
+  set bank_commit_n [spare_gate fast_nand2 eco_bank_commit_n [list $commit_copy $conv_qn] $inverted_cells]
+}
 set bank_commit ""
+if {[llength $plain_cells]} {
+  set bank_commit [spare_gate select eco_bank_commit [list $commit $conv_n] $plain_cells]
+}
 foreach entry $bank_loads {
   lassign $entry iterm inverted
-  if {$inverted} {
-    move_pin $iterm $bank_commit_n
-  } else {
-    if {$bank_commit eq ""} {
-      set bank_commit [spare_gate inv eco_bank_commit [list $bank_commit_n] $plain_cells]
-    }
-    move_pin $iterm $bank_commit
+  move_pin $iterm [expr {$inverted ? $bank_commit_n : $bank_commit}]
+}
+set kept_loads [list [[$conv_n getFirstOutput] getInst]]
+if {$bank_commit_n ne ""} {
+  lappend kept_loads [[$bank_commit_n getFirstOutput] getInst]
+}
+foreach iterm [$conv_qn getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni $kept_loads} {
+    move_pin $iterm $conv_n
   }
 }
 

@@ -22,7 +22,7 @@ puts "route: global route, setup [format %.1f [worst_slack -max]] ps, hold [form
 
 # Repair on the global routes
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -31,15 +31,14 @@ set tie_high_master TIEHIx1_ASAP7_75t_L
 
 # Coverage and density goals, in um
 set reach 20.0
-set grid_pitch 22.0
+set grid_pitch 24.0
 set register_reach 30.0
 
 # Sample the standard-cell rows
-# Every eighth row, every 2 um along it, stands for the sites that a patch can reach.
+# Every row, cut where macros cut it, every 2 um along it, stands for the sites that a
+# patch can reach.
 set samples {}
-set row_index 0
 foreach row [$block getRows] {
-  if {[incr row_index] % 8} continue
   set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   for {set x [expr {[$box xMin] / double($dbu) + 1.0}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + 2.0}]} {
@@ -64,27 +63,34 @@ proc nearest_sample {x y} {
   return $best
 }
 
-# Give the largest distance from a sample to its nearest cluster, and that sample
-proc farthest_sample {centers} {
-  global samples
-  set worst 0.0
-  set worst_sample ""
+# Keep each sample's distance to its nearest cluster, and give the farthest sample
+proc add_center {center} {
+  global samples nearest
+  lassign $center cx cy
+  set index 0
   foreach sample $samples {
     lassign $sample sx sy
-    set nearest 1e9
-    foreach center $centers {
-      lassign $center cx cy
-      set distance [expr {hypot($sx - $cx, $sy - $cy)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-      }
+    set distance [expr {hypot($sx - $cx, $sy - $cy)}]
+    if {$distance < [lindex $nearest $index]} {
+      lset nearest $index $distance
     }
-    if {$nearest > $worst} {
-      set worst $nearest
-      set worst_sample $sample
-    }
+    incr index
   }
-  list $worst $worst_sample
+}
+
+proc farthest_sample {} {
+  global samples nearest
+  set worst 0.0
+  set worst_index 0
+  set index 0
+  foreach distance $nearest {
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_index $index
+    }
+    incr index
+  }
+  list $worst [lindex $samples $worst_index]
 }
 
 # Find the placed registers of a unit by name pattern
@@ -168,11 +174,16 @@ puts "spares: [llength $centers] clusters with the control units'"
 
 # Close the gaps
 # A cluster goes on the row sample farthest from every cluster until none is beyond reach.
-lassign [farthest_sample $centers] worst worst_sample
+set nearest [lrepeat [llength $samples] 1e9]
+foreach center $centers {
+  add_center $center
+}
+lassign [farthest_sample] worst worst_sample
 while {$worst > $reach} {
   lappend centers $worst_sample
   lappend origins gap
-  lassign [farthest_sample $centers] worst worst_sample
+  add_center $worst_sample
+  lassign [farthest_sample] worst worst_sample
 }
 puts "spares: [llength $centers] clusters, farthest row sample [format %.1f $worst] um from a cluster"
 

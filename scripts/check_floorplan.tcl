@@ -360,9 +360,7 @@ set smallest [expr {[llength $sizes] ? [tcl::mathfunc::min {*}$sizes] : 0}]
 set largest [expr {[llength $sizes] ? [tcl::mathfunc::max {*}$sizes] : 0}]
 verdict spare_clusters [expr {$smallest >= 16 && $largest <= 24}] "clusters of $smallest to $largest cells"
 set farthest 0.0
-set row_index 0
 foreach row [$block getRows] {
-  if {[incr row_index] % 8} continue
   set box [$row getBBox]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   for {set x [expr {[um [$box xMin]] + 1.0}]} {$x < [um [$box xMax]]} {set x [expr {$x + 2.0}]} {

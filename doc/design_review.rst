@@ -373,7 +373,9 @@ Review of the 1.5 GHz grade plan
        (``build/grade_1500``). Shared scripts read grade variables whose 1.4 GHz values
        are the release's.
      - ``make release-match`` in CI: the 1.4 GHz synthesized netlist and both final DEFs
-       equal release 1.0.1's byte for byte; SIGNOFF PASS on both 1.4 GHz configurations
+       equal release 1.0.1's byte for byte; SIGNOFF PASS on both 1.4 GHz configurations.
+       Release 1.2 gives this up for the spare cells, and the check now names release
+       1.2's files.
    * - S2
      - One design file carries one period, so either the grade's bench, power and drop
        run at the 1.4 GHz clock or the 1.4 GHz grade misses its target.
@@ -394,3 +396,74 @@ Review of the 1.5 GHz grade plan
      - The integration notes give the grade's insertion delay at each corner beside the
        release's, with the port timing that follows.
      - the grade's sign-off clock figures and the Hand-off Liberty check of its views
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 1.5 GHz ECO met hold by 1.9 ps against 9.0 ps in its base, on the scan input
+       of its new flop ``u_seq.errors[5]``: the ECO's stitch put the flop after a lane
+       register on a later clock leaf.
+     - moderate
+     - The ECO adds no flop and no chain link. Its new registers are spare flops that
+       the scan stage stitched with the base by place, so their scan paths were timed and
+       repaired with the base.
+     - each ECO revision's hold at FF beside its base's (``runs/metal_eco.rst``)
+   * - G2
+     - The grade's cell count grew from 82,264 synthesized to 90,099 placed, and no record
+       said which stage added what, so a repair blow-up would hide in that number.
+     - minor
+     - ``make cell-origins`` counts the cells of the placed, routed and final layouts by
+       origin: synthesized, port buffers, ties, spares, tree, setup, hold, and slew and
+       load repair.
+     - the counts in ``runs/spares_base.rst``
+
+Review of the spare-cell and metal-only ECO plan
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A patch copied from the resynthesized cones is 137 gates into the 40 bank address
+       registers and missed setup by 189 to 254 ps until weak base gates were resized,
+       which a metal-only change can't do.
+     - serious
+     - The patch is written at the RTL's change points: the bank-side loads of
+       ``commit`` move to one spare NAND2 of ``commit`` and ``conv_exceeded``, the east
+       valid D nets are gated, ``last_fresh`` is rebuilt without ``coef_valid``, and the
+       status bit, its mask bit and its read are built from spares, 23 and 24 spares in
+       the two grades. The base's sized logic keeps driving the address registers.
+     - the metal-only ECO's first routed timing and its rounds (``runs/metal_eco.rst``),
+       and SIGNOFF PASS of both ECO configurations with ``base_layers`` kept
+   * - M2
+     - Copying cones also copies registers whose function did not change but whose cones
+       the two syntheses build from other registers, among them the tightest CORDIC and
+       determinant paths, where spares are sparse.
+     - serious
+     - Only the registers whose RTL next state changed get new logic. Every other pin
+       keeps its base net.
+     - equivalence of each ECO netlist to the patched RTL, and the patch paths' timing,
+       which names no CORDIC or determinant register (``runs/metal_eco.rst``)
+   * - M3
+     - In a fallback to the all-layer ECO, a configuration that still keeps
+       ``base_layers`` and the clock tree with no exception fails ``frozen``.
+     - serious
+     - A grade that falls back returns its configuration to the released form. Neither
+       grade fell back.
+     - SIGNOFF PASS of both ECO configurations in their metal-only form

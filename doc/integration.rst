@@ -27,8 +27,10 @@ The block is delivered in two revisions, and you build the chip with one of them
        ``STATUS.CONV_SUPPRESSED`` (specification, section Convergence ECO revision)
      - ``build/handoff/eco/``
 
-Both revisions have the same outline, pins, power grid, macro placement and clock tree,
-since the ECO revision is an edit of the routed base. No register tells the two apart
+Both revisions have the same outline, pins, power grid, cells and cell places, fill and
+clock tree included, since the ECO revision is a metal-only edit of the routed base built
+from its spare cells. They differ only in signal wires and vias on M1 to M7, so a chip made
+with the base can take the ECO with new masks for those layers alone. No register tells the two apart
 (``CONV_SUPPRESSED`` reads 0 in the base), so your software must know which revision the
 chip carries. Take every view from the same folder.
 
@@ -70,6 +72,10 @@ Hand-off views
    * - scan chains
      - ``baroda_cei_scan_chains.txt``
      - each chain's clock, length, first and last flop
+   * - spare cells
+     - ``baroda_cei_spares.txt``
+     - each spare's instance, type, cluster, position in um, clock and clock net, and
+       whether the revision uses it
 
 The corners are those of the ASAP7 libraries. Sign-off times the block at the slow and
 fast corners only, so the typical view has no sign-off behind it. The base revision is
@@ -395,23 +401,40 @@ revision's chains are:
      - Output
    * - 0
      - ``aclk``
-     - 251
+     - 311
      - inverted
    * - 1 to 9, 11 to 14
      - ``clk``
-     - 796
+     - 806
      - true
    * - 10
      - ``clk``
-     - 797
+     - 807
      - inverted
    * - 15
      - ``clk``
-     - 782
+     - 800
      - true
 
-The ECO revision adds its new flip-flops to these chains, so take its lengths and
-polarities from the chain list in its own folder.
+The chains include the spare flip-flops. The ECO revision keeps the base's chains as they
+are, since its new registers are spare flip-flops already in them. The 1.5 GHz grade's
+chain 0 holds 315 flip-flops, and its other chains are as above. Take each revision's
+lengths and polarities from the chain list in its own folder.
+
+Spare cells
+-----------
+
+Both revisions carry 79 clusters of spare cells for later metal-only changes, about 1.6%
+of the placed cells: 1,403 spares at 1.4 GHz and 1,407 at 1.5 GHz. Each cluster holds two
+inverters and two buffers of two strengths, one each of NAND2, NOR2, AOI21, OAI21, AOI22,
+OAI22, XOR2, XNOR2 and AO22, two scan flip-flops on ``clk``, two more on ``aclk`` in the
+clusters near the register interface, and a low and a high tie. The clusters cover every
+row within 20 um and stand denser at the sequencer, the fit's control, the register
+interface, the bank control and the east registers. Every spare input sits on its
+cluster's low tie, so the spares draw only leakage, and the spare flip-flops are sinks of
+the block's clock tree and links of the scan chains. ``baroda_cei_spares.txt`` in each
+view folder lists every spare with its type, cluster, place, clock, clock net and use; in
+the ECO revision 23 spares at 1.4 GHz and 24 at 1.5 GHz are in use.
 
 1.5 GHz grade
 -------------

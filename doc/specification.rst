@@ -552,6 +552,10 @@ model to the east output register, and before the first bin enters the lane. So
 revisions, and no word or model of a suppressed set reaches the east port with its valid
 high.
 
+The ECO revision is built as a metal-only change of the routed base from its spare cells,
+so both revisions have the same cells in the same places and differ only in signal wires
+and vias on M1 to M7 (eco/README.rst).
+
 After a suppressed set the model readback and ``LAST_CORRECTION`` show the model that was
 rejected, not the one in force. Software that needs the model in force reads it after each
 set that ends with ``CONV_SUPPRESSED`` unchanged and ``CONV_EXCEEDED`` low.
@@ -675,6 +679,62 @@ every flip-flop's scan enable and every clock gate's test enable, and holds ever
 chip enable low. The scan ports stand in the RTL with ``scan_out`` tied low; chains are
 inserted in layout.
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a change after the base masks are made can be built
+in metal alone (the ECO revision is one, see eco/README.rst). The spares are placed after
+the first global placement, legalized with the rest, and then stay in place through the
+tree, repair and routing.
+
+They stand in clusters. A cluster sits on each point of a 24 um grid over the rows, three
+more sit around the registers of each control unit (the sequencer, the fit's control and
+correction, the register interface, the coefficient bank control and the east registers),
+and further clusters fill every place where a row lies more than 20 um from a cluster.
+This gives 79 clusters in both grades and about 1.6% of the placed cells. Each cluster
+holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``, ``INVx4``
+     - 1 each
+     - inverters in two strengths
+   * - ``BUFx2``, ``BUFx6f``
+     - 1 each
+     - buffers in two strengths, to split a fanout
+   * - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - logic
+   * - ``AO22x1``
+     - 1
+     - 2:1 select or AND
+   * - ``SDFHx1`` on ``clk``
+     - 2
+     - registers
+   * - ``SDFHx1`` on ``aclk``
+     - 2, in clusters within 30 um of a register interface register
+     - registers of the register interface
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the low tie holds every spare input, the high tie is for a patch
+
+All spares are LVT. Every combinational spare input and every spare flop's D sits on the
+cluster's low tie, so no spare input floats and no spare switches. Combinational spares and
+ties are don't-touch for repair. Spare flops are clock sinks of the base's tree on
+their clock's root, and the scan stage stitches them into the 16 chains by place like any
+other flop, with ``scan_en`` on their scan enable.
+
+The spare stage writes ``spares.rpt`` beside the layout: the count by type and by cluster,
+the farthest row from a cluster, the area, and the spares within 20 um of each register
+that the convergence ECO changes or taps. The floorplan check holds the count to 1.2 to
+1.8% of the placed cells, clusters to 16 to 24 cells, every row within reach, every spare
+input tied and every spare flop on its clock.
+
 Floorplan
 ---------
 
@@ -784,10 +844,8 @@ signals on M1 to M7.
 
 The grade is synthesized for its own clock and has its own clock tree, so its insertion
 delay differs from the 1.4 GHz grade's; the integration notes give both. Its layout
-settings differ from the release's in three points, each set in the grade's settings file
-(``flow/grade_1500.tcl``). Buffers alone on a port's net are kept through every repair.
-The ECO's first repair round sizes cells before it buffers them, and the ECO repairs slew
-and load that its edits break. The 1.4 GHz grade builds exactly as released.
+settings differ from the 1.4 GHz grade's in one point, set in the grade's settings file
+(``flow/grade_1500.tcl``): buffers alone on a port's net are kept through every repair.
 
 Internal interfaces
 -------------------

@@ -944,6 +944,30 @@ cycles after the last beat. W1C writes sent up to 3,218 cycles after the last be
 the bit set and those from 3,219 on clear it. All replays held over a set, suppressed or
 committed, started 3,227 cycles after its last beat.
 
+The metal-only layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO layout is wired from the base's spare cells, so its checks are those of a netlist
+that no synthesis wrote:
+
+- Equivalence to the patched RTL, twice: sign-off's ``equiv`` and ``rtl`` checks, which
+  pair the two spare flops that hold ``u_seq.errors[5]`` and ``u_axi.clear_mask[5]`` with
+  those registers by behaviour, and the project's ``make eco-equiv``, whose copy of the
+  netlist gives the two spares the synthesized names from the stage's role list. Without
+  the names its search found no partner for them and ended without an answer (exit 2),
+  which fails. A first patch that tied the ``coef_valid`` input of the bin-count AND
+  failed sign-off's equivalence on ``u_east.rpl_busy``, because that AND also serves the
+  end of a replay.
+- Sign-off's ``frozen`` check with ``base_layers``, the clock tree and the supply layers
+  kept and no exception, in CI too (``make eco-frozen-check``).
+- The scan shift test through the 16 chains of the ECO netlist, whose chains are the
+  base's with the spare flops in them, and the four-state check of the patched RTL with
+  ``eco/xcheck.patch`` applied to its bench (``make eco-xcheck``).
+- The floorplan check on each base holds the spare count, the cluster sizes, the reach
+  from every row, the ties and the spare flops' clocks. It failed, as it must, on a copy
+  of the placed DEF with one spare NAND2 input taken off its tie (``make
+  check-floorplan-fails``, ``floating_spare``).
+
 Not checked in the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -959,10 +983,9 @@ Not checked in the ECO revision
        the same step one cycle earlier.
    * - ``model_data`` of a suppressed set
      - It is defined only while ``model_valid`` is high.
-   * - The four-state check of the ECO RTL
-     - ``tb/baroda_cei_xcheck_tb.sv`` has no ECO patch. Its pair has unknown pilot values,
-       so m and the suppression are unknown, and on the ECO RTL it fails with unknown
-       ``model_valid`` and ``coef_valid`` from cycle 1,526.
+   * - A spare flop whose D is not on its tie
+     - The spare flops take part in the scan shift test only, and no run loads a
+       functional value into an unused one.
    * - Mutant ``u_seq.sigma2[5]`` inverted (``cei_seq``)
      - No port shows it at one lane. The inverted bit toggles in every cycle between set
        starts, and the lane reads it only in every second cycle after the set start, where

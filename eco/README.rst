@@ -68,8 +68,8 @@ stage.
 How a metal-only change is made on this block
 ---------------------------------------------
 
-The base carries 1,299 spare cells in 73 clusters (see the specification, section Spare
-cells). A late change is written at the RTL's change points, as a small netlist of NAND2,
+The base carries 1,403 spare cells at 1.4 GHz and 1,407 at 1.5 GHz, in 79 clusters (see
+the specification, section Spare cells). A late change is written at the RTL's change points, as a small netlist of NAND2,
 NOR2, AOI, OAI, AO22 and inverter functions whose inputs are nets that the base already
 has, and each gate is wired from the nearest free spare that can serve it. A spare is free
 while every input sits on its cluster's low tie. A NAND2 can also be served by an AOI21,
@@ -88,11 +88,15 @@ the stage if the structure differs.
 
 For the convergence change the stage:
 
-- moves the bank-side loads of ``u_seq.commit`` onto a spare NAND2 that forms
-  ``~(commit & ~conv_exceeded)``, with a spare inverter on the commit flop's own output
-  ahead of it and another after it for the load that takes the plain polarity. A load is
-  on the bank side when every register that it reaches belongs to ``u_coef``. The base's
-  sized logic still drives the bank address registers;
+- moves the bank-side loads of ``u_seq.commit`` onto spares. The load that takes commit
+  inverted, the XOR that toggles the active set and starts every bank address path, gets
+  a spare NAND2 of its own that forms ``~(commit & ~conv_exceeded)``. The NAND2 takes
+  commit from a spare inverter on the commit flop's QN and ``conv_exceeded`` from that
+  flop's QN, which then drives only the NAND2 and a spare BUFx6f; the buffer takes every
+  other load of that QN, the base's included. The load that takes commit itself gets an
+  AO22 of ``commit & ~conv_exceeded``. A load is on the bank side when every register
+  that it reaches belongs to ``u_coef``. The base's sized logic still drives the bank
+  address registers;
 - gates the D nets of ``u_east.coef_valid`` and ``u_east.model_valid`` with a spare AO22
   each: ``base & (~conv_exceeded | replay_data_valid)`` and ``base & ~conv_exceeded``;
 - rebuilds ``last_fresh`` without ``coef_valid``. Synthesis shares the AND of

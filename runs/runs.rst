@@ -205,6 +205,40 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - as grade-1 and eco-grade-1
      - ``release.rst``
+   * - spare-1
+     - both grades to GDS with 73 spare clusters; 1.4 GHz full sign-off, all but
+       ``record`` (the cell area moved)
+     - +17.5 ps at 1.4 GHz, SS, sign-off
+     - +8.4 ps, FF, sign-off
+     - 0 between macros
+     - 0
+     - 1,299 spares; rows of the north channel left unsampled
+     - ``spares_base.rst``
+   * - spare-2
+     - both grades to GDS with 79 spare clusters, SIGNOFF PASS at 1.4 GHz; 1.5 GHz
+       hold -0.2 ps in sign-off until its hold repair aimed at 10 ps
+     - +17.5 ps and +14.6 ps, SS, sign-off
+     - +8.4 ps and +3.2 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 75.4% (1.4 GHz)
+     - 0
+     - 88,974 and 91,346 placed, 1,403 and 1,407 spares
+     - ``spares_base.rst``
+   * - metal-1 to metal-6
+     - metal-only ECO stage on spare-1, each round timed after routing
+     - -111.5 ps to the base's, layout tool
+     - the base's, layout tool
+     - 0 between macros
+     - 0
+     - 0 added or moved, 22 to 24 spares
+     - ``metal_eco.rst``
+   * - metal-7
+     - metal-only ECO on spare-2, full sign-off of both ECO configurations
+     - +17.5 ps and +12.1 ps, SS, sign-off
+     - +8.4 ps and +3.2 ps, FF, sign-off
+     - 0 between macros
+     - 0
+     - 0 added or moved, 23 and 24 spares
+     - ``metal_eco.rst``
 
 Continuous integration
 ----------------------

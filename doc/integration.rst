@@ -79,7 +79,8 @@ Hand-off views
 
 The corners are those of the ASAP7 libraries. Sign-off times the block at the slow and
 fast corners only, so the typical view has no sign-off behind it. The base revision is
-signed off (run route-7), and so is the ECO revision (release 1.0, runs/release.rst).
+signed off (run spare-2), and so is the ECO revision (run metal-7), both in the release
+1.2 run (runs/release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -104,12 +105,12 @@ arcs and its clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`
 earliest and the latest clock arrival at its flip-flops and SRAMs) are nominal. Give the
 block instance the same 5% early and late cell-delay derate as the rest of the chip, and
 no derate on its setup and hold arcs. Timed so, the views matched flat timing of the
-routed netlist within 0.6 ps at the six ports compared at all three corners, and within
-1.1 ps of the layout tool's own flat timing at every data port at the slow corner (run
-record Hand-off Liberty check).
+routed netlist within 0.5 ps at the six ports compared at all three corners in release
+1.2 (0.6 ps in release 1.1, within 1.1 ps of the layout tool's own flat timing at every
+data port at the slow corner, run record Hand-off Liberty check).
 
 ``scan_en`` has no arcs in the views, since it carries no data in functional mode, where
-you must hold it low. The slow view gives ``clk`` a minimum period of 702.4 ps. The views
+you must hold it low. The slow view gives ``clk`` a minimum period of 700.9 ps. The views
 carry no power figures. Scan shift has no timing view, so time it flat with the netlist,
 the SPEF and the shift constraints. Figures on paths through an SRAM rest on the kit's
 typical-only abstract SRAM model, derated by 10% at every corner, and are estimates.
@@ -121,9 +122,9 @@ the block: read it with the instance's path (``read_spef -path``).
 The constraint files give times in ps and loads in fF. Their port delays refer to a
 register clock pin inside the block (``-reference_pin``), the one nearest the mean arrival
 of its tree, so they need the netlist and the SPEF. Read with both in the standalone
-timer, the functional constraints of the base revision gave +12.4 ps of setup slack at the
-slow corner and +9.2 ps of hold slack at the fast corner (Hand-off Liberty check), against
-+18.2 ps and +9.1 ps in sign-off, which extracts the layout again itself.
+timer, the functional constraints of the base revision gave +13.5 ps of setup slack at the
+slow corner and +8.6 ps of hold slack at the fast corner, against +17.5 ps and +8.4 ps in
+sign-off, which extracts the layout again itself.
 
 Outline and pins
 ----------------
@@ -131,7 +132,7 @@ Outline and pins
 The die is 272.16 x 136.08 um with its origin at the south-west corner, and the core lies
 2.16 um inside it. The 433 signal pins stand on three edges. Positions are measured from
 the west edge for north pins and from the south edge for west and east pins, as placed in
-the routed base of run route-7. The ECO revision is made on that layout and keeps its
+the routed base of run spare-2. The ECO revision is made on that layout and keeps its
 pins, which its own pin list shows.
 
 .. list-table::
@@ -232,27 +233,31 @@ measured on the routed base in the Hand-off Liberty check.
      - ``aclk`` mean, early / late (ps)
      - ``aclk`` range (ps)
    * - slow
-     - 264.7 / 275.7
-     - 260.0 to 280.3
-     - 279.8 / 286.4
-     - 278.9 to 287.7
+     - 275.4 / 286.2
+     - 266.5 to 295.8
+     - 291.4 / 299.1
+     - 289.4 to 301.4
    * - typical
-     - 196.7 / 204.1
-     - 190.0 to 208.3
-     - 207.5 / 212.1
-     - 206.1 to 213.1
+     - 204.4 / 211.7
+     - 196.8 to 219.2
+     - 218.2 / 223.5
+     - 216.3 to 225.4
    * - fast
-     - 157.6 / 163.2
-     - 150.3 to 168.2
-     - 165.6 / 168.8
-     - 163.5 to 169.9
+     - 163.9 / 169.3
+     - 154.0 to 175.9
+     - 175.8 / 179.5
+     - 173.8 to 181.2
 
-The means are taken over the 11,927 flip-flops on ``clk`` and the 251 on ``aclk`` of the
-base revision. The ECO revision's figures, measured the same way, differ by 0.4 ps at
-most. The block's clock report, which counts the 26 SRAMs with the flip-flops and times
-the pin with the 5% late derate and a ``BUFx2_ASAP7_75t_R`` driver as sign-off does, gives
-a mean late arrival at the slow corner of 300.0 ps on ``clk`` (skew 18.4 ps) and 307.3 ps
-on ``aclk`` (skew 3.0 ps) for run route-7.
+The means are taken over the 12,085 flip-flops on ``clk`` and the 311 on ``aclk`` of the
+base revision, the spare flip-flops among them. The spares moved the tree, so these figures
+are 10.5 ps (slow) to 6.1 ps (fast) later on ``clk`` than those of releases 1.0.1 and 1.1,
+and 12.7 to 10.7 ps later on ``aclk``; rebalance a chip tree that was built for the
+earlier release. The ECO revision has the same tree, and sign-off's mean clock arrival
+differs from the base's by 0.2 ps at most. The block's clock report, which counts the 26
+SRAMs with the flip-flops and times the pin with the 5% late derate and a
+``BUFx2_ASAP7_75t_R`` driver as sign-off does, gives a mean late arrival at the slow corner
+of 315.3 ps on ``clk`` (skew 22.3 ps) and 321.3 ps on ``aclk`` (skew 6.3 ps) for run
+spare-2.
 
 Resets
 ------
@@ -326,7 +331,7 @@ Power
 
 The block has one supply, VDD, and one ground, VSS. Its grid takes M8 (horizontal) and
 M9 (vertical), and the abstract blocks every layer from M1 to M9 over the outline, so no
-chip wiring crosses the block. The M9 straps are the supply pins. In run route-7 they are
+chip wiring crosses the block. The M9 straps are the supply pins. In run spare-2 they are
 0.98 um wide, with VDD at x = 3.16 + 4k um and VSS at x = 5.16 + 4k um, from y = 2.151 to
 133.929 um, 67 of each.
 
@@ -358,7 +363,7 @@ Bumps elsewhere change the static drop, which was analysed only for this arrange
 The block's own static drop, from the bumps to its cells, has a limit of 2.5% of the
 0.7 V supply (17.5 mV) on each rail. Your package and bump drop adds to it, so the chip's
 budget must leave the block this share. Fill the table below from the ``ir`` check of the
-latest sign-off run. The figures given are those of run route-7.
+latest sign-off run. The figures given are those of run spare-2 (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -370,16 +375,16 @@ latest sign-off run. The figures given are those of run route-7.
      - Run
    * - VDD
      - 2.5% (17.5 mV)
-     - 2.01% (14.1 mV)
+     - 2.02% (14.1 mV)
      - ``u_coef.u_bank_high_5``
-     - route-7
+     - spare-2
    * - VSS
      - 2.5% (17.5 mV)
      - 1.95% (13.7 mV)
      - ``u_coef.u_bank_high_0``
-     - route-7
+     - spare-2
 
-On the testbench workload sign-off computes 110.7 mW for one instance (run route-7). The
+On the testbench workload sign-off computes 111.3 mW for one instance (run spare-2). The
 SRAMs' part of it rests on the kit's abstract macro model and is an estimate.
 
 Scan
@@ -468,28 +473,28 @@ driver on the clock pin:
      - ``aclk`` range (ps)
      - 1.4 GHz ``clk`` mean, early / late (ps)
    * - slow
-     - 284.9 / 296.5
-     - 278.0 to 303.0
-     - 287.4 / 294.0
-     - 284.7 to 296.9
-     - 264.7 / 275.7
+     - 263.0 / 274.1
+     - 257.1 to 280.1
+     - 280.3 / 287.1
+     - 277.8 to 291.6
+     - 275.4 / 286.2
    * - typical
-     - 211.3 / 219.3
-     - 204.8 to 224.4
-     - 211.8 / 216.4
-     - 209.7 to 218.7
-     - 196.7 / 204.1
+     - 194.5 / 202.1
+     - 188.8 to 207.2
+     - 211.0 / 215.6
+     - 208.4 to 219.5
+     - 204.4 / 211.7
    * - fast
-     - 169.2 / 175.0
-     - 162.4 to 180.4
-     - 167.6 / 170.9
-     - 165.3 to 172.8
-     - 157.6 / 163.2
+     - 155.8 / 161.3
+     - 149.3 to 166.2
+     - 171.3 / 174.6
+     - 168.6 to 175.2
+     - 163.9 / 169.3
 
-The grade's ``clk`` tree is 20.8 ps later than the 1.4 GHz grade's at the slow corner and
-11.8 ps later at the fast corner, and its ``aclk`` tree 7.6 ps and 2.1 ps later. The port
-timing that follows from it, as the Hand-off Liberty check reads it from the grade's views
-with the 5% derate and ports against the clock pin:
+In release 1.2 the grade's ``clk`` tree is 12.1 ps earlier than the 1.4 GHz grade's at the
+slow corner and 8.0 ps earlier at the fast corner, and its ``aclk`` tree 12.0 ps and 4.9 ps
+earlier. The port timing that follows from it, as the Hand-off Liberty check reads it from
+each grade's views with the 5% derate and ports against the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -502,51 +507,51 @@ with the 5% derate and ports against the clock pin:
      - Fast, 1.4 GHz
    * - ``pil_valid``
      - setup / hold (ps)
-     - -98.6 / 182.5
-     - -104.7 / 189.4
-     - -74.2 / 120.7
-     - -74.6 / 119.0
+     - -69.1 / 149.2
+     - -129.3 / 203.6
+     - -58.7 / 104.0
+     - -87.4 / 129.6
    * - ``pil_data[47]``
      - setup / hold (ps)
-     - -76.3 / 169.3
-     - -76.7 / 161.5
-     - -69.6 / 118.0
-     - -67.8 / 115.9
+     - -50.8 / 142.1
+     - -60.3 / 156.5
+     - -54.8 / 102.4
+     - -60.5 / 110.1
    * - ``s_axi_wdata[0]``
      - setup / hold (ps)
-     - -116.2 / 212.5
-     - -127.6 / 218.1
-     - -81.6 / 132.8
-     - -89.9 / 137.7
+     - -113.6 / 209.0
+     - -98.9 / 197.3
+     - -87.7 / 140.6
+     - -84.1 / 137.0
    * - ``coef_valid``
      - late / early (ps)
-     - 532.3 / 453.9
-     - 513.1 / 435.1
-     - 290.3 / 254.7
-     - 276.3 / 241.4
+     - 487.2 / 414.4
+     - 535.8 / 453.2
+     - 264.1 / 230.9
+     - 287.3 / 250.9
    * - ``coef_data[95]``
      - late / early (ps)
-     - 560.0 / 476.0
-     - 516.5 / 437.5
-     - 304.0 / 267.0
-     - 280.7 / 245.9
+     - 489.7 / 418.7
+     - 538.1 / 453.5
+     - 267.5 / 234.0
+     - 287.7 / 251.8
    * - ``s_axi_rdata[0]``
      - late / early (ps)
-     - 592.5 / 499.7
-     - 549.5 / 470.3
-     - 317.7 / 278.2
-     - 295.7 / 259.6
+     - 557.2 / 475.2
+     - 568.4 / 486.8
+     - 311.5 / 269.5
+     - 313.2 / 273.6
 
 A chip balanced for the 1.4 GHz grade that takes the 1.5 GHz grade without changing its
-tree therefore sees the east outputs up to 43.5 ps later at the slow corner, against a
-budget that the shorter period has already cut by 47.6 ps, and the inputs needing up to
-7.8 ps more hold. Balance the tree to the grade that you place. The views agree with
-flat timing of the grade's routed netlist within 0.4 ps at the six ports at all three
-corners. Read with the netlist and the SPEF in the standalone timer, the grade's delivered
-functional constraints give +8.4 ps of setup at the slow corner and +9.0 ps of hold at the
-fast corner, against +13.9 ps and +9.0 ps in sign-off.
+tree therefore sees the east outputs up to 48.6 ps earlier at the slow corner, which costs
+hold at the receiving registers, needs the pilot inputs up to 60.2 ps earlier, and needs
+up to 11.7 ps more hold on the AXI inputs. Balance the tree to the grade that you place.
+The views agree with flat timing of the grade's routed netlist within 0.6 ps at the six
+ports at all three corners. Read with the netlist and the SPEF in the standalone timer, the
+grade's delivered functional constraints give +9.7 ps of setup at the slow corner and +3.6
+ps of hold at the fast corner, against +14.6 ps and +3.2 ps in sign-off.
 
-The grade draws 119.1 mW on the testbench workload (110.7 mW at 1.4 GHz), 3.4 mW of it
+The grade draws 120.2 mW on the testbench workload (111.3 mW at 1.4 GHz), 3.4 mW of it
 leakage, and its static drop is 2.15% on VDD and 2.08% on VSS with the same bumps.
 
 Placing the two instances

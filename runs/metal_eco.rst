@@ -145,7 +145,7 @@ layers M8, M9, V7 and V8 with no exception.
      -
      - 60
      -
-     - NETS_1500
+     - 54
 
 Each ECO's hold at FF equals its base's (review finding G1): the new registers are spare
 flops that the scan stage chained with the base, so the ECO adds no scan link, and the

@@ -243,6 +243,14 @@ extraction after the route stage, those of sign-off say so.
 Continuous integration
 ----------------------
 
+From commit 1885320 (release 1.2, with the spare stage and the metal-only ECO in ``make
+ci``), ``.ci/run`` from a clean clone with an empty home folder passed in 32 minutes 28
+seconds, beside the release run's ``make signoff``: the spare report and the floorplan
+check with its spare checks and both failing inputs, each grade's routed checks
+(1.4 GHz setup +13.4 ps and hold +8.6 ps by the flow's own timing, 0 router violations),
+equivalence of both revisions of both grades, the frozen check of both ECO revisions (10
+of 10 items each), and the release match of all six netlists and DEFs.
+
 From commit 8756948 (release 1.1, with the 1.5 GHz grade in ``make ci``), ``.ci/run`` from
 a clean clone with an empty home folder passed in 29 minutes 13 seconds, beside the
 release run's ``make signoff``: both 1.4 GHz revisions as before, the release match, and

@@ -19,38 +19,38 @@ baroda_cei,wire_length_um,551640
 baroda_cei_1500,bench_first_coef_cycles,1175
 baroda_cei_1500,bench_lanes,1
 baroda_cei_1500,bench_set_cycles,3221
-baroda_cei_1500,cell_area_um2,12771.5
+baroda_cei_1500,cell_area_um2,12983.7
 baroda_cei_1500,core_area_um2,35290.6
 baroda_cei_1500,die_area_um2,37035.5
 baroda_cei_1500,excepted_endpoints,8
 baroda_cei_1500,exceptions,8
-baroda_cei_1500,hold_slack_ns,0.008975
+baroda_cei_1500,hold_slack_ns,0.003229
 baroda_cei_1500,max_delays_ns,2
 baroda_cei_1500,period_ns,0.666667
-baroda_cei_1500,power_mw,119.058
+baroda_cei_1500,power_mw,120.195
 baroda_cei_1500,set_cycles_over_bound,-77
-baroda_cei_1500,setup_slack_ns,0.013886
+baroda_cei_1500,setup_slack_ns,0.014605
 baroda_cei_1500,synth_cells,82264
-baroda_cei_1500,timed_endpoints,51896
-baroda_cei_1500,wire_length_um,541972
+baroda_cei_1500,timed_endpoints,52340
+baroda_cei_1500,wire_length_um,546302
 baroda_cei_1500_eco,bench_first_coef_cycles,1175
 baroda_cei_1500_eco,bench_lanes,1
 baroda_cei_1500_eco,bench_set_cycles,3221
-baroda_cei_1500_eco,cell_area_um2,12775.2
-baroda_cei_1500_eco,cells_added_moved,144
+baroda_cei_1500_eco,cell_area_um2,12983.7
+baroda_cei_1500_eco,cells_added_moved,0
 baroda_cei_1500_eco,core_area_um2,35290.6
 baroda_cei_1500_eco,die_area_um2,37035.5
 baroda_cei_1500_eco,excepted_endpoints,8
 baroda_cei_1500_eco,exceptions,8
-baroda_cei_1500_eco,hold_slack_ns,0.001918
+baroda_cei_1500_eco,hold_slack_ns,0.00323
 baroda_cei_1500_eco,max_delays_ns,2
 baroda_cei_1500_eco,period_ns,0.666667
-baroda_cei_1500_eco,power_mw,119.077
+baroda_cei_1500_eco,power_mw,120.197
 baroda_cei_1500_eco,set_cycles_over_bound,-77
-baroda_cei_1500_eco,setup_slack_ns,0.013815
+baroda_cei_1500_eco,setup_slack_ns,0.012137
 baroda_cei_1500_eco,synth_cells,81686
-baroda_cei_1500_eco,timed_endpoints,51904
-baroda_cei_1500_eco,wire_length_um,544981
+baroda_cei_1500_eco,timed_endpoints,52344
+baroda_cei_1500_eco,wire_length_um,546836
 baroda_cei_eco,bench_first_coef_cycles,1175
 baroda_cei_eco,bench_lanes,1
 baroda_cei_eco,bench_set_cycles,3221

@@ -72,45 +72,46 @@ clock and channel figures (``make targets``).
      - 18.4 ps, 3.0 ps
      - 22.3 ps, 6.3 ps
      - 14.8 ps, 7.3 ps
-     - SKEW_1500
+     - 17.7 ps, 8.1 ps
    * - mean insertion, SS, clk and aclk
      - 300.0 ps, 307.3 ps
      - 315.3 ps, 321.3 ps
      - 322.6 ps, 316.4 ps
-     - INS_1500
+     - 300.1 ps, 307.5 ps
    * - static drop, VDD and VSS
      - 2.01%, 1.95%
      - 2.02%, 1.95%
      - 2.15%, 2.08%
-     - IR_1500
+     - 2.15%, 2.08%
    * - power on the workload, leakage
      - 110.7 mW
      - 111.3 mW, 3.4 mW
      - 119.1 mW, 3.4 mW
-     - PWR_1500
+     - 120.2 mW, 3.4 mW
    * - placed cells, cell area
      - 86,850, 12,473 um2
      - 88,974, 12,710 um2
      - 90,125, 12,771 um2
-     - CELLS_1500
+     - 91,320, 12,984 um2
    * - SLVT share
      - 3.1%
      - 2.5%
      - 3.0%
-     - SLVT_1500
+     - 3.2%
    * - worst channel layer, overflow
      - M6 68.7%, none
      - M6 75.4%, none
      - M6 67.0%, none
-     - CHAN_1500
+     - M6 68.7%, none
    * - SRAM pins clean
      - 2,508 of 2,508
      - 2,508 of 2,508
      - 2,508 of 2,508
      - 2,508 of 2,508
 
-The spares add 207 um2 at 1.4 GHz and 209 um2 at 1.5 GHz, and move the tree's mean
-insertion about 15 ps later, because the placer spreads the logic around the clusters. The
+The spares add 207 um2 at 1.4 GHz and 209 um2 at 1.5 GHz. The tree's mean insertion moved
+15.3 ps later at 1.4 GHz and 22.5 ps earlier at 1.5 GHz, since each base was placed and its
+tree built again around the clusters. The
 integration notes publish the new insertion delays and the port timing that follows.
 
 Cells by origin

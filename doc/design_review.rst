@@ -308,7 +308,8 @@ Its layouts stay as released, so each fix is a test, a document or a record.
      - moderate
      - More draws of both revisions with sign-off's ``--seed``, and the distinct windows
        counted by ``scripts/drc_windows.py``.
-     - the release 1.0.1 record
+     - the release 1.0.1 record, and the DRC draws for release 1.2 (five draws of each
+       1.4 GHz revision, two of each 1.5 GHz revision; no draw covers the whole die)
    * - V5
      - The placement by unit splits the fit across the die, and the worst setup paths
        (+18.2 ps) are CORDIC stage paths of about 630 ps in 18 cells, bound by logic and

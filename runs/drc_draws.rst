@@ -89,3 +89,72 @@ stopped unfinished when the build disk filled, which also ended the first ``--re
 of the ECO revision (see runs/release.rst). It was not repeated, so its windows are not
 counted. No draw covers the whole die, and the number of draws needed to reach every window
 was not worked out.
+
+DRC draws for release 1.2
+=========================
+
+The release 1.2 layouts carry the spare cells, and the ECO revisions are metal-only changes
+of their bases, so the draws of release 1.0.1 no longer stand for them. After the release
+run of commit 1885320, in the same clone and on its GDS files, each 1.4 GHz revision got
+``--seed`` 2 to 5 and each 1.5 GHz revision ``--seed`` 2, each run with ``--only drc``,
+``-j 2`` and an ``--out`` of its own, with the same commands as ``make drc-draws``. Seeds 2
+and 3 of the 1.4 GHz grade ran side by side (four runs), then seeds 4 and 5 beside the
+1.5 GHz grade's seed 2 (six runs). ``scripts/drc_windows.py`` counted the windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 1.4 GHz base: new windows, stock markers
+     - 1.4 GHz ECO: new windows, stock markers
+     - 1.5 GHz base: new windows, stock markers
+     - 1.5 GHz ECO: new windows, stock markers
+     - Violations
+   * - 1 (release run)
+     - 79, 53,404
+     - 79, 53,434
+     - 79, 52,684
+     - 79, 52,707
+     - 0
+   * - ``--seed 2``
+     - 64, 52,907
+     - 64, 52,933
+     - 60, 50,806
+     - 60, 50,836
+     - 0
+   * - ``--seed 3``
+     - 32, 52,537
+     - 32, 52,567
+     - not run
+     - not run
+     - 0
+   * - ``--seed 4``
+     - 27, 51,464
+     - 27, 51,468
+     - not run
+     - not run
+     - 0
+   * - ``--seed 5``
+     - 29, 53,421
+     - 29, 53,440
+     - not run
+     - not run
+     - 0
+
+Every draw passed with 0 judged violations. The five draws checked 231 distinct windows of
+392 in each 1.4 GHz revision (58.9%), and the two draws of the 1.5 GHz grade 139 (35.5%).
+The other windows of each layout were never checked by the deck; no draw covers the whole
+die. The base and its ECO drew the same windows for each seed in each grade.
+
+Sign-off lines::
+
+   PASS  drc          3 of 3 items passed, 1773 s      (1.4 GHz base, --seed 2)
+   PASS  drc          3 of 3 items passed, 1659 s      (1.4 GHz base, --seed 3)
+   PASS  drc          3 of 3 items passed, 1424 s      (1.4 GHz base, --seed 4)
+   PASS  drc          3 of 3 items passed, 1404 s      (1.4 GHz base, --seed 5)
+   PASS  drc          3 of 3 items passed, 1788 s      (1.4 GHz ECO, --seed 2)
+   PASS  drc          3 of 3 items passed, 1703 s      (1.4 GHz ECO, --seed 3)
+   PASS  drc          3 of 3 items passed, 1402 s      (1.4 GHz ECO, --seed 4)
+   PASS  drc          3 of 3 items passed, 1371 s      (1.4 GHz ECO, --seed 5)
+   PASS  drc          3 of 3 items passed, 1498 s      (1.5 GHz base, --seed 2)
+   PASS  drc          3 of 3 items passed, 1472 s      (1.5 GHz ECO, --seed 2)

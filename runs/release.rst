@@ -174,3 +174,96 @@ configuration caught 30 of 30 (base) or 29 of 30 (ECO) and 20 of 20 in control. 
 further DRC draws were run for the 1.5 GHz grade. Each of its configurations passed the
 one draw of its sign-off run, on a layout whose macros, grid and floorplan are those of the
 1.4 GHz grade.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 1885320. It adds 79 clusters of spare cells to both grades' bases
+and makes both ECO revisions metal-only changes of those bases. A first release run of the
+commit, on 23 December, passed ``make signoff`` and the ``--release`` run of
+``baroda_cei``; its machine was shut down during the other three ``--release`` runs, and
+its build folders were lost with it. The release was then run again in full on a new
+machine, whose build disk held no earlier folders, so no stale folder had to be removed:
+``make signoff`` checked the space itself (``space check: 120 GB free under build, 40 GB
+needed``). The run used a clean clone of commit 1885320, with the locked files beside it,
+on 8 threads. ``make signoff SIGNOFF_ARGS=--record`` built both revisions of both grades
+from the sources (synthesis, the layout with the spare stage, the metal-only ECO stage on
+the routed base, GDS) and ran sign-off and the project's own checks on all four
+configurations, in 4,309 s (71 minutes 49 seconds)::
+
+   SIGNOFF PASS baroda_cei: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_1500_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Equivalence, the scan shift test through all 16 chains (64 chain runs in all, spare flops
+included), the targets and the four-state check passed for all four. Both ECO
+configurations passed the frozen check (10 of 10 items) with ``base_layers`` and
+``clock_tree`` kept and no except list, and read 0 on the 250-cell goal. The recording left
+``runs/signoff.csv`` as committed. ``signoff run --release`` then ran on each
+configuration in the same clone, one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+     - Mutants at a release (all, control)
+   * - ``baroda_cei``
+     - SIGNOFF PASS, 29 passed
+     - 1,013 s
+     - 29 of 30, 20 of 20
+   * - ``baroda_cei_eco``
+     - SIGNOFF PASS, 30 passed
+     - 957 s
+     - 28 of 30, 20 of 20
+   * - ``baroda_cei_1500``
+     - SIGNOFF PASS, 29 passed
+     - 781 s
+     - 29 of 30, 20 of 20
+   * - ``baroda_cei_1500_eco``
+     - SIGNOFF PASS, 30 passed
+     - 1,003 s
+     - 28 of 30, 20 of 20
+
+Slack in the ``--release`` runs equals that of the sign-off runs: setup +17.5, +17.5,
++14.6 and +12.1 ps at SS, hold +8.4, +8.4, +3.2 and +3.2 ps at FF. After the four runs,
+``sha256sum --check runs/release_1.2.sha256`` passed on all six files (the synthesized
+netlist and final DEFs of both revisions of both grades), so this run's layouts are byte
+for byte those from which the sums were recorded. ``make handoff`` in the same clone then
+wrote the views and spare lists of both revisions of both grades in 119 s, each timing
+view in a session with its corner alone loaded. ``make handoff-liberty`` then read the
+1.4 GHz base views in the standalone timer beside flat timing of the routed netlist: with
+the 5% derate, the 36 figures compared (six ports, early and late or setup and hold, three
+corners) agreed within 0.5 ps, and the fast view's clock-to-output figures are the fast
+corner's (273.6 ps late at ``coef_valid``, against 510.2 ps in the slow view).
+
+The layouts of the earlier releases were rebuilt from their own commits, each in a clean
+clone, on 8 threads, after the ``--release`` runs:
+
+- Release 1.0.1, commit bd1e258: ``make route eco-route`` took 180 s, and the synthesized
+  netlist and both final DEFs equal the sums in ``runs/release_1.0.1.sha256`` (that commit
+  has no ``make release-match`` yet, so the sums were compared by hand).
+- Release 1.1, commit 8756948: ``make route eco-route`` took 211 s, and ``make
+  release-match`` there passed, so its 1.4 GHz netlist and DEFs are release 1.0.1's, byte
+  for byte. ``make GRADE=1500 route eco-route`` took 233 s. Release 1.1 recorded no sums
+  for the 1.5 GHz grade; a rebuild from commit b45c6ce (release 1.1's record, with the
+  same layout inputs) gave the same three files, whose sums are::
+
+     0131688fcfb38d2229318d2bb5d6e6161ebd6742edf809ab9366a1157e977eae  build/grade_1500/synth/baroda_cei.v
+     25b2897d251ea5cb0a83459c1a6066b9238ee19dd486856345728b3b5a63057d  build/grade_1500/flow/final.def
+     1cbe2e35de9bfbff7e11fdd6f7df5ed26ef5e3cd68580662423224c8a9908813  build/grade_1500/eco/final.def
+
+The 1.5 GHz synthesized netlist of release 1.1 equals release 1.2's, since the spare stage
+comes after synthesis.
+
+``.ci/run`` passed from a clean clone of commit b8567da (release 1.2's documents, with
+the build inputs of 1885320) in 30 minutes 46 seconds, with an empty home folder, in
+another clone beside the DRC draws below (runs/runs.rst, Continuous integration).
+
+Sign-off's own run checks one DRC draw of 79 windows on each layout. After the release
+run, the same clone's GDS files got more draws: ``--seed`` 2 to 5 on both 1.4 GHz
+revisions (231 of the die's 392 windows in all, as for release 1.0.1) and ``--seed`` 2 on
+both 1.5 GHz revisions (139 windows). Every draw passed with 0 violations
+(runs/drc_draws.rst, DRC draws for release 1.2).

@@ -137,6 +137,16 @@ counts cells, taps and macros over the core.
      - 0
      - as route-7 and eco-1
      - ``release.rst``
+   * - release 1.2
+     - both revisions with spares and the metal-only ECO from a clean clone of 1885320,
+       SIGNOFF PASS and ``--release`` PASS for each; netlist and DEFs byte for byte as
+       recorded
+     - +17.5 ps base and ECO, SS, sign-off
+     - +8.4 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 75.4%
+     - 0
+     - as spare-2 and metal-7
+     - ``release.rst``
 
 1.5 GHz grade
 -------------
@@ -239,17 +249,33 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - 0 added or moved, 23 and 24 spares
      - ``metal_eco.rst``
+   * - release 1.2
+     - all four configurations from a clean clone of 1885320, SIGNOFF PASS and
+       ``--release`` PASS for each
+     - +14.6 ps base, +12.1 ps ECO, SS, sign-off
+     - +3.2 ps base and ECO, FF, sign-off
+     - 0 between macros, worst layer M6 at 68.7%
+     - 0
+     - as spare-2 and metal-7
+     - ``release.rst``
 
 Continuous integration
 ----------------------
 
-From commit 1885320 (release 1.2, with the spare stage and the metal-only ECO in ``make
-ci``), ``.ci/run`` from a clean clone with an empty home folder passed in 32 minutes 28
-seconds, beside the release run's ``make signoff``: the spare report and the floorplan
-check with its spare checks and both failing inputs, each grade's routed checks
-(1.4 GHz setup +13.4 ps and hold +8.6 ps by the flow's own timing, 0 router violations),
-equivalence of both revisions of both grades, the frozen check of both ECO revisions (10
-of 10 items each), and the release match of all six netlists and DEFs.
+From commit b8567da (the documents of release 1.2; its build inputs are those of commit
+1885320), ``.ci/run`` from a clean clone with an empty home folder passed in 30 minutes 46
+seconds (1,846 s), beside the seeded DRC draws 2 and 3 of the 1.4 GHz release layouts and
+the rebuild of the earlier releases: the lock, design, bench, coverage and mutant checks
+of both 1.4 GHz revisions and the lock, design and bench checks of both 1.5 GHz
+revisions, the spare report (1,403 spares in 79 clusters, farthest row sample 19.8 um from
+a cluster) and the floorplan check with its spare checks and both failing inputs
+(``turned_macro`` and ``floating_spare``), each grade's routed checks (1.4 GHz setup +13.4
+ps and hold +8.6 ps by the flow's own timing, 0 router violations; the metal-only ECO
++13.3 ps and +8.6 ps), equivalence of both revisions of both grades, the frozen check of
+both ECO revisions (10 of 10 items each, in its own folder), and the release match of all
+six netlists and DEFs. On the first machine, commit 1885320 itself had passed ``.ci/run``
+in 32 minutes 28 seconds beside its first release run; that machine's logs were lost with
+it.
 
 From commit 8756948 (release 1.1, with the 1.5 GHz grade in ``make ci``), ``.ci/run`` from
 a clean clone with an empty home folder passed in 29 minutes 13 seconds, beside the

@@ -550,6 +550,12 @@ The views agree with flat timing of the grade's routed netlist within 0.6 ps at 
 ports at all three corners. Read with the netlist and the SPEF in the standalone timer, the
 grade's delivered functional constraints give +9.7 ps of setup at the slow corner and +3.6
 ps of hold at the fast corner, against +14.6 ps and +3.2 ps in sign-off.
+The grade's own hold margin, 3.2 ps at the fast corner on an SRAM data input, is smaller
+than the 4 to 6 ps by which the sign-off command's closing notes (ASAP7 at 20,000 cells
+and more) report flat timing of a chip reading hold inside a block worse than the block
+alone. Time the grade's instances flat at the fast corner, with the netlist and the SPEF,
+before you accept the chip's hold; a miss inside the block needs a new layout revision of
+the block, not a change at the chip.
 
 The grade draws 120.2 mW on the testbench workload (111.3 mW at 1.4 GHz), 3.4 mW of it
 leakage, and its static drop is 2.15% on VDD and 2.08% on VSS with the same bumps.

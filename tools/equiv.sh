@@ -1,14 +1,14 @@
 #!/bin/sh
 # Equivalence of the layout's netlist with the RTL, by eqcheck
 #
-# tools/equiv.sh WORK NETLIST STAGES RTL...
+# tools/equiv.sh WORK NETLIST HINTS RTL...
 # WORK must not be reached through a symbolic link; the inputs go one folder below it.
 
 set -eu
 
 work=$(realpath -m "$1")
 netlist=$2
-stages=$3
+hints=$3
 shift 3
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 top=baroda_cei
@@ -51,7 +51,7 @@ if [ -n "${EQUIV_RENAME:-}" ]; then
   python3 scripts/rename_cells.py "$work/in/net.v" "$EQUIV_RENAME" "$work/in/renamed.v"
   mv "$work/in/renamed.v" "$work/in/net.v"
 fi
-cp -r "$stages" "$work/in/stages"
+cp -r "$hints" "$work/in/hints"
 
 # Write the job
 # Both clocks are listed, and with two clocks the pulse guard is off, so glitches and
@@ -79,7 +79,8 @@ cp -r "$stages" "$work/in/stages"
   echo "clock: ['clk', 'aclk']"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
-  echo "hints: ['in/stages']"
+  echo "hints: ['in/hints']"
+  echo "clock_gates: as_enables"
   echo "threads: ${EQUIV_THREADS:-4}"
   echo "budget_wall_s: ${EQUIV_WALL:-1800}"
   echo "report_json: 'report.json'"

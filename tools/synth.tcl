@@ -27,8 +27,18 @@ foreach macro $::env(SYNTH_MACROS) {
 
 # Bar flops without a scan twin
 # DFFHQx4, the falling-edge flops and the flop with set and clear have no SDFH twin, so
-# every register maps to DFFHQN. Scan flops come in layout, clock gates from the RTL.
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+# every register maps to DFFHQN. Scan flops come in layout. Of the clock gates only the
+# one that gating infers stays free.
+set clock_gate $::env(SYNTH_CLOCK_GATE)
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
+set other_gates {}
+foreach cell [get_lib_cells ICG*] {
+  set name [get_property $cell name]
+  if {$name ne $clock_gate} {
+    lappend other_gates $name
+  }
+}
+set_dont_use [lsort -unique $other_gates]
 
 # Bar the fractional sizes
 # Mapped with them, the datapaths came out far slower at this clock; layout repair may
@@ -52,15 +62,19 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# Keep the inner stages as hints for the equivalence check when asked
-if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
-  synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
-} else {
-  synthesize -effort $::env(SYNTH_EFFORT)
-}
+# Gate the clocks of enabled registers
+# Registers that the metal-only ECO taps or whose paths run through its patch keep their
+# selects, since a gated one loses the hold arm that the ECO stage finds, and so do the
+# port registers, which must stay within 30 ps of the mean clock at every corner.
+set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+  -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
 
-# Write the netlist and reports
+# Keep the inner stages and gating hints for the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+
+# Write the netlist, hints and reports
 write_netlist $netlist
+write_hints $::env(SYNTH_HINTS)
 report_results > $report_dir/synth_results.rpt
 report_cell_usage > $report_dir/synth_cells.rpt
 report_checks -path_count 20 > $report_dir/synth_paths.rpt

@@ -35,10 +35,12 @@ $(1): $(2) FORCE
 endef
 
 # Synthesis
-$(eval $(call content_sum,$(SYNTH_BUILD)/inputs.sum,$(DESIGN) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_sum,$(SYNTH_BUILD)/inputs.sum,$(DESIGN) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk))
 $(NETLIST): $(SYNTH_BUILD)/inputs.sum
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_BUILD) SYNTH_THREADS=$(THREADS) SYNTH_STAGES=$(SYNTH_BUILD)/stages \
+	SYNTH_HINTS=$(SYNTH_BUILD)/hints SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
+	SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_EXCEPT="$(CLOCK_GATE_EXCEPT)" \
 	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTHESIZE) > $(SYNTH_BUILD)/synth.log 2>&1 || (tail -20 $(SYNTH_BUILD)/synth.log; exit 1)
 	@grep -E "FLOW-040|^synthesis:" $(SYNTH_BUILD)/synth.log
@@ -77,8 +79,23 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
 endef
 
 $(eval $(call late_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/place.odb,scripts/clock_latency.tcl))
-$(eval $(call late_stage,route,flow/route.tcl,$(FLOW_BUILD)/cts.odb,scripts/route_use.tcl))
+$(eval $(call late_stage,route,flow/route.tcl,$(FLOW_BUILD)/cts.odb,scripts/route_use.tcl $(FLOW_BUILD)/cts_skew.txt))
 $(eval $(call late_stage,eco,flow/eco.tcl,$(FLOW_BUILD)/route.odb,scripts/clock_latency.tcl scripts/route_use.tcl))
+
+# Stop on clock skew over the target at any corner
+# Each corner is timed in a session of its own on global routes, and the leaves behind
+# clock gates are reported apart from the free ones.
+SKEW_LIMIT := 30
+SKEW_CORNERS := SS TT FF
+$(FLOW_BUILD)/cts_skew.txt: $(FLOW_BUILD)/cts.odb scripts/clock_skew.tcl $(LATE_SETUP)
+	@rm -f $@
+	for corner in $(SKEW_CORNERS); do \
+	  SKEW_CORNER=$$corner SKEW_STAGE=cts SKEW_LIMIT=$(SKEW_LIMIT) \
+	    $(LAYOUT) -log $(FLOW_BUILD)/cts_skew_$$corner.log scripts/clock_skew.tcl > /dev/null; \
+	  status=$$?; grep -E "^clock skew: " $(FLOW_BUILD)/cts_skew_$$corner.log; \
+	  [ $$status -eq 0 ] || { tail -3 $(FLOW_BUILD)/cts_skew_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(SKEW_CORNERS),$(FLOW_BUILD)/cts_skew_$(corner).txt) > $@
 
 # Time the placed design
 $(eval $(call content_sum,$(FLOW_BUILD)/place_timing.sum,flow/report_place.tcl $(FLOW_BUILD)/place.odb $(SETUP)))
@@ -167,7 +184,7 @@ route-check: $(FLOW_BUILD)/final.def
 
 # Prove the final netlist equal to the RTL
 equiv: $(FLOW_BUILD)/final.v
-	$(EQUIVALENCE_RUN) $(BUILD)/equiv $< $(SYNTH_BUILD)/stages $(RTL_FILES)
+	$(EQUIVALENCE_RUN) $(BUILD)/equiv $< $(SYNTH_BUILD)/hints $(RTL_FILES)
 
 # Shift a pattern through every scan chain of the final netlist
 scan-check: $(FLOW_BUILD)/final.v

@@ -46,10 +46,12 @@ $(ECO_BUILD)/rtl.sum: $(ECO_SRC)/design.json ;
 eco-src: $(ECO_SRC)/design.json
 
 # Synthesis of the patched RTL, with the base's script and settings
-$(eval $(call content_sum,$(ECO_SYNTH)/inputs.sum,$(ECO_BUILD)/rtl.sum $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_sum,$(ECO_SYNTH)/inputs.sum,$(ECO_BUILD)/rtl.sum $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk))
 $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sum
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO_SYNTH) SYNTH_THREADS=$(ECO_SYNTH_THREADS) SYNTH_STAGES=$(ECO_SYNTH)/stages \
+	SYNTH_HINTS=$(ECO_SYNTH)/hints SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
+	SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_EXCEPT="$(CLOCK_GATE_EXCEPT)" \
 	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTHESIZE) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
 	@grep -E "FLOW-040|^synthesis:" $(ECO_SYNTH)/synth.log
@@ -96,8 +98,10 @@ eco-gds: $(ECO_BUILD)/final.gds
 
 # Prove the ECO netlist equal to the patched RTL
 # The spare flops that hold the new registers take those registers' names in its copy.
+# The ECO netlist carries the base's clock gates, so the base synthesis run's hints guide
+# the proof; a synthesis of the patched RTL chooses gates of its own.
 eco-equiv: $(ECO_BUILD)/final.v
-	EQUIV_RENAME=$(ECO_BUILD)/spare_roles.txt $(EQUIVALENCE_RUN) $(BUILD)/eco_equiv $< $(ECO_SYNTH)/stages $(ECO_RTL_FILES)
+	EQUIV_RENAME=$(ECO_BUILD)/spare_roles.txt $(EQUIVALENCE_RUN) $(BUILD)/eco_equiv $< $(SYNTH_BUILD)/hints $(ECO_RTL_FILES)
 
 # Shift a pattern through every scan chain of the ECO netlist
 eco-scan-check: $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt

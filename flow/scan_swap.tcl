@@ -46,6 +46,21 @@ foreach entry $flops {
 }
 puts "scan swap: [llength $flops] flops now scan flops"
 
+# Put every clock gate's test enable on scan_en
+# Synthesis ties the test enable of the gates that it infers low, and shift must clock
+# every flop behind them.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL" && [$net getName] eq "scan_en"} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+puts "scan swap: $gates clock gates moved to scan_en"
+
 global_connect
 
 write_db $build/scan_swap.odb

@@ -30,18 +30,12 @@ proc flavour_of {master} {
   return macro
 }
 
-set count $::env(PATHS_COUNT)
-set report [open $build/path_classes_$stage.txt w]
-puts $report [format "%-8s %-6s %-6s %-6s %-7s %-7s %-9s %-32s %s" slack_ps logic buffer cell_ps wire_ps vt_mix class startpoint endpoint]
-set classes [dict create]
-set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
-foreach path_end $ends {
+# Split a path into cell arcs and wires
+proc describe {path_end} {
   set slack [expr {[$path_end slack] * 1e12}]
   set points [get_property $path_end points]
   set start [get_full_name [get_property [lindex $points 0] pin]]
   set end [get_full_name [get_property [lindex $points end] pin]]
-
-  # Split the path into cell arcs and wires
   set logic 0
   set buffers 0
   set cell_delay 0.0
@@ -52,7 +46,6 @@ foreach path_end $ends {
   foreach point $points {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    set instance [get_property $pin full_name]
     set owner ""
     if {![get_property $pin is_port]} {
       set owner [get_full_name [get_cells -of_objects $pin]]
@@ -75,8 +68,40 @@ foreach path_end $ends {
     set previous_arrival $arrival
     set previous_instance $owner
   }
-  set class "[unit_of $start] -> [unit_of $end]"
   set mix "[dict get $flavours L]/[dict get $flavours R]/[dict get $flavours SL]"
+  return [list $slack $logic $buffers $cell_delay $wire_delay $mix $start $end]
+}
+
+# Find the enable pins of the clock gates
+# A gate captures its enable at its own clock pin, a subtree ahead of its flops, so these
+# paths form a class of their own.
+set gate_enables {}
+foreach cell [get_cells *] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    lappend gate_enables [get_full_name $cell]/ENA
+  }
+}
+
+set count $::env(PATHS_COUNT)
+set report [open $build/path_classes_$stage.txt w]
+puts $report [format "%-8s %-6s %-6s %-6s %-7s %-7s %-9s %-32s %s" slack_ps logic buffer cell_ps wire_ps vt_mix class startpoint endpoint]
+set classes [dict create]
+set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+if {[llength $gate_enables]} {
+  set enable_ends [find_timing_paths -path_delay max -to [get_pins $gate_enables] \
+    -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+} else {
+  set enable_ends {}
+}
+set seen [dict create]
+foreach path_end [concat $ends $enable_ends] {
+  lassign [describe $path_end] slack logic buffers cell_delay wire_delay mix start end
+  if {[dict exists $seen $end]} continue
+  dict set seen $end 1
+  set class "[unit_of $start] -> [unit_of $end]"
+  if {[lsearch -exact $gate_enables $end] >= 0} {
+    set class "gate enable from [unit_of $start]"
+  }
   puts $report [format "%-8.1f %-6d %-6d %-6.1f %-7.1f %-7s %-40s %s %s" $slack $logic $buffers $cell_delay $wire_delay $mix $class $start $end]
   dict lappend classes $class [list $slack $logic $buffers $cell_delay $wire_delay]
 }
@@ -100,4 +125,4 @@ foreach row [lsort -real -index 0 $rows] {
   puts $summary [lindex $row 1]
 }
 close $summary
-puts "path classes: [llength $ends] endpoints, [dict size $classes] classes, worst setup [format %.1f [expr {[worst_slack -max] }]] ps"
+puts "path classes: [dict size $seen] endpoints, [llength $enable_ends] gate enables among the worst, [dict size $classes] classes, worst setup [format %.1f [expr {[worst_slack -max] }]] ps"

@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: power-breakdown spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -388,6 +388,13 @@ ir-breakdown:
 	  python3 scripts/ir_breakdown.py --net $$net --spice $(BUILD)/ir/$$net.sp \
 	    --current $(IR_RUN)/ir/$$net.current.csv --config $(CONFIG) || exit 1; \
 	done
+
+# Break the standard-cell power of a sign-off run down by kind and by unit
+# POWER_RUN names the run folder, the last whole sign-off by default.
+POWER_RUN ?= $(BUILD)/signoff_full
+POWER_NAME = $(notdir $(patsubst %/,%,$(POWER_RUN)))
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) --out $(BUILD)/power/$(POWER_NAME).tsv
 
 # Check the floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/place.def

@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: power-breakdown spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: power-breakdown power-breakdown-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -396,6 +396,10 @@ POWER_NAME = $(notdir $(patsubst %/,%,$(POWER_RUN)))
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN) --out $(BUILD)/power/$(POWER_NAME).tsv
 
+# Show that the breakdown fails on bad copies of the run and passes a good one
+power-breakdown-fails:
+	sh tests/power_breakdown_fail.sh $(POWER_RUN) $(BUILD)/power/tests
+
 # Check the floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/place.def
 	CHECK_DEF=$< $(LAYOUT) -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
@@ -438,7 +442,7 @@ power-bench:
 mutant-proofs:
 	python3 tests/formal/mutant_proofs.py
 
-test: bench power-bench check-floorplan-fails scan-check-fails targets-fails
+test: bench power-bench check-floorplan-fails scan-check-fails targets-fails power-breakdown-fails
 
 # Continuous integration
 # Sources and bench by sign-off, then the flow at full size through detailed routing and

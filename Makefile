@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: power-breakdown power-breakdown-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: clock-skew-fails power-breakdown power-breakdown-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -96,6 +96,15 @@ $(FLOW_BUILD)/cts_skew.txt: $(FLOW_BUILD)/cts.odb scripts/clock_skew.tcl $(LATE_
 	  [ $$status -eq 0 ] || { tail -3 $(FLOW_BUILD)/cts_skew_$$corner.log; exit 1; }; \
 	done
 	cat $(foreach corner,$(SKEW_CORNERS),$(FLOW_BUILD)/cts_skew_$(corner).txt) > $@
+
+# Show that the skew stop fails on a limit below the tree's skew
+clock-skew-fails: $(FLOW_BUILD)/cts.odb
+	@if SKEW_CORNER=SS SKEW_STAGE=cts SKEW_LIMIT=5 SKEW_REPORT=$(FLOW_BUILD)/cts_skew_fails.txt \
+	  $(LAYOUT) -log $(FLOW_BUILD)/cts_skew_fails.log scripts/clock_skew.tcl > /dev/null; then \
+	  echo "clock-skew-fails: the skew stop passed a 5 ps limit"; exit 1; fi
+	@grep -E "^clock skew: .* over the 5 ps target" $(FLOW_BUILD)/cts_skew_fails.log \
+	  || { echo "clock-skew-fails: the run failed without the skew message"; exit 1; }
+	@echo "clock-skew-fails: the skew stop failed as it must"
 
 # Time the placed design
 $(eval $(call content_sum,$(FLOW_BUILD)/place_timing.sum,flow/report_place.tcl $(FLOW_BUILD)/place.odb $(SETUP)))

@@ -81,7 +81,11 @@ proc gate_kind {net} {
 
 # Sum the arrivals of each clock by kind of leaf
 set block [ord::get_db_block]
-set report [open $build/${stage}_skew_$corner.txt w]
+set report_path $build/${stage}_skew_$corner.txt
+if {[info exists ::env(SKEW_REPORT)]} {
+  set report_path $::env(SKEW_REPORT)
+}
+set report [open $report_path w]
 set worst 0.0
 foreach clock {clk aclk} {
   set all {}
@@ -117,5 +121,6 @@ close $report
 
 # Stop the flow on too much skew
 if {$worst > $limit} {
-  error "clock skew: [format %.1f $worst] ps at $corner is over the $limit ps target"
+  puts "clock skew: [format %.1f $worst] ps at $corner is over the $limit ps target"
+  exit 1
 }

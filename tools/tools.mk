@@ -15,6 +15,11 @@ SIMULATE = poppy
 SIM = poppy sim
 EQUIVALENCE = eqcheck
 
+# Bench runs on a file list, on at most SIM_THREADS threads
+SIM_THREADS ?= 2
+SIM_BENCH = $(SIM) --top baroda_cei_tb --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) -f
+
 # Sign-off
 SIGNOFF = signoff
 

@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: clock-skew-fails power-breakdown power-breakdown-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -446,12 +446,22 @@ bench:
 power-bench:
 	DESIGN=$(DESIGN) OUT=$(BUILD)/tb_power sh tests/power_bench.sh
 
+# Workload run with the enable activity monitors bound, in Verilator and the simulator
+# The table goes to enable_activity/enable_activity.tsv under the grade's build folder, and
+# the two runs must give the same counts.
+enable-activity:
+	DESIGN=$(DESIGN) OUT=$(BUILD)/enable_activity BENCH_SIM="$(SIM_BENCH)" sh tests/enable_activity.sh
+
+# Show that the monitors fail on broken enable references
+enable-activity-fails:
+	DESIGN=$(DESIGN) OUT=$(BUILD)/enable_activity_fault BENCH_SIM="$(SIM_BENCH)" sh tests/enable_activity.sh fault
+
 # Prove two surviving mutants equal to the design, each with a proof that must fail
 # It takes about ten minutes and runs outside CI.
 mutant-proofs:
 	python3 tests/formal/mutant_proofs.py
 
-test: bench power-bench check-floorplan-fails scan-check-fails targets-fails power-breakdown-fails
+test: bench power-bench enable-activity enable-activity-fails check-floorplan-fails scan-check-fails targets-fails power-breakdown-fails
 
 # Continuous integration
 # Sources and bench by sign-off, then the flow at full size through detailed routing and

@@ -266,6 +266,28 @@ the ``workload``, ``reset_core`` and ``reset_both`` (seed 1) runs passed. That n
 no clock gate cell as an instance, so with ``+power`` those runs fail at once with "0 fit
 clock gates among 0 clock gate cells, expected 1".
 
+Enable activity
+---------------
+
+``tests/bench/enable_activity.sv`` binds a counter to each group of registers that holds
+its value behind an enable, 147 groups with one lane. A group is a register whose always
+block leaves it unassigned on some path, and its enable is the RTL's own load condition,
+written from the unit's signals. Each counter samples the enable and the pin of its unit's
+wrapper clock gate at every edge of the unit's free-running clock (``aclk`` for the
+register interface), from the first edge after the reset releases. At the end of the run it
+prints one tab-separated line with the cycles counted, the cycles with the enable high and
+the cycles with the gate open.
+
+You run it with ``make enable-activity`` (``GRADE=1500`` for the grade). The script
+``tests/enable_activity.sh`` runs the ``workload`` test in Verilator and in the simulator,
+writes the table to ``enable_activity/enable_activity.tsv`` under the grade's build folder,
+and fails unless both tables agree. A run fails when a counter is not bound, when a group's
+value changes across an edge whose enable was low, when an enable or gate pin is unknown,
+or when a group counts no cycle. ``make enable-activity-fails`` builds the monitors with
+``ENABLE_ACTIVITY_FAULT``, which breaks three groups' references, and passes only when each
+of them fails its check. The figures of the workload run are in the run record Enable
+activity of the workload run.
+
 Arithmetic cases
 ----------------
 

@@ -69,13 +69,16 @@ read_sdc -read_dir /opt/signoff $sdc
 set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
   -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
 
+# Weigh power on the workload's port activity
+read_activity -scope baroda_cei_tb.dut $::env(SYNTH_ACTIVITY)
+
 # Keep the inner stages and gating hints for the equivalence check
-synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -power $::env(SYNTH_POWER_WEIGHT) -stages $::env(SYNTH_STAGES)
 
 # Write the netlist, hints and reports
 write_netlist $netlist
 write_hints $::env(SYNTH_HINTS)
-report_results > $report_dir/synth_results.rpt
+report_results -power > $report_dir/synth_results.rpt
 report_cell_usage > $report_dir/synth_cells.rpt
 report_checks -path_count 20 > $report_dir/synth_paths.rpt
 

@@ -34,12 +34,22 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# Port activity of the workload for synthesis
+# The dump is remade only when the bench or the RTL changes; synthesis tracks those files
+# rather than the dump, whose header carries a date.
+ACTIVITY_INPUTS := $(DESIGN) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) tests/workload_vcd.sh tests/bench/port_dump.sv
+ACTIVITY := $(SYNTH_BUILD)/workload.vcd
+$(eval $(call content_sum,$(SYNTH_BUILD)/activity.sum,$(ACTIVITY_INPUTS)))
+$(ACTIVITY): $(SYNTH_BUILD)/activity.sum
+	DESIGN=$(DESIGN) OUT=$(SYNTH_BUILD)/workload sh tests/workload_vcd.sh $@
+
 # Synthesis
-$(eval $(call content_sum,$(SYNTH_BUILD)/inputs.sum,$(DESIGN) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk))
-$(NETLIST): $(SYNTH_BUILD)/inputs.sum
+$(eval $(call content_sum,$(SYNTH_BUILD)/inputs.sum,$(DESIGN) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk $(ACTIVITY_INPUTS)))
+$(NETLIST): $(SYNTH_BUILD)/inputs.sum | $(ACTIVITY)
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_BUILD) SYNTH_THREADS=$(THREADS) SYNTH_STAGES=$(SYNTH_BUILD)/stages \
 	SYNTH_HINTS=$(SYNTH_BUILD)/hints SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
+	SYNTH_ACTIVITY=$(ACTIVITY) SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) \
 	SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_EXCEPT="$(CLOCK_GATE_EXCEPT)" \
 	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTHESIZE) > $(SYNTH_BUILD)/synth.log 2>&1 || (tail -20 $(SYNTH_BUILD)/synth.log; exit 1)
@@ -308,6 +318,17 @@ endef
 
 $(eval $(call handoff_views,base,$(HANDOFF_BASE),$(HANDOFF_BASE_DATABASE),$(HANDOFF_BASE_PARASITICS),$(HANDOFF_BASE_DEF),$(HANDOFF_BASE_CHAINS)))
 $(eval $(call handoff_views,eco,$(HANDOFF_ECO),$(HANDOFF_ECO_DATABASE),$(HANDOFF_ECO_PARASITICS),$(HANDOFF_ECO_DEF),$(HANDOFF_ECO_CHAINS)))
+
+# Map from each spare flop that the ECO put to use to the register of the patched RTL
+# that it holds, since the flop keeps its spare name
+$(HANDOFF)/eco/$(TOP)_spare_registers.txt: $(HANDOFF_ECO)/spare_roles.txt
+	@mkdir -p $(@D)/work
+	{ echo "# spare instance, register of the patched RTL"; \
+	  sed -E 's/\$$_[A-Z_]+_$$//' $<; } > $@
+	@test $$(grep -vc '^#' $@) -gt 0 || { echo "handoff: no spare registers in $<"; exit 1; }
+	@cat $@
+
+handoff-eco: $(HANDOFF)/eco/$(TOP)_spare_registers.txt
 
 handoff-grade: handoff-base handoff-eco
 

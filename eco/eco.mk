@@ -46,11 +46,12 @@ $(ECO_BUILD)/rtl.sum: $(ECO_SRC)/design.json ;
 eco-src: $(ECO_SRC)/design.json
 
 # Synthesis of the patched RTL, with the base's script and settings
-$(eval $(call content_sum,$(ECO_SYNTH)/inputs.sum,$(ECO_BUILD)/rtl.sum $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk))
-$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sum
+$(eval $(call content_sum,$(ECO_SYNTH)/inputs.sum,$(ECO_BUILD)/rtl.sum $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk $(ACTIVITY_INPUTS)))
+$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sum | $(ACTIVITY)
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO_SYNTH) SYNTH_THREADS=$(ECO_SYNTH_THREADS) SYNTH_STAGES=$(ECO_SYNTH)/stages \
 	SYNTH_HINTS=$(ECO_SYNTH)/hints SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
+	SYNTH_ACTIVITY=$(ACTIVITY) SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) \
 	SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_EXCEPT="$(CLOCK_GATE_EXCEPT)" \
 	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTHESIZE) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)

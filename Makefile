@@ -89,7 +89,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
 endef
 
 $(eval $(call late_stage,cts,flow/cts.tcl,$(FLOW_BUILD)/place.odb,scripts/clock_latency.tcl))
-$(eval $(call late_stage,route,flow/route.tcl,$(FLOW_BUILD)/cts.odb,scripts/route_use.tcl $(FLOW_BUILD)/cts_skew.txt))
+$(eval $(call late_stage,route,flow/route.tcl,$(FLOW_BUILD)/cts.odb,scripts/route_use.tcl tools/estimate_rules.tcl $(FLOW_BUILD)/cts_skew.txt))
 $(eval $(call late_stage,eco,flow/eco.tcl,$(FLOW_BUILD)/route.odb,scripts/clock_latency.tcl scripts/route_use.tcl))
 
 # Stop on clock skew over the target at any corner

@@ -14,3 +14,6 @@ set repair_slvt 0
 # At 5 ps one SRAM data input missed hold by 0.2 ps at FF in sign-off, where the layout
 # tool had +1.2 ps.
 set route_hold_margin 10
+# Time the global routes by the extraction rules, so that hold repair sees the SRAM data
+# inputs as sign-off does.
+set route_estimate_rules 1

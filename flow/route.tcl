@@ -6,6 +6,15 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 source scripts/route_use.tcl
 
+# Time the global routes as extraction will, where the grade asks for it
+# The plain estimates give the long data nets into the SRAMs (one bit to four banks, on M6
+# and M7) twice the resistance that extraction finds, and read hold at those inputs up to
+# 29 ps better than sign-off, so the repair below left some under its margin. The rules
+# end at the next set_layer_rc.
+if {$route_estimate_rules} {
+  source tools/estimate_rules.tcl
+}
+
 # Leave 15% of every layer to the detailed router
 # At 20% the band between the coefficient rows kept two overflowing gcells on M6 after
 # 100 rounds; at 15% it has none and the detailed route still closes.
@@ -20,18 +29,26 @@ report_channel_use $build/route_congestion.rpt
 estimate_parasitics -global_routing
 puts "route: global route, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
-# Repair on the global routes
-repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
-detailed_placement
-check_placement -verbose
-
-# Route the repaired cells again
-close [open $build/route_congestion.rpt w]
-global_route -congestion_report_file $build/route_congestion.rpt
-report_channel_use $build/route_congestion.rpt
-estimate_parasitics -global_routing
-puts "route: repaired, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+# Repair on the global routes, and again once the new cells are routed
+# The repair times a new cell's net without wires, so a hold buffer's own wire shows only on
+# the next route. Hold buffers on a coefficient bit that feeds both the SRAM banks and an
+# output port can then take the port's setup slack, which a further round gives back.
+set round 0
+while 1 {
+  incr round
+  repair_timing -setup -setup_margin $repair_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  check_placement -verbose
+  close [open $build/route_congestion.rpt w]
+  global_route -congestion_report_file $build/route_congestion.rpt
+  report_channel_use $build/route_congestion.rpt
+  estimate_parasitics -global_routing
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts "route: repaired in round $round, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+  if {($setup >= 0 && $hold >= 0) || $round == 3} break
+}
 
 # Check antennas
 # The kit's LEF sets no antenna rules and has no diode cell, so there is nothing to repair;

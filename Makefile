@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: hold-gap clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -135,6 +135,16 @@ paths: $(FLOW_BUILD)/$(PATHS_STAGE).odb scripts/path_classes.tcl
 	  || (tail -20 $(FLOW_BUILD)/path_classes_$(PATHS_STAGE).log; exit 1)
 	@grep -E "^path classes: " $(FLOW_BUILD)/path_classes_$(PATHS_STAGE).log
 	@head -12 $(FLOW_BUILD)/path_classes_$(PATHS_STAGE)_summary.txt
+
+# Compare hold at the fast corner on the route stage's estimates with extraction
+# HOLD_GAP_SPEF may name sign-off's parasitics/FF.spef instead of the flow's own,
+# HOLD_GAP_RULES (0 or 1) the estimates, and HOLD_GAP_ENDPOINT a pin to report in full.
+HOLD_GAP_SPEF ?= $(FLOW_BUILD)/final.spef
+hold-gap: $(FLOW_BUILD)/clocks.txt scripts/hold_gap.tcl
+	HOLD_GAP_DB=$(FLOW_BUILD)/final.odb HOLD_GAP_SPEF=$(HOLD_GAP_SPEF) HOLD_GAP_REPORT=$(FLOW_BUILD)/hold_gap.txt \
+	  $(LAYOUT) -log $(FLOW_BUILD)/hold_gap.log scripts/hold_gap.tcl > /dev/null \
+	  || (tail -20 $(FLOW_BUILD)/hold_gap.log; exit 1)
+	@grep -E "^hold gap: " $(FLOW_BUILD)/hold_gap.log
 
 # Print the spare stage's report
 spare-report: $(FLOW_BUILD)/spares.odb

@@ -9,7 +9,7 @@ source scripts/route_use.tcl
 # Time the global routes as extraction will, where the grade asks for it
 # The plain estimates give the long data nets into the SRAMs (one bit to four banks, on M6
 # and M7) twice the resistance that extraction finds, and read hold at those inputs up to
-# 29 ps better than sign-off, so the repair below left some under its margin. The rules
+# 26 ps better than sign-off, so the repair below left some under its margin. The rules
 # end at the next set_layer_rc.
 if {$route_estimate_rules} {
   source tools/estimate_rules.tcl

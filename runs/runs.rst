@@ -258,6 +258,16 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - as spare-2 and metal-7
      - ``release.rst``
+   * - hold-gap
+     - route and clock ECO stages again from release 1.2's tree database, with the route
+       stage's estimates by the extraction rules and up to three repair rounds; sign-off
+       slack only
+     - +11.6 ps, SS, sign-off
+     - +9.3 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 65.5%
+     - 0
+     - 97,072 cells other than fillers, 221 more hold buffers than release 1.2
+     - ``hold_gap.rst``
 
 Continuous integration
 ----------------------

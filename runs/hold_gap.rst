@@ -27,7 +27,7 @@ row, and that net runs on M6 and M7. For ``wd_in[9]`` (net ``net3429``, from
      - Flow's extraction
      - Sign-off's extraction
    * - wire
-     - 147 um, M6 and M7 in the guides
+     - about 147 um (by its capacitance), on M7 and M6 in the guides
      - 148 um (M7 32.0, M6 85.6, M5 4.4, M4 26.1)
      - as the flow's
    * - resistance, whole net
@@ -43,7 +43,7 @@ row, and that net runs on M6 and M7. For ``wd_in[9]`` (net ``net3429``, from
      - 24.0 ps
      - 24.1 ps
 
-The estimate thus adds 21 ps of data delay at this input, and the repair took the
+The estimate thus puts 21 ps more wire delay on this input, and the repair took the
 endpoint as met by 23.5 ps. Register inputs sit on short local nets, where the mean figure
 is close to the real layers, so their estimates stay within about 1 ps of sign-off. The
 SRAM's own hold time is a flat 50 ps, which puts its data inputs among the nearest hold
@@ -63,7 +63,7 @@ The other candidates do not account for the gap:
   several corners cause for generated clocks does not arise, and the clock gate's
   CLK-to-GCLK delay is 17.56 ps in both.
 - Extraction: the flow's SPEF and sign-off's differ by 0.3 ps on this path. Sign-off's
-  via resistances put both clock arrivals about 2.4 ps later.
+  SPEF puts both clock arrivals about 2 ps later, and the two cancel.
 - Derates and CRPR: both sides read the same SDC, and CRPR is -10.0 to -10.9 ps in every
   setting.
 
@@ -446,8 +446,8 @@ byte for byte (its grade keeps the plain estimates, and its first round ends the
      - +9.6 ps
      - +1.9 ps
    * - worst SRAM input, FF, sign-off
-     - +3.2 ps (``u_bank_high_2/wd_in[9]``)
-     - +17.1 ps (``u_raw_bank_6/wd_in[23]``)
+     - +3.2 ps (``u_coef.u_bank_high_2.u_ram/wd_in[9]``)
+     - +17.1 ps (``u_raw_bank_6.u_ram/wd_in[23]``)
    * - hold buffers, cells other than fillers
      - 2,212, 97,009
      - 2,433, 97,072

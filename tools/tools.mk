@@ -6,7 +6,7 @@ THREADS ?= 8
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.15
-SYNTH_POWER_WEIGHT ?= 1
+SYNTH_POWER_WEIGHT ?= 0
 
 # Layout stages, each a script of OpenROAD commands
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit

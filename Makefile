@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: hold-gap clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade release-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: hold-gap clock-skew clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade layout-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -106,6 +106,19 @@ $(FLOW_BUILD)/cts_skew.txt: $(FLOW_BUILD)/cts.odb scripts/clock_skew.tcl $(LATE_
 	  [ $$status -eq 0 ] || { tail -3 $(FLOW_BUILD)/cts_skew_$$corner.log; exit 1; }; \
 	done
 	cat $(foreach corner,$(SKEW_CORNERS),$(FLOW_BUILD)/cts_skew_$(corner).txt) > $@
+
+# Arrival of free and gated leaves on the routed layout, on its extracted wires
+$(FLOW_BUILD)/final_skew.txt: $(FLOW_BUILD)/clocks.txt scripts/clock_skew.tcl $(LATE_SETUP)
+	@rm -f $@
+	for corner in $(SKEW_CORNERS); do \
+	  SKEW_CORNER=$$corner SKEW_STAGE=final SKEW_LIMIT=$(SKEW_LIMIT) SKEW_SPEF=$(FLOW_BUILD)/final.spef \
+	    $(LAYOUT) -log $(FLOW_BUILD)/final_skew_$$corner.log scripts/clock_skew.tcl > /dev/null; \
+	  status=$$?; grep -E "^clock skew: " $(FLOW_BUILD)/final_skew_$$corner.log; \
+	  [ $$status -eq 0 ] || { tail -3 $(FLOW_BUILD)/final_skew_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(SKEW_CORNERS),$(FLOW_BUILD)/final_skew_$(corner).txt) > $@
+
+clock-skew: $(FLOW_BUILD)/final_skew.txt
 
 # Show that the skew stop fails on a limit below the tree's skew
 clock-skew-fails: $(FLOW_BUILD)/cts.odb
@@ -496,14 +509,16 @@ test: bench power-bench enable-activity enable-activity-fails check-floorplan-fa
 
 # Continuous integration
 # Sources and bench by sign-off, then the flow at full size through detailed routing and
-# its checks, equivalence of the routed netlist, the scan shift test, the early sign-off
-# and the floorplan check, which must also fail on its bad inputs. The metal-only ECO of
-# each grade is judged by sign-off's frozen check in a folder of its own, and by
-# equivalence.
+# its checks, the clock skew stop and its failing limit, equivalence of the routed netlist
+# with the gating hints, the scan shift test, the early sign-off, the floorplan check,
+# which must also fail on its bad inputs, and sign-off's power with its breakdown, which
+# must fail on bad copies of the run. The metal-only ECO of each grade is judged by
+# sign-off's frozen check in a folder of its own, and by equivalence.
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) power-bench
 	$(MAKE) route
+	$(MAKE) clock-skew-fails
 	$(MAKE) spare-report
 	$(MAKE) route-check
 	$(MAKE) equiv
@@ -511,6 +526,9 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) early
+	$(SIGNOFF) run $(CONFIG) --only power --out $(BUILD)/signoff_power
+	$(MAKE) power-breakdown POWER_RUN=$(BUILD)/signoff_power
+	$(MAKE) power-breakdown-fails POWER_RUN=$(BUILD)/signoff_power
 	$(MAKE) eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-route
@@ -519,7 +537,7 @@ ci:
 	$(MAKE) eco-equiv
 	$(MAKE) eco-scan-check
 	$(MAKE) GRADE=1500 ci-grade
-	$(MAKE) release-match
+	$(MAKE) layout-match
 
 # The 1.5 GHz grade in CI
 # Lock, design and bench at the grade's period, the bench with the power monitors and
@@ -543,11 +561,14 @@ ci-grade:
 	$(MAKE) eco-frozen-check
 	$(MAKE) eco-equiv
 
-# Compare the build with release 1.2
+# Compare the build with the recorded layout
 # The synthesized netlists and the final DEFs of both revisions of both grades must be
-# those of the release, byte for byte, since each ECO's frozen check starts from its base.
-release-match:
-	sha256sum --check runs/release_1.2.sha256
+# those recorded from a build of this commit at the default thread count, byte for byte,
+# since each ECO's frozen check starts from its base. Release 1.2's own sums stay in
+# runs/release_1.2.sha256 for a build of its commit.
+LAYOUT_SUMS ?= runs/layout.sha256
+layout-match:
+	sha256sum --check $(LAYOUT_SUMS)
 
 clean:
 	rm -rf $(SYNTH_BUILD) $(FLOW_BUILD) $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/scan $(BUILD)/handoff

@@ -468,3 +468,104 @@ Review of the spare-cell and metal-only ECO plan
      - A grade that falls back returns its configuration to the released form. Neither
        grade fell back.
      - SIGNOFF PASS of both ECO configurations in their metal-only form
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed after its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The 1.5 GHz grade's hold at FF fell from +9.0 ps to +3.2 ps in both revisions, on
+       the SRAM data input ``u_coef.u_bank_high_2.u_ram/wd_in[9]`` from
+       ``u_east.coef_data[73]``, while the route stage's repair aimed 10 ps past zero.
+       Flat chip timing reads hold inside a block 4 to 6 ps worse than the block alone.
+     - serious
+     - The cause is the route stage's global-route estimate, which prices every signal
+       wire at the platform's mean resistance whatever its layer: the 148 um coefficient
+       nets into four banks on M6 and M7 got twice the resistance that extraction finds,
+       and that input read +23.5 ps against sign-off's +3.2 ps (``runs/hold_gap.rst``).
+       The 1.5 GHz route stage now estimates with the extraction rules and repairs again
+       while the new cells' routes break setup or hold. ``make hold-gap`` measures the
+       gap on any layout.
+     - sign-off hold at FF of at least 6 ps in all four configurations of release 1.3
+   * - H2
+     - With the spares, setup repair at 1.4 GHz grew from 4,393 to 6,332 cells, because
+       clusters inserted after global placement land inside datapath regions.
+     - moderate
+     - Clusters fixed before a second global placement raised the placed slack from
+       +0.6 to +6.9 ps, but setup repair after the tree then added 8,213 cells against
+       6,586, and power moved by 0.15 mW (run reserve in ``runs/power_recovery.rst``).
+       The clusters stay where the spare stage puts them.
+     - the cells by stage of the gated base against release 1.2's
+       (``runs/power_recovery.rst``); the finding stays open
+   * - H3
+     - ``runs/metal_eco.rst`` said that no patch path was among the worst setup paths of
+       either ECO, and then named the 1.5 GHz ECO's worst path, which runs through the
+       bank commit NAND2, a patch gate.
+     - minor
+     - The record of the ECO rounds names, for each grade, which of the ECO's worst setup
+       and hold paths run through a patch pin.
+     - ``runs/metal_eco.rst``
+   * - H4
+     - The ECO revisions' hand-off netlists carry the two new registers under spare flop
+       names, and the spare list says only "used", so the chip team cannot pair them with
+       the changed RTL.
+     - moderate
+     - ``make handoff`` writes ``baroda_cei_spare_registers.txt`` into the ECO revision's
+       views: each used spare flop and the register of the patched RTL that it holds.
+     - the file list of ``make handoff`` in the integration notes
+
+Review of the power recovery plan
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The metal-only ECO stage finds its change points by enable flops and the hold terms
+       of their D cones. Gated, those registers lose the hold term and the stage stops at
+       its first lookup, and a patch path that ends at a gate enable is captured a gate
+       delay earlier, which metal cannot recover.
+     - serious
+     - The registers that the patch taps or whose paths run through it keep their
+       selects. The ECO stage ran on the first gated routed base of each grade before the
+       base was closed, and stopped there at its first lookup, because the resynthesis
+       had mapped the status bit's cone to other gates; the stage now finds its change
+       points by what they compute.
+     - the metal-only ECO of both grades on the gated bases: 0 cells added or moved,
+       setup and hold met, ``base_layers`` frozen
+   * - K2
+     - Each inferred gate adds its delay to its flops, and the tree builder balances gated
+       against free branches coarsely, so port registers behind gates would fall outside
+       sign-off's rule that holds them within 30 ps of the mean clock.
+     - serious
+     - Port registers keep their selects. After the tree, the flow times each corner in
+       a session of its own, reports the mean arrival of free, unit-gated and
+       inferred-gated leaves, and stops above 30 ps of skew; ``make clock-skew-fails``
+       shows the stop on a 5 ps limit.
+     - sign-off's ``clocks`` check and the skew report at every corner in all four
+       configurations
+   * - K3
+     - A separate synthesis of the patched RTL chooses gates of its own, so its hints do
+       not describe the ECO netlist, which carries the base's gates, and
+       ``set_clock_gating -auto`` writes no hints.
+     - serious
+     - Gating uses an explicit minimum of 8 bits. Each ECO netlist is proved against the
+       patched RTL with its base synthesis run's hints.
+     - the equivalence run of each ECO revision in CI and at the release, ending with
+       exit 0

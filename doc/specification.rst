@@ -631,6 +631,79 @@ for any length of time. It closes after the core reset for the same reason: a ga
 open from the reset until the end of the first set would clock the fit's registers for as
 long as no pair arrives.
 
+Inferred clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+ASAP7 has no flip-flop with an enable, so a register that holds its value is clocked in
+every cycle behind a select that feeds its output back. Synthesis replaces that select
+with a clock gate wherever at least 8 register bits share one load condition: an
+``ICGx2_ASAP7_75t_L`` whose enable is the condition under which the RTL assigns the
+register, its synchronous reset included, so the gate opens for the reset. The layout
+moves the gate's test enable, which synthesis ties low, to ``scan_en``, so that scan shift
+clocks every flip-flop. A gate inside the smoother, the fit or a lane stands in series
+behind that unit's gate, and the tree balances the pair: on the routed bases the mean
+arrival of the leaves behind inferred gates is within 1.0 ps of the free leaves' at
+1.4 GHz and within 6.7 ps at 1.5 GHz, at every corner (``make clock-skew``), and the
+whole range of ``clk`` stays within 30 ps. The gate's enable path is timed to the gate's own clock pin, a subtree ahead
+of its flip-flops, and ``make paths`` reports it as a class of its own.
+
+.. list-table:: Inferred gates, 1.4 GHz base
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Bits
+     - Register groups
+   * - ``u_lane_0``
+     - 138
+     - 1,930
+     - pilot registers, residuals, Gram terms, reciprocal operands and digits, exponents,
+       output word and bin numbers, loaded once a bin or a pilot
+   * - ``u_fit``
+     - 80
+     - 1,039
+     - operands, derotated pilot, accumulators and corrections, residual sums, phase
+       position and difference, model terms, feeder counters
+   * - ``u_seq``
+     - 15
+     - 188
+     - latched settings, model and correction readback, set and drop counts
+   * - ``u_coef``
+     - 7
+     - 96
+     - register-read fetch word
+   * - ``u_ingest``
+     - 2
+     - 22
+     - beat count, pilot index, pair gap count
+   * - ``u_smoother``
+     - 1
+     - 9
+     - entry pilot and index
+
+Two kinds of register keep their selects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reason
+   * - ``u_seq.commit``, ``u_seq.errors``, ``u_seq.words_seen``, ``u_fit.conv_exceeded``,
+       ``u_coef.active_*``, ``u_coef.bank_addr``, ``u_east.coef_valid``,
+       ``u_east.model_valid``, ``u_axi.clear_mask``, ``u_axi.s_axi_rdata``,
+       ``u_axi.read_select``, ``u_axi.write_data``
+     - The convergence ECO taps them or its patch paths run through them. A gated register
+       would lose the hold term that the ECO stage finds, and a patch path into it would
+       end at a gate enable, captured a gate delay earlier, which a metal-only change
+       cannot recover.
+   * - every register of ``u_east`` and ``u_axi``, and the ingest's input registers
+       (``u_ingest.beat_*``)
+     - They launch or capture at the ports, whose budgets count from the mean clock
+       arrival. Behind a gate they would sit a gate delay off the mean.
+
+Registers whose condition covers fewer than 8 bits keep their selects too (70 bits), and
+so do 10 bits whose condition arrives late.
+
 Resets
 ------
 

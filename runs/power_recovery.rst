@@ -1,0 +1,290 @@
+Power recovery for release 1.3
+==============================
+
+Standard-cell power is sign-off's power figure less the macros' Liberty power and the
+fixed figure that sign-off adds for them (``macro_power_mw``). It is broken down by
+``make power-breakdown`` (``scripts/power_breakdown.py``) from the run's per-instance power
+file, whose rows must add up to sign-off's figures to within 1 nW. Every figure below is
+sign-off's ``power`` check on the ``workload`` test: six pairs at the maximum pair rate of
+one pair every 3,328 ``clk`` cycles (a pair every 2.38 us at 1.4 GHz and every 2.22 us at
+1.5 GHz), 21,937 cycles in all. The target is 15% below release 1.2 in each grade: at most
+34.25 mW at 1.4 GHz and 37.63 mW at 1.5 GHz.
+
+Release 1.2
+-----------
+
+Release 1.2's bases, read from its release runs (commit 1885320). The macros draw 70.97 mW
+at 1.4 GHz (63.00 mW added by sign-off, 7.97 mW from Liberty) and 75.92 mW at 1.5 GHz
+(67.62 and 8.30 mW).
+
+.. list-table:: Standard-cell power of release 1.2 by kind, mW
+   :header-rows: 1
+
+   * - Kind
+     - Cells at 1.4 GHz
+     - 1.4 GHz
+     - Cells at 1.5 GHz
+     - 1.5 GHz
+   * - tree buffers and aclk match buffers
+     - 798
+     - 6.978
+     - 827
+     - 7.685
+   * - clock gates of the RTL
+     - 29
+     - 0.025
+     - 29
+     - 0.067
+   * - flip-flops, functional
+     - 12,178
+     - 18.396
+     - 12,178
+     - 20.289
+   * - flip-flops, spare
+     - 218
+     - 0.323
+     - 222
+     - 0.350
+   * - logic
+     - 65,475
+     - 11.520
+     - 66,767
+     - 12.356
+   * - port buffers
+     - 422
+     - 0.089
+     - 423
+     - 0.096
+   * - setup repair
+     - 6,332
+     - 2.675
+     - 7,400
+     - 3.091
+   * - hold repair
+     - 2,260
+     - 0.183
+     - 2,212
+     - 0.254
+   * - slew and load repair
+     - 66
+     - 0.100
+     - 66
+     - 0.084
+   * - other spares and ties
+     - 1,196
+     - 0.001
+     - 1,196
+     - 0.001
+   * - standard cells
+     - 88,974
+     - 40.290
+     - 91,320
+     - 44.274
+
+The lane holds 61% of it (24.5 mW at 1.4 GHz), the fit 23% (9.1 mW). Flip-flops take 46%,
+most of it their clock pins: a flip-flop whose clock runs in every cycle draws 1.0 to
+1.7 uW whatever its data does, and one behind a closed gate almost nothing.
+
+Enable activity
+---------------
+
+``make enable-activity`` (``runs/enable_activity.rst``) counts, for each of the 147 register
+groups that hold behind an enable, the share of cycles in which the enable is high. The
+table sums them by unit. What an inferred gate can still save is the share of clock edges
+that the group's flops see with the enable low.
+
+.. list-table:: Enable activity by unit, workload run
+   :header-rows: 1
+
+   * - Unit
+     - Bits behind an enable
+     - Unit gate open
+     - Enable high
+     - Edges with the enable low
+   * - ``u_lane_0``
+     - 1,934
+     - 57.5%
+     - 22.7%
+     - 34.8%
+   * - ``u_fit``
+     - 1,089
+     - 87.7%
+     - 9.4%
+     - 78.3%
+   * - ``u_smoother``
+     - 22
+     - 15.3%
+     - 8.3%
+     - 6.9%
+   * - ``u_ingest``
+     - 31
+     - no gate
+     - 36.4%
+     - 63.6%
+   * - ``u_coef``
+     - 170
+     - no gate
+     - 1.3%
+     - 98.7%
+   * - ``u_east``
+     - 83
+     - no gate
+     - 0.0%
+     - 100.0%
+   * - ``u_seq``
+     - 188
+     - no gate
+     - 0.0%
+     - 100.0%
+   * - ``u_axi`` (on ``aclk``)
+     - 238
+     - no gate
+     - 0.1%
+     - 99.9%
+
+About 3,750 of the 12,178 register bits hold behind an enable. The other 8,400 load in
+every cycle that their clock runs, most of them the pipeline registers of the lane, the
+fit and the smoother behind their units' gates. So gating the enabled registers can remove at most the clock
+power of about 3,300 flip-flops, some 4 mW at 1.4 GHz, which is short of the 6.0 mW that
+the target asks. The attempts below are measured against that.
+
+Attempts at 1.4 GHz
+-------------------
+
+Each attempt is a full layout of the 1.4 GHz base, timed and powered by sign-off (``--only
+slack,power``; where the slack run was stopped by the machine running out of memory, only
+power was rerun). Placed cells exclude fill and taps; release 1.2 placed 88,974.
+
+.. list-table:: Attempts, 1.4 GHz base
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Standard cells, mW
+     - Against 1.2
+     - Placed cells
+     - Tree
+     - Flip-flops
+     - Logic
+     - Setup repair
+   * - release 1.2
+     - 
+     - 40.290
+     - 
+     - 88,974
+     - 6.978
+     - 18.719
+     - 11.520
+     - 2.675
+   * - gate-1
+     - clock gating in synthesis, ``-min_bits 8``, the ECO's and the port registers
+       excepted: 243 gates for 3,284 bits
+     - 36.447
+     - -9.5%
+     - 85,814
+     - 6.568
+     - 15.725
+     - 11.169
+     - 2.089
+   * - weight-1
+     - gate-1 with the workload's port activity and a power weight of 1 in synthesis
+     - 36.026
+     - -10.6%
+     - 89,211
+     - 6.267
+     - 15.622
+     - 10.991
+     - 2.055
+   * - weight-0.3
+     - as weight-1 with a weight of 0.3
+     - 36.557
+     - -9.3%
+     - 86,190
+     - 6.174
+     - 16.027
+     - 11.447
+     - 1.877
+   * - reserve
+     - gate-1 with the spare clusters fixed before a second global placement
+     - 36.298
+     - -9.9%
+     - 86,260
+     - 6.181
+     - 15.865
+     - 10.996
+     - 2.299
+   * - flop-size
+     - gate-1 with SDFHx2 to x4 barred from repair
+     - 36.804
+     - -8.7%
+     - 88,047
+     - 7.110
+     - 14.806
+     - 11.103
+     - 2.938
+   * - clusters
+     - gate-1 with tree clusters of 32 sinks within 50 um (24 within 40 um before)
+     - 36.443
+     - -9.5%
+     - 84,651
+     - 6.284
+     - 15.967
+     - 11.413
+     - 1.907
+
+Clock gating took 2.9 mW off the flip-flops and 0.4 mW off the tree, and needed 4,400
+fewer synthesized cells, since each gated register loses its recirculating select. At the
+flip-flops it reached what the enable activity allows: the gated lane registers now draw
+0.58 uW each and the gated fit registers 0.35 uW, against 1.9 and 1.8 uW for their unit's
+ungated pipeline registers. Gate-1 is the base of release 1.3 in this grade; the runs
+after it changed one thing each.
+
+The power weight in synthesis lowered the synthesis estimate on the workload by 9% at a
+weight of 1 (22.2 to 20.1 mW, no clock tree in it), mostly by leaving SLVT (10.3% to 2.1%
+of cells) and sizing down. After placement and repair 0.4 mW of it remained, and the
+netlist grew by 4,445 cells, so the placed cells passed release 1.2's 88,974. At 0.3 the
+placed cells stayed within it and the gain was gone. Synthesis therefore runs without a
+weight; the activity still gives its power estimate.
+
+Fixing the spare clusters before a second global placement (review finding H2) raised the
+placed slack from +0.6 to +6.9 ps, but setup repair after the tree added 8,213 cells
+against gate-1's 6,586, and power moved by 0.15 mW, within the spread between runs. The
+clusters stay where the spare stage puts them after the first global placement.
+
+Barring the larger scan flops from repair took 1.0 mW off the flip-flops, but repair then
+buffered the flops' outputs and moved clock sinks, and the tree grew by 180 buffers
+(0.5 mW) and setup repair by 3,100 cells (0.85 mW). Larger tree clusters took 0.3 mW off
+the tree and gave it back in the flip-flops and logic.
+
+OpenROAD's ``repair_timing -recover_power 100`` after the tree stage's repair changed no
+cell: the layout tool took each trial back as saving no area.
+
+Result
+------
+
+The target is missed in both grades. Gate-1's 36.45 mW at 1.4 GHz is 9.5% below release
+1.2, and the 1.5 GHz grade with the same gating reads 40.08 mW, 9.5% below its 44.27 mW.
+Every attempt after gating moved standard-cell power by less than 0.5 mW, about the spread
+between two layouts of one netlist. What limits it is the pipeline registers: 8,058 flops
+of the lane, the fit and the smoother load in every cycle that their unit's gate is open
+and draw 12.6 mW in gate-1, and the subtrees behind those units' gates 4.4 mW. Less than that needs the RTL to hold
+those pipelines when no bin or pass is in them, which is outside this release.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Grade
+     - Release 1.2, mW
+     - Release 1.3 base, mW
+     - Change
+     - Placed cells, 1.2 and 1.3
+   * - 1.4 GHz
+     - 40.290
+     - 36.447
+     - -9.5%
+     - 88,974 and 85,814
+   * - 1.5 GHz
+     - 44.274
+     - 40.083
+     - -9.5%
+     - 91,320 and 90,869

@@ -97,26 +97,30 @@ $(eval $(call late_stage,eco,flow/eco.tcl,$(FLOW_BUILD)/route.odb,scripts/clock_
 # clock gates are reported apart from the free ones.
 SKEW_LIMIT := 30
 SKEW_CORNERS := SS TT FF
-$(FLOW_BUILD)/cts_skew.txt: $(FLOW_BUILD)/cts.odb scripts/clock_skew.tcl $(LATE_SETUP)
-	@rm -f $@
+# The corners run side by side, each on a third of the threads.
+SKEW_THREADS := $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+SKEW_LAYOUT = $(subst -threads $(THREADS),-threads $(SKEW_THREADS),$(LAYOUT))
+define skew_corners
+$(FLOW_BUILD)/$(1)_skew.txt: $(3) scripts/clock_skew.tcl $(LATE_SETUP)
+	@rm -f $$@
 	for corner in $(SKEW_CORNERS); do \
-	  SKEW_CORNER=$$corner SKEW_STAGE=cts SKEW_LIMIT=$(SKEW_LIMIT) \
-	    $(LAYOUT) -log $(FLOW_BUILD)/cts_skew_$$corner.log scripts/clock_skew.tcl > /dev/null; \
-	  status=$$?; grep -E "^clock skew: " $(FLOW_BUILD)/cts_skew_$$corner.log; \
-	  [ $$status -eq 0 ] || { tail -3 $(FLOW_BUILD)/cts_skew_$$corner.log; exit 1; }; \
-	done
-	cat $(foreach corner,$(SKEW_CORNERS),$(FLOW_BUILD)/cts_skew_$(corner).txt) > $@
+	  { SKEW_CORNER=$$$$corner SKEW_STAGE=$(1) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_SPEF=$(2) FLOW_THREADS=$(SKEW_THREADS) \
+	      $(SKEW_LAYOUT) -log $(FLOW_BUILD)/$(1)_skew_$$$$corner.log scripts/clock_skew.tcl > /dev/null; \
+	    echo $$$$? > $(FLOW_BUILD)/$(1)_skew_$$$$corner.status; } & \
+	done; wait; \
+	status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  grep -E "^clock skew: " $(FLOW_BUILD)/$(1)_skew_$$$$corner.log; \
+	  [ "$$$$(cat $(FLOW_BUILD)/$(1)_skew_$$$$corner.status)" = 0 ] || status=1; \
+	done; \
+	[ $$$$status -eq 0 ]
+	cat $(foreach corner,$(SKEW_CORNERS),$(FLOW_BUILD)/$(1)_skew_$(corner).txt) > $$@
+endef
+
+$(eval $(call skew_corners,cts,,$(FLOW_BUILD)/cts.odb))
 
 # Arrival of free and gated leaves on the routed layout, on its extracted wires
-$(FLOW_BUILD)/final_skew.txt: $(FLOW_BUILD)/clocks.txt scripts/clock_skew.tcl $(LATE_SETUP)
-	@rm -f $@
-	for corner in $(SKEW_CORNERS); do \
-	  SKEW_CORNER=$$corner SKEW_STAGE=final SKEW_LIMIT=$(SKEW_LIMIT) SKEW_SPEF=$(FLOW_BUILD)/final.spef \
-	    $(LAYOUT) -log $(FLOW_BUILD)/final_skew_$$corner.log scripts/clock_skew.tcl > /dev/null; \
-	  status=$$?; grep -E "^clock skew: " $(FLOW_BUILD)/final_skew_$$corner.log; \
-	  [ $$status -eq 0 ] || { tail -3 $(FLOW_BUILD)/final_skew_$$corner.log; exit 1; }; \
-	done
-	cat $(foreach corner,$(SKEW_CORNERS),$(FLOW_BUILD)/final_skew_$(corner).txt) > $@
+$(eval $(call skew_corners,final,$(FLOW_BUILD)/final.spef,$(FLOW_BUILD)/clocks.txt))
 
 clock-skew: $(FLOW_BUILD)/final_skew.txt
 

@@ -26,5 +26,7 @@ set_dont_use [get_lib_cells HB*]
 source $platform/setRC.tcl
 
 # Keep signals on M1 to M7
-# M8 and M9 carry only the power grid.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# M8 and M9 carry only the power grid. Clock nets keep to M5 and above, whose resistance the
+# tree builder assumes: with M4 open to them the routed leaves behind no gate came 8 ps
+# after the gated ones, and clk spread over 33 ps at SS against the builder's 15 ps.
+set_routing_layers -signal M2-M7 -clock M5-M7

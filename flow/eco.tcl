@@ -75,8 +75,59 @@ if {$excess > 13 && [llength $match_buffers] > 0} {
   set latencies [measure_extracted]
 }
 puts "eco: removed [llength $removed] buffers ($removed), clk mean [format %.1f [dict get $latencies clk mean]] ps, aclk mean [format %.1f [dict get $latencies aclk mean]] ps"
+
+# Repair hold on the extracted wires
+# The route stage repairs hold on global-route estimates, which read some long nets into
+# the SRAMs faster than extraction does; on the 1.4 GHz base one such input kept 3.5 ps at
+# FF. Nets whose pins changed or moved are routed again, every other wire stays.
+set hold_buffers 0
+puts "eco: hold on extracted wires [format %.1f [worst_slack -min]] ps"
+if {[worst_slack -min] < $eco_hold_margin} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  set cells_before [llength [$block getInsts]]
+  remove_fillers
+  set fill_count [expr {$cells_before - [llength [$block getInsts]]}]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  set touched_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {![dict exists $places $inst_name] || [dict get $places $inst_name] ne [[$iterm getInst] getLocation]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched_nets
+    }
+  }
+  set hold_buffers [expr {[llength [$block getInsts]] - $cells_before + $fill_count}]
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 0
+  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+  set latencies [measure_extracted]
+  puts "eco: $hold_buffers hold cells on extracted wires, $touched_nets further wires cleared, [detailed_route_num_drvs] router violations"
+}
+
 puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-if {[llength $removed]} {
+if {[llength $removed] && !$hold_buffers} {
   puts "eco: [detailed_route_num_drvs] router violations"
 }
 
@@ -84,6 +135,6 @@ write_db $build/eco.odb
 write_def $build/eco.def
 
 # Check the SRAM pins again
-if {[llength $removed]} {
+if {[llength $removed] || $hold_buffers} {
   report_sram_pins $build/eco_drc.rpt
 }

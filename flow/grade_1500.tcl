@@ -17,3 +17,5 @@ set route_hold_margin 10
 # Time the global routes by the extraction rules, so that hold repair sees the SRAM data
 # inputs as sign-off does.
 set route_estimate_rules 1
+# Hold repair on the extracted wires of the routed layout stops this far above zero, in ps.
+set eco_hold_margin 8

@@ -56,6 +56,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route_check.spef
 read_spef -corner slow $build/route_check.spef
 read_spef -corner fast $build/route_check.spef
+# Check slew and load limits on the extracted wires
+set slew_violations [sta::max_slew_violation_count]
+verdict max_slew [expr {$slew_violations == 0}] "$slew_violations pins over their slew limit"
+set load_violations [sta::max_capacitance_violation_count]
+verdict max_capacitance [expr {$load_violations == 0}] "$load_violations pins over their load limit"
+
 set summary [open $build/route_slack.txt w]
 set setup [worst_slack -max]
 set hold [worst_slack -min]

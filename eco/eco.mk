@@ -62,7 +62,7 @@ eco-synth: $(ECO_NETLIST)
 # Metal-only ECO stage on the routed base database
 # The patched RTL's netlist is not read by the stage, but equivalence needs it, so it is
 # built first.
-ECO_STAGE := flow/metal_eco.tcl scripts/route_use.tcl $(LATE_SETUP)
+ECO_STAGE := flow/metal_eco.tcl flow/net_functions.tcl scripts/route_use.tcl $(LATE_SETUP)
 $(eval $(call eco_sum,$(ECO_BUILD)/metal_eco.sum,$(ECO_START) $(NETLIST),$(ECO_NETLIST) $(ECO_STAGE)))
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/metal_eco.sum
 	$(ECO_ENV) ECO_START=$(ECO_START) \

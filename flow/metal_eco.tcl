@@ -5,6 +5,7 @@ read_db $::env(ECO_START)
 set ::clock_tree_built 1
 source flow/constraints.tcl
 source scripts/route_use.tcl
+source flow/net_functions.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -34,91 +35,67 @@ proc report_patch {name} {
   }
 }
 
-# Find a register by name
+# Find a register by its RTL name
+# Synthesis appends the register's kind after a dollar sign, which differs between runs,
+# and the database escapes the brackets of a bit.
 proc register {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
+  global block register_index
+  if {![info exists register_index]} {
+    set register_index [dict create]
+    foreach inst [$block getInsts] {
+      set full [string map {\\ {}} [$inst getName]]
+      set cut [string first \$ $full]
+      if {$cut > 0} {
+        dict lappend register_index [string range $full 0 [expr {$cut - 1}]] $inst
+      }
+    }
+  }
+  set found {}
+  if {[dict exists $register_index $name]} {
+    set found [dict get $register_index $name]
+  }
+  if {[llength $found] != 1 || [cell_kind [lindex $found 0]] ne "register"} {
     error "metal eco: no register $name"
   }
-  return $inst
-}
-
-# Give the first cell driving a net that is not a buffer
-proc logic_driver {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "metal eco: [$net getName] has no driver"
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "metal eco: no logic driver found for [$net getName]"
-}
-
-# Give the net on a pin, checking the cell type first
-proc pin_net {inst pin pattern} {
-  set master [[$inst getMaster] getName]
-  if {![string match $pattern $master]} {
-    error "metal eco: [$inst getName] is $master, expected $pattern"
-  }
-  return [[$inst findITerm $pin] getNet]
-}
-
-# Give the nets that carry a net's value or its inverse, through buffers and inverters
-# Each entry is a net and 0 for the same value or 1 for the inverse.
-proc carriers {net} {
-  set found [list [list $net 0]]
-  set todo [list [list $net 0]]
-  while {[llength $todo]} {
-    set todo [lassign $todo entry]
-    lassign $entry current inverted
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV|CKINV|HB)} $master] || [string match spare_* [$inst getName]]} continue
-      set out [[$inst findITerm Y] getNet]
-      if {$out eq "NULL"} continue
-      set next [list $out [expr {[string match *INV* $master] ? !$inverted : $inverted}]]
-      lappend found $next
-      lappend todo $next
-    }
-  }
-  return $found
+  return [lindex $found 0]
 }
 
 # Give the strongest carrier of a register's value (0) or its inverse (1)
 # The inverse is the flop's own QN, since the buffers on QN are mostly hold buffers. The
-# value is the strongest inverter's output, or a spare inverter where the base has only a
-# weak one, since a patch load and its wire would slow the copy's own paths.
+# value is the strongest base net that carries it, or a spare inverter where the base has
+# only a weak or late one, since a patch load and its wire would slow the copy's own paths.
 proc register_net {name inverted} {
-  set qn [[[register $name] findITerm QN] getNet]
+  global register_net_cache
+  set flop [register $name]
+  set qn [[$flop findITerm QN] getNet]
   if {$inverted} {
     return $qn
   }
-  set best ""
-  set best_size -1
-  foreach entry [carriers $qn] {
-    lassign $entry net polarity
-    if {!$polarity} continue
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match hold* [$driver getName]]} continue
-    set size 0
+  if {[info exists register_net_cache($name)]} {
+    return $register_net_cache($name)
+  }
+  lassign [register_functions [list value $flop]] mask inputs seeds
+  set values [net_values $seeds $mask]
+  set best [strongest_net [nets_with_value $values $mask [dict get $inputs value]] 0]
+  set size 0
+  if {$best ne ""} {
+    set driver [[$best getFirstOutput] getInst]
     regexp {x(\d+)} [[$driver getMaster] getName] -> size
-    if {$size > $best_size} {
-      set best $net
-      set best_size $size
+    if {[string match hold* [$driver getName]]} {
+      set size 0
     }
   }
-  if {$best eq "" || $best_size < 2} {
-    set role_name [string map {. _ [ _ ] _ \\ {} $ {}} $name]
-    set best [spare_gate inv eco_${role_name}_copy [list $qn] [list [register $name]]]
+  if {$size < 2} {
+    set role_name [string map {. _ [ _ ] _} $name]
+    set best [spare_gate inv eco_${role_name}_copy [list $qn] [list $flop]]
   }
+  set register_net_cache($name) $best
   return $best
+}
+
+# Give a register's value (0) or its inverse (1) as an entry on its QN net
+proc qn_entry {name inverted} {
+  list [[[register $name] findITerm QN] getNet] [expr {!$inverted}]
 }
 
 # Give a point in um between the given instances
@@ -132,11 +109,6 @@ proc middle {insts} {
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
   list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
-}
-
-# Give the pins and driver of a net as instances, for placing a gate beside them
-proc net_cells {net} {
-  lmap iterm [$net getITerms] {$iterm getInst}
 }
 
 # Spares that can serve each function, with the pins that take its inputs
@@ -249,58 +221,145 @@ proc spare_gate {function output inputs loads} {
   return $net
 }
 
-# Time the base
-set base_slack [time_extracted base]
+# Give a net of the wanted polarity from a {net inverted} entry
+proc polarity_net {entry inverted label loads} {
+  lassign $entry net polarity
+  if {$polarity == $inverted} {
+    return $net
+  }
+  spare_gate inv [patch_name $label] [list $net] $loads
+}
 
-# Track the edits for the router from here on
-set patch_pins {}
-global_route -start_incremental
+# Give a new patch net name
+proc patch_name {label} {
+  global patch_index
+  incr patch_index
+  return eco_${label}_$patch_index
+}
 
-# Find the change points in the base
-# Registers are found by name. The combinational nets are found by their place in the cones
-# of the status bit 4 and its clear mask bit, and of the read data bit 13, whose synthesized
-# form is the same in both grades: each lookup checks the cell type it expects.
-set commit_flop {u_seq.commit$_DFF_P_}
-set conv_flop {u_fit.conv_exceeded$_DFFE_PP_}
-set replay_flop {u_coef.replay_data_valid$_DFF_P_}
-set reset_flop {u_core_reset_sync.stage2$_DFF_P_}
-set coef_valid_flop [register {u_east.coef_valid$_DFF_P_}]
-set model_valid_flop [register {u_east.model_valid$_DFF_P_}]
-set errors4_flop [register {u_seq.errors\[4\]$_DFF_P_}]
-set mask4_flop [register {u_axi.clear_mask\[4\]$_DFFE_PP_}]
-set rdata13_flop [register {u_axi.s_axi_rdata\[13\]$_DFFE_PP_}]
+# Give the net of the nearest spare tie of a value
+# A spare tie-high cell has no net until the patch first uses it.
+proc tie_net {value point} {
+  global block tie_net_cache
+  lassign $point px py
+  set best ""
+  set best_distance 1e9
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_tie_[expr {$value ? "high" : "low"}] [$inst getName]]} continue
+    lassign [middle [list $inst]] sx sy
+    set distance [expr {hypot($sx - $px, $sy - $py)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "metal eco: no spare tie of $value near $point"
+  }
+  set iterm [lindex [$best getITerms] [lsearch -exact [lmap term [$best getITerms] {[$term getMTerm] getName}] [expr {$value ? "H" : "L"}]]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block eco_[$best getName]]
+    $net setSigType SIGNAL
+    $iterm connect $net
+    dict set ::touched [$net getName] 1
+    tie_nets
+    lappend tie_net_cache [$net getName] $value
+  }
+  puts "metal eco: [$best getName] ties to $value, [format %.1f $best_distance] um from the point"
+  return $net
+}
 
-set commit [register_net $commit_flop 0]
-set commit_n [register_net $commit_flop 1]
-set conv_n [register_net $conv_flop 1]
-set replay [register_net $replay_flop 0]
-set rst [register_net $reset_flop 0]
-set write_data13 [register_net {u_axi.write_data\[13\]$_DFFE_PP_} 0]
-set status_select [register_net {u_axi.read_select\[4\]$_DFFE_PP_} 0]
+# Build the AND of {net inverted} entries from spare NAND2, NOR2 and inverters
+# The result is an entry too, since a NAND2 gives the AND inverted and a NOR2 of inverted
+# inputs gives it plain.
+proc and_tree {label entries loads} {
+  if {[llength $entries] == 1} {
+    return [lindex $entries 0]
+  }
+  set half [expr {[llength $entries] / 2}]
+  lassign [and_tree $label [lrange $entries 0 [expr {$half - 1}]] $loads] first first_inverted
+  lassign [and_tree $label [lrange $entries $half end] $loads] second second_inverted
+  if {$first_inverted != $second_inverted} {
+    set second [spare_gate inv [patch_name $label] [list $second] $loads]
+  }
+  if {$first_inverted} {
+    return [list [spare_gate nor2 [patch_name $label] [list $first $second] $loads] 0]
+  }
+  list [spare_gate nand2 [patch_name $label] [list $first $second] $loads] 1
+}
 
-# Status bit 4: errors[4] <= ~rst & ((errors[4] & ~(clear_mask[4] & clear_enable)) | overrun)
-set errors4_gate [logic_driver [[[logic_driver [[$errors4_flop findITerm D] getNet]] findITerm A] getNet]]
-set clear_enable [pin_net $errors4_gate B2 AO331*]
+# Check that a patch net computes a function of registers and free nets
+# variables maps names to registers, free maps names to nets taken as inputs.
+proc check_patch {label net variables expression {free {}}} {
+  lassign [register_functions $variables [dict keys $free]] mask inputs seeds
+  dict for {name free_net} $free {
+    dict set seeds [$free_net getName] [dict get $inputs $name]
+  }
+  set values [net_values $seeds $mask]
+  if {![dict exists $values [$net getName]] || [dict get $values [$net getName]] != [evaluate $inputs $mask $expression]} {
+    error "metal eco: the patch's $label ([$net getName]) does not compute $expression"
+  }
+  puts "metal eco: checked $label, [$net getName] = $expression"
+}
 
-# Mask bit 4: clear_mask[4] <= load & data & write_data[12] | clear_mask[4] & ~load
-set mask4_gate [logic_driver [[$mask4_flop findITerm D] getNet]]
-set mask_load [pin_net $mask4_gate A1 AO32*]
-set mask_data [pin_net $mask4_gate A2 AO32*]
-set mask_keep [pin_net $mask4_gate B2 AO32*]
+# Give a net that carries a function of registers in the wanted polarity
+# A base net is taken where one carries the function or its inverse, the inverse through a
+# spare inverter. Where none does, the AND of the given entries is built from spares and
+# checked, and without entries the stage stops.
+proc term_net {label names expression inverted loads {entries {}}} {
+  set variables [dict map {name register_name} $names {register $register_name}]
+  lassign [register_functions $variables] mask inputs seeds
+  set values [net_values $seeds $mask]
+  set found [nets_with_value $values $mask [evaluate $inputs $mask $expression]]
+  set net [strongest_net $found $inverted]
+  if {$net ne ""} {
+    puts "metal eco: $label from base net [$net getName]"
+    return $net
+  }
+  set net [strongest_net $found [expr {!$inverted}]]
+  if {$net ne ""} {
+    puts "metal eco: $label from base net [$net getName], inverted"
+    return [spare_gate inv [patch_name $label] [list $net] $loads]
+  }
+  if {![llength $entries]} {
+    error "metal eco: no base net carries the $label, $expression of [dict values $names]"
+  }
+  puts "metal eco: no base net carries the $label, built from [llength $entries] inputs"
+  set net [polarity_net [and_tree $label $entries $loads] $inverted $label $loads]
+  check_patch $label $net $variables [expr {$inverted ? "~($expression)" : $expression}]
+  return $net
+}
 
-# Read data bit 13: the register word's terms meet in the A1 and A2 inputs of one AO21
-set rdata13_gate [logic_driver [[$rdata13_flop findITerm D] getNet]]
-set rdata13_value [logic_driver [pin_net $rdata13_gate B AO21*]]
-set rdata13_word [logic_driver [pin_net $rdata13_value A1 AOI21*]]
-pin_net $rdata13_word A2 AO21*
-set word_term [$rdata13_word findITerm A2]
+# Give the nets of a net's fan-in cone up to the registers
+proc fanin_nets {net depth} {
+  set found [dict create]
+  set todo [list $net]
+  for {set level 0} {$level < $depth && [llength $todo]} {incr level} {
+    set next {}
+    foreach current $todo {
+      if {[dict exists $found [$current getName]]} continue
+      dict set found [$current getName] 1
+      set driver [$current getFirstOutput]
+      if {$driver eq "NULL" || [cell_kind [$driver getInst]] ne "logic"} continue
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set todo $next
+  }
+  return $found
+}
 
-puts "metal eco: commit [$commit getName], conv_exceeded inverted [$conv_n getName], clear enable [$clear_enable getName], mask load [$mask_load getName], read word gate [$rdata13_word getName]"
-
-# Find the bank-side loads of commit
-# A load is on the bank side when every register it reaches lies in the coefficient
-# banks' control.
-proc reached_registers {inst} {
+# Give the registers that a load pin reaches, through logic and clock gates
+# A clock gate's registers are those on its gated clock. Scan inputs are no functional path.
+proc reached_registers {load} {
+  set inst [$load getInst]
+  if {[cell_kind $inst] eq "register"} {
+    return [list [$inst getName]]
+  }
   set seen [dict create]
   set registers {}
   set todo [list $inst]
@@ -310,15 +369,14 @@ proc reached_registers {inst} {
       foreach out [$current getITerms] {
         if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
         foreach iterm [[$out getNet] getITerms] {
-          if {![$iterm isInputSignal]} continue
-          set load [$iterm getInst]
-          if {[dict exists $seen [$load getName]]} continue
-          dict set seen [$load getName] 1
-          set master [[$load getMaster] getName]
-          if {[regexp {^(SDFH|ICG|fakeram)} $master]} {
-            lappend registers [$load getName]
+          if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getName] in {SI SE}} continue
+          set load_inst [$iterm getInst]
+          if {[dict exists $seen [$load_inst getName]]} continue
+          dict set seen [$load_inst getName] 1
+          if {[cell_kind $load_inst] eq "register"} {
+            lappend registers [$load_inst getName]
           } else {
-            lappend next $load
+            lappend next $load_inst
           }
         }
         if {[llength [[$out getNet] getBTerms]]} {
@@ -331,14 +389,212 @@ proc reached_registers {inst} {
   return $registers
 }
 
-set bank_loads {}
-foreach entry [carriers [[[register $commit_flop] findITerm QN] getNet]] {
+# Give the loads of a net that leave the evaluated logic
+proc leaving_loads {net values} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} continue
+    set inst [$iterm getInst]
+    set inside [expr {[cell_kind $inst] eq "logic"}]
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && ([$out getNet] eq "NULL" || ![dict exists $values [[$out getNet] getName]])} {
+        set inside 0
+      }
+    }
+    if {!$inside} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Give a gate's truth table over some of its input pins, the others held constant
+proc gate_table {inst output pins constants} {
+  lassign [truth_patterns [llength $pins]] mask patterns
+  foreach pin $pins pattern $patterns {
+    set value($pin) $pattern
+  }
+  dict for {pin constant} $constants {
+    set value($pin) [expr {$constant ? $mask : 0}]
+  }
+  expr [dict get [master_functions [$inst getMaster]] $output]
+}
+
+# Tell whether a gate sees some inputs only through their OR
+# pins lists each such input with 1 where it carries the inverse of its part. The gate must
+# give the same output when every such input carries the whole OR instead.
+proc or_input {inst pins} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName]
+    }
+  }
+  lassign [truth_patterns [llength $inputs]] mask patterns
+  foreach pin $inputs pattern $patterns {
+    set value($pin) $pattern
+  }
+  set none $mask
+  foreach entry $pins {
+    lassign $entry pin inverted
+    set none [expr {$none & ($inverted ? $value($pin) : ~$value($pin))}]
+  }
+  lassign [master_functions [$inst getMaster]] output body
+  set direct [expr $body]
+  foreach entry $pins {
+    lassign $entry pin inverted
+    set value($pin) [expr {$inverted ? $none : ~$none & $mask}]
+  }
+  expr {[expr $body] == $direct}
+}
+
+# Time the base
+set base_slack [time_extracted base]
+
+# Track the edits for the router from here on
+set patch_pins {}
+set patch_index 0
+global_route -start_incremental
+
+# Find the registers of the change
+set commit_flop u_seq.commit
+set conv_flop u_fit.conv_exceeded
+set coef_valid_flop [register u_east.coef_valid]
+set model_valid_flop [register u_east.model_valid]
+set errors4_flop [register {u_seq.errors[4]}]
+set mask4_flop [register {u_axi.clear_mask[4]}]
+set rdata13_flop [register {u_axi.s_axi_rdata[13]}]
+set words_seen_flop [register u_seq.words_seen]
+set replay_busy_flop [register u_east.rpl_busy]
+
+set commit [register_net $commit_flop 0]
+set conv_n [register_net $conv_flop 1]
+set replay [register_net u_coef.replay_data_valid 0]
+set rst [register_net u_core_reset_sync.stage2 0]
+set write_data13 [register_net {u_axi.write_data[13]} 0]
+set status_select [register_net {u_axi.read_select[4]} 0]
+set strobe1 [register_net {u_axi.write_strobe[1]} 0]
+
+# Find the status clear terms by their function
+# clear_enable is clear_strobe & ~clear_seen. The mask load is write_now &
+# write_select[STATUS] & ~areset, and the mask keeps its value under ~load & ~areset.
+set clear_enable [term_net clear_enable {strobe u_axi.clear_strobe seen u_seq.clear_seen} \
+  {$strobe & ~$seen} 0 [list $errors4_flop] \
+  [list [qn_entry u_axi.clear_strobe 0] [qn_entry u_seq.clear_seen 1]]]
+
+set mask_registers {
+  address u_axi.write_address_held data u_axi.write_data_held
+  select {u_axi.write_select[4]} reset u_axi_reset_sync.stage2
+}
+set mask_load [term_net mask_load $mask_registers {$address & $data & $select & ~$reset} 0 [list $mask4_flop] \
+  [list [qn_entry u_axi.write_address_held 0] [qn_entry u_axi.write_data_held 0] \
+    [qn_entry {u_axi.write_select[4]} 0] [qn_entry u_axi_reset_sync.stage2 1]]]
+set mask_keep [term_net mask_keep $mask_registers {~($address & $data & $select) & ~$reset} 0 [list $mask4_flop] \
+  [list [list $mask_load 1] [qn_entry u_axi_reset_sync.stage2 1]]]
+
+# Find where the register word's terms meet for read data bit 13
+# Each term is a register read's select and its bit 13. The nets of the read data's cone
+# that carry an OR of some terms, or its inverse, are the partial words. Those whose loads
+# leave them must all meet in one gate that sees them only through their OR, and together
+# hold every term, so that a term added to any partial word reaches the word.
+set word_names {
+  sigma2_select {u_axi.read_select[2]} sigma2 {u_axi.sigma2[13]}
+  threshold_select {u_axi.read_select[3]} threshold {u_axi.conv_thresh[13]}
+  count_select {u_axi.read_select[6]} count {u_seq.set_count[13]}
+  model0_select {u_axi.read_select[7]} model0 {u_seq.model[13]}
+  model1_select {u_axi.read_select[8]} model1 {u_seq.model[37]}
+  model2_select {u_axi.read_select[9]} model2 {u_seq.model[61]}
+  correction_select {u_axi.read_select[10]} correction {u_seq.correction[13]}
+  coef_select {u_axi.read_select[11]} word0 {u_axi.read_word[0]} word1 {u_axi.read_word[1]}
+  coef1 {u_axi.hold_data[45]} coef2 {u_axi.hold_data[77]}
+}
+set word_terms {
+  {$sigma2_select & $sigma2}
+  {$threshold_select & $threshold}
+  {$count_select & $count}
+  {$model0_select & $model0}
+  {$model1_select & $model1}
+  {$model2_select & $model2}
+  {$correction_select & $correction}
+  {$coef_select & $word0 & ~$word1 & $coef1}
+  {$coef_select & ~$word0 & $word1 & $coef2}
+}
+set word_variables [dict map {name register_name} $word_names {register $register_name}]
+lassign [register_functions $word_variables] word_mask word_inputs word_seeds
+set word_values [net_values $word_seeds $word_mask]
+set term_values [lmap term $word_terms {evaluate $word_inputs $word_mask $term}]
+set word_value 0
+foreach term $term_values {
+  set word_value [expr {$word_value | $term}]
+}
+set rdata13_cone [fanin_nets [[$rdata13_flop findITerm D] getNet] 24]
+
+set partial_words [dict create]
+dict for {name value} $word_values {
+  if {![dict exists $rdata13_cone $name]} continue
+  foreach inverted {0 1} {
+    set function [expr {$inverted ? ~$value & $word_mask : $value}]
+    set union 0
+    set terms 0
+    foreach term $term_values {
+      if {($term & ~$function) == 0} {
+        set union [expr {$union | $term}]
+        incr terms
+      }
+    }
+    if {$terms && $union == $function} {
+      dict set partial_words $name [list [$block findNet $name] $inverted]
+    }
+  }
+}
+
+set meeting ""
+set meeting_pins {}
+set meeting_union 0
+dict for {name entry} $partial_words {
   lassign $entry net inverted
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] eq "SI"} continue
-    set reached [reached_registers $inst]
+    set output [lindex [master_functions [$inst getMaster]] 0]
+    if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"
+        && [dict exists $partial_words [[[$inst findITerm $output] getNet] getName]]} continue
+    if {$meeting ne "" && $inst ne $meeting} {
+      error "metal eco: the read data bit 13 partial words leave through both [$meeting getName] and [$inst getName]"
+    }
+    set meeting $inst
+    lappend meeting_pins [list [[$iterm getMTerm] getName] $inverted]
+    set value [dict get $word_values $name]
+    set meeting_union [expr {$meeting_union | ($inverted ? ~$value & $word_mask : $value)}]
+  }
+}
+if {$meeting eq "" || $meeting_union != $word_value} {
+  error "metal eco: no gate of the read data bit 13 cone meets every register word term"
+}
+
+if {![or_input $meeting $meeting_pins]} {
+  error "metal eco: [$meeting getName] ([[$meeting getMaster] getName]) does not take the register word terms as one OR"
+}
+
+# Take a plain partial word for the new term where there is one
+set word_net [strongest_net [dict values $partial_words] 0]
+set word_inverted 0
+if {$word_net eq ""} {
+  set word_net [strongest_net [dict values $partial_words] 1]
+  set word_inverted 1
+}
+puts "metal eco: read data bit 13 word terms meet in [$meeting getName] ([[$meeting getMaster] getName]) on [llength $meeting_pins] pins; status bit added to [$word_net getName][expr {$word_inverted ? ", inverted" : ""}]"
+
+# Find the bank-side loads of commit
+# A load is on the bank side when every register it reaches lies in the coefficient
+# banks' control.
+lassign [register_functions [list commit [register $commit_flop]]] commit_mask commit_inputs commit_seeds
+set commit_values [net_values $commit_seeds $commit_mask]
+set bank_loads {}
+foreach entry [nets_with_value $commit_values $commit_mask [dict get $commit_inputs commit]] {
+  lassign $entry net inverted
+  foreach iterm [leaving_loads $net $commit_values] {
+    set reached [reached_registers $iterm]
     set bank [expr {[llength $reached] > 0}]
     foreach name $reached {
       if {![string match u_coef.* $name]} {
@@ -346,9 +602,8 @@ foreach entry [carriers [[[register $commit_flop] findITerm QN] getNet]] {
       }
     }
     if {$bank} {
-      # The QN net carries commit inverted, so its loads want the inverted bank commit.
-      lappend bank_loads [list $iterm [expr {!$inverted}]]
-      puts "metal eco: bank-side load [$inst getName]/[[$iterm getMTerm] getName], [expr {$inverted ? "commit" : "commit inverted"}], reaches [lsort -unique $reached]"
+      lappend bank_loads [list $iterm $inverted]
+      puts "metal eco: bank-side load [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [expr {$inverted ? "commit inverted" : "commit"}], reaches [llength [lsort -unique $reached]] registers"
     }
   }
 }
@@ -356,46 +611,137 @@ if {![llength $bank_loads]} {
   error "metal eco: no bank-side load of commit found"
 }
 
-# Find the gate where coef_valid meets the bin count for last_fresh
-# Synthesis shares that AND with replay_last, coef_valid & coef_replay & &coef_bin, which
-# keeps coef_valid. Its other inputs are rebuilt as an AND from spares for the loads that
-# reach words_seen, the set's end detector, while the replay side keeps the base gate.
-set fresh_gate ""
-foreach entry [carriers [[$coef_valid_flop findITerm QN] getNet]] {
-  lassign $entry net inverted
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] eq "SI"} continue
-    if {{u_seq.words_seen$_DFF_P_} ni [reached_registers $inst]} continue
-    if {$fresh_gate ne "" || !$inverted || ![regexp {^AND[2-5]x} [[$inst getMaster] getName]]} {
-      error "metal eco: coef_valid reaches words_seen through [$inst getName] ([[$inst getMaster] getName]), not through one AND"
-    }
-    set fresh_gate $inst
-    set fresh_pin $iterm
-  }
+# Find where coef_valid reaches words_seen for last_fresh
+# The nets that are functions of the east register's valid, replay and bin bits and depend
+# on coef_valid lead to the set's end detector and to the replay's. The loads on the
+# words_seen side take the same function with coef_valid high, while the replay side
+# keeps coef_valid.
+set fresh_names {valid u_east.coef_valid replay u_east.coef_replay}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend fresh_names bin$bit "u_east.coef_bin\[$bit\]"
 }
-if {$fresh_gate eq ""} {
-  error "metal eco: no gate found where coef_valid meets the bin count"
+set fresh_variables [dict map {name register_name} $fresh_names {register $register_name}]
+lassign [register_functions $fresh_variables] fresh_mask fresh_inputs fresh_seeds
+set fresh_values [net_values $fresh_seeds $fresh_mask]
+set valid_pattern [dict get $fresh_inputs valid]
+
+proc valid_high {value} {
+  global valid_pattern
+  set high [expr {$value & $valid_pattern}]
+  expr {$high | ($high >> 1)}
 }
-set fresh_inputs {}
-foreach iterm [$fresh_gate getITerms] {
-  if {[$iterm isInputSignal] && $iterm ne $fresh_pin} {
-    lappend fresh_inputs [$iterm getNet]
-  }
-}
+
 set fresh_loads {}
-foreach iterm [[[$fresh_gate findITerm Y] getNet] getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set reached [reached_registers [$iterm getInst]]
-  if {{u_seq.words_seen$_DFF_P_} in $reached} {
-    if {{u_east.rpl_busy$_DFF_P_} in $reached} {
+dict for {name value} $fresh_values {
+  if {[valid_high $value] == $value} continue
+  set net [$block findNet $name]
+  foreach iterm [leaving_loads $net $fresh_values] {
+    set reached [reached_registers $iterm]
+    if {[$words_seen_flop getName] ni $reached} continue
+    if {[$replay_busy_flop getName] in $reached} {
       error "metal eco: [[$iterm getInst] getName] serves both last_fresh and replay_last"
     }
-    lappend fresh_loads $iterm
+    lappend fresh_loads [list $iterm $net]
+    puts "metal eco: last_fresh load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] ([[[[$net getFirstOutput] getInst] getMaster] getName])"
   }
 }
-puts "metal eco: last_fresh from [$fresh_gate getName] ([[$fresh_gate getMaster] getName]) without its coef_valid input, for [llength $fresh_loads] loads"
+if {![llength $fresh_loads]} {
+  error "metal eco: coef_valid reaches words_seen through no gate"
+}
+
+# Give a net's function with coef_valid high, as {net inverted}
+# Where every load of the net is one of the owners, its own gate is rewired in place:
+# coef_valid's pins go to a tie and the pins that depend on it take their own nets with
+# coef_valid high. Otherwise a base net is taken where one carries the function, or the
+# gate is rebuilt from spares where coef_valid held high leaves an AND or an OR of its
+# inputs.
+proc valid_high_net {net loads {owners {}}} {
+  global fresh_values fresh_mask valid_pattern valid_high_cache patch_pins
+  set name [$net getName]
+  if {[info exists valid_high_cache($name)]} {
+    return $valid_high_cache($name)
+  }
+  set gate [[$net getFirstOutput] getInst]
+  set output [[[$net getFirstOutput] getMTerm] getName]
+  set owned [expr {[llength $owners] && [llength [master_functions [$gate getMaster]]] == 2}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $owners} {
+      set owned 0
+    }
+  }
+  if {$owned} {
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set input [$iterm getNet]
+      set value [dict get $fresh_values [$input getName]]
+      if {$value == $valid_pattern} {
+        move_pin $iterm [tie_net 1 [middle [list $gate]]]
+      } elseif {$value == (~$valid_pattern & $fresh_mask)} {
+        move_pin $iterm [tie_net 0 [middle [list $gate]]]
+      } elseif {[valid_high $value] != $value} {
+        move_pin $iterm [polarity_net [valid_high_net $input $loads [list $gate]] 0 last_fresh $loads]
+      }
+    }
+    lappend patch_pins "[$gate getName]/$output"
+    puts "metal eco: last_fresh rewires [$gate getName] ([[$gate getMaster] getName]) in place with coef_valid high"
+    return [set valid_high_cache($name) [list $net 0]]
+  }
+  set target [valid_high [dict get $fresh_values $name]]
+  set found [nets_with_value $fresh_values $fresh_mask $target]
+  foreach inverted {0 1} {
+    set base [strongest_net $found $inverted]
+    if {$base ne ""} {
+      puts "metal eco: last_fresh takes base net [$base getName] for [$net getName] with coef_valid high"
+      return [set valid_high_cache($name) [list $base $inverted]]
+    }
+  }
+  set pins {}
+  set entries {}
+  set constants [dict create]
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set input [$iterm getNet]
+    set value [dict get $fresh_values [$input getName]]
+    if {$value == $valid_pattern || $value == $fresh_mask} {
+      dict set constants $pin 1
+    } elseif {$value == (~$valid_pattern & $fresh_mask) || $value == 0} {
+      dict set constants $pin 0
+    } elseif {[valid_high $value] != $value} {
+      lappend pins $pin
+      lappend entries [valid_high_net $input $loads]
+    } else {
+      lappend pins $pin
+      lappend entries [list $input 0]
+    }
+  }
+  set table [gate_table $gate $output $pins $constants]
+  set size [expr {1 << [llength $pins]}]
+  set ones {}
+  set zeros {}
+  for {set index 0} {$index < $size} {incr index} {
+    lappend [expr {($table >> $index) & 1 ? "ones" : "zeros"}] $index
+  }
+  if {[llength $ones] == 1} {
+    set minterm [lindex $ones 0]
+    set result_inverted 0
+  } elseif {[llength $zeros] == 1} {
+    set minterm [lindex $zeros 0]
+    set result_inverted 1
+  } else {
+    error "metal eco: [$gate getName] ([[$gate getMaster] getName]) with coef_valid high is no AND or OR of its inputs"
+  }
+  set literals {}
+  set index 0
+  foreach entry $entries {
+    lassign $entry input inverted
+    lappend literals [list $input [expr {$inverted ^ !(($minterm >> $index) & 1)}]]
+    incr index
+  }
+  lassign [and_tree last_fresh $literals $loads] result inverted
+  puts "metal eco: last_fresh rebuilds [$gate getName] ([[$gate getMaster] getName]) with coef_valid high from [llength $literals] inputs"
+  return [set valid_high_cache($name) [list $result [expr {$inverted ^ $result_inverted}]]]
+}
 
 # Edit the layout
 # Every pin that changes net is listed, and those nets alone are routed again.
@@ -403,18 +749,28 @@ puts "metal eco: last_fresh from [$fresh_gate getName] ([[$fresh_gate getMaster]
 # Gate the bank commit with conv_exceeded
 # The inverted bank commit, ~(commit & ~conv_exceeded), comes from a spare NAND2 beside
 # the bank loads that take it inverted, since those loads start the bank address paths,
-# and it drives nothing else. It takes conv_exceeded from its flop's QN, which drives
+# and it drives nothing else but the inverter named below. It takes conv_exceeded from its flop's QN, which drives
 # nothing but it and a spare buffer beside the flop: the buffer takes every other load of
 # QN, the base's among them, because the flop sits on a late clock leaf. A spare inverter
 # on the commit flop's own output feeds it, because the base's copy of commit drives every
 # status register's enable and is late. The loads that take bank_commit itself get an AO22
-# of their own, commit & ~conv_exceeded, from the copies.
+# of their own, commit & ~conv_exceeded, from the copies. A gate that takes commit in both
+# polarities, as the active set's toggle does in the gated bases, takes the plain one from
+# an inverter on the NAND2 instead, because both start the bank address paths.
 set inverted_cells {}
-set plain_cells {}
 foreach entry $bank_loads {
   lassign $entry iterm inverted
   if {$inverted} {
     lappend inverted_cells [$iterm getInst]
+  }
+}
+set plain_cells {}
+set both_cells {}
+foreach entry $bank_loads {
+  lassign $entry iterm inverted
+  if {$inverted} continue
+  if {[$iterm getInst] in $inverted_cells} {
+    lappend both_cells [$iterm getInst]
   } else {
     lappend plain_cells [$iterm getInst]
   }
@@ -425,16 +781,26 @@ set conv_n [spare_gate strong_buf eco_conv_exceeded_n [list $conv_qn] [list $con
 set conv [spare_gate inv eco_conv_exceeded [list $conv_n] [list $conv_flop_inst]]
 set bank_commit_n ""
 if {[llength $inverted_cells]} {
-  set commit_copy [spare_gate fast_inv eco_commit_copy [list [[[register $commit_flop] findITerm QN] getNet]] $inverted_cells]
+  set commit_copy [spare_gate fast_inv eco_commit_copy [list [register_net $commit_flop 1]] $inverted_cells]
   set bank_commit_n [spare_gate fast_nand2 eco_bank_commit_n [list $commit_copy $conv_qn] $inverted_cells]
 }
 set bank_commit ""
 if {[llength $plain_cells]} {
   set bank_commit [spare_gate select eco_bank_commit [list $commit $conv_n] $plain_cells]
 }
+set bank_commit_both ""
+if {[llength $both_cells]} {
+  set bank_commit_both [spare_gate fast_inv eco_bank_commit_both [list $bank_commit_n] $both_cells]
+}
 foreach entry $bank_loads {
   lassign $entry iterm inverted
-  move_pin $iterm [expr {$inverted ? $bank_commit_n : $bank_commit}]
+  if {$inverted} {
+    move_pin $iterm $bank_commit_n
+  } elseif {[$iterm getInst] in $both_cells} {
+    move_pin $iterm $bank_commit_both
+  } else {
+    move_pin $iterm $bank_commit
+  }
 }
 set kept_loads [list [[$conv_n getFirstOutput] getInst]]
 if {$bank_commit_n ne ""} {
@@ -460,30 +826,20 @@ set model_valid_next [spare_gate select eco_model_valid_next \
 move_pin [$model_valid_flop findITerm D] $model_valid_next
 
 # Stop last_fresh waiting for coef_valid
-# The AND of the gate's other inputs: two NAND2 and a NOR2, the last input doubled where
-# there are three, or a NAND2 and an inverter for two.
-set fresh_cells [lmap iterm $fresh_loads {$iterm getInst}]
-if {[llength $fresh_inputs] == 2} {
-  set half [spare_gate nand2 eco_last_fresh_n [lrange $fresh_inputs 0 1] $fresh_cells]
-  set last_fresh [spare_gate inv eco_last_fresh [list $half] $fresh_cells]
-} elseif {[llength $fresh_inputs] <= 4} {
-  lassign $fresh_inputs first second third fourth
-  if {$fourth eq ""} {
-    set fourth $third
+set fresh_moves {}
+set fresh_cells [lmap entry $fresh_loads {[lindex $entry 0] getInst}]
+foreach entry $fresh_loads {
+  lassign $entry iterm net
+  set last_fresh [polarity_net [valid_high_net $net $fresh_cells $fresh_cells] 0 last_fresh $fresh_cells]
+  if {$last_fresh ne $net} {
+    move_pin $iterm $last_fresh
   }
-  set low_half [spare_gate nand2 eco_last_fresh_low_n [list $first $second] $fresh_cells]
-  set high_half [spare_gate nand2 eco_last_fresh_high_n [list $third $fourth] $fresh_cells]
-  set last_fresh [spare_gate nor2 eco_last_fresh [list $low_half $high_half] $fresh_cells]
-} else {
-  error "metal eco: [$fresh_gate getName] has [llength $fresh_inputs] inputs besides coef_valid"
-}
-foreach iterm $fresh_loads {
-  move_pin $iterm $last_fresh
+  lappend fresh_moves [list $last_fresh $net]
 }
 
 # Build the sticky status bit 5 and its clear mask bit from spare flops
 # errors[5] <= ~rst & ((errors[5] & ~(clear_mask[5] & clear_enable)) | (commit & conv_exceeded))
-# clear_mask[5] <= load & data & write_data[13] | clear_mask[5] & ~load
+# clear_mask[5] <= load & write_strobe[1] & write_data[13] | clear_mask[5] & keep
 set errors5_flop [lindex [take_spare flop_clk* [middle [list $errors4_flop]]] 0]
 set mask5_flop [lindex [take_spare flop_aclk* [middle [list $mask4_flop]]] 0]
 set errors5_n [[$errors5_flop findITerm QN] getNet]
@@ -496,22 +852,97 @@ set held [spare_gate aoi22 eco_errors5_held_n [list $commit $conv $errors5 $kept
 set errors5_next [spare_gate nor2 eco_errors5_next [list $rst $held] [list $errors5_flop]]
 move_pin [$errors5_flop findITerm D] $errors5_next
 
-set mask_write_n [spare_gate nand2 eco_clear_mask5_write_n [list $mask_load $mask_data] [list $mask5_flop]]
+set mask_write_n [spare_gate nand2 eco_clear_mask5_write_n [list $mask_load $strobe1] [list $mask5_flop]]
 set mask_write [spare_gate inv eco_clear_mask5_write [list $mask_write_n] [list $mask5_flop]]
 set mask5_next [spare_gate select eco_clear_mask5_next \
   [list $mask_write $write_data13 $mask5 $mask_keep] [list $mask5_flop]]
 move_pin [$mask5_flop findITerm D] $mask5_next
 
 # Add the status bit to the register word
-# The word's terms meet as A1 & A2 in the base, so A2 & ~(status select & errors[5]) adds
-# the bit.
-set word_base [$word_term getNet]
-set status_bit_n [spare_gate nand2 eco_status_bit13_n [list $status_select $errors5] [list $rdata13_word]]
-set word_kept_n [spare_gate nand2 eco_word13_n [list $word_base $status_bit_n] [list $rdata13_word]]
-set word_kept [spare_gate inv eco_word13 [list $word_kept_n] [list $rdata13_word]]
-move_pin $word_term $word_kept
+# A plain partial word P becomes P | (status select & errors[5]) in one AO22, an inverted
+# one ~P becomes ~P & ~(status select & errors[5]).
+set word_loads {}
+set word_cells {}
+foreach iterm [$word_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend word_loads $iterm
+    lappend word_cells [$iterm getInst]
+  }
+}
+if {$word_inverted} {
+  set status_bit_n [spare_gate nand2 eco_status_bit13_n [list $status_select $errors5] $word_cells]
+  set word_kept_n [spare_gate nand2 eco_word13_n [list $word_net $status_bit_n] $word_cells]
+  set word_kept [spare_gate inv eco_word13 [list $word_kept_n] $word_cells]
+} else {
+  set word_kept [spare_gate select eco_word13 [list $status_select $errors5 $word_net $word_net] $word_cells]
+}
+foreach iterm $word_loads {
+  move_pin $iterm $word_kept
+}
 
 puts "metal eco: [llength $used] spares used: [lsort $used]"
+
+# Report the base gates that the edits left without a load
+set unloaded {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [llength [$net getBTerms]]} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match spare_* [$driver getName]]} continue
+  if {![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    lappend unloaded [$driver getName]
+  }
+}
+puts "metal eco: [llength $unloaded] base gates left without a load: $unloaded"
+
+# Check the patch by its function
+# Each edited next state or load net is evaluated on every assignment of its registers.
+set commit_names [list commit [register $commit_flop] conv [register $conv_flop]]
+if {$bank_commit_n ne ""} {
+  check_patch "inverted bank commit" $bank_commit_n $commit_names {~($commit & ~$conv)}
+}
+foreach net [list $bank_commit $bank_commit_both] {
+  if {$net ne ""} {
+    check_patch "bank commit" $net $commit_names {$commit & ~$conv}
+  }
+}
+check_patch "conv_exceeded copy" $conv_n $commit_names {~$conv}
+check_patch "coef_valid next state" $coef_valid_next [list conv [register $conv_flop] replay [register u_coef.replay_data_valid]] \
+  {$base & (~$conv | $replay)} [list base $coef_valid_base]
+check_patch "model_valid next state" $model_valid_next [list conv [register $conv_flop]] \
+  {$base & ~$conv} [list base $model_valid_base]
+foreach move $fresh_moves {
+  lassign $move new_net old_net
+  set values [net_values $fresh_seeds $fresh_mask]
+  if {[dict get $values [$new_net getName]] != [valid_high [dict get $fresh_values [$old_net getName]]]} {
+    error "metal eco: last_fresh net [$new_net getName] is not [$old_net getName] with coef_valid high"
+  }
+  puts "metal eco: checked last_fresh, [$new_net getName] = base [$old_net getName] with coef_valid high"
+}
+check_patch "errors\[5\] next state" $errors5_next \
+  [list rst [register u_core_reset_sync.stage2] commit [register $commit_flop] conv [register $conv_flop] \
+    errors5 $errors5_flop mask5 $mask5_flop strobe [register u_axi.clear_strobe] seen [register u_seq.clear_seen]] \
+  {~$rst & (($commit & $conv) | ($errors5 & ~($mask5 & $strobe & ~$seen)))}
+check_patch "clear_mask\[5\] next state" $mask5_next \
+  [dict merge [dict map {name register_name} $mask_registers {register $register_name}] \
+    [list strobe1 [register {u_axi.write_strobe[1]}] data13 [register {u_axi.write_data[13]}] mask5 $mask5_flop]] \
+  {~$reset & (($address & $data & $select & $data13 & $strobe1) | (~($address & $data & $select) & $mask5))}
+
+lassign [register_functions $word_variables {status errors5}] mask inputs seeds
+dict set seeds [$status_select getName] [dict get $inputs status]
+dict set seeds [$errors5 getName] [dict get $inputs errors5]
+set values [net_values $seeds $mask]
+set word_inverse $mask
+foreach entry $meeting_pins {
+  lassign $entry pin inverted
+  set value [dict get $values [[[$meeting findITerm $pin] getNet] getName]]
+  set word_inverse [expr {$word_inverse & ($inverted ? $value : ~$value)}]
+}
+set expected [evaluate $inputs $mask "~([join $word_terms " | "] | (\$status & \$errors5))"]
+if {$word_inverse != $expected} {
+  error "metal eco: the register word at [$meeting getName] does not take the status bit"
+}
+puts "metal eco: checked the register word, [$meeting getName] takes the nine terms and status select & errors\[5\]"
 
 # Route the changed nets again
 # Their old wires go, and the router adds the new ones beside the rest.

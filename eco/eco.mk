@@ -99,10 +99,12 @@ eco-gds: $(ECO_BUILD)/final.gds
 
 # Prove the ECO netlist equal to the patched RTL
 # The spare flops that hold the new registers take those registers' names in its copy.
-# The ECO netlist carries the base's clock gates, so the base synthesis run's hints guide
-# the proof; a synthesis of the patched RTL chooses gates of its own.
+# The hints come from the synthesis of the patched RTL, because they must start from the
+# RTL that is proved. The base run's hints start from the base RTL, and on the first gated
+# base the proof with them ended undecided. The clock gates are compared as enables, so
+# the base's gates in the ECO netlist need no hint of their own.
 eco-equiv: $(ECO_BUILD)/final.v
-	EQUIV_RENAME=$(ECO_BUILD)/spare_roles.txt $(EQUIVALENCE_RUN) $(BUILD)/eco_equiv $< $(SYNTH_BUILD)/hints $(ECO_RTL_FILES)
+	EQUIV_RENAME=$(ECO_BUILD)/spare_roles.txt $(EQUIVALENCE_RUN) $(BUILD)/eco_equiv $< $(ECO_SYNTH)/hints $(ECO_RTL_FILES)
 
 # Shift a pattern through every scan chain of the ECO netlist
 eco-scan-check: $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt

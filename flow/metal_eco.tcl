@@ -35,6 +35,26 @@ proc report_patch {name} {
   }
 }
 
+# Tell which of the worst paths run through the patch
+proc report_worst {name count} {
+  global patch_pins
+  foreach {kind delay} {setup max hold min} {
+    set index 0
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count $count -sort_by_slack] {
+      if {$index == $count} break
+      set through {}
+      foreach point [get_property $path_end points] {
+        set pin [get_full_name [get_property $point pin]]
+        if {$pin in $patch_pins && $pin ni $through} {
+          lappend through $pin
+        }
+      }
+      incr index
+      puts "metal eco: $name $kind path $index, [format %.1f [get_property $path_end slack]] ps at [get_full_name [get_property $path_end endpoint]], [expr {[llength $through] ? "through $through" : "not through the patch"}]"
+    }
+  }
+}
+
 # Find a register by its RTL name
 # Synthesis appends the register's kind after a dollar sign, which differs between runs,
 # and the database escapes the brackets of a bit.
@@ -965,6 +985,7 @@ write_db $build/metal_eco.odb
 
 lassign [time_extracted routed] setup hold
 report_patch routed
+report_worst routed 10
 
 # Check channel use and the SRAM pins
 report_channel_use $build/metal_eco_congestion.rpt

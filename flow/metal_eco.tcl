@@ -622,8 +622,9 @@ foreach entry [nets_with_value $commit_values $commit_mask [dict get $commit_inp
       }
     }
     if {$bank} {
-      lappend bank_loads [list $iterm $inverted]
-      puts "metal eco: bank-side load [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [expr {$inverted ? "commit inverted" : "commit"}], reaches [llength [lsort -unique $reached]] registers"
+      set address [expr {[lsearch -glob $reached {u_coef.bank_addr*}] >= 0}]
+      lappend bank_loads [list $iterm $inverted $address]
+      puts "metal eco: bank-side load [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [expr {$inverted ? "commit inverted" : "commit"}], reaches [llength [lsort -unique $reached]] registers[expr {$address ? ", bank addresses among them" : ""}]"
     }
   }
 }
@@ -767,30 +768,23 @@ proc valid_high_net {net loads {owners {}}} {
 # Every pin that changes net is listed, and those nets alone are routed again.
 
 # Gate the bank commit with conv_exceeded
-# The inverted bank commit, ~(commit & ~conv_exceeded), comes from a spare NAND2 beside
-# the bank loads that take it inverted, since those loads start the bank address paths,
-# and it drives nothing else but the inverter named below. It takes conv_exceeded from its flop's QN, which drives
-# nothing but it and a spare buffer beside the flop: the buffer takes every other load of
-# QN, the base's among them, because the flop sits on a late clock leaf. A spare inverter
-# on the commit flop's own output feeds it, because the base's copy of commit drives every
-# status register's enable and is late. The loads that take bank_commit itself get an AO22
-# of their own, commit & ~conv_exceeded, from the copies. A gate that takes commit in both
-# polarities, as the active set's toggle does in the gated bases, takes the plain one from
-# an inverter on the NAND2 instead, because both start the bank address paths.
+# The loads that start the bank address paths take the inverted bank commit,
+# ~(commit & ~conv_exceeded), from a spare NAND2 beside them that drives nothing else, or
+# the plain one from an inverter on it. The NAND2 takes conv_exceeded from its flop's QN,
+# which drives nothing but it and a spare buffer beside the flop: the buffer takes every
+# other load of QN, the base's among them, because the flop sits on a late clock leaf. A
+# spare inverter on the commit flop's own output feeds it, because the base's copy of
+# commit drives every status register's enable and is late. The other bank loads get a
+# NAND2 or an AO22 of their own from the copies.
+set address_cells {}
 set inverted_cells {}
-foreach entry $bank_loads {
-  lassign $entry iterm inverted
-  if {$inverted} {
-    lappend inverted_cells [$iterm getInst]
-  }
-}
 set plain_cells {}
-set both_cells {}
 foreach entry $bank_loads {
-  lassign $entry iterm inverted
-  if {$inverted} continue
-  if {[$iterm getInst] in $inverted_cells} {
-    lappend both_cells [$iterm getInst]
+  lassign $entry iterm inverted address
+  if {$address} {
+    lappend address_cells [$iterm getInst]
+  } elseif {$inverted} {
+    lappend inverted_cells [$iterm getInst]
   } else {
     lappend plain_cells [$iterm getInst]
   }
@@ -799,32 +793,37 @@ set conv_flop_inst [register $conv_flop]
 set conv_qn $conv_n
 set conv_n [spare_gate strong_buf eco_conv_exceeded_n [list $conv_qn] [list $conv_flop_inst]]
 set conv [spare_gate inv eco_conv_exceeded [list $conv_n] [list $conv_flop_inst]]
+set address_commit_n ""
+set address_commit ""
+if {[llength $address_cells]} {
+  set commit_copy [spare_gate fast_inv eco_commit_copy [list [register_net $commit_flop 1]] $address_cells]
+  set address_commit_n [spare_gate fast_nand2 eco_address_commit_n [list $commit_copy $conv_qn] $address_cells]
+  foreach entry $bank_loads {
+    lassign $entry iterm inverted address
+    if {$address && !$inverted && $address_commit eq ""} {
+      set address_commit [spare_gate fast_inv eco_address_commit [list $address_commit_n] $address_cells]
+    }
+  }
+}
 set bank_commit_n ""
 if {[llength $inverted_cells]} {
-  set commit_copy [spare_gate fast_inv eco_commit_copy [list [register_net $commit_flop 1]] $inverted_cells]
-  set bank_commit_n [spare_gate fast_nand2 eco_bank_commit_n [list $commit_copy $conv_qn] $inverted_cells]
+  set bank_commit_n [spare_gate nand2 eco_bank_commit_n [list $commit $conv_n] $inverted_cells]
 }
 set bank_commit ""
 if {[llength $plain_cells]} {
   set bank_commit [spare_gate select eco_bank_commit [list $commit $conv_n] $plain_cells]
 }
-set bank_commit_both ""
-if {[llength $both_cells]} {
-  set bank_commit_both [spare_gate fast_inv eco_bank_commit_both [list $bank_commit_n] $both_cells]
-}
 foreach entry $bank_loads {
-  lassign $entry iterm inverted
-  if {$inverted} {
-    move_pin $iterm $bank_commit_n
-  } elseif {[$iterm getInst] in $both_cells} {
-    move_pin $iterm $bank_commit_both
+  lassign $entry iterm inverted address
+  if {$address} {
+    move_pin $iterm [expr {$inverted ? $address_commit_n : $address_commit}]
   } else {
-    move_pin $iterm $bank_commit
+    move_pin $iterm [expr {$inverted ? $bank_commit_n : $bank_commit}]
   }
 }
 set kept_loads [list [[$conv_n getFirstOutput] getInst]]
-if {$bank_commit_n ne ""} {
-  lappend kept_loads [[$bank_commit_n getFirstOutput] getInst]
+if {$address_commit_n ne ""} {
+  lappend kept_loads [[$address_commit_n getFirstOutput] getInst]
 }
 foreach iterm [$conv_qn getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ni $kept_loads} {
@@ -918,10 +917,12 @@ puts "metal eco: [llength $unloaded] base gates left without a load: $unloaded"
 # Check the patch by its function
 # Each edited next state or load net is evaluated on every assignment of its registers.
 set commit_names [list commit [register $commit_flop] conv [register $conv_flop]]
-if {$bank_commit_n ne ""} {
-  check_patch "inverted bank commit" $bank_commit_n $commit_names {~($commit & ~$conv)}
+foreach net [list $address_commit_n $bank_commit_n] {
+  if {$net ne ""} {
+    check_patch "inverted bank commit" $net $commit_names {~($commit & ~$conv)}
+  }
 }
-foreach net [list $bank_commit $bank_commit_both] {
+foreach net [list $address_commit $bank_commit] {
   if {$net ne ""} {
     check_patch "bank commit" $net $commit_names {$commit & ~$conv}
   }

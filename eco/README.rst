@@ -78,44 +78,61 @@ NOR2 with both inputs on one net, so a cluster serves more gates of one kind tha
 A new register takes a spare flop of its clock: the flop is already a sink of the base's
 tree and a link of a scan chain, so only its D input is rewired.
 
-The stage finds the base nets that carry RTL signals from named registers: a register's
-value is taken from the strongest inverter on its QN net, or from a spare inverter where
-the base has only a weak one, and its inverse from QN itself, because the buffers on QN
-are mostly hold buffers. A few combinational nets are found by their place in the cones
-of neighbouring bits (status bit 4, clear mask bit 4, read data bit 13), which synthesis
-builds alike in both grades. Each lookup checks the cell type that it expects and stops
-the stage if the structure differs.
+The stage finds the base nets by what they compute, so that it runs unchanged on each new
+synthesis of the base. It evaluates the cells' Liberty functions on every assignment of a
+few named registers (19 at most), which gives the function of every net that depends on
+those registers alone, and takes the nets whose function the RTL gives. A register's value
+is taken from the strongest base net that carries it, or from a spare inverter where the
+base has only a weak or late one, and its inverse from QN itself, because the buffers on QN
+are mostly hold buffers. The clear enable (``clear_strobe & ~clear_seen``) and the clear
+mask's load and keep terms come from the strongest base net of either polarity, the inverse
+through a spare inverter, and where no base net carries one the stage builds it from the
+registers' QN nets with spare gates. A lookup that finds nothing stops the stage with a
+``metal eco:`` message that names the function it looked for.
 
 For the convergence change the stage:
 
 - moves the bank-side loads of ``u_seq.commit`` onto spares. The load that takes commit
-  inverted, the XOR that toggles the active set and starts every bank address path, gets
+  inverted, the gate that toggles the active set and starts every bank address path, gets
   a spare NAND2 of its own that forms ``~(commit & ~conv_exceeded)``. The NAND2 takes
   commit from a spare inverter on the commit flop's QN and ``conv_exceeded`` from that
   flop's QN, which then drives only the NAND2 and a spare BUFx6f; the buffer takes every
-  other load of that QN, the base's included. The load that takes commit itself gets an
-  AO22 of ``commit & ~conv_exceeded``. A load is on the bank side when every register
-  that it reaches belongs to ``u_coef``. The base's sized logic still drives the bank
+  other load of that QN, the base's included. A load that takes commit itself gets an
+  AO22 of ``commit & ~conv_exceeded``, except on a gate that also takes it inverted (the
+  active set's toggle in the gated bases), which takes it from a spare inverter on the
+  NAND2. A load is on the bank side when every register that it reaches, through logic
+  and clock gates, belongs to ``u_coef``. The base's sized logic still drives the bank
   address registers;
 - gates the D nets of ``u_east.coef_valid`` and ``u_east.model_valid`` with a spare AO22
   each: ``base & (~conv_exceeded | replay_data_valid)`` and ``base & ~conv_exceeded``;
-- rebuilds ``last_fresh`` without ``coef_valid``. Synthesis shares the AND of
-  ``coef_valid`` and the bin count with ``replay_last``, which keeps ``coef_valid``, so the
-  AND's other inputs are formed again from two spare NAND2s and a NOR2 for the loads that
-  reach ``words_seen``;
+- rebuilds ``last_fresh`` without ``coef_valid``. The stage follows every net that is a
+  function of ``coef_valid``, ``coef_replay`` and ``coef_bin`` and depends on
+  ``coef_valid`` to its loads outside that logic. A load that reaches ``words_seen`` takes
+  the same function with ``coef_valid`` high, while the loads that reach ``rpl_busy`` keep
+  ``coef_valid``, because synthesis may share that logic with ``replay_last``. Where all
+  loads of a net are on the ``words_seen`` side, its gate is rewired in place, with
+  ``coef_valid`` on a spare tie. Otherwise the load takes a base net that carries the
+  function, or the gate is rebuilt from spares. A load that reaches both sides stops the
+  stage;
 - builds the sticky status bit ``errors[5]`` (a spare ``clk`` flop near ``errors[4]``),
   its clear mask bit ``clear_mask[5]`` (a spare ``aclk`` flop near ``clear_mask[4]``) and
-  the read of bit 13 of STATUS, which joins the register word where its terms meet in the
-  base.
+  the read of bit 13 of STATUS. The nets of the read data's cone that carry an OR of some
+  of the register word's nine bit 13 terms, or its inverse, must all leave through one
+  gate that sees them only through their OR, and together they must hold every term. The
+  status term is added to one of them, with one spare AO22 where one carries a plain OR.
 
-Every register whose next state the RTL change leaves alone keeps its base nets. At both
-grades every base gate whose output the patch taps keeps a load, so no gate is left dead
-and none needs its output cut off. The stage then takes
-up the wires of every net whose pins changed, and the router routes those nets
-incrementally. It times the result on extracted wires at both corners and reports the
-worst setup and hold path through every patch gate. No cell is resized, moved or added,
-and the stage runs no timing repair: where a patch path missed, the fix was a better
-choice of spares or of the net that feeds them (runs/metal_eco.rst).
+After the edits the stage evaluates every new next state and every moved load's net on
+all assignments of its registers (the bank commit, the east valid gating, ``last_fresh``,
+``errors[5]``, ``clear_mask[5]`` and the register word) and stops where one differs from
+the patched RTL. Every register whose next state the RTL change leaves alone keeps its
+base nets. The stage lists the base gates that the edits leave without a load, and on the
+gated bases of both grades there is none. It then takes up the wires of every net whose
+pins changed, and the router routes those nets incrementally. It times the result on
+extracted wires at both corners, reports the worst setup and hold path through every
+patch gate and every base gate rewired in place, and tells which of the layout's ten worst
+setup and hold endpoints have their path through one of them. No cell is resized, moved or added, and
+the stage runs no timing repair: where a patch path missed, the fix was a better choice
+of spares or of the net that feeds them (runs/metal_eco.rst).
 
 The spare flops keep their spare names in the layout, since the frozen check counts a
 renamed cell as added. ``spare_roles.txt`` lists which spare holds which new register, and

@@ -92,17 +92,16 @@ registers' QN nets with spare gates. A lookup that finds nothing stops the stage
 
 For the convergence change the stage:
 
-- moves the bank-side loads of ``u_seq.commit`` onto spares. The load that takes commit
-  inverted, the gate that toggles the active set and starts every bank address path, gets
-  a spare NAND2 of its own that forms ``~(commit & ~conv_exceeded)``. The NAND2 takes
-  commit from a spare inverter on the commit flop's QN and ``conv_exceeded`` from that
-  flop's QN, which then drives only the NAND2 and a spare BUFx6f; the buffer takes every
-  other load of that QN, the base's included. A load that takes commit itself gets an
-  AO22 of ``commit & ~conv_exceeded``, except on a gate that also takes it inverted (the
-  active set's toggle in the gated bases), which takes it from a spare inverter on the
-  NAND2. A load is on the bank side when every register that it reaches, through logic
-  and clock gates, belongs to ``u_coef``. The base's sized logic still drives the bank
-  address registers;
+- moves the bank-side loads of ``u_seq.commit`` onto spares. A load is on the bank side
+  when every register that it reaches, through logic and clock gates, belongs to
+  ``u_coef``. The loads that start the bank address paths (the gate that toggles the
+  active set) take ``~(commit & ~conv_exceeded)`` from a spare NAND2 of their own, or
+  ``commit & ~conv_exceeded`` from a spare inverter on it where they take commit plain.
+  The NAND2 takes commit from a spare inverter on the commit flop's QN and
+  ``conv_exceeded`` from that flop's QN, which then drives only the NAND2 and a spare
+  BUFx6f; the buffer takes every other load of that QN, the base's included. The other
+  bank-side loads get a spare NAND2 or AO22 of their own from the copies. The base's sized
+  logic still drives the bank address registers;
 - gates the D nets of ``u_east.coef_valid`` and ``u_east.model_valid`` with a spare AO22
   each: ``base & (~conv_exceeded | replay_data_valid)`` and ``base & ~conv_exceeded``;
 - rebuilds ``last_fresh`` without ``coef_valid``. The stage follows every net that is a

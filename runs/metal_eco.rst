@@ -1,5 +1,5 @@
-Metal-only convergence ECO (runs metal-1 to metal-7)
-====================================================
+Metal-only convergence ECO (runs metal-1 to metal-7, gated-1 to gated-4)
+========================================================================
 
 The convergence ECO was rebuilt as a metal-only change of the spare base of each grade
 (``flow/metal_eco.tcl``, eco/README.rst). Every run below is the ECO stage on the routed
@@ -149,14 +149,135 @@ layers M8, M9, V7 and V8 with no exception.
 
 Each ECO's hold at FF equals its base's (review finding G1): the new registers are spare
 flops that the scan stage chained with the base, so the ECO adds no scan link, and the
-worst hold paths are the base's own. No patch path is among the worst setup paths of
-either ECO, and none of them starts or ends at a CORDIC or determinant register (review
-finding M2). At 1.5 GHz the ECO's worst setup, +12.1 ps, is a bank address path through
-the bank commit NAND2, 2.5 ps below the base's.
+worst hold paths are the base's own. No patch path is among the worst setup paths of the
+1.4 GHz ECO. At 1.5 GHz the ECO's worst setup path, +12.1 ps, is a bank address path
+through the bank commit NAND2, 2.5 ps below the base's. No patch path starts or ends at a
+CORDIC or determinant register (review finding M2).
+
+Gated bases of release 1.3
+--------------------------
+
+Release 1.3 gates the clocks of enabled registers in synthesis, and its resynthesis maps
+the change points with other gates. On the first gated 1.4 GHz base the stage stopped at
+its first cell type lookup::
+
+    Error: metal_eco.tcl, 282 invalid command name "NULL"
+
+The D input of ``u_seq.errors[4]`` is now driven by an OA331 with the clear enable on its
+B2 pin, inverted. The clear mask bit 4 kept its AO32, but with ``write_data[12]`` on the
+pin where the old lookup expected the strobe, so that lookup would have built a wrong
+mask. ``last_fresh`` is an OR3 on the ``coef_valid`` flop's QN and no longer an AND. The
+stage now finds every change point by the function that the RTL gives it and evaluates
+every edited next state before routing (see Convergence ECO, section How a metal-only
+change is made on this block). These are the rounds on the gated bases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grade
+     - Change
+     - Worst setup through the patch
+     - Limited by
+   * - gated-1
+     - 1.4
+     - lookups by function
+     - +20.4 ps, but the ECO's equivalence proof ended undecided
+     - the proof's hints, which came from the base RTL's synthesis
+   * - gated-2
+     - 1.5
+     - the same stage
+     - -51.3 ps at ``bank_addr[48]``
+     - the active set's toggle, an AO32, takes commit in both polarities, and the plain
+       one came from the ``conv_exceeded`` buffer through an AO22 (126 ps after QN)
+   * - gated-3
+     - both
+     - the plain commit of that gate from an inverter on the NAND2, ``last_fresh`` rewired
+       in place, the proof with the patched RTL's hints
+     - +50.0 ps at 1.4 GHz, +29.2 ps at 1.5 GHz
+     - the base
+   * - gated-4
+     - both
+     - the NAND2 serves the loads that reach the bank addresses alone, and the other
+       bank-side loads get gates of their own
+     - +59.3 ps at 1.4 GHz, +26.9 ps at 1.5 GHz
+     - the base
+
+Gated-4 is the stage as committed. Its log names the change points it found, for
+example at 1.4 GHz::
+
+    metal eco: clear_enable from base net _025311_, inverted
+    metal eco: read data bit 13 word terms meet in _131763_ (AO21x1_ASAP7_75t_R) on 2 pins; status bit added to _025304_
+    metal eco: bank-side load _096374_/B1, commit inverted, reaches 82 registers, bank addresses among them
+    metal eco: last_fresh rewires _107895_ (OR3x1_ASAP7_75t_R) in place with coef_valid high
+    metal eco: checked errors[5] next state, eco_errors5_next = ~$rst & (($commit & $conv) | ($errors5 & ~($mask5 & $strobe & ~$seen)))
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 GHz
+     - 1.5 GHz
+   * - spares used, of them flops
+     - 21, 2
+     - 23, 2
+   * - base gates rewired in place
+     - 1 (``_107895_``, an input on a spare tie)
+     - 1 (``_109355_``)
+   * - base gates left without a load
+     - 0
+     - 0
+   * - nets touched by the stage, router violations
+     - 48, 0
+     - 51, 0
+   * - setup, base and ECO
+     - +13.1 ps, +13.1 ps
+     - +7.2 ps, +7.2 ps
+   * - hold, base and ECO
+     - +7.9 ps, +7.9 ps
+     - +4.6 ps, +4.7 ps
+   * - worst setup through the patch
+     - +59.3 ps at ``u_coef.bank_addr[53]``
+     - +26.9 ps at ``u_coef.bank_addr[48]``
+   * - worst hold through the patch
+     - +42.2 ps at the ``errors[5]`` spare flop
+     - +39.4 ps at ``u_east.coef_valid``
+   * - frozen check: cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - frozen check: nets rerouted
+     - 49
+     - 55
+   * - equivalence to the patched RTL
+     - equivalent
+     - equivalent
+
+The timing is the stage's own, on extracted wires, and ``make eco-route-check`` read the
+same setup and hold. None of the ten worst setup endpoints and none of the ten worst hold
+endpoints of either ECO has its worst path through a patch gate or a gate rewired in
+place. The worst patch paths are the bank address paths through the new NAND2, 46.2 ps
+above the design's worst setup at 1.4 GHz and 19.7 ps above it at 1.5 GHz. The frozen
+check passed all ten items (ports, pins, pin order, outline, clock tree, ``base_layers``,
+M8, M9, V7 and V8).
+
+The same stage ran on a second 1.4 GHz base, synthesized with a power weight, whose gates
+differ again: the read word terms meet in an AO32, ``last_fresh`` is shared with
+``replay_last`` through an AND4, and the active set's toggle is an XOR2xp5 that takes
+commit plain. Gated-3 gave -14.6 ps there, through the AO22, and a NAND2 shared with a
+far inverted load gave -37.0 ps. Gated-4 gives +3.2 ps with 27 spares, so four of that
+ECO's ten worst setup endpoints (``bank_addr[2]``, ``bank_addr[4]``, ``bank_ce[0]`` and
+``bank_addr[6]``) run through the bank address NAND2 and its inverter, 9.0 ps below that
+base's worst. Its hold worst paths are the base's, and its netlist is equivalent to the
+patched RTL. The stage also finds every change point and passes its own checks on
+release 1.2's bases of both grades, where it was run without routing.
 
 What was not checked
 --------------------
 
-The patch's function rests on the two equivalence proofs and the ECO bench runs. The
-choice of base nets by their place in neighbouring cones is checked by cell type only;
-a different synthesis of those cones stops the stage rather than building a wrong patch.
+The patch's function rests on the equivalence proofs, the stage's own evaluation of every
+edited next state and the ECO bench runs. The ECO bench runs, the scan check and a whole
+sign-off were not run on the gated bases, and sign-off's slack check was not run on them
+either: their timing is the stage's and the route check's. The frozen check was not run
+on the second 1.4 GHz base, since no sign-off configuration reads that build. The stage's
+fallback, which builds the clear enable and the clear mask terms from spares where no base
+net carries them, was exercised only by a run that hid the base nets; no base needed it.

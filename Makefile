@@ -12,7 +12,7 @@ include flow/config.mk
 FLOW_BUILD := $(BUILD)/flow
 SYNTH_BUILD := $(BUILD)/synth
 NETLIST := $(SYNTH_BUILD)/$(TOP).v
-SETUP := flow/config.mk flow/setup.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_GRADE)
+SETUP := flow/config.mk flow/setup.tcl flow/constraints.tcl flow/timing.tcl $(FUNC_SDC) $(FLOW_GRADE)
 
 export FLOW_HOME
 export FLOW_BUILD
@@ -80,7 +80,7 @@ $(eval $(call stage,place,flow/detail_place.tcl,$(FLOW_BUILD)/scan_stitch.odb))
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
 
 # Clock tree, routing and fill, on two corners
-LATE_SETUP := flow/corners.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_GRADE)
+LATE_SETUP := flow/corners.tcl flow/constraints.tcl flow/timing.tcl $(FUNC_SDC) $(FLOW_GRADE)
 define late_stage
 $(eval $(call content_sum,$(FLOW_BUILD)/$(1).sum,$(2) $(3) $(4) $(LATE_SETUP)))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum

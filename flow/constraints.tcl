@@ -1,16 +1,6 @@
 # Flow constraints
 
-read_sdc $func_sdc
-
-# Free scan_en during layout
-# Functional mode holds scan_en low. Left free here, scan_en gets a buffer tree from
-# repair, and the shift paths into the scan inputs get hold repair.
-unset_case_analysis [get_ports scan_en]
-
-# Leave scan_en itself untimed during layout
-# It is constant in functional mode and has 7 ns in shift, so its tree is built for
-# slew and load alone instead of for the functional clock.
-set_false_path -from [get_ports scan_en]
+source flow/timing.tcl
 
 # Keep repairs off SLVT unless the grade lets them use it
 # Synthesis spends the SLVT share (at most 28% of cells), and repair sizes within LVT and RVT.

@@ -51,6 +51,11 @@ while {$shortfall > 8 && $added < 12} {
 }
 puts "cts: $added buffers ahead of the aclk tree, aclk mean now [format %.1f [dict get $latencies aclk mean]] ps"
 
+# Put the port budgets at the mean clock arrival on the global routes
+# The SDC picks the register nearest the mean arrival as each port's reference when it is
+# read, and was last read on placement estimates.
+source flow/timing.tcl
+
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $repair_setup_margin
 

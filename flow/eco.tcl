@@ -16,6 +16,10 @@ proc measure_extracted {} {
   write_spef $build/eco.spef
   read_spef -corner slow $build/eco.spef
   read_spef -corner fast $build/eco.spef
+  # Put the port budgets at the mean clock arrival on these wires
+  # The SDC picks the register nearest the mean arrival as each port's reference when it is
+  # read; picked on the earlier estimates, it sat 44 ps before the mean on extracted wires.
+  source flow/timing.tcl
   clock_latencies {clk aclk}
 }
 set latencies [measure_extracted]

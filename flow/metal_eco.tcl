@@ -19,6 +19,10 @@ proc time_extracted {name} {
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  # Put the port budgets at the mean clock arrival on these wires
+  # The SDC picks the register nearest the mean arrival as each port's reference when it is
+  # read; picked on the earlier estimates, it sat 44 ps before the mean on extracted wires.
+  source flow/timing.tcl
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts "metal eco: $name, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"

@@ -27,6 +27,10 @@ close [open $build/route_congestion.rpt w]
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 report_channel_use $build/route_congestion.rpt
 estimate_parasitics -global_routing
+# Put the port budgets at the mean clock arrival on these wires
+# The SDC picks the register nearest the mean arrival as each port's reference when it is
+# read; picked on the earlier estimates, it sat 44 ps before the mean on extracted wires.
+source flow/timing.tcl
 puts "route: global route, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Repair on the global routes, and again once the new cells are routed

@@ -56,6 +56,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route_check.spef
 read_spef -corner slow $build/route_check.spef
 read_spef -corner fast $build/route_check.spef
+# Put the port budgets at the mean clock arrival on these wires
+# The SDC picks the register nearest the mean arrival as each port's reference when it is
+# read; picked on the earlier estimates, it sat 44 ps before the mean on extracted wires.
+source flow/timing.tcl
 # Check slew and load limits on the extracted wires
 set slew_violations [sta::max_slew_violation_count]
 verdict max_slew [expr {$slew_violations == 0}] "$slew_violations pins over their slew limit"

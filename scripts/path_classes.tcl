@@ -9,6 +9,10 @@ source flow/constraints.tcl
 # Time on global routes, as the tree stage does
 global_route -allow_congestion
 estimate_parasitics -global_routing
+# Put the port budgets at the mean clock arrival on these wires
+# The SDC picks the register nearest the mean arrival as each port's reference when it is
+# read; picked on the earlier estimates, it sat 44 ps before the mean on extracted wires.
+source flow/timing.tcl
 
 # Name the unit of a pin by its first two levels of hierarchy
 proc unit_of {name} {

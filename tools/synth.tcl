@@ -66,8 +66,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # Registers that the metal-only ECO taps or whose paths run through its patch keep their
 # selects, since a gated one loses the hold arm that the ECO stage finds, and so do the
 # port registers, which must stay within 30 ps of the mean clock at every corner.
-set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
-  -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+if {$::env(SYNTH_CLOCK_GATING)} {
+  set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+    -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+}
 
 # Weigh power on the workload's port activity
 read_activity -scope baroda_cei_tb.dut $::env(SYNTH_ACTIVITY)

@@ -50,7 +50,7 @@ $(eval $(call content_sum,$(ECO_SYNTH)/inputs.sum,$(ECO_BUILD)/rtl.sum $(FUNC_SD
 $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sum | $(ACTIVITY)
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO_SYNTH) SYNTH_THREADS=$(ECO_SYNTH_THREADS) SYNTH_STAGES=$(ECO_SYNTH)/stages \
-	SYNTH_HINTS=$(ECO_SYNTH)/hints SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
+	SYNTH_HINTS=$(ECO_SYNTH)/hints SYNTH_CLOCK_GATING=1 SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
 	SYNTH_ACTIVITY=$(ACTIVITY) SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) \
 	SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_EXCEPT="$(CLOCK_GATE_EXCEPT)" \
 	SYNTH_MACROS="$(SRAM_MASTERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
@@ -121,8 +121,9 @@ eco-route-check: $(ECO_BUILD)/final.def
 
 # Check the targets that sign-off does not measure
 # The outline and the floorplan are the base's, so its floorplan log serves.
-eco-targets: $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt
-	python3 scripts/check_targets.py --floorplan $(FLOW_BUILD)/floorplan.log --def $(ECO_BUILD)/final.def \
+eco-targets: $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt $(FREEZE_BUILD)/synth_vt.rpt
+	python3 scripts/check_targets.py --floorplan $(FLOW_BUILD)/floorplan.log --freeze $(FREEZE_BUILD)/synth_vt.rpt \
+	  --def $(ECO_BUILD)/final.def \
 	  --netlist $(ECO_BUILD)/final.v --clocks $(ECO_BUILD)/clocks.txt \
 	  --route-use $(ECO_BUILD)/route_use.txt --sram-pins $(ECO_BUILD)/sram_pins.txt
 

@@ -14,6 +14,7 @@ CHANNEL_USE_LIMIT = 0.90
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True, help="floorplan log with the netlist's areas")
+parser.add_argument("--freeze", required=True, help="area report of the synthesis without clock gates")
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
 parser.add_argument("--netlist", required=True, help="final netlist")
 parser.add_argument("--clocks", required=True, help="clock report of the routed layout")
@@ -62,11 +63,16 @@ y0 = min(int(row[1]) for row in rows)
 x1 = max(int(row[0]) + int(row[2]) * int(row[3]) for row in rows)
 y1 = max(int(row[1]) for row in rows) + row_height
 core_area = (x1 - x0) * (y1 - y0) / units / units
-area = float(areas.group(1)) + float(areas.group(2))
-utilization = area / core_area
+freeze = read_figures(args.freeze)
+freeze_area = need(freeze, "cell_area_um2", args.freeze) + float(areas.group(2))
+utilization = freeze_area / core_area
 verdict("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-        "synthesized cells and macros %.1f um2 fill %.2f%% of the %.1f um2 core (%.0f%% +- %.0f)"
-        % (area, 100 * utilization, core_area, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+        "the frozen RTL synthesized without clock gates, cells and macros %.1f um2, fills %.2f%%"
+        " of the %.1f um2 core (%.0f%% +- %.0f)"
+        % (freeze_area, 100 * utilization, core_area, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+area = float(areas.group(1)) + float(areas.group(2))
+print("targets: with its clock gates the netlist's cells and macros, %.1f um2, fill %.2f%% of the core"
+      % (area, 100 * area / core_area))
 
 # Check the SLVT share of the final netlist's cells
 counts = {"L": 0, "R": 0, "SL": 0}

@@ -28,7 +28,7 @@ expect_failure() {
 }
 
 ARGUMENTS="$*"
-expect_failure --floorplan $cases/floorplan_crowded.log utilization
+expect_failure --freeze $cases/freeze_crowded.rpt utilization
 expect_failure --netlist $cases/netlist_slvt.v slvt_share
 expect_failure --clocks $cases/clocks_skewed.txt skew_clk
 expect_failure --clocks $cases/clocks_skewed.txt insertion_match

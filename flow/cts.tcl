@@ -62,7 +62,7 @@ repair_timing -setup -setup_margin $repair_setup_margin
 # Mend slew and load once setup repair has sized cells down
 # Setup repair left an INVxp33 on a clock gate's enable with 386 ps of slew at the slow
 # corner, over the 320 ps limit, which no later stage looked at.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 
 repair_timing -hold -hold_margin 10
 

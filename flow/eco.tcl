@@ -80,13 +80,18 @@ if {$excess > 13 && [llength $match_buffers] > 0} {
 }
 puts "eco: removed [llength $removed] buffers ($removed), clk mean [format %.1f [dict get $latencies clk mean]] ps, aclk mean [format %.1f [dict get $latencies aclk mean]] ps"
 
-# Repair hold on the extracted wires
-# The route stage repairs hold on global-route estimates, which read some long nets into
-# the SRAMs faster than extraction does; on the 1.4 GHz base one such input kept 3.5 ps at
-# FF. Nets whose pins changed or moved are routed again, every other wire stays.
-set hold_buffers 0
-puts "eco: hold on extracted wires [format %.1f [worst_slack -min]] ps"
-if {[worst_slack -min] < $eco_hold_margin} {
+# Repair setup and hold on the extracted wires
+# The route stage repairs on global-route estimates, which read some long nets into the
+# SRAMs faster than extraction does: on the 1.4 GHz base one such input kept 3.5 ps of hold
+# at FF, and at 1.5 GHz a coefficient bit that feeds four banks and its port missed setup
+# at the port by 18 ps. Nets whose pins changed or moved are routed again, every other
+# wire stays.
+set repaired 0
+set added 0
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts "eco: on extracted wires, setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
@@ -99,6 +104,9 @@ if {[worst_slack -min] < $eco_hold_margin} {
   remove_fillers
   set fill_count [expr {$cells_before - [llength [$block getInsts]]}]
   global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $repair_setup_margin
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   set touched_nets 0
@@ -120,18 +128,19 @@ if {[worst_slack -min] < $eco_hold_margin} {
       incr touched_nets
     }
   }
-  set hold_buffers [expr {[llength [$block getInsts]] - $cells_before + $fill_count}]
+  set repaired 1
+  set added [expr {[llength [$block getInsts]] - $cells_before + $fill_count}]
   global_route -end_incremental
   detailed_route -output_drc $build/eco_drc.rpt -verbose 0
   filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
   global_connect
   check_placement -verbose
   set latencies [measure_extracted]
-  puts "eco: $hold_buffers hold cells on extracted wires, $touched_nets further wires cleared, [detailed_route_num_drvs] router violations"
+  puts "eco: $added cells added on extracted wires, $touched_nets further wires cleared, [detailed_route_num_drvs] router violations"
 }
 
 puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-if {[llength $removed] && !$hold_buffers} {
+if {[llength $removed] && !$repaired} {
   puts "eco: [detailed_route_num_drvs] router violations"
 }
 
@@ -139,6 +148,6 @@ write_db $build/eco.odb
 write_def $build/eco.def
 
 # Check the SRAM pins again
-if {[llength $removed] || $hold_buffers} {
+if {[llength $removed] || $repaired} {
   report_sram_pins $build/eco_drc.rpt
 }

@@ -20,3 +20,5 @@ set route_hold_margin 8
 set route_estimate_rules 0
 # Hold repair on the extracted wires of the routed layout stops this far above zero, in ps.
 set eco_hold_margin 8
+# Slew and load repair after setup repair keeps this share of each limit in hand, in percent.
+set repair_slew_margin 0

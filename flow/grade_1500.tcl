@@ -19,3 +19,7 @@ set route_hold_margin 10
 set route_estimate_rules 1
 # Hold repair on the extracted wires of the routed layout stops this far above zero, in ps.
 set eco_hold_margin 8
+# Slew and load repair after setup repair keeps this share of each limit in hand, in percent.
+# The metal-only ECO adds loads to base nets and cannot resize their drivers: at 0 its clear
+# mask term took an INVxp33's net from 319.9 to 320.1 ps of slew, over the 320 ps limit.
+set repair_slew_margin 10

@@ -41,7 +41,7 @@ set round 0
 while 1 {
   incr round
   repair_timing -setup -setup_margin $repair_setup_margin
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
   repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement
   check_placement -verbose

@@ -565,7 +565,11 @@ Review of the power recovery plan
        not describe the ECO netlist, which carries the base's gates, and
        ``set_clock_gating -auto`` writes no hints.
      - serious
-     - Gating uses an explicit minimum of 8 bits. Each ECO netlist is proved against the
-       patched RTL with its base synthesis run's hints.
+     - Gating uses an explicit minimum of 8 bits. The fix that the plan named, proving
+       each ECO netlist with its base synthesis run's hints, left 51,156 points undecided
+       on the first gated base (exit 2), because those hints start from the base RTL. The
+       patched RTL is synthesized with the base's script and gating settings, the ECO's
+       registers keep their selects, and the proof takes the clock gates as enables, so
+       the ECO netlist is proved with the hints of that synthesis (``eco/eco.mk``).
      - the equivalence run of each ECO revision in CI and at the release, ending with
        exit 0

@@ -259,32 +259,74 @@ the tree and gave it back in the flip-flops and logic.
 OpenROAD's ``repair_timing -recover_power 100`` after the tree stage's repair changed no
 cell: the layout tool took each trial back as saving no area.
 
+Closing the gated bases
+-----------------------
+
+Gate-1 did not pass sign-off as it stood. Setup repair had taken the buffers off four AXI
+address inputs (``port_buffers``), and had sized an inverter on a clock gate's enable down
+to an INVxp33 with 386 ps of slew (``electrical``, limit 320 ps). The fixes are in the
+flow for both grades: port buffers are kept from placement on, as at 1.5 GHz before; slew
+and load repair follows each setup repair; and the clock ECO stage repairs setup and hold
+on the extracted wires, because the route stage's estimates read some SRAM inputs and a
+coefficient port faster than extraction does. Keeping the port buffers changed the
+placement, and the tree that followed spread ``clk`` over 32.7 ps at SS on global routes,
+which the skew stop caught. Routed on M5 to M7 only, whose resistance the tree builder
+assumes, the clock nets gave 25.5 ps. Each fix costs power: the tree has 1,128 buffers
+against gate-1's 979, and hold repair on the extracted wires added about 500 cells.
+
+Sharper clock edges at the registers (``-max_sink_slew 30``) also met the skew stop, at
+28.2 ps, but the tree grew to 1,411 buffers and 8.7 mW, so that run was set aside.
+
 Result
 ------
 
-The target is missed in both grades. Gate-1's 36.45 mW at 1.4 GHz is 9.5% below release
-1.2, and the 1.5 GHz grade with the same gating reads 40.08 mW, 9.5% below its 44.27 mW.
-Every attempt after gating moved standard-cell power by less than 0.5 mW, about the spread
-between two layouts of one netlist. What limits it is the pipeline registers: 8,058 flops
-of the lane, the fit and the smoother load in every cycle that their unit's gate is open
-and draw 12.6 mW in gate-1, and the subtrees behind those units' gates 4.4 mW. Less than that needs the RTL to hold
+The target is missed in both grades. The lowest figure that passes every check is the
+closed base of each grade: 37.23 mW at 1.4 GHz, 7.6% below release 1.2's 40.29 mW. Gate-1
+read 36.45 mW (9.5% below) before it was closed, and every attempt after gating moved
+standard-cell power by less than 0.5 mW, about the spread between two layouts of one
+netlist. What limits it is the pipeline registers: 8,058 flops of the lane, the fit and
+the smoother load in every cycle that their unit's gate is open and draw 12.6 mW in gate-1,
+and the subtrees behind those units' gates 4.4 mW. Less than that needs the RTL to hold
 those pipelines when no bin or pass is in them, which is outside this release.
 
-.. list-table:: Release 1.3 against release 1.2
+.. list-table:: Closed base of 1.4 GHz against release 1.2, mW
    :header-rows: 1
 
-   * - Grade
-     - Release 1.2, mW
-     - Release 1.3 base, mW
-     - Change
-     - Placed cells, 1.2 and 1.3
-   * - 1.4 GHz
+   * - Kind
+     - Release 1.2
+     - Closed base
+   * - tree buffers and aclk match buffers
+     - 6.978
+     - 7.013
+   * - clock gates, RTL and inferred
+     - 0.025
+     - 0.544
+   * - flip-flops, functional and spare
+     - 18.719
+     - 15.658
+   * - logic
+     - 11.520
+     - 11.362
+   * - port buffers
+     - 0.089
+     - 0.088
+   * - setup repair
+     - 2.675
+     - 2.015
+   * - hold repair
+     - 0.183
+     - 0.537
+   * - slew and load repair, spares, ties
+     - 0.101
+     - 0.010
+   * - standard cells
      - 40.290
-     - 36.447
-     - -9.5%
-     - 88,974 and 85,814
-   * - 1.5 GHz
-     - 44.274
-     - 40.083
-     - -9.5%
-     - 91,320 and 90,869
+     - 37.228
+   * - sign-off power on the workload
+     - 111.259
+     - 108.207
+   * - placed cells
+     - 88,974
+     - 86,638
+
+The closed base of the 1.5 GHz grade is in the table below.

@@ -2,20 +2,20 @@ name,figure,value
 baroda_cei,bench_first_coef_cycles,1175
 baroda_cei,bench_lanes,1
 baroda_cei,bench_set_cycles,3221
-baroda_cei,cell_area_um2,12710
+baroda_cei,cell_area_um2,12555.6
 baroda_cei,core_area_um2,35290.6
 baroda_cei,die_area_um2,37035.5
 baroda_cei,excepted_endpoints,8
 baroda_cei,exceptions,8
-baroda_cei,hold_slack_ns,0.008365
+baroda_cei,hold_slack_ns,0.011175
 baroda_cei,max_delays_ns,2.14286
 baroda_cei,period_ns,0.714286
-baroda_cei,power_mw,111.259
+baroda_cei,power_mw,108.207
 baroda_cei,set_cycles_over_bound,-77
-baroda_cei,setup_slack_ns,0.01754
-baroda_cei,synth_cells,80750
-baroda_cei,timed_endpoints,52332
-baroda_cei,wire_length_um,551640
+baroda_cei,setup_slack_ns,0.017008
+baroda_cei,synth_cells,76473
+baroda_cei,timed_endpoints,52816
+baroda_cei,wire_length_um,522793
 baroda_cei_1500,bench_first_coef_cycles,1175
 baroda_cei_1500,bench_lanes,1
 baroda_cei_1500,bench_set_cycles,3221
@@ -54,18 +54,18 @@ baroda_cei_1500_eco,wire_length_um,546836
 baroda_cei_eco,bench_first_coef_cycles,1175
 baroda_cei_eco,bench_lanes,1
 baroda_cei_eco,bench_set_cycles,3221
-baroda_cei_eco,cell_area_um2,12710
+baroda_cei_eco,cell_area_um2,12555.6
 baroda_cei_eco,cells_added_moved,0
 baroda_cei_eco,core_area_um2,35290.6
 baroda_cei_eco,die_area_um2,37035.5
 baroda_cei_eco,excepted_endpoints,8
 baroda_cei_eco,exceptions,8
-baroda_cei_eco,hold_slack_ns,0.008365
+baroda_cei_eco,hold_slack_ns,0.011177
 baroda_cei_eco,max_delays_ns,2.14286
 baroda_cei_eco,period_ns,0.714286
-baroda_cei_eco,power_mw,111.262
+baroda_cei_eco,power_mw,108.208
 baroda_cei_eco,set_cycles_over_bound,-77
-baroda_cei_eco,setup_slack_ns,0.01754
-baroda_cei_eco,synth_cells,80248
-baroda_cei_eco,timed_endpoints,52336
-baroda_cei_eco,wire_length_um,552049
+baroda_cei_eco,setup_slack_ns,0.017011
+baroda_cei_eco,synth_cells,77046
+baroda_cei_eco,timed_endpoints,52820
+baroda_cei_eco,wire_length_um,523372

@@ -76,6 +76,11 @@ Hand-off views
      - ``baroda_cei_spares.txt``
      - each spare's instance, type, cluster, position in um, clock and clock net, and
        whether the revision uses it
+   * - spare registers, ECO revision only
+     - ``baroda_cei_spare_registers.txt``
+     - each spare flip-flop that the ECO put to use and the register of the patched RTL
+       that it holds, for equivalence and debug by register name, since the flop keeps
+       its spare name
 
 The corners are those of the ASAP7 libraries. Sign-off times the block at the slow and
 fast corners only, so the typical view has no sign-off behind it. The base revision is
@@ -258,6 +263,17 @@ SRAMs with the flip-flops and times the pin with the 5% late derate and a
 ``BUFx2_ASAP7_75t_R`` driver as sign-off does, gives a mean late arrival at the slow corner
 of 315.3 ps on ``clk`` (skew 22.3 ps) and 321.3 ps on ``aclk`` (skew 6.3 ps) for run
 spare-2.
+
+Clocks in release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3, now in main and not yet released, gates the clocks of enabled registers and
+rebuilds the trees, so the insertion delays change. On the closed 1.4 GHz base of commit
+fdea999, sign-off's mean clock arrival (midway between early and late, 5% OCV) is 297.8,
+219.2 and 174.0 ps on ``clk`` and 303.0, 225.2 and 179.6 ps on ``aclk`` at the slow,
+typical and fast corners, against 295.0, 217.7 and 173.6 ps on ``clk`` in release 1.2. The
+port budgets keep counting from the mean arrival, so a chip tree balanced to these figures
+meets them. The hand-off views and their Liberty check are remade at the release.
 
 Resets
 ------

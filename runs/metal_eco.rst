@@ -271,13 +271,24 @@ base's worst. Its hold worst paths are the base's, and its netlist is equivalent
 patched RTL. The stage also finds every change point and passes its own checks on
 release 1.2's bases of both grades, where it was run without routing.
 
+Closed gated bases
+------------------
+
+The same stage then ran on the closed gated bases of commit fdea999 (run gate-2), whose
+synthesis is that of gated-4 and whose placement, tree and repairs are new. At 1.4 GHz it
+took 21 spares (two of them flops) and rerouted 48 nets, with setup +11.3 ps and hold
++11.4 ps by its own extraction before and after. Sign-off then passed the ECO revision
+(SIGNOFF PASS, 29 checks) with setup +17.0 ps at SS and hold +11.2 ps at FF, 0 cells
+added, removed, resized or moved, and the frozen check passing with ``base_layers`` kept.
+None of the ten worst setup or hold endpoints has its worst path through a patch gate.
+
 What was not checked
 --------------------
 
 The patch's function rests on the equivalence proofs, the stage's own evaluation of every
-edited next state and the ECO bench runs. The ECO bench runs, the scan check and a whole
-sign-off were not run on the gated bases, and sign-off's slack check was not run on them
-either: their timing is the stage's and the route check's. The frozen check was not run
+edited next state and the ECO bench runs. On the first gated bases (gated-1 to gated-4) the ECO
+bench runs, the scan check and a whole sign-off were not run; on the closed 1.4 GHz base
+of gate-2 the whole sign-off, equivalence and the scan check passed. The frozen check was not run
 on the second 1.4 GHz base, since no sign-off configuration reads that build. The stage's
 fallback, which builds the clear enable and the clear mask terms from spares where no base
 net carries them, was exercised only by a run that hid the base nets; no base needed it.

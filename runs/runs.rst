@@ -147,6 +147,31 @@ counts cells, taps and macros over the core.
      - 0
      - as spare-2 and metal-7
      - ``release.rst``
+   * - gate-1
+     - route, sign-off slack, power and clocks (FAIL electrical and port buffers in a
+       later whole run)
+     - +17.5 ps, SS, sign-off
+     - +7.2 ps, FF, sign-off
+     - 0 between macros
+     - 0
+     - 85,814 placed, 76,473 synthesized with 243 clock gates
+     - ``power_recovery.rst``
+   * - weight-1, weight-0.3, reserve, flop-size, clusters
+     - route, sign-off power, each dropped
+     - +12.2 to +15.1 ps, layout tool
+     - +4.9 to +9.0 ps, layout tool
+     - 0 between macros
+     - 0
+     - 84,651 to 89,211 placed
+     - ``power_recovery.rst``
+   * - gate-2
+     - GDS, full sign-off of base and ECO, SIGNOFF PASS (commit fdea999)
+     - +17.0 ps, SS, sign-off
+     - +11.2 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 49.6%
+     - 0
+     - 86,638 placed, 12,556 um2; ECO 0 added, 21 spares
+     - ``power_recovery.rst``, ``metal_eco.rst``
 
 1.5 GHz grade
 -------------

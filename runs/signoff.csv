@@ -19,20 +19,20 @@ baroda_cei,wire_length_um,522793
 baroda_cei_1500,bench_first_coef_cycles,1175
 baroda_cei_1500,bench_lanes,1
 baroda_cei_1500,bench_set_cycles,3221
-baroda_cei_1500,cell_area_um2,12983.7
+baroda_cei_1500,cell_area_um2,12773
 baroda_cei_1500,core_area_um2,35290.6
 baroda_cei_1500,die_area_um2,37035.5
 baroda_cei_1500,excepted_endpoints,8
 baroda_cei_1500,exceptions,8
-baroda_cei_1500,hold_slack_ns,0.003229
+baroda_cei_1500,hold_slack_ns,0.010321
 baroda_cei_1500,max_delays_ns,2
 baroda_cei_1500,period_ns,0.666667
-baroda_cei_1500,power_mw,120.195
+baroda_cei_1500,power_mw,115.839
 baroda_cei_1500,set_cycles_over_bound,-77
-baroda_cei_1500,setup_slack_ns,0.014605
-baroda_cei_1500,synth_cells,82264
-baroda_cei_1500,timed_endpoints,52340
-baroda_cei_1500,wire_length_um,546302
+baroda_cei_1500,setup_slack_ns,0.010197
+baroda_cei_1500,synth_cells,78819
+baroda_cei_1500,timed_endpoints,52808
+baroda_cei_1500,wire_length_um,525438
 baroda_cei_1500_eco,bench_first_coef_cycles,1175
 baroda_cei_1500_eco,bench_lanes,1
 baroda_cei_1500_eco,bench_set_cycles,3221

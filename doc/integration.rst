@@ -271,7 +271,8 @@ Release 1.3, now in main and not yet released, gates the clocks of enabled regis
 rebuilds the trees, so the insertion delays change. On the closed 1.4 GHz base of commit
 fdea999, sign-off's mean clock arrival (midway between early and late, 5% OCV) is 297.8,
 219.2 and 174.0 ps on ``clk`` and 303.0, 225.2 and 179.6 ps on ``aclk`` at the slow,
-typical and fast corners, against 295.0, 217.7 and 173.6 ps on ``clk`` in release 1.2. The
+typical and fast corners, against 295.0, 217.7 and 173.6 ps on ``clk`` in release 1.2. On the closed 1.5 GHz base
+it is 291.1, 214.4 and 170.9 ps on ``clk`` and 296.0, 217.9 and 171.9 ps on ``aclk``. The
 port budgets keep counting from the mean arrival, so a chip tree balanced to these figures
 meets them. The hand-off views and their Liberty check are remade at the release.
 
@@ -402,6 +403,39 @@ latest sign-off run. The figures given are those of run spare-2 (release 1.2).
 
 On the testbench workload sign-off computes 111.3 mW for one instance (run spare-2). The
 SRAMs' part of it rests on the kit's abstract macro model and is an estimate.
+
+With the clock gates of release 1.3 (main, commit fdea999, not yet released) the block
+draws less on the same workload. Sign-off's figures, with the standard cells broken down by
+``make power-breakdown``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, mW
+     - 1.4 GHz
+     - 1.5 GHz
+   * - sign-off power on the workload
+     - 108.2
+     - 115.8
+   * - macros (Liberty and the figure sign-off adds)
+     - 71.0
+     - 75.9
+   * - standard cells
+     - 37.2
+     - 39.9
+   * - of which flip-flops
+     - 15.7
+     - 17.2
+   * - of which clock tree and gates
+     - 7.6
+     - 7.3
+   * - of which logic
+     - 11.4
+     - 11.9
+   * - of which repair cells
+     - 2.6
+     - 3.4
+
 
 Scan
 ----

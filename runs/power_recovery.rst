@@ -280,8 +280,9 @@ Sharper clock edges at the registers (``-max_sink_slew 30``) also met the skew s
 Result
 ------
 
-The target is missed in both grades. The lowest figure that passes every check is the
-closed base of each grade: 37.23 mW at 1.4 GHz, 7.6% below release 1.2's 40.29 mW. Gate-1
+The target is missed in both grades. The lowest figure that passes every sign-off check is
+the closed base of each grade: 37.23 mW at 1.4 GHz, 7.6% below release 1.2's 40.29 mW, and
+39.91 mW at 1.5 GHz, 9.9% below 44.27 mW. Gate-1
 read 36.45 mW (9.5% below) before it was closed, and every attempt after gating moved
 standard-cell power by less than 0.5 mW, about the spread between two layouts of one
 netlist. What limits it is the pipeline registers: 8,058 flops of the lane, the fit and
@@ -329,4 +330,46 @@ those pipelines when no bin or pass is in them, which is outside this release.
      - 88,974
      - 86,638
 
-The closed base of the 1.5 GHz grade is in the table below.
+The 1.5 GHz grade was closed with the same flow. Its closed base reads 39.91 mW of
+standard-cell power on the workload, 9.9% below release 1.2's 44.27 mW, with sign-off
+setup +10.2 ps at SS and hold +10.3 ps at FF.
+
+.. list-table:: Closed base of 1.5 GHz against release 1.2, mW
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.2
+     - Closed base
+   * - tree buffers and aclk match buffers
+     - 7.685
+     - 6.608
+   * - clock gates, RTL and inferred
+     - 0.067
+     - 0.690
+   * - flip-flops, functional and spare
+     - 20.639
+     - 17.220
+   * - logic
+     - 12.356
+     - 11.939
+   * - port buffers
+     - 0.096
+     - 0.094
+   * - setup repair
+     - 3.091
+     - 2.633
+   * - hold repair
+     - 0.254
+     - 0.688
+   * - slew and load repair, spares, ties
+     - 0.086
+     - 0.034
+   * - standard cells
+     - 44.274
+     - 39.908
+   * - sign-off power on the workload
+     - 120.195
+     - 115.839
+   * - placed cells
+     - 91,320
+     - 90,206

@@ -281,6 +281,10 @@ took 21 spares (two of them flops) and rerouted 48 nets, with setup +11.3 ps and
 (SIGNOFF PASS, 29 checks) with setup +17.0 ps at SS and hold +11.2 ps at FF, 0 cells
 added, removed, resized or moved, and the frozen check passing with ``base_layers`` kept.
 None of the ten worst setup or hold endpoints has its worst path through a patch gate.
+At 1.5 GHz it took 23 spares (two of them flops) and rerouted 51 nets, with setup +5.8 ps
+and hold +10.4 ps by its own extraction before and after, and sign-off passed the ECO
+revision (SIGNOFF PASS, 29 checks) with setup +10.2 ps and hold +10.3 ps, 0 cells added,
+removed, resized or moved.
 
 What was not checked
 --------------------
@@ -288,7 +292,7 @@ What was not checked
 The patch's function rests on the equivalence proofs, the stage's own evaluation of every
 edited next state and the ECO bench runs. On the first gated bases (gated-1 to gated-4) the ECO
 bench runs, the scan check and a whole sign-off were not run; on the closed 1.4 GHz base
-of gate-2 the whole sign-off, equivalence and the scan check passed. The frozen check was not run
+of gate-2 in both grades the whole sign-off, equivalence and the scan check passed. The frozen check was not run
 on the second 1.4 GHz base, since no sign-off configuration reads that build. The stage's
 fallback, which builds the clear enable and the clear mask terms from spares where no base
 net carries them, was exercised only by a run that hid the base nets; no base needed it.

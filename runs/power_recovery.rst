@@ -81,7 +81,46 @@ at 1.4 GHz (63.00 mW added by sign-off, 7.97 mW from Liberty) and 75.92 mW at 1.
      - 91,320
      - 44.274
 
-The lane holds 61% of it (24.5 mW at 1.4 GHz), the fit 23% (9.1 mW). Flip-flops take 46%,
+.. list-table:: Standard-cell power of release 1.2 by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - 1.4 GHz
+     - 1.5 GHz
+   * - ``u_lane_0``
+     - 24.522
+     - 26.937
+   * - ``u_fit``
+     - 9.082
+     - 9.950
+   * - ``u_coef``
+     - 1.741
+     - 2.124
+   * - ``u_smoother``
+     - 1.289
+     - 1.363
+   * - ``u_ingest``
+     - 0.725
+     - 0.766
+   * - ``u_east``
+     - 0.730
+     - 0.643
+   * - ``u_seq``
+     - 0.422
+     - 0.472
+   * - ``u_axi``
+     - 0.362
+     - 0.398
+   * - SRAM wrappers, reset synchronizers
+     - 0.125
+     - 0.157
+   * - top (shared tree, spares)
+     - 1.292
+     - 1.465
+
+A cell belongs to the unit of the nearest register it feeds, a tree buffer to the unit of
+the registers it clocks, and a buffer shared by several units to the top. The lane holds
+61% of the standard-cell power, the fit 23%. Flip-flops take 46%,
 most of it their clock pins: a flip-flop whose clock runs in every cycle draws 1.0 to
 1.7 uW whatever its data does, and one behind a closed gate almost nothing.
 

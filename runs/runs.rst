@@ -223,6 +223,16 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - 337, 348 and 176 added
      - ``grade_1500_closure.rst``
+   * - gate-2, 1.5 GHz
+     - GDS, full sign-off of base and ECO, SIGNOFF PASS (commit fdea999); the channel
+       target fails on one gcell
+     - +10.2 ps, SS, sign-off
+     - +10.3 ps, FF, sign-off
+     - 1 gcell over the adjusted capacity between the south-east coefficient banks,
+       worst layer M6 at 61.5%
+     - 0
+     - 90,206 placed, 12,773 um2; ECO 0 added, 23 spares
+     - ``power_recovery.rst``, ``metal_eco.rst``
    * - eco-grade-1
      - ECO on grade-1, GDS, full sign-off, SIGNOFF PASS
      - +13.8 ps, SS, sign-off

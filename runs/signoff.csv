@@ -36,21 +36,21 @@ baroda_cei_1500,wire_length_um,525438
 baroda_cei_1500_eco,bench_first_coef_cycles,1175
 baroda_cei_1500_eco,bench_lanes,1
 baroda_cei_1500_eco,bench_set_cycles,3221
-baroda_cei_1500_eco,cell_area_um2,12983.7
+baroda_cei_1500_eco,cell_area_um2,12773
 baroda_cei_1500_eco,cells_added_moved,0
 baroda_cei_1500_eco,core_area_um2,35290.6
 baroda_cei_1500_eco,die_area_um2,37035.5
 baroda_cei_1500_eco,excepted_endpoints,8
 baroda_cei_1500_eco,exceptions,8
-baroda_cei_1500_eco,hold_slack_ns,0.00323
+baroda_cei_1500_eco,hold_slack_ns,0.010321
 baroda_cei_1500_eco,max_delays_ns,2
 baroda_cei_1500_eco,period_ns,0.666667
-baroda_cei_1500_eco,power_mw,120.197
+baroda_cei_1500_eco,power_mw,115.84
 baroda_cei_1500_eco,set_cycles_over_bound,-77
-baroda_cei_1500_eco,setup_slack_ns,0.012137
-baroda_cei_1500_eco,synth_cells,81686
-baroda_cei_1500_eco,timed_endpoints,52344
-baroda_cei_1500_eco,wire_length_um,546836
+baroda_cei_1500_eco,setup_slack_ns,0.01018
+baroda_cei_1500_eco,synth_cells,77433
+baroda_cei_1500_eco,timed_endpoints,52812
+baroda_cei_1500_eco,wire_length_um,525941
 baroda_cei_eco,bench_first_coef_cycles,1175
 baroda_cei_eco,bench_lanes,1
 baroda_cei_eco,bench_set_cycles,3221

@@ -322,6 +322,14 @@ six netlists and DEFs. On the first machine, commit 1885320 itself had passed ``
 in 32 minutes 28 seconds beside its first release run; that machine's logs were lost with
 it.
 
+From commit ad47292 (the gated bases of both grades, with the clock skew stop, the power
+check and its breakdown in ``make ci``), ``.ci/run`` from a clean clone with an empty home
+folder passed in 30 minutes 39 seconds (1,839 s): the skew stop failed on its 5 ps limit as
+it must, the routed checks passed with slew and load, equivalence with the gating hints
+and the scan shift test passed, the breakdown failed on all thirteen bad copies of the
+power run and passed the good one, both ECO revisions passed their frozen checks and
+equivalence, and the six netlists and DEFs matched ``runs/layout.sha256``.
+
 From commit 8756948 (release 1.1, with the 1.5 GHz grade in ``make ci``), ``.ci/run`` from
 a clean clone with an empty home folder passed in 29 minutes 13 seconds, beside the
 release run's ``make signoff``: both 1.4 GHz revisions as before, the release match, and

@@ -274,7 +274,57 @@ fdea999, sign-off's mean clock arrival (midway between early and late, 5% OCV) i
 typical and fast corners, against 295.0, 217.7 and 173.6 ps on ``clk`` in release 1.2. On the closed 1.5 GHz base
 it is 291.1, 214.4 and 170.9 ps on ``clk`` and 296.0, 217.9 and 171.9 ps on ``aclk``. The
 port budgets keep counting from the mean arrival, so a chip tree balanced to these figures
-meets them. The hand-off views and their Liberty check are remade at the release.
+meets them. Measured as in the table above, from the clock pin without a driver, on the
+views that ``make handoff`` wrote from those bases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, corner
+     - ``clk`` mean, early / late (ps)
+     - ``clk`` range (ps)
+     - ``aclk`` mean, early / late (ps)
+     - ``aclk`` range (ps)
+   * - 1.4 GHz, slow
+     - 281.1 / 294.1
+     - 269.3 to 308.2
+     - 292.9 / 299.9
+     - 290.9 to 302.4
+   * - 1.4 GHz, typical
+     - 207.9 / 216.7
+     - 197.5 to 228.0
+     - 218.0 / 223.0
+     - 216.0 to 225.4
+   * - 1.4 GHz, fast
+     - 165.7 / 172.1
+     - 155.3 to 181.7
+     - 174.3 / 178.0
+     - 171.9 to 180.5
+   * - 1.5 GHz, slow
+     - 273.4 / 285.6
+     - 261.4 to 297.1
+     - 286.9 / 294.2
+     - 283.8 to 296.8
+   * - 1.5 GHz, typical
+     - 202.3 / 210.6
+     - 191.9 to 220.7
+     - 211.7 / 216.5
+     - 208.7 to 219.0
+   * - 1.5 GHz, fast
+     - 161.9 / 168.0
+     - 151.7 to 178.8
+     - 167.6 / 171.1
+     - 164.6 to 173.5
+
+With the 5% derate on the instance, those views matched flat timing of the routed netlist
+within 0.5 ps at 1.4 GHz and 0.8 ps at 1.5 GHz, at the six ports compared at all three
+corners (``make handoff-liberty``). Read with the netlist and the SPEF, the functional
+constraints gave +11.5 ps of setup at the slow corner and +11.4 ps of hold at the fast
+corner at 1.4 GHz, and +6.0 and +10.4 ps at 1.5 GHz. The ECO revision's views carry
+``baroda_cei_spare_registers.txt``, which pairs ``spare_38_flop_clk1`` with
+``u_seq.errors[5]`` and ``spare_38_flop_aclk0`` with ``u_axi.clear_mask[5]`` at 1.4 GHz,
+and ``spare_33_flop_clk0`` and ``spare_33_flop_aclk1`` with the same registers at
+1.5 GHz. The views are remade from the release's own layouts at release 1.3.
 
 Resets
 ------

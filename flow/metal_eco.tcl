@@ -980,6 +980,10 @@ dict for {name flag} $touched {
   }
 }
 puts "metal eco: [dict size $touched] nets touched, $destroyed wires taken up"
+# The router writes its congestion report only when a gcell overflowed, so the report is
+# emptied first: a report left by an earlier run of the stage would otherwise be read as
+# this route's.
+close [open $build/metal_eco_congestion.rpt w]
 global_route -end_incremental -congestion_report_file $build/metal_eco_congestion.rpt
 detailed_route -output_drc $build/metal_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]

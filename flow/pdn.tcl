@@ -120,8 +120,53 @@ proc wide_via {cut_layer m9_width} {
   return $wide
 }
 
+# Find each SRAM's pin edge
+# Every signal pin of an SRAM lies on one vertical edge, the one that faces its channel.
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  if {$west && $east} {
+    error "pdn: [$inst getName] has signal pins on both vertical edges"
+  }
+  set edge [expr {$west ? [$box xMin] : [$box xMax]}]
+  lappend pin_edges [list $edge [$box yMin] [$box yMax]]
+}
+
+# Keep the SRAM stacks out of a strip along each pin edge
+# Over an SRAM, which blocks M1 to M4, M6 is the only horizontal layer, and a stack from
+# the SRAM's M4 supply pins to M9 takes M6 tracks where it lands. The data nets that feed
+# one bit to four banks in a row cross the banks on M6 at the height of their pins and step
+# down to M4 at each pin edge, so a column of stacks on the strap nearest that edge left
+# the channel's edge gcells one track over the global router's adjusted capacity at the
+# 1.5 GHz grade (route stage, release 1.3 work). The stacks on the other straps feed the
+# supply pins, which run across the whole SRAM on M4.
+set pin_edge_strip [expr {round(1.5 * $dbu)}]
+proc near_pin_edge {x y} {
+  global pin_edges pin_edge_strip
+  foreach edge $pin_edges {
+    lassign $edge edge_x y0 y1
+    if {$y > $y0 && $y < $y1 && abs($x - $edge_x) < $pin_edge_strip} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set wide_stacks 0
 set single_stacks 0
+set edge_stacks 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
 
@@ -159,8 +204,22 @@ foreach name {VDD VSS} {
   # Rebuild each full stack from M4 to M9 where three cuts fit under the strap
   set reach [expr {($stack_columns - 1) * $stack_pitch / 2 + 20}]
   dict for {place parts} $stacks {
-    if {![dict exists $parts V4] || ![dict exists $parts V8] || ![dict exists $parts M9_box]} continue
     lassign $place x y
+    if {[near_pin_edge $x $y]} {
+      foreach layer {V4 V5 V6 V7 V8} {
+        if {[dict exists $parts $layer]} {
+          odb::dbSBox_destroy [dict get $parts $layer]
+        }
+      }
+      if {[dict exists $patches $place]} {
+        foreach patch [dict get $patches $place] {
+          odb::dbSBox_destroy $patch
+        }
+      }
+      incr edge_stacks
+      continue
+    }
+    if {![dict exists $parts V4] || ![dict exists $parts V8] || ![dict exists $parts M9_box]} continue
     lassign [dict get $parts M9_box] strap_x0 strap_x1
     if {$x - $reach < $strap_x0 || $x + $reach > $strap_x1 || ![in_macro [expr {$x - $reach}] $y] || ![in_macro [expr {$x + $reach}] $y]} {
       incr single_stacks
@@ -182,7 +241,7 @@ foreach name {VDD VSS} {
     incr wide_stacks
   }
 }
-puts "pdn: $wide_stacks SRAM stacks with three cuts, $single_stacks left with one"
+puts "pdn: $wide_stacks SRAM stacks with three cuts, $single_stacks left with one, $edge_stacks taken out along pin edges"
 
 # Draw M8 across the core by script
 # pdngen drops every rail-to-M9 stack within about 0.5 um of an M8 strap of either net.

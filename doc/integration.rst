@@ -268,14 +268,15 @@ Clocks in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3, now in main and not yet released, gates the clocks of enabled registers and
-rebuilds the trees, so the insertion delays change. On the closed 1.4 GHz base of commit
-fdea999, sign-off's mean clock arrival (midway between early and late, 5% OCV) is 297.8,
-219.2 and 174.0 ps on ``clk`` and 303.0, 225.2 and 179.6 ps on ``aclk`` at the slow,
-typical and fast corners, against 295.0, 217.7 and 173.6 ps on ``clk`` in release 1.2. On the closed 1.5 GHz base
-it is 291.1, 214.4 and 170.9 ps on ``clk`` and 296.0, 217.9 and 171.9 ps on ``aclk``. The
-port budgets keep counting from the mean arrival, so a chip tree balanced to these figures
-meets them. Measured as in the table above, from the clock pin without a driver, on the
-views that ``make handoff`` wrote from those bases:
+rebuilds the trees, so the insertion delays change. The figures below come from the bases
+of run edge-1 (commit 3dfd6bf), measured as in the table above, from the clock pin without
+a driver, on the views that ``make handoff`` wrote from them. On ``clk`` they are 10 to
+8 ps (slow) and 5 to 4 ps (fast) earlier than release 1.2's at 1.4 GHz. In sign-off, with the
+pin driven and the 5% derate, the mean arrival at the port registers is 282.4, 209.3 and
+167.7 ps on ``clk`` and 285.4, 212.1 and 169.0 ps on ``aclk`` at the slow, typical and fast
+corners at 1.4 GHz, and 289.5, 213.0 and 169.7 ps on ``clk`` and 298.4, 220.4 and
+174.9 ps on ``aclk`` at 1.5 GHz. The port budgets keep counting from the mean arrival, so a
+chip tree balanced to these figures meets them.
 
 .. list-table::
    :header-rows: 1
@@ -286,41 +287,41 @@ views that ``make handoff`` wrote from those bases:
      - ``aclk`` mean, early / late (ps)
      - ``aclk`` range (ps)
    * - 1.4 GHz, slow
-     - 281.1 / 294.1
-     - 269.3 to 308.2
-     - 292.9 / 299.9
-     - 290.9 to 302.4
+     - 265.4 / 278.1
+     - 254.4 to 293.3
+     - 275.4 / 282.1
+     - 272.3 to 284.3
    * - 1.4 GHz, typical
-     - 207.9 / 216.7
-     - 197.5 to 228.0
-     - 218.0 / 223.0
-     - 216.0 to 225.4
+     - 197.6 / 206.3
+     - 190.1 to 216.8
+     - 205.0 / 209.6
+     - 202.1 to 211.9
    * - 1.4 GHz, fast
-     - 165.7 / 172.1
-     - 155.3 to 181.7
-     - 174.3 / 178.0
-     - 171.9 to 180.5
+     - 159.0 / 165.4
+     - 152.0 to 174.6
+     - 163.9 / 167.4
+     - 160.5 to 169.7
    * - 1.5 GHz, slow
-     - 273.4 / 285.6
-     - 261.4 to 297.1
-     - 286.9 / 294.2
-     - 283.8 to 296.8
+     - 271.9 / 284.2
+     - 261.7 to 298.3
+     - 288.7 / 295.8
+     - 283.7 to 299.0
    * - 1.5 GHz, typical
-     - 202.3 / 210.6
-     - 191.9 to 220.7
-     - 211.7 / 216.5
-     - 208.7 to 219.0
+     - 201.0 / 209.4
+     - 193.4 to 219.8
+     - 213.7 / 218.5
+     - 210.0 to 221.1
    * - 1.5 GHz, fast
-     - 161.9 / 168.0
-     - 151.7 to 178.8
-     - 167.6 / 171.1
-     - 164.6 to 173.5
+     - 160.7 / 166.9
+     - 153.0 to 175.8
+     - 170.3 / 173.7
+     - 167.2 to 176.0
 
 With the 5% derate on the instance, those views matched flat timing of the routed netlist
-within 0.5 ps at 1.4 GHz and 0.8 ps at 1.5 GHz, at the six ports compared at all three
+within 0.5 ps at 1.4 GHz and 0.7 ps at 1.5 GHz, at the six ports compared at all three
 corners (``make handoff-liberty``). Read with the netlist and the SPEF, the functional
-constraints gave +11.5 ps of setup at the slow corner and +11.4 ps of hold at the fast
-corner at 1.4 GHz, and +6.0 and +10.4 ps at 1.5 GHz. The ECO revision's views carry
+constraints gave +17.6 ps of setup at the slow corner and +11.8 ps of hold at the fast
+corner at 1.4 GHz, and +8.1 and +8.8 ps at 1.5 GHz. The ECO revision's views carry
 ``baroda_cei_spare_registers.txt``, which pairs ``spare_38_flop_clk1`` with
 ``u_seq.errors[5]`` and ``spare_38_flop_aclk0`` with ``u_axi.clear_mask[5]`` at 1.4 GHz,
 and ``spare_33_flop_clk0`` and ``spare_33_flop_aclk1`` with the same registers at
@@ -454,9 +455,9 @@ latest sign-off run. The figures given are those of run spare-2 (release 1.2).
 On the testbench workload sign-off computes 111.3 mW for one instance (run spare-2). The
 SRAMs' part of it rests on the kit's abstract macro model and is an estimate.
 
-With the clock gates of release 1.3 (main, commit fdea999, not yet released) the block
-draws less on the same workload. Sign-off's figures, with the standard cells broken down by
-``make power-breakdown``:
+With the clock gates of release 1.3 (main, run edge-1 of commit 3dfd6bf, not yet
+released) the block draws less on the same workload. Sign-off's figures, with the standard
+cells broken down by ``make power-breakdown``:
 
 .. list-table::
    :header-rows: 1
@@ -465,26 +466,30 @@ draws less on the same workload. Sign-off's figures, with the standard cells bro
      - 1.4 GHz
      - 1.5 GHz
    * - sign-off power on the workload
-     - 108.2
-     - 115.8
+     - 107.8
+     - 115.9
    * - macros (Liberty and the figure sign-off adds)
      - 71.0
      - 75.9
    * - standard cells
-     - 37.2
-     - 39.9
+     - 36.9
+     - 40.0
    * - of which flip-flops
-     - 15.7
-     - 17.2
+     - 15.8
+     - 17.4
    * - of which clock tree and gates
-     - 7.6
+     - 7.1
      - 7.3
    * - of which logic
-     - 11.4
-     - 11.9
+     - 11.2
+     - 12.0
    * - of which repair cells
      - 2.6
-     - 3.4
+     - 3.2
+
+The static IR drop of these layouts is 2.28% (1.4 GHz) and 2.44% (1.5 GHz) at worst, on VSS
+of ``u_coef.u_bank_high_0``, under the 2.5% limit; the SRAM grid leaves the strip along each
+SRAM's pin edge without stacks (runs/channel_use.rst).
 
 
 Scan

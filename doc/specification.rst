@@ -642,8 +642,9 @@ register, its synchronous reset included, so the gate opens for the reset. The l
 moves the gate's test enable, which synthesis ties low, to ``scan_en``, so that scan shift
 clocks every flip-flop. A gate inside the smoother, the fit or a lane stands in series
 behind that unit's gate, and the tree balances the pair: on the routed bases the mean
-arrival of the leaves behind inferred gates is within 1.0 ps of the free leaves' at
-1.4 GHz and within 6.7 ps at 1.5 GHz, at every corner (``make clock-skew``), and the
+arrival of the leaves behind inferred gates is within 2.4 ps of the free leaves' at
+1.4 GHz and within 0.4 ps at 1.5 GHz, at every corner (``make clock-skew`` on the bases of
+run edge-1), and the
 whole range of ``clk`` stays within 30 ps. The gate's enable path is timed to the gate's own clock pin, a subtree ahead
 of its flip-flops, and ``make paths`` reports it as a class of its own.
 

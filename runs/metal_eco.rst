@@ -286,6 +286,17 @@ and hold +10.4 ps by its own extraction before and after, and sign-off passed th
 revision (SIGNOFF PASS, 29 checks) with setup +10.2 ps and hold +10.3 ps, 0 cells added,
 removed, resized or moved.
 
+With the SRAM grid's stacks kept off the pin edges (run edge-1, commit 3dfd6bf), whose
+placement, tree and routes are new again, the stage rebuilt both ECOs unchanged in what it
+does. At 1.4 GHz it took 21 spares (two flops), touched 47 nets and took up 28 wires, with
+setup +17.4 ps and hold +11.8 ps by its own extraction before and after; sign-off passed
+the revision (SIGNOFF PASS, 29 checks) with setup +21.5 ps at SS and hold +11.7 ps at FF,
+0 cells added, removed, resized or moved. At 1.5 GHz it took 23 spares (two flops),
+touched 51 nets and took up 30 wires, with setup +8.1 ps and hold +8.8 ps before and
+after; sign-off passed it (SIGNOFF PASS, 29 checks) with setup +14.4 ps and hold +8.8 ps, 0
+cells added, removed, resized or moved. In both grades none of the ten worst setup or hold
+endpoints has its worst path through the patch, by the stage's own report of each path.
+
 What was not checked
 --------------------
 

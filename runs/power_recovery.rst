@@ -320,95 +320,125 @@ Result
 ------
 
 The target is missed in both grades. The lowest figure that passes every sign-off check is
-the closed base of each grade: 37.23 mW at 1.4 GHz, 7.6% below release 1.2's 40.29 mW, and
-39.91 mW at 1.5 GHz, 9.9% below 44.27 mW. Gate-1
-read 36.45 mW (9.5% below) before it was closed, and every attempt after gating moved
-standard-cell power by less than 0.5 mW, about the spread between two layouts of one
-netlist. What limits it is the pipeline registers: 8,058 flops of the lane, the fit and
-the smoother load in every cycle that their unit's gate is open and draw 12.6 mW in gate-1,
-and the subtrees behind those units' gates 4.4 mW. Less than that needs the RTL to hold
-those pipelines when no bin or pass is in them, which is outside this release.
+that of run edge-1 (commit 3dfd6bf), the closed gated bases with the SRAM grid's stacks
+kept off the pin edges (runs/channel_use.rst): 36.87 mW at 1.4 GHz, 8.5% below release
+1.2's 40.29 mW, and 39.97 mW at 1.5 GHz, 9.7% below 44.27 mW. Run gate-2 (commit fdea999),
+the same flow before the grid change, read 37.23 and 39.91 mW; gate-1 read 36.45 mW (9.5%
+below) before it was closed. Every attempt after gating moved standard-cell power by less
+than 0.5 mW, about the spread between two layouts of one netlist, and edge-1 moved it by
+as much without aiming at power. What limits it is the pipeline registers: 8,058 flops of
+the lane, the fit and the smoother load in every cycle that their unit's gate is open and
+draw 12.6 mW in gate-1, and the subtrees behind those units' gates 4.4 mW. Less than that
+needs the RTL to hold those pipelines when no bin or pass is in them, which is outside this
+release.
+
+Figures are sign-off's power on the workload (``make power-breakdown`` on each whole
+sign-off run), in mW.
 
 .. list-table:: Closed base of 1.4 GHz against release 1.2, mW
    :header-rows: 1
 
    * - Kind
      - Release 1.2
-     - Closed base
+     - gate-2 (commit fdea999)
+     - edge-1 (commit 3dfd6bf)
    * - tree buffers and aclk match buffers
      - 6.978
      - 7.013
+     - 6.574
    * - clock gates, RTL and inferred
      - 0.025
      - 0.544
+     - 0.528
    * - flip-flops, functional and spare
      - 18.719
      - 15.658
+     - 15.836
    * - logic
      - 11.520
      - 11.362
+     - 11.192
    * - port buffers
      - 0.089
+     - 0.088
      - 0.088
    * - setup repair
      - 2.675
      - 2.015
+     - 2.172
    * - hold repair
      - 0.183
      - 0.537
+     - 0.469
    * - slew and load repair, spares, ties
      - 0.101
      - 0.010
+     - 0.009
    * - standard cells
      - 40.290
      - 37.228
+     - 36.869
    * - sign-off power on the workload
      - 111.259
      - 108.207
+     - 107.848
    * - placed cells
      - 88,974
      - 86,638
+     - 86,800
 
-The 1.5 GHz grade was closed with the same flow. Its closed base reads 39.91 mW of
-standard-cell power on the workload, 9.9% below release 1.2's 44.27 mW, with sign-off
-setup +10.2 ps at SS and hold +10.3 ps at FF.
+The 1.5 GHz grade was closed with the same flow. Its edge-1 base reads 39.97 mW of
+standard-cell power on the workload, 9.7% below release 1.2's 44.27 mW, with sign-off
+setup +14.4 ps at SS and hold +8.8 ps at FF (gate-2: 39.91 mW, +10.2 and +10.3 ps).
 
 .. list-table:: Closed base of 1.5 GHz against release 1.2, mW
    :header-rows: 1
 
    * - Kind
      - Release 1.2
-     - Closed base
+     - gate-2 (commit fdea999)
+     - edge-1 (commit 3dfd6bf)
    * - tree buffers and aclk match buffers
      - 7.685
      - 6.608
+     - 6.686
    * - clock gates, RTL and inferred
      - 0.067
      - 0.690
+     - 0.608
    * - flip-flops, functional and spare
      - 20.639
      - 17.220
+     - 17.390
    * - logic
      - 12.356
      - 11.939
+     - 11.982
    * - port buffers
      - 0.096
+     - 0.094
      - 0.094
    * - setup repair
      - 3.091
      - 2.633
+     - 2.624
    * - hold repair
      - 0.254
      - 0.688
+     - 0.553
    * - slew and load repair, spares, ties
      - 0.086
      - 0.034
+     - 0.033
    * - standard cells
      - 44.274
      - 39.908
+     - 39.971
    * - sign-off power on the workload
      - 120.195
      - 115.839
+     - 115.901
    * - placed cells
      - 91,320
      - 90,206
+     - 89,793

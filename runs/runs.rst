@@ -172,6 +172,15 @@ counts cells, taps and macros over the core.
      - 0
      - 86,638 placed, 12,556 um2; ECO 0 added, 21 spares
      - ``power_recovery.rst``, ``metal_eco.rst``
+   * - edge-1
+     - GDS, full sign-off of base and ECO, SIGNOFF PASS (commit 3dfd6bf); SRAM stacks
+       off the pin edges
+     - +21.5 ps, SS, sign-off
+     - +11.7 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 50.7%
+     - 0
+     - 86,800 placed, 12,569 um2; ECO 0 added, 21 spares
+     - ``channel_use.rst``, ``power_recovery.rst``
 
 1.5 GHz grade
 -------------
@@ -233,6 +242,15 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - 90,206 placed, 12,773 um2; ECO 0 added, 23 spares
      - ``power_recovery.rst``, ``metal_eco.rst``
+   * - edge-1, 1.5 GHz
+     - GDS, full sign-off of base and ECO, SIGNOFF PASS (commit 3dfd6bf); SRAM stacks
+       off the pin edges
+     - +14.4 ps, SS, sign-off
+     - +8.8 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 66.7%
+     - 0
+     - 89,793 placed, 12,777 um2; ECO 0 added, 23 spares
+     - ``channel_use.rst``, ``power_recovery.rst``
    * - eco-grade-1
      - ECO on grade-1, GDS, full sign-off, SIGNOFF PASS
      - +13.8 ps, SS, sign-off

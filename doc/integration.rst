@@ -267,7 +267,7 @@ spare-2.
 Clocks in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3, now in main and not yet released, gates the clocks of enabled registers and
+Release 1.3 gates the clocks of enabled registers and
 rebuilds the trees, so the insertion delays change. The figures below come from the bases
 of run edge-1 (commit 3dfd6bf), measured as in the table above, from the clock pin without
 a driver, on the views that ``make handoff`` wrote from them. On ``clk`` they are 10 to
@@ -325,7 +325,8 @@ corner at 1.4 GHz, and +8.1 and +8.8 ps at 1.5 GHz. The ECO revision's views car
 ``baroda_cei_spare_registers.txt``, which pairs ``spare_38_flop_clk1`` with
 ``u_seq.errors[5]`` and ``spare_38_flop_aclk0`` with ``u_axi.clear_mask[5]`` at 1.4 GHz,
 and ``spare_33_flop_clk0`` and ``spare_33_flop_aclk1`` with the same registers at
-1.5 GHz. The views are remade from the release's own layouts at release 1.3.
+1.5 GHz. The views were made from run edge-1's layouts, which the release 1.3 run reproduced byte
+for byte.
 
 Resets
 ------
@@ -455,8 +456,8 @@ latest sign-off run. The figures given are those of run spare-2 (release 1.2).
 On the testbench workload sign-off computes 111.3 mW for one instance (run spare-2). The
 SRAMs' part of it rests on the kit's abstract macro model and is an estimate.
 
-With the clock gates of release 1.3 (main, run edge-1 of commit 3dfd6bf, not yet
-released) the block draws less on the same workload. Sign-off's figures, with the standard
+With the clock gates of release 1.3 (run edge-1 of commit 3dfd6bf, released as commit
+28841e1) the block draws less on the same workload. Sign-off's figures, with the standard
 cells broken down by ``make power-breakdown``:
 
 .. list-table::

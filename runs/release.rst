@@ -267,3 +267,53 @@ run, the same clone's GDS files got more draws: ``--seed`` 2 to 5 on both 1.4 GH
 revisions (231 of the die's 392 windows in all, as for release 1.0.1) and ``--seed`` 2 on
 both 1.5 GHz revisions (139 windows). Every draw passed with 0 violations
 (runs/drc_draws.rst, DRC draws for release 1.2).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 28841e1. Before the run the stale build folders were cleared, and
+the build disk had 95 GB free. The run, from a clean clone of the commit beside the locked
+limits, on 8 threads, started at 11:49 UTC on 24 December:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` (all four configurations, with the project's
+       own checks)
+     - 3,981 s
+     - SIGNOFF PASS for ``baroda_cei`` (28 checks), ``baroda_cei_eco`` (29),
+       ``baroda_cei_1500`` (28) and ``baroda_cei_1500_eco`` (29); equivalence, scan shift
+       through 16 chains, targets and the four-state check pass for all four; the recorded
+       figures unchanged
+   * - ``signoff run signoff/baroda_cei.toml --release``
+     - 786 s
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/baroda_cei_eco.toml --release``
+     - 812 s
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/baroda_cei_1500.toml --release``
+     - 799 s
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/baroda_cei_1500_eco.toml --release``
+     - 747 s
+     - SIGNOFF PASS, 30 checks
+   * - byte check of the synthesized netlists and final DEFs against run edge-1's sums
+     - 
+     - all six equal; recorded as ``runs/release_1.3.sha256``
+
+Sign-off figures of the run: setup at SS +21.5 ps (1.4 GHz) and +14.4 ps (1.5 GHz), hold
+at FF +11.7 and +8.8 ps, the same in each ECO revision; power on the workload 107.8 and
+115.9 mW, of which standard cells 36.87 and 39.97 mW (release 1.2: 40.29 and 44.27 mW);
+static IR drop 2.28% and 2.44%; 86,800 and 89,793 placed cells; both ECO revisions 0 cells
+added, removed, resized or moved, with 21 and 23 spares.
+
+Release 1.2 was rebuilt from commit 1885320 in a clean clone on 8 threads, while the
+edge-1 sign-off ran: ``make route eco-route`` took 195 s and ``make GRADE=1500 route
+eco-route`` 213 s, and ``sha256sum --check runs/release_1.2.sha256`` found all six files
+equal.
+
+Sign-off's own DRC draw of 79 windows per layout passed; no further DRC draws were run on
+the release 1.3 layouts.

@@ -237,7 +237,7 @@ $(FLOW_BUILD)/clocks.txt: $(FLOW_BUILD)/final.def scripts/report_clocks.tcl scri
 # Check the routed layout as CI must
 # Negative slack passes only where signoff/pending lists the timing item.
 route-check: $(FLOW_BUILD)/final.def
-	$(LAYOUT) -log $(FLOW_BUILD)/route_check.log scripts/check_route.tcl > /dev/null; \
+	ROUTE_CHECK_NAME=$(NAME) $(LAYOUT) -log $(FLOW_BUILD)/route_check.log scripts/check_route.tcl > /dev/null; \
 	  status=$$?; grep -E "^route check" $(FLOW_BUILD)/route_check.log; \
 	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $(FLOW_BUILD)/route_check.log; then \
 	    echo "route-check: a constraint matches nothing"; status=1; fi; \

@@ -112,7 +112,7 @@ eco-scan-check: $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt
 
 # Check the routed ECO layout as route-check does the base
 eco-route-check: $(ECO_BUILD)/final.def
-	$(ECO_ENV) $(LAYOUT) -log $(ECO_BUILD)/route_check.log scripts/check_route.tcl > /dev/null; \
+	$(ECO_ENV) ROUTE_CHECK_NAME=$(NAME)_eco $(LAYOUT) -log $(ECO_BUILD)/route_check.log scripts/check_route.tcl > /dev/null; \
 	  status=$$?; grep -E "^route check" $(ECO_BUILD)/route_check.log; \
 	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $(ECO_BUILD)/route_check.log; then \
 	    echo "eco-route-check: a constraint matches nothing"; status=1; fi; \

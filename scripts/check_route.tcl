@@ -5,8 +5,40 @@ read_db $build/final.odb
 puts "route check: reading $build/final.odb"
 set failures 0
 
+# Read the project's listed misses of this check
+# Each line of runs/route_check_misses.txt names a configuration, a check of this script
+# and the reason. A listed check that fails is printed as LISTED and does not fail the run;
+# a listed check that passes fails it, so that the row is taken out.
+set listed [dict create]
+set listed_misses 0
+set configuration $::env(ROUTE_CHECK_NAME)
+if {[file exists runs/route_check_misses.txt]} {
+  set handle [open runs/route_check_misses.txt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    set fields [regexp -inline -all {\S+} $line]
+    if {[llength $fields] < 3} {
+      error "route check: unparsed line in runs/route_check_misses.txt: $line"
+    }
+    if {[lindex $fields 0] eq $configuration} {
+      dict set listed [lindex $fields 1] [join [lrange $fields 2 end]]
+    }
+  }
+  close $handle
+}
+
 proc verdict {name ok detail} {
-  global failures
+  global failures listed
+  if {[dict exists $listed $name]} {
+    if {$ok} {
+      puts "route check: FAIL $name: $detail, but runs/route_check_misses.txt lists it as a miss; take the row out"
+      incr failures
+    } else {
+      puts "route check: LISTED $name: $detail ([dict get $listed $name])"
+      incr ::listed_misses
+    }
+    return
+  }
   if {$ok} {
     puts "route check: pass $name: $detail"
   } else {
@@ -62,6 +94,9 @@ read_spef -corner fast $build/route_check.spef
 source flow/timing.tcl
 # Check slew and load limits on the extracted wires
 set slew_violations [sta::max_slew_violation_count]
+if {$slew_violations} {
+  report_check_types -max_slew -violators -digits 2
+}
 verdict max_slew [expr {$slew_violations == 0}] "$slew_violations pins over their slew limit"
 set load_violations [sta::max_capacitance_violation_count]
 verdict max_capacitance [expr {$load_violations == 0}] "$load_violations pins over their load limit"
@@ -78,4 +113,8 @@ if {$failures} {
   puts "route check: $failures checks failed"
   exit 1
 }
-puts "route check: all checks passed"
+if {$listed_misses} {
+  puts "route check: all checks passed but $listed_misses listed in runs/route_check_misses.txt"
+} else {
+  puts "route check: all checks passed"
+}

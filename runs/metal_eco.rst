@@ -300,6 +300,13 @@ endpoints has its worst path through the patch, by the stage's own report of eac
 What was not checked
 --------------------
 
+The stage times setup and hold after its route but not slew and load. On release 1.3's
+1.5 GHz base it ties ``spare_34_select/B2`` to the net of ``_109607_/Y``, 11.2 um from the
+select, and the project's routed-layout check (``make GRADE=1500 eco-route-check`` in CI)
+reads 326.4 ps on that net's 7 pins against the library's 320 ps at SS. Sign-off's
+electrical check passed the revision in the release run. The miss is listed in
+``runs/route_check_misses.txt`` and stays open; it was found by CI after the release run.
+
 The patch's function rests on the equivalence proofs, the stage's own evaluation of every
 edited next state and the ECO bench runs. On the first gated bases (gated-1 to gated-4) the ECO
 bench runs, the scan check and a whole sign-off were not run; on the closed 1.4 GHz base

@@ -340,6 +340,14 @@ six netlists and DEFs. On the first machine, commit 1885320 itself had passed ``
 in 32 minutes 28 seconds beside its first release run; that machine's logs were lost with
 it.
 
+From commit 6b77842 (release 1.3's build inputs, with the route check's listed misses),
+``.ci/run`` from a clean clone with an empty home folder passed in 31 minutes 19 seconds
+(1,879 s): the routed checks of both grades and revisions passed, the 1.5 GHz ECO
+revision's slew miss printed as listed, and the six netlists and DEFs matched
+``runs/release_1.3.sha256``. The run before it, of commit 9cc5587, failed on that miss
+(``route check: FAIL max_slew: 7 pins over their slew limit`` in ``make GRADE=1500
+eco-route-check``) after 1,513 s; the miss was found there.
+
 From commit ad47292 (the gated bases of both grades, with the clock skew stop, the power
 check and its breakdown in ``make ci``), ``.ci/run`` from a clean clone with an empty home
 folder passed in 30 minutes 39 seconds (1,839 s): the skew stop failed on its 5 ps limit as

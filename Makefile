@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: hold-gap clock-skew clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade layout-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: stage-activity hold-gap clock-skew clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade layout-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -515,6 +515,12 @@ power-bench:
 # the two runs must give the same counts.
 enable-activity:
 	DESIGN=$(DESIGN) OUT=$(BUILD)/enable_activity BENCH_SIM="$(SIM_BENCH)" sh tests/enable_activity.sh
+
+# Workload run that counts the cycles in which each candidate pipeline stage takes a valid item
+# The estimate of runs/power_recovery.rst joins it with a sign-off run's per-instance power:
+# python3 scripts/stage_estimate.py build/stage_activity/stage_activity.tsv INSTANCES...
+stage-activity:
+	DESIGN=$(DESIGN) OUT=$(BUILD)/stage_activity sh tests/stage_activity.sh
 
 # Show that the monitors fail on broken enable references
 enable-activity-fails:

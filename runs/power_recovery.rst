@@ -442,3 +442,116 @@ setup +14.4 ps at SS and hold +8.8 ps at FF (gate-2: 39.91 mW, +10.2 and +10.3 p
      - 91,320
      - 90,206
      - 89,793
+
+Release 1.4: holding the pipelines
+----------------------------------
+
+Release 1.3 leaves 2.62 mW to the target at 1.4 GHz and 2.34 mW at 1.5 GHz. The estimate
+below was made before the RTL was changed. ``make stage-activity`` runs the workload with a
+counter bound to each candidate stage (``tests/bench/stage_activity.sv``). A counter takes
+the stage's valid item only in cycles in which its unit's gate is open, and fails if a valid
+item ever comes with the gate closed, so no cycle is counted that the unit gate already
+stops. The CORDIC counter adds the input valid of each of its 16 stages once. The share
+below is the stage's valid cycles over the unit gate's open cycles (the fit's gate is open
+in 19,200 of 21,902 cycles, the lane's in 12,594). ``scripts/stage_estimate.py`` joins it with
+release 1.3's per-instance power of the flops that load in every cycle today (run edge-1),
+and takes each group's saving as its power times the share of open cycles without an item.
+
+.. list-table:: Estimate of the saving, from release 1.3's flops, mW
+   :header-rows: 1
+
+   * - Register group
+     - Flops
+     - Valid share of open cycles
+     - Power at 1.4 GHz
+     - Saving at 1.4 GHz
+     - Power at 1.5 GHz
+     - Saving at 1.5 GHz
+   * - fit multiplier products
+     - 384
+     - 24.0%
+     - 0.898
+     - 0.682
+     - 1.011
+     - 0.768
+   * - fit normalize sums
+     - 68
+     - 16.0%
+     - 0.124
+     - 0.104
+     - 0.132
+     - 0.111
+   * - fit determinant and shift
+     - 73
+     - 16.0%
+     - 0.124
+     - 0.104
+     - 0.133
+     - 0.111
+   * - CORDIC input
+     - 41
+     - 16.0%
+     - 0.070
+     - 0.059
+     - 0.076
+     - 0.064
+   * - CORDIC stages (state and turn)
+     - 943
+     - 20.0%
+     - 1.637
+     - 1.310
+     - 1.777
+     - 1.422
+   * - CORDIC tail
+     - 41
+     - 4.0%
+     - 0.071
+     - 0.068
+     - 0.076
+     - 0.073
+   * - fit residual angle
+     - 16
+     - 16.0%
+     - 0.029
+     - 0.025
+     - 0.029
+     - 0.024
+   * - fit correction digits and pairs
+     - 254
+     - 1.6%
+     - 0.386
+     - 0.380
+     - 0.419
+     - 0.412
+   * - lane stages with one item in a bin's two cycles
+     - 349
+     - 48.8%
+     - 0.369
+     - 0.189
+     - 0.404
+     - 0.207
+   * - lane stages with an item in both cycles
+     - 4,019
+     - 97.6%
+     - 7.954
+     - 0.193
+     - 8.841
+     - 0.215
+   * - total
+     - 6,172
+     -
+     - 11.663
+     - 3.114
+     - 12.896
+     - 3.406
+
+The estimate leaves out three things. A gated flop still draws about a tenth of an ungated
+one's power at these shares (release 1.3's gated fit registers drew 0.35 uW against 1.8 uW),
+which takes about 0.3 mW off the saving. Each new inferred gate draws about 2 uW (release
+1.3's 243 gates drew 0.53 mW). The subtrees behind the new gates stop with them, which adds
+to the saving by an amount that depends on where the tree puts the gates. So the fit's
+groups carry the change: the CORDIC alone is 1.3 mW, about half of what each grade needs,
+and the correction, idle in 98% of its open cycles, 0.4 mW. The lane gains little, because
+its multipliers take one half of a bin in each cycle and its product stages hold an item in
+97.6% of its open cycles. The smoother is left out, since its gate is open only while it
+reads (15.3% of cycles) and its 1,713 pipeline flops draw 0.77 mW in all.

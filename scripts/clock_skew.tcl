@@ -79,7 +79,38 @@ proc gate_kind {net} {
   return $kind
 }
 
-# Sum the arrivals of each clock by kind of leaf
+# Count the clock gates in series between the root and a leaf
+array set depth_of_net {}
+proc gate_depth {net} {
+  global depth_of_net
+  set name [$net getName]
+  if {[info exists depth_of_net($name)]} {
+    return $depth_of_net($name)
+  }
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set depth 1
+      set clock_input [$inst findITerm CLK]
+      if {$clock_input ne "NULL" && [$clock_input getNet] ne "NULL"} {
+        set depth [expr {1 + [gate_depth [$clock_input getNet]]}]
+      }
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set depth [gate_depth [$input getNet]]
+        }
+      }
+    }
+  }
+  set depth_of_net($name) $depth
+  return $depth
+}
+
+# Sum the arrivals of each clock by kind of leaf and by depth of gates
 set block [ord::get_db_block]
 set report_path $build/${stage}_skew_$corner.txt
 if {[info exists ::env(SKEW_REPORT)]} {
@@ -90,12 +121,14 @@ set worst 0.0
 foreach clock {clk aclk} {
   set all {}
   array unset arrivals
+  array unset depths
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
     set iterm [$block findITerm [get_full_name $pin]]
     set kind [gate_kind [$iterm getNet]]
     lappend arrivals($kind) $arrival
+    lappend depths([gate_depth [$iterm getNet]]) $arrival
     lappend all $arrival
   }
   if {![llength $all]} {
@@ -113,6 +146,25 @@ foreach clock {clk aclk} {
   }
   puts $report $line
   puts "clock skew: $line"
+
+  # Set each depth of gates in series against the free leaves
+  if {![info exists depths(0)]} {
+    error "clock skew: $clock has no free leaf to set the gated ones against"
+  }
+  set free_values $depths(0)
+  set free_mean [expr {[tcl::mathop::+ {*}$free_values] / [llength $free_values]}]
+  set free_sorted [lsort -real $free_values]
+  foreach depth [lsort -integer [array names depths]] {
+    set values $depths($depth)
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set sorted [lsort -real $values]
+    set line "$clock $corner gates_in_series $depth sinks [llength $values] mean [format %.1f $mean]"
+    append line " range [format %.1f [lindex $sorted 0]]-[format %.1f [lindex $sorted end]]"
+    append line " mean_against_free [format %+.1f [expr {$mean - $free_mean}]]"
+    append line " latest_against_earliest_free [format %.1f [expr {[lindex $sorted end] - [lindex $free_sorted 0]}]]"
+    puts $report $line
+    puts "clock skew: $line"
+  }
   if {$skew > $worst} {
     set worst $skew
   }

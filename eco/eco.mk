@@ -15,7 +15,7 @@ ECO_THREADS := 4
 ECO_SYNTH_THREADS := $(THREADS)
 ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(ECO_THREADS)
 
-.PHONY: eco-frozen-check eco-xcheck eco-power-bench eco-src eco-synth eco-route eco-gds eco-equiv eco-scan-check eco-route-check eco-targets eco-signoff eco-clean
+.PHONY: eco-slew-fails eco-frozen-check eco-xcheck eco-power-bench eco-src eco-synth eco-route eco-gds eco-equiv eco-scan-check eco-route-check eco-targets eco-signoff eco-clean
 
 # Record the content of a stage's inputs
 # The second list is read only: those files are the base revision's, and make must never
@@ -84,7 +84,7 @@ $(ECO_BUILD)/clocks.txt: $(ECO_BUILD)/final.odb scripts/report_clocks.tcl script
 	  || (tail -20 $(ECO_BUILD)/clocks.log; exit 1)
 	@grep -E "^clocks: " $(ECO_BUILD)/clocks.log
 
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt eco-route-check: THREADS := $(ECO_THREADS)
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt eco-route-check eco-slew-fails: THREADS := $(ECO_THREADS)
 
 eco-route: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt
 
@@ -118,6 +118,14 @@ eco-route-check: $(ECO_BUILD)/final.def
 	    echo "eco-route-check: a constraint matches nothing"; status=1; fi; \
 	  python3 scripts/check_slack.py $(ECO_BUILD)/route_slack.txt signoff/pending $(NAME)_eco || status=1; \
 	  exit $$status
+
+# Show that the stage stops on a net over its slew limit
+# ECO_LIMIT_FIX=0 keeps every patch load where the stage tied it. On release 1.3's 1.5 GHz
+# base the clear mask's keep term then leaves its base net at 326.4 ps against 320 ps at SS,
+# so the test needs that grade (make GRADE=1500 eco-slew-fails). It runs in its own folder
+# and takes under a minute.
+eco-slew-fails:
+	ECO_START=$(ECO_START) FLOW_THREADS=$(ECO_THREADS) LAYOUT="$(LAYOUT)" sh tests/eco_slew_fails.sh $(BUILD)/eco_slew_fails
 
 # Check the targets that sign-off does not measure
 # The outline and the floorplan are the base's, so its floorplan log serves.

@@ -84,6 +84,21 @@ proc register {name} {
   return [lindex $found 0]
 }
 
+# Keep the other base nets of a chosen net's function and polarity
+# A load that overloads the chosen net after the route can move to one of these.
+set equivalents [dict create]
+proc keep_equivalents {net entries inverted} {
+  global equivalents
+  set others {}
+  foreach entry $entries {
+    lassign $entry other polarity
+    if {$polarity == $inverted && [$other getName] ne [$net getName]} {
+      lappend others $other
+    }
+  }
+  dict set equivalents [$net getName] $others
+}
+
 # Give the strongest carrier of a register's value (0) or its inverse (1)
 # The inverse is the flop's own QN, since the buffers on QN are mostly hold buffers. The
 # value is the strongest base net that carries it, or a spare inverter where the base has
@@ -100,9 +115,11 @@ proc register_net {name inverted} {
   }
   lassign [register_functions [list value $flop]] mask inputs seeds
   set values [net_values $seeds $mask]
-  set best [strongest_net [nets_with_value $values $mask [dict get $inputs value]] 0]
+  set found [nets_with_value $values $mask [dict get $inputs value]]
+  set best [strongest_net $found 0]
   set size 0
   if {$best ne ""} {
+    keep_equivalents $best $found 0
     set driver [[$best getFirstOutput] getInst]
     regexp {x(\d+)} [[$driver getMaster] getName] -> size
     if {[string match hold* [$driver getName]]} {
@@ -157,6 +174,8 @@ set functions {
 # A spare is free while every input sits on its cluster's low tie.
 set used {}
 set touched [dict create]
+set routed_nets [dict create]
+set moved {}
 proc take_spare {function point} {
   global block used functions
   lassign $point px py
@@ -218,6 +237,7 @@ proc move_pin {iterm net} {
   $iterm connect $net
   $net setDoNotTouch $held
   dict set touched [$net getName] 1
+  lappend ::moved $iterm
 }
 
 # Build a gate from a spare: function, output net name, its input nets in order, placed
@@ -339,6 +359,7 @@ proc term_net {label names expression inverted loads {entries {}}} {
   set net [strongest_net $found $inverted]
   if {$net ne ""} {
     puts "metal eco: $label from base net [$net getName]"
+    keep_equivalents $net $found $inverted
     return $net
   }
   set net [strongest_net $found [expr {!$inverted}]]
@@ -470,6 +491,128 @@ proc or_input {inst pins} {
     set value($pin) [expr {$inverted ? $none : ~$none & $mask}]
   }
   expr {[expr $body] == $direct}
+}
+
+# Route the touched nets again
+# Their old wires go, and the router adds the new ones beside the rest. The router writes
+# its congestion report only when a gcell overflowed, so each route's report is emptied
+# first: a report left by an earlier run of the stage would otherwise be read as this
+# route's. Every route's report is added to the stage's own.
+proc route_touched {label} {
+  global block build touched routed_nets
+  set destroyed 0
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "metal eco: $label, [dict size $touched] nets touched, $destroyed wires taken up"
+  set report $build/metal_eco_congestion_[string map {" " _} $label].rpt
+  close [open $report w]
+  global_route -end_incremental -congestion_report_file $report
+  set input [open $report]
+  set output [open $build/metal_eco_congestion.rpt a]
+  puts -nonewline $output [read $input]
+  close $input
+  close $output
+  detailed_route -output_drc $build/metal_eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "metal eco: $label, detailed route, $violations violations"
+  set routed_nets [dict merge $routed_nets $touched]
+  set touched [dict create]
+  return $violations
+}
+
+# Check slew, load and fanout limits at every pin of the routed nets
+# Each net is reported at both corners on the extracted wires last read, base sinks
+# included, since a patch load on a base net slows every pin of it. The report must list
+# every pin for slew and every driver for load, or the check stops. A tie cell's output
+# has no load limit in the library and never switches, so it is not counted as a driver.
+# The library and the constraints set no fanout limit on this block, so a fanout section
+# is required only where one exists. The pins over a limit are given worst first, as
+# {net pin check value limit corner slack}.
+proc check_limits {label} {
+  global block build routed_nets
+  set name [string map {" " _} $label]
+  set record [open $build/metal_eco_limits_$name.rpt w]
+  set scratch $build/metal_eco_limits_net.rpt
+  set fanout_limited [expr {[sta::max_fanout_check_limit] < 1e29}]
+  set over {}
+  foreach corner {slow fast} {
+    set worst [dict create]
+    set pins 0
+    foreach net_name [lsort [dict keys $routed_nets]] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "metal eco: routed net $net_name is no longer in the layout"
+      }
+      set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      set drivers [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          incr drivers
+        }
+      }
+      report_check_types -max_slew -max_capacitance -max_fanout -net $net_name -corner $corner \
+        -max_count $count -digits 2 > $scratch
+      set handle [open $scratch]
+      set text [read $handle]
+      close $handle
+      puts $record "net $net_name, corner $corner, $count pins\n$text"
+
+      # Read the rows of each section
+      set rows [dict create slew 0 capacitance 0 fanout 0]
+      set check ""
+      foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "Pin *" $line] || [regexp {^-+$} $line]} continue
+        if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} continue
+        set fields [regexp -inline -all {\S+} $line]
+        if {$check eq "" || [llength $fields] != 5 || [lindex $fields 4] ni {(MET) (VIOLATED)}} {
+          error "metal eco: unparsed line in the limit report of $net_name at $corner: $line"
+        }
+        lassign $fields pin limit value slack status
+        dict incr rows $check
+        if {![dict exists $worst $check] || $slack < [lindex [dict get $worst $check] 0]} {
+          dict set worst $check [list $slack $value $limit $pin $net_name]
+        }
+        if {$status eq "(VIOLATED)"} {
+          set unit [dict get {slew " ps" capacitance " fF" fanout ""} $check]
+          lappend over [list $net_name $pin $check $value$unit $limit$unit $corner $slack]
+        }
+      }
+      if {[dict get $rows slew] != $count} {
+        error "metal eco: the slew report of $net_name at $corner lists [dict get $rows slew] of its $count pins"
+      }
+      if {[dict get $rows capacitance] != $drivers} {
+        error "metal eco: the load report of $net_name at $corner lists [dict get $rows capacitance] of its $drivers drivers"
+      }
+      if {$fanout_limited && [dict get $rows fanout] != $drivers} {
+        error "metal eco: the fanout report of $net_name at $corner lists [dict get $rows fanout] of its $drivers drivers"
+      }
+      incr pins $count
+    }
+    set summary "metal eco: $label, limits at $corner, [dict size $routed_nets] nets, $pins pins"
+    foreach {check unit} {slew { ps} capacitance { fF} fanout {}} {
+      if {[dict exists $worst $check]} {
+        lassign [dict get $worst $check] slack value limit pin net_name
+        append summary ", worst $check $value$unit of $limit$unit at $pin ($net_name)"
+      }
+    }
+    if {!$fanout_limited} {
+      append summary ", no fanout limit set"
+    }
+    puts $summary
+  }
+  close $record
+  set over [lsort -real -index 6 $over]
+  foreach entry $over {
+    lassign $entry net_name pin check value limit corner
+    puts "metal eco: $label, $net_name over its $check limit at $pin, $value against $limit at $corner"
+  }
+  return $over
 }
 
 # Time the base
@@ -716,6 +859,7 @@ proc valid_high_net {net loads {owners {}}} {
   foreach inverted {0 1} {
     set base [strongest_net $found $inverted]
     if {$base ne ""} {
+      keep_equivalents $base $found $inverted
       puts "metal eco: last_fresh takes base net [$base getName] for [$net getName] with coef_valid high"
       return [set valid_high_cache($name) [list $base $inverted]]
     }
@@ -969,30 +1113,92 @@ if {$word_inverse != $expected} {
 }
 puts "metal eco: checked the register word, [$meeting getName] takes the nine terms and status select & errors\[5\]"
 
-# Route the changed nets again
-# Their old wires go, and the router adds the new ones beside the rest.
-set destroyed 0
-dict for {name flag} $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "metal eco: [dict size $touched] nets touched, $destroyed wires taken up"
-# The router writes its congestion report only when a gcell overflowed, so the report is
-# emptied first: a report left by an earlier run of the stage would otherwise be read as
-# this route's.
+# Route the changed nets again, into an empty congestion report
 close [open $build/metal_eco_congestion.rpt w]
-global_route -end_incremental -congestion_report_file $build/metal_eco_congestion.rpt
-detailed_route -output_drc $build/metal_eco_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts "metal eco: detailed route, $violations violations"
+set violations [route_touched route]
+lassign [time_extracted routed] setup hold
+
+# Check slew and load on the routed nets, and relieve the nets over a limit
+# A patch load on a net over a limit moves to the nearest base net of the same function
+# whose driver is nearer the load than its own, or else behind the free spare buffer
+# nearest the driver, and the nets are routed and checked again. ECO_LIMIT_FIX=0 leaves
+# the nets as routed, so that the check can be seen to stop the stage.
+set limit_fix [expr {![info exists ::env(ECO_LIMIT_FIX)] || $::env(ECO_LIMIT_FIX)}]
+set over_limit [check_limits routed]
+set round 0
+while {[llength $over_limit] && $limit_fix && $round < 3} {
+  incr round
+  global_route -start_incremental
+  foreach name [lsort -unique [lmap entry $over_limit {lindex $entry 0}]] {
+    # Find the loads that the patch put on the net
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set taps {}
+    foreach iterm [lsort -unique $moved] {
+      if {[$iterm getNet] eq $net && [$iterm isInputSignal]} {
+        lappend taps $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![llength $taps]} {
+      puts "metal eco: $name carries no patch load that could move"
+      continue
+    }
+
+    # Move each load to a base net of the same function with a nearer driver
+    set others [expr {[dict exists $equivalents $name] ? [dict get $equivalents $name] : {}}]
+    lassign [middle [list [$driver getInst]]] driver_x driver_y
+    set buffered {}
+    foreach iterm $taps {
+      set tap "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign [middle [list [$iterm getInst]]] tap_x tap_y
+      set reach [expr {hypot($driver_x - $tap_x, $driver_y - $tap_y)}]
+      set nearest ""
+      set nearest_reach $reach
+      foreach other $others {
+        lassign [middle [list [[$other getFirstOutput] getInst]]] other_x other_y
+        set other_reach [expr {hypot($other_x - $tap_x, $other_y - $tap_y)}]
+        if {$other_reach < $nearest_reach} {
+          set nearest $other
+          set nearest_reach $other_reach
+        }
+      }
+      if {$nearest ne ""} {
+        move_pin $iterm $nearest
+        puts "metal eco: limit repair $round moves $tap from $name to [$nearest getName], [format %.1f $nearest_reach] um from its driver against [format %.1f $reach] um"
+      } else {
+        lappend buffered $iterm
+      }
+    }
+
+    # Drive the other loads from a spare buffer beside the driver
+    if {[llength $buffered]} {
+      set buffer_net [spare_gate buf [patch_name buffer] [list $net] [list [$driver getInst]]]
+      foreach iterm $buffered {
+        move_pin $iterm $buffer_net
+      }
+      set loads [lmap iterm $buffered {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+      set reason [expr {[llength $others] ? "none of the [llength $others] other base nets of its function is nearer" : "no other base net carries its function"}]
+      puts "metal eco: limit repair $round puts [[[$buffer_net getFirstOutput] getInst] getName] between $name and $loads, since $reason"
+    }
+  }
+  if {![dict size $touched]} {
+    global_route -end_incremental
+    break
+  }
+  set violations [route_touched "limit repair $round"]
+  lassign [time_extracted "limit repair $round"] setup hold
+  set over_limit [check_limits "limit repair $round"]
+}
+
+# Stop before the layout is written while a pin is over a limit
+if {[llength $over_limit]} {
+  lassign [lindex $over_limit 0] name pin check value limit corner
+  error "metal eco: $name is over its $check limit after the route at $pin, $value against $limit at $corner[expr {$limit_fix ? "" : " (ECO_LIMIT_FIX=0)"}]; [llength $over_limit] pins over a limit"
+}
 
 write_def $build/metal_eco.def
 write_db $build/metal_eco.odb
 
-lassign [time_extracted routed] setup hold
 report_patch routed
 report_worst routed 10
 

@@ -48,6 +48,10 @@ content of its inputs changes, the base database included.
    * - ``eco-route-check``
      - checks the routed ECO layout as ``route-check`` does the base
      - ``route_slack.txt``
+   * - ``eco-slew-fails``
+     - runs the stage with its limit fix off on the 1.5 GHz base and passes only where the
+       stage stops at its limit check, before any layout file is written
+     - ``build/grade_1500/eco_slew_fails``
    * - ``eco-frozen-check``
      - runs sign-off's frozen check alone into ``build/signoff_frozen``
      -
@@ -131,13 +135,45 @@ extracted wires at both corners, reports the worst setup and hold path through e
 patch gate and every base gate rewired in place, and tells which of the layout's ten worst
 setup and hold endpoints have their path through one of them. No cell is resized, moved or added, and
 the stage runs no timing repair: where a patch path missed, the fix was a better choice
-of spares or of the net that feeds them (runs/metal_eco.rst).
+of spares or of the net that feeds them (runs/metal_eco.rst). Before it writes the layout,
+the stage checks slew and load on the routed nets, as the next section describes.
 
 The spare flops keep their spare names in the layout, since the frozen check counts a
 renamed cell as added. ``spare_roles.txt`` lists which spare holds which new register, and
 the equivalence run gives them those registers' names in its own copy of the netlist,
 because its search pairs new registers by name. Sign-off's own equivalence pairs them by
 behaviour and needs no list.
+
+Slew and load after the route
+-----------------------------
+
+A patch load on a base net adds its pin and its wire to the whole net, so a base sink
+just under its slew limit can pass it while the patch gate's own pins stay clean. After
+the route the stage reads its own extraction at both corners and reports slew at every
+pin, and load at every driver, of each net that it routed or loaded, base sinks included.
+The limits are the cell library's: 320 ps of slew on the cells of these nets, and a load
+limit for each output. Neither the library nor the constraints set a fanout limit, and the
+log says so. Each round's reports are kept as ``metal_eco_limits_*.rpt``, and the check
+stops on a report that lacks a pin or a driver or has a line that it cannot read. A tie
+cell's output has no load limit and is not counted.
+
+Where a pin is over a limit, each load that the patch put on that net moves:
+
+- to another base net of the same function and polarity, found when the stage chose the
+  net, where that net's driver is nearer the load than the first net's, or otherwise
+- behind the free spare buffer nearest the net's driver, which then drives the moved
+  loads alone.
+
+The changed nets are routed, extracted and checked again, for three rounds at most. A pin
+still over a limit stops the stage with a message that names the net, the pin, the value,
+the limit and the corner, and no layout file is written. The buffer is a spare and the
+other net is a base net, so the fix keeps the change metal-only.
+
+``ECO_LIMIT_FIX=0`` turns the fix off. ``make GRADE=1500 eco-slew-fails`` runs the stage so
+on the 1.5 GHz base of release 1.3, where the clear mask's keep term leaves its base net
+over the slew limit, and passes only when the stage stops there. On another base the
+stage may route every net within its limits with the fix off, and the test then fails
+because nothing tripped the check.
 
 Which masks change
 ------------------

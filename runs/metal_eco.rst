@@ -1,5 +1,5 @@
-Metal-only convergence ECO (runs metal-1 to metal-7, gated-1 to gated-4)
-========================================================================
+Metal-only convergence ECO (runs metal-1 to metal-7, gated-1 to gated-4, limit-1)
+=================================================================================
 
 The convergence ECO was rebuilt as a metal-only change of the spare base of each grade
 (``flow/metal_eco.tcl``, eco/README.rst). Every run below is the ECO stage on the routed
@@ -297,15 +297,113 @@ after; sign-off passed it (SIGNOFF PASS, 29 checks) with setup +14.4 ps and hold
 cells added, removed, resized or moved. In both grades none of the ten worst setup or hold
 endpoints has its worst path through the patch, by the stage's own report of each path.
 
+Slew and load after the route (run limit-1)
+-------------------------------------------
+
+Release 1.3's stage timed setup and hold after its route but not slew and load. On the
+1.5 GHz base it tied ``spare_34_select/B2`` to the net of ``_109607_/Y``, and the
+project's routed-layout check (``make GRADE=1500 eco-route-check`` in CI) read 326.4 ps on
+that net's 7 pins against the library's 320 ps at SS. Sign-off's electrical check passed
+the revision in the release run, and CI found the miss afterwards. The stage now checks
+slew and load at every pin of each net that it routes or loads, base sinks included, at
+both corners on its own extraction, and moves a patch load off a net over a limit before
+it writes the layout (see Convergence ECO, section Slew and load after the route).
+
+Run limit-1 ran the stage of commit 3d9f525 on the routed bases of release 1.3 (commit
+28841e1) of both grades. At 1.5 GHz the first route gave the release's patch, and the
+check found the clear mask's keep term over its limit::
+
+    metal eco: routed, limits at slow, 51 nets, 523 pins, worst slew 326.42 ps of 320.00 ps at spare_34_select/B2 (_037409_), worst capacitance 7.20 fF of 23.04 fF at _109607_/Y (_037409_), no fanout limit set
+    metal eco: routed, _037409_ over its slew limit at spare_34_select/B2, 326.42 ps against 320.00 ps at slow
+    metal eco: routed, _037409_ over its slew limit at _109608_/B2, 326.39 ps against 320.00 ps at slow
+    ...
+    metal eco: spare_56_buf_small (BUFx2_ASAP7_75t_L) taken as buf, 7.9 um from the point
+    metal eco: limit repair 1 puts spare_56_buf_small between _037409_ and spare_34_select/B2, since no other base net carries its function
+    metal eco: limit repair 1, 3 nets touched, 2 wires taken up
+    metal eco: limit repair 1, detailed route, 0 violations
+    metal eco: limit repair 1, limits at slow, 52 nets, 524 pins, worst slew 196.87 ps of 320.00 ps at spare_56_buf_small/A (_037409_), worst capacitance 4.31 fF of 23.04 fF at _109607_/Y (_037409_), no fanout limit set
+
+The net ``_037409_`` carries ``~(address & data & select) & ~reset``, the keep term of
+``clear_mask[5]``. Its driver is a base INVxp33 whose five base sinks, the B2 pins of
+``_109608_`` to ``_109612_``, sit beside it, while the AO22 that builds the new mask bit
+stands 23.5 um away. The wire to the AO22 took every pin of the net over the limit, the
+base sinks at 326.39 ps. No other base net carries the term in that polarity, so the stage
+put the free BUFx2 of cluster 56, 7.9 um from the driver, between the net and the AO22.
+The net now ends at the buffer, and its pins read 196.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 GHz, first route
+     - 1.5 GHz, after the repair
+     - 1.4 GHz
+   * - worst slew at SS, of 320 ps
+     - 326.4 ps at ``spare_34_select/B2``
+     - 196.9 ps at ``spare_56_buf_small/A``
+     - 201.7 ps at ``spare_33_select/B2``
+   * - worst slew at FF, of 320 ps
+     - 144.0 ps
+     - 93.5 ps
+     - 92.4 ps
+   * - worst load at SS, of 23.04 fF
+     - 7.20 fF at ``_109607_/Y``
+     - 4.31 fF at ``_109607_/Y``
+     - 4.42 fF at ``_116241_/Y``
+   * - pins over a limit
+     - 7
+     - 0
+     - 0
+   * - nets checked, pins
+     - 51, 523
+     - 52, 524
+     - 47, 489
+   * - spares used
+     - 23
+     - 24
+     - 21
+   * - setup, hold
+     - +8.1 ps, +8.8 ps
+     - +8.1 ps, +8.8 ps
+     - +17.4 ps, +11.8 ps
+
+The base's own figures are +8.1 ps and +8.8 ps at 1.5 GHz and +17.4 ps and +11.8 ps at
+1.4 GHz, so neither ECO moves setup or hold. At 1.4 GHz the keep term's net
+(``_047456_``) was within its limits on the first route and the stage made no change. The
+stage took 34 s at 1.5 GHz and 28 s at 1.4 GHz on 4 threads.
+
+The routed-layout check reads 0 pins over their slew limit on both ECOs. At 1.5 GHz it
+now fails as designed, because ``runs/route_check_misses.txt`` still lists the miss::
+
+    route check: FAIL max_slew: 0 pins over their slew limit, but runs/route_check_misses.txt lists it as a miss; take the row out
+    route check: pass max_capacitance: 0 pins over their load limit
+    route check: worst setup 8.1 ps, worst hold 8.8 ps
+
+The row is left in until the bases are rebuilt. At 1.4 GHz every item of the check passed.
+Sign-off's frozen check alone (``signoff run --only frozen``) passed the 1.5 GHz ECO with 0
+cells added, removed, resized or moved and 55 nets rerouted, and the equivalence checker
+found both ECO netlists equal to the patched RTL.
+
+``make GRADE=1500 eco-slew-fails`` runs the stage with ``ECO_LIMIT_FIX=0`` in its own folder
+and took 19 s. The stage stopped before it wrote any layout file::
+
+    Error: metal_eco.tcl, 1197 metal eco: _037409_ is over its slew limit after the route at spare_34_select/B2, 326.42 ps against 320.00 ps at slow (ECO_LIMIT_FIX=0); 7 pins over a limit
+
+The move to a nearer base net of the same function was needed on neither base. It ran
+only in a probe that marked every chosen net with other carriers of its function as over
+its limit: the stage moved ``spare_38_nor2/A`` from ``net3187`` to ``net5899``, 5.5 um from
+its driver against 26.4 um, routed with 0 violations, and the 57 nets were then within
+their limits.
+
 What was not checked
 --------------------
 
-The stage times setup and hold after its route but not slew and load. On release 1.3's
-1.5 GHz base it ties ``spare_34_select/B2`` to the net of ``_109607_/Y``, 11.2 um from the
-select, and the project's routed-layout check (``make GRADE=1500 eco-route-check`` in CI)
-reads 326.4 ps on that net's 7 pins against the library's 320 ps at SS. Sign-off's
-electrical check passed the revision in the release run. The miss is listed in
-``runs/route_check_misses.txt`` and stays open; it was found by CI after the release run.
+Run limit-1 did not run the whole sign-off, the GDS stream, the ECO bench, the scan check
+or the targets check on the repaired ECO, and the frozen check was not run on the 1.4 GHz ECO, which the
+stage left as it was. The failing-input test needs release 1.3's 1.5 GHz base: on a base
+where every net stays within its limits with the fix off, it fails because nothing tripped
+the check. A buffer taken beside the driver could stand farther from it than the load; the
+check would then stop the stage after three rounds, but no base has shown this.
 
 The patch's function rests on the equivalence proofs, the stage's own evaluation of every
 edited next state and the ECO bench runs. On the first gated bases (gated-1 to gated-4) the ECO

@@ -539,7 +539,8 @@ test: bench power-bench enable-activity enable-activity-fails check-floorplan-fa
 # with the gating hints, the scan shift test, the early sign-off, the floorplan check,
 # which must also fail on its bad inputs, and sign-off's power with its breakdown, which
 # must fail on bad copies of the run. The metal-only ECO of each grade is judged by
-# sign-off's frozen check in a folder of its own, and by equivalence.
+# sign-off's frozen check in a folder of its own, and by equivalence, and its stage is seen
+# to stop on a net over its slew limit.
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) power-bench
@@ -559,6 +560,7 @@ ci:
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-route
 	$(MAKE) eco-route-check
+	$(MAKE) eco-slew-fails
 	$(MAKE) eco-frozen-check
 	$(MAKE) eco-equiv
 	$(MAKE) eco-scan-check
@@ -584,6 +586,7 @@ ci-grade:
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
 	$(MAKE) eco-route
 	$(MAKE) eco-route-check
+	$(MAKE) eco-slew-fails
 	$(MAKE) eco-frozen-check
 	$(MAKE) eco-equiv
 

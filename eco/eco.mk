@@ -120,10 +120,10 @@ eco-route-check: $(ECO_BUILD)/final.def
 	  exit $$status
 
 # Show that the stage stops on a net over its slew limit
-# ECO_LIMIT_FIX=0 keeps every patch load where the stage tied it. On release 1.3's 1.5 GHz
-# base the clear mask's keep term then leaves its base net at 326.4 ps against 320 ps at SS,
-# so the test needs that grade (make GRADE=1500 eco-slew-fails). It runs in its own folder
-# and takes under a minute.
+# ECO_LIMIT_FIX=0 keeps every patch load where the stage tied it, and a slew limit of 150 ps
+# stands for the library's 320 ps, below the 190 to 200 ps that the patch nets reach at SS,
+# so the check must stop the stage on either grade's base. It runs in its own folder and
+# takes under a minute.
 eco-slew-fails:
 	ECO_START=$(ECO_START) FLOW_THREADS=$(ECO_THREADS) LAYOUT="$(LAYOUT)" sh tests/eco_slew_fails.sh $(BUILD)/eco_slew_fails
 

@@ -1124,6 +1124,15 @@ lassign [time_extracted routed] setup hold
 # nearest the driver, and the nets are routed and checked again. ECO_LIMIT_FIX=0 leaves
 # the nets as routed, so that the check can be seen to stop the stage.
 set limit_fix [expr {![info exists ::env(ECO_LIMIT_FIX)] || $::env(ECO_LIMIT_FIX)}]
+
+# Tighten the slew limit for the failing-input test only
+# ECO_CHECK_SLEW_LIMIT (ps, the library's unit) sets a design-wide limit below the
+# library's, so that the test trips the check on any base and not only on one whose patch
+# happens to overload a net.
+if {[info exists ::env(ECO_CHECK_SLEW_LIMIT)]} {
+  set_max_transition $::env(ECO_CHECK_SLEW_LIMIT) [current_design]
+  puts "metal eco: slew limit tightened to $::env(ECO_CHECK_SLEW_LIMIT) ps for a test"
+}
 set over_limit [check_limits routed]
 set round 0
 while {[llength $over_limit] && $limit_fix && $round < 3} {

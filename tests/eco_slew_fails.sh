@@ -15,9 +15,10 @@ fi
 rm -rf "$folder"
 mkdir -p "$folder"
 
-# Run the stage with the limit fix off
-echo "eco-slew-fails: running the metal-only ECO stage on $ECO_START with ECO_LIMIT_FIX=0"
-if FLOW_BUILD=$folder ECO_LIMIT_FIX=0 $LAYOUT -log "$log" flow/metal_eco.tcl > /dev/null 2>&1; then
+# Run the stage with the limit fix off and a slew limit of 150 ps
+# The routed patch nets reach about 200 ps at SS, so the check must stop the stage on any base.
+echo "eco-slew-fails: running the metal-only ECO stage on $ECO_START with ECO_LIMIT_FIX=0 and a 150 ps limit"
+if FLOW_BUILD=$folder ECO_LIMIT_FIX=0 ECO_CHECK_SLEW_LIMIT=150 $LAYOUT -log "$log" flow/metal_eco.tcl > /dev/null 2>&1; then
   echo "eco-slew-fails: FAIL, the stage passed with the limit fix off"
   exit 1
 fi

@@ -49,9 +49,9 @@ content of its inputs changes, the base database included.
      - checks the routed ECO layout as ``route-check`` does the base
      - ``route_slack.txt``
    * - ``eco-slew-fails``
-     - runs the stage with its limit fix off on the 1.5 GHz base and passes only where the
-       stage stops at its limit check, before any layout file is written
-     - ``build/grade_1500/eco_slew_fails``
+     - runs the stage with its limit fix off and a 150 ps slew limit, and passes only where
+       the stage stops at its limit check, before any layout file is written
+     - ``build/eco_slew_fails``
    * - ``eco-frozen-check``
      - runs sign-off's frozen check alone into ``build/signoff_frozen``
      -
@@ -169,11 +169,10 @@ still over a limit stops the stage with a message that names the net, the pin, t
 the limit and the corner, and no layout file is written. The buffer is a spare and the
 other net is a base net, so the fix keeps the change metal-only.
 
-``ECO_LIMIT_FIX=0`` turns the fix off. ``make GRADE=1500 eco-slew-fails`` runs the stage so
-on the 1.5 GHz base of release 1.3, where the clear mask's keep term leaves its base net
-over the slew limit, and passes only when the stage stops there. On another base the
-stage may route every net within its limits with the fix off, and the test then fails
-because nothing tripped the check.
+``ECO_LIMIT_FIX=0`` turns the fix off. ``make eco-slew-fails`` runs the stage with the fix
+off and ``ECO_CHECK_SLEW_LIMIT=150``, a design-wide slew limit of 150 ps that stands for the
+library's 320 ps, and passes only when the stage stops at its check. The patch nets reach
+190 to 200 ps at SS, so the test holds on the base of either grade.
 
 Which masks change
 ------------------

@@ -389,6 +389,13 @@ and took 19 s. The stage stopped before it wrote any layout file::
 
     Error: metal_eco.tcl, 1197 metal eco: _037409_ is over its slew limit after the route at spare_34_select/B2, 326.42 ps against 320.00 ps at slow (ECO_LIMIT_FIX=0); 7 pins over a limit
 
+That test needed the one base whose patch overloads a net. It now also sets a 150 ps slew
+limit for the check (``ECO_CHECK_SLEW_LIMIT``), so that it holds on any base. On release
+1.3's 1.4 GHz base, which is within the library's limits with the fix off, it stopped the
+stage in 24 s::
+
+    Error: metal_eco.tcl, 1205 metal eco: _047456_ is over its slew limit after the route at spare_33_select/B2, 201.70 ps against 150.00 ps at slow (ECO_LIMIT_FIX=0); 12 pins over a limit
+
 The move to a nearer base net of the same function was needed on neither base. It ran
 only in a probe that marked every chosen net with other carriers of its function as over
 its limit: the stage moved ``spare_38_nor2/A`` from ``net3187`` to ``net5899``, 5.5 um from

@@ -31,7 +31,8 @@ module cei_lane
   // Schedule, in cycles after issue
   // A bin reaches this lane at most every other cycle, so each multiplier and each sum
   // serves a bin in two consecutive cycles, and a value that both cycles read is held in
-  // a register loaded once a bin.
+  // a register loaded once a bin. A datapath register loads only in the cycles in which its
+  // stage holds a bin, so it keeps its last value while the lane has no bin in it.
   //
   //   0      issue registered, pilot slots decoded
   //   1      pilot select, next minus here
@@ -99,12 +100,14 @@ module cei_lane
   assign next_slot = {here_slot[1:0], here_slot[2]};
 
   always_ff @(posedge gated_clk) begin
-    bin_1 <= bin;
-    for (int j = 0; j < 8; j++) begin
-      here_select_1[j] <= here_slot;
-      next_select_1[j] <= next_slot;
+    if (take) begin
+      bin_1 <= bin;
+      for (int j = 0; j < 8; j++) begin
+        here_select_1[j] <= here_slot;
+        next_select_1[j] <= next_slot;
+      end
+      fraction_1 <= (pilot_issued == 7'd127) ? 3'd0 : bin[2:0];
     end
-    fraction_1 <= (pilot_issued == 7'd127) ? 3'd0 : bin[2:0];
   end
 
   // Pilot registers
@@ -137,15 +140,18 @@ module cei_lane
         here = here | ({16{here_select_1[j][slot]}} & pilot[slot][16 * j +: 16]);
         next = next | ({16{next_select_1[j][slot]}} & pilot[slot][16 * j +: 16]);
       end
-      here_2[j] <= here;
-      step_2[j] <= 17'($signed(next)) - 17'($signed(here));
-      fraction_2[j] <= fraction_1;
+      if (issued[1]) begin
+        here_2[j] <= here;
+        step_2[j] <= 17'($signed(next)) - 17'($signed(here));
+        fraction_2[j] <= fraction_1;
+      end
     end
   end
 
   // Interpolation
   // R lies between the two pilots, so it fits 16 bits. The fraction selects shifted rows
-  // of the step, and each part takes its own copy of the fraction.
+  // of the step, and each part takes its own copy of the fraction. It is read only in
+  // cycle 2, by residual_3 and by the Gram unit's first multiplicands.
   logic [127:0] interpolated;
   logic [127:0] residual_3;
 
@@ -180,6 +186,10 @@ module cei_lane
     .residual            (residual_3),
     .cross_operands_next (issued[2]),
     .first_sums_next     (issued[4]),
+    .load_multiplicands  (issued[2] || issued[3]),
+    .load_partials       (issued[3] || issued[4]),
+    .load_pairs          (issued[4] || issued[5]),
+    .load_sums           (issued[5] || issued[6]),
     .gram_x              (gram_x),
     .gram_y              (gram_y),
     .det_multiplicand_a  (det_multiplicand_a),
@@ -241,6 +251,10 @@ module cei_lane
     .gram_12_im      (gram_12_im_8),
     .correction_next (issued[7]),
     .accumulate_next (issued[8]),
+    .load_partials   (issued[6] || issued[7]),
+    .load_sums       (issued[7] || issued[8]),
+    .load_total      (issued[8] || issued[9]),
+    .load_normalized (issued[10]),
     .exponent        (exponent),
     .mantissa        (mantissa)
   );
@@ -295,12 +309,19 @@ module cei_lane
     .gram_12_re           (gram_12_re_11),
     .gram_12_im           (gram_12_im_11),
     .second_operands_next (issued[11]),
+    .load_operands        (issued[11] || issued[12]),
+    .load_fixed_operands  (issued[11]),
+    .load_partials        (issued[12] || issued[13]),
+    .load_products        (issued[13] || issued[14]),
+    .load_scaled          (issued[14] || issued[15]),
     .scaled               (scaled)
   );
 
   // Vr is ready a cycle before Q, so it waits one cycle.
   always_ff @(posedge gated_clk) begin
-    scaled_late <= scaled;
+    if (issued[15] || issued[16]) begin
+      scaled_late <= scaled;
+    end
   end
 
   // Hold e for the rounding
@@ -330,11 +351,13 @@ module cei_lane
   logic signed [11:0] coefficient [4];
 
   cei_lane_coefficient u_coefficient (
-    .clk         (gated_clk),
-    .scaled      (scaled_late),
-    .quotient    (quotient),
-    .exponent    (exponent_18),
-    .coefficient (coefficient)
+    .clk           (gated_clk),
+    .load_partials (issued[16] || issued[17]),
+    .load_products (issued[17] || issued[18]),
+    .scaled        (scaled_late),
+    .quotient      (quotient),
+    .exponent      (exponent_18),
+    .coefficient   (coefficient)
   );
 
   // Output word

@@ -16,6 +16,14 @@ module cei_lane_adjugate #(
   // second operand cycle, one cycle early
   input  logic               second_operands_next,
 
+  // loads of the operands, partial products, product sums and scaled sums, each over the
+  // two cycles of a bin, and of the operands that are the same in both, once a bin
+  input  logic               load_operands,
+  input  logic               load_fixed_operands,
+  input  logic               load_partials,
+  input  logic               load_products,
+  input  logic               load_scaled,
+
   // V >>> 12 as {V12 im, V12 re, V11 im, V11 re}, then the same of V21 and V22
   output logic signed [25:0] scaled [4]
 );
@@ -43,7 +51,8 @@ module cei_lane_adjugate #(
   // multiplier has its own operand registers to keep their fan-out small.
   //
   // Unit u forms one real part: 0 and 1 the real and imaginary parts of the first entry,
-  // 2 and 3 those of the second.
+  // 2 and 3 those of the second. The y gains take g12_re in both cycles, so they load only
+  // in the first.
   logic signed [21:0] diagonal;
   logic signed [21:0] cross_im;
   logic signed [21:0] x_gain [4];
@@ -62,12 +71,16 @@ module cei_lane_adjugate #(
       int second;
       first = 64 * (u / 2) + 16 * (u % 2);
       second = first + 32;
-      x_gain[u] <= (u % 2 == 0) ? diagonal : -diagonal;
-      y_gain[u] <= (u % 2 == 0) ? -gram_12_re : gram_12_re;
-      z_gain[u] <= cross_im;
-      x_operand[u] <= second_operands[3 * u] ? residual[second +: 16] : residual[first +: 16];
-      y_operand[u] <= second_operands[3 * u + 1] ? residual[first +: 16] : residual[second +: 16];
-      z_operand[u] <= second_operands[3 * u + 2] ? residual[(first ^ 16) +: 16] : residual[(second ^ 16) +: 16];
+      if (load_operands) begin
+        x_gain[u] <= (u % 2 == 0) ? diagonal : -diagonal;
+        z_gain[u] <= cross_im;
+        x_operand[u] <= second_operands[3 * u] ? residual[second +: 16] : residual[first +: 16];
+        y_operand[u] <= second_operands[3 * u + 1] ? residual[first +: 16] : residual[second +: 16];
+        z_operand[u] <= second_operands[3 * u + 2] ? residual[(first ^ 16) +: 16] : residual[(second ^ 16) +: 16];
+      end
+      if (load_fixed_operands) begin
+        y_gain[u] <= (u % 2 == 0) ? -gram_12_re : gram_12_re;
+      end
     end
   end
 
@@ -83,6 +96,7 @@ module cei_lane_adjugate #(
       .PART_W         (PART_W)
     ) u_x (
       .clk          (clk),
+      .load         (load_partials),
       .multiplicand (x_gain[u]),
       .multiplier   (x_operand[u]),
       .partial      (x_partial[u])
@@ -94,6 +108,7 @@ module cei_lane_adjugate #(
       .PART_W         (PART_W)
     ) u_y (
       .clk          (clk),
+      .load         (load_partials),
       .multiplicand (y_gain[u]),
       .multiplier   (y_operand[u]),
       .partial      (y_partial[u])
@@ -105,6 +120,7 @@ module cei_lane_adjugate #(
       .PART_W         (PART_W)
     ) u_z (
       .clk          (clk),
+      .load         (load_partials),
       .multiplicand (z_gain[u]),
       .multiplier   (z_operand[u]),
       .partial      (z_partial[u])
@@ -130,9 +146,11 @@ module cei_lane_adjugate #(
         y_sum = y_sum + (38'(y_partial[u][p]) <<< (PART_W * p));
         z_sum = z_sum + (38'(z_partial[u][p]) <<< (PART_W * p));
       end
-      x_product[u] <= x_sum;
-      y_product[u] <= y_sum;
-      z_product[u] <= z_sum;
+      if (load_products) begin
+        x_product[u] <= x_sum;
+        y_product[u] <= y_sum;
+        z_product[u] <= z_sum;
+      end
     end
   end
 
@@ -141,7 +159,9 @@ module cei_lane_adjugate #(
     for (int u = 0; u < 4; u++) begin
       logic signed [38:0] total;
       total = 39'(x_product[u]) + 39'(y_product[u]) + 39'(z_product[u]);
-      scaled[u] <= total[37:12];
+      if (load_scaled) begin
+        scaled[u] <= total[37:12];
+      end
     end
   end
 

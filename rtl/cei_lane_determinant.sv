@@ -22,6 +22,13 @@ module cei_lane_determinant #(
   input  logic               correction_next,
   input  logic               accumulate_next,
 
+  // loads of the partial products, product sums and total, each over the two cycles of a
+  // bin, and of the normalized result, once a bin
+  input  logic               load_partials,
+  input  logic               load_sums,
+  input  logic               load_total,
+  input  logic               load_normalized,
+
   // det = M * 2**(exponent - 15) after the clamp, one cycle after the total
   output logic [5:0]         exponent,
   output logic [15:0]        mantissa
@@ -56,6 +63,7 @@ module cei_lane_determinant #(
     .PART_W         (PART_W)
   ) u_a (
     .clk          (clk),
+    .load         (load_partials),
     .multiplicand (multiplicand_a),
     .multiplier   (gram_x),
     .partial      (a_partial)
@@ -67,6 +75,7 @@ module cei_lane_determinant #(
     .PART_W         (PART_W)
   ) u_b (
     .clk          (clk),
+    .load         (load_partials),
     .multiplicand (multiplicand_b),
     .multiplier   (gram_y),
     .partial      (b_partial)
@@ -86,8 +95,10 @@ module cei_lane_determinant #(
       a_total = a_total + (44'(a_partial[p]) <<< (PART_W * p));
       b_total = b_total + (44'(b_partial[p]) <<< (PART_W * p));
     end
-    a_sum <= a_total;
-    b_sum <= b_total;
+    if (load_sums) begin
+      a_sum <= a_total;
+      b_sum <= b_total;
+    end
   end
 
   // Total
@@ -95,7 +106,9 @@ module cei_lane_determinant #(
   logic signed [43:0] det;
 
   always_ff @(posedge clk) begin
-    det <= (accumulate ? det : 44'sd0) + a_sum + b_sum;
+    if (load_total) begin
+      det <= (accumulate ? det : 44'sd0) + a_sum + b_sum;
+    end
   end
 
   // Normalize
@@ -116,8 +129,10 @@ module cei_lane_determinant #(
   end
 
   always_ff @(posedge clk) begin
-    exponent <= leading;
-    mantissa <= aligned[15:0];
+    if (load_normalized) begin
+      exponent <= leading;
+      mantissa <= aligned[15:0];
+    end
   end
 
 endmodule

@@ -31,8 +31,9 @@ module cei_lane
   // Schedule, in cycles after issue
   // A bin reaches this lane at most every other cycle, so each multiplier and each sum
   // serves a bin in two consecutive cycles, and a value that both cycles read is held in
-  // a register loaded once a bin. A datapath register loads only in the cycles in which its
-  // stage holds a bin, so it keeps its last value while the lane has no bin in it.
+  // a register loaded once a bin. Such a register loads only in the first cycle of its bin,
+  // while the multiplicands, products and sums, which change in both cycles, load in every
+  // cycle of the open gate.
   //
   //   0      issue registered, pilot slots decoded
   //   1      pilot select, next minus here
@@ -186,10 +187,6 @@ module cei_lane
     .residual            (residual_3),
     .cross_operands_next (issued[2]),
     .first_sums_next     (issued[4]),
-    .load_multiplicands  (issued[2] || issued[3]),
-    .load_partials       (issued[3] || issued[4]),
-    .load_pairs          (issued[4] || issued[5]),
-    .load_sums           (issued[5] || issued[6]),
     .gram_x              (gram_x),
     .gram_y              (gram_y),
     .det_multiplicand_a  (det_multiplicand_a),
@@ -251,9 +248,6 @@ module cei_lane
     .gram_12_im      (gram_12_im_8),
     .correction_next (issued[7]),
     .accumulate_next (issued[8]),
-    .load_partials   (issued[6] || issued[7]),
-    .load_sums       (issued[7] || issued[8]),
-    .load_total      (issued[8] || issued[9]),
     .load_normalized (issued[10]),
     .exponent        (exponent),
     .mantissa        (mantissa)
@@ -309,19 +303,13 @@ module cei_lane
     .gram_12_re           (gram_12_re_11),
     .gram_12_im           (gram_12_im_11),
     .second_operands_next (issued[11]),
-    .load_operands        (issued[11] || issued[12]),
     .load_fixed_operands  (issued[11]),
-    .load_partials        (issued[12] || issued[13]),
-    .load_products        (issued[13] || issued[14]),
-    .load_scaled          (issued[14] || issued[15]),
     .scaled               (scaled)
   );
 
   // Vr is ready a cycle before Q, so it waits one cycle.
   always_ff @(posedge gated_clk) begin
-    if (issued[15] || issued[16]) begin
-      scaled_late <= scaled;
-    end
+    scaled_late <= scaled;
   end
 
   // Hold e for the rounding
@@ -351,13 +339,11 @@ module cei_lane
   logic signed [11:0] coefficient [4];
 
   cei_lane_coefficient u_coefficient (
-    .clk           (gated_clk),
-    .load_partials (issued[16] || issued[17]),
-    .load_products (issued[17] || issued[18]),
-    .scaled        (scaled_late),
-    .quotient      (quotient),
-    .exponent      (exponent_18),
-    .coefficient   (coefficient)
+    .clk         (gated_clk),
+    .scaled      (scaled_late),
+    .quotient    (quotient),
+    .exponent    (exponent_18),
+    .coefficient (coefficient)
   );
 
   // Output word

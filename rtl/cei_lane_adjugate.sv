@@ -16,13 +16,8 @@ module cei_lane_adjugate #(
   // second operand cycle, one cycle early
   input  logic               second_operands_next,
 
-  // loads of the operands, partial products, product sums and scaled sums, each over the
-  // two cycles of a bin, and of the operands that are the same in both, once a bin
-  input  logic               load_operands,
+  // load of the operands that are the same in both cycles of a bin
   input  logic               load_fixed_operands,
-  input  logic               load_partials,
-  input  logic               load_products,
-  input  logic               load_scaled,
 
   // V >>> 12 as {V12 im, V12 re, V11 im, V11 re}, then the same of V21 and V22
   output logic signed [25:0] scaled [4]
@@ -71,13 +66,11 @@ module cei_lane_adjugate #(
       int second;
       first = 64 * (u / 2) + 16 * (u % 2);
       second = first + 32;
-      if (load_operands) begin
-        x_gain[u] <= (u % 2 == 0) ? diagonal : -diagonal;
-        z_gain[u] <= cross_im;
-        x_operand[u] <= second_operands[3 * u] ? residual[second +: 16] : residual[first +: 16];
-        y_operand[u] <= second_operands[3 * u + 1] ? residual[first +: 16] : residual[second +: 16];
-        z_operand[u] <= second_operands[3 * u + 2] ? residual[(first ^ 16) +: 16] : residual[(second ^ 16) +: 16];
-      end
+      x_gain[u] <= (u % 2 == 0) ? diagonal : -diagonal;
+      z_gain[u] <= cross_im;
+      x_operand[u] <= second_operands[3 * u] ? residual[second +: 16] : residual[first +: 16];
+      y_operand[u] <= second_operands[3 * u + 1] ? residual[first +: 16] : residual[second +: 16];
+      z_operand[u] <= second_operands[3 * u + 2] ? residual[(first ^ 16) +: 16] : residual[(second ^ 16) +: 16];
       if (load_fixed_operands) begin
         y_gain[u] <= (u % 2 == 0) ? -gram_12_re : gram_12_re;
       end
@@ -96,7 +89,6 @@ module cei_lane_adjugate #(
       .PART_W         (PART_W)
     ) u_x (
       .clk          (clk),
-      .load         (load_partials),
       .multiplicand (x_gain[u]),
       .multiplier   (x_operand[u]),
       .partial      (x_partial[u])
@@ -108,7 +100,6 @@ module cei_lane_adjugate #(
       .PART_W         (PART_W)
     ) u_y (
       .clk          (clk),
-      .load         (load_partials),
       .multiplicand (y_gain[u]),
       .multiplier   (y_operand[u]),
       .partial      (y_partial[u])
@@ -120,7 +111,6 @@ module cei_lane_adjugate #(
       .PART_W         (PART_W)
     ) u_z (
       .clk          (clk),
-      .load         (load_partials),
       .multiplicand (z_gain[u]),
       .multiplier   (z_operand[u]),
       .partial      (z_partial[u])
@@ -146,11 +136,9 @@ module cei_lane_adjugate #(
         y_sum = y_sum + (38'(y_partial[u][p]) <<< (PART_W * p));
         z_sum = z_sum + (38'(z_partial[u][p]) <<< (PART_W * p));
       end
-      if (load_products) begin
-        x_product[u] <= x_sum;
-        y_product[u] <= y_sum;
-        z_product[u] <= z_sum;
-      end
+      x_product[u] <= x_sum;
+      y_product[u] <= y_sum;
+      z_product[u] <= z_sum;
     end
   end
 
@@ -159,9 +147,7 @@ module cei_lane_adjugate #(
     for (int u = 0; u < 4; u++) begin
       logic signed [38:0] total;
       total = 39'(x_product[u]) + 39'(y_product[u]) + 39'(z_product[u]);
-      if (load_scaled) begin
-        scaled[u] <= total[37:12];
-      end
+      scaled[u] <= total[37:12];
     end
   end
 

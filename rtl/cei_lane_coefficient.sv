@@ -3,10 +3,6 @@
 module cei_lane_coefficient (
   input  logic               clk,
 
-  // loads of the partial products and of the sums, each over the two cycles of a bin
-  input  logic               load_partials,
-  input  logic               load_products,
-
   // Vr, one set of four real parts a cycle
   input  logic signed [25:0] scaled [4],
 
@@ -29,9 +25,7 @@ module cei_lane_coefficient (
       for (int p = 0; p < 4; p++) begin
         logic [4:0] digit;
         digit = (p == 3) ? quotient[u][16:12] : {1'b0, quotient[u][4 * p +: 4]};
-        if (load_partials) begin
-          partial[u][p] <= 32'(scaled[u] * $signed({1'b0, digit}));
-        end
+        partial[u][p] <= 32'(scaled[u] * $signed({1'b0, digit}));
       end
     end
   end
@@ -46,9 +40,7 @@ module cei_lane_coefficient (
       for (int p = 0; p < 4; p++) begin
         sum = sum + (43'(partial[u][p]) <<< (4 * p));
       end
-      if (load_products) begin
-        product[u] <= sum;
-      end
+      product[u] <= sum;
     end
   end
 

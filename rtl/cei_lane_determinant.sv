@@ -22,11 +22,7 @@ module cei_lane_determinant #(
   input  logic               correction_next,
   input  logic               accumulate_next,
 
-  // loads of the partial products, product sums and total, each over the two cycles of a
-  // bin, and of the normalized result, once a bin
-  input  logic               load_partials,
-  input  logic               load_sums,
-  input  logic               load_total,
+  // load of the normalized result, once a bin
   input  logic               load_normalized,
 
   // det = M * 2**(exponent - 15) after the clamp, one cycle after the total
@@ -63,7 +59,6 @@ module cei_lane_determinant #(
     .PART_W         (PART_W)
   ) u_a (
     .clk          (clk),
-    .load         (load_partials),
     .multiplicand (multiplicand_a),
     .multiplier   (gram_x),
     .partial      (a_partial)
@@ -75,7 +70,6 @@ module cei_lane_determinant #(
     .PART_W         (PART_W)
   ) u_b (
     .clk          (clk),
-    .load         (load_partials),
     .multiplicand (multiplicand_b),
     .multiplier   (gram_y),
     .partial      (b_partial)
@@ -95,10 +89,8 @@ module cei_lane_determinant #(
       a_total = a_total + (44'(a_partial[p]) <<< (PART_W * p));
       b_total = b_total + (44'(b_partial[p]) <<< (PART_W * p));
     end
-    if (load_sums) begin
-      a_sum <= a_total;
-      b_sum <= b_total;
-    end
+    a_sum <= a_total;
+    b_sum <= b_total;
   end
 
   // Total
@@ -106,9 +98,7 @@ module cei_lane_determinant #(
   logic signed [43:0] det;
 
   always_ff @(posedge clk) begin
-    if (load_total) begin
-      det <= (accumulate ? det : 44'sd0) + a_sum + b_sum;
-    end
+    det <= (accumulate ? det : 44'sd0) + a_sum + b_sum;
   end
 
   // Normalize

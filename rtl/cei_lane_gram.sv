@@ -17,13 +17,6 @@ module cei_lane_gram #(
   input  logic               cross_operands_next,
   input  logic               first_sums_next,
 
-  // loads of the multiplicands, partial products, pair sums and outputs, each over the
-  // two cycles of a bin
-  input  logic               load_multiplicands,
-  input  logic               load_partials,
-  input  logic               load_pairs,
-  input  logic               load_sums,
-
   // g11 and g22 in the first cycle, g12 real and imaginary in the second
   output logic signed [21:0] gram_x,
   output logic signed [21:0] gram_y,
@@ -63,16 +56,14 @@ module cei_lane_gram #(
   logic signed [16:0] y_multiplicand [4];
 
   always_ff @(posedge clk) begin
-    if (load_multiplicands) begin
-      x_multiplicand[0] <= cross_operands[0] ? part(residual, 2) : part(interpolated, 0);
-      x_multiplicand[1] <= cross_operands[1] ? part(residual, 3) : part(interpolated, 1);
-      x_multiplicand[2] <= cross_operands[2] ? part(residual, 6) : part(interpolated, 4);
-      x_multiplicand[3] <= cross_operands[3] ? part(residual, 7) : part(interpolated, 5);
-      y_multiplicand[0] <= cross_operands[4] ? 17'(part(residual, 0)) : 17'(part(interpolated, 3));
-      y_multiplicand[1] <= cross_operands[5] ? -17'(part(residual, 1)) : 17'(part(interpolated, 2));
-      y_multiplicand[2] <= cross_operands[6] ? 17'(part(residual, 4)) : 17'(part(interpolated, 7));
-      y_multiplicand[3] <= cross_operands[7] ? -17'(part(residual, 5)) : 17'(part(interpolated, 6));
-    end
+    x_multiplicand[0] <= cross_operands[0] ? part(residual, 2) : part(interpolated, 0);
+    x_multiplicand[1] <= cross_operands[1] ? part(residual, 3) : part(interpolated, 1);
+    x_multiplicand[2] <= cross_operands[2] ? part(residual, 6) : part(interpolated, 4);
+    x_multiplicand[3] <= cross_operands[3] ? part(residual, 7) : part(interpolated, 5);
+    y_multiplicand[0] <= cross_operands[4] ? 17'(part(residual, 0)) : 17'(part(interpolated, 3));
+    y_multiplicand[1] <= cross_operands[5] ? -17'(part(residual, 1)) : 17'(part(interpolated, 2));
+    y_multiplicand[2] <= cross_operands[6] ? 17'(part(residual, 4)) : 17'(part(interpolated, 7));
+    y_multiplicand[3] <= cross_operands[7] ? -17'(part(residual, 5)) : 17'(part(interpolated, 6));
   end
 
   // Split operands, the same in both cycles
@@ -101,7 +92,6 @@ module cei_lane_gram #(
       .PART_W         (PART_W)
     ) u_x (
       .clk          (clk),
-      .load         (load_partials),
       .multiplicand (x_multiplicand[i]),
       .multiplier   (x_split[i]),
       .partial      (x_partial[i])
@@ -113,7 +103,6 @@ module cei_lane_gram #(
       .PART_W         (PART_W)
     ) u_y (
       .clk          (clk),
-      .load         (load_partials),
       .multiplicand (y_multiplicand[i]),
       .multiplier   (y_split[i]),
       .partial      (y_partial[i])
@@ -137,10 +126,8 @@ module cei_lane_gram #(
           y_sum = y_sum + (34'(y_partial[i][p]) <<< (PART_W * p));
         end
       end
-      if (load_pairs) begin
-        x_pair[pair] <= x_sum;
-        y_pair[pair] <= y_sum;
-      end
+      x_pair[pair] <= x_sum;
+      y_pair[pair] <= y_sum;
     end
   end
 
@@ -159,12 +146,10 @@ module cei_lane_gram #(
   end
 
   always_ff @(posedge clk) begin
-    if (load_sums) begin
-      gram_x <= x_scaled;
-      gram_y <= y_scaled;
-      det_multiplicand_a <= first_sums[2] ? y_scaled : ~x_scaled;
-      det_multiplicand_b <= first_sums[3] ? 22'sd0 : ~y_scaled;
-    end
+    gram_x <= x_scaled;
+    gram_y <= y_scaled;
+    det_multiplicand_a <= first_sums[2] ? y_scaled : ~x_scaled;
+    det_multiplicand_b <= first_sums[3] ? 22'sd0 : ~y_scaled;
   end
 
 endmodule

@@ -9,10 +9,6 @@ module cei_lane_multiply #(
   parameter int PRODUCT_W = MULTIPLICAND_W + PART_W
 ) (
   input  logic                             clk,
-
-  // cycle whose operands form a product
-  input  logic                             load,
-
   input  logic signed [MULTIPLICAND_W-1:0] multiplicand,
   input  logic        [MULTIPLIER_W-1:0]   multiplier,
 
@@ -33,10 +29,8 @@ module cei_lane_multiply #(
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      for (int i = 0; i < PARTS; i++) begin
-        partial[i] <= PRODUCT_W'(multiplicand * slice[i]);
-      end
+    for (int i = 0; i < PARTS; i++) begin
+      partial[i] <= PRODUCT_W'(multiplicand * slice[i]);
     end
   end
 

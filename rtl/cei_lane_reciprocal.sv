@@ -50,10 +50,9 @@ module cei_lane_reciprocal #(
   // Every digit comes from the same radix-16 step, the first from the partial remainder
   // 2**15. Step unit a takes the first two digits and unit b the last two, each with its
   // own copy of the multiples, so that the next mantissa can start while b finishes. The
-  // remainder is held in four copies to keep the fan-out into the compares small. Each
-  // unit's remainder loads only in the two cycles that feed its own digits. M = 2**15 would
-  // give a first digit of 16; it runs as 15 with remainder M, every later digit is then 15,
-  // and the quotient is set to 2**16 at the end.
+  // remainder is held in four copies to keep the fan-out into the compares small. M =
+  // 2**15 would give a first digit of 16; it runs as 15 with remainder M, every later digit
+  // is then 15, and the quotient is set to 2**16 at the end.
   logic [7:0][19:0]  odd_a;
   logic [7:0][19:0]  odd_b;
   logic [15:1][19:0] multiple_a;
@@ -90,12 +89,8 @@ module cei_lane_reciprocal #(
       odd_b <= odd_a;
     end
     for (int i = 0; i < 4; i++) begin
-      if (start || first_digit) begin
-        remainder_a[i] <= start ? 16'h8000 : next_a;
-      end
-      if (second_digit || third_digit) begin
-        remainder_b[i] <= second_digit ? next_a : next_b;
-      end
+      remainder_a[i] <= start ? 16'h8000 : next_a;
+      remainder_b[i] <= second_digit ? next_a : next_b;
     end
   end
 

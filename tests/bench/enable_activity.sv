@@ -125,7 +125,7 @@ endmodule
 module baroda_cei_tb_enable_census (
   input logic clk
 );
-  localparam int LANE_GROUPS = 98;
+  localparam int LANE_GROUPS = 54;
   localparam int OTHER_GROUPS = 103;
 
   initial begin
@@ -368,141 +368,14 @@ bind baroda_cei_tb baroda_cei_tb_enable_census u_enable_census (.clk(clk));
             {fraction_2[0], fraction_2[1], fraction_2[2], fraction_2[3], fraction_2[4], fraction_2[5],
              fraction_2[6], fraction_2[7]}, issued[1])
 
-// lane Gram products and sums
-`LANE_GROUP(u_enable_gram_x_multiplicand, "u_gram.x_multiplicand",
-            {u_gram.x_multiplicand[0], u_gram.x_multiplicand[1], u_gram.x_multiplicand[2],
-             u_gram.x_multiplicand[3]}, issued[2] || issued[3])
-`LANE_GROUP(u_enable_gram_y_multiplicand, "u_gram.y_multiplicand",
-            {u_gram.y_multiplicand[0], u_gram.y_multiplicand[1], u_gram.y_multiplicand[2],
-             u_gram.y_multiplicand[3]}, issued[2] || issued[3])
-`LANE_GROUP(u_enable_gram_x_partial, "u_gram.product[].u_x.partial",
-            {u_gram.product[0].u_x.partial[0], u_gram.product[0].u_x.partial[1],
-             u_gram.product[1].u_x.partial[0], u_gram.product[1].u_x.partial[1],
-             u_gram.product[2].u_x.partial[0], u_gram.product[2].u_x.partial[1],
-             u_gram.product[3].u_x.partial[0], u_gram.product[3].u_x.partial[1]}, issued[3] || issued[4])
-`LANE_GROUP(u_enable_gram_y_partial, "u_gram.product[].u_y.partial",
-            {u_gram.product[0].u_y.partial[0], u_gram.product[0].u_y.partial[1],
-             u_gram.product[1].u_y.partial[0], u_gram.product[1].u_y.partial[1],
-             u_gram.product[2].u_y.partial[0], u_gram.product[2].u_y.partial[1],
-             u_gram.product[3].u_y.partial[0], u_gram.product[3].u_y.partial[1]}, issued[3] || issued[4])
-`LANE_GROUP(u_enable_gram_x_pair, "u_gram.x_pair",
-            {u_gram.x_pair[0], u_gram.x_pair[1]}, issued[4] || issued[5])
-`LANE_GROUP(u_enable_gram_y_pair, "u_gram.y_pair",
-            {u_gram.y_pair[0], u_gram.y_pair[1]}, issued[4] || issued[5])
-`LANE_GROUP(u_enable_gram_gram_x, "u_gram.gram_x", u_gram.gram_x, issued[5] || issued[6])
-`LANE_GROUP(u_enable_gram_gram_y, "u_gram.gram_y", u_gram.gram_y, issued[5] || issued[6])
-`LANE_GROUP(u_enable_gram_det_multiplicand_a, "u_gram.det_multiplicand_a",
-            u_gram.det_multiplicand_a, issued[5] || issued[6])
-`LANE_GROUP(u_enable_gram_det_multiplicand_b, "u_gram.det_multiplicand_b",
-            u_gram.det_multiplicand_b, issued[5] || issued[6])
-
 // lane determinant
-`LANE_GROUP(u_enable_determinant_a_partial, "u_determinant.u_a.partial",
-            {u_determinant.u_a.partial[0], u_determinant.u_a.partial[1], u_determinant.u_a.partial[2]},
-            issued[6] || issued[7])
-`LANE_GROUP(u_enable_determinant_b_partial, "u_determinant.u_b.partial",
-            {u_determinant.u_b.partial[0], u_determinant.u_b.partial[1], u_determinant.u_b.partial[2]},
-            issued[6] || issued[7])
-`LANE_GROUP(u_enable_determinant_a_sum, "u_determinant.a_sum", u_determinant.a_sum, issued[7] || issued[8])
-`LANE_GROUP(u_enable_determinant_b_sum, "u_determinant.b_sum", u_determinant.b_sum, issued[7] || issued[8])
-`LANE_GROUP(u_enable_determinant_det, "u_determinant.det", u_determinant.det, issued[8] || issued[9])
 `LANE_GROUP(u_enable_determinant_exponent, "u_determinant.exponent", u_determinant.exponent, issued[10])
 `LANE_GROUP(u_enable_determinant_mantissa, "u_determinant.mantissa", u_determinant.mantissa, issued[10])
 
-// lane reciprocal remainders
-`LANE_GROUP(u_enable_reciprocal_remainder_a, "u_reciprocal.remainder_a",
-            {u_reciprocal.remainder_a[0], u_reciprocal.remainder_a[1], u_reciprocal.remainder_a[2],
-             u_reciprocal.remainder_a[3]}, u_reciprocal.start || u_reciprocal.first_digit)
-`LANE_GROUP(u_enable_reciprocal_remainder_b, "u_reciprocal.remainder_b",
-            {u_reciprocal.remainder_b[0], u_reciprocal.remainder_b[1], u_reciprocal.remainder_b[2],
-             u_reciprocal.remainder_b[3]}, u_reciprocal.second_digit || u_reciprocal.third_digit)
-
-// lane adjugate operands, products and sums
-`LANE_GROUP(u_enable_adjugate_x_gain, "u_adjugate.x_gain",
-            {u_adjugate.x_gain[0], u_adjugate.x_gain[1], u_adjugate.x_gain[2], u_adjugate.x_gain[3]},
-            issued[11] || issued[12])
+// lane adjugate y gains
 `LANE_GROUP(u_enable_adjugate_y_gain, "u_adjugate.y_gain",
             {u_adjugate.y_gain[0], u_adjugate.y_gain[1], u_adjugate.y_gain[2], u_adjugate.y_gain[3]},
             issued[11])
-`LANE_GROUP(u_enable_adjugate_z_gain, "u_adjugate.z_gain",
-            {u_adjugate.z_gain[0], u_adjugate.z_gain[1], u_adjugate.z_gain[2], u_adjugate.z_gain[3]},
-            issued[11] || issued[12])
-`LANE_GROUP(u_enable_adjugate_x_operand, "u_adjugate.x_operand",
-            {u_adjugate.x_operand[0], u_adjugate.x_operand[1], u_adjugate.x_operand[2],
-             u_adjugate.x_operand[3]}, issued[11] || issued[12])
-`LANE_GROUP(u_enable_adjugate_y_operand, "u_adjugate.y_operand",
-            {u_adjugate.y_operand[0], u_adjugate.y_operand[1], u_adjugate.y_operand[2],
-             u_adjugate.y_operand[3]}, issued[11] || issued[12])
-`LANE_GROUP(u_enable_adjugate_z_operand, "u_adjugate.z_operand",
-            {u_adjugate.z_operand[0], u_adjugate.z_operand[1], u_adjugate.z_operand[2],
-             u_adjugate.z_operand[3]}, issued[11] || issued[12])
-`LANE_GROUP(u_enable_adjugate_x_partial_0, "u_adjugate.product[0].u_x.partial",
-            {u_adjugate.product[0].u_x.partial[0], u_adjugate.product[0].u_x.partial[1],
-             u_adjugate.product[0].u_x.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_y_partial_0, "u_adjugate.product[0].u_y.partial",
-            {u_adjugate.product[0].u_y.partial[0], u_adjugate.product[0].u_y.partial[1],
-             u_adjugate.product[0].u_y.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_z_partial_0, "u_adjugate.product[0].u_z.partial",
-            {u_adjugate.product[0].u_z.partial[0], u_adjugate.product[0].u_z.partial[1],
-             u_adjugate.product[0].u_z.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_x_partial_1, "u_adjugate.product[1].u_x.partial",
-            {u_adjugate.product[1].u_x.partial[0], u_adjugate.product[1].u_x.partial[1],
-             u_adjugate.product[1].u_x.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_y_partial_1, "u_adjugate.product[1].u_y.partial",
-            {u_adjugate.product[1].u_y.partial[0], u_adjugate.product[1].u_y.partial[1],
-             u_adjugate.product[1].u_y.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_z_partial_1, "u_adjugate.product[1].u_z.partial",
-            {u_adjugate.product[1].u_z.partial[0], u_adjugate.product[1].u_z.partial[1],
-             u_adjugate.product[1].u_z.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_x_partial_2, "u_adjugate.product[2].u_x.partial",
-            {u_adjugate.product[2].u_x.partial[0], u_adjugate.product[2].u_x.partial[1],
-             u_adjugate.product[2].u_x.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_y_partial_2, "u_adjugate.product[2].u_y.partial",
-            {u_adjugate.product[2].u_y.partial[0], u_adjugate.product[2].u_y.partial[1],
-             u_adjugate.product[2].u_y.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_z_partial_2, "u_adjugate.product[2].u_z.partial",
-            {u_adjugate.product[2].u_z.partial[0], u_adjugate.product[2].u_z.partial[1],
-             u_adjugate.product[2].u_z.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_x_partial_3, "u_adjugate.product[3].u_x.partial",
-            {u_adjugate.product[3].u_x.partial[0], u_adjugate.product[3].u_x.partial[1],
-             u_adjugate.product[3].u_x.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_y_partial_3, "u_adjugate.product[3].u_y.partial",
-            {u_adjugate.product[3].u_y.partial[0], u_adjugate.product[3].u_y.partial[1],
-             u_adjugate.product[3].u_y.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_z_partial_3, "u_adjugate.product[3].u_z.partial",
-            {u_adjugate.product[3].u_z.partial[0], u_adjugate.product[3].u_z.partial[1],
-             u_adjugate.product[3].u_z.partial[2]}, issued[12] || issued[13])
-`LANE_GROUP(u_enable_adjugate_x_product, "u_adjugate.x_product",
-            {u_adjugate.x_product[0], u_adjugate.x_product[1], u_adjugate.x_product[2],
-             u_adjugate.x_product[3]}, issued[13] || issued[14])
-`LANE_GROUP(u_enable_adjugate_y_product, "u_adjugate.y_product",
-            {u_adjugate.y_product[0], u_adjugate.y_product[1], u_adjugate.y_product[2],
-             u_adjugate.y_product[3]}, issued[13] || issued[14])
-`LANE_GROUP(u_enable_adjugate_z_product, "u_adjugate.z_product",
-            {u_adjugate.z_product[0], u_adjugate.z_product[1], u_adjugate.z_product[2],
-             u_adjugate.z_product[3]}, issued[13] || issued[14])
-`LANE_GROUP(u_enable_adjugate_scaled, "u_adjugate.scaled",
-            {u_adjugate.scaled[0], u_adjugate.scaled[1], u_adjugate.scaled[2], u_adjugate.scaled[3]},
-            issued[14] || issued[15])
-`LANE_GROUP(u_enable_scaled_late, "scaled_late",
-            {scaled_late[0], scaled_late[1], scaled_late[2], scaled_late[3]}, issued[15] || issued[16])
-
-// lane coefficient products and sums
-`LANE_GROUP(u_enable_coefficient_partial_0, "u_coefficient.partial[0]",
-            {u_coefficient.partial[0][0], u_coefficient.partial[0][1], u_coefficient.partial[0][2],
-             u_coefficient.partial[0][3]}, issued[16] || issued[17])
-`LANE_GROUP(u_enable_coefficient_partial_1, "u_coefficient.partial[1]",
-            {u_coefficient.partial[1][0], u_coefficient.partial[1][1], u_coefficient.partial[1][2],
-             u_coefficient.partial[1][3]}, issued[16] || issued[17])
-`LANE_GROUP(u_enable_coefficient_partial_2, "u_coefficient.partial[2]",
-            {u_coefficient.partial[2][0], u_coefficient.partial[2][1], u_coefficient.partial[2][2],
-             u_coefficient.partial[2][3]}, issued[16] || issued[17])
-`LANE_GROUP(u_enable_coefficient_partial_3, "u_coefficient.partial[3]",
-            {u_coefficient.partial[3][0], u_coefficient.partial[3][1], u_coefficient.partial[3][2],
-             u_coefficient.partial[3][3]}, issued[16] || issued[17])
-`LANE_GROUP(u_enable_coefficient_product, "u_coefficient.product",
-            {u_coefficient.product[0], u_coefficient.product[1], u_coefficient.product[2],
-             u_coefficient.product[3]}, issued[17] || issued[18])
 
 // sequencer settings and readback
 `SEQ_GROUP(u_enable_noise_sel, "noise_sel", noise_sel, rst || set_start)

@@ -28,24 +28,8 @@ fi
 sites=$(cat <<'SITES'
 cei_lane.sv|if (take) begin
 cei_lane.sv|if (issued[1]) begin\n        here_2[j] <= here;
-cei_lane.sv|.load_multiplicands  (issued[2] || issued[3])
-cei_lane.sv|.load_partials       (issued[3] || issued[4])
-cei_lane.sv|.load_pairs          (issued[4] || issued[5])
-cei_lane.sv|.load_sums           (issued[5] || issued[6])
-cei_lane.sv|.load_partials   (issued[6] || issued[7])
-cei_lane.sv|.load_sums       (issued[7] || issued[8])
-cei_lane.sv|.load_total      (issued[8] || issued[9])
 cei_lane.sv|.load_normalized (issued[10])
-cei_lane.sv|.load_operands        (issued[11] || issued[12])
 cei_lane.sv|.load_fixed_operands  (issued[11])
-cei_lane.sv|.load_partials        (issued[12] || issued[13])
-cei_lane.sv|.load_products        (issued[13] || issued[14])
-cei_lane.sv|.load_scaled          (issued[14] || issued[15])
-cei_lane.sv|if (issued[15] || issued[16]) begin
-cei_lane.sv|.load_partials (issued[16] || issued[17])
-cei_lane.sv|.load_products (issued[17] || issued[18])
-cei_lane_reciprocal.sv|if (start || first_digit) begin
-cei_lane_reciprocal.sv|if (second_digit || third_digit) begin
 SITES
 )
 

@@ -31,7 +31,9 @@ module cei_lane
   // Schedule, in cycles after issue
   // A bin reaches this lane at most every other cycle, so each multiplier and each sum
   // serves a bin in two consecutive cycles, and a value that both cycles read is held in
-  // a register loaded once a bin.
+  // a register loaded once a bin. Such a register loads only in the first cycle of its bin,
+  // while the multiplicands, products and sums, which change in both cycles, load in every
+  // cycle of the open gate.
   //
   //   0      issue registered, pilot slots decoded
   //   1      pilot select, next minus here
@@ -99,12 +101,14 @@ module cei_lane
   assign next_slot = {here_slot[1:0], here_slot[2]};
 
   always_ff @(posedge gated_clk) begin
-    bin_1 <= bin;
-    for (int j = 0; j < 8; j++) begin
-      here_select_1[j] <= here_slot;
-      next_select_1[j] <= next_slot;
+    if (take) begin
+      bin_1 <= bin;
+      for (int j = 0; j < 8; j++) begin
+        here_select_1[j] <= here_slot;
+        next_select_1[j] <= next_slot;
+      end
+      fraction_1 <= (pilot_issued == 7'd127) ? 3'd0 : bin[2:0];
     end
-    fraction_1 <= (pilot_issued == 7'd127) ? 3'd0 : bin[2:0];
   end
 
   // Pilot registers
@@ -137,15 +141,18 @@ module cei_lane
         here = here | ({16{here_select_1[j][slot]}} & pilot[slot][16 * j +: 16]);
         next = next | ({16{next_select_1[j][slot]}} & pilot[slot][16 * j +: 16]);
       end
-      here_2[j] <= here;
-      step_2[j] <= 17'($signed(next)) - 17'($signed(here));
-      fraction_2[j] <= fraction_1;
+      if (issued[1]) begin
+        here_2[j] <= here;
+        step_2[j] <= 17'($signed(next)) - 17'($signed(here));
+        fraction_2[j] <= fraction_1;
+      end
     end
   end
 
   // Interpolation
   // R lies between the two pilots, so it fits 16 bits. The fraction selects shifted rows
-  // of the step, and each part takes its own copy of the fraction.
+  // of the step, and each part takes its own copy of the fraction. It is read only in
+  // cycle 2, by residual_3 and by the Gram unit's first multiplicands.
   logic [127:0] interpolated;
   logic [127:0] residual_3;
 
@@ -241,6 +248,7 @@ module cei_lane
     .gram_12_im      (gram_12_im_8),
     .correction_next (issued[7]),
     .accumulate_next (issued[8]),
+    .load_normalized (issued[10]),
     .exponent        (exponent),
     .mantissa        (mantissa)
   );
@@ -295,6 +303,7 @@ module cei_lane
     .gram_12_re           (gram_12_re_11),
     .gram_12_im           (gram_12_im_11),
     .second_operands_next (issued[11]),
+    .load_fixed_operands  (issued[11]),
     .scaled               (scaled)
   );
 

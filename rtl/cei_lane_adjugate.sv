@@ -16,6 +16,9 @@ module cei_lane_adjugate #(
   // second operand cycle, one cycle early
   input  logic               second_operands_next,
 
+  // load of the operands that are the same in both cycles of a bin
+  input  logic               load_fixed_operands,
+
   // V >>> 12 as {V12 im, V12 re, V11 im, V11 re}, then the same of V21 and V22
   output logic signed [25:0] scaled [4]
 );
@@ -43,7 +46,8 @@ module cei_lane_adjugate #(
   // multiplier has its own operand registers to keep their fan-out small.
   //
   // Unit u forms one real part: 0 and 1 the real and imaginary parts of the first entry,
-  // 2 and 3 those of the second.
+  // 2 and 3 those of the second. The y gains take g12_re in both cycles, so they load only
+  // in the first.
   logic signed [21:0] diagonal;
   logic signed [21:0] cross_im;
   logic signed [21:0] x_gain [4];
@@ -63,11 +67,13 @@ module cei_lane_adjugate #(
       first = 64 * (u / 2) + 16 * (u % 2);
       second = first + 32;
       x_gain[u] <= (u % 2 == 0) ? diagonal : -diagonal;
-      y_gain[u] <= (u % 2 == 0) ? -gram_12_re : gram_12_re;
       z_gain[u] <= cross_im;
       x_operand[u] <= second_operands[3 * u] ? residual[second +: 16] : residual[first +: 16];
       y_operand[u] <= second_operands[3 * u + 1] ? residual[first +: 16] : residual[second +: 16];
       z_operand[u] <= second_operands[3 * u + 2] ? residual[(first ^ 16) +: 16] : residual[(second ^ 16) +: 16];
+      if (load_fixed_operands) begin
+        y_gain[u] <= (u % 2 == 0) ? -gram_12_re : gram_12_re;
+      end
     end
   end
 

@@ -22,6 +22,9 @@ module cei_lane_determinant #(
   input  logic               correction_next,
   input  logic               accumulate_next,
 
+  // load of the normalized result, once a bin
+  input  logic               load_normalized,
+
   // det = M * 2**(exponent - 15) after the clamp, one cycle after the total
   output logic [5:0]         exponent,
   output logic [15:0]        mantissa
@@ -116,8 +119,10 @@ module cei_lane_determinant #(
   end
 
   always_ff @(posedge clk) begin
-    exponent <= leading;
-    mantissa <= aligned[15:0];
+    if (load_normalized) begin
+      exponent <= leading;
+      mantissa <= aligned[15:0];
+    end
   end
 
 endmodule

@@ -125,7 +125,7 @@ endmodule
 module baroda_cei_tb_enable_census (
   input logic clk
 );
-  localparam int LANE_GROUPS = 44;
+  localparam int LANE_GROUPS = 54;
   localparam int OTHER_GROUPS = 103;
 
   initial begin
@@ -348,6 +348,34 @@ bind baroda_cei_tb baroda_cei_tb_enable_census u_enable_census (.clk(clk));
 `LANE_GROUP(u_enable_bin_number_8, "bin_number[8]", bin_number[8], issued[15])
 `LANE_GROUP(u_enable_bin_number_9, "bin_number[9]", bin_number[9], issued[17])
 `LANE_GROUP(u_enable_out_bin, "out_bin", out_bin, issued[19])
+
+// lane issue decode and pilot select
+`LANE_GROUP(u_enable_bin_1, "bin_1", bin_1, take)
+`LANE_GROUP(u_enable_here_select_1, "here_select_1",
+            {here_select_1[0], here_select_1[1], here_select_1[2], here_select_1[3], here_select_1[4],
+             here_select_1[5], here_select_1[6], here_select_1[7]}, take)
+`LANE_GROUP(u_enable_next_select_1, "next_select_1",
+            {next_select_1[0], next_select_1[1], next_select_1[2], next_select_1[3], next_select_1[4],
+             next_select_1[5], next_select_1[6], next_select_1[7]}, take)
+`LANE_GROUP(u_enable_fraction_1, "fraction_1", fraction_1, take)
+`LANE_GROUP(u_enable_here_2, "here_2",
+            {here_2[0], here_2[1], here_2[2], here_2[3], here_2[4], here_2[5], here_2[6], here_2[7]},
+            issued[1])
+`LANE_GROUP(u_enable_step_2, "step_2",
+            {step_2[0], step_2[1], step_2[2], step_2[3], step_2[4], step_2[5], step_2[6], step_2[7]},
+            issued[1])
+`LANE_GROUP(u_enable_fraction_2, "fraction_2",
+            {fraction_2[0], fraction_2[1], fraction_2[2], fraction_2[3], fraction_2[4], fraction_2[5],
+             fraction_2[6], fraction_2[7]}, issued[1])
+
+// lane determinant
+`LANE_GROUP(u_enable_determinant_exponent, "u_determinant.exponent", u_determinant.exponent, issued[10])
+`LANE_GROUP(u_enable_determinant_mantissa, "u_determinant.mantissa", u_determinant.mantissa, issued[10])
+
+// lane adjugate y gains
+`LANE_GROUP(u_enable_adjugate_y_gain, "u_adjugate.y_gain",
+            {u_adjugate.y_gain[0], u_adjugate.y_gain[1], u_adjugate.y_gain[2], u_adjugate.y_gain[3]},
+            issued[11])
 
 // sequencer settings and readback
 `SEQ_GROUP(u_enable_noise_sel, "noise_sel", noise_sel, rst || set_start)

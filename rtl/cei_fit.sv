@@ -93,6 +93,7 @@ module cei_fit
   logic [1:0][31:0]   operand_b [2];
   logic               operand_valid;
   logic               partial_valid;
+  logic               product_load;
   logic signed [23:0] product_high [2][4];
   logic signed [23:0] product_low [2][4];
 
@@ -253,9 +254,14 @@ module cei_fit
   end
 
   // multiply, first half
+  // The normalize stage takes the products in the cycle after operand_valid, and the
+  // derotation takes them at feed_second and feed_third.
+  assign product_load = operand_valid | feed_first | feed_second;
+
   for (genvar unit = 0; unit < 2; unit++) begin : g_multiply
     cei_fit_complex_multiply u_multiply (
       .clk      (fit_clk),
+      .load     (product_load),
       .a_high   (operand_a[unit][1]),
       .a_low    (operand_a[unit][0]),
       .b_for_re (operand_b[unit][1]),

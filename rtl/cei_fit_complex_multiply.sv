@@ -2,6 +2,7 @@
 
 module cei_fit_complex_multiply (
   input  logic               clk,
+  input  logic               load,
 
   // a twice, for the high and low bytes of b, and b twice, for the real and imaginary parts of a
   input  logic [31:0]        a_high,
@@ -46,14 +47,16 @@ module cei_fit_complex_multiply (
   // a times b is ((high[0] - high[1]) << 8) + low[0] - low[1] in its real part
   // and ((high[2] + high[3]) << 8) + low[2] + low[3] in its imaginary part.
   always_ff @(posedge clk) begin
-    high[0] <= a_re_high * b_re_high_for_re;
-    high[1] <= a_im_high * b_im_high_for_im;
-    high[2] <= a_re_high * b_im_high_for_re;
-    high[3] <= a_im_high * b_re_high_for_im;
-    low[0] <= a_re_low * b_re_low_for_re;
-    low[1] <= a_im_low * b_im_low_for_im;
-    low[2] <= a_re_low * b_im_low_for_re;
-    low[3] <= a_im_low * b_re_low_for_im;
+    if (load) begin
+      high[0] <= a_re_high * b_re_high_for_re;
+      high[1] <= a_im_high * b_im_high_for_im;
+      high[2] <= a_re_high * b_im_high_for_re;
+      high[3] <= a_im_high * b_re_high_for_im;
+      low[0] <= a_re_low * b_re_low_for_re;
+      low[1] <= a_im_low * b_im_low_for_im;
+      low[2] <= a_re_low * b_im_low_for_re;
+      low[3] <= a_im_low * b_re_low_for_im;
+    end
   end
 
 endmodule

@@ -37,8 +37,10 @@ module cei_fit_normalize (
   assign low_im = 34'(left_low[2]) + 34'(left_low[3]) - 34'(right_low[2]) - 34'(right_low[3]);
 
   always_ff @(posedge clk) begin
-    sum_re <= (high_re <<< 8) + low_re;
-    sum_im <= (high_im <<< 8) + low_im;
+    if (partial_valid) begin
+      sum_re <= (high_re <<< 8) + low_re;
+      sum_im <= (high_im <<< 8) + low_im;
+    end
   end
 
   // find the highest set bit of |re| | |im| above bit 15
@@ -55,9 +57,11 @@ module cei_fit_normalize (
   end
 
   always_ff @(posedge clk) begin
-    det_re <= sum_re;
-    det_im <= sum_im;
-    shift <= shift_next;
+    if (sum_valid) begin
+      det_re <= sum_re;
+      det_im <= sum_im;
+      shift <= shift_next;
+    end
   end
 
   // valids

@@ -126,7 +126,7 @@ module baroda_cei_tb_enable_census (
   input logic clk
 );
   localparam int LANE_GROUPS = 44;
-  localparam int OTHER_GROUPS = 103;
+  localparam int OTHER_GROUPS = 109;
 
   initial begin
     int expected;
@@ -278,6 +278,30 @@ bind baroda_cei_tb baroda_cei_tb_enable_census u_enable_census (.clk(clk));
            u_feeder.rst || u_feeder.start || u_feeder.running && u_feeder.fire)
 `FIT_GROUP(u_enable_feeder_bin, "u_feeder.bin", u_feeder.bin,
            u_feeder.rst || u_feeder.start || u_feeder.bin_valid)
+
+// fit multiplier products
+`FIT_GROUP(u_enable_multiply_0_high, "g_multiply[0].u_multiply.high",
+           {g_multiply[0].u_multiply.high[0], g_multiply[0].u_multiply.high[1],
+            g_multiply[0].u_multiply.high[2], g_multiply[0].u_multiply.high[3]},
+           operand_valid || feed_first || feed_second)
+`FIT_GROUP(u_enable_multiply_0_low, "g_multiply[0].u_multiply.low",
+           {g_multiply[0].u_multiply.low[0], g_multiply[0].u_multiply.low[1],
+            g_multiply[0].u_multiply.low[2], g_multiply[0].u_multiply.low[3]},
+           operand_valid || feed_first || feed_second)
+`FIT_GROUP(u_enable_multiply_1_high, "g_multiply[1].u_multiply.high",
+           {g_multiply[1].u_multiply.high[0], g_multiply[1].u_multiply.high[1],
+            g_multiply[1].u_multiply.high[2], g_multiply[1].u_multiply.high[3]},
+           operand_valid || feed_first || feed_second)
+`FIT_GROUP(u_enable_multiply_1_low, "g_multiply[1].u_multiply.low",
+           {g_multiply[1].u_multiply.low[0], g_multiply[1].u_multiply.low[1],
+            g_multiply[1].u_multiply.low[2], g_multiply[1].u_multiply.low[3]},
+           operand_valid || feed_first || feed_second)
+
+// fit determinant
+`FIT_GROUP(u_enable_normalize_sum, "u_normalize.{sum_re, sum_im}", {u_normalize.sum_re, u_normalize.sum_im},
+           u_normalize.partial_valid)
+`FIT_GROUP(u_enable_normalize_det, "u_normalize.{det_re, det_im, shift}",
+           {u_normalize.det_re, u_normalize.det_im, u_normalize.shift}, u_normalize.sum_valid)
 
 // lane pilots and residual holds
 // Build with ENABLE_ACTIVITY_FAULT defined to see the checks fail: residual_3 then takes the

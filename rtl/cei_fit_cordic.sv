@@ -65,6 +65,7 @@ module cei_fit_cordic #(
   endfunction
 
   logic               shifted_valid;
+  logic               start_valid;
   logic signed [19:0] shifted_re;
   logic signed [19:0] shifted_im;
   logic               shifted_negative;
@@ -86,9 +87,11 @@ module cei_fit_cordic #(
 
   // normalize, |x| and |y| are at most 2^16 after the shift
   always_ff @(posedge clk) begin
-    shifted_re <= 20'(det_re >>> shift);
-    shifted_im <= 20'(det_im >>> shift);
-    shifted_negative <= det_re[33];
+    if (det_valid) begin
+      shifted_re <= 20'(det_re >>> shift);
+      shifted_im <= 20'(det_im >>> shift);
+      shifted_negative <= det_re[33];
+    end
   end
 
   // fold the rotation angle into a quarter turn about zero
@@ -111,11 +114,17 @@ module cei_fit_cordic #(
     end
   end
 
+  // Load each stage's vector only with a valid item, but its mode in every cycle, because
+  // angle_valid, shared_done and tail_valid read the mode and the vector has no reset.
+  assign start_valid = rotation ? phase_valid : shifted_valid;
+
   always_ff @(posedge clk) begin
-    stage_state[0] <= start_state;
-    stage_turn[0] <= next_turn(start_state, rotation);
+    if (start_valid) begin
+      stage_state[0] <= start_state;
+      stage_turn[0] <= next_turn(start_state, rotation);
+      stage_flip[0] <= alpha[15] ^ alpha[14];
+    end
     stage_rotation[0] <= rotation;
-    stage_flip[0] <= alpha[15] ^ alpha[14];
   end
 
   // iterations 0 to 14, one a stage
@@ -125,10 +134,12 @@ module cei_fit_cordic #(
     assign stage_next[stage] = iterate(stage_state[stage - 1], stage - 1, stage_turn[stage - 1]);
 
     always_ff @(posedge clk) begin
-      stage_state[stage] <= stage_next[stage];
-      stage_turn[stage] <= next_turn(stage_next[stage], stage_rotation[stage - 1]);
+      if (stage_valid[stage - 1]) begin
+        stage_state[stage] <= stage_next[stage];
+        stage_turn[stage] <= next_turn(stage_next[stage], stage_rotation[stage - 1]);
+        stage_flip[stage] <= stage_flip[stage - 1];
+      end
       stage_rotation[stage] <= stage_rotation[stage - 1];
-      stage_flip[stage] <= stage_flip[stage - 1];
     end
   end
 
@@ -138,9 +149,11 @@ module cei_fit_cordic #(
   assign tail_next = iterate(stage_state[STAGES], 15, stage_turn[STAGES]);
 
   always_ff @(posedge clk) begin
-    tail_x_raw <= tail_next.x;
-    tail_y_raw <= tail_next.y;
-    tail_flip <= stage_flip[STAGES];
+    if (shared_done) begin
+      tail_x_raw <= tail_next.x;
+      tail_y_raw <= tail_next.y;
+      tail_flip <= stage_flip[STAGES];
+    end
   end
 
   // undo the fold and saturate
@@ -157,7 +170,7 @@ module cei_fit_cordic #(
       tail_valid <= 1'b0;
     end else begin
       shifted_valid <= det_valid;
-      stage_valid[0] <= rotation ? phase_valid : shifted_valid;
+      stage_valid[0] <= start_valid;
       for (int stage = 1; stage <= STAGES; stage++)
         stage_valid[stage] <= stage_valid[stage - 1];
       tail_valid <= stage_valid[STAGES] & stage_rotation[STAGES];

@@ -126,7 +126,7 @@ module baroda_cei_tb_enable_census (
   input logic clk
 );
   localparam int LANE_GROUPS = 44;
-  localparam int OTHER_GROUPS = 109;
+  localparam int OTHER_GROUPS = 127;
 
   initial begin
     int expected;
@@ -302,6 +302,61 @@ bind baroda_cei_tb baroda_cei_tb_enable_census u_enable_census (.clk(clk));
            u_normalize.partial_valid)
 `FIT_GROUP(u_enable_normalize_det, "u_normalize.{det_re, det_im, shift}",
            {u_normalize.det_re, u_normalize.det_im, u_normalize.shift}, u_normalize.sum_valid)
+
+// fit CORDIC stages
+`FIT_GROUP(u_enable_cordic_shifted, "u_cordic.{shifted_re, shifted_im, shifted_negative}",
+           {u_cordic.shifted_re, u_cordic.shifted_im, u_cordic.shifted_negative}, u_cordic.det_valid)
+`FIT_GROUP(u_enable_cordic_stage_0, "u_cordic.{stage_state, stage_turn, stage_flip}[0]",
+           {u_cordic.stage_state[0], u_cordic.stage_turn[0], u_cordic.stage_flip[0]},
+           u_cordic.rotation ? u_cordic.phase_valid : u_cordic.shifted_valid)
+`FIT_GROUP(u_enable_cordic_stage_1, "u_cordic.{stage_state, stage_turn, stage_flip}[1]",
+           {u_cordic.stage_state[1], u_cordic.stage_turn[1], u_cordic.stage_flip[1]},
+           u_cordic.stage_valid[0])
+`FIT_GROUP(u_enable_cordic_stage_2, "u_cordic.{stage_state, stage_turn, stage_flip}[2]",
+           {u_cordic.stage_state[2], u_cordic.stage_turn[2], u_cordic.stage_flip[2]},
+           u_cordic.stage_valid[1])
+`FIT_GROUP(u_enable_cordic_stage_3, "u_cordic.{stage_state, stage_turn, stage_flip}[3]",
+           {u_cordic.stage_state[3], u_cordic.stage_turn[3], u_cordic.stage_flip[3]},
+           u_cordic.stage_valid[2])
+`FIT_GROUP(u_enable_cordic_stage_4, "u_cordic.{stage_state, stage_turn, stage_flip}[4]",
+           {u_cordic.stage_state[4], u_cordic.stage_turn[4], u_cordic.stage_flip[4]},
+           u_cordic.stage_valid[3])
+`FIT_GROUP(u_enable_cordic_stage_5, "u_cordic.{stage_state, stage_turn, stage_flip}[5]",
+           {u_cordic.stage_state[5], u_cordic.stage_turn[5], u_cordic.stage_flip[5]},
+           u_cordic.stage_valid[4])
+`FIT_GROUP(u_enable_cordic_stage_6, "u_cordic.{stage_state, stage_turn, stage_flip}[6]",
+           {u_cordic.stage_state[6], u_cordic.stage_turn[6], u_cordic.stage_flip[6]},
+           u_cordic.stage_valid[5])
+`FIT_GROUP(u_enable_cordic_stage_7, "u_cordic.{stage_state, stage_turn, stage_flip}[7]",
+           {u_cordic.stage_state[7], u_cordic.stage_turn[7], u_cordic.stage_flip[7]},
+           u_cordic.stage_valid[6])
+`FIT_GROUP(u_enable_cordic_stage_8, "u_cordic.{stage_state, stage_turn, stage_flip}[8]",
+           {u_cordic.stage_state[8], u_cordic.stage_turn[8], u_cordic.stage_flip[8]},
+           u_cordic.stage_valid[7])
+`FIT_GROUP(u_enable_cordic_stage_9, "u_cordic.{stage_state, stage_turn, stage_flip}[9]",
+           {u_cordic.stage_state[9], u_cordic.stage_turn[9], u_cordic.stage_flip[9]},
+           u_cordic.stage_valid[8])
+`FIT_GROUP(u_enable_cordic_stage_10, "u_cordic.{stage_state, stage_turn, stage_flip}[10]",
+           {u_cordic.stage_state[10], u_cordic.stage_turn[10], u_cordic.stage_flip[10]},
+           u_cordic.stage_valid[9])
+`FIT_GROUP(u_enable_cordic_stage_11, "u_cordic.{stage_state, stage_turn, stage_flip}[11]",
+           {u_cordic.stage_state[11], u_cordic.stage_turn[11], u_cordic.stage_flip[11]},
+           u_cordic.stage_valid[10])
+`FIT_GROUP(u_enable_cordic_stage_12, "u_cordic.{stage_state, stage_turn, stage_flip}[12]",
+           {u_cordic.stage_state[12], u_cordic.stage_turn[12], u_cordic.stage_flip[12]},
+           u_cordic.stage_valid[11])
+`FIT_GROUP(u_enable_cordic_stage_13, "u_cordic.{stage_state, stage_turn, stage_flip}[13]",
+           {u_cordic.stage_state[13], u_cordic.stage_turn[13], u_cordic.stage_flip[13]},
+           u_cordic.stage_valid[12])
+`FIT_GROUP(u_enable_cordic_stage_14, "u_cordic.{stage_state, stage_turn, stage_flip}[14]",
+           {u_cordic.stage_state[14], u_cordic.stage_turn[14], u_cordic.stage_flip[14]},
+           u_cordic.stage_valid[13])
+`FIT_GROUP(u_enable_cordic_stage_15, "u_cordic.{stage_state, stage_turn, stage_flip}[15]",
+           {u_cordic.stage_state[15], u_cordic.stage_turn[15], u_cordic.stage_flip[15]},
+           u_cordic.stage_valid[14])
+`FIT_GROUP(u_enable_cordic_tail, "u_cordic.{tail_x_raw, tail_y_raw, tail_flip}",
+           {u_cordic.tail_x_raw, u_cordic.tail_y_raw, u_cordic.tail_flip},
+           u_cordic.stage_valid[15] && u_cordic.stage_rotation[15])
 
 // lane pilots and residual holds
 // Build with ENABLE_ACTIVITY_FAULT defined to see the checks fail: residual_3 then takes the

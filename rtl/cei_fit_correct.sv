@@ -99,19 +99,23 @@ module cei_fit_correct (
   end
 
   // register the constants' digits a step ahead, negated where the product is subtracted
+  // Digit 0 loads as the accumulators clear. Between passes the digits keep those of step 12,
+  // which nothing reads.
   assign digit_step = running ? step + 4'd1 : 4'd0;
 
   always_ff @(posedge clk) begin
-    digit[0] <= booth_digit(C00, 5'(2 * digit_step));
-    digit[1] <= booth_digit(C00, 5'(2 * digit_step + 1));
-    digit[2] <= -booth_digit(C02, 5'(2 * digit_step));
-    digit[3] <= -booth_digit(C02, 5'(2 * digit_step + 1));
-    digit[4] <= booth_digit(C11, 5'(2 * digit_step));
-    digit[5] <= booth_digit(C11, 5'(2 * digit_step + 1));
-    digit[6] <= booth_digit(C22, 5'(2 * digit_step));
-    digit[7] <= booth_digit(C22, 5'(2 * digit_step + 1));
-    digit[8] <= -booth_digit(C20, 5'(2 * digit_step));
-    digit[9] <= -booth_digit(C20, 5'(2 * digit_step + 1));
+    if (forming[1] || running) begin
+      digit[0] <= booth_digit(C00, 5'(2 * digit_step));
+      digit[1] <= booth_digit(C00, 5'(2 * digit_step + 1));
+      digit[2] <= -booth_digit(C02, 5'(2 * digit_step));
+      digit[3] <= -booth_digit(C02, 5'(2 * digit_step + 1));
+      digit[4] <= booth_digit(C11, 5'(2 * digit_step));
+      digit[5] <= booth_digit(C11, 5'(2 * digit_step + 1));
+      digit[6] <= booth_digit(C22, 5'(2 * digit_step));
+      digit[7] <= booth_digit(C22, 5'(2 * digit_step + 1));
+      digit[8] <= -booth_digit(C20, 5'(2 * digit_step));
+      digit[9] <= -booth_digit(C20, 5'(2 * digit_step + 1));
+    end
   end
 
   // multiply by the constants four bits a step, least significant first
@@ -123,11 +127,13 @@ module cei_fit_correct (
 
   // S0 has 32 bits and a digit pair at most 10 in size, so its products fit in 40 bits
   always_ff @(posedge clk) begin
-    pair_c00 <= 40'(booth_pair(multiplicand_s0, digit[0], digit[1]));
-    pair_c02 <= booth_pair(45'(multiplicand_s2), digit[2], digit[3]) + round;
-    pair_c11 <= booth_pair(multiplicand_s1, digit[4], digit[5]) + round;
-    pair_c22 <= booth_pair(45'(multiplicand_s2), digit[6], digit[7]);
-    pair_c20 <= 40'(booth_pair(multiplicand_s0, digit[8], digit[9]) + round);
+    if (running) begin
+      pair_c00 <= 40'(booth_pair(multiplicand_s0, digit[0], digit[1]));
+      pair_c02 <= booth_pair(45'(multiplicand_s2), digit[2], digit[3]) + round;
+      pair_c11 <= booth_pair(multiplicand_s1, digit[4], digit[5]) + round;
+      pair_c22 <= booth_pair(45'(multiplicand_s2), digit[6], digit[7]);
+      pair_c20 <= 40'(booth_pair(multiplicand_s0, digit[8], digit[9]) + round);
+    end
   end
 
   assign total[0] = accumulator[0] + 48'(pair_c00) + pair_c02;

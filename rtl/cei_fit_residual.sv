@@ -32,7 +32,8 @@ module cei_fit_residual (
 
   // residual against twice the model phase
   always_ff @(posedge clk) begin
-    theta <= angle - {phase[14:0], 1'b0};
+    if (angle_valid)
+      theta <= angle - {phase[14:0], 1'b0};
   end
 
   // unwrap in pass 1 only

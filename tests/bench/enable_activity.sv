@@ -126,7 +126,7 @@ module baroda_cei_tb_enable_census (
   input logic clk
 );
   localparam int LANE_GROUPS = 44;
-  localparam int OTHER_GROUPS = 127;
+  localparam int OTHER_GROUPS = 130;
 
   initial begin
     int expected;
@@ -357,6 +357,16 @@ bind baroda_cei_tb baroda_cei_tb_enable_census u_enable_census (.clk(clk));
 `FIT_GROUP(u_enable_cordic_tail, "u_cordic.{tail_x_raw, tail_y_raw, tail_flip}",
            {u_cordic.tail_x_raw, u_cordic.tail_y_raw, u_cordic.tail_flip},
            u_cordic.stage_valid[15] && u_cordic.stage_rotation[15])
+
+// fit residual angle and correction digits
+`FIT_GROUP(u_enable_residual_theta, "u_residual.theta", u_residual.theta, u_residual.angle_valid)
+`FIT_GROUP(u_enable_correct_digit, "u_correct.digit",
+           {u_correct.digit[0], u_correct.digit[1], u_correct.digit[2], u_correct.digit[3], u_correct.digit[4],
+            u_correct.digit[5], u_correct.digit[6], u_correct.digit[7], u_correct.digit[8], u_correct.digit[9]},
+           u_correct.forming[1] || u_correct.running)
+`FIT_GROUP(u_enable_correct_pair, "u_correct.{pair_c00, pair_c02, pair_c11, pair_c22, pair_c20}",
+           {u_correct.pair_c00, u_correct.pair_c02, u_correct.pair_c11, u_correct.pair_c22, u_correct.pair_c20},
+           u_correct.running)
 
 // lane pilots and residual holds
 // Build with ENABLE_ACTIVITY_FAULT defined to see the checks fail: residual_3 then takes the

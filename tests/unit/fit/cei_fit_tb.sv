@@ -382,6 +382,173 @@ module cei_fit_tb;
     end
   end
 
+  // hold checks
+  // Each group must keep its value across a rising edge at which its stage took no item. A
+  // pipeline copy whose input only changes with an item would reload an equal value, so the
+  // dead registers of the datapath are filled with random values between items, and a copy
+  // that loads without an item then changes too. The outputs are still checked, so a read of
+  // a dead register fails the run as well.
+  localparam int HOLD_WIDTH = 384;
+
+`define HOLD_CHECK(label, held, load) \
+  if (1) begin : label \
+    logic [HOLD_WIDTH-1:0] previous; \
+    logic                  loaded; \
+    bit                    armed = 1'b0; \
+    always @(negedge clk) begin \
+      if (armed && !rst) begin \
+        checks++; \
+        if (!loaded && HOLD_WIDTH'(held) !== previous) \
+          fail($sformatf("%m changed while its stage took no item")); \
+      end \
+      #2; \
+      previous = HOLD_WIDTH'(held); \
+      loaded = load; \
+      armed = !rst; \
+    end \
+  end
+
+  `HOLD_CHECK(hold_products,
+              {dut.product_high[0][0], dut.product_high[0][1], dut.product_high[0][2], dut.product_high[0][3],
+               dut.product_high[1][0], dut.product_high[1][1], dut.product_high[1][2], dut.product_high[1][3],
+               dut.product_low[0][0], dut.product_low[0][1], dut.product_low[0][2], dut.product_low[0][3],
+               dut.product_low[1][0], dut.product_low[1][1], dut.product_low[1][2], dut.product_low[1][3]},
+              dut.operand_valid || dut.feed_first || dut.feed_second)
+  `HOLD_CHECK(hold_sum, {dut.u_normalize.sum_re, dut.u_normalize.sum_im}, dut.u_normalize.partial_valid)
+  `HOLD_CHECK(hold_det, {dut.u_normalize.det_re, dut.u_normalize.det_im, dut.u_normalize.shift},
+              dut.u_normalize.sum_valid)
+  `HOLD_CHECK(hold_shifted, {dut.u_cordic.shifted_re, dut.u_cordic.shifted_im, dut.u_cordic.shifted_negative},
+              dut.u_cordic.det_valid)
+  `HOLD_CHECK(hold_stage_0, {dut.u_cordic.stage_state[0], dut.u_cordic.stage_turn[0], dut.u_cordic.stage_flip[0]},
+              dut.u_cordic.rotation ? dut.u_cordic.phase_valid : dut.u_cordic.shifted_valid)
+  `HOLD_CHECK(hold_tail, {dut.u_cordic.tail_x_raw, dut.u_cordic.tail_y_raw, dut.u_cordic.tail_flip},
+              dut.u_cordic.stage_valid[15] && dut.u_cordic.stage_rotation[15])
+  `HOLD_CHECK(hold_theta, dut.u_residual.theta, dut.u_residual.angle_valid)
+  `HOLD_CHECK(hold_digit,
+              {dut.u_correct.digit[0], dut.u_correct.digit[1], dut.u_correct.digit[2], dut.u_correct.digit[3],
+               dut.u_correct.digit[4], dut.u_correct.digit[5], dut.u_correct.digit[6], dut.u_correct.digit[7],
+               dut.u_correct.digit[8], dut.u_correct.digit[9]},
+              dut.u_correct.forming[1] || dut.u_correct.running)
+  `HOLD_CHECK(hold_pair,
+              {dut.u_correct.pair_c00, dut.u_correct.pair_c02, dut.u_correct.pair_c11, dut.u_correct.pair_c22,
+               dut.u_correct.pair_c20},
+              dut.u_correct.running)
+
+  for (genvar stage = 1; stage < 16; stage++) begin : g_hold_stage
+    `HOLD_CHECK(hold_stage,
+                {dut.u_cordic.stage_state[stage], dut.u_cordic.stage_turn[stage], dut.u_cordic.stage_flip[stage]},
+                dut.u_cordic.stage_valid[stage - 1])
+  end
+
+`undef HOLD_CHECK
+
+  // fill the dead registers after the checks have sampled them
+  // The values are drawn ahead of each force, since the forced expression is evaluated
+  // again until the release.
+  logic [127:0] fill [8];
+
+  always @(negedge clk) begin
+    #1;
+    for (int index = 0; index < 8; index++)
+      fill[index] = {$urandom, $urandom, $urandom, $urandom};
+    if (!rst) begin
+      if (!dut.u_normalize.sum_valid) begin
+        force dut.u_normalize.sum_re = fill[0][33:0];
+        force dut.u_normalize.sum_im = fill[0][67:34];
+        release dut.u_normalize.sum_re;
+        release dut.u_normalize.sum_im;
+      end
+      if (!dut.u_normalize.det_valid) begin
+        force dut.u_normalize.det_re = fill[1][33:0];
+        force dut.u_normalize.det_im = fill[1][67:34];
+        force dut.u_normalize.shift = fill[1][72:68];
+        release dut.u_normalize.det_re;
+        release dut.u_normalize.det_im;
+        release dut.u_normalize.shift;
+      end
+      if (!dut.u_cordic.shifted_valid) begin
+        force dut.u_cordic.shifted_re = fill[2][19:0];
+        force dut.u_cordic.shifted_im = fill[2][39:20];
+        force dut.u_cordic.shifted_negative = fill[2][40];
+        release dut.u_cordic.shifted_re;
+        release dut.u_cordic.shifted_im;
+        release dut.u_cordic.shifted_negative;
+      end
+      if (!dut.u_cordic.tail_valid) begin
+        force dut.u_cordic.tail_x_raw = fill[3][19:0];
+        force dut.u_cordic.tail_y_raw = fill[3][39:20];
+        force dut.u_cordic.tail_flip = fill[3][40];
+        release dut.u_cordic.tail_x_raw;
+        release dut.u_cordic.tail_y_raw;
+        release dut.u_cordic.tail_flip;
+      end
+      if (!dut.u_residual.theta_valid) begin
+        force dut.u_residual.theta = fill[4][15:0];
+        release dut.u_residual.theta;
+      end
+      if (!(dut.u_correct.running && dut.u_correct.step != 4'd0)) begin
+        force dut.u_correct.pair_c00 = fill[5][39:0];
+        force dut.u_correct.pair_c02 = fill[5][87:40];
+        force dut.u_correct.pair_c11 = fill[6][47:0];
+        force dut.u_correct.pair_c22 = fill[6][95:48];
+        force dut.u_correct.pair_c20 = fill[7][39:0];
+        release dut.u_correct.pair_c00;
+        release dut.u_correct.pair_c02;
+        release dut.u_correct.pair_c11;
+        release dut.u_correct.pair_c22;
+        release dut.u_correct.pair_c20;
+      end
+    end
+  end
+
+  // fill the products, the digits and the CORDIC stages one element at a time
+  for (genvar unit = 0; unit < 2; unit++) begin : g_fill_multiply
+    for (genvar index = 0; index < 4; index++) begin : g_part
+      logic [47:0] value;
+
+      always @(negedge clk) begin
+        #1;
+        value = {$urandom, $urandom};
+        if (!rst && !(dut.partial_valid || dut.feed_second || dut.feed_third)) begin
+          force dut.g_multiply[unit].u_multiply.high[index] = value[23:0];
+          force dut.g_multiply[unit].u_multiply.low[index] = value[47:24];
+          release dut.g_multiply[unit].u_multiply.high[index];
+          release dut.g_multiply[unit].u_multiply.low[index];
+        end
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 10; index++) begin : g_fill_digit
+    logic [2:0] value;
+
+    always @(negedge clk) begin
+      #1;
+      value = 3'($urandom);
+      if (!rst && !dut.u_correct.running) begin
+        force dut.u_correct.digit[index] = value;
+        release dut.u_correct.digit[index];
+      end
+    end
+  end
+
+  for (genvar stage = 0; stage < 16; stage++) begin : g_fill_stage
+    logic [59:0] value;
+
+    always @(negedge clk) begin
+      #1;
+      value = {$urandom, $urandom};
+      if (!rst && !dut.u_cordic.stage_valid[stage]) begin
+        force dut.u_cordic.stage_state[stage] = value[55:0];
+        force dut.u_cordic.stage_turn[stage] = value[58:56];
+        force dut.u_cordic.stage_flip[stage] = value[59];
+        release dut.u_cordic.stage_state[stage];
+        release dut.u_cordic.stage_turn[stage];
+        release dut.u_cordic.stage_flip[stage];
+      end
+    end
+  end
+
   // inject one fault to see the checks fail: depth, window or data
   string fault;
   logic [127:0] fault_data;

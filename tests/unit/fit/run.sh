@@ -101,6 +101,58 @@ for fault in depth window data; do
   fi
 done
 
+# see the hold checks fail on each load condition forced high
+# A mutant copy of the RTL loads one group in every cycle. That only reloads held values
+# unless the testbench fills the registers ahead of the group, and the run must fail on that
+# group alone.
+mutate() {
+  python3 - "$@" <<'PYTHON'
+import sys
+source, target, old, new = sys.argv[1:]
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit(f"{source}: {text.count(old)} matches of {old!r}, expected 1")
+open(target, "w").write(text.replace(old, new))
+PYTHON
+}
+
+while IFS='@' read -r name file old new group; do
+  mutant="$build/mutant_$name"
+  mkdir -p "$mutant"
+  code=0
+  mutate "$root/rtl/$file" "$mutant/$file" "$old" "$new" || code=$?
+  sed "s#^$root/rtl/$file\$#$mutant/$file#" "$build/files_package.f" > "$mutant/files.f"
+  grep -q "^$mutant/$file\$" "$mutant/files.f" || code=1
+  if [ "$code" -eq 0 ]; then
+    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+      -f "$mutant/files.f" --top-module cei_fit_tb -Mdir "$mutant/verilator" > "$mutant/build.log" 2>&1 || code=$?
+  fi
+  if [ "$code" -ne 0 ]; then
+    echo "FAIL mutant $name: no build, see $mutant"
+    status=1
+    continue
+  fi
+  "$mutant/verilator/Vcei_fit_tb" +vectors="$build/vectors/bench" +sets=2 +seed="$seed" > "$mutant/run.log" 2>&1 || code=$?
+  others=$(grep "changed while its stage took no item" "$mutant/run.log" | grep -v "\.$group " | head -1 || true)
+  if [ "$code" -ne 0 ] && grep -q "\.$group changed while its stage took no item" "$mutant/run.log" && [ -z "$others" ]; then
+    echo "PASS mutant $name: the run failed with \"$(grep -m 1 "changed while" "$mutant/run.log" | cut -c1-90)\""
+  else
+    echo "FAIL mutant $name: the run did not fail on $group alone (exit $code), see $mutant/run.log"
+    status=1
+  fi
+done <<'MUTANTS'
+products@cei_fit.sv@assign product_load = operand_valid | feed_first | feed_second;@assign product_load = 1'b1;@hold_products
+sum@cei_fit_normalize.sv@if (partial_valid) begin@if (1'b1) begin@hold_sum
+det@cei_fit_normalize.sv@if (sum_valid) begin@if (1'b1) begin@hold_det
+shifted@cei_fit_cordic.sv@if (det_valid) begin@if (1'b1) begin@hold_shifted
+stage_0@cei_fit_cordic.sv@if (start_valid) begin@if (1'b1) begin@hold_stage_0
+stages@cei_fit_cordic.sv@if (stage_valid[stage - 1]) begin@if (1'b1) begin@g_hold_stage\[[0-9]*\]\.hold_stage
+tail@cei_fit_cordic.sv@if (shared_done) begin@if (1'b1) begin@hold_tail
+theta@cei_fit_residual.sv@if (angle_valid)@if (1'b1)@hold_theta
+digit@cei_fit_correct.sv@if (forming[1] || running) begin@if (1'b1) begin@hold_digit
+pair@cei_fit_correct.sv@    if (running) begin@    if (1'b1) begin@hold_pair
+MUTANTS
+
 # the team simulator, four-state, two lanes
 echo "== $SIM"
 code=0

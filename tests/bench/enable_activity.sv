@@ -126,7 +126,7 @@ module baroda_cei_tb_enable_census (
   input logic clk
 );
   localparam int LANE_GROUPS = 54;
-  localparam int OTHER_GROUPS = 103;
+  localparam int OTHER_GROUPS = 130;
 
   initial begin
     int expected;
@@ -278,6 +278,95 @@ bind baroda_cei_tb baroda_cei_tb_enable_census u_enable_census (.clk(clk));
            u_feeder.rst || u_feeder.start || u_feeder.running && u_feeder.fire)
 `FIT_GROUP(u_enable_feeder_bin, "u_feeder.bin", u_feeder.bin,
            u_feeder.rst || u_feeder.start || u_feeder.bin_valid)
+
+// fit multiplier products
+`FIT_GROUP(u_enable_multiply_0_high, "g_multiply[0].u_multiply.high",
+           {g_multiply[0].u_multiply.high[0], g_multiply[0].u_multiply.high[1],
+            g_multiply[0].u_multiply.high[2], g_multiply[0].u_multiply.high[3]},
+           operand_valid || feed_first || feed_second)
+`FIT_GROUP(u_enable_multiply_0_low, "g_multiply[0].u_multiply.low",
+           {g_multiply[0].u_multiply.low[0], g_multiply[0].u_multiply.low[1],
+            g_multiply[0].u_multiply.low[2], g_multiply[0].u_multiply.low[3]},
+           operand_valid || feed_first || feed_second)
+`FIT_GROUP(u_enable_multiply_1_high, "g_multiply[1].u_multiply.high",
+           {g_multiply[1].u_multiply.high[0], g_multiply[1].u_multiply.high[1],
+            g_multiply[1].u_multiply.high[2], g_multiply[1].u_multiply.high[3]},
+           operand_valid || feed_first || feed_second)
+`FIT_GROUP(u_enable_multiply_1_low, "g_multiply[1].u_multiply.low",
+           {g_multiply[1].u_multiply.low[0], g_multiply[1].u_multiply.low[1],
+            g_multiply[1].u_multiply.low[2], g_multiply[1].u_multiply.low[3]},
+           operand_valid || feed_first || feed_second)
+
+// fit determinant
+`FIT_GROUP(u_enable_normalize_sum, "u_normalize.{sum_re, sum_im}", {u_normalize.sum_re, u_normalize.sum_im},
+           u_normalize.partial_valid)
+`FIT_GROUP(u_enable_normalize_det, "u_normalize.{det_re, det_im, shift}",
+           {u_normalize.det_re, u_normalize.det_im, u_normalize.shift}, u_normalize.sum_valid)
+
+// fit CORDIC stages
+`FIT_GROUP(u_enable_cordic_shifted, "u_cordic.{shifted_re, shifted_im, shifted_negative}",
+           {u_cordic.shifted_re, u_cordic.shifted_im, u_cordic.shifted_negative}, u_cordic.det_valid)
+`FIT_GROUP(u_enable_cordic_stage_0, "u_cordic.{stage_state, stage_turn, stage_flip}[0]",
+           {u_cordic.stage_state[0], u_cordic.stage_turn[0], u_cordic.stage_flip[0]},
+           u_cordic.rotation ? u_cordic.phase_valid : u_cordic.shifted_valid)
+`FIT_GROUP(u_enable_cordic_stage_1, "u_cordic.{stage_state, stage_turn, stage_flip}[1]",
+           {u_cordic.stage_state[1], u_cordic.stage_turn[1], u_cordic.stage_flip[1]},
+           u_cordic.stage_valid[0])
+`FIT_GROUP(u_enable_cordic_stage_2, "u_cordic.{stage_state, stage_turn, stage_flip}[2]",
+           {u_cordic.stage_state[2], u_cordic.stage_turn[2], u_cordic.stage_flip[2]},
+           u_cordic.stage_valid[1])
+`FIT_GROUP(u_enable_cordic_stage_3, "u_cordic.{stage_state, stage_turn, stage_flip}[3]",
+           {u_cordic.stage_state[3], u_cordic.stage_turn[3], u_cordic.stage_flip[3]},
+           u_cordic.stage_valid[2])
+`FIT_GROUP(u_enable_cordic_stage_4, "u_cordic.{stage_state, stage_turn, stage_flip}[4]",
+           {u_cordic.stage_state[4], u_cordic.stage_turn[4], u_cordic.stage_flip[4]},
+           u_cordic.stage_valid[3])
+`FIT_GROUP(u_enable_cordic_stage_5, "u_cordic.{stage_state, stage_turn, stage_flip}[5]",
+           {u_cordic.stage_state[5], u_cordic.stage_turn[5], u_cordic.stage_flip[5]},
+           u_cordic.stage_valid[4])
+`FIT_GROUP(u_enable_cordic_stage_6, "u_cordic.{stage_state, stage_turn, stage_flip}[6]",
+           {u_cordic.stage_state[6], u_cordic.stage_turn[6], u_cordic.stage_flip[6]},
+           u_cordic.stage_valid[5])
+`FIT_GROUP(u_enable_cordic_stage_7, "u_cordic.{stage_state, stage_turn, stage_flip}[7]",
+           {u_cordic.stage_state[7], u_cordic.stage_turn[7], u_cordic.stage_flip[7]},
+           u_cordic.stage_valid[6])
+`FIT_GROUP(u_enable_cordic_stage_8, "u_cordic.{stage_state, stage_turn, stage_flip}[8]",
+           {u_cordic.stage_state[8], u_cordic.stage_turn[8], u_cordic.stage_flip[8]},
+           u_cordic.stage_valid[7])
+`FIT_GROUP(u_enable_cordic_stage_9, "u_cordic.{stage_state, stage_turn, stage_flip}[9]",
+           {u_cordic.stage_state[9], u_cordic.stage_turn[9], u_cordic.stage_flip[9]},
+           u_cordic.stage_valid[8])
+`FIT_GROUP(u_enable_cordic_stage_10, "u_cordic.{stage_state, stage_turn, stage_flip}[10]",
+           {u_cordic.stage_state[10], u_cordic.stage_turn[10], u_cordic.stage_flip[10]},
+           u_cordic.stage_valid[9])
+`FIT_GROUP(u_enable_cordic_stage_11, "u_cordic.{stage_state, stage_turn, stage_flip}[11]",
+           {u_cordic.stage_state[11], u_cordic.stage_turn[11], u_cordic.stage_flip[11]},
+           u_cordic.stage_valid[10])
+`FIT_GROUP(u_enable_cordic_stage_12, "u_cordic.{stage_state, stage_turn, stage_flip}[12]",
+           {u_cordic.stage_state[12], u_cordic.stage_turn[12], u_cordic.stage_flip[12]},
+           u_cordic.stage_valid[11])
+`FIT_GROUP(u_enable_cordic_stage_13, "u_cordic.{stage_state, stage_turn, stage_flip}[13]",
+           {u_cordic.stage_state[13], u_cordic.stage_turn[13], u_cordic.stage_flip[13]},
+           u_cordic.stage_valid[12])
+`FIT_GROUP(u_enable_cordic_stage_14, "u_cordic.{stage_state, stage_turn, stage_flip}[14]",
+           {u_cordic.stage_state[14], u_cordic.stage_turn[14], u_cordic.stage_flip[14]},
+           u_cordic.stage_valid[13])
+`FIT_GROUP(u_enable_cordic_stage_15, "u_cordic.{stage_state, stage_turn, stage_flip}[15]",
+           {u_cordic.stage_state[15], u_cordic.stage_turn[15], u_cordic.stage_flip[15]},
+           u_cordic.stage_valid[14])
+`FIT_GROUP(u_enable_cordic_tail, "u_cordic.{tail_x_raw, tail_y_raw, tail_flip}",
+           {u_cordic.tail_x_raw, u_cordic.tail_y_raw, u_cordic.tail_flip},
+           u_cordic.stage_valid[15] && u_cordic.stage_rotation[15])
+
+// fit residual angle and correction digits
+`FIT_GROUP(u_enable_residual_theta, "u_residual.theta", u_residual.theta, u_residual.angle_valid)
+`FIT_GROUP(u_enable_correct_digit, "u_correct.digit",
+           {u_correct.digit[0], u_correct.digit[1], u_correct.digit[2], u_correct.digit[3], u_correct.digit[4],
+            u_correct.digit[5], u_correct.digit[6], u_correct.digit[7], u_correct.digit[8], u_correct.digit[9]},
+           u_correct.forming[1] || u_correct.running)
+`FIT_GROUP(u_enable_correct_pair, "u_correct.{pair_c00, pair_c02, pair_c11, pair_c22, pair_c20}",
+           {u_correct.pair_c00, u_correct.pair_c02, u_correct.pair_c11, u_correct.pair_c22, u_correct.pair_c20},
+           u_correct.running)
 
 // lane pilots and residual holds
 // Build with ENABLE_ACTIVITY_FAULT defined to see the checks fail: residual_3 then takes the

@@ -64,6 +64,14 @@ repair_timing -setup -setup_margin $repair_setup_margin
 # corner, over the 320 ps limit, which no later stage looked at.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 
+# Even out the tree again after the repairs
+# Setup repair sizes up flops on the late paths and the legalizer moves leaf buffers, which
+# on the 1.5 GHz base took the tree's own 15 ps of skew to 31 ps on global routes, late at
+# the lane reciprocal's gated leaves. Rounds are judged by skew, because judged by worst
+# slack none was kept on a base whose setup was already met. Hold repair follows, so that
+# it sees the final tree.
+repair_clock_tree -max_skew 25 -judge_by skew
+
 repair_timing -hold -hold_margin 10
 
 detailed_placement

@@ -241,7 +241,8 @@ route-check: $(FLOW_BUILD)/final.def
 	  status=$$?; grep -E "^route check" $(FLOW_BUILD)/route_check.log; \
 	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $(FLOW_BUILD)/route_check.log; then \
 	    echo "route-check: a constraint matches nothing"; status=1; fi; \
-	  python3 scripts/check_slack.py $(FLOW_BUILD)/route_slack.txt signoff/pending $(NAME) || status=1; \
+	  python3 scripts/check_slack.py $(FLOW_BUILD)/route_slack.txt signoff/pending $(NAME) \
+	    --misses runs/route_check_misses.txt || status=1; \
 	  exit $$status
 
 # Prove the final netlist equal to the RTL

@@ -116,7 +116,8 @@ eco-route-check: $(ECO_BUILD)/final.def
 	  status=$$?; grep -E "^route check" $(ECO_BUILD)/route_check.log; \
 	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $(ECO_BUILD)/route_check.log; then \
 	    echo "eco-route-check: a constraint matches nothing"; status=1; fi; \
-	  python3 scripts/check_slack.py $(ECO_BUILD)/route_slack.txt signoff/pending $(NAME)_eco || status=1; \
+	  python3 scripts/check_slack.py $(ECO_BUILD)/route_slack.txt signoff/pending $(NAME)_eco \
+	    --misses runs/route_check_misses.txt || status=1; \
 	  exit $$status
 
 # Show that the stage stops on a net over its slew limit

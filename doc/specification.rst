@@ -705,6 +705,82 @@ Two kinds of register keep their selects:
 Registers whose condition covers fewer than 8 bits keep their selects too (70 bits), and
 so do 10 bits whose condition arrives late.
 
+Pipeline registers held between items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the fit and the lane, a datapath pipeline register loads only in a cycle in which its
+stage takes a valid item, so synthesis gates it behind its unit's gate like any other
+enabled register. Its value between items is the last item's, which nothing reads. The
+table gives the load condition of each such group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Loads on
+   * - fit multiplier products (``g_multiply[].u_multiply.high``, ``low``)
+     - 384
+     - ``operand_valid``, ``feed_first`` or ``feed_second``
+   * - fit determinant sums (``u_normalize.sum_re``, ``sum_im``)
+     - 68
+     - ``partial_valid``
+   * - fit determinant and shift (``u_normalize.det_re``, ``det_im``, ``shift``)
+     - 73
+     - ``u_normalize.sum_valid``
+   * - CORDIC input (``u_cordic.shifted_*``)
+     - 41
+     - ``det_valid``
+   * - CORDIC stage 0 vector, turn and fold flag
+     - 60
+     - the stage's start valid, ``phase_valid`` in rotation and the shifted input's valid
+       otherwise
+   * - CORDIC stages 1 to 15, the same
+     - 899
+     - ``stage_valid`` of the stage before
+   * - CORDIC tail (``tail_x_raw``, ``tail_y_raw``, ``tail_flip``)
+     - 41
+     - ``shared_done``
+   * - fit residual angle (``u_residual.theta``)
+     - 16
+     - ``angle_valid``
+   * - correction digits (``u_correct.digit``)
+     - 30
+     - the accumulators' clear or a running step
+   * - correction digit pairs (``u_correct.pair_c*``)
+     - 224
+     - a running step
+   * - lane issue decode and pilot select (``bin_1``, ``here_select_1``,
+       ``next_select_1``, ``fraction_1``)
+     - 61
+     - a bin taken by the lane
+   * - lane interpolation inputs (``here_2``, ``step_2``, ``fraction_2``)
+     - 288
+     - ``issued[1]``
+   * - lane normalized determinant (``u_determinant.exponent``, ``mantissa``)
+     - 22
+     - ``issued[10]``
+   * - lane adjugate y gains (``u_adjugate.y_gain``)
+     - 88
+     - ``issued[11]``
+
+The valid bits, the fit's CORDIC stage modes (``stage_rotation``) and the lane's issue bits
+and their phase copies load in every cycle of their open unit gate and are reset. They
+must clear when no item follows, and ``angle_valid``, ``shared_done`` and ``tail_valid``
+are formed from the stage modes. A datapath register without a reset holds an unknown
+value until its first item, so no control output and no valid bit depends on one, which
+the four-state check after reset shows.
+
+A register whose value is read after the cycle of its item keeps the load condition it
+had. These are the fit's operands, which the feeder holds over two cycles, the residual,
+its sums and the correction accumulators, which clear at a pass start, and the phase model
+and coefficients, which the next pass and the feeder read. The lane's multiplicands,
+partial products, sums and divider remainders take a new value in each of a bin's two
+cycles, which is 97.6% of the lane gate's open cycles on the workload, so they load in
+every open cycle. On one layout each, gating them drew 0.16 mW more standard-cell power
+than leaving them ungated, because their gates cost more than the few idle cycles save.
+The smoother's pipeline keeps its loads too, since its gate is open only while it reads.
+
 Resets
 ------
 

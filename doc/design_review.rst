@@ -573,3 +573,99 @@ Review of the power recovery plan
        the ECO netlist is proved with the hints of that synthesis (``eco/eco.mk``).
      - the equivalence run of each ECO revision in CI and at the release, ending with
        exit 0
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was reviewed after its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The power target is missed by 2.62 mW at 1.4 GHz and 2.34 mW at 1.5 GHz, because
+       about 8,060 pipeline flops of the lane, the fit and the smoother load in every cycle
+       that their unit's gate is open.
+     - serious
+     - The fit and the lane load a pipeline register only when its stage takes a valid
+       item (runs/pipelines.rst). The estimate came first (runs/power_recovery.rst).
+     - sign-off's power on the workload with ``make power-breakdown``, against release
+       1.3's breakdown
+   * - J2
+     - The 1.5 GHz ECO revision's metal-only stage tied a spare select to a base net 11 um
+       away, whose pins reached 326.4 ps of slew against 320 ps on the flow's extraction.
+     - serious
+     - The stage checks slew and load at every pin of each net it routes or loads, at both
+       corners, relieves a net over a limit through a nearer base net of the same function
+       or a spare buffer, and stops before writing the layout while a pin is over
+       (eco/README.rst). ``make eco-slew-fails`` shows the stop.
+     - the routed-layout check of both ECO revisions with no slew row listed, and
+       ``make eco-slew-fails`` in CI
+   * - J3
+     - Taking the SRAM stacks off the pin edges left the 1.5 GHz grade 0.06 points under
+       the 2.5% IR drop limit.
+     - minor
+     - No change to the grid. The lower power lowers the drop.
+     - sign-off's ``ir`` check of each base against release 1.3's 2.28% and 2.44%
+
+Review of the plan for power at the pipelines
+---------------------------------------------
+
+The plan for release 1.4 was reviewed before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A series gate enabled by the busy or valid bits of the registers behind it closes
+       for good, and a valid bit loaded under its own data's enable sticks at 1.
+     - serious
+     - No series gate was added. Every valid bit loads in every cycle of its unit's open
+       gate and is reset; only datapath registers take the new load conditions.
+     - the locked bench's back-to-back workload in both grades and the gate simulation of
+       each netlist in sign-off
+   * - L2
+     - The CORDIC serves the passes and the feeder, so a gate that closes after pass 4
+       would hold the feeder's pilots, and counting the idle cycles of both twice
+       overstates the saving.
+     - serious
+     - Each CORDIC stage loads on its own input valid, behind no gate of its own sub-unit.
+       The estimate counts each stage's valid items once, and only in cycles with the
+       fit's gate open.
+     - the estimate table in runs/power_recovery.rst (``make stage-activity``) and the
+       breakdown by unit after the change
+   * - L3
+     - A stop on the mean of gated against free leaves misses a late group behind two gates
+       in series.
+     - serious
+     - The stop stays on the whole range of each clock's leaves at every corner. The skew
+       report adds each depth of gates in series against the free leaves.
+     - the tree stage's skew report and stop, and ``make clock-skew-fails`` in CI
+   * - L4
+     - A mutant that forces a new load condition high only reloads a held value, which no
+       test sees.
+     - minor
+     - The 14 new sites and release 1.3's survivors were counted against the bars
+       (runs/pipelines.rst). The fit unit test fills idle registers with random values,
+       so that each forced-high mutant fails it, and the lane's mutant script lists its one
+       survivor with the reason.
+     - sign-off's ``mutants`` check at the design's own draw
+   * - L5
+     - Moving a spare tap to a nearer base net adds its load to that net, whose base sinks
+       may then pass the slew limit while the tap's own route checks clean.
+     - serious
+     - The ECO stage's limit check covers every pin of each net it routes or loads, base
+       sinks included.
+     - the routed-layout check of both ECO revisions and sign-off's ``electrical`` check

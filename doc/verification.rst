@@ -801,6 +801,47 @@ left unbound, a ``+power`` run fails with "24 SRAM macros watched, 8 of them raw
 expected 26 and 8", and with the fit gate's path misspelled with "0 fit clock gates among
 29 clock gate cells, expected 1".
 
+Held pipeline registers
+-----------------------
+
+The fit and the lane load their datapath pipeline registers only when the stage takes a
+valid item (the specification, Pipeline registers held between items). Because nothing
+may differ at the ports, you check the change against the last release's RTL, and the
+load conditions against the registers' values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - ``sh tests/port_identity.sh REFERENCE RUN...``
+     - Builds the bench with a port dump for a reference tree (an export of the release
+       commit) and for this one, runs the given bench runs in both and compares the value
+       changes of the block's scope (ports and top-level nets). All nine runs were equal
+       against release 1.3 (runs/pipelines.rst). A dump with one ``model_data`` bit
+       inverted fails it, which the script shows on every call.
+   * - ``make enable-activity``
+     - Each new group has a monitor (184 in all), which fails when the group's value
+       changes across an edge at which its load condition was low.
+   * - ``tests/unit/fit/run.sh``
+     - Fills every fit register that holds no item with random values and checks that
+       each held group keeps its value while its load condition is low. Each of the ten
+       load conditions forced high fails on its own group.
+   * - ``tests/unit/lane/enable_mutants.sh``
+     - Forces each of the lane's four load conditions high and low. The low ones fail the
+       bench, three high ones fail the monitors, and the adjugate y gains' forced high
+       survives, listed in ``enable_mutants_survivors.txt`` with its reason. The script
+       fails on an unlisted survivor and on a listed mutant that is caught.
+   * - ``make xcheck``
+     - No control output is unknown after reset, although the held registers have no
+       reset.
+
+A mutant that forces a new load condition high changes no port, so in sign-off's draw it
+is replaced only when its proof decides. One survivor of sign-off's draw on the fit change,
+the reset of ``u_normalize``'s valid bits stuck at 0, passes the full bench on release
+1.3's RTL as well: a reset of two or more cycles clears those bits through
+``partial_valid``, and the core reset lasts at least 16 cycles.
+
 ECO revision
 ------------
 

@@ -743,6 +743,38 @@ which are above synthesis's figure where it drops constant bits (``u_correct.mul
      - 0
      - 0.00%
 
+Held pipeline registers
+-----------------------
+
+The RTL of release 1.4 work (commit 1880f9b) holds the fit's and the lane's pipeline
+registers between items, which adds 37 groups, 27 in the fit and 10 in the lane, for 184
+in all. ``make enable-activity`` passed with both simulators' tables equal, and no group
+saw a load with its enable low. By unit, weighted by bits:
+
+.. list-table:: Enable activity by unit, workload run, commit 1880f9b
+   :header-rows: 1
+
+   * - Unit
+     - Groups
+     - Bits behind an enable
+     - Unit gate open
+     - Enable high
+     - Edges with the enable low
+   * - ``u_fit``
+     - 69
+     - 2,926
+     - 87.7%
+     - 13.1%
+     - 74.5%
+   * - ``u_lane_0``
+     - 54
+     - 2,393
+     - 57.5%
+     - 23.7%
+     - 33.8%
+
+The other units' rows are those of the table above.
+
 Fault check
 -----------
 

@@ -1,5 +1,5 @@
-Metal-only convergence ECO (runs metal-1 to metal-7, gated-1 to gated-4, limit-1)
-=================================================================================
+Metal-only convergence ECO (runs metal-1 to metal-7, gated-1 to gated-4, limit-1, pipe-1)
+=========================================================================================
 
 The convergence ECO was rebuilt as a metal-only change of the spare base of each grade
 (``flow/metal_eco.tcl``, eco/README.rst). Every run below is the ECO stage on the routed
@@ -402,14 +402,46 @@ its limit: the stage moved ``spare_38_nor2/A`` from ``net3187`` to ``net5899``, 
 its driver against 26.4 um, routed with 0 violations, and the 57 nets were then within
 their limits.
 
+Bases with held pipeline registers (run pipe-1)
+-----------------------------------------------
+
+The same stage rebuilt the ECO on the bases of run pipe-1 (runs/pipelines.rst), whose
+RTL holds the fit's and the lane's pipeline registers. The patch's change points were
+found as before, and the limit check passed on the first route in both grades, so no load
+was moved and no spare buffer was taken.
+
+.. list-table:: Run pipe-1
+   :header-rows: 1
+
+   * - Grade
+     - Nets routed, pins checked
+     - Worst slew at SS
+     - Worst load
+     - Spares
+     - Setup, hold (base and ECO)
+   * - 1.4 GHz
+     - 59, 530
+     - 177.6 ps of 320 ps
+     - 3.56 fF of 23.04 fF
+     - 27
+     - +12.6 ps, +11.0 ps
+   * - 1.5 GHz
+     - 57, 535
+     - 167.1 ps of 320 ps
+     - 5.15 fF of 23.04 fF
+     - 26
+     - -10.1 ps, +10.2 ps
+
+The 1.5 GHz ECO keeps its base's setup miss, which no patch path is part of; both are
+listed in runs/route_check_misses.txt until the base closes.
+
 What was not checked
 --------------------
 
 Run limit-1 did not run the whole sign-off, the GDS stream, the ECO bench, the scan check
 or the targets check on the repaired ECO, and the frozen check was not run on the 1.4 GHz ECO, which the
-stage left as it was. The failing-input test needs release 1.3's 1.5 GHz base: on a base
-where every net stays within its limits with the fix off, it fails because nothing tripped
-the check. A buffer taken beside the driver could stand farther from it than the load; the
+stage left as it was. The failing-input test first needed release 1.3's 1.5 GHz base; with
+its 150 ps limit it now holds on any base. A buffer taken beside the driver could stand farther from it than the load; the
 check would then stop the stage after three rounds, but no base has shown this.
 
 The patch's function rests on the equivalence proofs, the stage's own evaluation of every

@@ -644,27 +644,29 @@ clocks every flip-flop. A gate inside the smoother, the fit or a lane stands in 
 behind that unit's gate, and the tree balances the pair: on the routed bases the mean
 arrival of the leaves behind inferred gates is within 2.4 ps of the free leaves' at
 1.4 GHz and within 0.4 ps at 1.5 GHz, at every corner (``make clock-skew`` on the bases of
-run edge-1), and the
+run edge-1; the skew report now also gives each depth of gates in series), and the
 whole range of ``clk`` stays within 30 ps. The gate's enable path is timed to the gate's own clock pin, a subtree ahead
 of its flip-flops, and ``make paths`` reports it as a class of its own.
 
-.. list-table:: Inferred gates, 1.4 GHz base
+.. list-table:: Inferred gates, 1.4 GHz base of run pipe-1
    :header-rows: 1
 
    * - Unit
      - Gates
      - Bits
      - Register groups
-   * - ``u_lane_0``
-     - 138
-     - 1,930
-     - pilot registers, residuals, Gram terms, reciprocal operands and digits, exponents,
-       output word and bin numbers, loaded once a bin or a pilot
    * - ``u_fit``
-     - 80
-     - 1,039
-     - operands, derotated pilot, accumulators and corrections, residual sums, phase
-       position and difference, model terms, feeder counters
+     - 205
+     - 2,875
+     - operands, multiplier products, determinant, CORDIC stages, derotated pilot,
+       residual angle and sums, correction digits, pairs and accumulators, phase position
+       and difference, model terms, feeder counters
+   * - ``u_lane_0``
+     - 169
+     - 2,389
+     - issue decode, pilot select and pilot registers, interpolation inputs, residuals,
+       Gram terms, normalized determinant, adjugate y gains, reciprocal operands and
+       digits, exponents, output word and bin numbers, loaded once a bin or a pilot
    * - ``u_seq``
      - 15
      - 188

@@ -555,3 +555,140 @@ and the correction, idle in 98% of its open cycles, 0.4 mW. The lane gains littl
 its multipliers take one half of a bin in each cycle and its product stages hold an item in
 97.6% of its open cycles. The smoother is left out, since its gate is open only while it
 reads (15.3% of cycles) and its 1,713 pipeline flops draw 0.77 mW in all.
+
+The RTL change is recorded in runs/pipelines.rst. Run pipe-1 (commit f9738fa) laid out both
+grades with it, and the whole sign-off of each base gave the figures below, against release
+1.3's (run edge-1) from the same breakdown. Standard-cell power is 32.83 mW at 1.4 GHz, 18.5%
+below release 1.2's 40.29 mW and 1.42 mW under the target, and 36.93 mW at 1.5 GHz, 16.6%
+below 44.27 mW and 0.70 mW under it. The flops gave 2.87 and 3.08 mW, the tree 1.28 and
+0.39 mW, and the 156 new inferred gates cost 0.36 mW in each grade. The saving came from the
+fit (3.18 and 2.98 mW); the lane gave 0.69 and 0.26 mW, as the estimate expected.
+
+.. list-table:: Release 1.3 against run pipe-1 by kind, mW
+   :header-rows: 1
+
+   * - Kind
+     - 1.4 GHz, release 1.3
+     - 1.4 GHz, pipe-1
+     - 1.5 GHz, release 1.3
+     - 1.5 GHz, pipe-1
+   * - tree buffers and aclk match buffers
+     - 6.574
+     - 5.292
+     - 6.686
+     - 6.299
+   * - clock gates, RTL and inferred
+     - 0.528
+     - 0.887
+     - 0.608
+     - 0.962
+   * - flip-flops, functional and spare
+     - 15.836
+     - 12.965
+     - 17.390
+     - 14.309
+   * - logic
+     - 11.192
+     - 10.936
+     - 11.982
+     - 11.687
+   * - port buffers
+     - 0.088
+     - 0.087
+     - 0.094
+     - 0.097
+   * - setup repair
+     - 2.172
+     - 2.175
+     - 2.624
+     - 2.818
+   * - hold repair
+     - 0.469
+     - 0.447
+     - 0.553
+     - 0.738
+   * - slew and load repair, spares, ties
+     - 0.009
+     - 0.039
+     - 0.033
+     - 0.021
+   * - standard cells
+     - 36.869
+     - 32.829
+     - 39.971
+     - 36.932
+   * - placed cells
+     - 86,800
+     - 86,920
+     - 89,793
+     - 90,673
+
+.. list-table:: Release 1.3 against run pipe-1 by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - 1.4 GHz, release 1.3
+     - 1.4 GHz, pipe-1
+     - 1.5 GHz, release 1.3
+     - 1.5 GHz, pipe-1
+   * - ``u_ingest``
+     - 0.690
+     - 0.631
+     - 0.715
+     - 0.812
+   * - SRAM wrappers
+     - 0.146
+     - 0.121
+     - 0.102
+     - 0.141
+   * - ``u_smoother``
+     - 1.284
+     - 1.296
+     - 1.382
+     - 1.373
+   * - ``u_fit``
+     - 7.354
+     - 4.172
+     - 8.044
+     - 5.060
+   * - ``u_lane_0``
+     - 23.242
+     - 22.557
+     - 25.361
+     - 25.097
+   * - ``u_coef``
+     - 1.852
+     - 1.711
+     - 1.883
+     - 1.908
+   * - ``u_east``
+     - 0.642
+     - 0.689
+     - 0.677
+     - 0.720
+   * - ``u_seq``
+     - 0.080
+     - 0.072
+     - 0.069
+     - 0.057
+   * - ``u_axi``
+     - 0.401
+     - 0.359
+     - 0.449
+     - 0.458
+   * - reset synchronizers
+     - 0.013
+     - 0.028
+     - 0.032
+     - 0.010
+   * - top (shared tree, spares)
+     - 1.165
+     - 1.193
+     - 1.257
+     - 1.295
+
+The 1.5 GHz base of run pipe-1 misses setup (sign-off -3.6 ps at SS) and places 880 cells
+more than release 1.3's, and the 1.4 GHz base 120 more, so neither figure has shipped yet.
+At 1.5 GHz the tree drew only 0.39 mW less than release 1.3's, with 1,104 buffers against
+905 at 1.4 GHz.
+

@@ -317,3 +317,8 @@ equal.
 
 Sign-off's own DRC draw of 79 windows per layout passed; no further DRC draws were run on
 the release 1.3 layouts.
+
+Release 1.3 was rebuilt from commit 28841e1 in a clean clone on 8 threads after the release:
+``make route eco-route`` took 200 s and ``make GRADE=1500 route eco-route`` 185 s, and
+``sha256sum --check`` of its recorded sums (``runs/layout.sha256`` in that commit, now
+``runs/release_1.3.sha256``) found all six files equal.

@@ -181,6 +181,15 @@ counts cells, taps and macros over the core.
      - 0
      - 86,800 placed, 12,569 um2; ECO 0 added, 21 spares
      - ``channel_use.rst``, ``power_recovery.rst``
+   * - pipe-1
+     - GDS, full sign-off of base and ECO (commit f9738fa), all checks pass but
+       ``record``; held pipeline registers
+     - +17.4 ps, SS, sign-off
+     - +10.5 ps, FF, sign-off
+     - 0 between macros, worst layer M4 at 55.4%
+     - 0
+     - 86,920 placed, 12,580 um2; ECO 0 added, 27 spares
+     - ``pipelines.rst``, ``power_recovery.rst``
 
 1.5 GHz grade
 -------------
@@ -251,6 +260,15 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - 89,793 placed, 12,777 um2; ECO 0 added, 23 spares
      - ``channel_use.rst``, ``power_recovery.rst``
+   * - pipe-1, 1.5 GHz
+     - GDS, full sign-off (commit f9738fa), SIGNOFF FAIL on ``slack`` and ``record``; held
+       pipeline registers
+     - -3.6 ps, SS, sign-off
+     - +10.2 ps, FF, sign-off
+     - 0 between macros, worst layer M6 at 49.3%
+     - 0
+     - 90,673 placed, 12,956 um2; ECO 0 added, 26 spares
+     - ``pipelines.rst``, ``power_recovery.rst``
    * - eco-grade-1
      - ECO on grade-1, GDS, full sign-off, SIGNOFF PASS
      - +13.8 ps, SS, sign-off
@@ -339,6 +357,15 @@ both ECO revisions (10 of 10 items each, in its own folder), and the release mat
 six netlists and DEFs. On the first machine, commit 1885320 itself had passed ``.ci/run``
 in 32 minutes 28 seconds beside its first release run; that machine's logs were lost with
 it.
+
+From commit a607cc2 (run pipe-1's build inputs, the held pipeline registers),
+``.ci/run`` from a clean clone with an empty home folder passed in 41 minutes 14 seconds
+(2,474 s), beside the whole sign-off of run pipe-1 on the same machine: the routed checks of
+both grades and revisions passed, the 1.5 GHz base's and ECO's setup miss printed as listed
+(``slack: LISTED setup -10.1 ps``), the ECO stage stopped on its 150 ps test limit in both
+grades (``make eco-slew-fails``), equivalence of all four netlists with their hints passed,
+and the six netlists and DEFs matched ``runs/pipe-1.sha256``. Run alone it would take less;
+the limit is 45 minutes.
 
 From commit 6b77842 (release 1.3's build inputs, with the route check's listed misses),
 ``.ci/run`` from a clean clone with an empty home folder passed in 31 minutes 19 seconds

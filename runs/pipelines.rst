@@ -164,6 +164,8 @@ Two further settings of the tree builder, no skew on purpose and a 15 ps skew li
 the same tree as before. The leakage price of 0.05 gave the best start for setup, but its
 tree spread over 32 ps: the earliest leaves were flops driven straight by an inferred gate
 without a leaf buffer, and the latest were the fit's new gated groups behind leaf buffers.
-Evening the tree out afterwards found no round that improved it. The miss is listed in
+Evening the tree out afterwards found no round that improved it. A repair area price of 20
+per period in the clock ECO stage alone, on the routed base of the kept attempt, resized 4
+cells and found no further step (-10.1 ps). The miss is listed in
 runs/route_check_misses.txt for the base and its ECO, and stays open with the cell count:
 the 1.5 GHz base places 90,673 cells against release 1.3's 89,793.

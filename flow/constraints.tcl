@@ -3,7 +3,8 @@
 source flow/timing.tcl
 
 # Keep repairs off SLVT unless the grade lets them use it
-# Synthesis spends the SLVT share (at most 28% of cells), and repair sizes within LVT and RVT.
+# Synthesis spends the SLVT share (at most 28% of cells). Where a grade bars SLVT, repair
+# sizes within LVT and RVT and swaps the SLVT cells that it sizes to those.
 if {!$repair_slvt} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }

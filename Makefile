@@ -266,8 +266,10 @@ scan-check-fails: $(FLOW_BUILD)/final.v
 TARGET_INPUTS = --floorplan $(FLOW_BUILD)/floorplan.log --freeze $(FREEZE_BUILD)/synth_vt.rpt --def $(FLOW_BUILD)/final.def \
   --netlist $(FLOW_BUILD)/final.v --clocks $(FLOW_BUILD)/clocks.txt \
   --route-use $(FLOW_BUILD)/route_use.txt --sram-pins $(FLOW_BUILD)/sram_pins.txt
-targets: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt $(FREEZE_BUILD)/synth_vt.rpt
-	python3 scripts/check_targets.py $(TARGET_INPUTS)
+# runs/target_misses.txt lists the targets that a configuration misses, with the reason.
+TARGET_MISSES := runs/target_misses.txt
+targets: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt $(FREEZE_BUILD)/synth_vt.rpt $(TARGET_MISSES)
+	python3 scripts/check_targets.py $(TARGET_INPUTS) --misses $(TARGET_MISSES) --name $(NAME)
 
 # Show that each target fails on a bad input
 targets-fails: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/clocks.txt $(FREEZE_BUILD)/synth_vt.rpt

@@ -130,11 +130,12 @@ eco-slew-fails:
 
 # Check the targets that sign-off does not measure
 # The outline and the floorplan are the base's, so its floorplan log serves.
-eco-targets: $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt $(FREEZE_BUILD)/synth_vt.rpt
+eco-targets: $(ECO_BUILD)/final.v $(ECO_BUILD)/clocks.txt $(FREEZE_BUILD)/synth_vt.rpt $(TARGET_MISSES)
 	python3 scripts/check_targets.py --floorplan $(FLOW_BUILD)/floorplan.log --freeze $(FREEZE_BUILD)/synth_vt.rpt \
 	  --def $(ECO_BUILD)/final.def \
 	  --netlist $(ECO_BUILD)/final.v --clocks $(ECO_BUILD)/clocks.txt \
-	  --route-use $(ECO_BUILD)/route_use.txt --sram-pins $(ECO_BUILD)/sram_pins.txt
+	  --route-use $(ECO_BUILD)/route_use.txt --sram-pins $(ECO_BUILD)/sram_pins.txt \
+	  --misses $(TARGET_MISSES) --name $(NAME)_eco
 
 # Whole sign-off of the ECO revision, then the project's own checks on it
 # Every part runs even after a failure, and the target fails if any part did.

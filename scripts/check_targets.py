@@ -20,13 +20,38 @@ parser.add_argument("--netlist", required=True, help="final netlist")
 parser.add_argument("--clocks", required=True, help="clock report of the routed layout")
 parser.add_argument("--route-use", required=True, help="channel use from global routing")
 parser.add_argument("--sram-pins", required=True, help="SRAM pin report from detailed routing")
+parser.add_argument("--misses", help="listed misses of the targets: configuration, target, reason")
+parser.add_argument("--name", default="baroda_cei", help="sign-off configuration name, for the listed misses")
 args = parser.parse_args()
 
 failures = 0
 
+# Read the listed misses of this configuration
+# A listed target that misses is printed as LISTED; a listed one that passes fails, so that
+# the row is taken out.
+misses = {}
+if args.misses:
+    for line in open(args.misses):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        if len(fields) < 3:
+            sys.exit("targets: FAIL, unparsed line in %s: %s" % (args.misses, line.strip()))
+        if fields[0] == args.name:
+            misses[fields[1]] = fields[2].strip()
+
 
 def verdict(name, passed, detail):
     global failures
+    if name in misses:
+        reason = misses.pop(name)
+        if passed:
+            print("targets: FAIL %s: %s; it passes, but %s lists it as a miss, so take the row out"
+                  % (name, detail, args.misses))
+            failures += 1
+        else:
+            print("targets: LISTED %s: %s (%s)" % (name, detail, reason))
+        return
     print("targets: %s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
     if not passed:
         failures += 1
@@ -124,6 +149,11 @@ unrouted = need(pins, "sram_pins_unrouted", args.sram_pins)
 marked = need(pins, "sram_pins_violations", args.sram_pins)
 verdict("sram_pins", total > 0 and unrouted == 0 and marked == 0,
         "%d pins, %d not reached by their net, %d beside a router violation" % (total, unrouted, marked))
+
+# A listed target that this script does not measure is a stale row
+for name in sorted(misses):
+    print("targets: FAIL %s: listed in %s, but no such target is measured" % (name, args.misses))
+    failures += 1
 
 if failures:
     print("targets: %d failed" % failures)

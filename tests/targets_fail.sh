@@ -35,4 +35,16 @@ expect_failure --clocks $cases/clocks_skewed.txt insertion_match
 expect_failure --route-use $cases/route_use_crowded.txt channel_overflow
 expect_failure --route-use $cases/route_use_crowded.txt channel_use
 expect_failure --sram-pins $cases/sram_pins_open.txt sram_pins
+
+# A listed miss of a target that passes must fail, so that the row is taken out
+if python3 scripts/check_targets.py $ARGUMENTS --misses $cases/misses_passing.txt > build/targets_fail.log 2>&1; then
+  echo "targets-fails: a listed miss of slvt_share passed although the target is met"
+  failed=1
+elif grep -q "^targets: FAIL slvt_share: .* lists it as a miss" build/targets_fail.log; then
+  echo "targets-fails: a listed miss of a met target failed, as it must"
+else
+  echo "targets-fails: a listed miss of a met target did not report a failure"
+  cat build/targets_fail.log
+  failed=1
+fi
 exit $failed

@@ -166,6 +166,90 @@ tree spread over 32 ps: the earliest leaves were flops driven straight by an inf
 without a leaf buffer, and the latest were the fit's new gated groups behind leaf buffers.
 Evening the tree out afterwards found no round that improved it. A repair area price of 20
 per period in the clock ECO stage alone, on the routed base of the kept attempt, resized 4
-cells and found no further step (-10.1 ps). The miss is listed in
-runs/route_check_misses.txt for the base and its ECO, and stays open with the cell count:
-the 1.5 GHz base places 90,673 cells against release 1.3's 89,793.
+cells and found no further step (-10.1 ps). The miss was listed in
+runs/route_check_misses.txt for the base and its ECO, with the cell count open: the
+1.5 GHz base placed 90,673 cells against release 1.3's 89,793. Run slvt-2 below closed
+both.
+
+Run slvt-2: repair may use SLVT
+-------------------------------
+
+Where the SLVT went. Counting the thresholds of each stage's database of run pipe-1's
+1.5 GHz base showed that synthesis's SLVT never reached the layout: the synthesized netlist
+had 8,643 SLVT cells (11.2%), the placed one 3,225 and the final one 2,757 (3.0%). Both
+grades barred SLVT from repair (``repair_slvt 0``, kept from release 1.1, whose trial
+``slvt`` in runs/grade_1500_closure.rst had found 2 ps for it when setup already met). The
+placement stage's setup repair sizes every cell for slack and area, and it may not keep a
+cell on a barred master, so it swapped 5,400 SLVT cells to LVT (26,725 threshold changes
+in all) and then bought the speed back with 1,527 buffers and 12,496 upsizes. Release 1.3's
+base lost SLVT the same way (10,832 synthesized, 3,234 final), but its netlist started 37
+ps nearer the clock.
+
+The change. Both grades let repair use SLVT (``repair_slvt 1`` in flow/grade_1400.tcl and
+flow/grade_1500.tcl); nothing else moved. The flow still stops over 28% SLVT at
+placement, and the targets check measures the share of the final netlist. Leakage is
+under 1% of standard-cell power at the typical corner, where the power figure is taken,
+so the swap was expected to cost little and the saved buffers to gain.
+
+.. list-table:: Run slvt-2 (commit 27b2fe6's settings, run from synthesis in a build folder of its own) against run pipe-1
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 GHz, pipe-1
+     - 1.4 GHz, slvt-2
+     - 1.5 GHz, pipe-1
+     - 1.5 GHz, slvt-2
+   * - placement stage's repair, last setup
+     - +5.1 ps
+     - +12.3 ps
+     - -15.2 ps
+     - +11.6 ps
+   * - setup / hold on the flow's extraction
+     - +12.6 / +11.0 ps
+     - +12.7 / +9.2 ps
+     - -10.1 / +10.2 ps
+     - +9.0 / +8.1 ps
+   * - setup at SS / hold at FF, sign-off
+     - +17.4 / +10.5 ps
+     - +19.8 / +9.0 ps
+     - -3.6 / +10.2 ps
+     - +13.5 / +7.7 ps
+   * - placed cells (release 1.3's ceiling)
+     - 86,920 (86,800)
+     - 84,441
+     - 90,673 (89,793)
+     - 87,027
+   * - SLVT share of the final netlist
+     - 2.5%
+     - 17.4%
+     - 3.0%
+     - 20.6%
+   * - setup and hold repair cells
+     - 7,078 and 3,580
+     - 4,345 and 2,807
+     - 8,723 and 4,221
+     - 7,721 and 2,863
+   * - standard-cell power (target)
+     - 32.83 mW (34.25)
+     - 32.62 mW
+     - 36.93 mW (37.63)
+     - 36.16 mW
+   * - of it leakage
+     - 0.07 mW
+     - 0.19 mW
+     - 0.09 mW
+     - 0.23 mW
+   * - static IR drop, clock skew at sign-off
+     - 2.26%, 26.7 ps
+     - 2.26%, 24.2 ps
+     - 2.41%, 23.6 ps
+     - 2.42%, 26.1 ps
+
+Sign-off ran only ``slack``, ``power``, ``ir``, ``clocks`` and ``electrical`` on run
+slvt-2, each passing; the whole sign-off is the release 1.4 run (runs/release.rst). The
+metal-only ECO stage rebuilt both ECO revisions on these bases with 0 router violations,
+setup and hold unchanged (1.4 GHz +12.7 / +9.2 ps, 1.5 GHz +9.0 / +8.1 ps on the flow's
+extraction) and 26 spares left in each. Hold at FF fell by 1.5 and 2.5 ps with the faster
+cells and stays above the 6 ps that the block keeps. The mean clock arrival fell too, at 1.5 GHz
+from 348.3 to 297.1 ps on the flow's extraction at SS; the cause was not traced further.
+The new insertion delays are in the integration notes.

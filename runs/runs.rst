@@ -190,6 +190,15 @@ counts cells, taps and macros over the core.
      - 0
      - 86,920 placed, 12,580 um2; ECO 0 added, 27 spares
      - ``pipelines.rst``, ``power_recovery.rst``
+   * - slvt-2
+     - GDS, sign-off of ``slack``, ``power``, ``ir``, ``clocks`` and ``electrical`` only,
+       each passing (commit 27b2fe6's settings); repair may use SLVT
+     - +19.8 ps, SS, sign-off
+     - +9.0 ps, FF, sign-off
+     - 0 between macros, worst layer M4 at 60.8%
+     - 0
+     - 84,441 placed, 12,257 um2; ECO 0 added, 26 spares
+     - ``pipelines.rst``
 
 1.5 GHz grade
 -------------
@@ -269,6 +278,15 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - 90,673 placed, 12,956 um2; ECO 0 added, 26 spares
      - ``pipelines.rst``, ``power_recovery.rst``
+   * - slvt-2, 1.5 GHz
+     - GDS, sign-off of ``slack``, ``power``, ``ir``, ``clocks`` and ``electrical`` only,
+       each passing (commit 27b2fe6's settings); repair may use SLVT
+     - +13.5 ps, SS, sign-off
+     - +7.7 ps, FF, sign-off
+     - 0 between macros, worst layer M4 at 50.9%
+     - 0
+     - 87,027 placed, 12,471 um2; ECO 0 added, 26 spares
+     - ``pipelines.rst``
    * - eco-grade-1
      - ECO on grade-1, GDS, full sign-off, SIGNOFF PASS
      - +13.8 ps, SS, sign-off

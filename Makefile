@@ -595,10 +595,11 @@ ci-grade:
 
 # Compare the build with the recorded layout
 # The synthesized netlists and the final DEFs of both revisions of both grades must be
-# those of run pipe-1 (runs/pipelines.rst), recorded after it, byte for byte, since each
-# ECO's frozen check starts from its base. The releases' own sums stay in
-# runs/release_1.2.sha256 and runs/release_1.3.sha256 for a build of their commits.
-LAYOUT_SUMS ?= runs/pipe-1.sha256
+# those of the release 1.4 run (runs/release.rst), recorded after it, byte for byte, since
+# each ECO's frozen check starts from its base. Earlier releases' sums stay in
+# runs/release_1.2.sha256 and runs/release_1.3.sha256 for a build of their commits, and
+# run pipe-1's in runs/pipe-1.sha256.
+LAYOUT_SUMS ?= runs/release_1.4.sha256
 layout-match:
 	sha256sum --check $(LAYOUT_SUMS)
 

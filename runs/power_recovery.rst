@@ -687,8 +687,146 @@ fit (3.18 and 2.98 mW); the lane gave 0.69 and 0.26 mW, as the estimate expected
      - 1.257
      - 1.295
 
-The 1.5 GHz base of run pipe-1 misses setup (sign-off -3.6 ps at SS) and places 880 cells
-more than release 1.3's, and the 1.4 GHz base 120 more, so neither figure has shipped yet.
-At 1.5 GHz the tree drew only 0.39 mW less than release 1.3's, with 1,104 buffers against
-905 at 1.4 GHz.
+The 1.5 GHz base of run pipe-1 missed setup (sign-off -3.6 ps at SS) and placed 880 cells
+more than release 1.3's, and the 1.4 GHz base 120 more, so neither figure shipped. At
+1.5 GHz the tree drew only 0.39 mW less than release 1.3's, with 1,104 buffers against 905
+at 1.4 GHz.
+
+Release 1.4
+~~~~~~~~~~~
+
+Run slvt-2 let repair use SLVT in both grades (runs/pipelines.rst), which closed the
+1.5 GHz setup miss and brought both grades under release 1.3's cell counts; the release 1.4
+run of commit b78f16d rebuilt its layouts byte for byte and signed them off. Standard-cell
+power is 32.62 mW at 1.4 GHz (1.64 mW under the 34.25 mW target, 19.0% below release 1.2)
+and 36.16 mW at 1.5 GHz (1.47 mW under 37.63 mW, 18.3% below). Against run pipe-1, the SLVT
+repair took 0.21 and 0.77 mW more off: at 1.5 GHz the tree drew 0.29 mW less with 876
+buffers against 1,104, and hold repair 0.48 mW less with 2,863 cells against 4,221, while
+setup repair drew 0.20 mW more and the clock gates 0.32 mW more. Leakage at the typical corner rose from 0.09 to 0.23 mW at 1.5 GHz with the SLVT
+share (3.0% to 20.6%), which is 0.6% of standard-cell power. Against release 1.3 the fit
+gave 3.32 and 3.27 mW, the lane 0.83 and 0.74 mW.
+
+.. list-table:: Release 1.3 against release 1.4 by kind, mW
+   :header-rows: 1
+
+   * - Kind
+     - 1.4 GHz, release 1.3
+     - 1.4 GHz, release 1.4
+     - 1.5 GHz, release 1.3
+     - 1.5 GHz, release 1.4
+   * - tree buffers and aclk match buffers
+     - 6.574
+     - 5.223
+     - 6.686
+     - 6.003
+   * - clock gates, RTL and inferred
+     - 0.528
+     - 1.013
+     - 0.608
+     - 1.282
+   * - flip-flops, functional and spare
+     - 15.836
+     - 12.989
+     - 17.390
+     - 13.834
+   * - logic
+     - 11.192
+     - 11.224
+     - 11.982
+     - 11.656
+   * - port buffers
+     - 0.088
+     - 0.084
+     - 0.094
+     - 0.102
+   * - setup repair
+     - 2.172
+     - 1.806
+     - 2.624
+     - 3.016
+   * - hold repair
+     - 0.469
+     - 0.260
+     - 0.553
+     - 0.256
+   * - slew and load repair, spares, ties
+     - 0.009
+     - 0.017
+     - 0.033
+     - 0.015
+   * - standard cells
+     - 36.869
+     - 32.615
+     - 39.971
+     - 36.163
+   * - placed cells
+     - 86,800
+     - 84,441
+     - 89,793
+     - 87,027
+
+.. list-table:: Release 1.3 against release 1.4 by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - 1.4 GHz, release 1.3
+     - 1.4 GHz, release 1.4
+     - 1.5 GHz, release 1.3
+     - 1.5 GHz, release 1.4
+   * - ``u_ingest``
+     - 0.690
+     - 0.703
+     - 0.715
+     - 0.718
+   * - SRAM wrappers
+     - 0.146
+     - 0.136
+     - 0.102
+     - 0.201
+   * - ``u_smoother``
+     - 1.284
+     - 1.286
+     - 1.382
+     - 1.361
+   * - ``u_fit``
+     - 7.354
+     - 4.039
+     - 8.044
+     - 4.778
+   * - ``u_lane_0``
+     - 23.242
+     - 22.409
+     - 25.361
+     - 24.626
+   * - ``u_coef``
+     - 1.852
+     - 1.708
+     - 1.883
+     - 1.948
+   * - ``u_east``
+     - 0.642
+     - 0.671
+     - 0.677
+     - 0.671
+   * - ``u_seq``
+     - 0.080
+     - 0.070
+     - 0.069
+     - 0.090
+   * - ``u_axi``
+     - 0.401
+     - 0.383
+     - 0.449
+     - 0.418
+   * - reset synchronizers
+     - 0.013
+     - 0.011
+     - 0.032
+     - 0.023
+   * - top (shared tree, spares)
+     - 1.165
+     - 1.200
+     - 1.257
+     - 1.328
+
 

@@ -1,5 +1,5 @@
-Metal-only convergence ECO (runs metal-1 to metal-7, gated-1 to gated-4, limit-1, pipe-1)
-=========================================================================================
+Metal-only convergence ECO (runs metal-1 to metal-7, gated-1 to gated-4, limit-1, pipe-1, slvt-2)
+=================================================================================================
 
 The convergence ECO was rebuilt as a metal-only change of the spare base of each grade
 (``flow/metal_eco.tcl``, eco/README.rst). Every run below is the ECO stage on the routed
@@ -432,8 +432,45 @@ was moved and no spare buffer was taken.
      - 26
      - -10.1 ps, +10.2 ps
 
-The 1.5 GHz ECO keeps its base's setup miss, which no patch path is part of; both are
-listed in runs/route_check_misses.txt until the base closes.
+The 1.5 GHz ECO kept its base's setup miss, which no patch path is part of; both were
+listed in runs/route_check_misses.txt until the base closed.
+
+Release 1.4 bases (run slvt-2)
+------------------------------
+
+With SLVT allowed in repair (runs/pipelines.rst) both bases changed, and the same stage
+rebuilt the ECO on them; the release 1.4 run rebuilt both byte for byte
+(runs/release_1.4.sha256). The limit check passed on the first route in both grades, so no
+load was moved and no spare buffer was taken. The worst slew at 1.4 GHz is on a port buffer
+input that the ECO's new register output loads (``output4060/A``), at 1.5 GHz on a spare
+select's input.
+
+.. list-table:: Release 1.4 (run slvt-2 and the release run)
+   :header-rows: 1
+
+   * - Grade
+     - Nets routed, pins checked
+     - Worst slew at SS
+     - Worst load
+     - Spares
+     - Setup, hold on the flow's extraction (base and ECO)
+   * - 1.4 GHz
+     - 59, 586
+     - 216.4 ps of 320 ps
+     - 11.75 fF of 23.04 fF
+     - 26
+     - +12.7 ps, +9.2 ps
+   * - 1.5 GHz
+     - 59, 576
+     - 230.2 ps of 320 ps
+     - 5.03 fF of 23.04 fF
+     - 26
+     - +9.0 ps, +8.1 ps
+
+In sign-off both ECO revisions pass every check, the frozen check with ``base_layers``
+frozen and no except list among them, with setup and hold as their bases' (+19.8 and
++9.0 ps at 1.4 GHz, +13.5 and +7.8 ps at 1.5 GHz). runs/route_check_misses.txt holds no
+row.
 
 What was not checked
 --------------------

@@ -328,6 +328,126 @@ and ``spare_33_flop_clk0`` and ``spare_33_flop_aclk1`` with the same registers a
 1.5 GHz. The views were made from run edge-1's layouts, which the release 1.3 run reproduced byte
 for byte.
 
+Clocks and port timing in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 holds the pipeline registers between items and lets repair use SLVT, so both
+trees were rebuilt and the insertion delays change again. The figures below come from the
+bases of the release 1.4 run (commit b78f16d), measured as in the tables above, from the
+clock pin without a driver, on the views that ``make handoff`` wrote from them. On ``clk``
+they are 5.0 to 5.2 ps (slow) and 0.9 ps (fast) later than release 1.3's at 1.4 GHz, and
+13.8 to 12.4 ps (slow) and 8.6 to 7.8 ps (fast) earlier at 1.5 GHz; on ``aclk`` 8.0 to
+8.3 ps (slow) and 3.7 ps (fast) later at 1.4 GHz and 10.8 to 11.7 ps (slow) and 4.0 to
+4.2 ps (fast) earlier at 1.5 GHz. Rebalance a chip tree that was built for release 1.3. In
+sign-off, with the pin driven and the 5% derate, the mean arrival at the port registers is
+289.4, 212.7 and 169.2 ps on ``clk`` and 292.1, 216.3 and 172.1 ps on ``aclk`` at the
+slow, typical and fast corners at 1.4 GHz, and 276.0, 202.7 and 161.2 ps on ``clk`` and
+286.6, 213.5 and 171.1 ps on ``aclk`` at 1.5 GHz. The port budgets keep counting from the
+mean arrival, so a chip tree balanced to these figures meets them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, corner
+     - ``clk`` mean, early / late (ps)
+     - ``clk`` range (ps)
+     - ``aclk`` mean, early / late (ps)
+     - ``aclk`` range (ps)
+   * - 1.4 GHz, slow
+     - 270.4 / 283.3
+     - 261.9 to 298.4
+     - 283.4 / 290.4
+     - 279.9 to 292.4
+   * - 1.4 GHz, typical
+     - 199.8 / 208.6
+     - 191.8 to 221.0
+     - 210.2 / 215.0
+     - 206.8 to 217.2
+   * - 1.4 GHz, fast
+     - 159.9 / 166.3
+     - 150.4 to 177.9
+     - 167.6 / 171.1
+     - 164.2 to 173.5
+   * - 1.5 GHz, slow
+     - 258.1 / 271.8
+     - 247.2 to 285.9
+     - 277.9 / 284.1
+     - 274.9 to 285.8
+   * - 1.5 GHz, typical
+     - 190.5 / 199.8
+     - 180.8 to 210.9
+     - 207.3 / 211.7
+     - 205.2 to 213.7
+   * - 1.5 GHz, fast
+     - 152.1 / 159.1
+     - 143.0 to 170.3
+     - 166.3 / 169.5
+     - 164.7 to 171.8
+
+The means are taken over the 12,085 flip-flops on ``clk`` of each grade and the 305
+(1.4 GHz) and 309 (1.5 GHz) on ``aclk``, the spare flip-flops among them. The port timing
+that follows, as the Hand-off Liberty check reads it from each grade's views with the 5%
+derate, ports against the clock pin (an input's setup and hold requirement, an output's
+late and early clock-to-output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Slow, 1.5 GHz
+     - Slow, 1.4 GHz
+     - Fast, 1.5 GHz
+     - Fast, 1.4 GHz
+   * - ``pil_valid``
+     - setup / hold (ps)
+     - -99.7 / 185.5
+     - -86.1 / 168.3
+     - -69.2 / 111.4
+     - -63.7 / 109.1
+   * - ``pil_data[47]``
+     - setup / hold (ps)
+     - -52.4 / 148.6
+     - -76.4 / 164.2
+     - -54.5 / 100.4
+     - -63.1 / 107.8
+   * - ``s_axi_wdata[0]``
+     - setup / hold (ps)
+     - -102.0 / 194.4
+     - -115.2 / 209.7
+     - -79.2 / 129.8
+     - -87.3 / 137.6
+   * - ``coef_valid``
+     - late / early (ps)
+     - 492.9 / 415.9
+     - 540.0 / 455.3
+     - 270.1 / 235.5
+     - 279.7 / 244.3
+   * - ``coef_data[95]``
+     - late / early (ps)
+     - 504.8 / 426.6
+     - 556.2 / 467.9
+     - 278.6 / 243.3
+     - 298.1 / 258.3
+   * - ``s_axi_rdata[0]``
+     - late / early (ps)
+     - 549.2 / 475.4
+     - 559.9 / 478.1
+     - 306.3 / 267.2
+     - 296.8 / 260.7
+
+With the 5% derate on the instance, those views matched flat timing of the routed netlist
+within 0.5 ps at 1.4 GHz and 0.4 ps at 1.5 GHz, at the six ports compared at all three
+corners (``make handoff-liberty``). Read with the netlist and the SPEF in the standalone
+timer, the functional constraints gave +12.8 ps of setup at the slow corner and +9.2 ps of
+hold at the fast corner at 1.4 GHz, and +9.0 and +8.1 ps at 1.5 GHz (sign-off: +19.8 and
++9.0 ps, +13.5 and +7.7 ps); the shift constraints +599.8 and +10.5 ps, and +565.7 and
++9.9 ps. The ECO revision's views carry ``baroda_cei_spare_registers.txt``, which pairs
+``spare_33_flop_clk1`` with ``u_seq.errors[5]`` and ``spare_62_flop_aclk1`` with
+``u_axi.clear_mask[5]`` at 1.4 GHz, and ``spare_55_flop_clk1`` and ``spare_34_flop_aclk0``
+with the same registers at 1.5 GHz. The views were written in the release 1.4 clone from
+the layouts of the release run, each corner's timing view in a session of its own.
+
 Resets
 ------
 
@@ -491,6 +611,86 @@ cells broken down by ``make power-breakdown``:
 The static IR drop of these layouts is 2.28% (1.4 GHz) and 2.44% (1.5 GHz) at worst, on VSS
 of ``u_coef.u_bank_high_0``, under the 2.5% limit; the SRAM grid leaves the strip along each
 SRAM's pin edge without stacks (runs/channel_use.rst).
+
+With the pipeline registers held between items and SLVT in repair (release 1.4, commit
+b78f16d), the block draws less again on the same workload. Sign-off's figures from the
+release run, with the standard cells broken down by ``make power-breakdown``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, mW
+     - 1.4 GHz
+     - 1.5 GHz
+   * - sign-off power on the workload
+     - 103.6
+     - 112.1
+   * - macros (Liberty and the figure sign-off adds)
+     - 71.0
+     - 75.9
+   * - standard cells
+     - 32.6
+     - 36.2
+   * - of which flip-flops
+     - 13.0
+     - 13.8
+   * - of which clock tree and gates
+     - 6.2
+     - 7.3
+   * - of which logic
+     - 11.2
+     - 11.7
+   * - of which setup and hold repair cells
+     - 2.1
+     - 3.3
+   * - of which port buffers, slew repair, spares and ties
+     - 0.1
+     - 0.1
+
+.. list-table:: Standard-cell power by unit in release 1.4, mW
+   :header-rows: 1
+
+   * - Unit
+     - 1.4 GHz
+     - 1.5 GHz
+   * - ``u_ingest``
+     - 0.703
+     - 0.718
+   * - SRAM wrappers
+     - 0.136
+     - 0.201
+   * - ``u_smoother``
+     - 1.286
+     - 1.361
+   * - ``u_fit``
+     - 4.039
+     - 4.778
+   * - ``u_lane_0``
+     - 22.409
+     - 24.626
+   * - ``u_coef``
+     - 1.708
+     - 1.948
+   * - ``u_east``
+     - 0.671
+     - 0.671
+   * - ``u_seq``
+     - 0.070
+     - 0.090
+   * - ``u_axi``
+     - 0.383
+     - 0.418
+   * - reset synchronizers
+     - 0.011
+     - 0.023
+   * - top (shared tree, spares)
+     - 1.200
+     - 1.328
+
+The ECO revisions draw within 0.01 mW of their bases. The static IR drop of the release 1.4
+layouts is 2.26% (1.4 GHz) and 2.42% (1.5 GHz) at worst, on VSS of
+``u_coef.u_bank_high_0`` (VDD: 1.97% and 2.13%, at ``u_coef.u_bank_high_5``), under the 2.5%
+limit and below release 1.3's.
 
 
 Scan

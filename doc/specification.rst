@@ -996,8 +996,115 @@ signals on M1 to M7.
 
 The grade is synthesized for its own clock and has its own clock tree, so its insertion
 delay differs from the 1.4 GHz grade's; the integration notes give both. Its layout
-settings differ from the 1.4 GHz grade's in one point, set in the grade's settings file
-(``flow/grade_1500.tcl``): buffers alone on a port's net are kept through every repair.
+settings differ from the 1.4 GHz grade's in three points, set in the grade's settings file
+(``flow/grade_1500.tcl``): hold repair on the global routes stops 10 ps above zero (8 ps at
+1.4 GHz), those routes are timed by the extraction rules, and repair keeps 10% of each slew
+and load limit in hand.
+
+Release 1.4 figures
+-------------------
+
+Both grades were laid out again for release 1.4 (commit b78f16d), which holds the
+pipeline registers between items (section Pipeline registers held between items) and lets
+repair use SLVT. The clock insertion delays, the port timing and the power therefore
+change; the integration notes give the same figures with their method.
+
+Clock insertion delay, mean over the flip-flops, from the clock pin without a driver on
+the hand-off views (early / late, ps), and sign-off's mean arrival at the port registers
+with the pin driven and the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, corner
+     - ``clk``, views
+     - ``aclk``, views
+     - ``clk`` / ``aclk``, sign-off
+   * - 1.4 GHz, slow
+     - 270.4 / 283.3
+     - 283.4 / 290.4
+     - 289.4 / 292.1
+   * - 1.4 GHz, typical
+     - 199.8 / 208.6
+     - 210.2 / 215.0
+     - 212.7 / 216.3
+   * - 1.4 GHz, fast
+     - 159.9 / 166.3
+     - 167.6 / 171.1
+     - 169.2 / 172.1
+   * - 1.5 GHz, slow
+     - 258.1 / 271.8
+     - 277.9 / 284.1
+     - 276.0 / 286.6
+   * - 1.5 GHz, typical
+     - 190.5 / 199.8
+     - 207.3 / 211.7
+     - 202.7 / 213.5
+   * - 1.5 GHz, fast
+     - 152.1 / 159.1
+     - 166.3 / 169.5
+     - 161.2 / 171.1
+
+The port budgets count from the mean arrival and keep their values, so the port timing
+follows from these delays. Against the clock pin, with the 5% derate, ``pil_valid`` needs
+-86.1 ps of setup and 168.3 ps of hold at the slow corner at 1.4 GHz (-99.7 and 185.5 ps
+at 1.5 GHz), and ``coef_data[95]`` leaves the block 556.2 ps (late) and 467.9 ps (early)
+after the clock pin's edge (504.8 and 426.6 ps at 1.5 GHz); the integration notes list the
+other ports compared. Sign-off's functional slack is +19.8 ps of setup at SS and +9.0 ps
+of hold at FF at 1.4 GHz, and +13.5 and +7.7 ps at 1.5 GHz.
+
+Power on the testbench workload, from sign-off with the standard cells broken down by kind
+and by unit (mW; SRAM figures are estimates from the kit's abstract model):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 1.4 GHz
+     - 1.5 GHz
+   * - all, sign-off
+     - 103.59
+     - 112.07
+   * - macros (Liberty and sign-off's adder)
+     - 70.97
+     - 75.91
+   * - standard cells (release 1.4 target)
+     - 32.62 (34.25)
+     - 36.16 (37.63)
+   * - flip-flops
+     - 12.99
+     - 13.83
+   * - clock tree buffers and clock gates
+     - 6.24
+     - 7.29
+   * - logic
+     - 11.22
+     - 11.66
+   * - setup and hold repair
+     - 2.07
+     - 3.27
+   * - port buffers, slew repair, spares and ties
+     - 0.10
+     - 0.12
+   * - of the standard cells, ``u_lane_0``
+     - 22.41
+     - 24.63
+   * - of the standard cells, ``u_fit``
+     - 4.04
+     - 4.78
+   * - of the standard cells, ``u_smoother``
+     - 1.29
+     - 1.36
+   * - of the standard cells, ``u_coef``
+     - 1.71
+     - 1.95
+   * - of the standard cells, ``u_ingest``, ``u_east``, ``u_seq``, ``u_axi``, SRAM wrappers
+       and reset synchronizers
+     - 1.97
+     - 2.12
+   * - of the standard cells, shared tree and spares at the top
+     - 1.20
+     - 1.33
 
 Internal interfaces
 -------------------

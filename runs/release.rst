@@ -322,3 +322,66 @@ Release 1.3 was rebuilt from commit 28841e1 in a clean clone on 8 threads after 
 ``make route eco-route`` took 200 s and ``make GRADE=1500 route eco-route`` 185 s, and
 ``sha256sum --check`` of its recorded sums (``runs/layout.sha256`` in that commit, now
 ``runs/release_1.3.sha256``) found all six files equal.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b78f16d. It holds the fit's and the lane's pipeline registers between
+items, checks slew and load in the metal-only ECO stage, evens the clock tree out after its
+repairs and lets repair use SLVT (runs/pipelines.rst). Before the run the stale build
+folders were cleared, and the build disk had 82 GB free (``space check: 82 GB free under
+build, 40 GB needed``). The run, from a clean clone of the commit beside the locked limits,
+on 8 threads, started at 21:50 UTC on 24 December:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` (all four configurations, with the project's
+       own checks)
+     - 5,507 s
+     - SIGNOFF PASS for ``baroda_cei`` (28 checks), ``baroda_cei_eco`` (29),
+       ``baroda_cei_1500`` (28) and ``baroda_cei_1500_eco`` (29); equivalence, scan shift
+       through 16 chains, the targets (utilization printed as a listed miss) and the
+       four-state check pass for all four; ``runs/signoff.csv`` renewed
+   * - ``signoff run signoff/baroda_cei.toml --release``
+     - 1,300 s
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/baroda_cei_eco.toml --release``
+     - 1,207 s
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run signoff/baroda_cei_1500.toml --release``
+     - 975 s
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/baroda_cei_1500_eco.toml --release``
+     - 883 s
+     - SIGNOFF PASS, 30 checks
+   * - byte check of the synthesized netlists and final DEFs
+     - 
+     - all six equal run slvt-2's; recorded as ``runs/release_1.4.sha256``. The run's
+       script also compared them with run pipe-1's sums, which the byte check read
+       before: both netlists equal, the four DEFs differ, since SLVT in repair changed
+       both layouts
+
+``make handoff``, ``make handoff-liberty`` and ``make GRADE=1500 handoff-liberty`` ran in
+the same clone beside the first ``--release`` runs and passed; the figures are in the
+integration notes. The first ``--release`` run shared the machine with them; release 1.3's
+``--release`` runs, each alone, took 747 to 812 s.
+
+Sign-off figures of the run: setup at SS +19.8 ps (1.4 GHz) and +13.5 ps (1.5 GHz), hold
+at FF +9.0 and +7.7 ps (+9.0 and +7.8 ps in the ECO revisions); power on the workload
+103.6 and 112.1 mW, of which standard cells 32.62 and 36.16 mW (targets 34.25 and
+37.63 mW; release 1.3: 36.87 and 39.97 mW); static IR drop 2.26% and 2.42%; clock skew in
+sign-off 24.2 and 26.1 ps; 84,441 and 87,027 placed cells (release 1.3: 86,800 and
+89,793); SLVT 17.4% and 20.6% of the cells; both ECO revisions 0 cells added, removed,
+resized or moved, with 26 spares used in each, ``base_layers`` frozen with no except list.
+Mutants by the design's own bench: 28 of 30 and 19 of 20 in both bases, 27 of 30 and 19 of
+20 in both ECO revisions (bars 26 of 30 and 14 of 20).
+
+Release 1.3 was rebuilt from commit 28841e1 in a clean clone on 8 threads before this
+release, as the Release 1.3 section above records: its six recorded sums came out equal.
+
+Sign-off's own DRC draw of 79 windows per layout passed; no further DRC draws were run on
+the release 1.4 layouts.

@@ -199,6 +199,15 @@ counts cells, taps and macros over the core.
      - 0
      - 84,441 placed, 12,257 um2; ECO 0 added, 26 spares
      - ``pipelines.rst``
+   * - release 1.4
+     - both revisions from a clean clone of b78f16d, SIGNOFF PASS and ``--release`` PASS
+       for each; netlist and DEFs byte for byte those of slvt-2
+     - +19.8 ps base and ECO, SS, sign-off
+     - +9.0 ps base and ECO, FF, sign-off
+     - 0 between macros, worst layer M4 at 60.8%
+     - 0
+     - as slvt-2
+     - ``release.rst``
 
 1.5 GHz grade
 -------------
@@ -287,6 +296,15 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - 87,027 placed, 12,471 um2; ECO 0 added, 26 spares
      - ``pipelines.rst``
+   * - release 1.4
+     - all four configurations from a clean clone of b78f16d, SIGNOFF PASS and
+       ``--release`` PASS for each
+     - +13.5 ps base and ECO, SS, sign-off
+     - +7.7 ps base, +7.8 ps ECO, FF, sign-off
+     - 0 between macros, worst layer M4 at 50.9%
+     - 0
+     - as slvt-2
+     - ``release.rst``
    * - eco-grade-1
      - ECO on grade-1, GDS, full sign-off, SIGNOFF PASS
      - +13.8 ps, SS, sign-off

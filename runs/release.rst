@@ -370,6 +370,36 @@ the same clone beside the first ``--release`` runs and passed; the figures are i
 integration notes. The first ``--release`` run shared the machine with them; release 1.3's
 ``--release`` runs, each alone, took 747 to 812 s.
 
+Excerpts of the four ``--release`` runs' output, in the order run (each run's check lines
+for ``frozen``, ``slack``, ``power`` and ``ir``, a few of its figures, and its verdict;
+the whole output is in the release clone's log, not kept)::
+
+   PASS  slack        36 of 36 items passed, 630 s
+   PASS  power        4 of 4 items passed, 1016 s
+   PASS  ir           2 of 2 items passed, 1229 s
+   figures: ... power_mw=103.59 setup_slack_ns=0.019847 hold_slack_ns=0.009036
+   SIGNOFF PASS baroda_cei: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  frozen       10 of 10 items passed, 433 s
+   PASS  slack        36 of 36 items passed, 570 s
+   PASS  power        4 of 4 items passed, 911 s
+   PASS  ir           2 of 2 items passed, 1163 s
+   figures: ... power_mw=103.59 setup_slack_ns=0.019847 hold_slack_ns=0.009036 cells_added_moved=0
+   SIGNOFF PASS baroda_cei_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  slack        36 of 36 items passed, 362 s
+   PASS  power        4 of 4 items passed, 569 s
+   PASS  ir           2 of 2 items passed, 768 s
+   figures: ... power_mw=112.07 setup_slack_ns=0.013515 hold_slack_ns=0.007726
+   SIGNOFF PASS baroda_cei_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  frozen       10 of 10 items passed, 269 s
+   PASS  slack        36 of 36 items passed, 348 s
+   PASS  power        4 of 4 items passed, 714 s
+   PASS  ir           2 of 2 items passed, 870 s
+   figures: ... power_mw=112.08 setup_slack_ns=0.013501 hold_slack_ns=0.007753 cells_added_moved=0
+   SIGNOFF PASS baroda_cei_1500_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Sign-off figures of the run: setup at SS +19.8 ps (1.4 GHz) and +13.5 ps (1.5 GHz), hold
 at FF +9.0 and +7.7 ps (+9.0 and +7.8 ps in the ECO revisions); power on the workload
 103.6 and 112.1 mW, of which standard cells 32.62 and 36.16 mW (targets 34.25 and

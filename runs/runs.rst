@@ -394,6 +394,17 @@ six netlists and DEFs. On the first machine, commit 1885320 itself had passed ``
 in 32 minutes 28 seconds beside its first release run; that machine's logs were lost with
 it.
 
+From commit 6ce2b37 (release 1.4's build inputs, commit b78f16d, with the byte check on
+``runs/release_1.4.sha256``), ``.ci/run`` from a clean clone with an empty home folder
+passed in 31 minutes 24 seconds (1,884 s), alone on the machine after the release run: the
+skew stop failed on its 5 ps limit as it must, the routed checks of both grades and
+revisions passed with no listed miss (``slack: pass setup 12.7 ps`` and ``hold 9.2 ps`` at
+1.4 GHz, 9.0 and 8.1 ps at 1.5 GHz, on the flow's extraction), the ECO stage stopped on its
+150 ps test limit in both grades (``make eco-slew-fails``), the power breakdown failed on
+its bad copies and passed the good one, equivalence of all four netlists with their hints
+passed, the frozen checks passed in their own folders, and the six netlists and DEFs
+matched ``runs/release_1.4.sha256``.
+
 From commit a607cc2 (run pipe-1's build inputs, the held pipeline registers),
 ``.ci/run`` from a clean clone with an empty home folder passed in 41 minutes 14 seconds
 (2,474 s), beside the whole sign-off of run pipe-1 on the same machine: the routed checks of

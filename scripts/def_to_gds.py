@@ -53,5 +53,10 @@ if empty:
     print("stream: ERROR %d cells have no layout, such as %s" % (len(empty), ", ".join(empty[:5])))
     sys.exit(1)
 
-layout.write(gds_file)
-print("stream: wrote %s, top cell %s, %d cells" % (gds_file, top.name, layout.cells()))
+# Write without time stamps, so that the same layout always gives the same bytes and the
+# file's sum can stand in the byte check beside the netlists and DEFs.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
+print("stream: wrote %s, top cell %s, %d cells, no time stamps" % (gds_file, top.name, layout.cells()))

@@ -205,7 +205,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/def_to_gds.py
 	klayout -zz -r scripts/def_to_gds.py -rd DEF=$< -rd GDS=$@ \
 	  -rd PLATFORM=$(FLOW_HOME)/platforms/asap7 -rd SRAMS="$(SRAM_MASTERS)" > $(FLOW_BUILD)/gds.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/gds.log; exit 1)
-	@grep -E "^stream: " $(FLOW_BUILD)/gds.log
+	@grep -E "^stream: (wrote|sha256|version)" $(FLOW_BUILD)/gds.log
 
 gds: $(FLOW_BUILD)/final.gds
 

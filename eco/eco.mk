@@ -93,7 +93,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/def_to_gds.py
 	klayout -zz -r scripts/def_to_gds.py -rd DEF=$< -rd GDS=$@ \
 	  -rd PLATFORM=$(FLOW_HOME)/platforms/asap7 -rd SRAMS="$(SRAM_MASTERS)" > $(ECO_BUILD)/gds.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
-	@grep -E "^stream: " $(ECO_BUILD)/gds.log
+	@grep -E "^stream: (wrote|sha256|version)" $(ECO_BUILD)/gds.log
 
 eco-gds: $(ECO_BUILD)/final.gds
 

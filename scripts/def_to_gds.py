@@ -1,6 +1,7 @@
 # Stream a routed DEF to GDS
 
 import glob
+import hashlib
 import os
 import sys
 
@@ -32,6 +33,14 @@ for gds in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_2201
 config.macro_layouts = cell_layouts
 options.lefdef_config = config
 
+# Log the platform files that the stream reads, so that a GDS sum is tied to its inputs
+def file_sum(path):
+    return hashlib.sha256(open(path, "rb").read()).hexdigest()
+
+
+print("stream: version %s" % pya.Application.instance().version())
+for path in [os.path.join(platform, "KLayout", "asap7.lyt")] + lefs + sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
+    print("stream: platform %s %s" % (file_sum(path), os.path.relpath(path, platform)))
 print("stream: reading %s" % def_file)
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -60,3 +69,4 @@ save.format = "GDS2"
 save.gds2_write_timestamps = False
 layout.write(gds_file, save)
 print("stream: wrote %s, top cell %s, %d cells, no time stamps" % (gds_file, top.name, layout.cells()))
+print("stream: sha256 %s %s" % (file_sum(gds_file), os.path.basename(gds_file)))

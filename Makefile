@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: stage-activity hold-gap clock-skew clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade layout-match drc-draws power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: stage-activity hold-gap clock-skew clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade layout-match drc-draw drc-xor drc-coverage drc-clip-reach drc-windows-fails gds-xor-fails power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -433,21 +433,51 @@ signoff-grade: $(FLOW_BUILD)/final.gds
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# Further sign-off DRC draws of both revisions, then the distinct windows over all draws
-# Draw 1 is the one of make signoff. Each draw takes about half an hour on two cores.
-DRC_SEEDS ?= 2 3 4 5
-DRC_DRAWS := $(BUILD)/drc_draws
-drc-draws: $(FLOW_BUILD)/final.gds $(BUILD)/eco/final.gds
-	status=0; \
-	for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) run $(CONFIG) --only drc --seed $$seed -j 2 --out $(DRC_DRAWS)/base_$$seed || status=1; \
-	  $(SIGNOFF) run $(ECO_CONFIG) --only drc --seed $$seed -j 2 --out $(DRC_DRAWS)/eco_$$seed || status=1; \
-	done; \
-	$(PYTHON_EXE) scripts/drc_windows.py --die 272.16 136.08 --grid 28 14 $(BUILD)/signoff_full \
-	  $(addprefix $(DRC_DRAWS)/base_,$(DRC_SEEDS)) || status=1; \
-	$(PYTHON_EXE) scripts/drc_windows.py --die 272.16 136.08 --grid 28 14 $(BUILD)/signoff_eco \
-	  $(addprefix $(DRC_DRAWS)/eco_,$(DRC_SEEDS)) || status=1; \
-	exit $$status
+# Sign-off DRC draws and their records
+# A draw is sign-off's drc check on the windows of one --seed, on two cores, in a folder of
+# its own. Its record goes to runs/drc/CONFIGURATION/seed_NN.txt, and the run folder is
+# cleared once the record is written. A draw that did not pass gets no record and keeps its
+# folder. REVISION=eco draws the ECO revision. A draw takes 23 to 32 minutes.
+DRC_GRID := --die 272.16 136.08 --grid 28 14
+DRC_RUNS := $(BUILD)/drc_draws
+DRC_RECORDS := runs/drc
+REVISION ?= base
+SEED ?= 1
+DRC_NAME = $(if $(filter eco,$(REVISION)),$(NAME)_eco,$(NAME))
+DRC_GDS = $(if $(filter eco,$(REVISION)),$(ECO_BUILD)/final.gds,$(FLOW_BUILD)/final.gds)
+DRC_SEED = $(shell printf %02d $(SEED))
+drc-draw: $(DRC_GDS)
+	@df --output=avail -BG / | awk 'NR == 2 && $$1 + 0 < 15 { print "drc-draw: under 15 GB free, not started"; exit 1 }'
+	$(SIGNOFF) run signoff/$(DRC_NAME).toml --only drc --seed $(SEED) -j 2 --out $(DRC_RUNS)/$(DRC_NAME)/seed_$(DRC_SEED); \
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_GRID) --seed $(SEED) --stream-log $(dir $(DRC_GDS))gds.log \
+	  --record $(DRC_RECORDS)/$(DRC_NAME)/seed_$(DRC_SEED).txt $(DRC_RUNS)/$(DRC_NAME)/seed_$(DRC_SEED)
+	rm -rf $(DRC_RUNS)/$(DRC_NAME)/seed_$(DRC_SEED)
+
+# Windows of the ECO revision that equal the base's, by an XOR of the flattened layouts
+drc-xor: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/gds_xor.py $(DRC_GRID) --border 1.0 --out $(DRC_RECORDS)/$(NAME)_eco/xor.txt $^
+
+# Coverage of both revisions from their records, with the pictures
+drc-coverage: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_GRID) --name $(NAME) --gds $(FLOW_BUILD)/final.gds \
+	  --summary $(DRC_RECORDS)/$(NAME)/coverage.txt --picture $(DRC_RECORDS)/$(NAME)/coverage.png \
+	  $(wildcard $(DRC_RECORDS)/$(NAME)/seed_*.txt)
+	$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_GRID) --name $(NAME)_eco --gds $(ECO_BUILD)/final.gds \
+	  --base-records $(wildcard $(DRC_RECORDS)/$(NAME)/seed_*.txt) --xor $(DRC_RECORDS)/$(NAME)_eco/xor.txt \
+	  --summary $(DRC_RECORDS)/$(NAME)_eco/coverage.txt --picture $(DRC_RECORDS)/$(NAME)_eco/coverage.png \
+	  $(wildcard $(DRC_RECORDS)/$(NAME)_eco/seed_*.txt)
+
+# How far the window clips of a draw reach past their windows (CLIP_RUN: a drc run folder)
+CLIP_RUN ?= $(DRC_RUNS)/$(DRC_NAME)/seed_01
+drc-clip-reach: $(DRC_GDS)
+	$(PYTHON_EXE) scripts/drc_clip_reach.py $(DRC_GRID) --gds $(DRC_GDS) --min-context 0.5 \
+	  --out $(DRC_RECORDS)/$(DRC_NAME)/clip_reach.txt $(CLIP_RUN)
+
+# The window counter refuses faulty draws, and the XOR finds a moved wire and a moved via
+drc-windows-fails:
+	sh tests/drc_windows_fail.sh $(BUILD)/tests/drc_windows
+gds-xor-fails: $(FLOW_BUILD)/final.gds
+	sh tests/gds_xor_fail.sh $< $(BUILD)/tests/gds_xor
 
 # Four-state simulation: no control output unknown after reset
 xcheck:
@@ -543,7 +573,9 @@ test: bench power-bench enable-activity enable-activity-fails check-floorplan-fa
 # which must also fail on its bad inputs, and sign-off's power with its breakdown, which
 # must fail on bad copies of the run. The metal-only ECO of each grade is judged by
 # sign-off's frozen check in a folder of its own, and by equivalence, and its stage is seen
-# to stop on a net over its slew limit.
+# to stop on a net over its slew limit. Both revisions of both grades are streamed to GDS
+# for the byte check, the DRC window counter is seen to refuse faulty draws, and the GDS
+# XOR to find a moved wire and a moved via.
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) power-bench
@@ -567,6 +599,9 @@ ci:
 	$(MAKE) eco-frozen-check
 	$(MAKE) eco-equiv
 	$(MAKE) eco-scan-check
+	$(MAKE) gds eco-gds
+	$(MAKE) drc-windows-fails
+	$(MAKE) gds-xor-fails
 	$(MAKE) GRADE=1500 ci-grade
 	$(MAKE) layout-match
 
@@ -592,14 +627,16 @@ ci-grade:
 	$(MAKE) eco-slew-fails
 	$(MAKE) eco-frozen-check
 	$(MAKE) eco-equiv
+	$(MAKE) gds eco-gds
 
 # Compare the build with the recorded layout
-# The synthesized netlists and the final DEFs of both revisions of both grades must be
-# those of the release 1.4 run (runs/release.rst), recorded after it, byte for byte, since
-# each ECO's frozen check starts from its base. Earlier releases' sums stay in
-# runs/release_1.2.sha256 and runs/release_1.3.sha256 for a build of their commits, and
-# run pipe-1's in runs/pipe-1.sha256.
-LAYOUT_SUMS ?= runs/release_1.4.sha256
+# The synthesized netlists, the final DEFs and the GDS files of both revisions of both
+# grades must be those of release 1.4.1 byte for byte: the netlists and DEFs of the release
+# 1.4 run (runs/release.rst), and the GDS streamed from them without time stamps, which the
+# DRC draws read. Each ECO's frozen check starts from its base. Earlier sums stay in
+# runs/release_1.4.sha256, runs/release_1.2.sha256 and runs/release_1.3.sha256 for a build
+# of their commits, and run pipe-1's in runs/pipe-1.sha256.
+LAYOUT_SUMS ?= runs/release_1.4.1.sha256
 layout-match:
 	sha256sum --check $(LAYOUT_SUMS)
 

@@ -669,3 +669,102 @@ The plan for release 1.4 was reviewed before its RTL was written.
      - The ECO stage's limit check covers every pin of each net it routes or loads, base
        sinks included.
      - the routed-layout check of both ECO revisions and sign-off's ``electrical`` check
+
+Review of release 1.4
+---------------------
+
+Release 1.4 was reviewed after its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Sign-off DRC had checked one draw of 79 of the die's 392 windows on each release
+       1.4 layout, and the ECO revisions' rerouted nets lie mostly in windows that no draw
+       of release 1.4 reached, so a spacing or via violation in an ECO route or over a
+       macro could pass every release run.
+     - serious
+     - Release 1.4.1 draws each layout again, up to 48 draws for a base and 24 for an ECO
+       revision, keeps a record of every draw and pools them by layout
+       (runs/drc_draws.rst, DRC of release 1.4.1).
+     - the draw records and coverage of each layout in ``runs/drc/``
+   * - N2
+     - The hand-off netlist, SPEF and constraints read +12.8 ps and +9.0 ps of setup in the
+       standalone timer against sign-off's +19.8 and +13.5 ps.
+     - recorded
+     - No change. The integration notes give both figures, and the difference is not
+       traced.
+     - the integration notes, section Hand-off views
+   * - N3
+     - The targets check lists the utilization of release 1.4's RTL (61.06% without clock
+       gates) as a miss of the 60% starting utilization, since the outline was sized at the
+       freeze on an RTL that filled 59.91%.
+     - recorded
+     - No change. The miss stays listed in runs/target_misses.txt.
+     - ``make targets`` and ``make eco-targets``, which print it as LISTED
+
+Review of the plan for whole-die DRC
+------------------------------------
+
+The plan for release 1.4.1 was reviewed before its draws.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The byte check held no GDS, and the stream wrote the time into the file, so no sum
+       tied a draw to the handed-off GDS.
+     - serious
+     - The GDS is streamed without time stamps (``scripts/def_to_gds.py``), and the stream
+       logs its KLayout version and the sums of the platform files it reads and of the GDS
+       it writes. The four GDS sums join the byte check in runs/release_1.4.1.sha256. Each
+       draw record carries its GDS sum, the platform sums and the KLayout version, and the
+       coverage pools records of one GDS sum only.
+     - ``make layout-match`` in CI, and the ``gds`` line of every record in ``runs/drc/``
+   * - Q2
+     - The window counter credited the windows of a draw whose drc check failed or
+       crashed.
+     - serious
+     - ``scripts/drc_windows.py`` refuses a draw unless its drc check passed with both
+       figures, the deck ran on as many windows as the run's note gives and every window
+       left its marker database. A refused draw gets no record and is run again. The free
+       space is checked before each draw.
+     - ``make drc-windows-fails`` in CI (nine faulty draws refused) and the ``verdict``
+       line of every record
+   * - Q3
+     - A stop rule projected from a few draws is undefined for a window drawn zero times,
+       and the draw differs between layouts.
+     - serious
+     - A fixed budget of up to 48 draws for a base and 24 for an ECO revision, each layout
+       judged by its own coverage curve, and the windows left unchecked listed with what
+       they hold.
+     - the coverage curves, tables and pictures in runs/drc_draws.rst and ``runs/drc/``
+   * - Q4
+     - If a clip held only the shapes that touch its window, two line ends facing each
+       other across a window edge would never share a clip.
+     - serious
+     - The clips of one draw were measured against the whole layout first. Every shape of
+       the layout within 0.60 um of a window is in its clip on every layer that the deck
+       reads, so the window-edge item is covered by the clip and no stand-in check was
+       needed.
+     - ``make drc-clip-reach`` (runs/drc/baroda_cei/clip_reach.txt), seen to fail on a clip
+       cut of its M2 wires past the edge
+
+Three minor findings were taken in as well. The XOR of an ECO revision against its base
+(``scripts/gds_xor.py``) compares the shapes flattened through every via and standard cell,
+and ``make gds-xor-fails`` shows it failing on one M3 wire and on one V2 via moved by 20 nm.
+A stock marker is counted once, in the window that holds its centre, and each window's
+markers come from one draw. A window of an ECO revision that differs from its base is
+credited only from the ECO revision's own draws.

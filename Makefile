@@ -564,7 +564,7 @@ enable-activity-fails:
 mutant-proofs:
 	python3 tests/formal/mutant_proofs.py
 
-test: bench power-bench enable-activity enable-activity-fails check-floorplan-fails scan-check-fails targets-fails power-breakdown-fails
+test: bench power-bench enable-activity enable-activity-fails check-floorplan-fails scan-check-fails targets-fails power-breakdown-fails drc-windows-fails gds-xor-fails
 
 # Continuous integration
 # Sources and bench by sign-off, then the flow at full size through detailed routing and

@@ -25,6 +25,7 @@ import klayout.lay as lay
 parser = argparse.ArgumentParser()
 parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
 parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+parser.add_argument("--name", required=True, help="the configuration whose layout this is")
 parser.add_argument("--gds", required=True, help="the layout that the records' draws read")
 parser.add_argument("--base-records", nargs="*", default=[], help="draw records of the ECO revision's base")
 parser.add_argument("--xor", help="the XOR of the base and this layout, by window")
@@ -103,7 +104,10 @@ def read_records(paths, gds_sum, what):
 
 gds_sum = file_sum(args.gds)
 records = read_records(args.records, gds_sum, "the layout")
-name = records[0]["configuration"] if records else os.path.basename(os.path.dirname(os.path.abspath(args.summary or ".")))
+name = args.name
+for record in records:
+    if record["configuration"] != name:
+        fail(f"{record['path']} is a draw of {record['configuration']}, not {name}")
 
 # Windows that the base's draws stand for
 same = set()

@@ -444,7 +444,7 @@ DRC_RECORDS := runs/drc
 REVISION ?= base
 SEED ?= 1
 DRC_NAME = $(if $(filter eco,$(REVISION)),$(NAME)_eco,$(NAME))
-DRC_GDS = $(if $(filter eco,$(REVISION)),$(ECO_BUILD)/final.gds,$(FLOW_BUILD)/final.gds)
+DRC_GDS = $(if $(filter eco,$(REVISION)),$(BUILD)/eco/final.gds,$(FLOW_BUILD)/final.gds)
 DRC_SEED = $(shell printf %02d $(SEED))
 drc-draw: $(DRC_GDS)
 	@df --output=avail -BG / | awk 'NR == 2 && $$1 + 0 < 15 { print "drc-draw: under 15 GB free, not started"; exit 1 }'
@@ -454,15 +454,15 @@ drc-draw: $(DRC_GDS)
 	rm -rf $(DRC_RUNS)/$(DRC_NAME)/seed_$(DRC_SEED)
 
 # Windows of the ECO revision that equal the base's, by an XOR of the flattened layouts
-drc-xor: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds
+drc-xor: $(FLOW_BUILD)/final.gds $(BUILD)/eco/final.gds
 	$(PYTHON_EXE) scripts/gds_xor.py $(DRC_GRID) --border 1.0 --out $(DRC_RECORDS)/$(NAME)_eco/xor.txt $^
 
 # Coverage of both revisions from their records, with the pictures
-drc-coverage: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds
+drc-coverage: $(FLOW_BUILD)/final.gds $(BUILD)/eco/final.gds
 	$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_GRID) --name $(NAME) --gds $(FLOW_BUILD)/final.gds \
 	  --summary $(DRC_RECORDS)/$(NAME)/coverage.txt --picture $(DRC_RECORDS)/$(NAME)/coverage.png \
 	  $(wildcard $(DRC_RECORDS)/$(NAME)/seed_*.txt)
-	$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_GRID) --name $(NAME)_eco --gds $(ECO_BUILD)/final.gds \
+	$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_GRID) --name $(NAME)_eco --gds $(BUILD)/eco/final.gds \
 	  --base-records $(wildcard $(DRC_RECORDS)/$(NAME)/seed_*.txt) --xor $(DRC_RECORDS)/$(NAME)_eco/xor.txt \
 	  --summary $(DRC_RECORDS)/$(NAME)_eco/coverage.txt --picture $(DRC_RECORDS)/$(NAME)_eco/coverage.png \
 	  $(wildcard $(DRC_RECORDS)/$(NAME)_eco/seed_*.txt)

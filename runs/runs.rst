@@ -405,6 +405,18 @@ its bad copies and passed the good one, equivalence of all four netlists with th
 passed, the frozen checks passed in their own folders, and the six netlists and DEFs
 matched ``runs/release_1.4.sha256``.
 
+From commit 2d08223 (release 1.4.1's build inputs: release 1.4's with the GDS streamed
+without time stamps, and the byte check on ``runs/release_1.4.1.sha256``), ``.ci/run``
+from a clean clone with an empty home folder passed in 47 minutes 8 seconds (2,828 s),
+beside four sign-off DRC draws of the 1.4 GHz base (8 of the 15 cores): the checks of
+release 1.4's run as before (routed checks +12.7 ps setup and +9.2 ps hold at 1.4 GHz,
++9.0 ps and +8.1 ps at 1.5 GHz by the flow's own timing), and in addition the four GDS
+streams, the window counter refusing its nine faulty draws, the GDS XOR failing on the
+moved wire and the moved via and on its four bad files, and the byte check of the six
+netlists and DEFs and the four GDS files. Alone on the machine it would take about 36
+minutes (release 1.4's 31 minutes and about 5 minutes for the streams and the XOR test);
+that was not measured.
+
 From commit a607cc2 (run pipe-1's build inputs, the held pipeline registers),
 ``.ci/run`` from a clean clone with an empty home folder passed in 41 minutes 14 seconds
 (2,474 s), beside the whole sign-off of run pipe-1 on the same machine: the routed checks of

@@ -866,6 +866,50 @@ the block, not a change at the chip.
 The grade draws 120.2 mW on the testbench workload (111.3 mW at 1.4 GHz), 3.4 mW of it
 leakage, and its static drop is 2.15% on VDD and 2.08% on VSS with the same bumps.
 
+Physical verification
+---------------------
+
+The GDS of each revision is the one that sign-off checked, byte for byte. It is streamed
+without time stamps, and ``make layout-match`` holds its sum with the netlists and DEFs
+(runs/release_1.4.1.sha256). The hand-off folder's ``baroda_cei.gds`` is a copy of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - 1.4 GHz GDS sha256
+     - 1.5 GHz GDS sha256
+   * - base
+     - ``366a5920ff9213a3...``
+     - ``b245d1685f72...``
+   * - ECO
+     - ``84ab73dadd38fe97...``
+     - ``3a06866a2ff6...``
+
+Sign-off's DRC runs the kit's flow deck on windows of 9.72 by 9.72 um (a 28 by 14 grid over
+the die), 79 of them in each run, and each ``--seed`` draws others. Release 1.4.1 records
+every draw of each layout in ``runs/drc/`` and pools them by GDS sum (runs/drc_draws.rst,
+DRC of release 1.4.1). @@COVERAGE@@ No draw found a violation.
+
+Each window's clip holds every shape of the layout within 0.60 um of the window, on every
+layer that the deck reads, so shapes that face each other across a window edge are checked
+together. The deck's longest spacing rule reaches 1.0 um. The latch-up rule (ACTIVE.LUP.1,
+a tap within 30 um of every device) reaches past a window, and a clip can only raise it
+falsely, never hide it; your chip DRC should still run it over the whole die, since taps
+of a neighbouring block count too.
+
+Sign-off counts, and does not judge, the markers of rules that the kit's own cells and the
+platform's supply grid break as well. Your chip DRC will find them in the block. The table
+gives each such rule that marked the block, with its count over the windows checked, each
+marker counted once in the window that holds its centre and each window from one draw:
+
+@@STOCK@@
+
+The rules in the first group come from the kit's cells and their abutment, and those on M8
+and the via-to-wire rules (AUX.2) from the supply grid's straps and via arrays. M4.S.3 to M5.S.5 are line-end and run-length rules that the
+technology LEF does not give the router. Sign-off's list of stock rules names more rules
+than these; the others gave no marker on these layouts.
+
 Placing the two instances
 -------------------------
 

@@ -158,3 +158,115 @@ Sign-off lines::
    PASS  drc          3 of 3 items passed, 1371 s      (1.4 GHz ECO, --seed 5)
    PASS  drc          3 of 3 items passed, 1498 s      (1.5 GHz base, --seed 2)
    PASS  drc          3 of 3 items passed, 1472 s      (1.5 GHz ECO, --seed 2)
+
+DRC of release 1.4.1
+====================
+
+Release 1.4.1 takes the four layouts of release 1.4 (commit b78f16d) through sign-off's drc
+check window by window. It changes no layout geometry. The records of every draw are in
+``runs/drc/``, one folder for each configuration.
+
+The GDS that the draws read
+---------------------------
+
+The stream (``scripts/def_to_gds.py``) now writes the GDS without time stamps, so the same
+DEF gives the same bytes, and logs the KLayout version (0.30.8) with the sums of the 14
+platform files that it reads: the technology file with its layer map, the technology LEF,
+the four cell LEFs, the four SRAM LEFs and the four cell GDS files. A clean clone of commit
+b02cfc3, release 1.4's build inputs with the new stream, rebuilt all four layouts at 8
+threads in 9.5 minutes. Its six netlists and DEFs matched runs/release_1.4.sha256, and its
+four GDS sums are the new lines of runs/release_1.4.1.sha256, which is now the byte check
+of ``make layout-match`` in CI:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - GDS sha256
+   * - ``baroda_cei``
+     - ``366a5920ff92...``
+   * - ``baroda_cei_eco``
+     - ``84ab73dadd38...``
+   * - ``baroda_cei_1500``
+     - ``b245d1685f72...``
+   * - ``baroda_cei_1500_eco``
+     - ``3a06866a2ff6...``
+
+The draws ran in a clone of main whose build folder holds the release 1.4 netlists and
+DEFs (the six sums matched) and GDS files streamed from them by the same script, with the
+sums above. Each record carries the sum of the GDS that its run read, taken from the run's
+report and checked against the stream's log, and ``scripts/drc_coverage.py`` pools records
+of one GDS sum only.
+
+Window size and edge reach
+--------------------------
+
+Before anything was counted, the 79 clips of draw 1 of the 1.4 GHz base were compared with
+the whole layout, flattened (``make drc-clip-reach``, record
+``runs/drc/baroda_cei/clip_reach.txt``). A window is a cell of a 28 by 14 grid over the die,
+9.72 by 9.72 um. Its clip holds every shape of the layout that comes within 0.60 um of the
+window, on every layer that the deck reads, and keeps each shape whole, so a wire that
+crosses the edge reaches far past it. The layout's pin and label layers are in no clip, and
+the deck reads none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Nearest shape missing from a clip (um past the window)
+     - Farthest clipped shape (um past the window)
+   * - WELL, FIN, GATE, GCUT, ACTIVE, NSELECT, PSELECT, SDT
+     - 0.604 to 0.648
+     - 8.9
+   * - LIG, LISD, V0
+     - 0.601 to 0.605
+     - 8.9
+   * - SLVT, LVT
+     - 0.648
+     - 2.2
+   * - M1, M2
+     - 0.601
+     - 153.4
+   * - M3, M4, M5, M6, M7
+     - 0.601 to 0.605
+     - 36.7 to 94.9
+   * - M8, M9
+     - 0.610 and 0.630
+     - 260.3 and 124.2
+   * - V1 to V8
+     - 0.601 to 0.624
+     - 0.61 to 0.63
+
+So two shapes that face each other across the edge between two windows, each within
+0.60 um of it, lie in both windows' clips, and two M2 line ends 20 nm apart across an edge
+are in both. The deck's longest metal and via rule reaches 1.0 um (M8.S.8 and M9.S.8),
+under twice the 0.60 um, so every pair that a rule judges across an edge shares at least one
+clip. The window-edge item is covered by the clip, and the stand-in check on strips along
+the window edges was not needed and was not written. The one longer rule, the 30 um
+latch-up tap distance (ACTIVE.LUP.1), reaches past every clip: a clip that lacks the tap of
+a device's well raises a marker that the whole layout may not have, so the clip can fail a
+window falsely but never pass it falsely. No draw raised it.
+
+``tests/drc_clip_reach_fail.sh`` shows the measurement failing: on a copy of one clip with
+the 722 M2 shapes cut that lie within 0.3 um outside its window, the nearest missing M2
+shape lies 0.000 um past the edge and the check fails below 0.5 um, while the uncut clip
+passes.
+
+What counts
+-----------
+
+Only sign-off's drc check judges a window. Each draw is
+``signoff run signoff/NAME.toml --only drc --seed N -j 2 --out FOLDER`` (``make drc-draw``),
+run six or seven side by side on two cores each. ``scripts/drc_windows.py`` writes the
+draw's record only if its drc check passed with its violation and stock-marker figures
+present, the deck ran on as many windows as the run's note gives, every window left its
+marker database and the run's marker list holds as many lines as the stock-marker figure.
+A draw that fails any of these gets no record, counts for nothing and is run again. ``make
+drc-windows-fails`` shows the counter refusing nine faulty draws. The free space was
+checked before each draw (at least 15 GB), and every run folder was cleared once its record
+was written.
+
+A record places each window on the grid by the centre of the box that all its clipped
+shapes touch, and counts each stock marker in the window that holds its centre, so a marker
+that two windows report is counted once. Where a window was checked by several draws, its
+markers are taken from the first.

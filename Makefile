@@ -445,8 +445,10 @@ REVISION ?= base
 SEED ?= 1
 DRC_NAME = $(if $(filter eco,$(REVISION)),$(NAME)_eco,$(NAME))
 DRC_GDS = $(if $(filter eco,$(REVISION)),$(BUILD)/eco/final.gds,$(FLOW_BUILD)/final.gds)
+# Sign-off reads the ECO configuration's design file, in the ECO source folder, even for drc alone
+DRC_SOURCES = $(if $(filter eco,$(REVISION)),$(BUILD)/eco/src/design.json)
 DRC_SEED = $(shell printf %02d $(SEED))
-drc-draw: $(DRC_GDS)
+drc-draw: $(DRC_GDS) $(DRC_SOURCES)
 	@df --output=avail -BG / | awk 'NR == 2 && $$1 + 0 < 15 { print "drc-draw: under 15 GB free, not started"; exit 1 }'
 	$(SIGNOFF) run signoff/$(DRC_NAME).toml --only drc --seed $(SEED) -j 2 --out $(DRC_RUNS)/$(DRC_NAME)/seed_$(DRC_SEED); \
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_GRID) --seed $(SEED) --stream-log $(dir $(DRC_GDS))gds.log \

@@ -270,3 +270,65 @@ A record places each window on the grid by the centre of the box that all its cl
 shapes touch, and counts each stock marker in the window that holds its centre, so a marker
 that two windows report is counted once. Where a window was checked by several draws, its
 markers are taken from the first.
+
+The 1.4 GHz base
+----------------
+
+``baroda_cei`` got its full budget of 48 draws (``--seed`` 1 to 48), seven side by side.
+Every draw passed with 0 violations, in 1,410 to 1,884 s (1,583 s on average), and every
+record ties it to GDS ``366a5920ff92...``. Together they checked 360 of the 392 windows
+(91.8%). The curve of new windows per draw flattens early: the draw prefers windows that
+hold cells, so those mostly under the SRAM macros come late or not at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws (seeds)
+     - New windows, draw by draw
+     - Windows checked after the last
+   * - 1 to 8
+     - 79, 59, 38, 26, 27, 16, 10, 11
+     - 266
+   * - 9 to 16
+     - 14, 10, 4, 5, 6, 5, 2, 2
+     - 314
+   * - 17 to 24
+     - 3, 1, 5, 1, 1, 1, 5, 1
+     - 332
+   * - 25 to 32
+     - 1, 2, 3, 1, 3, 0, 0, 1
+     - 343
+   * - 33 to 40
+     - 2, 0, 5, 2, 1, 1, 1, 0
+     - 355
+   * - 41 to 48
+     - 2, 1, 0, 0, 1, 0, 0, 1
+     - 360
+
+.. image:: drc/baroda_cei/coverage.png
+   :width: 700
+
+The picture (``make drc-coverage``) shades each window by how often it was checked, with
+the count in it: red never, light orange once, orange twice, green three times or more. The
+SRAM macros are outlined. The 32 windows that 48 draws did not reach are open
+(``never`` lines of ``runs/drc/baroda_cei/coverage.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - What the window holds
+     - Windows
+     - Columns, rows
+   * - wholly under SRAM macros (their pins and the wires and grid over them)
+     - 7
+     - 13,2 13,3 13,10 13,12 17,2 17,10 21,11
+   * - mostly under SRAM macros, no standard cell
+     - 19
+     - 5,7 10,6 13,0 16,1 16,2 16,11 17,0 20,2 20,12 21,0 21,13 24,11 24,13 27,1 27,2 27,3
+       27,10 27,12 27,13
+   * - partly under SRAM macros, with standard cells
+     - 5
+     - 5,5 (531 cells) 15,0 (1,295) 23,13 (93) 25,1 (274) 25,13 (204)
+   * - standard cells only
+     - 1
+     - 0,1 (2,459 cells, at the west edge)

@@ -889,7 +889,7 @@ without time stamps, and ``make layout-match`` holds its sum with the netlists a
 Sign-off's DRC runs the kit's flow deck on windows of 9.72 by 9.72 um (a 28 by 14 grid over
 the die), 79 of them in each run, and each ``--seed`` draws others. Release 1.4.1 records
 every draw of each layout in ``runs/drc/`` and pools them by GDS sum (runs/drc_draws.rst,
-DRC of release 1.4.1). @@COVERAGE@@ No draw found a violation.
+DRC of release 1.4.1). The 1.4 GHz base has 360 of its 392 windows checked over 48 draws, and the 1.4 GHz ECO revision 360, 308 of them through the base's draws of windows that an XOR finds the same and the rest over 12 draws of its own. The windows left unchecked lie mostly or wholly under the SRAM macros, where the block holds the macros' pins and the wires and grid over them, and are listed with what they hold in runs/drc_draws.rst; the 1.5 GHz grade has no draw of release 1.4.1 yet. Run your chip DRC over the whole block. No draw found a violation.
 
 Each window's clip holds every shape of the layout within 0.60 um of the window, on every
 layer that the deck reads, so shapes that face each other across a window edge are checked
@@ -903,7 +903,66 @@ platform's supply grid break as well. Your chip DRC will find them in the block.
 gives each such rule that marked the block, with its count over the windows checked, each
 marker counted once in the window that holds its centre and each window from one draw:
 
-@@STOCK@@
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - ``baroda_cei`` (360 windows)
+     - ``baroda_cei_eco`` (360 windows)
+   * - GATE.S.1
+     - 11
+     - 11
+   * - LIG.LISD.S.7
+     - 712
+     - 712
+   * - LIG.S.4-5
+     - 12,234
+     - 12,234
+   * - M1.S.2
+     - 13,493
+     - 13,493
+   * - M4.S.3
+     - 92
+     - 92
+   * - M4.S.4
+     - 28
+     - 28
+   * - M4.S.5
+     - 4,462
+     - 4,472
+   * - M5.S.5
+     - 1,068
+     - 1,064
+   * - M8.S.6
+     - 18,466
+     - 18,466
+   * - M8.S.7
+     - 381
+     - 377
+   * - M8.S.8
+     - 1,427
+     - 1,424
+   * - M8.W.2
+     - 35,712
+     - 35,712
+   * - V0.S.1
+     - 605
+     - 605
+   * - V4.M5.AUX.2
+     - 35,184
+     - 35,184
+   * - V5.M6.AUX.2
+     - 60,792
+     - 60,845
+   * - V6.M7.AUX.2
+     - 4,265
+     - 4,265
+   * - V7.M8.AUX.2
+     - 35,181
+     - 35,181
+   * - all
+     - 224,113
+     - 224,165
 
 The rules in the first group come from the kit's cells and their abutment, and those on M8
 and the via-to-wire rules (AUX.2) from the supply grid's straps and via arrays. M4.S.3 to M5.S.5 are line-end and run-length rules that the

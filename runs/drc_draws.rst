@@ -332,3 +332,39 @@ SRAM macros are outlined. The 32 windows that 48 draws did not reach are open
    * - standard cells only
      - 1
      - 0,1 (2,459 cells, at the west edge)
+
+The 1.4 GHz ECO revision
+------------------------
+
+The XOR of ``baroda_cei_eco``'s GDS against its base's (``make drc-xor``, record
+``runs/drc/baroda_cei_eco/xor.txt``), flattened through every via and standard cell, finds
+differences on M2 to M7 and V1 to V6 only, in 55 windows grown by 1 um. The other 337
+windows are the same, and each of them that a base draw checked counts as checked for the
+ECO revision: 308 windows. The 55 that differ count only from draws on the ECO
+revision itself, each credited from its own window list. A seed draws nearly the same
+windows on both revisions, so the ECO draws took the seeds whose base draws held the most
+of the 55 windows, chosen greedily: ``--seed`` 3, 4, 5, 9, 10, 15, 21, 23, 32, 35, 38 and
+45, 12 draws of the budget of 24. Eleven of them drew the same 79 windows as on the base,
+and seed 21 drew 25,11 in place of 3,1. Every one passed with 0 violations, in 1,544 to
+1,795 s.
+
+They checked 52 of the 55 windows that differ. The ECO revision has 360 of its 392 windows
+checked in all, and the 32 that are open are exactly the base's 32. Three of them differ
+from the base and were never checked on either revision: 16,11 (94% under a macro),
+17,10 and 21,11 (wholly under macros). No base draw reached them, so no seed was known to
+draw them, and the 12 remaining draws of the budget were not spent on a blind search.
+
+.. image:: drc/baroda_cei_eco/coverage.png
+   :width: 700
+
+In the picture light blue marks a window credited from the base's draws alone.
+
+The 1.5 GHz grade
+-----------------
+
+The XOR of ``baroda_cei_1500_eco`` against its base finds 51 windows that differ
+(``runs/drc/baroda_cei_1500_eco/xor.txt``). No draw of either 1.5 GHz layout ran in
+release 1.4.1 so far: the budget of the session went to the 1.4 GHz grade first, as the plan
+orders. The one draw of each in the release 1.4 run read the GDS with time stamps, so it
+is not pooled. Both layouts stay open, with their draws to come (``make GRADE=1500
+drc-draw SEED=N``, then ``REVISION=eco``).

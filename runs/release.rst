@@ -415,3 +415,49 @@ release, as the Release 1.3 section above records: its six recorded sums came ou
 
 Sign-off's own DRC draw of 79 windows per layout passed; no further DRC draws were run on
 the release 1.4 layouts.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit 2d08223. It changes no layout geometry: release 1.4's four
+layouts are streamed to GDS without time stamps, the GDS sums join the byte check, and
+sign-off's drc check is run on them window by window (runs/drc_draws.rst, DRC of release
+1.4.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - rebuild of the four layouts from a clean clone of b02cfc3 (release 1.4's inputs with
+       the new stream), 8 threads
+     - 9.5 minutes
+     - six netlists and DEFs equal to runs/release_1.4.sha256; four GDS sums, which
+       runs/release_1.4.1.sha256 records
+   * - ``.ci/run`` from a clean clone of 2d08223
+     - 2,828 s, beside four DRC draws
+     - passed; the byte check matched all ten files
+   * - clip reach of draw 1 of the 1.4 GHz base
+     - 226 s
+     - every shape within 0.60 um of a window is in its clip, on every layer the deck reads
+   * - DRC draws of ``baroda_cei`` (seeds 1 to 48)
+     - 1,410 to 1,884 s each, seven side by side
+     - 48 passed, 0 violations; 360 of 392 windows checked
+   * - XOR of each ECO revision against its base
+     - 34 and 47 s
+     - 55 and 51 windows differ
+   * - DRC draws of ``baroda_cei_eco``
+     - 1,544 to 1,795 s each
+     - 12 passed, 0 violations; 360 of 392 windows checked with the base's
+       draws of the windows that are the same
+@@R1500@@
+
+The GDS files that every draw read are those of commit 2d08223 (and of b02cfc3, whose
+stream writes the same bytes): ``366a5920ff92...`` for ``baroda_cei`` and
+``84ab73dadd38...`` for ``baroda_cei_eco``. Each draw's record in ``runs/drc/`` carries the
+sum, the KLayout version (0.30.8) and the sums of the 14 platform files that the stream
+read. No draw was refused by the window counter. Eleven draws of the ECO revision stopped
+at once on their first start, because the draw folder had no ECO source folder, whose
+design file sign-off reads first; they were run again after ``make eco-src``, and
+``make drc-draw`` now makes that folder first.

@@ -889,7 +889,12 @@ without time stamps, and ``make layout-match`` holds its sum with the netlists a
 Sign-off's DRC runs the kit's flow deck on windows of 9.72 by 9.72 um (a 28 by 14 grid over
 the die), 79 of them in each run, and each ``--seed`` draws others. Release 1.4.1 records
 every draw of each layout in ``runs/drc/`` and pools them by GDS sum (runs/drc_draws.rst,
-DRC of release 1.4.1). The 1.4 GHz base has 360 of its 392 windows checked over 48 draws, and the 1.4 GHz ECO revision 360, 308 of them through the base's draws of windows that an XOR finds the same and the rest over 12 draws of its own. The windows left unchecked lie mostly or wholly under the SRAM macros, where the block holds the macros' pins and the wires and grid over them, and are listed with what they hold in runs/drc_draws.rst; the 1.5 GHz grade has no draw of release 1.4.1 yet. Run your chip DRC over the whole block. No draw found a violation.
+DRC of release 1.4.1). The 1.4 GHz base has 360 of its 392 windows checked over 48
+draws, and the 1.4 GHz ECO revision 360, 308 of them through the base's draws of windows
+that an XOR finds the same and the rest over 12 draws of its own. No draw found a
+violation. The 32 windows left unchecked lie mostly or wholly under the SRAM macros but
+one, and are listed with what they hold in runs/drc_draws.rst. The 1.5 GHz base has 301 windows checked over its first 12 draws, and its ECO revision 262 through them, with no draw of its own yet. Run your chip
+DRC over the whole block.
 
 Each window's clip holds every shape of the layout within 0.60 um of the window, on every
 layer that the deck reads, so shapes that face each other across a window edge are checked
@@ -964,10 +969,15 @@ marker counted once in the window that holds its centre and each window from one
      - 224,113
      - 224,165
 
-The rules in the first group come from the kit's cells and their abutment, and those on M8
-and the via-to-wire rules (AUX.2) from the supply grid's straps and via arrays. M4.S.3 to M5.S.5 are line-end and run-length rules that the
-technology LEF does not give the router. Sign-off's list of stock rules names more rules
-than these; the others gave no marker on these layouts.
+GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2 and V0.S.1 come from the kit's cells and their
+abutment, the M8 rules and the via-to-wire rules (AUX.2) from the supply grid's straps and
+via arrays, and M4.S.3 to M5.S.5 are line-end and run-length rules that the technology LEF
+does not give the router. Sign-off's list of stock rules names more rules than these; the
+others gave no marker on these layouts. The counts were formed from the marker list of
+each draw. A window's count can differ by a few markers near its edges from one draw to
+another (84 of the 333 windows of the base checked more than once), depending on which
+neighbours the draw held, so the two revisions differ slightly even on M8, which the ECO
+does not change. Take the counts as a guide, not as exact figures.
 
 Placing the two instances
 -------------------------

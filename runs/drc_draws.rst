@@ -192,7 +192,7 @@ of ``make layout-match`` in CI:
    * - ``baroda_cei_1500_eco``
      - ``3a06866a2ff6...``
 
-The draws ran in a clone of main whose build folder holds the release 1.4 netlists and
+The draws ran in a clone of commit b02cfc3 whose build folder holds the release 1.4 netlists and
 DEFs (the six sums matched) and GDS files streamed from them by the same script, with the
 sums above. Each record carries the sum of the GDS that its run read, taken from the run's
 report and checked against the stream's log, and ``scripts/drc_coverage.py`` pools records
@@ -201,7 +201,7 @@ of one GDS sum only.
 Window size and edge reach
 --------------------------
 
-Before anything was counted, the 79 clips of draw 1 of the 1.4 GHz base were compared with
+First, the 79 clips of draw 1 of the 1.4 GHz base were compared with
 the whole layout, flattened (``make drc-clip-reach``, record
 ``runs/drc/baroda_cei/clip_reach.txt``). A window is a cell of a 28 by 14 grid over the die,
 9.72 by 9.72 um. Its clip holds every shape of the layout that comes within 0.60 um of the
@@ -256,15 +256,16 @@ What counts
 -----------
 
 Only sign-off's drc check judges a window. Each draw is
-``signoff run signoff/NAME.toml --only drc --seed N -j 2 --out FOLDER`` (``make drc-draw``),
-run six or seven side by side on two cores each. ``scripts/drc_windows.py`` writes the
+``signoff run signoff/NAME.toml --only drc --seed N -j 2 --out FOLDER``, the command of
+``make drc-draw``, run seven side by side on two cores each (four while CI ran). Two draws started
+beyond seven in the first minutes were stopped and run again from the start. ``scripts/drc_windows.py`` writes the
 draw's record only if its drc check passed with its violation and stock-marker figures
 present, the deck ran on as many windows as the run's note gives, every window left its
 marker database and the run's marker list holds as many lines as the stock-marker figure.
 A draw that fails any of these gets no record, counts for nothing and is run again. ``make
 drc-windows-fails`` shows the counter refusing nine faulty draws. The free space was
 checked before each draw (at least 15 GB), and every run folder was cleared once its record
-was written.
+was written, draw 1's after its clips were measured.
 
 A record places each window on the grid by the centre of the box that all its clipped
 shapes touch, and counts each stock marker in the window that holds its centre, so a marker
@@ -274,7 +275,7 @@ markers are taken from the first.
 The 1.4 GHz base
 ----------------
 
-``baroda_cei`` got its full budget of 48 draws (``--seed`` 1 to 48), seven side by side.
+``baroda_cei`` got its full budget of 48 draws (``--seed`` 1 to 48).
 Every draw passed with 0 violations, in 1,410 to 1,884 s (1,583 s on average), and every
 record ties it to GDS ``366a5920ff92...``. Together they checked 360 of the 392 windows
 (91.8%). The curve of new windows per draw flattens early: the draw prefers windows that
@@ -362,9 +363,19 @@ In the picture light blue marks a window credited from the base's draws alone.
 The 1.5 GHz grade
 -----------------
 
+The 1.5 GHz base got its first 12 draws (``--seed`` 1 to 12), after the 1.4 GHz
+grade as the plan orders. Every one passed with 0 violations, in 1,359 to 1,565 s,
+and they checked 301 of its 392 windows (new windows draw by draw: 79, 55, 38, 27, 25, 14, 14, 16, 14, 13, 4, 2). The other
+36 draws of its budget are still to run (``make GRADE=1500 drc-draw SEED=N``), and
+91 windows are open so far, 17 of them wholly under SRAM macros
+(``runs/drc/baroda_cei_1500/coverage.txt``).
+
+.. image:: drc/baroda_cei_1500/coverage.png
+   :width: 700
+
 The XOR of ``baroda_cei_1500_eco`` against its base finds 51 windows that differ
-(``runs/drc/baroda_cei_1500_eco/xor.txt``). No draw of either 1.5 GHz layout ran in
-release 1.4.1 so far: the budget of the session went to the 1.4 GHz grade first, as the plan
-orders. The one draw of each in the release 1.4 run read the GDS with time stamps, so it
-is not pooled. Both layouts stay open, with their draws to come (``make GRADE=1500
-drc-draw SEED=N``, then ``REVISION=eco``).
+(``runs/drc/baroda_cei_1500_eco/xor.txt``). The ECO revision has no draw of its own yet,
+so only its windows that are the same as the base's count, through the base's draws: 262
+of 392 so far. The
+one draw of each 1.5 GHz layout in the release 1.4 run read the GDS with time stamps, so it
+is not pooled.

@@ -451,7 +451,9 @@ sign-off's drc check is run on them window by window (runs/drc_draws.rst, DRC of
      - 1,544 to 1,795 s each
      - 12 passed, 0 violations; 360 of 392 windows checked with the base's
        draws of the windows that are the same
-@@R1500@@
+   * - DRC draws of ``baroda_cei_1500`` (seeds 1 to 12)
+     - 1,359 to 1,565 s each
+     - 12 passed, 0 violations; 301 of 392 windows checked
 
 The GDS files that every draw read are those of commit 2d08223 (and of b02cfc3, whose
 stream writes the same bytes): ``366a5920ff92...`` for ``baroda_cei`` and

@@ -37,10 +37,14 @@ set_clock_uncertainty -hold $cross_hold -from [get_clocks aclk] -to [get_clocks 
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Add 10% on the SRAMs
-# Their Liberty has a typical view only, so it stands in at every corner.
+# Add 10% on the SRAMs, delays and checks
+# Their Liberty has a typical view only, so it stands in at every corner. A check margin
+# grows in both directions: the late factor scales the setup checks at the SRAM inputs and
+# the early factor the hold checks, so both are above 1.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # Hold scan shift off
 # Functional mode runs with scan_en low, which selects the data inputs of the scan flops

@@ -31,15 +31,20 @@ set_clock_uncertainty -hold $cross_hold -from [get_clocks aclk] -to [get_clocks 
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Add 10% on the SRAMs
-# Their Liberty has a typical view only, so it stands in at every corner.
+# Add 10% on the SRAMs, delays and checks
+# Their Liberty has a typical view only, so it stands in at every corner. A check margin
+# grows in both directions: the late factor scales the setup checks at the SRAM inputs and
+# the early factor the hold checks, so both are above 1.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
-# Hold scan shift on
-# In this mode every scan flop takes its scan input, every clock gate is open and the
-# SRAM enables are held off.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free
+# Shift and capture both run at the shift clock, and scan_en changes between them, so it is
+# timed here against its port budget like any other input. Held at 1 by case analysis, it
+# would time nothing, and the clock gates whose test enable it holds open would pass no edge
+# in the timer.
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -481,22 +481,28 @@ A replay sends the active set east in bin order, one word a cycle for 1,024 cycl
 ``coef_replay`` high. It reads from the set that was active when it started, so a later
 commit does not change it.
 
-The replay window is open while no set is in progress. It closes two cycles after the
-first beat of a Y symbol that follows a pending X (one that may still be dropped for its
-spacing), and opens again in the cycle after the commit of that pair's set. When that pair
-is abandoned or dropped, the window opens at once if no set is in progress, and otherwise
-in the cycle after that set's commit. A replay that starts in the cycle after a commit
-therefore sends the newly committed set. A replay may therefore still start up to two cycles after that first
-beat. A request (``rpl_req`` high in a cycle with ``rpl_busy`` low) is held one
-deep; ``rpl_busy`` rises the next cycle. A held request starts a replay in the first cycle
-in which the window is open and ``ACTIVE_VALID`` is set, so a request before the first
-commit waits for it. ``rpl_busy`` is low in the cycle after the last replay word is
-presented. Requests while ``rpl_busy`` is high are ignored.
+The replay window is open while no set is in progress. For a pair that is accepted, with
+its last beat in cycle L, the window closes in cycle L + 1 and opens again in cycle M + 2,
+the cycle after the commit of that pair's set (M is the cycle of the set's last fresh
+word). A pair that is abandoned or dropped does not close it. A request (``rpl_req`` high
+in a cycle with ``rpl_busy`` low) is held one deep, and ``rpl_busy`` rises the next cycle.
+A held request starts a replay in the first cycle in which the window is open and
+``ACTIVE_VALID`` is set. A request taken in cycle L - 1 therefore starts a replay of the
+active set in cycle L, and one taken in cycle L waits for the commit and starts a replay of
+the new set in cycle M + 2. A request before the first commit waits for it. ``rpl_busy`` is
+low in the cycle after the last replay word is presented. Requests while ``rpl_busy`` is
+high are ignored.
 
-A replay starts at the latest at the window's close, and the next fresh coefficient comes
-more than 63 + 1,170 cycles after that, while the replay takes 1,024. Fresh and replay
-words therefore never meet on the east port, and a replay always ends before the next
-set's lanes write the banks it reads. The testbench asserts both.
+At one lane M is L + 3,221, so once ``ACTIVE_VALID`` is set a taken request starts a replay
+at most 3,223 cycles later, whatever the pilot traffic. The gaps that a symbol may have
+between its beats do not delay it.
+
+No replay starts from cycle L + 1 to cycle M + 1, so one that runs while a set is in
+progress started by cycle L. Its first word is on the east port four cycles after its
+start and its last by cycle L + 1,027, and the set's first fresh word follows in cycle
+L + 1,175. Fresh and replay words therefore never meet on the east port. Such a replay
+reads the active set, which the set's lanes do not write, and it ends long before that
+set's commit. The testbench asserts that fresh and replay words never meet.
 
 Register reads of coefficients
 ------------------------------

@@ -1,7 +1,7 @@
 diff -ru a/rtl/baroda_cei.sv b/rtl/baroda_cei.sv
 --- a/rtl/baroda_cei.sv
 +++ b/rtl/baroda_cei.sv
-@@ -123,7 +123,7 @@
+@@ -122,7 +122,7 @@
    logic [LANES-1:0][95:0]   lane_data;
  
    // coefficient banks
@@ -10,7 +10,7 @@ diff -ru a/rtl/baroda_cei.sv b/rtl/baroda_cei.sv
    logic                     active_valid;
    logic                     active_set;
    logic                     write_valid;
-@@ -142,7 +142,7 @@
+@@ -141,7 +141,7 @@
    // sequencer status
    logic                     set_busy;
    logic                     conv_status;
@@ -19,7 +19,7 @@ diff -ru a/rtl/baroda_cei.sv b/rtl/baroda_cei.sv
    logic [15:0]              set_count;
    logic [15:0]              drop_count;
    logic [71:0]              model;
-@@ -154,7 +154,7 @@
+@@ -153,7 +153,7 @@
    logic [15:0]              sigma2_level;
    logic [31:0]              conv_thresh_level;
    logic                     clear_strobe;
@@ -28,7 +28,7 @@ diff -ru a/rtl/baroda_cei.sv b/rtl/baroda_cei.sv
  
    // synchronize the resets
    cei_reset_sync u_core_reset_sync (
-@@ -392,7 +392,7 @@
+@@ -390,7 +390,7 @@
      .clk               (clk),
      .rst               (rst),
      .scan_en           (scan_en),
@@ -37,15 +37,15 @@ diff -ru a/rtl/baroda_cei.sv b/rtl/baroda_cei.sv
      .active_valid      (active_valid),
      .active_set        (active_set),
      .write_valid       (write_valid),
-@@ -418,6 +418,7 @@
+@@ -416,6 +416,7 @@
      .lane_data         (lane_data),
      .fit_model_valid   (fit_model_valid),
      .fit_model_data    (fit_model_data),
 +    .conv_exceeded     (conv_exceeded),
-     .y_open            (y_open),
      .pair_accept       (pair_accept),
      .set_busy          (set_busy),
-@@ -456,7 +457,6 @@
+     .active_valid      (active_valid),
+@@ -453,7 +454,6 @@
      .feed_done         (feed_done),
      .conv_measure      (conv_measure),
      .conv_exceeded     (conv_exceeded),
@@ -53,7 +53,7 @@ diff -ru a/rtl/baroda_cei.sv b/rtl/baroda_cei.sv
      .coef_replay       (coef_replay),
      .coef_bin          (coef_bin),
      .model_data        (model_data),
-@@ -473,7 +473,7 @@
+@@ -470,7 +470,7 @@
      .conv_thresh       (conv_thresh),
      .set_busy          (set_busy),
      .lane_active       (lane_active),
@@ -62,7 +62,7 @@ diff -ru a/rtl/baroda_cei.sv b/rtl/baroda_cei.sv
      .conv_status       (conv_status),
      .errors            (errors),
      .set_count         (set_count),
-@@ -529,12 +529,13 @@
+@@ -526,12 +526,13 @@
  
    // check the bin depth
    // A bin issued by the feeder must reach the east register as a fresh word exactly
@@ -132,8 +132,8 @@ diff -ru a/rtl/cei_east.sv b/rtl/cei_east.sv
 +  input  logic                    conv_exceeded,
  
    // replay window
-   input  logic                    y_open,
-@@ -68,13 +69,15 @@
+   input  logic                    pair_accept,
+@@ -67,13 +68,15 @@
    assign write_bin = lane_bin_word;
  
    // load the coefficient output register
@@ -151,7 +151,7 @@ diff -ru a/rtl/cei_east.sv b/rtl/cei_east.sv
        coef_replay <= ~lane_any & replay_data_valid;
      end
    end
-@@ -86,11 +89,13 @@
+@@ -85,11 +88,13 @@
  
    // load the model output register
    // The data holds until the next set's model, because the sequencer reads it back at commit.

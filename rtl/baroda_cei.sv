@@ -69,7 +69,6 @@ module baroda_cei
   logic [3:0][27:0]         raw_wdata;
   logic                     pair_accept;
   logic                     pair_drop;
-  logic                     y_open;
   logic                     err_short;
   logic                     err_long;
   logic                     err_orphan_y;
@@ -184,7 +183,6 @@ module baroda_cei
     .raw_wdata      (raw_wdata),
     .pair_accept    (pair_accept),
     .pair_drop      (pair_drop),
-    .y_open         (y_open),
     .err_short      (err_short),
     .err_long       (err_long),
     .err_orphan_y   (err_orphan_y),
@@ -418,7 +416,6 @@ module baroda_cei
     .lane_data         (lane_data),
     .fit_model_valid   (fit_model_valid),
     .fit_model_data    (fit_model_data),
-    .y_open            (y_open),
     .pair_accept       (pair_accept),
     .set_busy          (set_busy),
     .active_valid      (active_valid),

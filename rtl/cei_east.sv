@@ -16,7 +16,6 @@ module cei_east
   input  logic [71:0]             fit_model_data,
 
   // replay window
-  input  logic                    y_open,
   input  logic                    pair_accept,
   input  logic                    set_busy,
   input  logic                    active_valid,
@@ -99,7 +98,10 @@ module cei_east
   end
 
   // open the window between sets
-  assign window_open = ~y_open & ~set_busy & ~pair_accept;
+  // The window closes when a pair is accepted rather than at its Y symbol's first beat,
+  // because a Y symbol with gaps could otherwise keep it shut for good. A replay that starts
+  // as late as the pair's last beat still ends before that set's first fresh word.
+  assign window_open = ~set_busy & ~pair_accept;
   assign replay_start = replay_held & window_open & active_valid;
   assign replay_last = coef_valid & coef_replay & (&coef_bin);
 

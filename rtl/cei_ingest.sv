@@ -24,7 +24,6 @@ module cei_ingest
   // pair events, one-cycle pulses
   output logic              pair_accept,
   output logic              pair_drop,
-  output logic              y_open,
 
   // framing errors, one-cycle pulses
   output logic              err_short,
@@ -197,16 +196,13 @@ module cei_ingest
     if (rst || !beat_enable) begin
       x_pending <= 1'b0;
       x_doomed <= 1'b0;
-      y_open <= 1'b0;
     end else if (beat_start) begin
       x_pending <= pending_kept;
-      y_open <= beat_ypol & pending_kept;
     end else if (x_end) begin
       x_pending <= 1'b1;
       x_doomed <= ~writing;
     end else if (y_end) begin
       x_pending <= 1'b0;
-      y_open <= 1'b0;
     end
   end
 

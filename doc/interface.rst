@@ -158,9 +158,15 @@ Replay requests
 
 ``rpl_req`` is sampled every cycle. With ``rpl_busy`` low a high ``rpl_req`` is taken, and
 ``rpl_busy`` is high from the next cycle and low again in the cycle after the replay's
-last word. A
-taken request waits until the replay window is open and ``ACTIVE_VALID`` is set (see the
-specification's replay section). While ``rpl_busy`` is high, ``rpl_req`` is ignored.
+last word. While ``rpl_busy`` is high, ``rpl_req`` is ignored. A taken request waits until
+the replay window is open and ``ACTIVE_VALID`` is set. The window is closed from cycle
+L + 1 of an accepted pair whose last beat is in cycle L to cycle M + 1, the commit of that
+pair's set, where M is the cycle of the set's last fresh word, and open at all other
+times. A request taken in cycle L - 1 starts a replay of the active set in cycle L, and a
+request taken in cycle L waits and starts a replay of the new set in cycle M + 2. At one
+lane M is L + 3,221, so once ``ACTIVE_VALID`` is set a replay starts at most 3,223 cycles
+after its request is taken, however the pilot beats are spaced (see the specification's
+replay section).
 
 Register interface
 ~~~~~~~~~~~~~~~~~~
@@ -324,8 +330,13 @@ Where requests meet
    * - Requests
      - Outcome
    * - fresh set against replay on the east port
-     - cannot meet: a replay starts only in the window and ends 150 or more cycles before
-       the next fresh word; the testbench asserts it
+     - cannot meet: a replay that runs while a set is in progress started by cycle L of
+       that set's pair, and its last word (by cycle L + 1,027) comes at least 148 cycles
+       before the set's first fresh word (cycle L + 1,175); the testbench asserts it
+   * - replay request against an accepted pair
+     - a request taken in cycle L - 1 or earlier, with the window open, starts a replay of
+       the active set by cycle L; a request taken in cycle L or later waits for the commit
+       and starts a replay of the new set in cycle M + 2
    * - window fetch against replay on one bank pair
      - the replay reads first; the fetch takes the next free cycle of that pair
    * - window fetch against lane writes

@@ -10,8 +10,8 @@ module ingest_miter (
   input logic        enable
 );
 
-  logic [15:0]      design_flags;
-  logic [15:0]      mutant_flags;
+  logic [14:0]      design_flags;
+  logic [14:0]      mutant_flags;
   logic [3:0][27:0] design_data;
   logic [3:0][27:0] mutant_data;
 
@@ -23,12 +23,11 @@ module ingest_miter (
     .raw_wdata      (design_data),
     .pair_accept    (design_flags[8]),
     .pair_drop      (design_flags[9]),
-    .y_open         (design_flags[10]),
-    .err_short      (design_flags[11]),
-    .err_long       (design_flags[12]),
-    .err_orphan_y   (design_flags[13]),
-    .err_repeated_x (design_flags[14]),
-    .err_overrun    (design_flags[15])
+    .err_short      (design_flags[10]),
+    .err_long       (design_flags[11]),
+    .err_orphan_y   (design_flags[12]),
+    .err_repeated_x (design_flags[13]),
+    .err_overrun    (design_flags[14])
   );
 
   cei_ingest_mutant u_mutant (
@@ -39,12 +38,11 @@ module ingest_miter (
     .raw_wdata      (mutant_data),
     .pair_accept    (mutant_flags[8]),
     .pair_drop      (mutant_flags[9]),
-    .y_open         (mutant_flags[10]),
-    .err_short      (mutant_flags[11]),
-    .err_long       (mutant_flags[12]),
-    .err_orphan_y   (mutant_flags[13]),
-    .err_repeated_x (mutant_flags[14]),
-    .err_overrun    (mutant_flags[15])
+    .err_short      (mutant_flags[10]),
+    .err_long       (mutant_flags[11]),
+    .err_orphan_y   (mutant_flags[12]),
+    .err_repeated_x (mutant_flags[13]),
+    .err_overrun    (mutant_flags[14])
   );
 
   // reset both for three cycles, then compare every output in every cycle

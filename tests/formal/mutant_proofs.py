@@ -14,16 +14,13 @@ TIMEOUT_S = 1800
 INGEST_DOOMED = """    if (rst || !beat_enable) begin
       x_pending <= 1'b0;
       x_doomed <= 1'b0;
-      y_open <= 1'b0;
     end else if (beat_start) begin
       x_pending <= pending_kept;
-      y_open <= beat_ypol & pending_kept;
     end else if (x_end) begin
       x_pending <= 1'b1;
       x_doomed <= ~writing;
     end else if (y_end) begin
       x_pending <= 1'b0;
-      y_open <= 1'b0;
     end
   end
 """
@@ -31,15 +28,12 @@ INGEST_DOOMED = """    if (rst || !beat_enable) begin
 # x_doomed on its own, with the condition x_end inverted as the mutant check draws it
 INGEST_DOOMED_INVERTED = """    if (rst || !beat_enable) begin
       x_pending <= 1'b0;
-      y_open <= 1'b0;
     end else if (beat_start) begin
       x_pending <= pending_kept;
-      y_open <= beat_ypol & pending_kept;
     end else if (x_end) begin
       x_pending <= 1'b1;
     end else if (y_end) begin
       x_pending <= 1'b0;
-      y_open <= 1'b0;
     end
   end
 

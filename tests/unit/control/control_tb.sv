@@ -61,7 +61,6 @@ module control_tb;
   // ingest stand-in
   logic       pair_accept = 1'b0;
   logic       pair_drop = 1'b0;
-  logic       y_open = 1'b0;
   logic [4:0] error_events = '0;
 
   // fit and lane stand-ins
@@ -141,7 +140,7 @@ module control_tb;
     .clk (clk), .rst (rst),
     .lane_valid (lane_valid), .lane_bin (lane_bin), .lane_data (lane_data),
     .fit_model_valid (fit_model_valid), .fit_model_data (fit_model_data),
-    .y_open (y_open), .pair_accept (pair_accept), .set_busy (set_busy),
+    .pair_accept (pair_accept), .set_busy (set_busy),
     .active_valid (active_valid), .active_set (active_set),
     .write_valid (write_valid), .write_bin (write_bin),
     .replay_read (replay_read), .replay_bin (replay_bin), .replay_set (replay_set),
@@ -474,25 +473,24 @@ module control_tb;
     while (rpl_busy) @(negedge clk);
     check(replay_count == 3072, "third replay");
 
-    $display("control_tb: window closed by an open Y symbol");
+    // pair_accept stands for the ingest's pulse in cycle L + 1, L being the pair's last beat
+    $display("control_tb: request in the cycle of the last beat waits for the commit");
     @(negedge clk);
-    y_open = 1'b1;
-    request_replay();
+    rpl_req = 1'b1;
+    @(negedge clk);
+    rpl_req = 1'b0;
+    pair_number++;
+    pair_accept = 1'b1;
+    @(negedge clk);
+    pair_accept = 1'b0;
     wait_cycles(100);
-    check(rpl_busy && replay_count == 3072, "request held while Y is open");
-    @(negedge clk);
-    y_open = 1'b0;
-    wait_cycles(10);
-    check(replay_count > 3072, "replay starts when the pair is abandoned");
-    while (rpl_busy) @(negedge clk);
-
-    $display("control_tb: request during a set replays the new set");
-    accept_pair();
+    check(rpl_busy && replay_count == 3072, "request held while the set runs");
     read_during_lanes(1);
-    request_replay();
     while (!(commit_cycle > start_cycle)) @(negedge clk);
     check(!active_set, "second commit makes set 0 active");
     while (rpl_busy) @(negedge clk);
+    $display("control_tb: commit to first replay word %0d cycles", first_replay_cycle - commit_cycle);
+    check(first_replay_cycle - commit_cycle == 5, "commit to first replay word");
     check(replay_source == 2, "replay of the second set");
     commits++;
 
@@ -515,10 +513,12 @@ module control_tb;
     end
     while (rpl_busy) @(negedge clk);
 
-    $display("control_tb: a replay that starts as the window closes");
+    $display("control_tb: request in the cycle before the last beat replays the active set");
     request_replay();
+    request_cycle = cycle - 1;
     accept_pair();
     while (!(commit_cycle > start_cycle)) @(negedge clk);
+    check(first_replay_cycle - request_cycle == 5, "request before the last beat to first replay word");
     check(replay_source == 2 && active_set, "replay of set 0 ahead of the third set");
     commits++;
 

@@ -5,7 +5,7 @@ PAIR_GAP = 3328
 BEATS = 64
 
 # The ingest registers the pins and enable first, so its events come one cycle after a
-# beat at the pins, and its bank writes and y_open two cycles after. rst acts on the
+# beat at the pins, and its bank writes two cycles after. rst acts on the
 # registered beat as well, so a beat in the cycle before rst rises is ignored too.
 
 
@@ -56,21 +56,19 @@ def expected_events(words, tail=4):
     writing = False
     x_pending = False
     x_doomed = False
-    y_open = False
     last_accept = None
 
     for cycle in range(1, len(extended)):
         before = extended[cycle - 1]
         now = extended[cycle]
         rst, enable = now[0], before[1]
-        y_before = y_open
 
         if rst:
-            symbol_open = closed = x_pending = x_doomed = y_open = writing = False
+            symbol_open = closed = x_pending = x_doomed = writing = False
             column = count = 0
             last_accept = None
         elif not enable:
-            symbol_open = closed = x_pending = y_open = False
+            symbol_open = closed = x_pending = False
         elif before[2] and not before[0]:
             first, ypol, data = before[3], before[4], before[5]
             if first:
@@ -85,7 +83,6 @@ def expected_events(words, tail=4):
                     writing = x_pending and not x_doomed
                 else:
                     writing = last_accept is None or cycle - last_accept >= RAW_GAP
-                y_open = bool(ypol) and x_pending
             if first or symbol_open:
                 if writing:
                     events.append((cycle + 1, "write %d %d %028x" % (column, count, ls_word(data, count))))
@@ -99,7 +96,6 @@ def expected_events(words, tail=4):
                         x_pending = True
                         x_doomed = not writing
                     else:
-                        y_open = False
                         if not x_pending:
                             events.append((cycle, "orphan"))
                         elif x_doomed or (last_accept is not None and cycle - last_accept < PAIR_GAP):
@@ -112,9 +108,6 @@ def expected_events(words, tail=4):
             elif closed:
                 events.append((cycle, "long"))
                 closed = False
-
-        if y_open != y_before:
-            events.append((cycle + 1, "yopen %d" % int(y_open)))
 
     last = len(extended)
     return sorted((event for event in events if event[0] < last), key=lambda event: (event[0], event[1]))

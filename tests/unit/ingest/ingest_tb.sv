@@ -18,7 +18,6 @@ module ingest_tb;
   logic [3:0][27:0] raw_wdata;
   logic             pair_accept;
   logic             pair_drop;
-  logic             y_open;
   logic             err_short;
   logic             err_long;
   logic             err_orphan_y;
@@ -39,7 +38,6 @@ module ingest_tb;
     .raw_wdata      (raw_wdata),
     .pair_accept    (pair_accept),
     .pair_drop      (pair_drop),
-    .y_open         (y_open),
     .err_short      (err_short),
     .err_long       (err_long),
     .err_orphan_y   (err_orphan_y),
@@ -58,7 +56,6 @@ module ingest_tb;
 
   // log every event in the cycle it is present
   int cycle = 0;
-  logic y_open_seen = 1'b0;
 
   always @(posedge clk) begin
     if (raw_write)
@@ -77,9 +74,6 @@ module ingest_tb;
       $fwrite(log_file, "%0d repeated\n", cycle);
     if (err_overrun)
       $fwrite(log_file, "%0d overrun\n", cycle);
-    if (y_open !== y_open_seen)
-      $fwrite(log_file, "%0d yopen %0d\n", cycle, y_open);
-    y_open_seen <= y_open;
     cycle <= cycle + 1;
   end
 

@@ -97,7 +97,7 @@ def directed(rng):
         stimulus.symbol(0, gap=gap)
         return stimulus.symbol(1, gap=gap)
 
-    case("pair", lambda: pair(), {"accept": 1, "writes": 128, "yopen 1": 1, "yopen 0": 1})
+    case("pair", lambda: pair(), {"accept": 1, "writes": 128})
     case("pair with gaps", lambda: pair(0.3), {"accept": 1, "writes": 128})
 
     def short_x():
@@ -109,7 +109,7 @@ def directed(rng):
         stimulus.symbol(0)
         stimulus.symbol(1, beats=20)
         stimulus.symbol(1)
-    case("short Y abandons the pair", short_y, {"short": 1, "orphan": 1, "accept": 0, "writes": 84, "yopen 1": 1, "yopen 0": 1})
+    case("short Y abandons the pair", short_y, {"short": 1, "orphan": 1, "accept": 0, "writes": 84})
 
     def short_x_pending():
         stimulus.symbol(0)
@@ -199,7 +199,7 @@ def directed(rng):
         stimulus.set_enable(1)
         for _ in range(24):
             stimulus.beat(0)
-    case("enable low in a Y", enable_mid_y, {"accept": 0, "long": 0, "short": 0, "writes": 104, "yopen 0": 1})
+    case("enable low in a Y", enable_mid_y, {"accept": 0, "long": 0, "short": 0, "writes": 104})
 
     def reset_mid():
         stimulus.symbol(0, beats=20)
@@ -370,7 +370,7 @@ def main():
     random_traffic(stimulus, arguments.random_cycles)
     random_end = stimulus.cycle
     random_events = golden.expected_events(stimulus.words)
-    for kind in ("accept", "drop", "overrun", "short", "long", "orphan", "repeated", "yopen 1", "writes"):
+    for kind in ("accept", "drop", "overrun", "short", "long", "orphan", "repeated", "writes"):
         found = count_kind(random_events, random_begin, random_end, kind)
         tally.record(found > 0, "random traffic: %d %s" % (found, kind))
 

@@ -1002,8 +1002,11 @@ that is a delay of up to 15 samples together with any dispersion that keeps the 
 within that bound (specification, section Phase fit).
 
 The smoother filters before the phase is removed, so a delay of tau samples scales every
-smoothed entry by the tap set's gain at that slope, and the coefficients grow by the
-inverse (design review finding D5, open in both revisions):
+smoothed entry of pilots 4 to 123 by the tap set's gain at that slope, and the
+coefficients grow by the inverse (design review finding D5, open in both revisions).
+Pilots 0 and 127 keep a gain of 1, and pilots 1 to 3 and 124 to 126 take a gain between
+the two with a phase (specification, section Phase fit), so a downstream correction of the
+common gain does not fit their bins:
 
 .. list-table::
    :header-rows: 1

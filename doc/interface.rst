@@ -166,7 +166,10 @@ times. A request taken in cycle L - 1 starts a replay of the active set in cycle
 request taken in cycle L waits and starts a replay of the new set in cycle M + 2. At one
 lane M is L + 3,221, so once ``ACTIVE_VALID`` is set a replay starts at most 3,223 cycles
 after its request is taken, however the pilot beats are spaced (see the specification's
-replay section).
+replay section). The first replay word is on the east port four cycles after the replay
+starts: in cycle R + 5 for ``rpl_req`` high in cycle R while the window is open and
+``ACTIVE_VALID`` is set, and in cycle W + 4 for a held request and a window that opens in
+cycle W.
 
 Register interface
 ~~~~~~~~~~~~~~~~~~
@@ -306,11 +309,23 @@ Registers
        (reads 0 in the base revision)
 
 The W1C bits are sticky: an event sets them, and a write of 1 with byte strobe 1 set
-clears them. The clear acts at the ``clk`` edge one ``clk`` period after the ``aclk`` edge
-at which ``s_axi_bvalid`` rises for the write. An event that sets the bit at that same
-``clk`` edge wins, so the bit stays set.
+clears them. An event sets its bit at the second ``clk`` edge after the beat that decides
+it (a beat in cycle B sets it from cycle B + 2): the cutting beat for ``ERR_SHORT``, the
+extra beat for ``ERR_LONG``, and the 64th beat of the symbol for ``ERR_ORPHAN_Y``,
+``ERR_REPEATED_X`` and ``ERR_OVERRUN``. ``CONV_SUPPRESSED`` is set from cycle M + 2. The
+clear acts at the ``clk`` edge one ``clk`` period after the ``aclk`` edge at which
+``s_axi_bvalid`` rises for the write. An event that sets the bit at that same ``clk`` edge
+wins, so the bit stays set.
 Every read-only status bit, ``ACTIVE_SET`` included, is 0 after a core reset. Bits outside
 the fields of any register read 0.
+
+``SET_BUSY`` is high from cycle L + 2 to cycle M + 1. The commit, or the skipped commit in
+the ECO revision, changes ``ACTIVE_SET``, ``ACTIVE_VALID``, ``CONV_EXCEEDED``, the set
+count, ``MODEL_C0`` to ``MODEL_C2`` and ``LAST_CORRECTION`` from cycle M + 2, and a dropped
+pair adds to the dropped-pair count from cycle L + 2. ``AXI_STATUS.CORE_RESET`` is the
+synchronized core reset, high in cycles A + 1 to B of the specification's clock gating
+section. A register read returns each value as it stands in the ``clk`` cycle that ends at
+the ``aclk`` edge at which ``s_axi_rvalid`` rises.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -319,7 +334,8 @@ Word 0 returns bits 31:0 of bin b, word 1 bits 63:32 and word 2 bits 95:64; word
 0. Word 0 always fetches the bin afresh and holds all 96 bits; words 1 and 2 return the held
 copy when it holds bin b and otherwise fetch it first. Either reset discards the held copy.
 Address bits 1:0 are ignored throughout the map. Before the first commit after a
-core reset (``ACTIVE_VALID`` low) a window read gives SLVERR and data 0.
+core reset (``ACTIVE_VALID`` low) a window read gives SLVERR and data 0; the row "commit
+against a window fetch" below gives the cycle at which the first commit takes effect.
 
 Where requests meet
 -------------------
@@ -351,8 +367,9 @@ Where requests meet
        copy does not hold the bin) and no replay reads the same pair. A set is active from
        the second cycle after its last fresh word (see the specification's coefficient
        banks section), so with that word on the east port in cycle M the read returns the
-       new set exactly when H is M - 2 or later, and the old set otherwise. The outcome is
-       exact, and the testbench checks it.
+       new set exactly when H is M - 2 or later, and the old set otherwise. After a core
+       reset, the first commit answers SLVERR for H up to M and the new set from
+       H = M + 1. The outcome is exact, and the testbench checks it.
    * - overrun against a set in progress
      - the late pair is dropped and the set in progress completes unchanged
    * - ingest writes against smoother reads on the raw banks
@@ -370,7 +387,11 @@ Where requests meet
      - the fetch reads the kept active set, or answers SLVERR while ``ACTIVE_VALID`` is low
    * - register reset against a write response that waits for ``s_axi_bready``
      - the response is lost: ``s_axi_bvalid`` is low from the release on and never rises
-       for that write, and the next write completes normally
+       for that write, and the next write completes normally. A write whose address and
+       data were both taken by the first ``aclk`` edge after ``aresetn`` asserts takes
+       effect, though its response is lost; one whose last handshake comes later does not.
    * - register write against set start
-     - a set latches ``NOISE_SEL``, ``SIGMA2`` and ``CONV_THRESH`` in the cycle it starts;
-       a write that lands in that cycle or later applies to the next set
+     - A write takes effect at the ``aclk`` edge at which ``s_axi_bvalid`` rises for it. A
+       set whose pair's last beat is in cycle L latches ``NOISE_SEL``, ``SIGMA2`` and
+       ``CONV_THRESH`` as they stand in cycle L + 1, and a beat in cycle B is taken or
+       ignored by ``CTRL.ENABLE`` as it stood in cycle B - 1.

@@ -125,7 +125,7 @@ real and imaginary parts alike. It emits pilot-major order: for each pilot p fro
 entries H_xx, H_yx, H_xy, H_yy on four consecutive cycles.
 
 The input sequence x_q of one entry is extended by odd reflection about the edge pilots,
-which keeps a linear phase ramp straight to the band edge::
+which keeps a linear phase ramp straight to the band edge to first order::
 
     x_q = 2 x_0 - x_(-q)            for q = -4 .. -1
     x_q = L(q)                      for q = 0 .. 127
@@ -200,7 +200,8 @@ the LS scale. The tap set is selected by the ``NOISE_SEL`` register (latched at 
 
 Set 0 passes the LS estimate unfiltered; set 7 is the widest, for the lowest SNR. The sets
 are sampled Gaussian windows. Note that with odd reflection the edge pilots (0 and 127)
-come out unfiltered whatever the set.
+come out unfiltered whatever the set, and pilots 1 to 3 and 124 to 126 are filtered
+partly across the reflection.
 
 Smoothed bank 0 holds column X: at address p, bits 31:0 are H_xx and bits 63:32 are H_yx.
 Smoothed bank 1 holds column Y: bits 31:0 are H_xy and bits 63:32 are H_yy. Each entry is
@@ -293,6 +294,13 @@ over the nine taps, and the coefficients grow by the inverse. This common gain i
 tau = 6 and 0.59 at tau = 15 with ``NOISE_SEL`` 3, and 0.89 at tau = 4 with ``NOISE_SEL``
 7. Choose the tap set so that the gain at the largest expected delay stays near 1, or
 correct the common gain downstream.
+
+The common gain holds for pilots 4 to 123, whose taps stay inside the band. Pilots 0 and
+127 keep a gain of 1, since they come out unfiltered, and pilots 1 to 3 and 124 to 126 take
+a gain between the two with a phase, because the reflection keeps the ramp straight to
+first order only: at ``NOISE_SEL`` 3 and tau = 15, pilot 1 has a gain of 0.68 at about
+0.12 rad against 0.59 inside the band. A downstream correction of the common gain does not
+fit the bins that these pilots serve.
 
 The model goes east on ``model_data`` = {c2, c1, c0} (c0 in bits 23:0) with a
 one-cycle ``model_valid`` after pass 4, and to the pilot feeder.
@@ -430,8 +438,11 @@ Framing and overrun
 
 A beat is a cycle with ``pil_valid`` high. A beat with ``pil_first`` high opens a symbol
 whose polarization is ``pil_ypol`` of that beat. The symbol completes at its 64th beat.
-After reset, and while ``CTRL.ENABLE`` is low, beats up to the next ``pil_first`` are
-ignored without error.
+After reset, and after any cycle in which ``CTRL.ENABLE`` is low, beats up to the next
+``pil_first`` are ignored without error. A beat in cycle B is taken or ignored by
+``CTRL.ENABLE`` as it stood in cycle B - 1, and a set whose pair's last beat is in cycle L
+latches ``NOISE_SEL``, ``SIGMA2`` and ``CONV_THRESH`` as they stand in cycle L + 1. A
+register write takes effect at the ``aclk`` edge at which ``s_axi_bvalid`` rises for it.
 
 .. list-table::
    :header-rows: 1
@@ -823,10 +834,12 @@ the synchronizer releases, no port behind the core accepts a transfer: pilot bea
 ``model_valid`` and ``rpl_busy`` are low. The register interface reads the core's reset
 state from its synchronizer: a read of a core-backed address returns SLVERR at once, and a
 core-backed read in flight when the core reset asserts ends with SLVERR, so the bus never
-waits on logic in reset. While ``aresetn`` is asserted the slave holds every ready and
-valid output low. A set that starts from the third ``aclk`` edge after ``aresetn`` asserts until the
-synchronizer releases latches the registers' reset values; a set that starts earlier
-latches the values written before the reset.
+waits on logic in reset. From the second ``aclk`` edge after ``aresetn`` asserts until
+the synchronizer releases, the slave holds every ready and valid output low, so a
+handshake can still complete at the first two ``aclk`` edges after the assertion. The
+register file takes its reset values at the third ``aclk`` edge after ``aresetn`` asserts,
+and a set takes them as it takes written values, as they stand in cycle L + 1 (see
+Framing and overrun).
 
 Scan
 ----

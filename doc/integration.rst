@@ -118,7 +118,8 @@ data port at the slow corner, run record Hand-off Liberty check).
 you must hold it low. The slow view gives ``clk`` a minimum period of 700.9 ps. The views
 carry no power figures. Scan shift has no timing view, so time it flat with the netlist,
 the SPEF and the shift constraints. Figures on paths through an SRAM rest on the kit's
-typical-only abstract SRAM model, derated by 10% at every corner, and are estimates.
+typical-only abstract SRAM model, whose delays and input setup and hold checks are derated
+by 10% at every corner, and are estimates.
 
 The ASAP7 extraction rules hold a single RC set, and sign-off extracts every corner from
 it, so the one SPEF serves the slow, typical and fast corners. Its names are relative to
@@ -512,8 +513,11 @@ hold from there. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5
 
 The scan pins carry no data in functional mode, where ``scan_en`` must be held low. In
 scan shift mode every port but the resets, ``scan_en`` included, has 3,000 ps of input or
-output delay against its own clock and a minimum of 0. The resets keep their functional
-bounds in both modes, except that ``aresetn`` has 714.286 ps in shift mode.
+output delay against its own clock and a minimum of 0. The shift constraints leave
+``scan_en`` free, so sign-off times its paths to every scan enable, clock gate test enable
+and SRAM enable gate in both directions against that budget, and times the functional
+paths at the shift clock as for a capture cycle at 100 MHz. The resets keep their
+functional bounds in both modes, except that ``aresetn`` has 714.286 ps in shift mode.
 
 Power
 -----

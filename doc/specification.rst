@@ -989,8 +989,8 @@ The grade's timing limits follow the 1.4 GHz grade's rules at its own period:
      - 1,428.571 ps, 42.857 ps
      - 1,333.333 ps, 40 ps
    * - hold uncertainty, OCV derate
-     - 8 ps, 5% (10% on SRAMs)
-     - 8 ps, 5% (10% on SRAMs)
+     - 8 ps, 5% (10% on SRAM delays and on the setup and hold checks at SRAM inputs)
+     - 8 ps, 5% (10% on SRAM delays and on the setup and hold checks at SRAM inputs)
    * - west pilot stream, input delay
      - 290 ps
      - 290 ps

@@ -7,7 +7,9 @@ read_sdc $::func_sdc
 # repair, and the shift paths into the scan inputs get hold repair.
 unset_case_analysis [get_ports scan_en]
 
-# Leave scan_en itself untimed during layout
-# It is constant in functional mode and has 7 ns in shift, so its tree is built for
-# slew and load alone instead of for the functional clock.
-set_false_path -from [get_ports scan_en]
+# Leave scan_en out of setup during layout
+# It is constant in functional mode and has 7 ns in shift, so its tree is built for slew
+# and load instead of for the functional clock. Its hold stays: sign-off's shift mode checks
+# it against the same zero minimum input delay and hold uncertainty as this session's
+# functional clocks, and a spare flop near the port can need a delay cell.
+set_false_path -setup -from [get_ports scan_en]

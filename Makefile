@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: stage-activity hold-gap clock-skew clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade layout-match drc-draw drc-xor drc-coverage drc-clip-reach drc-windows-fails gds-xor-fails power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: stage-activity bin-depth hold-gap clock-skew clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade layout-match drc-draw drc-xor drc-coverage drc-clip-reach drc-windows-fails gds-xor-fails power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -556,6 +556,12 @@ enable-activity:
 # python3 scripts/stage_estimate.py build/stage_activity/stage_activity.tsv INSTANCES...
 stage-activity:
 	DESIGN=$(DESIGN) OUT=$(BUILD)/stage_activity sh tests/stage_activity.sh
+
+# Workload run that measures each fresh word's depth from the smoothed-bank reads of the
+# pilots it uses to the east output register, judged against the 28-cycle limit with the
+# bin_depth row of signoff/pending
+bin-depth:
+	DESIGN=$(DESIGN) OUT=$(BUILD)/bin_depth sh tests/bin_depth.sh
 
 # Show that the monitors fail on broken enable references
 enable-activity-fails:

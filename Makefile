@@ -20,7 +20,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_GRADE
 
-.PHONY: stage-activity bin-depth hold-gap clock-skew clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade layout-match drc-draw drc-xor drc-coverage drc-clip-reach drc-windows-fails gds-xor-fails power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: stage-activity bin-depth bin-depth-fails hold-gap clock-skew clock-skew-fails power-breakdown power-breakdown-fails enable-activity enable-activity-fails spare-report cell-origins paths place-check signoff-grade space-check ci-grade layout-match drc-draw drc-xor drc-coverage drc-clip-reach drc-windows-fails gds-xor-fails power-bench mutant-proofs picture-units xcheck ir-breakdown all synth floorplan place cts route route-check gds picture signoff equiv scan-check scan-check-fails targets targets-fails handoff model test bench ci early check-floorplan check-floorplan-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -562,6 +562,11 @@ stage-activity:
 # bin_depth row of signoff/pending
 bin-depth:
 	DESIGN=$(DESIGN) OUT=$(BUILD)/bin_depth sh tests/bin_depth.sh
+
+# Show that the bin depth check fails without its pending row, with the limit at or above the
+# measured figure while the row is listed, and on spoilt copies of the run's log
+bin-depth-fails:
+	DESIGN=$(DESIGN) OUT=$(BUILD)/bin_depth_fails sh tests/bin_depth_fail.sh
 
 # Show that the monitors fail on broken enable references
 enable-activity-fails:

@@ -202,6 +202,24 @@ of commit bbdf651 the nine runs take 5.6 s in Verilator (``tools/bench.sh verila
 1.6 s of it in the framing run, and sign-off's bench check reported 4.6 s of simulation,
 against 3.7 s and 3.1 s before the stream was added.
 
+The workload run's figures are taken at the ports. ``make bin-depth`` (``GRADE=1500`` for
+the grade) runs it again with ``tests/bench/bin_depth.sv`` bound into the block, which
+measures each fresh word from the smoothed-bank reads of the pilot matrices that its bin
+uses to its cycle in the east output register. It takes the read cycles from the fit's
+feeder read strobe and the banks' address, the pilot that each of the lane's pilot
+registers holds from its ``pilot_valid`` and ``pilot_index``, and the two pilots of a bin
+from the lane's slot selects; bins 1016 to 1023 hold pilot 127 alone. It prints the worst
+depth counting the earlier pilot's read, the worst counting the later pilot's only, and the
+best, each with its bin. ``tests/bin_depth.sh`` judges the worst against the requirements'
+28 cycles with the ``bin_depth`` row of ``signoff/pending``, and ``make bin-depth-fails``
+shows it failing without the row and with the limit at or above the figure. On commit
+6b742d3 both grades read 62 cycles (bin 15 from the read of pilot 1, and likewise the last
+bin that uses each pilot from 1 to 127), 46 from the later pilot over the bins between two
+pilots (bin 7) and 62 at bin 1023, and best 32 (bin 0 from pilot 1). The specification's 26
+cycles, ``FEED_DEPTH + LANE_DEPTH + 1``, leave out the time that a pilot matrix waits in
+the lane's pilot register, 36 cycles from its ``pilot_valid`` to the issue of the last bin
+that uses it.
+
 Power monitors
 --------------
 

@@ -26,9 +26,12 @@ Plan review
        other way, a request at 4,000 replays until 5,023 over the next set's fresh words
        from 4,440.
      - serious
-     - The window opens at the end of every set and closes at the first beat of the next
-       Y symbol. A replay latches its set. The next fresh word comes more than
-       63 + 1,112 cycles after the close, and a replay takes 1,024.
+     - The window opens at the end of every set and closes in cycle L + 1 of the next
+       accepted pair (L its last beat). A replay latches its set. A replay that starts by
+       cycle L sends its last word by L + 1,027, and the set's first fresh word comes at
+       L + 1,175. Closing at the first beat of a Y symbol, as first planned, let a Y
+       whose beats are spread over more than about 107 cycles keep a request waiting
+       for good at the maximum pair rate.
      - bench run ``replay`` (requests at the window's edges and inside a set, assertion
        that fresh and replay words never share a cycle)
    * - R2
@@ -201,8 +204,8 @@ each fix.
      - A pair dropped while another set runs "opens the window at once", so a replay
        could meet that set's fresh words.
      - minor
-     - The window opens at once only when no set is in progress, else after that set's
-       commit.
+     - Only an accepted pair closes the window, from the cycle after its last beat to
+       its set's commit; a dropped or abandoned pair leaves it as it is.
      - bench run ``replay`` and the bench assertion that fresh and replay words never
        share a cycle
 
@@ -224,10 +227,12 @@ Findings during design
        lane) in the pilot register, and leaves 13 cycles for the whole inversion at one
        lane.
      - moderate
-     - The limit is read as pipeline depth: the feeder's depth from the read to the
-       lane's pilot register, plus the lane's depth from a bin's issue to the east
-       register. The wait in the pilot register is excluded.
-     - RTL assertions on both depths; a static check that their sum is at most 28
+     - None in the design: the lane reads each pilot matrix once for the 16 bins that
+       use it. The limit as written is missed, 62 cycles at one lane for the last bin
+       of each pilot, and listed as a miss. The feeder's and the lane's depths (5 and 21
+       cycles) are asserted.
+     - ``make bin-depth`` on the workload run, and the ``bin_depth`` row of the pending
+       list
    * - D2
      - The kit's behavioural model of the 256x64 macro ORs a write into the old word, so
        a bank that holds one set and is rewritten two sets later returns a mix.

@@ -376,11 +376,18 @@ This is the MMSE equalizer W = (R^H R + sigma^2 I)^-1 R^H, whose coefficient LSB
 The 96-bit coefficient word is {w_yy, w_yx, w_xy, w_xx} with w_xx in bits 23:0, each
 {im[11:0], re[11:0]}; w_xx = V11, w_xy = V12, w_yx = V21, w_yy = V22 after scaling.
 
-A bin's pipeline depth, from the smoothed-bank read of a pilot matrix through the feeder
-into the lane's pilot register, and from the bin's issue into the lane to its word in the
-east output register, is at most 28 cycles. The time that a pilot matrix waits in the
-lane's pilot register for later bins is not part of the depth. Assertions in the RTL check
-both parts.
+The requirements limit one bin, from the smoothed-bank read to the east output register,
+to 28 cycles, and the block misses it. Measured from the read of a bin's earlier pilot
+matrix to the bin's word in the east output register, a bin takes 34 to 62 cycles at one
+lane. From the read of its later pilot matrix it takes 32 to 46 cycles, or 62 for bins
+1,016 to 1,023, which hold pilot 127 alone. The depth is the feeder's 5 cycles from the
+read to the lane's pilot register, the time that the matrix waits there for the bin's
+issue, and 21 cycles from the issue to the east output register. A matrix reaches the
+pilot register 6 cycles before the first of the 16 bins that use it issues and stays 30
+cycles more, so its last bin comes 5 + 36 + 21 = 62 cycles after the read. The lane reads
+each pilot matrix once for all 16 bins, so the wait is part of the schedule. ``make
+bin-depth`` measures the depth of every fresh word in the workload run, and assertions in
+the RTL check the feeder's and the lane's parts.
 
 Coefficient banks
 -----------------

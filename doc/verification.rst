@@ -213,7 +213,7 @@ depth counting the earlier pilot's read, the worst counting the later pilot's on
 best, each with its bin. ``tests/bin_depth.sh`` judges the worst against the requirements'
 28 cycles with the ``bin_depth`` row of ``signoff/pending``, and ``make bin-depth-fails``
 shows it failing without the row and with the limit at or above the figure. On commit
-6b742d3 both grades read 62 cycles (bin 15 from the read of pilot 1, and likewise the last
+4505c71 both grades read 62 cycles (bin 15 from the read of pilot 1, and likewise the last
 bin that uses each pilot from 1 to 127), 46 from the later pilot over the bins between two
 pilots (bin 7) and 62 at bin 1023, and best 32 (bin 0 from pilot 1). The specification's 26
 cycles, ``FEED_DEPTH + LANE_DEPTH + 1``, leave out the time that a pilot matrix waits in

@@ -429,6 +429,7 @@ signoff-grade: $(FLOW_BUILD)/final.gds
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) bin-depth || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
@@ -577,10 +578,11 @@ enable-activity-fails:
 mutant-proofs:
 	python3 tests/formal/mutant_proofs.py
 
-test: bench power-bench enable-activity enable-activity-fails check-floorplan-fails scan-check-fails targets-fails power-breakdown-fails drc-windows-fails gds-xor-fails
+test: bench power-bench bin-depth bin-depth-fails enable-activity enable-activity-fails check-floorplan-fails scan-check-fails targets-fails power-breakdown-fails drc-windows-fails gds-xor-fails
 
 # Continuous integration
-# Sources and bench by sign-off, then the flow at full size through detailed routing and
+# Sources and bench by sign-off, the bin depth on the workload run and its failing inputs,
+# then the flow at full size through detailed routing and
 # its checks, the clock skew stop and its failing limit, equivalence of the routed netlist
 # with the gating hints, the scan shift test, the early sign-off, the floorplan check,
 # which must also fail on its bad inputs, and sign-off's power with its breakdown, which
@@ -592,6 +594,8 @@ test: bench power-bench enable-activity enable-activity-fails check-floorplan-fa
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) power-bench
+	$(MAKE) bin-depth
+	$(MAKE) bin-depth-fails
 	$(MAKE) route
 	$(MAKE) clock-skew-fails
 	$(MAKE) spare-report
@@ -627,6 +631,7 @@ ci:
 ci-grade:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 	$(MAKE) power-bench
+	$(MAKE) bin-depth
 	$(MAKE) route
 	$(MAKE) spare-report
 	$(MAKE) route-check

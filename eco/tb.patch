@@ -351,14 +351,14 @@
 +    step::check_commit(set_of(workload, 0));
 +    kept = set_of(workload, 0);
 +
-+    // suppress a set, with a request one cycle after its Y symbol's first beat
++    // suppress a set, with a request in the cycle of its last beat, the first that waits for the set's end
 +    // The write in mid-set would let the set commit if it reached the set's copy.
 +    $display("cycle %0d: suppressed set after a committed one, request held over it", cycle);
 +    step::write_settings(unconverged);
 +    pair_last = next_pair_end(pair_last);
 +    fork
 +      step::send_pair(set_of(unconverged, 0), pair_last, 64);
-+      step::request_replay(pair_last - 62);
++      step::request_replay(pair_last);
 +      begin
 +        step::wait_until(pair_last + 40);
 +        step::write_reg(CONV_THRESH, 32'hFFFF_FFFF);
@@ -534,7 +534,7 @@
 +    pair_last = next_pair_end(pair_last);
 +    fork
 +      step::send_pair(set_of(above, 0), pair_last, 64);
-+      step::request_replay(pair_last - 62);
++      step::request_replay(pair_last);
 +    join
 +    step::wait_until(pair_last + 400);
 +    pulse_axi_reset(AXI_RESET_CYCLES);

@@ -8,7 +8,7 @@
    localparam logic [31:0] ERROR_BITS = 32'h0000_1F00;
  
    // schedule limits
-@@ -119,8 +120,9 @@
+@@ -124,8 +125,9 @@
    string first_error;
  
    // case store
@@ -20,7 +20,7 @@
    typedef struct {
      string name;
      int first_set;
-@@ -135,12 +137,14 @@
+@@ -140,12 +142,14 @@
    logic [95:0] coef_store[$];
    logic [71:0] model_store[$];
    logic [35:0] status_store[$];
@@ -35,7 +35,7 @@
    } expect_t;
  
    expect_t expect_queue[$];
-@@ -169,6 +173,9 @@
+@@ -174,6 +178,9 @@
    longint done_last[$];
    int replay_log_set[$];
    longint replay_log_start[$];
@@ -45,7 +45,7 @@
  
    // core reset tracking
    bit rst_seen_low;
-@@ -179,6 +186,8 @@
+@@ -184,6 +191,8 @@
    int commits_expected;
    int drops_expected;
    int active_set_bit;
@@ -54,7 +54,7 @@
  
    // pilot port state
    bit idle_random;
-@@ -272,7 +281,7 @@
+@@ -277,7 +286,7 @@
          continue;
        if (line[line.len() - 1] == "\n")
          line = line.substr(0, line.len() - 2);
@@ -63,7 +63,7 @@
          continue;
        if (line.len() != digits) begin
          finish_run($sformatf("%s: line %0d has %0d digits, expected %0d", path, line_number,
-@@ -303,6 +312,7 @@
+@@ -308,6 +317,7 @@
      logic [95:0] models[$];
      logic [95:0] statuses[$];
      logic [95:0] words[$];
@@ -71,7 +71,7 @@
      case_t entry;
      string folder;
      foreach (cases[i])
-@@ -316,12 +326,20 @@
+@@ -321,12 +331,20 @@
      read_hex({folder, "/model.hex"}, 18, models);
      read_hex({folder, "/status.hex"}, 9, statuses);
      read_hex({folder, "/coef.hex"}, 24, words);
@@ -95,7 +95,7 @@
        return;
      end
      entry.noise_sel = settings[0][2:0];
-@@ -336,6 +354,13 @@
+@@ -341,6 +359,13 @@
        status_store.push_back(statuses[i][35:0]);
      foreach (words[i])
        coef_store.push_back(words[i]);
@@ -109,7 +109,7 @@
      index = cases.size();
      cases.push_back(entry);
      $display("case %s: %0d pairs, NOISE_SEL %0d, SIGMA2 0x%04h, CONV_THRESH 0x%08h",
-@@ -358,7 +383,7 @@
+@@ -363,7 +388,7 @@
        void'($fgets(line, file));
        if (line.len() > 0 && line[line.len() - 1] == "\n")
          line = line.substr(0, line.len() - 2);
@@ -118,7 +118,7 @@
          continue;
        if (values.size() >= 3 || line.len() != widths[values.size()]
            || $sscanf(line, "%h", value) != 1) begin
-@@ -442,6 +467,7 @@
+@@ -447,6 +472,7 @@
      s_axi_araddr = address;
      s_axi_arvalid = 1'b1;
      s_axi_rready = (ready_delay == 0);
@@ -126,7 +126,7 @@
  
      // address handshake
      waited = 0;
-@@ -523,6 +549,7 @@
+@@ -528,6 +554,7 @@
      data_done = 1'b0;
      waited = 0;
      next_aclk();
@@ -134,7 +134,7 @@
  
      // address and data channels, one aclk cycle a step
      while (!(address_done && data_done)) begin
-@@ -704,6 +731,7 @@
+@@ -709,6 +736,7 @@
        entry.set = set;
        entry.last_beat = last_beat;
        entry.model_seen = 1'b0;
@@ -142,7 +142,7 @@
        expect_queue.push_back(entry);
        commits_expected++;
      endtask
-@@ -847,11 +875,26 @@
+@@ -852,11 +880,26 @@
        if (data[31:16] != 16'(drops_expected))
          fail($sformatf("set %0d: COUNTS reports %0d dropped pairs, expected %0d", set, data[31:16], drops_expected));
        read_status(data);
@@ -174,7 +174,7 @@
        if (data[CONV_EXCEEDED] !== status_store[set][32])
          fail($sformatf("set %0d: CONV_EXCEEDED %0d, expected %0d", set, data[CONV_EXCEEDED], status_store[set][32]));
        model = model_store[set];
-@@ -933,8 +976,16 @@
+@@ -938,8 +981,16 @@
      rst_seen_low = 1'b0;
      rst_fall = -100;
      rst_rise = -100;
@@ -191,7 +191,7 @@
    task automatic clear_east_state();
      fresh_active = 1'b0;
      replay_active = 1'b0;
-@@ -961,6 +1012,8 @@
+@@ -966,6 +1017,8 @@
        rst_rise = cycle;
      end
      blind = !rst_n || cycle < rst_rise + 2;
@@ -200,7 +200,7 @@
      quiet = (!rst_n && cycle >= rst_fall + 3) || (rst_n && cycle <= rst_rise + 1 && rst_rise - rst_fall >= 3);
  
      if (monitor_on) begin
-@@ -978,6 +1031,15 @@
+@@ -983,6 +1036,15 @@
        fresh_word = coef_valid && !coef_replay;
        replay_word = coef_valid && coef_replay;
  
@@ -216,7 +216,7 @@
        // replay request and busy
        if ((request_held || replay_active) && !rpl_busy)
          fail("rpl_busy low while a request is held or a replay runs");
-@@ -1037,7 +1099,10 @@
+@@ -1042,7 +1104,10 @@
            else if (expect_queue.size() == 0)
              fail("fresh set that no accepted pair asked for");
            else begin
@@ -228,7 +228,7 @@
                fail($sformatf("set %0d: no model_valid before its first fresh word", expect_queue[0].set));
              fresh_active = 1'b1;
              fresh_set = expect_queue[0].set;
-@@ -1073,7 +1138,10 @@
+@@ -1078,7 +1143,10 @@
                               fresh_set, set_cycles, SET_LIMIT));
              if (set_cycles > max_set_cycles)
                max_set_cycles = set_cycles;
@@ -240,7 +240,7 @@
              done_last.push_back(cycle);
              sets_done++;
              $display("cycle %0d: set %0d complete, first word %0d and last word %0d cycles after the last beat",
-@@ -1096,7 +1164,10 @@
+@@ -1101,7 +1169,10 @@
              index = i;
          if (index < 0)
            fail("model_valid with no accepted pair waiting");
@@ -252,7 +252,7 @@
            expect_queue[index].model_seen = 1'b1;
            if (model_data !== model_store[expect_queue[index].set])
              fail($sformatf("set %0d: model_data 0x%018h, expected 0x%018h", expect_queue[index].set,
-@@ -2530,6 +2601,510 @@
+@@ -2525,6 +2596,510 @@
      step::check_errors(0, "cases end");
    endtask
  
@@ -763,7 +763,7 @@
    // hold the design's assertions until the core reset has acted
    // A random or unknown start state is not judged before reset, and the synchronized
    // reset takes two clk edges to assert.
-@@ -2595,6 +3170,9 @@
+@@ -2590,6 +3165,9 @@
        "reset_axi": limit = 11000;
        "reset_both": limit = 56000;
        "cases": limit = 120000;
@@ -773,7 +773,7 @@
        default: limit = 0;
      endcase
      if (LANES == 1)
-@@ -2621,6 +3199,9 @@
+@@ -2616,6 +3194,9 @@
        "reset_axi": test_reset_axi();
        "reset_both": test_reset_both();
        "cases": test_cases();

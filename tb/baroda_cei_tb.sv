@@ -52,6 +52,11 @@ module baroda_cei_tb;
   localparam int FIRST_COEF_LIMIT = 1250;
   localparam int SET_LIMIT = 1250 + 2048 / LANES;
   localparam int FRESH_STEP = (LANES == 2) ? 1 : 2;
+  // cycles from a replay's start to its first word on the east port
+  localparam int REPLAY_FIRST_WORD = 4;
+  // the longest wait from a taken request to its replay's start once ACTIVE_VALID is set: the
+  // window opens two cycles after the last fresh word, 3,221 cycles after the last beat at one lane
+  localparam int REPLAY_WAIT_LIMIT = (LANES == 1) ? 3223 : SET_LIMIT + 2;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int STATUS_RESET_CYCLES = 48;
@@ -1364,12 +1369,13 @@ module baroda_cei_tb;
   endtask
 
   task automatic test_replay();
-    string outcome;
     int workload;
     int pair;
     int set;
     int taken;
+    int expected_set;
     longint start;
+    longint expected_start;
     longint request_cycle;
     workload = find_case("workload");
     step::write_settings(workload);
@@ -1416,46 +1422,38 @@ module baroda_cei_tb;
           fail($sformatf("request inside set %0d: replay started at %0d, the set ended at %0d",
                          pair, start, set_last_word(pair + 1)));
 
-        // two cycles before the Y symbol the window is still open
+        // a request taken in cycle L - 1, L the pair's last beat, starts a replay of the active set in cycle L
+        // The pair's last beat is 63 cycles after its Y symbol's first beat.
         pair = pair + 1;
-        find_quiet_pair(pair, -2);
-        request_cycle = y_first(pair) - 2;
-        taken = replays_done;
+        find_quiet_pair(pair, 62);
+        request_cycle = pair_end(pair) - 1;
+        taken = replay_log_start.size();
         step::request_replay(request_cycle);
-        step::wait_replays(taken + 1);
+        wait_replay_start(taken + 1);
         start = replay_start_after(request_cycle, set);
-        if (start < 0 || start > request_cycle + START_ALLOWANCE)
-          fail($sformatf("request two cycles before the Y symbol of pair %0d: replay started at %0d",
-                         pair, start));
+        expected_set = set_of(workload, (pair - 1) % cases[workload].sets);
+        expected_start = pair_end(pair) + REPLAY_FIRST_WORD;
+        if (start != expected_start || set != expected_set)
+          fail($sformatf("request in cycle L - 1 of pair %0d: replay of set %0d started at %0d, expected set %0d at %0d",
+                         pair, set, start, expected_set, expected_start));
 
-        // one cycle after the Y symbol's first beat the window has closed
+        // a request taken in cycle L waits and starts a replay of the pair's set in cycle M + 2, M its last fresh word
         pair = pair + 1;
-        find_quiet_pair(pair, 1);
-        request_cycle = y_first(pair) + 1;
+        find_quiet_pair(pair, 63);
+        request_cycle = pair_end(pair);
         taken = replay_log_start.size();
         step::request_replay(request_cycle);
         step::wait_sets(pair + 1);
         wait_replay_start(taken + 1);
         start = replay_start_after(request_cycle, set);
-        if (start <= set_last_word(pair + 1) || start > set_last_word(pair + 1) + OPEN_ALLOWANCE)
-          fail($sformatf("request one cycle after the Y symbol of pair %0d: replay started at %0d, the set ended at %0d",
-                         pair, start, set_last_word(pair + 1)));
-
-        // with the Y symbol's first beat or one cycle before it, either outcome
-        for (int offset = 0; offset >= -1; offset--) begin
-          pair = pair + 1;
-          find_quiet_pair(pair, offset);
-          request_cycle = y_first(pair) + offset;
-          replay_pair_limit = pair + 2;
-          taken = replays_done;
-          step::request_replay(request_cycle);
-          if (offset == 0) begin
-            step::wait_replays(taken + 1);
-            start = replay_start_after(request_cycle, set);
-            outcome = (start < pair_end(pair) + 1000) ? "started at once" : "waited for the set's end";
-            $display("request %0d cycle(s) from the Y symbol of pair %0d %s", offset, pair, outcome);
-          end
-        end
+        expected_set = set_of(workload, pair % cases[workload].sets);
+        expected_start = set_last_word(pair + 1) + 2 + REPLAY_FIRST_WORD;
+        if (start != expected_start || set != expected_set)
+          fail($sformatf("request in cycle L of pair %0d: replay of set %0d started at %0d, expected set %0d at %0d",
+                         pair, set, start, expected_set, expected_start));
+        else if (start - REPLAY_FIRST_WORD - request_cycle > REPLAY_WAIT_LIMIT)
+          fail($sformatf("request in cycle L of pair %0d: replay started %0d cycles after it, limit %0d", pair,
+                         start - REPLAY_FIRST_WORD - request_cycle, REPLAY_WAIT_LIMIT));
 
         // a request held high over the fall of rpl_busy is taken once
         step::wait_cycles(4);
@@ -1467,9 +1465,6 @@ module baroda_cei_tb;
         rpl_req = 1'b0;
         if (requests_taken != taken + 1)
           fail($sformatf("request held over the end of a replay: %0d taken, expected 1", requests_taken - taken));
-        start = replay_start_after(request_cycle, set);
-        outcome = (start < pair_end(pair) + 1000) ? "started at once" : "waited for the set's end";
-        $display("request -1 cycle(s) from the Y symbol of pair %0d %s", pair, outcome);
         step::wait_replays(requests_taken);
         replay_pair_limit = 0;
       end

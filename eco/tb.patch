@@ -252,7 +252,7 @@
            expect_queue[index].model_seen = 1'b1;
            if (model_data !== model_store[expect_queue[index].set])
              fail($sformatf("set %0d: model_data 0x%018h, expected 0x%018h", expect_queue[index].set,
-@@ -2525,6 +2596,510 @@
+@@ -2600,6 +2671,510 @@
      step::check_errors(0, "cases end");
    endtask
  
@@ -763,7 +763,7 @@
    // hold the design's assertions until the core reset has acted
    // A random or unknown start state is not judged before reset, and the synchronized
    // reset takes two clk edges to assert.
-@@ -2590,6 +3165,9 @@
+@@ -2665,6 +3240,9 @@
        "reset_axi": limit = 11000;
        "reset_both": limit = 56000;
        "cases": limit = 120000;
@@ -773,7 +773,7 @@
        default: limit = 0;
      endcase
      if (LANES == 1)
-@@ -2616,6 +3194,9 @@
+@@ -2691,6 +3269,9 @@
        "reset_axi": test_reset_axi();
        "reset_both": test_reset_both();
        "cases": test_cases();

@@ -1368,10 +1368,36 @@ module baroda_cei_tb;
     end
   endtask
 
+  // pairs with gaps in their Y symbols, and their Y's first beat after the last beat of the pair before
+  localparam int GAPPED_PAIRS = 3;
+  localparam int GAPPED_Y_FIRST = 800;
+
+  // send a pair at the maximum rate after the pair that ended at previous, with gaps in its Y symbol
+  // The X has its 64 beats back to back from the first cycle that the 600-cycle rule allows. The
+  // Y has its first beat GAPPED_Y_FIRST cycles after previous and its other 63 spread evenly up to
+  // its last, PAIR_SPACING cycles after previous.
+  task automatic send_gapped_pair(int set, longint previous);
+    longint x_last;
+    longint y_last;
+    step::send_symbol(set, 1'b0, previous + FIRST_BEAT_GAP, 64, 0, x_last);
+    for (int beat = 0; beat < 64; beat++) begin
+      step::wait_until(previous + GAPPED_Y_FIRST + (PAIR_SPACING - GAPPED_Y_FIRST) * beat / 63);
+      step::drive_beat(beat == 0, (beat == 0 || !idle_random) ? 1'b1 : 1'($urandom),
+                       pilot_store[set * 128 + 64 + beat]);
+      y_last = cycle;
+      next_clk();
+      step::drive_idle();
+    end
+    if (y_last != previous + PAIR_SPACING)
+      fail($sformatf("gapped pair of set %0d ended at %0d, planned %0d", set, y_last, previous + PAIR_SPACING));
+    step::expect_set(set, y_last);
+  endtask
+
   task automatic test_replay();
     int workload;
     int pair;
     int set;
+    int sets_before;
     int taken;
     int expected_set;
     longint start;
@@ -1472,6 +1498,55 @@ module baroda_cei_tb;
     step::drain();
     if (replays_done != requests_taken)
       fail($sformatf("%0d requests taken, %0d replays", requests_taken, replays_done));
+
+    // a request inside a Y symbol with gaps starts a replay within the longest wait
+    // An accepted pair is followed by GAPPED_PAIRS pairs at the maximum rate whose Y symbols
+    // are open from GAPPED_Y_FIRST cycles after the last beat of the pair before to their own
+    // last beat. A window that stayed closed while a Y symbol is open, as well as while a set
+    // is in progress, would never open: each Y opens before the set before it ends. A request
+    // 10 cycles into the first gapped Y, and 200 cycles into each later one, after the replay
+    // before has ended, must start a replay of the set before in the cycle after its commit,
+    // M + 2. CONV_THRESH 0xFFFFFFFF commits every set in the ECO revision too. The last pair
+    // ended at least 3,222 cycles before the drain returned, so the first keeps both spacing rules.
+    $display("cycle %0d: %0d pairs with gaps in their Y symbols, a request in each", cycle, GAPPED_PAIRS);
+    step::write_reg(CONV_THRESH, 32'hFFFF_FFFF);
+    sets_before = sets_done;
+    replay_origin = cycle + 200 + SYMBOL_SPACING + 63;
+    fork
+      begin
+        step::send_pair(set_of(workload, 0), pair_end(0));
+        for (int next = 1; next <= GAPPED_PAIRS; next++)
+          send_gapped_pair(set_of(workload, next % cases[workload].sets), pair_end(next - 1));
+      end
+      begin
+        for (pair = 1; pair <= GAPPED_PAIRS; pair++) begin
+          request_cycle = pair_end(pair - 1) + GAPPED_Y_FIRST + ((pair == 1) ? 10 : 200);
+          step::wait_until(request_cycle - 1);
+          @(negedge clk);
+          if (rpl_busy || request_held)
+            fail($sformatf("gapped pair %0d: rpl_busy high before the request", pair));
+          step::request_replay(request_cycle);
+          while (replay_start_after(request_cycle, set) < 0
+                 && cycle <= request_cycle + REPLAY_WAIT_LIMIT + REPLAY_FIRST_WORD)
+            next_clk();
+          start = replay_start_after(request_cycle, set);
+          expected_set = set_of(workload, (pair - 1) % cases[workload].sets);
+          expected_start = set_last_word(sets_before + pair) + 2 + REPLAY_FIRST_WORD;
+          if (start < 0 || start - REPLAY_FIRST_WORD - request_cycle > REPLAY_WAIT_LIMIT)
+            fail($sformatf("gapped pair %0d: request in cycle %0d, no replay started by cycle %0d (%0d cycles later)",
+                           pair, request_cycle, request_cycle + REPLAY_WAIT_LIMIT, REPLAY_WAIT_LIMIT));
+          else if (start != expected_start || set != expected_set)
+            fail($sformatf("gapped pair %0d: replay of set %0d started at %0d, expected set %0d at %0d",
+                           pair, set, start, expected_set, expected_start));
+          else
+            $display("cycle %0d: gapped pair %0d: replay of set %0d started %0d cycles after the request, limit %0d",
+                     cycle, pair, set, start - REPLAY_FIRST_WORD - request_cycle, REPLAY_WAIT_LIMIT);
+        end
+      end
+    join
+    step::wait_sets(sets_before + GAPPED_PAIRS + 1);
+    step::check_commit(set_of(workload, GAPPED_PAIRS % cases[workload].sets));
+    step::check_errors(0, "pairs with gaps in their Y symbols");
   endtask
 
   // ------------------------------------------------------------------
@@ -2582,7 +2657,7 @@ module baroda_cei_tb;
     // watchdog
     case (test_name)
       "workload": limit = 26000;
-      "replay": limit = 34000;
+      "replay": limit = 48000;
       "axi": limit = 172000;
       "fetch_commit": limit = 160000;
       "framing": limit = 120000;

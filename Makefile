@@ -649,12 +649,12 @@ ci-grade:
 
 # Compare the build with the recorded layout
 # The synthesized netlists, the final DEFs and the GDS files of both revisions of both
-# grades must be those of release 1.4.1 byte for byte: the netlists and DEFs of the release
-# 1.4 run (runs/release.rst), and the GDS streamed from them without time stamps, which the
-# DRC draws read. Each ECO's frozen check starts from its base. Earlier sums stay in
-# runs/release_1.4.sha256, runs/release_1.2.sha256 and runs/release_1.3.sha256 for a build
-# of their commits, and run pipe-1's in runs/pipe-1.sha256.
-LAYOUT_SUMS ?= runs/release_1.4.1.sha256
+# grades must be those of release 1.5 byte for byte (runs/release.rst). Each ECO's frozen
+# check starts from its base. Earlier sums stay in runs/release_1.4.1.sha256 (release 1.4's
+# netlists and DEFs with their GDS, which the DRC draws read), runs/release_1.4.sha256,
+# runs/release_1.2.sha256 and runs/release_1.3.sha256 for a build of their commits, and
+# run pipe-1's in runs/pipe-1.sha256.
+LAYOUT_SUMS ?= runs/release_1.5.sha256
 layout-match:
 	sha256sum --check $(LAYOUT_SUMS)
 

@@ -99,10 +99,15 @@ Runs
    * - ``replay``
      - Workload pairs at the maximum rate with replay requests: one before the first commit
        (held over the first set), requests held high during the wait and during a replay,
-       one inside a set, one two cycles before a Y symbol's first beat (must start at
-       once), one a cycle after it (must wait for the set's end), one in the beat's own
-       cycle and one a cycle before it (either outcome, reported), and one held high over
-       the fall of ``rpl_busy`` (taken once).
+       one inside a set, one in cycle L - 1 of a pair (its first word must come in cycle
+       L + 4, from the active set), one in cycle L (its first word must come in cycle
+       M + 6, from the pair's set), and one held high over the fall of ``rpl_busy`` (taken
+       once). Last, an accepted pair and three pairs at the maximum rate whose Y symbols
+       have their first beat 800 cycles after the pair before and their other 63 beats
+       spread evenly to the last, with a request inside each Y: each replay must start in
+       cycle M + 2 of the set before, at most 3,223 cycles after its request, and send
+       that set. On the release 1.4 RTL, which closed the window at a Y symbol's first
+       beat, no replay started for these requests.
      - R1, the base-revision part of R4 (the window opens at the end of every set)
    * - ``axi``
      - Reset values of every register, SLVERR for unmapped reads and writes, SLVERR and 0
@@ -132,8 +137,8 @@ Runs
      - Commit against a window fetch, in both ``aclk`` phases
    * - ``framing``
      - Beats without ``pil_first`` after reset and after ``ENABLE`` rises, a pair while
-       ``ENABLE`` is low, a short X and a short Y (the abandoned pair opens the replay
-       window at once), stray beats after a symbol (``ERR_LONG`` once a symbol), an orphan
+       ``ENABLE`` is low, a short X and a short Y (a request inside the abandoned pair starts
+       a replay at once), stray beats after a symbol (``ERR_LONG`` once a symbol), an orphan
        Y, a repeated X, beats with gaps, an X 599 cycles after a pair (dropped while the set
        in progress completes unchanged, and a held request replays at the drop), a pair
        right after a dropped one, a pair at exactly 600 and 3,328 cycles, and a Y ending
@@ -358,14 +363,11 @@ The generation that wrote the committed files found 999 and 994 in ``high_noise`
 Allowances
 ----------
 
-The specification fixes when a replay starts relative to the window but not the pipeline
-from the start to the first word on the port. The bench therefore accepts a replay that
-must start at once if its first word comes within 16 cycles of the request, and a replay
-that waits for a set's end if its first word comes within 64 cycles of that set's last
-fresh word. A request in the cycle of a Y symbol's first beat, or one cycle before it, may
-be served either before the set or after it, because the specification does not say in
-which cycle the window closes relative to the request's own register. The bench reports
-which outcome it saw.
+The replay run checks the start of a replay to the cycle at the window's edge (requests in
+cycles L - 1 and L of a pair) and after each pair with a gapped Y symbol. Elsewhere the
+bench accepts a replay that must start at once if its first word comes within 16 cycles of
+the request, and a replay that waits for a set's end if its first word comes within 64
+cycles of that set's last fresh word.
 
 The interface says that ``rpl_busy`` is high "until the cycle after the replay's last
 word", which can mean that it is still high in that cycle or that it falls in it. The bench

@@ -1962,7 +1962,7 @@ module baroda_cei_tb;
     reference = last;
     commit_later(1, set_of(workload, 1));
 
-    // a short Y after set 1 abandons the pair and opens the replay window at once
+    // a short Y after set 1 abandons the pair, and a request inside it starts a replay at once
     step::send_symbol(set_of(workload, 2), 1'b0, reference + FIRST_BEAT_GAP + 100, 64, 0, last);
     start = reference + SET_LIMIT + 50;
     fork

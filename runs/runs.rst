@@ -208,6 +208,25 @@ counts cells, taps and macros over the core.
      - 0
      - as slvt-2
      - ``release.rst``
+   * - replay-1
+     - GDS of both revisions with the replay window mended, the SRAM checks margined and
+       ``scan_en`` timed in shift (commit 60a9ca8); sign-off timing fails hold in shift
+       mode at a spare flop's scan enable
+     - +23.3 ps, SS, sign-off
+     - -10.9 ps, FF, shift mode, sign-off
+     - 0 between macros
+     - 0
+     - 711 hold cells in the clock ECO stage; ECO 0 added, 28 spares
+     - ``replay_window.rst``
+   * - replay-2
+     - as replay-1 with ``scan_en`` hold left to repair (commit f6ceca4); sign-off timing
+       passes
+     - +20.7 ps, SS, layout tool
+     - +10.2 ps, layout tool
+     - 0 between macros
+     - 0
+     - 655 hold cells in the clock ECO stage; ECO 0 added, 28 spares
+     - ``replay_window.rst``
 
 1.5 GHz grade
 -------------
@@ -305,6 +324,22 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - as slvt-2
      - ``release.rst``
+   * - replay-1, 1.5 GHz
+     - as replay-1 at 1.4 GHz (commit 60a9ca8)
+     - +10.2 ps, SS, layout tool
+     - +9.5 ps, layout tool
+     - 0 between macros
+     - 0
+     - ECO 0 added, 24 spares
+     - ``replay_window.rst``
+   * - replay-2, 1.5 GHz
+     - as replay-2 at 1.4 GHz (commit f6ceca4); sign-off timing passes
+     - +11.3 ps, SS, layout tool
+     - +8.1 ps, layout tool
+     - 0 between macros
+     - 0
+     - ECO 0 added, 24 spares
+     - ``replay_window.rst``
    * - eco-grade-1
      - ECO on grade-1, GDS, full sign-off, SIGNOFF PASS
      - +13.8 ps, SS, sign-off

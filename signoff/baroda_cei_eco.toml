@@ -1592,8 +1592,8 @@ reason = "scan flops are swapped in and chained after placement; the RTL ties sc
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
-modes = ["func"]
-reason = "asynchronous reset inputs, each taken by a cei_reset_sync on its own clock"
+modes = ["func", "shift"]
+reason = "asynchronous reset inputs, each taken by a cei_reset_sync on its own clock; shift mode leaves scan_en free, so the synchronizers' data inputs are searched there too"
 
 # AXI responses are OKAY or SLVERR only, and registers are whole words
 [[allow]]

@@ -773,3 +773,56 @@ and ``make gds-xor-fails`` shows it failing on one M3 wire and on one V2 via mov
 A stock marker is counted once, in the window that holds its centre, and each window's
 markers come from one draw. A window of an ECO revision that differs from its base is
 credited only from the ECO revision's own draws.
+
+Review of the replay window change
+----------------------------------
+
+Release 1.5's window rule was reviewed after its RTL and documents were written. One reader
+had the requirements, the specification, the interface, the RTL and the ECO patch, and
+worked by reading, cycle by cycle, without a simulation. It found the rule sound: the start
+in cycle L for a request in cycle L - 1, the start in cycle M + 2 for one in cycle L, the
+first word four cycles after a start, the longest wait of 3,223 cycles, the 148 cycles
+between a replay's last word and the next set's first fresh word at one lane, and no
+meeting of replay reads with lane writes, window fetches, the commit, a core reset,
+dropped or abandoned pairs, ``CTRL.ENABLE`` falling, pairs at the minimum spacing or a
+suppressed set. It found four minor faults, now fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - For a request in cycle L the interface promised the first word in cycle L + 5,
+       since the window is still open in L; the RTL starts it in M + 2. A request in
+       cycle L - 1 before the first commit after a core reset waits for that commit. The
+       specification called the window open whenever no set is in progress, which is false
+       in cycle L + 1.
+     - minor
+     - The interface ties the start to the window and ``ACTIVE_VALID`` in cycle R + 1,
+       the row on requests against an accepted pair names ``ACTIVE_VALID``, and the
+       specification gives the window as closed from cycle L + 1 to M + 1.
+     - bench run ``replay`` (requests in cycles L - 1 and L, checked to the cycle)
+   * - X2
+     - At two lanes the first fresh word comes in cycle L + 1,172, so the margin is 145
+       cycles, not 148.
+     - minor
+     - Both documents give the figures of both sizes.
+     - reasoning from the feeder's first issue (no two-lane build)
+   * - X3
+     - The specification still named ``y_open``, the enable activity bench still bound a
+       group to it (an undriven net, counted in its census), and the verification notes
+       gave the ECO bench's request as one cycle after a Y symbol's first beat.
+     - minor
+     - The sentence and the group are gone (129 other groups), and the notes give the
+       request in the cycle of the pair's last beat.
+     - ``make enable-activity``
+   * - X4
+     - The enable activity count of 147 groups included that group.
+     - minor
+     - 146.
+     - the verification notes

@@ -167,9 +167,9 @@ request taken in cycle L waits and starts a replay of the new set in cycle M + 2
 lane M is L + 3,221, so once ``ACTIVE_VALID`` is set a replay starts at most 3,223 cycles
 after its request is taken, however the pilot beats are spaced (see the specification's
 replay section). The first replay word is on the east port four cycles after the replay
-starts: in cycle R + 5 for ``rpl_req`` high in cycle R while the window is open and
-``ACTIVE_VALID`` is set, and in cycle W + 4 for a held request and a window that opens in
-cycle W.
+starts: in cycle R + 5 for ``rpl_req`` high in cycle R when the window is open and
+``ACTIVE_VALID`` is set in cycle R + 1, and in cycle W + 4 for a held request and a window
+that opens in cycle W.
 
 Register interface
 ~~~~~~~~~~~~~~~~~~
@@ -348,11 +348,12 @@ Where requests meet
    * - fresh set against replay on the east port
      - cannot meet: a replay that runs while a set is in progress started by cycle L of
        that set's pair, and its last word (by cycle L + 1,027) comes at least 148 cycles
-       before the set's first fresh word (cycle L + 1,175); the testbench asserts it
+       before the set's first fresh word (cycle L + 1,175 at one lane; L + 1,172 and 145
+       cycles at two); the testbench asserts it
    * - replay request against an accepted pair
-     - a request taken in cycle L - 1 or earlier, with the window open, starts a replay of
-       the active set by cycle L; a request taken in cycle L or later waits for the commit
-       and starts a replay of the new set in cycle M + 2
+     - a request taken in cycle L - 1 or earlier, with the window open and ``ACTIVE_VALID``
+       set, starts a replay of the active set by cycle L; a request taken in cycle L or
+       later waits for the commit and starts a replay of the new set in cycle M + 2
    * - window fetch against replay on one bank pair
      - the replay reads first; the fetch takes the next free cycle of that pair
    * - window fetch against lane writes

@@ -293,7 +293,7 @@ Enable activity
 ---------------
 
 ``tests/bench/enable_activity.sv`` binds a counter to each group of registers that holds
-its value behind an enable, 147 groups with one lane. A group is a register whose always
+its value behind an enable, 146 groups with one lane. A group is a register whose always
 block leaves it unassigned on some path, and its enable is the RTL's own load condition,
 written from the unit's signals. Each counter samples the enable and the pin of its unit's
 wrapper clock gate at every edge of the unit's free-running clock (``aclk`` for the
@@ -841,7 +841,7 @@ load conditions against the registers' values:
        against release 1.3 (runs/pipelines.rst). A dump with one ``model_data`` bit
        inverted fails it, which the script shows on every call.
    * - ``make enable-activity``
-     - Each new group has a monitor (184 in all), which fails when the group's value
+     - Each new group has a monitor (183 in all), which fails when the group's value
        changes across an edge at which its load condition was low.
    * - ``tests/unit/fit/run.sh``
      - Fills every fit register that holds no item with random values and checks that
@@ -917,8 +917,8 @@ Runs
      - What it does
      - Covers
    * - ``eco_suppress``
-     - A committed set, then ``eco/unconverged`` suppressed with a request one cycle after
-       its Y symbol's first beat (held over the set), ``CONV_THRESH`` written to
+     - A committed set, then ``eco/unconverged`` suppressed with a request in the cycle of
+       its pair's last beat (held over the set), ``CONV_THRESH`` written to
        0xFFFFFFFF in mid-set, and ``STATUS`` and a window read in mid-set. The request
        must replay the kept set and the window must return it. Then ``eco/high_above``
        suppressed with a request in mid-set, and a committed set with a request in

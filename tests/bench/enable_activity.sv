@@ -126,7 +126,7 @@ module baroda_cei_tb_enable_census (
   input logic clk
 );
   localparam int LANE_GROUPS = 54;
-  localparam int OTHER_GROUPS = 130;
+  localparam int OTHER_GROUPS = 129;
 
   initial begin
     int expected;
@@ -172,7 +172,6 @@ bind baroda_cei_tb baroda_cei_tb_enable_census u_enable_census (.clk(clk));
 `INGEST_GROUP(u_enable_writing, "writing", writing, rst || beat_start)
 `INGEST_GROUP(u_enable_x_pending, "x_pending", x_pending, rst || !beat_enable || beat_start || x_end || y_end)
 `INGEST_GROUP(u_enable_x_doomed, "x_doomed", x_doomed, rst || !beat_enable || !beat_start && x_end)
-`INGEST_GROUP(u_enable_y_open, "y_open", y_open, rst || !beat_enable || beat_start || !x_end && y_end)
 `INGEST_GROUP(u_enable_gap_count, "gap_count", gap_count, rst || pair_accept || !pair_gap_met)
 `INGEST_GROUP(u_enable_raw_gap_met, "raw_gap_met", raw_gap_met,
               rst || pair_accept || !pair_gap_met && gap_count == 12'd599)

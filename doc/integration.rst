@@ -329,22 +329,20 @@ and ``spare_33_flop_clk0`` and ``spare_33_flop_aclk1`` with the same registers a
 1.5 GHz. The views were made from run edge-1's layouts, which the release 1.3 run reproduced byte
 for byte.
 
-Clocks and port timing in release 1.4
+Clocks and port timing in release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 holds the pipeline registers between items and lets repair use SLVT, so both
-trees were rebuilt and the insertion delays change again. The figures below come from the
-bases of the release 1.4 run (commit b78f16d), measured as in the tables above, from the
-clock pin without a driver, on the views that ``make handoff`` wrote from them. On ``clk``
-they are 5.0 to 5.2 ps (slow) and 0.9 ps (fast) later than release 1.3's at 1.4 GHz, and
-13.8 to 12.4 ps (slow) and 8.6 to 7.8 ps (fast) earlier at 1.5 GHz; on ``aclk`` 8.0 to
-8.3 ps (slow) and 3.7 ps (fast) later at 1.4 GHz and 10.8 to 11.7 ps (slow) and 4.0 to
-4.2 ps (fast) earlier at 1.5 GHz. Rebalance a chip tree that was built for release 1.3. In
-sign-off, with the pin driven and the 5% derate, the mean arrival at the port registers is
-289.4, 212.7 and 169.2 ps on ``clk`` and 292.1, 216.3 and 172.1 ps on ``aclk`` at the
-slow, typical and fast corners at 1.4 GHz, and 276.0, 202.7 and 161.2 ps on ``clk`` and
-286.6, 213.5 and 171.1 ps on ``aclk`` at 1.5 GHz. The port budgets keep counting from the
-mean arrival, so a chip tree balanced to these figures meets them.
+Release 1.5 was laid out again, so both trees were rebuilt and the insertion delays change
+again. The figures below come from the bases of the release 1.5 run (commit 5b3d17f),
+measured as in the tables above, from the clock pin without a driver, on the views that
+``make handoff`` wrote from them. On ``clk`` they are within 0.8 ps of release 1.4's at
+1.4 GHz, and 10.1 to 14.1 ps later at 1.5 GHz; on ``aclk`` 3.7 to 7.3 ps earlier at
+1.4 GHz and 8.2 to 15.1 ps later at 1.5 GHz. Rebalance a chip tree that was built for
+release 1.4. In sign-off, with the pin driven and the 5% derate, the mean arrival at the
+port registers is 288.8, 212.8 and 169.9 ps on ``clk`` and 284.5, 211.2 and 168.0 ps on
+``aclk`` at the slow, typical and fast corners at 1.4 GHz, and 292.0, 215.4 and 172.2 ps on
+``clk`` and 300.6, 223.6 and 178.9 ps on ``aclk`` at 1.5 GHz. The port budgets keep counting
+from the mean arrival, so a chip tree balanced to these figures meets them.
 
 .. list-table::
    :header-rows: 1
@@ -355,41 +353,41 @@ mean arrival, so a chip tree balanced to these figures meets them.
      - ``aclk`` mean, early / late (ps)
      - ``aclk`` range (ps)
    * - 1.4 GHz, slow
-     - 270.4 / 283.3
-     - 261.9 to 298.4
-     - 283.4 / 290.4
-     - 279.9 to 292.4
+     - 269.7 / 282.5
+     - 262.8 to 294.2
+     - 276.3 / 283.1
+     - 273.9 to 286.4
    * - 1.4 GHz, typical
-     - 199.8 / 208.6
-     - 191.8 to 221.0
-     - 210.2 / 215.0
-     - 206.8 to 217.2
+     - 199.6 / 208.5
+     - 193.3 to 218.6
+     - 205.3 / 210.1
+     - 204.0 to 212.7
    * - 1.4 GHz, fast
-     - 159.9 / 166.3
-     - 150.4 to 177.9
-     - 167.6 / 171.1
-     - 164.2 to 173.5
+     - 159.9 / 166.7
+     - 152.8 to 176.8
+     - 163.9 / 167.3
+     - 162.4 to 169.3
    * - 1.5 GHz, slow
-     - 258.1 / 271.8
-     - 247.2 to 285.9
-     - 277.9 / 284.1
-     - 274.9 to 285.8
+     - 272.2 / 284.8
+     - 258.8 to 295.0
+     - 291.8 / 299.2
+     - 289.5 to 301.1
    * - 1.5 GHz, typical
-     - 190.5 / 199.8
-     - 180.8 to 210.9
-     - 207.3 / 211.7
-     - 205.2 to 213.7
+     - 202.3 / 210.9
+     - 192.5 to 219.8
+     - 217.6 / 222.5
+     - 214.9 to 224.3
    * - 1.5 GHz, fast
-     - 152.1 / 159.1
-     - 143.0 to 170.3
-     - 166.3 / 169.5
-     - 164.7 to 171.8
+     - 162.8 / 169.2
+     - 153.2 to 178.7
+     - 174.5 / 178.0
+     - 171.8 to 179.6
 
-The means are taken over the 12,085 flip-flops on ``clk`` of each grade and the 305
-(1.4 GHz) and 309 (1.5 GHz) on ``aclk``, the spare flip-flops among them. The port timing
-that follows, as the Hand-off Liberty check reads it from each grade's views with the 5%
-derate, ports against the clock pin (an input's setup and hold requirement, an output's
-late and early clock-to-output):
+The means are taken over the 12,084 flip-flops on ``clk`` of the 1.4 GHz grade and 12,082
+of the 1.5 GHz grade, and the 309 and 311 on ``aclk``, the spare flip-flops among them. The
+port timing that follows, as the Hand-off Liberty check reads it from each grade's views
+with the 5% derate, ports against the clock pin (an input's setup and hold requirement, an
+output's late and early clock-to-output):
 
 .. list-table::
    :header-rows: 1
@@ -402,52 +400,53 @@ late and early clock-to-output):
      - Fast, 1.4 GHz
    * - ``pil_valid``
      - setup / hold (ps)
-     - -99.7 / 185.5
-     - -86.1 / 168.3
-     - -69.2 / 111.4
-     - -63.7 / 109.1
+     - -66.2 / 167.3
+     - -38.9 / 125.3
+     - -59.8 / 106.8
+     - -41.5 / 88.1
    * - ``pil_data[47]``
      - setup / hold (ps)
-     - -52.4 / 148.6
-     - -76.4 / 164.2
-     - -54.5 / 100.4
-     - -63.1 / 107.8
+     - -66.3 / 157.7
+     - -70.9 / 162.7
+     - -64.4 / 110.8
+     - -63.5 / 108.7
    * - ``s_axi_wdata[0]``
      - setup / hold (ps)
-     - -102.0 / 194.4
-     - -115.2 / 209.7
-     - -79.2 / 129.8
-     - -87.3 / 137.6
+     - -125.0 / 222.5
+     - -110.5 / 204.7
+     - -90.2 / 142.6
+     - -81.8 / 131.7
    * - ``coef_valid``
      - late / early (ps)
-     - 492.9 / 415.9
-     - 540.0 / 455.3
-     - 270.1 / 235.5
-     - 279.7 / 244.3
+     - 508.3 / 434.3
+     - 548.8 / 457.4
+     - 267.5 / 233.4
+     - 291.3 / 252.6
    * - ``coef_data[95]``
      - late / early (ps)
-     - 504.8 / 426.6
-     - 556.2 / 467.9
-     - 278.6 / 243.3
-     - 298.1 / 258.3
+     - 540.0 / 463.5
+     - 535.3 / 450.1
+     - 293.7 / 257.3
+     - 287.1 / 250.4
    * - ``s_axi_rdata[0]``
      - late / early (ps)
-     - 549.2 / 475.4
-     - 559.9 / 478.1
-     - 306.3 / 267.2
-     - 296.8 / 260.7
+     - 570.4 / 488.9
+     - 554.3 / 474.0
+     - 307.9 / 270.3
+     - 295.5 / 259.1
 
 With the 5% derate on the instance, those views matched flat timing of the routed netlist
-within 0.5 ps at 1.4 GHz and 0.4 ps at 1.5 GHz, at the six ports compared at all three
+within 0.4 ps at 1.4 GHz and 0.6 ps at 1.5 GHz, at the six ports compared at all three
 corners (``make handoff-liberty``). Read with the netlist and the SPEF in the standalone
-timer, the functional constraints gave +12.8 ps of setup at the slow corner and +9.2 ps of
-hold at the fast corner at 1.4 GHz, and +9.0 and +8.1 ps at 1.5 GHz (sign-off: +19.8 and
-+9.0 ps, +13.5 and +7.7 ps); the shift constraints +599.8 and +10.5 ps, and +565.7 and
-+9.9 ps. The ECO revision's views carry ``baroda_cei_spare_registers.txt``, which pairs
-``spare_33_flop_clk1`` with ``u_seq.errors[5]`` and ``spare_62_flop_aclk1`` with
-``u_axi.clear_mask[5]`` at 1.4 GHz, and ``spare_55_flop_clk1`` and ``spare_34_flop_aclk0``
-with the same registers at 1.5 GHz. The views were written in the release 1.4 clone from
-the layouts of the release run, each corner's timing view in a session of its own.
+timer, the functional constraints gave +20.8 ps of setup at the slow corner and +10.2 ps of
+hold at the fast corner at 1.4 GHz, and +11.4 and +8.1 ps at 1.5 GHz (sign-off: +28.9 and
++9.9 ps, +18.7 and +8.0 ps); the shift constraints, which leave ``scan_en`` free, +545.4
+and +10.2 ps, and +542.9 and +8.1 ps. The ECO revision's views carry
+``baroda_cei_spare_registers.txt``, which pairs ``spare_33_flop_clk1`` with
+``u_seq.errors[5]`` and ``spare_61_flop_aclk0`` with ``u_axi.clear_mask[5]`` at 1.4 GHz, and
+``spare_38_flop_clk1`` and ``spare_34_flop_aclk1`` with the same registers at 1.5 GHz. The
+views were written from layouts that equal the release run's byte for byte (run replay-2),
+each corner's timing view in a session of its own.
 
 Resets
 ------
@@ -616,8 +615,8 @@ The static IR drop of these layouts is 2.28% (1.4 GHz) and 2.44% (1.5 GHz) at wo
 of ``u_coef.u_bank_high_0``, under the 2.5% limit; the SRAM grid leaves the strip along each
 SRAM's pin edge without stacks (runs/channel_use.rst).
 
-With the pipeline registers held between items and SLVT in repair (release 1.4, commit
-b78f16d), the block draws less again on the same workload. Sign-off's figures from the
+Release 1.5 (commit 5b3d17f) was laid out again with the mended replay window, the margin
+on the SRAM input checks and ``scan_en`` timed in shift mode. Sign-off's figures from its
 release run, with the standard cells broken down by ``make power-breakdown``:
 
 .. list-table::
@@ -627,74 +626,74 @@ release run, with the standard cells broken down by ``make power-breakdown``:
      - 1.4 GHz
      - 1.5 GHz
    * - sign-off power on the workload
-     - 103.6
-     - 112.1
+     - 104.3
+     - 111.6
    * - macros (Liberty and the figure sign-off adds)
      - 71.0
      - 75.9
    * - standard cells
-     - 32.6
-     - 36.2
+     - 33.4
+     - 35.7
    * - of which flip-flops
-     - 13.0
-     - 13.8
+     - 12.9
+     - 14.2
    * - of which clock tree and gates
-     - 6.2
-     - 7.3
+     - 6.8
+     - 6.7
    * - of which logic
-     - 11.2
-     - 11.7
+     - 11.1
+     - 11.9
    * - of which setup and hold repair cells
-     - 2.1
-     - 3.3
+     - 2.4
+     - 2.7
    * - of which port buffers, slew repair, spares and ties
      - 0.1
      - 0.1
 
-.. list-table:: Standard-cell power by unit in release 1.4, mW
+.. list-table:: Standard-cell power by unit in release 1.5, mW
    :header-rows: 1
 
    * - Unit
      - 1.4 GHz
      - 1.5 GHz
    * - ``u_ingest``
-     - 0.703
-     - 0.718
+     - 0.740
+     - 0.696
    * - SRAM wrappers
-     - 0.136
-     - 0.201
+     - 0.137
+     - 0.189
    * - ``u_smoother``
-     - 1.286
-     - 1.361
-   * - ``u_fit``
-     - 4.039
-     - 4.778
-   * - ``u_lane_0``
-     - 22.409
-     - 24.626
-   * - ``u_coef``
-     - 1.708
-     - 1.948
-   * - ``u_east``
-     - 0.671
-     - 0.671
-   * - ``u_seq``
-     - 0.070
-     - 0.090
-   * - ``u_axi``
-     - 0.383
-     - 0.418
-   * - reset synchronizers
-     - 0.011
-     - 0.023
-   * - top (shared tree, spares)
-     - 1.200
      - 1.328
+     - 1.384
+   * - ``u_fit``
+     - 4.560
+     - 4.571
+   * - ``u_lane_0``
+     - 22.408
+     - 24.383
+   * - ``u_coef``
+     - 1.820
+     - 1.841
+   * - ``u_east``
+     - 0.672
+     - 0.739
+   * - ``u_seq``
+     - 0.049
+     - 0.079
+   * - ``u_axi``
+     - 0.382
+     - 0.410
+   * - reset synchronizers
+     - 0.015
+     - 0.015
+   * - top (shared tree, spares)
+     - 1.272
+     - 1.362
 
-The ECO revisions draw within 0.01 mW of their bases. The static IR drop of the release 1.4
-layouts is 2.26% (1.4 GHz) and 2.42% (1.5 GHz) at worst, on VSS of
-``u_coef.u_bank_high_0`` (VDD: 1.97% and 2.13%, at ``u_coef.u_bank_high_5``), under the 2.5%
-limit and below release 1.3's.
+The ECO revisions draw within 0.01 mW of their bases. The static IR drop of the release 1.5
+layouts is 2.29% (1.4 GHz) and 2.43% (1.5 GHz) at worst, on VSS of
+``u_coef.u_bank_high_0`` (VDD: 2.01% and 2.14%, at ``u_coef.u_bank_high_5``), under the 2.5%
+limit.
 
 
 Scan
@@ -716,31 +715,32 @@ revision's chains are:
      - Output
    * - 0
      - ``aclk``
-     - 311
+     - 309
      - inverted
-   * - 1 to 9, 11 to 14
+   * - 1 to 10, 12 to 14
      - ``clk``
      - 806
      - true
-   * - 10
+   * - 11
      - ``clk``
      - 807
      - inverted
    * - 15
      - ``clk``
-     - 800
-     - true
+     - 799
+     - inverted
 
 The chains include the spare flip-flops. The ECO revision keeps the base's chains as they
-are, since its new registers are spare flip-flops already in them. The 1.5 GHz grade's
-chain 0 holds 315 flip-flops, and its other chains are as above. Take each revision's
-lengths and polarities from the chain list in its own folder.
+are, since its new registers are spare flip-flops already in them. In the 1.5 GHz grade
+chain 0 holds 311 flip-flops, chain 10 807 and chain 11 806, and chain 15 797, and the
+other chains are as above. Take each revision's lengths and polarities from the chain list
+in its own folder.
 
 Spare cells
 -----------
 
-Both revisions carry 79 clusters of spare cells for later metal-only changes, about 1.6%
-of the placed cells: 1,403 spares at 1.4 GHz and 1,407 at 1.5 GHz. Each cluster holds two
+Both revisions carry clusters of spare cells for later metal-only changes, about 1.6% of
+the placed cells: 1,401 spares in 79 clusters at 1.4 GHz and 1,386 in 78 at 1.5 GHz. Each cluster holds two
 inverters and two buffers of two strengths, one each of NAND2, NOR2, AOI21, OAI21, AOI22,
 OAI22, XOR2, XNOR2 and AO22, two scan flip-flops on ``clk``, two more on ``aclk`` in the
 clusters near the register interface, and a low and a high tie. The clusters cover every
@@ -749,7 +749,7 @@ interface, the bank control and the east registers. Every spare input sits on it
 cluster's low tie, so the spares draw only leakage, and the spare flip-flops are sinks of
 the block's clock tree and links of the scan chains. ``baroda_cei_spares.txt`` in each
 view folder lists every spare with its type, cluster, place, clock, clock net and use; in
-the ECO revision 23 spares at 1.4 GHz and 24 at 1.5 GHz are in use.
+the ECO revision 28 spares at 1.4 GHz and 24 at 1.5 GHz are in use.
 
 1.5 GHz grade
 -------------
@@ -875,7 +875,7 @@ Physical verification
 
 The GDS of each revision is the one that sign-off checked, byte for byte. It is streamed
 without time stamps, and ``make layout-match`` holds its sum with the netlists and DEFs
-(runs/release_1.4.1.sha256). The hand-off folder's ``baroda_cei.gds`` is a copy of it:
+(runs/release_1.5.sha256). The hand-off folder's ``baroda_cei.gds`` is a copy of it:
 
 .. list-table::
    :header-rows: 1
@@ -884,21 +884,20 @@ without time stamps, and ``make layout-match`` holds its sum with the netlists a
      - 1.4 GHz GDS sha256
      - 1.5 GHz GDS sha256
    * - base
-     - ``366a5920ff9213a3...``
-     - ``b245d1685f72...``
+     - ``1fcda14a28b668b5...``
+     - ``d4a51e2b866ce4f0...``
    * - ECO
-     - ``84ab73dadd38fe97...``
-     - ``3a06866a2ff6...``
+     - ``a11522f31ea0c73d...``
+     - ``0d813157b2be16de...``
 
 Sign-off's DRC runs the kit's flow deck on windows of 9.72 by 9.72 um (a 28 by 14 grid over
-the die), 79 of them in each run, and each ``--seed`` draws others. Release 1.4.1 records
-every draw of each layout in ``runs/drc/`` and pools them by GDS sum (runs/drc_draws.rst,
-DRC of release 1.4.1). The 1.4 GHz base has 360 of its 392 windows checked over 48
-draws, and the 1.4 GHz ECO revision 360, 308 of them through the base's draws of windows
-that an XOR finds the same and the rest over 12 draws of its own. No draw found a
-violation. The 32 windows left unchecked lie mostly or wholly under the SRAM macros but
-one, and are listed with what they hold in runs/drc_draws.rst. The 1.5 GHz base has 301 windows checked over its first 12 draws, and its ECO revision 262 through them, with no draw of its own yet. Run your chip
-DRC over the whole block.
+the die), 79 of them in each run, and each ``--seed`` draws others. Each release 1.5
+layout has been checked on sign-off's own draw of its release run, 79 windows, with no
+violation. The whole-die draws recorded in ``runs/drc/`` are of release 1.4's layouts,
+whose GDS differs (runs/drc_draws.rst, DRC of release 1.4.1): there the 1.4 GHz base had
+360 of its 392 windows checked over 48 draws, its ECO revision the same 360, and the
+1.5 GHz base 301 over 12 draws, all without a violation. Run your chip DRC over the whole
+block.
 
 Each window's clip holds every shape of the layout within 0.60 um of the window, on every
 layer that the deck reads, so shapes that face each other across a window edge are checked
@@ -908,9 +907,12 @@ falsely, never hide it; your chip DRC should still run it over the whole die, si
 of a neighbouring block count too.
 
 Sign-off counts, and does not judge, the markers of rules that the kit's own cells and the
-platform's supply grid break as well. Your chip DRC will find them in the block. The table
-gives each such rule that marked the block, with its count over the windows checked, each
-marker counted once in the window that holds its centre and each window from one draw:
+platform's supply grid break as well. Your chip DRC will find them in the block: in the
+release 1.5 run sign-off's draw counted 50,938 such markers in 16 rules on the 1.4 GHz
+base and 50,950 on its ECO revision. The table gives each such rule that marked release
+1.4's layouts, whose cells and grid are built the same way, with its count over the
+windows checked there, each marker counted once in the window that holds its centre and
+each window from one draw:
 
 .. list-table::
    :header-rows: 1

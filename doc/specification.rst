@@ -499,10 +499,10 @@ A replay sends the active set east in bin order, one word a cycle for 1,024 cycl
 ``coef_replay`` high. It reads from the set that was active when it started, so a later
 commit does not change it.
 
-The replay window is open while no set is in progress. For a pair that is accepted, with
-its last beat in cycle L, the window closes in cycle L + 1 and opens again in cycle M + 2,
-the cycle after the commit of that pair's set (M is the cycle of the set's last fresh
-word). A pair that is abandoned or dropped does not close it. A request (``rpl_req`` high
+For a pair that is accepted, with its last beat in cycle L, the replay window is closed
+from cycle L + 1 to cycle M + 1, the commit of that pair's set (M is the cycle of the
+set's last fresh word), and it is open at all other times. A pair that is abandoned or
+dropped does not close it. A request (``rpl_req`` high
 in a cycle with ``rpl_busy`` low) is held one deep, and ``rpl_busy`` rises the next cycle.
 A held request starts a replay in the first cycle in which the window is open and
 ``ACTIVE_VALID`` is set. A request taken in cycle L - 1 therefore starts a replay of the
@@ -518,7 +518,8 @@ between its beats do not delay it.
 No replay starts from cycle L + 1 to cycle M + 1, so one that runs while a set is in
 progress started by cycle L. Its first word is on the east port four cycles after its
 start and its last by cycle L + 1,027, and the set's first fresh word follows in cycle
-L + 1,175. Fresh and replay words therefore never meet on the east port. Such a replay
+L + 1,175 at one lane (L + 1,172 at two). Fresh and replay words therefore never meet on
+the east port. Such a replay
 reads the active set, which the set's lanes do not write, and it ends long before that
 set's commit. The testbench asserts that fresh and replay words never meet.
 
@@ -1027,13 +1028,13 @@ settings differ from the 1.4 GHz grade's in three points, set in the grade's set
 1.4 GHz), those routes are timed by the extraction rules, and repair keeps 10% of each slew
 and load limit in hand.
 
-Release 1.4 figures
+Release 1.5 figures
 -------------------
 
-Both grades were laid out again for release 1.4 (commit b78f16d), which holds the
-pipeline registers between items (section Pipeline registers held between items) and lets
-repair use SLVT. The clock insertion delays, the port timing and the power therefore
-change; the integration notes give the same figures with their method.
+Both grades were laid out again for release 1.5 (commit 5b3d17f), which closes the replay
+window at a pair's acceptance (section Replay), margins the SRAM input checks and times
+``scan_en`` in shift mode. The clock insertion delays, the port timing and the power
+therefore change; the integration notes give the same figures with their method.
 
 Clock insertion delay, mean over the flip-flops, from the clock pin without a driver on
 the hand-off views (early / late, ps), and sign-off's mean arrival at the port registers
@@ -1047,37 +1048,37 @@ with the pin driven and the 5% derate:
      - ``aclk``, views
      - ``clk`` / ``aclk``, sign-off
    * - 1.4 GHz, slow
-     - 270.4 / 283.3
-     - 283.4 / 290.4
-     - 289.4 / 292.1
+     - 269.7 / 282.5
+     - 276.3 / 283.1
+     - 288.8 / 284.5
    * - 1.4 GHz, typical
-     - 199.8 / 208.6
-     - 210.2 / 215.0
-     - 212.7 / 216.3
+     - 199.6 / 208.5
+     - 205.3 / 210.1
+     - 212.8 / 211.2
    * - 1.4 GHz, fast
-     - 159.9 / 166.3
-     - 167.6 / 171.1
-     - 169.2 / 172.1
+     - 159.9 / 166.7
+     - 163.9 / 167.3
+     - 169.9 / 168.0
    * - 1.5 GHz, slow
-     - 258.1 / 271.8
-     - 277.9 / 284.1
-     - 276.0 / 286.6
+     - 272.2 / 284.8
+     - 291.8 / 299.2
+     - 292.0 / 300.6
    * - 1.5 GHz, typical
-     - 190.5 / 199.8
-     - 207.3 / 211.7
-     - 202.7 / 213.5
+     - 202.3 / 210.9
+     - 217.6 / 222.5
+     - 215.4 / 223.6
    * - 1.5 GHz, fast
-     - 152.1 / 159.1
-     - 166.3 / 169.5
-     - 161.2 / 171.1
+     - 162.8 / 169.2
+     - 174.5 / 178.0
+     - 172.2 / 178.9
 
 The port budgets count from the mean arrival and keep their values, so the port timing
 follows from these delays. Against the clock pin, with the 5% derate, ``pil_valid`` needs
--86.1 ps of setup and 168.3 ps of hold at the slow corner at 1.4 GHz (-99.7 and 185.5 ps
-at 1.5 GHz), and ``coef_data[95]`` leaves the block 556.2 ps (late) and 467.9 ps (early)
-after the clock pin's edge (504.8 and 426.6 ps at 1.5 GHz); the integration notes list the
-other ports compared. Sign-off's functional slack is +19.8 ps of setup at SS and +9.0 ps
-of hold at FF at 1.4 GHz, and +13.5 and +7.7 ps at 1.5 GHz.
+-38.9 ps of setup and 125.3 ps of hold at the slow corner at 1.4 GHz (-66.2 and 167.3 ps
+at 1.5 GHz), and ``coef_data[95]`` leaves the block 535.3 ps (late) and 450.1 ps (early)
+after the clock pin's edge (540.0 and 463.5 ps at 1.5 GHz); the integration notes list the
+other ports compared. Sign-off's functional slack is +28.9 ps of setup at SS and +9.9 ps
+of hold at FF at 1.4 GHz, and +18.7 and +8.0 ps at 1.5 GHz.
 
 Power on the testbench workload, from sign-off with the standard cells broken down by kind
 and by unit (mW; SRAM figures are estimates from the kit's abstract model):
@@ -1089,48 +1090,35 @@ and by unit (mW; SRAM figures are estimates from the kit's abstract model):
      - 1.4 GHz
      - 1.5 GHz
    * - all, sign-off
-     - 103.59
-     - 112.07
+     - 104.35
+     - 111.60
    * - macros (Liberty and sign-off's adder)
      - 70.97
-     - 75.91
+     - 75.93
    * - standard cells (release 1.4 target)
-     - 32.62 (34.25)
-     - 36.16 (37.63)
+     - 33.38 (34.25)
+     - 35.67 (37.63)
    * - flip-flops
-     - 12.99
-     - 13.83
+     - 12.89
+     - 14.22
    * - clock tree buffers and clock gates
-     - 6.24
-     - 7.29
+     - 6.83
+     - 6.74
    * - logic
-     - 11.22
-     - 11.66
+     - 11.15
+     - 11.88
    * - setup and hold repair
-     - 2.07
-     - 3.27
+     - 2.43
+     - 2.72
    * - port buffers, slew repair, spares and ties
-     - 0.10
-     - 0.12
+     - 0.09
+     - 0.11
    * - of the standard cells, ``u_lane_0``
      - 22.41
-     - 24.63
+     - 24.38
    * - of the standard cells, ``u_fit``
-     - 4.04
-     - 4.78
-   * - of the standard cells, ``u_smoother``
-     - 1.29
-     - 1.36
-   * - of the standard cells, ``u_coef``
-     - 1.71
-     - 1.95
-   * - of the standard cells, ``u_ingest``, ``u_east``, ``u_seq``, ``u_axi``, SRAM wrappers
-       and reset synchronizers
-     - 1.97
-     - 2.12
-   * - of the standard cells, shared tree and spares at the top
-     - 1.20
-     - 1.33
+     - 4.56
+     - 4.57
 
 Internal interfaces
 -------------------
@@ -1140,8 +1128,7 @@ gate sits inside it. ``rst`` is the synchronized core reset, active high.
 
 The ingest writes four raw banks a beat (``raw_wdata[j]`` goes to bank
 ``4 * raw_column + j``, j = 2 row + parity). It pulses ``pair_accept`` in the cycle after
-the last beat of an accepted pair, ``pair_drop`` for a dropped one, and holds ``y_open``
-high while a Y symbol is open with a completed X pending.
+the last beat of an accepted pair and ``pair_drop`` for a dropped one.
 
 The smoother streams ``entry_*`` in pilot-major order and requests smoothed-bank writes;
 the fit owns the smoothed banks' ports and grants the smoother's writes. ``pilot_data``
@@ -1154,4 +1141,5 @@ issuing bin 8(q - 1) (bin 0 for q = 0), and not before issuing bin 8q - 14. A la
 three pilot registers, indexed by pilot mod 3. ``FEED_DEPTH`` (in ``cei_pkg``) is the number
 of cycles from a smoothed-bank read to the pilot's ``pilot_valid``, and ``LANE_DEPTH`` the
 number from a bin's issue to its lane's ``out_valid``. The east register adds one cycle, so
-``FEED_DEPTH + LANE_DEPTH + 1`` must not exceed 28.
+the pipeline parts of a bin's depth come to ``FEED_DEPTH + LANE_DEPTH + 1``, 26 cycles; the
+time that the pilot matrix waits in its register comes on top (section Bin lanes).

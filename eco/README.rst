@@ -72,7 +72,7 @@ stage.
 How a metal-only change is made on this block
 ---------------------------------------------
 
-The base carries 1,403 spare cells at 1.4 GHz and 1,407 at 1.5 GHz, in 79 clusters (see
+The base carries 1,401 spare cells in 79 clusters at 1.4 GHz and 1,386 in 78 at 1.5 GHz (see
 the specification, section Spare cells). A late change is written at the RTL's change points, as a small netlist of NAND2,
 NOR2, AOI, OAI, AO22 and inverter functions whose inputs are nets that the base already
 has, and each gate is wired from the nearest free spare that can serve it. A spare is free

@@ -463,3 +463,114 @@ read. No draw was refused by the window counter. Eleven draws of the ECO revisio
 at once on their first start, because the draw folder had no ECO source folder, whose
 design file sign-off reads first; they were run again after ``make eco-src``, and
 ``make drc-draw`` now makes that folder first.
+
+Release 1.5
+===========
+
+Release 1.5 is commit 5b3d17f. It closes the replay window when a pair is accepted instead
+of at its Y symbol's first beat, margins the setup and hold checks at the SRAM inputs by
+10%, times ``scan_en`` in shift mode, and lays out all four configurations again
+(runs/replay_window.rst). The run was made in a clean clone of the commit, with an empty
+build folder linked to the build disk, beside the locked limits, on 8 threads::
+
+   space check: 107 GB free under build, 40 GB needed
+
+``make signoff SIGNOFF_ARGS=--record`` took 6,214 s (103 minutes 34 seconds)::
+
+   SIGNOFF PASS baroda_cei: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baroda_cei_1500_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Equivalence with the synthesis hints, the scan shift test through all 16 chains and the
+four-state check passed for all four, and the bin depth measure printed its listed miss on
+both bases::
+
+   bin depth: LISTED worst 62 cycles (bin 15, from the read of pilot 1), later pilot only worst 62 (bin 1023; 46 at bin 7 over the bins between two pilots), best 32 (bin 0), ...
+
+The targets check failed in all four, on its listed rows alone::
+
+   targets: FAIL utilization: the frozen RTL synthesized without clock gates, cells and macros 21512.4 um2, fills 60.96% of the 35290.6 um2 core (60% +- 1); it passes, but runs/target_misses.txt lists it as a miss, so take the row out
+
+so ``make signoff`` ended with an error. Commit 26dc87a took the utilization rows out of
+``runs/target_misses.txt``, which no build step reads, and ``make targets`` and ``make
+eco-targets`` of both grades then passed on the same build (``targets: all passed`` four
+times, utilization 60.96% in both grades). ``runs/signoff.csv`` was renewed from the run.
+
+A first release run of commit 56dde1a had been stopped after the crossings check of its
+first configuration failed in shift mode::
+
+   fail unlisted/shift: 2 crossings with no [[crossing]] entry: aresetn (asynchronous) to u_axi_reset_sync.stage1 (clk), rst_n (asynchronous) to u_core_reset_sync.stage1 (clk)
+
+With ``scan_en`` free in shift mode, sign-off searches the synchronizers' data inputs there
+too; commit 5b3d17f lists the reset crossing for both modes.
+
+``signoff run --release`` then ran on each configuration in the same clone, one after the
+other, each into a folder of its own::
+
+   SIGNOFF PASS baroda_cei: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS baroda_cei_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS baroda_cei_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS baroda_cei_1500_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 1,297, 1,553, 1,467 and 1,306 s. ``.ci/run`` passed from a clean clone of 26dc87a, whose
+build inputs are those of 5b3d17f, in 4,489 s (74 minutes 49 seconds), with the last three
+``--release`` runs going on beside it on the same machine.
+
+The ten files of the run equal run replay-2's byte for byte and are recorded in
+``runs/release_1.5.sha256``::
+
+   build/synth/baroda_cei.v: OK
+   build/flow/final.def: OK
+   build/eco/final.def: OK
+   build/grade_1500/synth/baroda_cei.v: OK
+   build/grade_1500/flow/final.def: OK
+   build/grade_1500/eco/final.def: OK
+   build/flow/final.gds: OK
+   build/eco/final.gds: OK
+   build/grade_1500/flow/final.gds: OK
+   build/grade_1500/eco/final.gds: OK
+
+.. list-table:: Main figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 GHz base
+     - 1.4 GHz ECO
+     - 1.5 GHz base
+     - 1.5 GHz ECO
+   * - setup slack, SS with 5% OCV
+     - +28.9 ps
+     - +29.1 ps
+     - +18.7 ps
+     - +18.7 ps
+   * - hold slack, FF
+     - +9.9 ps
+     - +9.9 ps
+     - +8.0 ps
+     - +8.0 ps
+   * - static drop, VDD / VSS
+     - 2.01% / 2.29%
+     - 2.01% / 2.29%
+     - 2.14% / 2.43%
+     - 2.14% / 2.43%
+   * - power on the workload, standard cells
+     - 104.35 mW, 33.38 mW
+     - 104.35 mW
+     - 111.60 mW, 35.67 mW
+     - 111.60 mW
+   * - placed cells; ECO instances added, removed, resized, moved
+     - 85,970
+     - 0, 0, 0, 0; 28 spares, 60 nets
+     - 85,830
+     - 0, 0, 0, 0; 24 spares, 53 nets
+   * - mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - DRC, sign-off's draw of 79 windows
+     - 0 violations, 50,938 stock markers
+     - 0 violations, 50,950
+     - 0 violations, 51,497
+     - 0 violations, 51,512

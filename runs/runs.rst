@@ -227,6 +227,15 @@ counts cells, taps and macros over the core.
      - 0
      - 655 hold cells in the clock ECO stage; ECO 0 added, 28 spares
      - ``replay_window.rst``
+   * - release 1.5
+     - both revisions from a clean clone of 5b3d17f, SIGNOFF PASS for each; netlist,
+       DEFs and GDS byte for byte those of replay-2
+     - +28.9 ps base, +29.1 ps ECO, SS, sign-off
+     - +9.9 ps base and ECO, FF, sign-off
+     - 0 between macros, worst layer M6 at 53.5%
+     - 0
+     - 85,970 placed, 12,401 um2; ECO 0 added, 28 spares
+     - ``release.rst``
 
 1.5 GHz grade
 -------------
@@ -340,6 +349,14 @@ extraction after the route stage, those of sign-off say so.
      - 0
      - ECO 0 added, 24 spares
      - ``replay_window.rst``
+   * - release 1.5, 1.5 GHz
+     - as release 1.5 at 1.4 GHz
+     - +18.7 ps base and ECO, SS, sign-off
+     - +8.0 ps base and ECO, FF, sign-off
+     - 0 between macros, worst layer M6 at 58.6%
+     - 0
+     - 85,830 placed, 12,395 um2; ECO 0 added, 24 spares
+     - ``release.rst``
    * - eco-grade-1
      - ECO on grade-1, GDS, full sign-off, SIGNOFF PASS
      - +13.8 ps, SS, sign-off
@@ -413,6 +430,13 @@ extraction after the route stage, those of sign-off say so.
 
 Continuous integration
 ----------------------
+
+From commit 26dc87a (release 1.5's build inputs, commit 5b3d17f, with the byte check on
+``runs/release_1.5.sha256``), ``.ci/run`` from a clean clone with an empty home folder
+passed in 74 minutes 49 seconds (4,489 s), beside three of the release's ``--release``
+sign-off runs on the same machine. It included the bin depth measure of both grades (listed
+miss) with its failing inputs, and the byte check matched all ten files. Alone on the
+machine it took about 31 minutes in release 1.4; this run was not repeated alone.
 
 From commit b8567da (the documents of release 1.2; its build inputs are those of commit
 1885320), ``.ci/run`` from a clean clone with an empty home folder passed in 30 minutes 46
